@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# frag_top.toml
+# Sign-off configuration of the subsystem top
+# ----------------------------------------------------------------------
+
+include  = "signoff/frag_top.limits.toml"
+design   = "designs/frag_top.json"
+patience = 3
+
+[files]
+synth = "build/frag_top/synth/frag_top.v"
+def   = "build/frag_top/final/frag_top.def"
+gds   = "build/frag_top/final/frag_top.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frag_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frag_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros and hardened blocks
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128/fakeram_256x128.v"]
+
+[[macro]]
+name  = "frag_slice"
+lef   = "build/frag_slice/views/frag_slice.lef"
+gds   = "build/frag_slice/final/frag_slice.gds"
+lib   = { slow = "build/frag_slice/views/frag_slice_ss.lib", typical = "build/frag_slice/views/frag_slice_tt.lib", fast = "build/frag_slice/views/frag_slice_ff.lib" }
+
+[[macro]]
+name  = "droop_temp_sensor"
+lef   = "views/droop_temp_sensor/droop_temp_sensor.lef"
+lib   = { slow = "views/droop_temp_sensor/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor/droop_temp_sensor_ff.lib" }
+model = ["views/droop_temp_sensor/droop_temp_sensor_pkg.sv", "views/droop_temp_sensor/droop_temp_sensor_model.sv"]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized on clk by two flops and used synchronously"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
