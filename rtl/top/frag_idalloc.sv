@@ -1,0 +1,171 @@
+// ----------------------------------------------------------------------
+// frag_idalloc.sv
+// Per-destination fragment identifier counters and grants
+// ----------------------------------------------------------------------
+
+module frag_idalloc #(
+  parameter int SLICES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [SLICES-1:0]   id_req,
+  input  logic [5*SLICES-1:0] id_dest,
+  output logic [SLICES-1:0]   id_grant,
+  output logic [31:0]         id_value,
+
+  input  logic                write_enable,
+  input  logic [4:0]          write_dest,
+  input  logic [31:0]         write_data,
+  input  logic [3:0]          write_strobe,
+  input  logic [4:0]          read_dest,
+  output logic [31:0]         read_value
+);
+
+  localparam int DESTS = 32;
+
+  function automatic logic [SLICES-1:0] lowest_set(input logic [SLICES-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Request capture
+  // ----------------------------------------------------------------------
+
+  logic [SLICES-1:0]   request;
+  logic [5*SLICES-1:0] request_dest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= id_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_dest <= id_dest;
+  end
+
+  // ----------------------------------------------------------------------
+  // Round-robin decision
+  // ----------------------------------------------------------------------
+
+  logic [SLICES-1:0] winner;
+  logic [DESTS-1:0]  winner_dest;
+  logic [SLICES-1:0] last_granted;
+  logic [SLICES-1:0] granted_1;
+  logic [SLICES-1:0] granted_2;
+  logic [SLICES-1:0] busy;
+  logic [SLICES-1:0] candidates;
+  logic [SLICES-1:0] after_last;
+  logic [SLICES-1:0] pick;
+  logic [4:0]        pick_dest;
+
+  // A slice sees its grant two cycles after the decision and drops or changes
+  // its request two cycles later, and the captured request lags one more, so
+  // a granted slice sits out the four decisions that follow.
+  assign busy       = winner | id_grant | granted_1 | granted_2;
+  assign candidates = request & ~busy;
+
+  always_comb begin
+    after_last = '0;
+    for (int s = 1; s < SLICES; s++) begin
+      after_last[s] = after_last[s-1] | last_granted[s-1];
+    end
+  end
+
+  always_comb begin
+    if ((candidates & after_last) != '0) begin
+      pick = lowest_set(candidates & after_last);
+    end else begin
+      pick = lowest_set(candidates);
+    end
+  end
+
+  always_comb begin
+    pick_dest = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      pick_dest = pick_dest | ({5{pick[s]}} & request_dest[5*s +: 5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      winner      <= '0;
+      winner_dest <= '0;
+    end else begin
+      winner      <= pick;
+      winner_dest <= (pick != '0) ? (DESTS'(1) << pick_dest) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_granted <= SLICES'(1) << (SLICES - 1);
+    end else if (pick != '0) begin
+      last_granted <= pick;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Counter read, grant and increment
+  // ----------------------------------------------------------------------
+
+  logic [31:0] counter [DESTS];
+  logic [31:0] granted_value;
+  logic [31:0] next_value;
+
+  always_comb begin
+    granted_value = '0;
+    for (int d = 0; d < DESTS; d++) begin
+      granted_value = granted_value | ({32{winner_dest[d]}} & counter[d]);
+    end
+  end
+
+  // Zero on the shared bus clears every counter during reset
+  assign next_value = (granted_value + 32'd1) & {32{rst_n}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      id_grant  <= '0;
+      granted_1 <= '0;
+      granted_2 <= '0;
+    end else begin
+      id_grant  <= winner;
+      granted_1 <= id_grant;
+      granted_2 <= granted_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    id_value <= granted_value;
+  end
+
+  // A register write on the granted counter in the same cycle lands after the
+  // grant, so strobed bytes take the written data and the others the increment.
+  for (genvar d = 0; d < DESTS; d++) begin : g_counter
+    logic [3:0] write_hit;
+    logic       step;
+
+    assign write_hit = {4{write_enable & (write_dest == 5'(d))}} & write_strobe;
+    assign step      = winner_dest[d] | ~rst_n;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (write_hit[b]) begin
+          counter[d][8*b +: 8] <= write_data[8*b +: 8];
+        end else if (step) begin
+          counter[d][8*b +: 8] <= next_value[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Register read port
+  // ----------------------------------------------------------------------
+
+  assign read_value = counter[read_dest];
+
+endmodule

@@ -1,0 +1,262 @@
+// ----------------------------------------------------------------------
+// frag_merge.sv
+// Frame-by-frame merge of slices onto one MAC stream
+// ----------------------------------------------------------------------
+
+module frag_merge #(
+  parameter int INPUTS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [INPUTS-1:0]     slice_valid,
+  output logic [INPUTS-1:0]     slice_ready,
+  input  logic [128*INPUTS-1:0] slice_data,
+  input  logic [4*INPUTS-1:0]   slice_bytes,
+  input  logic [INPUTS-1:0]     slice_last,
+
+  output logic                  mac_valid,
+  input  logic                  mac_ready,
+  output logic [511:0]          mac_data,
+  output logic [63:0]           mac_keep,
+  output logic                  mac_last
+);
+
+  function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] offered,
+                                                    input logic [INPUTS-1:0] previous);
+    logic [INPUTS-1:0] after_previous;
+    logic [INPUTS-1:0] upper;
+    after_previous = '0;
+    for (int s = 1; s < INPUTS; s++) begin
+      after_previous[s] = after_previous[s-1] | previous[s-1];
+    end
+    upper = offered & after_previous;
+    if (upper != '0) begin
+      return upper & (~upper + 1'b1);
+    end
+    return offered & (~offered + 1'b1);
+  endfunction
+
+  function automatic logic [15:0] byte_keep(input logic [3:0] bytes,
+                                            input logic       last);
+    logic [15:0] keep;
+    for (int b = 0; b < 16; b++) begin
+      keep[b] = !last || bytes == 4'd0 || b < int'(bytes);
+    end
+    return keep;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Slice capture
+  // ----------------------------------------------------------------------
+
+  logic [INPUTS-1:0] ready;
+  logic [INPUTS-1:0] held;
+  logic [127:0]      held_data  [INPUTS];
+  logic [3:0]        held_bytes [INPUTS];
+  logic [INPUTS-1:0] held_last;
+  logic [INPUTS-1:0] take;
+
+  // A slice is ready only when its capture register is empty or sure to be
+  // emptied at the same edge, so the data register can load whenever ready is high.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < INPUTS; s++) begin
+      if (ready[s]) begin
+        held_data[s]  <= slice_data[128*s +: 128];
+        held_bytes[s] <= slice_bytes[4*s +: 4];
+        held_last[s]  <= slice_last[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= (held & ~take) | (slice_valid & ready);
+    end
+  end
+
+  assign slice_ready = ready;
+
+  // ----------------------------------------------------------------------
+  // Frame selection
+  // ----------------------------------------------------------------------
+
+  logic              active;
+  logic [INPUTS-1:0] current;
+  logic [INPUTS-1:0] select;
+  logic [127:0]      word_data;
+  logic [3:0]        word_bytes;
+  logic              word_last;
+  logic              push;
+  logic              push_room;
+  logic              pop;
+
+  assign select = active ? current : round_robin(held, current);
+  assign take   = select & held & {INPUTS{push_room}};
+  assign push   = take != '0;
+
+  // Selected word, bytes past the end of the frame zeroed
+  always_comb begin
+    logic [15:0] keep;
+    word_data  = '0;
+    word_bytes = '0;
+    word_last  = 1'b0;
+    for (int s = 0; s < INPUTS; s++) begin
+      keep = byte_keep(held_bytes[s], held_last[s]);
+      for (int b = 0; b < 16; b++) begin
+        word_data[8*b +: 8] = word_data[8*b +: 8] | ({8{select[s] & keep[b]}} & held_data[s][8*b +: 8]);
+      end
+      word_bytes = word_bytes | ({4{select[s]}} & held_bytes[s]);
+      word_last  = word_last | (select[s] & held_last[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active  <= 1'b0;
+      current <= INPUTS'(1) << (INPUTS - 1);
+    end else if (push) begin
+      active  <= ~word_last;
+      current <= select;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Two-word queue ahead of the beat
+  // ----------------------------------------------------------------------
+
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [3:0]   head_bytes;
+  logic         head_last;
+  logic         tail_valid;
+  logic [127:0] tail_data;
+  logic [3:0]   tail_bytes;
+  logic         tail_last;
+  logic         head_load;
+  logic         tail_load;
+
+  assign pop       = head_valid & (~mac_valid | mac_ready);
+  assign push_room = ~tail_valid | pop;
+  assign head_load = pop | ~head_valid;
+  assign tail_load = push & ~(head_load & ~tail_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= ~head_load | tail_valid | push;
+      tail_valid <= tail_load | (tail_valid & ~head_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load && tail_valid) begin
+      head_data  <= tail_data;
+      head_bytes <= tail_bytes;
+      head_last  <= tail_last;
+    end else if (head_load && push) begin
+      head_data  <= word_data;
+      head_bytes <= word_bytes;
+      head_last  <= word_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail_data  <= word_data;
+      tail_bytes <= word_bytes;
+      tail_last  <= word_last;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Beat assembly
+  // ----------------------------------------------------------------------
+
+  logic [1:0]  lane;
+  logic        complete;
+  logic [15:0] head_keep;
+
+  assign complete  = head_last | (lane == 2'd3);
+  assign head_keep = byte_keep(head_bytes, head_last);
+
+  // Lane 0 of a new beat clears the other lanes, so a short last beat carries
+  // zero data and keep beyond its last word.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (pop && lane == 2'(k)) begin
+        mac_data[128*k +: 128] <= head_data;
+      end else if (pop && lane == 2'd0) begin
+        mac_data[128*k +: 128] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_keep <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (pop && lane == 2'(k)) begin
+          mac_keep[16*k +: 16] <= head_keep;
+        end else if (pop && lane == 2'd0) begin
+          mac_keep[16*k +: 16] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane      <= '0;
+      mac_valid <= 1'b0;
+      mac_last  <= 1'b0;
+    end else begin
+      if (pop) begin
+        lane <= complete ? 2'd0 : lane + 2'd1;
+      end
+      if (pop && complete) begin
+        mac_valid <= 1'b1;
+        mac_last  <= head_last;
+      end else if (mac_ready) begin
+        mac_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Slice ready
+  // ----------------------------------------------------------------------
+
+  logic [INPUTS-1:0] held_next;
+  logic              active_next;
+  logic [INPUTS-1:0] current_next;
+  logic              tail_valid_next;
+  logic              mac_valid_next;
+  logic              room_next;
+  logic [INPUTS-1:0] select_next;
+
+  // Ready looks one edge ahead. A capture register counts as full whenever its
+  // ready was high, and the next selection is predicted from that count; a wrong
+  // prediction only ever names a slice whose register is in fact empty.
+  assign held_next       = (held & ~take) | ready;
+  assign active_next     = push ? ~word_last : active;
+  assign current_next    = push ? select : current;
+  assign tail_valid_next = tail_load | (tail_valid & ~head_load);
+  assign mac_valid_next  = (pop & complete) | (mac_valid & ~mac_ready);
+  assign room_next       = ~tail_valid_next | ~mac_valid_next;
+  assign select_next     = active_next ? current_next : round_robin(held_next, current_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= ~held_next | (select_next & {INPUTS{room_next}});
+    end
+  end
+
+endmodule
