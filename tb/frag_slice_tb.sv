@@ -808,6 +808,82 @@ module frag_slice_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // Bench state at start
+  // --------------------------------------------------------------------
+
+  // Every variable is set here, because gate-level runs fill the bench's
+  // uninitialised variables with random values or ones.
+  task automatic clear_state();
+    wait_idle = 1'b0;
+    stall_mode = 1'b0;
+    reset_mode = 1'b0;
+    enable_mode = 1'b0;
+    spurious_grants = 1'b0;
+    cycle = 0;
+    error_count = 0;
+    for (int p = 0; p < PACKETS_MAX; p++) begin
+      started[p] = 1'b0;
+      input_done[p] = 1'b0;
+      lost[p] = 1'b0;
+      matched[p] = 1'b0;
+      granted[p] = 1'b0;
+      output_done[p] = 1'b0;
+      drop_seen[p] = 1'b0;
+      first_in[p] = 0;
+      last_in[p] = 0;
+      length_in[p] = -1;
+      grant_cycle[p] = 0;
+      first_out[p] = 0;
+      last_out[p] = 0;
+    end
+    send_packet = 0;
+    send_word = 0;
+    started_count = 0;
+    last_in_transfer = 0;
+    between_packets = 1'b1;
+    expect_packet = 0;
+    expect_word = 0;
+    offer_pending = 1'b0;
+    offer_data = '0;
+    offer_bytes = '0;
+    offer_last = 1'b0;
+    held_valid = 1'b0;
+    held_data = '0;
+    held_bytes = '0;
+    held_last = 1'b0;
+    drop_pointer = 0;
+    packet_pulses_due.delete();
+    fragment_pulses_due.delete();
+    request_pointer = 0;
+    request_active = 1'b0;
+    request_packet = 0;
+    request_dest = '0;
+    grant_due = 0;
+    last_grant = -10;
+    last_grant_driven = -10;
+    identifiers_held = 0;
+    grant_is_real = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      stall_history[i] = 1'b0;
+      enable_history[i] = 1'b1;
+    end
+    reset_previous = 1'b1;
+    resets_done = 0;
+    stall_end = 0;
+    enable_low_until = 0;
+    enable_check_packet = -1;
+    quiet_cycles = 0;
+    worst_first_word = 0;
+    frames_seen = 0;
+    drops_seen = 0;
+    grants_given = 0;
+    stray_grants = 0;
+    stall_cycles = 0;
+    enable_windows = 0;
+    stall_check_armed = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------
   // Settings by run
   // --------------------------------------------------------------------
 
@@ -860,13 +936,6 @@ module frag_slice_tb;
       $display("BENCH FAIL no cases read from %s", base);
       $fatal(1, "no cases");
     end
-    for (int p = 0; p < packet_count; p++) begin
-      length_in[p] = -1;
-      first_in[p] = 0;
-      last_in[p] = 0;
-      first_out[p] = 0;
-      last_out[p] = 0;
-    end
   endtask
 
   // --------------------------------------------------------------------
@@ -888,6 +957,7 @@ module frag_slice_tb;
     bit holding;
     int finish_cycle;
 
+    clear_state();
     configure();
     load_cases();
 
@@ -904,19 +974,9 @@ module frag_slice_tb;
     stall = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    reset_previous = 1'b1;
-    last_grant = -10;
-    last_grant_driven = -10;
     next_reset = between(1500, 2500);
     reset_end = next_reset + 8;
-    enable_low_until = 0;
-    enable_check_packet = -1;
-    between_packets = 1'b1;
     finish_cycle = -1;
-    for (int i = 0; i < 4; i++) begin
-      stall_history[i] = 1'b0;
-      enable_history[i] = 1'b1;
-    end
 
     // Outputs are sampled at the falling edge and inputs change a quarter
     // period after the rising edge, so no input moves at the slice's own
