@@ -1,0 +1,1877 @@
+// ----------------------------------------------------------------------
+// frag_top_tb.sv
+// Self-checking testbench of the subsystem top
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module frag_top_tb;
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+
+  localparam int SLICES      = 8;
+  localparam int WEST_SLICES = (SLICES + 1) / 2;
+  localparam int SCAN_CHAINS = 12 * SLICES + 12;
+  localparam int MAX_WORDS   = 16384;
+  localparam int MAX_PACKETS = 256;
+  localparam int MAX_FRAMES  = 512;
+  localparam int DESTS       = 32;
+  localparam int NEVER       = 32'h7fff_ffff;
+  localparam int MAX_ERRORS  = 10;
+
+  localparam logic [31:0] VERSION_VALUE = 32'h4652_0100;
+  localparam logic [31:0] CONFIG_RESET  = 32'h0000_81ff;
+  localparam logic [31:0] CONFIG_MASK   = 32'h0000_f1ff;
+
+  // ----------------------------------------------------------------------
+  // Ports of the design
+  // ----------------------------------------------------------------------
+
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic                      axi_rst_n = 1'b0;
+  logic [SLICES-1:0]         enc_valid = '0;
+  logic [SLICES-1:0]         enc_ready;
+  logic [128*SLICES-1:0]     enc_data = '0;
+  logic [64*SLICES-1:0]      enc_desc = '0;
+  logic [4*SLICES-1:0]       enc_bytes = '0;
+  logic [SLICES-1:0]         enc_last = '0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+  logic                      scan_en = 1'b0;
+  logic [1:0]                mac_valid;
+  logic [1:0]                mac_ready = 2'b11;
+  logic [1023:0]             mac_data;
+  logic [127:0]              mac_keep;
+  logic [1:0]                mac_last;
+  logic                      axi_phase;
+  logic                      s_axi_awvalid = 1'b0;
+  logic                      s_axi_awready;
+  logic [11:0]               s_axi_awaddr = '0;
+  logic                      s_axi_wvalid = 1'b0;
+  logic                      s_axi_wready;
+  logic [31:0]               s_axi_wdata = '0;
+  logic [3:0]                s_axi_wstrb = '0;
+  logic                      s_axi_bvalid;
+  logic                      s_axi_bready = 1'b0;
+  logic [1:0]                s_axi_bresp;
+  logic                      s_axi_arvalid = 1'b0;
+  logic                      s_axi_arready;
+  logic [11:0]               s_axi_araddr = '0;
+  logic                      s_axi_rvalid;
+  logic                      s_axi_rready = 1'b0;
+  logic [31:0]               s_axi_rdata;
+  logic [1:0]                s_axi_rresp;
+
+  frag_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enc_valid     (enc_valid),
+    .enc_ready     (enc_ready),
+    .enc_data      (enc_data),
+    .enc_desc      (enc_desc),
+    .enc_bytes     (enc_bytes),
+    .enc_last      (enc_last),
+    .scan_in       (scan_in),
+    .mac_valid     (mac_valid),
+    .mac_ready     (mac_ready),
+    .mac_data      (mac_data),
+    .mac_keep      (mac_keep),
+    .mac_last      (mac_last),
+    .scan_out      (scan_out),
+    .axi_rst_n     (axi_rst_n),
+    .axi_phase     (axi_phase),
+    .scan_en       (scan_en),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run control
+  // ----------------------------------------------------------------------
+
+  string test_name = "workload";
+  string set_name  = "workload";
+  real   period_ns = 0.941;
+  int    seed      = 1;
+  int    errors    = 0;
+  int    cycle     = 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("MISMATCH cycle %0d: %s", cycle, message);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d mismatches, run stopped", errors);
+      $error("frag_top_tb: mismatches");
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+      $error("frag_top_tb: mismatches");
+    end
+    $finish;
+  endfunction
+
+  // Clock from the period plusarg
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BENCH FAIL: no +period_ns");
+      $error("frag_top_tb: no period");
+      $finish;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    int limit_cycles;
+    limit_cycles = 60000;
+    void'($value$plusargs("watchdog=%d", limit_cycles));
+    wait (cycle >= limit_cycles);
+    $display("BENCH FAIL: watchdog after %0d cycles", limit_cycles);
+    $error("frag_top_tb: watchdog");
+    $finish;
+  end
+
+  // ----------------------------------------------------------------------
+  // Packet set tables from the generator
+  // ----------------------------------------------------------------------
+
+  logic [127:0] in_words  [MAX_WORDS];
+  logic [255:0] pkt_rec   [MAX_PACKETS];
+  logic [63:0]  frm_rec   [MAX_FRAMES];
+  logic [127:0] exp_words [MAX_WORDS];
+  int           packet_count;
+  int           slice_packets [SLICES][$];
+
+  function automatic int  pkt_first_word (int p); return int'(pkt_rec[p][31:0]);    endfunction
+  function automatic int  pkt_words      (int p); return int'(pkt_rec[p][47:32]);   endfunction
+  function automatic int  pkt_last_bytes (int p); return int'(pkt_rec[p][51:48]);   endfunction
+  function automatic int  pkt_slice      (int p); return int'(pkt_rec[p][55:52]);   endfunction
+  function automatic bit  pkt_cut        (int p); return pkt_rec[p][56];            endfunction
+  function automatic bit  pkt_ipv6       (int p); return pkt_rec[p][57];            endfunction
+  function automatic bit  pkt_dropped    (int p); return pkt_rec[p][58];            endfunction
+  function automatic int  pkt_cause      (int p); return int'(pkt_rec[p][60:59]);   endfunction
+  function automatic logic [63:0] pkt_desc (int p); return pkt_rec[p][127:64];      endfunction
+  function automatic int  pkt_first_frame(int p); return int'(pkt_rec[p][159:128]); endfunction
+  function automatic int  pkt_frames     (int p); return int'(pkt_rec[p][175:160]); endfunction
+  function automatic int  pkt_offset     (int p); return int'(pkt_rec[p][183:176]); endfunction
+  function automatic int  pkt_hlen       (int p); return int'(pkt_rec[p][191:184]); endfunction
+  function automatic int  pkt_dest       (int p); return int'(pkt_rec[p][95:91]);   endfunction
+
+  function automatic int  frm_first_word (int f); return int'(frm_rec[f][31:0]);    endfunction
+  function automatic int  frm_words      (int f); return int'(frm_rec[f][47:32]);   endfunction
+  function automatic int  frm_length     (int f);
+    int valid;
+    valid = int'(frm_rec[f][51:48]);
+    return 16 * (frm_words(f) - 1) + ((valid == 0) ? 16 : valid);
+  endfunction
+
+  task automatic load_set(string name);
+    string prefix;
+    prefix = {"tests/cases/top/", name, "_"};
+    for (int index = 0; index < MAX_PACKETS; index++) begin
+      pkt_rec[index] = '0;
+    end
+    $readmemh({prefix, "words.hex"}, in_words);
+    $readmemh({prefix, "packets.hex"}, pkt_rec);
+    $readmemh({prefix, "frames.hex"}, frm_rec);
+    $readmemh({prefix, "expect.hex"}, exp_words);
+    packet_count = 0;
+    while (packet_count < MAX_PACKETS && pkt_words(packet_count) != 0) begin
+      slice_packets[pkt_slice(packet_count)].push_back(packet_count);
+      packet_count++;
+    end
+    if (packet_count == 0) begin
+      fail({"packet set ", name, " is empty or missing"});
+      finish_run();
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Reset timeline
+  // ----------------------------------------------------------------------
+
+  // A reset input changed just after edge n acts from edge n + 3 on, and
+  // stops acting at edge n + 3 after it rises (two synchronizer flops).
+  int  core_start     = 3;
+  int  core_end       = NEVER;
+  int  axi_start      = 3;
+  int  axi_end        = NEVER;
+  int  first_start    = 3;
+  int  core_resets    = 0;
+
+  function automatic bit core_acting(int edge_number);
+    return edge_number >= core_start && edge_number < core_end;
+  endfunction
+
+  function automatic bit axi_acting(int edge_number);
+    return edge_number >= axi_start && edge_number < axi_end;
+  endfunction
+
+  function automatic bit slave_resetting(int edge_number);
+    return core_acting(edge_number) || axi_acting(edge_number);
+  endfunction
+
+  // Outputs that a reset holds low are judged one edge after it starts to
+  // act (two for the AXI reset alone, whose registers take it at an AXI
+  // edge) through the last edge at which it acts.
+  function automatic bit core_quiet(int edge_number);
+    return edge_number >= core_start + 1 && edge_number < core_end;
+  endfunction
+
+  function automatic bit axi_quiet(int edge_number);
+    return core_quiet(edge_number) || (edge_number >= axi_start + 2 && edge_number < axi_end);
+  endfunction
+
+  // Inputs driven from the run tasks change a fifth of a period after an
+  // edge, so that no process at the edge sees them early.
+  task automatic settle();
+    #(period_ns / 5.0);
+  endtask
+
+  // Changes reset inputs just after the next edge
+  task automatic apply_resets(input bit change_core, input bit core_level,
+                              input bit change_axi, input bit axi_level);
+    @(posedge clk);
+    if (change_core) begin
+      if (!core_level) begin
+        core_start = cycle + 3;
+        core_end   = NEVER;
+      end else begin
+        core_end = cycle + 3;
+      end
+    end
+    if (change_axi) begin
+      if (!axi_level) begin
+        axi_start = cycle + 3;
+        axi_end   = NEVER;
+      end else begin
+        axi_end = cycle + 3;
+      end
+    end
+    settle();
+    if (change_core) rst_n = core_level;
+    if (change_axi) axi_rst_n = axi_level;
+  endtask
+
+  // Sensor readings change between edges, so the model takes them at the next one
+  task automatic sensor_alert(input logic level);
+    settle();
+    droop_temp_sensor_pkg::alert_level = level;
+  endtask
+
+  task automatic sensor_codes(input logic [5:0] droop, input logic [9:0] temperature, input int period);
+    settle();
+    droop_temp_sensor_pkg::droop_code  = droop;
+    droop_temp_sensor_pkg::temp_code   = temperature;
+    droop_temp_sensor_pkg::temp_period = period;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_edge(int edge_number);
+    while (cycle < edge_number) @(posedge clk);
+  endtask
+
+  // Both resets from time 0, the power-on case
+  task automatic power_on(int length);
+    rst_n      = 1'b0;
+    axi_rst_n  = 1'b0;
+    core_start = 3;
+    axi_start  = 3;
+    wait_edge(length - 1);
+    apply_resets(1'b1, 1'b1, 1'b1, 1'b1);
+    wait_edge(core_end);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Bench state shared by the stream drivers and monitors
+  // ----------------------------------------------------------------------
+
+  int          send_queue   [SLICES][$];
+  bit          lane_busy    [SLICES];
+  bit          lane_present [SLICES];
+  int          lane_done    [SLICES];
+  int          lane_packet  [SLICES];
+  int          lane_word    [SLICES];
+  int          lane_idle_pct = 0;
+  int          lane_accepted [SLICES];
+
+  int          exp_packet   [SLICES][$];
+  int          exp_frame    [SLICES][$];
+  int          exp_index    [SLICES][$];
+  int          exp_ready    [SLICES][$];
+  int          slice_done_edge [SLICES];
+  int          slice_packet_id [SLICES];
+
+  int          count_packets   [SLICES];
+  int          count_fragments [SLICES];
+  int          count_drops     [SLICES];
+  logic [2:0]  count_causes    [SLICES];
+
+  int unsigned id_value_q [DESTS][$];
+  bit          id_v6_q    [DESTS][$];
+  int          id_slice_q [DESTS][$];
+  int unsigned id_last    [SLICES];
+  bit          id_last_valid [SLICES];
+  bit          id_order_check = 1'b1;
+
+  int          mac_ready_pct = 100;
+  bit          mac_hold_low  [2];
+  bit          rr_check      = 1'b1;
+  bit          rate_check    = 1'b0;
+  bit          in_frame      [2];
+  int          frame_slice   [2];
+  int          frame_beat    [2];
+  int          frame_number  [2];
+  logic [7:0]  frame_header  [2][128];
+  int          last_sender   [2];
+  int          free_edge     [2];
+  int          beat_offer_edge [2];
+  int          last_beat_edge  [2];
+  bit          pending       [2];
+  logic [511:0] pending_data [2];
+  logic [63:0] pending_keep  [2];
+  logic        pending_last  [2];
+  longint      port_bytes    [2];
+  int          port_first    [2];
+  int          port_last     [2];
+  int          port_frames   [2];
+
+  int          cfg_disabled_from [SLICES];
+  int          cfg_disabled_to   [SLICES];
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      lane_busy[s]        = 1'b0;
+      lane_present[s]     = 1'b0;
+      lane_done[s]        = 0;
+      lane_packet[s]      = 0;
+      lane_word[s]        = 0;
+      lane_accepted[s]    = 0;
+      slice_done_edge[s]  = 0;
+      slice_packet_id[s]  = 0;
+      count_packets[s]    = 0;
+      count_fragments[s]  = 0;
+      count_drops[s]      = 0;
+      count_causes[s]     = '0;
+      id_last[s]          = 0;
+      id_last_valid[s]    = 1'b0;
+      cfg_disabled_from[s] = NEVER;
+      cfg_disabled_to[s]   = NEVER;
+    end
+    for (int p = 0; p < 2; p++) begin
+      mac_hold_low[p]    = 1'b0;
+      in_frame[p]        = 1'b0;
+      frame_slice[p]     = 0;
+      frame_beat[p]      = 0;
+      frame_number[p]    = 0;
+      last_sender[p]     = -1;
+      free_edge[p]       = 0;
+      beat_offer_edge[p] = 0;
+      last_beat_edge[p]  = 0;
+      pending[p]         = 1'b0;
+      pending_data[p]    = '0;
+      pending_keep[p]    = '0;
+      pending_last[p]    = 1'b0;
+      port_bytes[p]      = 0;
+      port_first[p]      = 0;
+      port_last[p]       = 0;
+      port_frames[p]     = 0;
+      for (int b = 0; b < 128; b++) begin
+        frame_header[p][b] = '0;
+      end
+    end
+  end
+
+  function automatic int port_of(int s);
+    return (s < WEST_SLICES) ? 0 : 1;
+  endfunction
+
+  function automatic bit slice_in_port(int s, int p);
+    return s >= 0 && s < SLICES && port_of(s) == p;
+  endfunction
+
+  // Everything in the slices, merges and allocator is lost at a core reset
+  function automatic void core_reset_flush();
+    for (int s = 0; s < SLICES; s++) begin
+      lane_busy[s] = 1'b0;
+      exp_packet[s].delete();
+      exp_frame[s].delete();
+      exp_index[s].delete();
+      exp_ready[s].delete();
+      count_packets[s]   = 0;
+      count_fragments[s] = 0;
+      count_drops[s]     = 0;
+      count_causes[s]    = '0;
+      id_last_valid[s]   = 1'b0;
+      cfg_disabled_from[s] = NEVER;
+      cfg_disabled_to[s]   = NEVER;
+    end
+    for (int d = 0; d < DESTS; d++) begin
+      id_value_q[d].delete();
+      id_v6_q[d].delete();
+      id_slice_q[d].delete();
+    end
+    for (int p = 0; p < 2; p++) begin
+      in_frame[p]    = 1'b0;
+      pending[p]     = 1'b0;
+      last_sender[p] = -1;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Encapsulation stream drivers
+  // ----------------------------------------------------------------------
+
+  function automatic void lane_drive(int s);
+    int p;
+    int word;
+    p    = lane_packet[s];
+    word = lane_word[s];
+    enc_valid[s] <= 1'b1;
+    enc_data[128*s +: 128] <= in_words[pkt_first_word(p) + word];
+    enc_last[s] <= (word == pkt_words(p) - 1);
+    // Descriptor and byte count are don't-care where the specification ignores them
+    enc_desc[64*s +: 64] <= (word == 0) ? pkt_desc(p) : {$urandom, $urandom};
+    enc_bytes[4*s +: 4] <= (word == pkt_words(p) - 1) ? 4'(pkt_last_bytes(p)) : 4'($urandom);
+  endfunction
+
+  function automatic void packet_accepted(int s, int p, int edge_number);
+    int first;
+    count_packets[s]++;
+    if (pkt_dropped(p)) begin
+      count_drops[s]++;
+      count_causes[s][pkt_cause(p)] = 1'b1;
+      return;
+    end
+    first = pkt_first_frame(p);
+    for (int k = 0; k < pkt_frames(p); k++) begin
+      exp_packet[s].push_back(p);
+      exp_frame[s].push_back(first + k);
+      exp_index[s].push_back(k);
+      exp_ready[s].push_back(edge_number);
+    end
+  endfunction
+
+  function automatic void lane_step(int s, int edge_number);
+    bit transfer;
+    bit started;
+    transfer = enc_valid[s] && enc_ready[s] === 1'b1;
+    started  = lane_busy[s] && lane_word[s] != 0;
+
+    // Held low by the core reset, and by a disabled slice between packets
+    if (core_quiet(edge_number) && enc_ready[s] !== 1'b0) begin
+      fail($sformatf("enc_ready[%0d] high during core reset", s));
+    end
+    if (edge_number > cfg_disabled_from[s] && edge_number < cfg_disabled_to[s]
+        && !started && enc_ready[s] !== 1'b0) begin
+      fail($sformatf("enc_ready[%0d] high between packets with the slice disabled", s));
+    end
+
+    if (core_acting(edge_number)) begin
+      lane_busy[s]    = 1'b0;
+      lane_present[s] = 1'b0;
+      lane_word[s]    = 0;
+      enc_valid[s] <= 1'b0;
+      return;
+    end
+
+    if (transfer) begin
+      lane_accepted[s]++;
+      lane_present[s] = 1'b0;
+      if (lane_word[s] == pkt_words(lane_packet[s]) - 1) begin
+        packet_accepted(s, lane_packet[s], edge_number);
+        lane_busy[s] = 1'b0;
+        lane_word[s] = 0;
+        lane_done[s]++;
+      end else begin
+        lane_word[s]++;
+      end
+    end
+
+    if (!lane_busy[s] && send_queue[s].size() != 0 && $urandom_range(99) >= lane_idle_pct) begin
+      lane_packet[s] = send_queue[s].pop_front();
+      lane_word[s]   = 0;
+      lane_busy[s]   = 1'b1;
+    end
+    if (lane_busy[s] && !lane_present[s] && $urandom_range(99) >= lane_idle_pct) begin
+      lane_present[s] = 1'b1;
+      lane_drive(s);
+    end else if (!lane_present[s]) begin
+      enc_valid[s] <= 1'b0;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // MAC stream monitors
+  // ----------------------------------------------------------------------
+
+  function automatic bit eligible(int s, int free_at);
+    int p;
+    int ready_at;
+    if (exp_packet[s].size() == 0) begin
+      return 1'b0;
+    end
+    p = exp_packet[s][0];
+    ready_at = exp_ready[s][0];
+    if (slice_done_edge[s] > ready_at) begin
+      ready_at = slice_done_edge[s];
+    end
+    // A first fragment may still wait for its identifier
+    ready_at += (pkt_cut(p) && exp_index[s][0] == 0) ? 48 : 16;
+    return ready_at + 8 <= free_at;
+  endfunction
+
+  function automatic bit masked_byte(int p, int position);
+    int offset;
+    offset = pkt_offset(p);
+    if (!pkt_cut(p)) begin
+      return 1'b0;
+    end
+    if (pkt_ipv6(p)) begin
+      return position >= offset + 44 && position <= offset + 47;
+    end
+    return position == offset + 4 || position == offset + 5
+        || position == offset + 10 || position == offset + 11;
+  endfunction
+
+  function automatic void frame_start(int port, logic [511:0] data, int edge_number);
+    int s;
+    s = int'(data[8*10 +: 8]);
+    if (!slice_in_port(s, port)) begin
+      fail($sformatf("MAC port %0d frame names slice %0d, which is not one of its slices", port, s));
+      s = -1;
+    end else if (exp_packet[s].size() == 0) begin
+      fail($sformatf("MAC port %0d frame from slice %0d, which has no frame due", port, s));
+      s = -1;
+    end
+    if (s >= 0 && rr_check && last_sender[port] >= 0) begin
+      for (int step = 1; step < SLICES; step++) begin
+        int candidate;
+        candidate = (last_sender[port] + step) % SLICES;
+        if (candidate == s) begin
+          break;
+        end
+        if (slice_in_port(candidate, port) && eligible(candidate, free_edge[port])) begin
+          fail($sformatf("MAC port %0d took slice %0d after slice %0d, skipping ready slice %0d",
+                         port, s, last_sender[port], candidate));
+          break;
+        end
+      end
+    end
+    in_frame[port]    = 1'b1;
+    frame_slice[port] = s;
+    frame_beat[port]  = 0;
+    if (port_frames[port] == 0) begin
+      port_first[port] = edge_number;
+    end
+  endfunction
+
+  function automatic int unsigned header_sum(int port, int offset, int length);
+    int unsigned total;
+    total = 0;
+    for (int b = offset; b < offset + length; b += 2) begin
+      total += {frame_header[port][b], frame_header[port][b + 1]};
+    end
+    while (total > 32'hffff) begin
+      total = (total & 32'hffff) + (total >> 16);
+    end
+    return total;
+  endfunction
+
+  function automatic void frame_end(int port, int edge_number);
+    int s;
+    int p;
+    int f;
+    int k;
+    int offset;
+    int dest;
+    int unsigned id;
+    s      = frame_slice[port];
+    p      = exp_packet[s][0];
+    f      = exp_frame[s][0];
+    k      = exp_index[s][0];
+    offset = pkt_offset(p);
+    dest   = pkt_dest(p);
+
+    if (pkt_cut(p)) begin
+      if (pkt_ipv6(p)) begin
+        id = {frame_header[port][offset + 44], frame_header[port][offset + 45],
+              frame_header[port][offset + 46], frame_header[port][offset + 47]};
+      end else begin
+        id = {16'h0, frame_header[port][offset + 4], frame_header[port][offset + 5]};
+        if (header_sum(port, offset, pkt_hlen(p)) != 32'hffff) begin
+          fail($sformatf("slice %0d packet %0d fragment %0d: IPv4 header checksum wrong", s, p, k));
+        end
+      end
+      if (k == 0) begin
+        slice_packet_id[s] = int'(id);
+        if (id_order_check && id_last_valid[s]) begin
+          int unsigned step;
+          step = pkt_ipv6(p) ? id - id_last[s] : ((id - id_last[s]) & 32'hffff);
+          if (step == 0 || step > 32'h7fff) begin
+            fail($sformatf("slice %0d identifier %0h does not follow %0h", s, id, id_last[s]));
+          end
+        end
+        id_last[s]       = id;
+        id_last_valid[s] = 1'b1;
+        id_value_q[dest].push_back(id);
+        id_v6_q[dest].push_back(pkt_ipv6(p));
+        id_slice_q[dest].push_back(s);
+      end else if (int'(id) != slice_packet_id[s]) begin
+        fail($sformatf("slice %0d packet %0d fragment %0d identifier %0h, fragment 0 had %0h",
+                       s, p, k, id, slice_packet_id[s]));
+      end
+    end
+
+    count_fragments[s]++;
+    port_bytes[port] += frm_length(f);
+    port_frames[port]++;
+    port_last[port] = edge_number;
+    slice_done_edge[s] = edge_number;
+    last_sender[port]  = s;
+    free_edge[port]    = beat_offer_edge[port];
+    exp_packet[s].pop_front();
+    exp_frame[s].pop_front();
+    exp_index[s].pop_front();
+    exp_ready[s].pop_front();
+    in_frame[port] = 1'b0;
+  endfunction
+
+  function automatic void beat_check(int port, logic [511:0] data, logic [63:0] keep, logic last,
+                                     int edge_number);
+    int s;
+    int p;
+    int f;
+    int length;
+    int beat;
+    int mismatched;
+    logic [63:0] keep_expected;
+    if (!in_frame[port]) begin
+      frame_start(port, data, edge_number);
+      if (frame_slice[port] < 0) begin
+        in_frame[port] = 1'b0;
+        return;
+      end
+    end else if (rate_check && edge_number - last_beat_edge[port] > 4) begin
+      fail($sformatf("MAC port %0d: %0d cycles between beats of one frame",
+                     port, edge_number - last_beat_edge[port]));
+    end
+    last_beat_edge[port] = edge_number;
+
+    s      = frame_slice[port];
+    p      = exp_packet[s][0];
+    f      = exp_frame[s][0];
+    length = frm_length(f);
+    beat   = frame_beat[port];
+    mismatched = -1;
+    keep_expected = '0;
+    for (int b = 0; b < 64; b++) begin
+      int position;
+      logic [7:0] expected;
+      position = 64 * beat + b;
+      expected = 8'h00;
+      if (position < length) begin
+        keep_expected[b] = 1'b1;
+        expected = exp_words[frm_first_word(f) + position / 16][8 * (position % 16) +: 8];
+      end
+      if (position < 128) begin
+        frame_header[port][position] = data[8*b +: 8];
+      end
+      if (!(position < length && masked_byte(p, position))
+          && data[8*b +: 8] !== expected && mismatched < 0) begin
+        mismatched = b;
+      end
+    end
+    if (mismatched >= 0) begin
+      fail($sformatf("MAC port %0d slice %0d packet %0d frame %0d beat %0d: byte %0d is %02h",
+                     port, s, p, f, beat, 64 * beat + mismatched, data[8*mismatched +: 8]));
+    end
+    if (keep !== keep_expected) begin
+      fail($sformatf("MAC port %0d frame %0d beat %0d: mac_keep %016h, expected %016h",
+                     port, f, beat, keep, keep_expected));
+    end
+    if (last !== (64 * (beat + 1) >= length)) begin
+      fail($sformatf("MAC port %0d frame %0d beat %0d: mac_last %b", port, f, beat, last));
+    end
+    frame_beat[port]++;
+    if (64 * (beat + 1) >= length) begin
+      frame_end(port, edge_number);
+    end
+  endfunction
+
+  function automatic void port_step(int port, int edge_number);
+    logic        valid;
+    logic [511:0] data;
+    logic [63:0] keep;
+    logic        last;
+    valid = mac_valid[port];
+    data  = mac_data[512*port +: 512];
+    keep  = mac_keep[64*port +: 64];
+    last  = mac_last[port];
+
+    if (core_quiet(edge_number) && valid !== 1'b0) begin
+      fail($sformatf("mac_valid[%0d] high during core reset", port));
+    end
+    if (core_acting(edge_number) || edge_number < first_start) begin
+      in_frame[port] = 1'b0;
+      pending[port]  = 1'b0;
+      last_sender[port] = -1;
+      return;
+    end
+
+    // Valid holds, with the beat unchanged, until the transfer
+    if (pending[port]) begin
+      if (valid !== 1'b1) begin
+        fail($sformatf("mac_valid[%0d] fell without a transfer", port));
+      end else if (data !== pending_data[port] || keep !== pending_keep[port]
+                   || last !== pending_last[port]) begin
+        fail($sformatf("MAC port %0d beat changed while waiting for mac_ready", port));
+      end
+    end else if (valid === 1'b1) begin
+      beat_offer_edge[port] = edge_number;
+    end
+
+    if (valid === 1'b1 && mac_ready[port]) begin
+      beat_check(port, data, keep, last, edge_number);
+      pending[port] = 1'b0;
+    end else begin
+      pending[port]      = (valid === 1'b1);
+      pending_data[port] = data;
+      pending_keep[port] = keep;
+      pending_last[port] = last;
+    end
+
+    if (mac_hold_low[port]) begin
+      mac_ready[port] <= 1'b0;
+    end else begin
+      mac_ready[port] <= ($urandom_range(99) < mac_ready_pct);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // axi_phase and AXI4-Lite protocol checks
+  // ----------------------------------------------------------------------
+
+  logic        phase_last = 1'b0;
+  bit          phase_known = 1'b0;
+  logic [38:0] axi_out_last = '0;
+  int          writes_address = 0;
+  int          writes_data = 0;
+  int          writes_done = 0;
+  int          reads_address = 0;
+  int          reads_done = 0;
+  bit          b_waiting = 1'b0;
+  bit          r_waiting = 1'b0;
+  logic [1:0]  b_resp_last = '0;
+  logic [31:0] r_data_last = '0;
+  int          phase_errors = 0;
+
+  function automatic logic [38:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+            s_axi_rvalid, s_axi_rdata};
+  endfunction
+
+  function automatic void phase_step(int edge_number);
+    logic expected;
+    if (edge_number < first_start) begin
+      return;
+    end
+    if (core_acting(edge_number)) begin
+      expected = 1'b1;
+    end else if (edge_number == core_end) begin
+      expected = 1'b0;
+    end else begin
+      expected = !phase_last;
+    end
+    if (axi_phase !== expected && phase_errors < 3) begin
+      phase_errors++;
+      fail($sformatf("axi_phase %b, expected %b (core reset acts %0d to %0d)",
+                     axi_phase, expected, core_start, core_end - 1));
+    end
+
+    // AXI outputs change only at AXI edges
+    if (edge_number > first_start && phase_last !== 1'b1 && axi_outputs() !== axi_out_last) begin
+      fail("an AXI output changed at a core edge that is not an AXI edge");
+    end
+    phase_last   = axi_phase;
+    axi_out_last = axi_outputs();
+  endfunction
+
+  function automatic void axi_check(int edge_number);
+    if (edge_number < first_start) begin
+      return;
+    end
+    if (axi_quiet(edge_number)
+        && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
+      fail($sformatf("AXI ready or response valid high during a reset (aw %b w %b ar %b b %b r %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    if (slave_resetting(edge_number)) begin
+      writes_address = 0;
+      writes_data    = 0;
+      writes_done    = 0;
+      reads_address  = 0;
+      reads_done     = 0;
+      b_waiting      = 1'b0;
+      r_waiting      = 1'b0;
+      return;
+    end
+    if (axi_phase !== 1'b1) begin
+      return;
+    end
+
+    if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_resp_last)) begin
+      fail("s_axi_bvalid fell or bresp changed before bready");
+    end
+    if (r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== r_data_last)) begin
+      fail("s_axi_rvalid fell or rdata changed before rready");
+    end
+    if (s_axi_bvalid === 1'b1) begin
+      if (writes_address <= writes_done || writes_data <= writes_done) begin
+        fail("s_axi_bvalid without a write taken");
+      end
+      if (s_axi_bresp !== 2'b00) begin
+        fail($sformatf("bresp %0d, expected OKAY", s_axi_bresp));
+      end
+    end
+    if (s_axi_rvalid === 1'b1) begin
+      if (reads_address <= reads_done) begin
+        fail("s_axi_rvalid without a read taken");
+      end
+      if (s_axi_rresp !== 2'b00) begin
+        fail($sformatf("rresp %0d, expected OKAY", s_axi_rresp));
+      end
+    end
+
+    b_waiting   = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    r_waiting   = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    b_resp_last = s_axi_bresp;
+    r_data_last = s_axi_rdata;
+    if (s_axi_awvalid && s_axi_awready === 1'b1) writes_address++;
+    if (s_axi_wvalid && s_axi_wready === 1'b1) writes_data++;
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) writes_done++;
+    if (s_axi_arvalid && s_axi_arready === 1'b1) reads_address++;
+    if (s_axi_rvalid === 1'b1 && s_axi_rready) reads_done++;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Cycle step
+  // ----------------------------------------------------------------------
+
+  always @(posedge clk) begin : cycle_step
+    int edge_number;
+    edge_number = cycle;
+    if (edge_number == core_start) begin
+      core_reset_flush();
+      core_resets++;
+    end
+    phase_step(edge_number);
+    axi_check(edge_number);
+    for (int s = 0; s < SLICES; s++) begin
+      lane_step(s, edge_number);
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_step(p, edge_number);
+    end
+    cycle <= cycle + 1;
+  end
+
+  // ----------------------------------------------------------------------
+  // AXI4-Lite master
+  // ----------------------------------------------------------------------
+
+  int axi_aw_edge;
+  int axi_w_edge;
+  int axi_ar_edge;
+
+  task automatic axi_edge();
+    do begin
+      @(posedge clk);
+    end while (axi_phase !== 1'b1);
+  endtask
+
+  task automatic axi_drop();
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  // One write and one read, either may be left out; the waits count AXI
+  // cycles before each valid or ready is raised. With now set, the first
+  // valid is driven in the current core cycle instead of the next AXI one.
+  task automatic axi_access(input bit do_write, input logic [11:0] write_address,
+                            input logic [31:0] write_data, input logic [3:0] strobe,
+                            input int aw_wait, input int w_wait, input int b_wait,
+                            input bit do_read, input logic [11:0] read_address,
+                            input int ar_wait, input int r_wait, input bit now,
+                            output bit ok, output logic [31:0] read_data);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    int step;
+    int b_step;
+    int r_step;
+    aw_done = !do_write;
+    w_done  = !do_write;
+    b_done  = !do_write;
+    ar_done = !do_read;
+    r_done  = !do_read;
+    step    = 0;
+    b_step  = 0;
+    r_step  = 0;
+    ok      = 1'b0;
+    read_data = '0;
+    axi_aw_edge = 0;
+    axi_w_edge  = 0;
+    axi_ar_edge = 0;
+    if (!now) begin
+      axi_edge();
+    end
+    forever begin
+      if (step > 0 || !now) begin
+        if (slave_resetting(cycle)) begin
+          axi_drop();
+          return;
+        end
+        if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+          aw_done = 1'b1;
+          axi_aw_edge = cycle;
+        end
+        if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+          w_done = 1'b1;
+          axi_w_edge = cycle;
+        end
+        if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+          b_done = 1'b1;
+        end
+        if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+          ar_done = 1'b1;
+          axi_ar_edge = cycle;
+        end
+        if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+          r_done = 1'b1;
+          read_data = s_axi_rdata;
+        end
+      end
+      if (aw_done && w_done && b_done && ar_done && r_done) begin
+        axi_drop();
+        ok = 1'b1;
+        return;
+      end
+      if (step > 400) begin
+        fail($sformatf("AXI access to %03h/%03h not finished", write_address, read_address));
+        axi_drop();
+        return;
+      end
+      settle();
+      s_axi_awvalid = !aw_done && step >= aw_wait;
+      s_axi_awaddr  = write_address;
+      s_axi_wvalid  = !w_done && step >= w_wait;
+      s_axi_wdata   = write_data;
+      s_axi_wstrb   = strobe;
+      s_axi_bready  = aw_done && w_done && !b_done && b_step >= b_wait;
+      s_axi_arvalid = !ar_done && step >= ar_wait;
+      s_axi_araddr  = read_address;
+      s_axi_rready  = ar_done && !r_done && r_step >= r_wait;
+      if (aw_done && w_done) b_step++;
+      if (ar_done) r_step++;
+      step++;
+      axi_edge();
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hf);
+    bit ok;
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, 0, 0, 0, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+    if (!ok) begin
+      fail($sformatf("AXI write to %03h cut off", address));
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    bit ok;
+    axi_access(1'b0, '0, '0, '0, 0, 0, 0, 1'b1, address, 0, 0, 1'b0, ok, data);
+    if (!ok) begin
+      fail($sformatf("AXI read of %03h cut off", address));
+    end
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("read %s at %03h: %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register model
+  // ----------------------------------------------------------------------
+
+  logic [31:0] model_config = CONFIG_RESET;
+  logic [31:0] model_counter [DESTS];
+  logic [31:0] model_status = '0;
+  logic [31:0] model_sensor = '0;
+  int          model_alerts = 0;
+
+  task automatic model_reset();
+    model_config = CONFIG_RESET;
+    model_status = '0;
+    model_sensor = '0;
+    model_alerts = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      model_counter[d] = '0;
+    end
+  endtask
+
+  function automatic logic [31:0] merge_strobe(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    value = old;
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) begin
+        value[8*b +: 8] = data[8*b +: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] model_read(logic [11:0] address);
+    int s;
+    if (address == 12'h000) return VERSION_VALUE;
+    if (address == 12'h004) return model_config;
+    if (address == 12'h008) return model_status;
+    if (address == 12'h00c) return model_sensor;
+    if (address == 12'h010) return model_alerts;
+    if (address >= 12'h100 && address < 12'h100 + 16 * SLICES) begin
+      s = (address - 12'h100) / 16;
+      case (address[3:0])
+        4'h0:    return count_packets[s];
+        4'h4:    return count_fragments[s];
+        4'h8:    return count_drops[s];
+        default: return {29'h0, count_causes[s]};
+      endcase
+    end
+    if (address >= 12'h200 && address < 12'h280) begin
+      return model_counter[(address - 12'h200) / 4];
+    end
+    return '0;
+  endfunction
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] clear;
+    int s;
+    clear = merge_strobe('0, data, strobe);
+    if (address == 12'h004) begin
+      model_config = merge_strobe(model_config, data, strobe) & CONFIG_MASK;
+    end else if (address == 12'h008) begin
+      model_status = model_status & ~(clear & 32'h6);
+    end else if (address >= 12'h100 && address < 12'h100 + 16 * SLICES && address[3:0] == 4'hc) begin
+      s = (address - 12'h100) / 16;
+      count_causes[s] = count_causes[s] & ~clear[2:0];
+    end else if (address >= 12'h200 && address < 12'h280) begin
+      model_counter[(address - 12'h200) / 4] =
+        merge_strobe(model_counter[(address - 12'h200) / 4], data, strobe);
+    end
+  endfunction
+
+  task automatic write_modelled(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hf);
+    axi_write(address, data, strobe);
+    model_write(address, data, strobe);
+  endtask
+
+  task automatic check_modelled(input logic [11:0] address, input string what);
+    check_read(address, model_read(address), what);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Traffic helpers
+  // ----------------------------------------------------------------------
+
+  function automatic bit traffic_idle();
+    for (int s = 0; s < SLICES; s++) begin
+      if (send_queue[s].size() != 0 || lane_busy[s] || exp_packet[s].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (!traffic_idle() && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (!traffic_idle()) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (exp_packet[s].size() != 0 || send_queue[s].size() != 0 || lane_busy[s]) begin
+          fail($sformatf("%s: slice %0d still has %0d frames due, %0d packets to send",
+                         what, s, exp_packet[s].size(), send_queue[s].size()));
+        end
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic queue_all(input int repeats = 1);
+    for (int r = 0; r < repeats; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < slice_packets[s].size(); i++) begin
+          send_queue[s].push_back(slice_packets[s][i]);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_slice_counters(input string what);
+    for (int s = 0; s < SLICES; s++) begin
+      check_modelled(12'h100 + 16 * s, {what, " SLICE_PACKETS"});
+      check_modelled(12'h104 + 16 * s, {what, " SLICE_FRAGMENTS"});
+      check_modelled(12'h108 + 16 * s, {what, " SLICE_DROPS"});
+      check_modelled(12'h10c + 16 * s, {what, " SLICE_CAUSES"});
+    end
+  endtask
+
+  // Identifiers of one destination are the values base, base + 1, ...
+  // of each counter segment, each once; returns how many came from each.
+  task automatic check_segments(input int dest, input int unsigned bases[$], output int counts[$],
+                                input string what);
+    int total;
+    int seen [$];
+    counts.delete();
+    foreach (bases[j]) counts.push_back(0);
+    total = id_value_q[dest].size();
+    for (int i = 0; i < id_value_q[dest].size(); i++) begin
+      int unsigned id;
+      int unsigned width_mask;
+      bit found;
+      id = id_value_q[dest][i];
+      width_mask = id_v6_q[dest][i] ? 32'hffff_ffff : 32'h0000_ffff;
+      found = 1'b0;
+      for (int j = bases.size() - 1; j >= 0 && !found; j--) begin
+        int unsigned distance;
+        distance = (id - bases[j]) & width_mask;
+        if (distance < total) begin
+          found = 1'b1;
+          counts[j]++;
+          seen.push_back(j * 65536 + distance);
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: identifier %0h of destination %0d from no counter segment", what, id, dest));
+      end
+    end
+    seen.sort();
+    for (int i = 1; i < seen.size(); i++) begin
+      if (seen[i] == seen[i - 1]) begin
+        fail($sformatf("%s: identifier %0d of segment %0d given twice", what,
+                       seen[i] % 65536, seen[i] / 65536));
+      end
+    end
+    foreach (seen[i]) begin
+      if (seen[i] % 65536 >= counts[seen[i] / 65536]) begin
+        fail($sformatf("%s: identifiers of segment %0d are not consecutive", what, seen[i] / 65536));
+        break;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  // All slices loaded, MAC ready throughout; a port carries one slice's rate
+  task automatic run_workload();
+    real rate [2];
+    load_set("workload");
+    rate_check = 1'b1;
+    queue_all();
+    drain(20000, "workload");
+    for (int p = 0; p < 2; p++) begin
+      rate[p] = port_bytes[p] * 8.0 * 1.0625 / (port_last[p] - port_first[p] + 1);
+      $display("MAC port %0d: %0d frames, %0d bytes, beats from cycle %0d to %0d", p,
+               port_frames[p], port_bytes[p], port_first[p], port_last[p]);
+    end
+    $display("FIGURE mac_gbps %0.1f", rate[0]);
+    $display("FIGURE mac1_gbps %0.1f", rate[1]);
+    $display("FIGURE cycles %0d", cycle);
+    check_slice_counters("after workload");
+  endtask
+
+  // Round robin with slices ready together, then backpressure and idle gaps
+  task automatic run_merge();
+    int order_start [2];
+    load_set("merge");
+    mac_hold_low[0] = 1'b1;
+    mac_hold_low[1] = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        send_queue[s].push_back(slice_packets[s][i]);
+      end
+    end
+    wait_cycles(600);
+    for (int p = 0; p < 2; p++) begin
+      order_start[p] = port_frames[p];
+    end
+    mac_hold_low[0] = 1'b0;
+    mac_hold_low[1] = 1'b0;
+    mac_ready_pct = 100;
+    drain(6000, "merge, slices ready together");
+    for (int p = 0; p < 2; p++) begin
+      if (port_frames[p] - order_start[p] != 12) begin
+        fail($sformatf("MAC port %0d sent %0d frames of 12", p, port_frames[p] - order_start[p]));
+      end
+    end
+
+    mac_ready_pct = 70;
+    lane_idle_pct = 30;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 3; i < slice_packets[s].size(); i++) begin
+        send_queue[s].push_back(slice_packets[s][i]);
+      end
+    end
+    drain(20000, "merge, backpressure");
+    mac_ready_pct = 100;
+    lane_idle_pct = 0;
+    check_slice_counters("after merge");
+  endtask
+
+  // All slices cutting packets to one destination
+  task automatic run_ids();
+    int unsigned bases [$];
+    int counts [$];
+    logic [31:0] value;
+    load_set("ids");
+    mac_ready_pct = 85;
+    queue_all();
+    drain(30000, "identifiers");
+    bases.push_back(0);
+    check_segments(9, bases, counts, "contention");
+    if (id_value_q[9].size() != packet_count) begin
+      fail($sformatf("%0d identifiers for %0d packets", id_value_q[9].size(), packet_count));
+    end
+    check_read(12'h200 + 4 * 9, packet_count, "ID_COUNTER after contention");
+    for (int d = 0; d < DESTS; d++) begin
+      if (d != 9) begin
+        check_read(12'h200 + 4 * d, 0, "ID_COUNTER of an unused destination");
+      end
+    end
+    check_slice_counters("after identifiers");
+  endtask
+
+  // An AXI write to a counter while grants on it come back to back
+  task automatic run_idwrite();
+    int unsigned next_value;
+    int met;
+    load_set("idwrite");
+    id_order_check = 1'b0;
+    next_value = 0;
+    met = 0;
+    for (int round = 0; round < 16; round++) begin
+      int unsigned bases [$];
+      int counts [$];
+      int unsigned written;
+      int start;
+      written = {8'(round * 37 + 5), 8'(round), 4'(round + 1), 12'h011} ^ 32'h0100_0000;
+      for (int d = 0; d < DESTS; d++) begin
+        id_value_q[d].delete();
+        id_v6_q[d].delete();
+        id_slice_q[d].delete();
+      end
+      @(posedge clk);
+      start = cycle;
+      for (int s = 0; s < SLICES; s++) begin
+        send_queue[s].push_back(slice_packets[s][round]);
+      end
+      // The write lands from before the first request to after the last grant
+      wait_cycles(2 * round);
+      axi_write(12'h200 + 4 * 17, written);
+      drain(4000, "identifier write round");
+      bases.push_back(next_value);
+      bases.push_back(written);
+      check_segments(17, bases, counts, $sformatf("round %0d", round));
+      if (counts[0] + counts[1] != SLICES) begin
+        fail($sformatf("round %0d: %0d identifiers for %0d packets", round, counts[0] + counts[1], SLICES));
+      end
+      $display("round %0d: write %08h at cycle offset %0d, %0d grants before it, %0d after",
+               round, written, axi_w_edge - start, counts[0], counts[1]);
+      if (counts[0] > 0 && counts[1] > 0) begin
+        met++;
+      end
+      next_value = written + counts[1];
+      check_read(12'h200 + 4 * 17, next_value, "ID_COUNTER after a write among grants");
+    end
+    if (met < 3) begin
+      fail($sformatf("the counter write fell inside a burst of grants in only %0d rounds", met));
+    end
+    check_slice_counters("after identifier writes");
+  endtask
+
+  // Every register, strobes, unlisted addresses, read and write at one edge
+  task automatic run_regs();
+    logic [31:0] data;
+    bit ok;
+    int together;
+    load_set("regs");
+    model_reset();
+
+    // Reset values of the whole address space
+    for (int address = 0; address < 4096; address += 4) begin
+      check_modelled(address, "after reset");
+    end
+
+    // Writes everywhere, then reads everywhere
+    for (int address = 0; address < 4096; address += 4) begin
+      if (address != 12'h004) begin
+        write_modelled(address, $urandom);
+      end
+    end
+    for (int address = 0; address < 4096; address += 4) begin
+      check_modelled(address, "after writes everywhere");
+    end
+
+    // Byte strobes on every writable register
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_modelled(12'h004, $urandom, strobe);
+      check_modelled(12'h004, $sformatf("CONFIG after strobes %b", strobe[3:0]));
+      write_modelled(12'h200 + 4 * (strobe % DESTS), $urandom, strobe);
+      check_modelled(12'h200 + 4 * (strobe % DESTS), $sformatf("ID_COUNTER after strobes %b", strobe[3:0]));
+    end
+    write_modelled(12'h004, CONFIG_RESET);
+    for (int d = 0; d < DESTS; d++) begin
+      write_modelled(12'h200 + 4 * d, 32'h0000_0000);
+    end
+
+    // Address and data in either order
+    begin
+      logic [31:0] unused;
+      axi_access(1'b1, 12'h204, 32'h1234_5678, 4'hf, 0, 5, 0, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+      model_write(12'h204, 32'h1234_5678, 4'hf);
+      axi_access(1'b1, 12'h208, 32'h9abc_def0, 4'hf, 6, 0, 3, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+      model_write(12'h208, 32'h9abc_def0, 4'hf);
+      check_modelled(12'h204, "write with data after address");
+      check_modelled(12'h208, "write with address after data");
+    end
+
+    // Read and write of one register taken at one edge return the old value
+    together = 0;
+    for (int attempt = 0; attempt < 24 && together < 6; attempt++) begin
+      logic [11:0] address;
+      logic [31:0] previous;
+      logic [31:0] written;
+      address = (attempt % 3 == 0) ? 12'h004 : 12'h200 + 4 * attempt;
+      previous = model_read(address);
+      written = $urandom;
+      axi_access(1'b1, address, written, 4'hf, 0, 0, attempt % 2, 1'b1, address,
+                 attempt % 4 / 2, 0, 1'b0, ok, data);
+      model_write(address, written, 4'hf);
+      if (ok && axi_ar_edge == (axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge)) begin
+        together++;
+        if (data !== previous) begin
+          fail($sformatf("read and write of %03h at one edge read %08h, expected the old %08h",
+                         address, data, previous));
+        end
+      end
+      check_modelled(address, "after a read and write at one edge");
+    end
+    write_modelled(12'h004, CONFIG_RESET);
+    if (together == 0) begin
+      fail("a read and a write were never taken at one edge");
+    end
+
+    // Traffic with every drop cause, counters and their clearing
+    queue_all();
+    drain(20000, "register traffic");
+    check_slice_counters("after traffic with drops");
+    for (int s = 0; s < SLICES; s++) begin
+      write_modelled(12'h10c + 16 * s, 32'h0000_0002 | (s[0] ? 32'h1 : 32'h0), 4'h1);
+      write_modelled(12'h10c + 16 * s, 32'hffff_ffff, 4'he);
+      write_modelled(12'h100 + 16 * s, 32'hffff_ffff);
+    end
+    check_slice_counters("after clearing causes");
+    for (int s = 0; s < SLICES; s++) begin
+      write_modelled(12'h10c + 16 * s, 32'hffff_ffff, 4'h1);
+    end
+    check_slice_counters("after clearing all causes");
+
+    // A disabled slice takes no new packet, a started one finishes
+    for (int s = 0; s < SLICES; s += 3) begin
+      int taken;
+      write_modelled(12'h004, model_config & ~(32'h1 << s));
+      cfg_disabled_from[s] = cycle + 4;
+      cfg_disabled_to[s]   = NEVER;
+      taken = lane_accepted[s];
+      send_queue[s].push_back(slice_packets[s][0]);
+      wait_cycles(150);
+      if (lane_accepted[s] != taken) begin
+        fail($sformatf("slice %0d accepted a word while disabled", s));
+      end
+      cfg_disabled_to[s] = cycle;
+      write_modelled(12'h004, model_config | (32'h1 << s));
+      drain(4000, "after enabling a slice");
+    end
+    begin
+      int s;
+      int long_packet;
+      int done;
+      s = 6;
+      long_packet = -1;
+      for (int i = 0; i < slice_packets[s].size(); i++) begin
+        if (pkt_words(slice_packets[s][i]) > 200) long_packet = slice_packets[s][i];
+      end
+      if (long_packet < 0) begin
+        fail("no long packet for the enable test");
+      end
+      done = lane_done[s];
+      send_queue[s].push_back(long_packet);
+      send_queue[s].push_back(slice_packets[s][0]);
+      while (!(lane_busy[s] && lane_word[s] > 0)) @(posedge clk);
+      write_modelled(12'h004, model_config & ~(32'h1 << s));
+      while (lane_done[s] == done) @(posedge clk);
+      cfg_disabled_from[s] = cycle;
+      wait_cycles(100);
+      if (lane_done[s] != done + 1 || lane_word[s] != 0) begin
+        fail("a packet was taken by a disabled slice");
+      end
+      cfg_disabled_to[s] = cycle;
+      write_modelled(12'h004, model_config | (32'h1 << s));
+      drain(4000, "after the enable test");
+    end
+    check_slice_counters("after the enable tests");
+  endtask
+
+  // Sensor alert: stall latency at both ports, status, counts and sensor fields
+  task automatic run_alert();
+    int latency [2][4];
+    int worst;
+    logic [31:0] data;
+    load_set("alert");
+    model_reset();
+    rr_check = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        latency[p][phase] = -1;
+      end
+    end
+    worst = 0;
+
+    for (int round = 0; round < WEST_SLICES; round++) begin
+      int streaming [2];
+      int helper [2];
+      streaming[0] = round;
+      streaming[1] = WEST_SLICES + round;
+      helper[0]    = (round + 1) % WEST_SLICES;
+      helper[1]    = WEST_SLICES + (round + 1) % (SLICES - WEST_SLICES);
+      for (int p = 0; p < 2; p++) begin
+        send_queue[streaming[p]].push_back(slice_packets[streaming[p]][0]);
+      end
+      while (!(in_frame[0] && in_frame[1] && frame_beat[0] >= 4 && frame_beat[1] >= 4)) begin
+        @(posedge clk);
+      end
+
+      for (int pulse = 0; pulse < 4; pulse++) begin
+        int raise_edge;
+        int reference [2];
+        int accepted [2];
+        int last_seen [2];
+        // Place the alert at each phase of port 0's beat pattern
+        while ((cycle - last_beat_edge[0]) % 4 != pulse) @(posedge clk);
+        raise_edge = cycle + 1;
+        for (int p = 0; p < 2; p++) begin
+          reference[p] = last_beat_edge[p];
+          accepted[p]  = lane_accepted[helper[p]];
+        end
+        sensor_alert(1'b1);
+        model_alerts++;
+        if (pulse == 0) begin
+          for (int p = 0; p < 2; p++) begin
+            send_queue[helper[p]].push_back(slice_packets[helper[p]][1]);
+          end
+        end
+        wait_cycles(12);
+        for (int p = 0; p < 2; p++) begin
+          last_seen[p] = last_beat_edge[p];
+        end
+        if (pulse == 1) begin
+          check_read(12'h008, 32'h3, "STATUS during an alert");
+        end
+        wait_cycles(30);
+        for (int p = 0; p < 2; p++) begin
+          int phase;
+          int value;
+          if (last_beat_edge[p] != last_seen[p]) begin
+            fail($sformatf("MAC port %0d sent a beat %0d cycles after the alert", p,
+                           last_beat_edge[p] - raise_edge));
+          end
+          phase = (raise_edge - reference[p]) % 4;
+          value = last_seen[p] + 4 - raise_edge;
+          if (value > worst) worst = value;
+          if (latency[p][phase] < 0) begin
+            latency[p][phase] = value;
+          end else if (latency[p][phase] != value) begin
+            fail($sformatf("slice %0d: alert to MAC effect %0d cycles, slice %0d had %0d",
+                           streaming[p], value, streaming[p] - 1, latency[p][phase]));
+          end
+          if (pulse == 0 && lane_accepted[helper[p]] - accepted[p] < 16) begin
+            fail($sformatf("slice %0d accepted %0d words during a stall", helper[p],
+                           lane_accepted[helper[p]] - accepted[p]));
+          end
+        end
+        sensor_alert(1'b0);
+        wait_cycles(30);
+      end
+      drain(4000, "alert round");
+    end
+    $display("alert to MAC effect, cycles by beat phase: port 0 %0d %0d %0d %0d, port 1 %0d %0d %0d %0d",
+             latency[0][0], latency[0][1], latency[0][2], latency[0][3],
+             latency[1][0], latency[1][1], latency[1][2], latency[1][3]);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (latency[0][phase] >= 0 && latency[1][phase] >= 0 && latency[0][phase] != latency[1][phase]) begin
+        fail($sformatf("alert to MAC effect differs between the ports at beat phase %0d", phase));
+      end
+    end
+    $display("FIGURE alert_mac_cycles %0d", worst);
+    if (worst > 12) begin
+      fail($sformatf("alert took %0d cycles to stop the MAC streams", worst));
+    end
+
+    model_status = 32'h2;
+    check_modelled(12'h010, "ALERT_COUNT");
+    check_modelled(12'h008, "STATUS after alerts");
+    write_modelled(12'h008, 32'h0000_0002, 4'h0);
+    check_modelled(12'h008, "STATUS after a write without strobes");
+    write_modelled(12'h008, 32'hffff_fff9);
+    check_modelled(12'h008, "STATUS after writing zero to alert_seen");
+    write_modelled(12'h008, 32'h0000_0002);
+    check_modelled(12'h008, "STATUS after clearing alert_seen");
+
+    // Droop and temperature codes
+    sensor_codes(6'h2a, 10'h2c5, 40);
+    wait_cycles(100);
+    sensor_codes(6'h2a, 10'h2c5, 0);
+    model_sensor = 32'h02c5_002a;
+    model_status = 32'h4;
+    check_modelled(12'h00c, "SENSOR");
+    check_modelled(12'h008, "STATUS after temperature reports");
+    sensor_codes(6'h15, 10'h111, 0);
+    wait_cycles(10);
+    model_sensor = 32'h02c5_0015;
+    check_modelled(12'h00c, "SENSOR keeps the last valid temperature");
+    write_modelled(12'h008, 32'h0000_0004);
+    check_modelled(12'h008, "STATUS after clearing temp_valid_seen");
+
+    // A disabled sensor raises no alert and reports no droop
+    write_modelled(12'h004, CONFIG_RESET & ~32'h100);
+    wait_cycles(10);
+    model_sensor = 32'h02c5_0000;
+    check_modelled(12'h00c, "SENSOR with the sensor disabled");
+    sensor_alert(1'b1);
+    send_queue[0].push_back(slice_packets[0][1]);
+    drain(4000, "traffic with the sensor disabled");
+    check_modelled(12'h010, "ALERT_COUNT with the sensor disabled");
+    check_modelled(12'h008, "STATUS with the sensor disabled");
+    sensor_alert(1'b0);
+    write_modelled(12'h004, CONFIG_RESET);
+    sensor_alert(1'b1);
+    wait_cycles(10);
+    model_alerts++;
+    model_status = 32'h3;
+    check_modelled(12'h008, "STATUS with the sensor enabled again");
+    sensor_alert(1'b0);
+    wait_cycles(10);
+    check_modelled(12'h010, "ALERT_COUNT at the end");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Reset runs
+  // ----------------------------------------------------------------------
+
+  // Registers that a core reset clears and an AXI reset keeps
+  task automatic mark_config();
+    write_modelled(12'h004, 32'h0000_01ff | ($urandom_range(1, 7) << 12));
+    write_modelled(12'h200 + 4 * 31, $urandom);
+  endtask
+
+  // An access in the first cycle after a reset ends
+  task automatic access_after_reset(input int end_edge, input string what);
+    bit ok;
+    logic [31:0] data;
+    logic [31:0] written;
+    wait_edge(end_edge);
+    written = $urandom;
+    axi_access(1'b1, 12'h200 + 4 * 30, written, 4'hf, 0, 0, 0, 1'b1, 12'h004, 0, 0, 1'b1, ok, data);
+    if (!ok) begin
+      fail({"access in the first cycle after ", what, " was cut off"});
+    end
+    if (data !== model_config) begin
+      fail($sformatf("CONFIG read first after %s: %08h, expected %08h", what, data, model_config));
+    end
+    model_write(12'h200 + 4 * 30, written, 4'hf);
+    check_modelled(12'h200 + 4 * 30, {"counter written first after ", what});
+    check_modelled(12'h200 + 4 * 31, {"counter after ", what});
+  endtask
+
+  // Traffic that keeps every slice busy, refilled as it goes
+  bit keep_busy = 1'b0;
+
+  always @(posedge clk) begin : refill
+    if (keep_busy) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (send_queue[s].size() < 2) begin
+          send_queue[s].push_back(slice_packets[s][$urandom_range(slice_packets[s].size() - 1)]);
+        end
+      end
+    end
+  end
+
+  task automatic stop_traffic(input string what);
+    keep_busy = 1'b0;
+    drain(20000, what);
+  endtask
+
+  // A pulse of one reset or both; kind 0 core, 1 AXI, 2 both
+  task automatic reset_pulse(input int kind, input int length);
+    apply_resets(kind != 1, 1'b0, kind != 0, 1'b0);
+    wait_cycles(length - 1);
+    apply_resets(kind != 1, 1'b1, kind != 0, 1'b1);
+    if (kind != 1) model_reset();
+  endtask
+
+  function automatic int reset_end(int kind);
+    return (kind == 1) ? axi_end : core_end;
+  endfunction
+
+  task automatic run_reset_core();
+    load_set("reset");
+    model_reset();
+    mac_ready_pct = 80;
+    keep_busy = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      int length;
+      mark_config();
+      wait_cycles(150 + $urandom_range(150));
+      // Reset lands while an AXI write and traffic are in progress
+      fork
+        begin
+          bit ok;
+          logic [31:0] unused;
+          axi_access(1'b1, 12'h200 + 4 * 29, 32'hdead_0000 + round, 4'hf, 0, 6, 0,
+                     1'b1, 12'h000, 2, 0, 1'b0, ok, unused);
+        end
+        begin
+          wait_cycles(round * 2);
+          length = 8 + $urandom_range(12);
+          reset_pulse(0, length);
+        end
+      join
+      access_after_reset(core_end, "a core reset");
+      check_modelled(12'h004, "CONFIG after a core reset");
+      check_modelled(12'h200 + 4 * 29, "counter written during a core reset");
+    end
+    stop_traffic("core resets");
+    check_slice_counters("after core resets");
+  endtask
+
+  task automatic run_reset_axi();
+    bit ok;
+    logic [31:0] data;
+    load_set("reset");
+    model_reset();
+    mac_ready_pct = 80;
+    keep_busy = 1'b1;
+    for (int round = 0; round < 5; round++) begin
+      logic [11:0] stale;
+      mark_config();
+      wait_cycles(100 + $urandom_range(100));
+      stale = 12'h200 + 4 * (20 + round);
+      // Leave a half transfer in the slave: address only, data only, a
+      // response or read data not taken, then reset
+      fork
+        begin
+          logic [31:0] unused;
+          case (round)
+            0: axi_access(1'b1, stale, 32'hbad0_0000, 4'hf, 0, NEVER, 0, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+            1: axi_access(1'b1, stale, 32'hbad0_0001, 4'hf, NEVER, 0, 0, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+            2: axi_access(1'b1, stale, 32'hbad0_0002, 4'hf, 0, 0, NEVER, 1'b0, '0, 0, 0, 1'b0, ok, unused);
+            3: axi_access(1'b0, '0, '0, '0, 0, 0, 0, 1'b1, 12'h004, 0, NEVER, 1'b0, ok, unused);
+            default: axi_access(1'b1, stale, 32'hbad0_0004, 4'hf, 0, NEVER, 0,
+                                1'b1, 12'h000, 0, NEVER, 1'b0, ok, unused);
+          endcase
+        end
+        begin
+          wait_cycles(12);
+          reset_pulse(1, 8 + round);
+        end
+      join
+      // A whole write whose response was dropped may have landed
+      if (round == 2) begin
+        logic [31:0] landed;
+        axi_read(stale, landed);
+        if (landed !== 32'hbad0_0002 && landed !== model_read(stale)) begin
+          fail($sformatf("counter with a whole write cut off reads %08h", landed));
+        end
+        model_write(stale, landed, 4'hf);
+      end
+      access_after_reset(axi_end, "an AXI reset");
+      axi_write(12'h200 + 4 * 28, 32'h600d_0000 + round);
+      model_write(12'h200 + 4 * 28, 32'h600d_0000 + round, 4'hf);
+      check_modelled(stale, "counter with a write cut off by an AXI reset");
+      check_modelled(12'h200 + 4 * 28, "counter written after an AXI reset");
+      check_modelled(12'h004, "CONFIG after an AXI reset");
+    end
+
+    // An AXI reset wholly inside a core reset, with an address left waiting
+    mark_config();
+    fork
+      begin
+        logic [31:0] unused;
+        axi_access(1'b1, 12'h200 + 4 * 27, 32'hbad0_0027, 4'hf, 0, NEVER, 0, 1'b0, '0, 0, 0,
+                   1'b0, ok, unused);
+      end
+      begin
+        wait_cycles(10);
+        apply_resets(1'b1, 1'b0, 1'b0, 1'b0);
+        wait_cycles(3);
+        apply_resets(1'b0, 1'b0, 1'b1, 1'b0);
+        wait_cycles(7);
+        apply_resets(1'b0, 1'b0, 1'b1, 1'b1);
+        wait_cycles(5);
+        apply_resets(1'b1, 1'b1, 1'b0, 1'b0);
+        model_reset();
+      end
+    join
+    access_after_reset(core_end, "an AXI reset inside a core reset");
+    axi_write(12'h200 + 4 * 26, 32'h1111_2222);
+    model_write(12'h200 + 4 * 26, 32'h1111_2222, 4'hf);
+    check_modelled(12'h200 + 4 * 27, "counter whose address a reset cut off");
+    check_modelled(12'h200 + 4 * 26, "counter after resets inside resets");
+    stop_traffic("AXI resets");
+    check_slice_counters("after AXI resets");
+  endtask
+
+  // Minimum-length resets from every phase of an AXI write and read
+  task automatic run_reset_min();
+    load_set("reset");
+    model_reset();
+    mac_ready_pct = 90;
+    keep_busy = 1'b1;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [11:0] target;
+        logic [31:0] written;
+        logic [31:0] old_value;
+        bit ok;
+        mark_config();
+        wait_cycles(20 + $urandom_range(30));
+        target = 12'h200 + 4 * (offset + 8);
+        old_value = model_read(target);
+        written = {16'(kind), 16'(offset)} ^ 32'h5a5a_0000;
+        fork
+          begin
+            logic [31:0] unused;
+            axi_access(1'b1, target, written, 4'hf, 0, 0, 0, 1'b1, 12'h004, 1, 0, 1'b0, ok, unused);
+          end
+          begin
+            axi_edge();
+            wait_cycles(offset);
+            reset_pulse(kind, 8);
+          end
+        join
+        access_after_reset(reset_end(kind), $sformatf("a reset of kind %0d at offset %0d", kind, offset));
+        if (kind == 1) begin
+          logic [31:0] data;
+          axi_read(target, data);
+          if (data !== old_value && data !== written) begin
+            fail($sformatf("counter cut by an AXI reset reads %08h, neither %08h nor %08h",
+                           data, old_value, written));
+          end
+          model_counter[offset + 8] = data;
+        end else begin
+          check_modelled(target, "counter after a core reset");
+        end
+        check_modelled(12'h004, "CONFIG after a minimum reset");
+      end
+    end
+    stop_traffic("minimum resets");
+    check_slice_counters("after minimum resets");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int d = 0; d < DESTS; d++) begin
+      model_counter[d] = '0;
+    end
+    droop_temp_sensor_pkg::alert_level = 1'b0;
+    droop_temp_sensor_pkg::droop_code  = '0;
+    droop_temp_sensor_pkg::temp_code   = '0;
+    droop_temp_sensor_pkg::temp_period = 0;
+
+    power_on(test_name == "reset_min" ? 8 : 12);
+
+    case (test_name)
+      "workload":   run_workload();
+      "merge":      run_merge();
+      "ids":        run_ids();
+      "idwrite":    run_idwrite();
+      "regs":       run_regs();
+      "alert":      run_alert();
+      "reset_core": run_reset_core();
+      "reset_axi":  run_reset_axi();
+      "reset_min":  run_reset_min();
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+    $display("run %s: %0d cycles, %0d core resets", test_name, cycle, core_resets);
+    finish_run();
+  end
+
+endmodule
