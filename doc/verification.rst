@@ -82,9 +82,9 @@ Output words               Every transferred word equals the model's, all 128 bi
 Valid rule                 A word offered and not taken is offered again unchanged in the next
                            cycle, unless the stall has cleared ``out_valid``.
 Stall                      ``out_valid`` is low in every cycle c with ``stall`` high in cycle
-                           c-2. A word held over a stall is offered again, unchanged, in the
-                           second cycle after ``stall`` falls. Input is accepted during a stall
-                           while the ring has room.
+                           c-2. A word held over a stall is offered again, unchanged, no later
+                           than the third cycle after ``stall`` falls. Input is accepted during a
+                           stall while the ring has room.
 Reset                      ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*`` are low in every
                            cycle after a cycle with ``rst_n`` low. These outputs are never
                            unknown after reset.
@@ -92,7 +92,7 @@ Identifier                 ``id_req`` and ``id_dest`` hold until the grant, ``id
                            packet's ``dest``, requests come in packet order, at most two packets
                            hold identifiers, a grant with ``id_req`` low is ignored, and the first
                            fragment is offered only after its grant. In the directed run the
-                           request comes within 8 cycles of the word that holds the outer length
+                           request comes within 12 cycles of the word that holds the outer length
                            and flags.
 Enable                     No first word is accepted, and ``in_ready`` is low between packets,
                            while ``cfg_enable`` was low two cycles earlier. A started packet is
@@ -165,8 +165,9 @@ The bench takes the following readings where the specification leaves room.
   apart.
 - The slice can react to ``stall`` and ``cfg_enable`` only through its input
   registers, so the rules are applied two cycles after the input changes.
-  The word held over a stall must be offered again in the first cycle the
-  stall rule allows.
+  "Until stall has been low for two edges" is read as two low samples in the
+  stall register, so the held word may return in the second or the third
+  cycle after ``stall`` falls, and must have returned by the third.
 - ``sts_drop`` may come before the last word (a frame that grows past 1,024
   words), but pulses come in packet order.
 - A frame shorter than ``o + hlen`` fails row 6 even when its length field

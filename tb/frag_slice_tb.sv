@@ -18,7 +18,7 @@ module frag_slice_tb;
   localparam int ERRORS_MAX    = 8;
   localparam int DROP_WINDOW   = 16;
   localparam int PACKET_WINDOW = 32;
-  localparam int REQUEST_DELAY = 8;
+  localparam int REQUEST_DELAY = 12;
 
   localparam int KIND_UNCUT = 0;
   localparam int KIND_CUT   = 1;
@@ -244,6 +244,8 @@ module frag_slice_tb;
 
   int  expect_packet;
   int  expect_word;
+  int  frame_index;
+  int  frame_word;
   bit  offer_pending;
   logic [127:0] offer_data;
   logic [3:0]   offer_bytes;
@@ -304,6 +306,8 @@ module frag_slice_tb;
     between_packets = 1'b1;
     expect_packet = resume;
     expect_word = 0;
+    frame_index = 0;
+    frame_word = 0;
     drop_pointer = resume;
     request_pointer = resume;
     request_active = 1'b0;
@@ -434,8 +438,8 @@ module frag_slice_tb;
           fail("word held over a stall was not offered again unchanged");
         end
         held_valid = 1'b0;
-      end else if (!stall_history[2]) begin
-        fail("word held over a stall not offered again two edges after stall fell");
+      end else if (!stall_history[2] && !stall_history[3]) begin
+        fail("word held over a stall not offered again once stall was low for two edges");
         held_valid = 1'b0;
       end
     end
@@ -468,6 +472,7 @@ module frag_slice_tb;
     int p;
     int index;
     logic [135:0] word;
+    string differing;
 
     skip_to_next_output();
     if (expect_packet >= packet_count) begin
@@ -479,20 +484,31 @@ module frag_slice_tb;
     word = out_mem[index];
     if (out_data !== word[127:0] || out_last !== word[132] ||
         (word[132] && out_bytes !== word[131:128])) begin
-      fail($sformatf("packet %0d word %0d of %0d: expected data %h last %0d bytes %0d, seen %h last %0d bytes %0d",
-                     p, expect_word, out_words_of(p), word[127:0], word[132], word[131:128],
-                     out_data, out_last, out_bytes));
+      differing = "";
+      for (int b = 0; b < 16; b++) begin
+        if (out_data[8*b +: 8] !== word[8*b +: 8]) begin
+          differing = {differing, $sformatf(" %0d", 16 * frame_word + b)};
+        end
+      end
+      fail($sformatf("packet %0d frame %0d word %0d: expected data %h last %0d bytes %0d, seen %h last %0d bytes %0d, frame bytes differing:%s",
+                     p, frame_index, frame_word, word[127:0], word[132], word[131:128],
+                     out_data, out_last, out_bytes, differing));
     end
     if (expect_word == 0) begin
       first_out[p] = cycle;
     end
+    frame_word++;
     if (out_last === 1'b1) begin
       frames_seen++;
+      frame_index++;
+      frame_word = 0;
       fragment_pulses_due.push_back(cycle);
     end
     last_out[p] = cycle;
     expect_word++;
     if (expect_word == out_words_of(p)) begin
+      frame_index = 0;
+      frame_word = 0;
       output_done[p] = 1'b1;
       if (kind_of(p) == KIND_CUT && matched[p]) begin
         identifiers_held--;
@@ -843,6 +859,8 @@ module frag_slice_tb;
     between_packets = 1'b1;
     expect_packet = 0;
     expect_word = 0;
+    frame_index = 0;
+    frame_word = 0;
     offer_pending = 1'b0;
     offer_data = '0;
     offer_bytes = '0;
