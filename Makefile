@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Builds, checks and signs off mollendo-frag
+# ----------------------------------------------------------------------
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+
+FLOW_LEVELS = frag_slice:slice frag_top:top
+include tools/flow.mk
+
+LEVELS = frag_slice frag_top
+
+.PHONY: all ci test model-test cases function function-frag_slice function-frag_top \
+        early check-selftest signoff clean
+
+all: frag_slice-place frag_top-place
+
+# ----------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_frag_model.py
+
+cases:
+	$(PYTHON) model/gen_slice_cases.py
+	$(PYTHON) model/gen_top_cases.py
+	git diff --exit-code -- tests/cases
+
+# ----------------------------------------------------------------------
+# Function: lock, design, bench and mutants at each level
+# ----------------------------------------------------------------------
+
+function: function-frag_slice function-frag_top
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out build/signoff/$*.function
+
+# ----------------------------------------------------------------------
+# Own checks seen failing on a bad input
+# ----------------------------------------------------------------------
+
+check-selftest:
+	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+test: model-test check-selftest function frag_slice-place frag_slice-check frag_slice-early frag_top-early
+
+ci: test
+
+clean:
+	rm -rf build/*
