@@ -8,6 +8,7 @@ module frag_ingress
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
 
   // packet stream
   input  logic                       in_valid,
@@ -390,7 +391,8 @@ module frag_ingress
   logic [15:0] cut_base;
   logic [10:0] cut_first_words;
   logic [10:0] cut_first_pops;
-  logic [17:0] first_base_sum;
+  logic [16:0] first_base_sum;
+  logic [17:0] first_base_flags;
   logic [16:0] first_base_fold;
   logic [15:0] cut_first_base;
 
@@ -412,8 +414,9 @@ module frag_ingress
 
     cut_first_words     <= 11'((cut_first_end + 15'd15) >> 4);
     cut_first_pops      <= 11'(cut_first_last_byte >> 4) + 11'd1;
-    first_base_sum      <= 18'(cut_base) + 18'(cut_first_length) + 18'({a_header[3][15:14], 1'b1, 13'd0});
-    first_base_fold     <= 17'(first_base_sum[15:0]) + 17'(first_base_sum[17:16]);
+    first_base_sum      <= 17'(cut_base) + 17'(cut_first_length);
+    first_base_flags    <= 18'(first_base_sum) + 18'({a_header[3][15:14], 1'b1, 13'd0});
+    first_base_fold     <= 17'(first_base_flags[15:0]) + 17'(first_base_flags[17:16]);
     cut_first_base      <= first_base_fold[15:0] + 16'(first_base_fold[16]);
   end
 
@@ -504,7 +507,7 @@ module frag_ingress
   // ----------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       sts_packet <= 1'b0;
       sts_drop   <= 1'b0;
       sts_cause  <= 2'd0;
@@ -544,10 +547,16 @@ module frag_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_credit <= 6'(RECORDS);
-      in_ready      <= 1'b0;
     end else begin
       record_credit <= record_credit_next;
-      in_ready      <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ready_next;
     end
   end
 
@@ -582,17 +591,21 @@ module frag_ingress
   assign dest_pop      = request_start;
 
   always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      id_req  <= 1'b0;
+      id_dest <= '0;
+    end else if (request_start) begin
+      id_req  <= 1'b1;
+      id_dest <= dest_head;
+    end else if (grant_taken) begin
+      id_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      id_req   <= 1'b0;
-      id_dest  <= '0;
       id_slots <= '0;
     end else begin
-      if (request_start) begin
-        id_req  <= 1'b1;
-        id_dest <= dest_head;
-      end else if (grant_taken) begin
-        id_req <= 1'b0;
-      end
       id_slots <= id_slots + 2'(request_start) - 2'(id_release);
     end
   end

@@ -38,6 +38,19 @@ module frag_slice
   assign scan_out = '0;
 
   // ----------------------------------------------------------------------
+  // Reset register
+  // ----------------------------------------------------------------------
+
+  // The reset input drives only the output registers that must be low
+  // from its first cycle. All other registers take it one cycle later
+  // from this register, so that its fan-out tree has a whole period.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ----------------------------------------------------------------------
   // Ingress
   // ----------------------------------------------------------------------
 
@@ -73,7 +86,8 @@ module frag_slice
 
   frag_ingress u_ingress (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_rst_n),
+    .port_rst_n           (rst_n),
     .in_valid             (in_valid),
     .in_ready             (in_ready),
     .in_data              (in_data),
@@ -129,7 +143,7 @@ module frag_slice
 
   frag_csum u_csum (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_first (word_first),
@@ -204,7 +218,7 @@ module frag_slice
 
   frag_ring u_ring (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_rst_n),
     .write_valid          (write_valid),
     .write_data           (write_data),
     .write_ready          (write_ready),
@@ -236,7 +250,7 @@ module frag_slice
 
   frag_plan u_plan (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_rst_n),
     .record_write_pointer (record_write_pointer),
     .record_index         (plan_index),
     .record_last_index    (plan_last_index),
@@ -307,7 +321,8 @@ module frag_slice
 
   frag_egress u_egress (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n),
+    .port_rst_n   (rst_n),
     .push_valid   (push_valid),
     .push_data    (push_data),
     .push_last    (push_last),
