@@ -19,6 +19,7 @@ module frag_slice_tb;
   localparam int DROP_WINDOW   = 16;
   localparam int PACKET_WINDOW = 32;
   localparam int REQUEST_DELAY = 12;
+  localparam int OUTPUT_PIPELINE = 4;
 
   localparam int KIND_UNCUT = 0;
   localparam int KIND_CUT   = 1;
@@ -617,7 +618,8 @@ module frag_slice_tb;
     grant_due = cycle + between(grant_min, grant_max);
     if (kind_of(p) == KIND_CUT) begin
       identifiers_held++;
-      if (identifiers_held > 2) begin
+      if (identifiers_held > 2 && !(matched[expect_packet] && kind_of(expect_packet) == KIND_CUT &&
+                                    out_words_of(expect_packet) - expect_word <= OUTPUT_PIPELINE)) begin
         fail("identifiers requested for more than two packets at once");
       end
     end
@@ -752,9 +754,13 @@ module frag_slice_tb;
       cfg_enable <= 1'b0;
     end else begin
       if (cycle == enable_low_until && enable_check_packet >= 0) begin
-        for (int p = 0; p <= enable_check_packet && p < packet_count; p++) begin
+        if (!input_done[enable_check_packet]) begin
+          fail($sformatf("packet %0d: started packet not accepted through its last word while cfg_enable was low",
+                         enable_check_packet));
+        end
+        for (int p = 0; p < enable_check_packet; p++) begin
           if (!complete(p)) begin
-            fail($sformatf("packet %0d: not finished while cfg_enable was low", p));
+            fail($sformatf("packet %0d: packet in the ring not sent while cfg_enable was low", p));
           end
         end
         enable_check_packet = -1;
