@@ -1,0 +1,91 @@
+{
+  "top": "frag_top",
+  "files": [
+    "rtl/common/frag_sync.sv",
+    "rtl/common/frag_sram.sv",
+    "rtl/common/frag_clock_gate.sv",
+    "rtl/slice/frag_slice_pkg.sv",
+    "rtl/slice/frag_align.sv",
+    "rtl/slice/frag_csum.sv",
+    "rtl/slice/frag_egress.sv",
+    "rtl/slice/frag_fifo.sv",
+    "rtl/slice/frag_ingress.sv",
+    "rtl/slice/frag_plan.sv",
+    "rtl/slice/frag_records.sv",
+    "rtl/slice/frag_ring.sv",
+    "rtl/slice/frag_slice.sv",
+    "views/droop_temp_sensor/droop_temp_sensor_stub.sv",
+    "rtl/top/frag_alert.sv",
+    "rtl/top/frag_clkdiv.sv",
+    "rtl/top/frag_idalloc.sv",
+    "rtl/top/frag_merge.sv",
+    "rtl/top/frag_regs.sv",
+    "rtl/top/frag_reset_sync.sv",
+    "rtl/top/frag_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "frag_top_tb",
+    "files": [
+      "tb/frag_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/top"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=merge",
+      "+test=ids",
+      "+test=idwrite",
+      "+test=regs",
+      "+test=alert",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min",
+      "+test=mixed +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/frag_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "frag_slice",
+    "droop_temp_sensor"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/frag_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
