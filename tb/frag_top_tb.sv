@@ -19,7 +19,6 @@ module frag_top_tb;
   localparam int MAX_FRAMES  = 512;
   localparam int DESTS       = 32;
   localparam int NEVER       = 32'h7fff_ffff;
-  localparam int MAX_ERRORS  = 10;
 
   localparam logic [31:0] VERSION_VALUE = 32'h4652_0100;
   localparam logic [31:0] CONFIG_RESET  = 32'h0000_81ff;
@@ -111,15 +110,19 @@ module frag_top_tb;
   string set_name  = "workload";
   real   period_ns = 0.941;
   int    seed      = 1;
+  bit    verbose   = 1'b0;
+  int    trace_from = 0;
+  int    trace_to   = -1;
   int    errors    = 0;
+  int    max_errors = 10;
   int    cycle     = 1;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_ERRORS) begin
+    if (errors <= max_errors) begin
       $display("MISMATCH cycle %0d: %s", cycle, message);
     end
-    if (errors == MAX_ERRORS) begin
+    if (errors == max_errors) begin
       $display("BENCH FAIL: %0d mismatches, run stopped", errors);
       $error("frag_top_tb: mismatches");
       $finish;
@@ -323,6 +326,7 @@ module frag_top_tb;
   bit          lane_busy    [SLICES];
   bit          lane_present [SLICES];
   int          lane_done    [SLICES];
+  int          lane_first_edge [SLICES];
   int          lane_packet  [SLICES];
   int          lane_word    [SLICES];
   int          lane_idle_pct = 0;
@@ -343,8 +347,8 @@ module frag_top_tb;
   int unsigned id_value_q [DESTS][$];
   bit          id_v6_q    [DESTS][$];
   int          id_slice_q [DESTS][$];
-  int unsigned id_last    [SLICES];
-  bit          id_last_valid [SLICES];
+  int unsigned id_last    [SLICES][DESTS];
+  bit          id_last_valid [SLICES][DESTS];
   bit          id_order_check = 1'b1;
 
   int          mac_ready_pct = 100;
@@ -377,6 +381,7 @@ module frag_top_tb;
       lane_busy[s]        = 1'b0;
       lane_present[s]     = 1'b0;
       lane_done[s]        = 0;
+      lane_first_edge[s]  = 0;
       lane_packet[s]      = 0;
       lane_word[s]        = 0;
       lane_accepted[s]    = 0;
@@ -386,8 +391,10 @@ module frag_top_tb;
       count_fragments[s]  = 0;
       count_drops[s]      = 0;
       count_causes[s]     = '0;
-      id_last[s]          = 0;
-      id_last_valid[s]    = 1'b0;
+      for (int d = 0; d < DESTS; d++) begin
+        id_last[s][d]       = 0;
+        id_last_valid[s][d] = 1'b0;
+      end
       cfg_disabled_from[s] = NEVER;
       cfg_disabled_to[s]   = NEVER;
     end
@@ -435,7 +442,9 @@ module frag_top_tb;
       count_fragments[s] = 0;
       count_drops[s]     = 0;
       count_causes[s]    = '0;
-      id_last_valid[s]   = 1'b0;
+      for (int d = 0; d < DESTS; d++) begin
+        id_last_valid[s][d] = 1'b0;
+      end
       cfg_disabled_from[s] = NEVER;
       cfg_disabled_to[s]   = NEVER;
     end
@@ -511,6 +520,9 @@ module frag_top_tb;
     if (transfer) begin
       lane_accepted[s]++;
       lane_present[s] = 1'b0;
+      if (lane_word[s] == 0) begin
+        lane_first_edge[s] = edge_number;
+      end
       if (lane_word[s] == pkt_words(lane_packet[s]) - 1) begin
         packet_accepted(s, lane_packet[s], edge_number);
         lane_busy[s] = 1'b0;
@@ -638,15 +650,17 @@ module frag_top_tb;
       end
       if (k == 0) begin
         slice_packet_id[s] = int'(id);
-        if (id_order_check && id_last_valid[s]) begin
+        // A slice's identifiers for one destination rise in packet order
+        if (id_order_check && id_last_valid[s][dest]) begin
           int unsigned step;
-          step = pkt_ipv6(p) ? id - id_last[s] : ((id - id_last[s]) & 32'hffff);
+          step = (id - id_last[s][dest]) & 32'hffff;
           if (step == 0 || step > 32'h7fff) begin
-            fail($sformatf("slice %0d identifier %0h does not follow %0h", s, id, id_last[s]));
+            fail($sformatf("slice %0d identifier %0h for destination %0d does not follow %0h",
+                           s, id, dest, id_last[s][dest]));
           end
         end
-        id_last[s]       = id;
-        id_last_valid[s] = 1'b1;
+        id_last[s][dest]       = id;
+        id_last_valid[s][dest] = 1'b1;
         id_value_q[dest].push_back(id);
         id_v6_q[dest].push_back(pkt_ipv6(p));
         id_slice_q[dest].push_back(s);
@@ -718,6 +732,12 @@ module frag_top_tb;
     if (mismatched >= 0) begin
       fail($sformatf("MAC port %0d slice %0d packet %0d frame %0d beat %0d: byte %0d is %02h",
                      port, s, p, f, beat, 64 * beat + mismatched, data[8*mismatched +: 8]));
+      if (verbose) begin
+        $display("  beat     %0128h", data);
+        $display("  expected %032h%032h%032h%032h",
+                 exp_words[frm_first_word(f) + 4 * beat + 3], exp_words[frm_first_word(f) + 4 * beat + 2],
+                 exp_words[frm_first_word(f) + 4 * beat + 1], exp_words[frm_first_word(f) + 4 * beat]);
+      end
     end
     if (keep !== keep_expected) begin
       fail($sformatf("MAC port %0d frame %0d beat %0d: mac_keep %016h, expected %016h",
@@ -809,9 +829,13 @@ module frag_top_tb;
     if (edge_number < first_start) begin
       return;
     end
+    // The edge on which the core reset ends is free; axi_clk rises at the
+    // second edge after it and at every second edge from there.
     if (core_acting(edge_number)) begin
       expected = 1'b1;
     end else if (edge_number == core_end) begin
+      expected = axi_phase;
+    end else if (edge_number == core_end + 1) begin
       expected = 1'b0;
     end else begin
       expected = !phase_last;
@@ -897,6 +921,12 @@ module frag_top_tb;
     if (edge_number == core_start) begin
       core_reset_flush();
       core_resets++;
+    end
+    if (verbose && edge_number >= trace_from && edge_number <= trace_to) begin
+      $display("edge %0d rst_n %b axi_rst_n %b axi_phase %b aw %b/%b w %b/%b b %b/%b ar %b/%b r %b/%b enc_ready %b mac_valid %b",
+               edge_number, rst_n, axi_rst_n, axi_phase, s_axi_awvalid, s_axi_awready, s_axi_wvalid,
+               s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid,
+               s_axi_rready, enc_ready, mac_valid);
     end
     phase_step(edge_number);
     axi_check(edge_number);
@@ -1276,6 +1306,39 @@ module frag_top_tb;
     mac_ready_pct = 100;
     lane_idle_pct = 0;
     check_slice_counters("after merge");
+
+    // With port 0 blocked its slices fill up, then in_ready falls
+    begin
+      int taken [SLICES];
+      int words [SLICES];
+      int packets [SLICES];
+      mac_hold_low[0] = 1'b1;
+      for (int s = 0; s < WEST_SLICES; s++) begin
+        taken[s] = lane_accepted[s];
+        packets[s] = lane_done[s];
+        words[s] = 0;
+        for (int r = 0; r < 4; r++) begin
+          for (int i = 0; i < slice_packets[s].size(); i++) begin
+            send_queue[s].push_back(slice_packets[s][i]);
+            words[s] += pkt_words(slice_packets[s][i]);
+          end
+        end
+      end
+      wait_cycles(2000);
+      for (int s = 0; s < WEST_SLICES; s++) begin
+        $display("slice %0d with its output blocked took %0d packets, %0d words", s,
+                 lane_done[s] - packets[s], lane_accepted[s] - taken[s]);
+        if (lane_accepted[s] - taken[s] >= words[s]) begin
+          fail($sformatf("slice %0d took all %0d words with its output blocked", s, words[s]));
+        end
+        if (enc_ready[s] !== 1'b0) begin
+          fail($sformatf("enc_ready[%0d] high with the ring full", s));
+        end
+      end
+      mac_hold_low[0] = 1'b0;
+      drain(20000, "merge, full rings");
+      check_slice_counters("after full rings");
+    end
   endtask
 
   // All slices cutting packets to one destination
@@ -1320,13 +1383,15 @@ module frag_top_tb;
         id_v6_q[d].delete();
         id_slice_q[d].delete();
       end
-      @(posedge clk);
+      // The write lands one core cycle later in each round, from before the
+      // first request to after the last grant
+      axi_edge();
+      wait_cycles(1 - round % 2);
       start = cycle;
       for (int s = 0; s < SLICES; s++) begin
         send_queue[s].push_back(slice_packets[s][round]);
       end
-      // The write lands from before the first request to after the last grant
-      wait_cycles(2 * round);
+      wait_cycles(round / 2 * 2);
       axi_write(12'h200 + 4 * 17, written);
       drain(4000, "identifier write round");
       bases.push_back(next_value);
@@ -1439,14 +1504,17 @@ module frag_top_tb;
     // A disabled slice takes no new packet, a started one finishes
     for (int s = 0; s < SLICES; s += 3) begin
       int taken;
+      // The delay from a CONFIG write to the slice is not specified
       write_modelled(12'h004, model_config & ~(32'h1 << s));
-      cfg_disabled_from[s] = cycle + 4;
+      wait_cycles(8);
+      cfg_disabled_from[s] = cycle;
       cfg_disabled_to[s]   = NEVER;
       taken = lane_accepted[s];
       send_queue[s].push_back(slice_packets[s][0]);
       wait_cycles(150);
       if (lane_accepted[s] != taken) begin
-        fail($sformatf("slice %0d accepted a word while disabled", s));
+        fail($sformatf("slice %0d took a first word at cycle %0d, %0d cycles after its disable was answered",
+                       s, lane_first_edge[s], lane_first_edge[s] - cfg_disabled_from[s] + 8));
       end
       cfg_disabled_to[s] = cycle;
       write_modelled(12'h004, model_config | (32'h1 << s));
@@ -1745,6 +1813,8 @@ module frag_top_tb;
           reset_pulse(1, 8 + round);
         end
       join
+      access_after_reset(axi_end, "an AXI reset");
+
       // A whole write whose response was dropped may have landed
       if (round == 2) begin
         logic [31:0] landed;
@@ -1754,7 +1824,6 @@ module frag_top_tb;
         end
         model_write(stale, landed, 4'hf);
       end
-      access_after_reset(axi_end, "an AXI reset");
       axi_write(12'h200 + 4 * 28, 32'h600d_0000 + round);
       model_write(12'h200 + 4 * 28, 32'h600d_0000 + round, 4'hf);
       check_modelled(stale, "counter with a write cut off by an AXI reset");
@@ -1838,6 +1907,46 @@ module frag_top_tb;
     check_slice_counters("after minimum resets");
   endtask
 
+  // Traffic, backpressure, idle gaps, alerts and register accesses at random
+  task automatic run_mixed();
+    logic [31:0] data;
+    load_set("reset");
+    model_reset();
+    mac_ready_pct = 75;
+    lane_idle_pct = 15;
+    keep_busy = 1'b1;
+    for (int event_index = 0; event_index < 40; event_index++) begin
+      wait_cycles($urandom_range(40, 160));
+      case ($urandom_range(3))
+        0: begin
+          sensor_alert(1'b1);
+          model_alerts++;
+          wait_cycles($urandom_range(1, 40));
+          sensor_alert(1'b0);
+          wait_cycles(4);
+        end
+        1: begin
+          check_modelled(12'h000, "VERSION under traffic");
+          check_modelled(12'h004, "CONFIG under traffic");
+        end
+        2: begin
+          logic [11:0] address;
+          address = 12'h200 + 4 * $urandom_range(8, 31);
+          write_modelled(address, $urandom, 4'($urandom_range(1, 15)));
+          check_modelled(address, "counter under traffic");
+        end
+        default: begin
+          axi_read(12'h100 + 16 * $urandom_range(SLICES - 1), data);
+        end
+      endcase
+    end
+    stop_traffic("mixed traffic");
+    check_slice_counters("after mixed traffic");
+    model_status = (model_alerts != 0) ? 32'h2 : 32'h0;
+    check_modelled(12'h010, "ALERT_COUNT after mixed traffic");
+    check_modelled(12'h008, "STATUS after mixed traffic");
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -1845,6 +1954,10 @@ module frag_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
     for (int d = 0; d < DESTS; d++) begin
       model_counter[d] = '0;
@@ -1866,6 +1979,7 @@ module frag_top_tb;
       "reset_core": run_reset_core();
       "reset_axi":  run_reset_axi();
       "reset_min":  run_reset_min();
+      "mixed":      run_mixed();
       default: begin
         fail({"unknown test ", test_name});
       end
