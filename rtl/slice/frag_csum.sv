@@ -32,14 +32,12 @@ module frag_csum (
   logic s1_valid;
   logic s2_valid;
   logic s3_valid;
-  logic s4_last;
-  logic s5_valid;
-  logic s6_valid;
+  logic s4_valid;
   logic active;
   logic gated_clk;
 
-  assign active = word_valid || s1_valid || s2_valid || s3_valid || s4_last ||
-                  s5_valid || s6_valid || csum_valid || !rst_n;
+  assign active = word_valid || s1_valid || s2_valid || s3_valid || s4_valid ||
+                  csum_valid || !rst_n;
 
   frag_clock_gate u_clock_gate (
     .clk         (clk),
@@ -194,20 +192,21 @@ module frag_csum (
   logic [16:0] s2_header [4];
   logic        s2_first;
   logic        s2_last;
-  logic [14:0] s2_l4_length;
+  logic [15:0] s2_pseudo;
   logic [1:0]  s2_kind;
   logic [4:0]  s2_tag;
 
+  // The pseudo-header's protocol and L4 length join the sum of the last word
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
       s2_l4[i]     <= 17'(l4_half[2*i]) + 17'(l4_half[2*i+1]);
       s2_header[i] <= 17'(header_half[2*i]) + 17'(header_half[2*i+1]);
     end
-    s2_l4_length <= s1_length - 15'(s1_l4_offset);
-    s2_kind      <= s1_kind;
-    s2_tag       <= s1_tag;
-    s2_first     <= s1_first;
-    s2_last      <= s1_last;
+    s2_pseudo <= 16'(s1_length - 15'(s1_l4_offset)) + ((s1_kind == 2'd1) ? 16'd6 : 16'd17);
+    s2_kind   <= s1_kind;
+    s2_tag    <= s1_tag;
+    s2_first  <= s1_first;
+    s2_last   <= s1_last;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -219,100 +218,64 @@ module frag_csum (
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: word sums
+  // Stage 3: packet accumulators
   // ----------------------------------------------------------------------
 
-  logic [18:0] s3_l4;
-  logic [18:0] s3_header;
-  logic        s3_first;
-  logic        s3_last;
-  logic [16:0] s3_pseudo;
+  logic [29:0] l4_total;
+  logic [20:0] header_total;
+  logic [29:0] l4_base;
+  logic [20:0] header_base;
+  logic [15:0] pseudo_now;
   logic [1:0]  s3_kind;
   logic [4:0]  s3_tag;
 
+  assign l4_base     = s2_first ? '0 : l4_total;
+  assign header_base = s2_first ? '0 : header_total;
+  assign pseudo_now  = s2_last ? s2_pseudo : 16'd0;
+
   always_ff @(posedge gated_clk) begin
-    s3_l4     <= 19'(s2_l4[0]) + 19'(s2_l4[1]) + 19'(s2_l4[2]) + 19'(s2_l4[3]);
-    s3_header <= 19'(s2_header[0]) + 19'(s2_header[1]) + 19'(s2_header[2]) + 19'(s2_header[3]);
-    s3_pseudo <= 17'(s2_l4_length) + ((s2_kind == 2'd1) ? 17'd6 : 17'd17);
-    s3_kind   <= s2_kind;
-    s3_tag    <= s2_tag;
-    s3_first  <= s2_first;
-    s3_last   <= s2_last;
+    if (s2_valid) begin
+      l4_total     <= l4_base + 30'(s2_l4[0]) + 30'(s2_l4[1]) + 30'(s2_l4[2]) + 30'(s2_l4[3]) + 30'(pseudo_now);
+      header_total <= header_base + 21'(s2_header[0]) + 21'(s2_header[1]) + 21'(s2_header[2]) + 21'(s2_header[3]);
+    end
+    s3_kind <= s2_kind;
+    s3_tag  <= s2_tag;
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Stage 4: packet accumulators
-  // ----------------------------------------------------------------------
-
-  logic [29:0] l4_total;
-  logic [20:0] header_total;
-  logic [16:0] s4_pseudo;
-  logic [1:0]  s4_kind;
-  logic [4:0]  s4_tag;
-
-  always_ff @(posedge gated_clk) begin
-    if (s3_valid) begin
-      if (s3_first) begin
-        l4_total     <= 30'(s3_l4);
-        header_total <= 21'(s3_header);
-      end else begin
-        l4_total     <= l4_total + 30'(s3_l4);
-        header_total <= header_total + 21'(s3_header);
-      end
-    end
-    s4_pseudo <= s3_pseudo;
-    s4_kind   <= s3_kind;
-    s4_tag    <= s3_tag;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      s4_last <= 1'b0;
-    end else begin
-      s4_last <= s3_valid && s3_last;
+      s3_valid <= s2_valid && s2_last;
     end
   end
 
   assign header_sum = header_total;
 
   // ----------------------------------------------------------------------
-  // Stages 5 to 7: fold and complement
+  // Stages 4 and 5: fold and complement
   // ----------------------------------------------------------------------
 
-  logic [18:0] s5_sum;
-  logic [1:0]  s5_kind;
-  logic [4:0]  s5_tag;
-  logic [16:0] s6_sum;
-  logic [1:0]  s6_kind;
-  logic [4:0]  s6_tag;
+  logic [16:0] s4_sum;
+  logic [1:0]  s4_kind;
+  logic [4:0]  s4_tag;
   logic [15:0] folded;
   logic [15:0] complement;
 
   always_ff @(posedge gated_clk) begin
-    s5_sum  <= 19'(l4_total[15:0]) + 19'(l4_total[29:16]) + 19'(s4_pseudo);
-    s5_kind <= s4_kind;
-    s5_tag  <= s4_tag;
-    s6_sum  <= 17'(s5_sum[15:0]) + 17'(s5_sum[18:16]);
-    s6_kind <= s5_kind;
-    s6_tag  <= s5_tag;
+    s4_sum  <= 17'(l4_total[15:0]) + 17'(l4_total[29:16]);
+    s4_kind <= s3_kind;
+    s4_tag  <= s3_tag;
   end
 
-  // The second fold cannot carry again: a carry leaves at most 7 below it.
-  assign folded     = s6_sum[15:0] + 16'(s6_sum[16]);
+  // The second fold cannot carry again: a carry leaves at most 0x3FFE below it.
+  assign folded     = s4_sum[15:0] + 16'(s4_sum[16]);
   assign complement = ~folded;
 
   always_ff @(posedge gated_clk) begin
-    if (s6_valid) begin
-      csum_tag <= s6_tag;
-      if (s6_kind == 2'd2 && complement == 16'd0) begin
+    if (s4_valid) begin
+      csum_tag <= s4_tag;
+      if (s4_kind == 2'd2 && complement == 16'd0) begin
         csum_value <= 16'hFFFF;
       end else begin
         csum_value <= complement;
@@ -322,13 +285,11 @@ module frag_csum (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      s5_valid   <= 1'b0;
-      s6_valid   <= 1'b0;
+      s4_valid   <= 1'b0;
       csum_valid <= 1'b0;
     end else begin
-      s5_valid   <= s4_last;
-      s6_valid   <= s5_valid;
-      csum_valid <= s6_valid;
+      s4_valid   <= s3_valid;
+      csum_valid <= s4_valid;
     end
   end
 

@@ -46,7 +46,8 @@ module frag_ingress
   output logic                       record_csum_enable,
   output logic [7:0]                 record_csum_half,
   output logic [5:0]                 record_write_pointer,
-  input  logic                       record_free,
+  input  logic [5:0]                 plan_keep_pointer,
+  input  logic [5:0]                 reader_pointer,
 
   // records of packets that are cut
   output logic                       cut_valid,
@@ -524,9 +525,13 @@ module frag_ingress
 
   // in_ready is a register, so it leaves room for the word that may be
   // taken at the coming edge and the one after it, and it holds a record
-  // for each of them in case both start a packet.
-  logic [5:0] record_credit;
-  logic [5:0] record_credit_next;
+  // for each of them in case both start a packet. A record is free again
+  // once both the reader and the planner have left it.
+  logic [5:0] start_pointer;
+  logic [5:0] start_pointer_next;
+  logic [5:0] held_by_planner;
+  logic [5:0] held_by_reader;
+  logic [6:0] records_in_use;
   logic       first_possible_now;
   logic       first_possible_later;
   logic [1:0] credit_needed;
@@ -534,21 +539,24 @@ module frag_ingress
   logic       first_ok;
   logic       ready_next;
 
-  assign record_credit_next = record_credit - 6'(port_valid && port_first) + 6'(record_free);
+  assign start_pointer_next = start_pointer + 6'(port_valid && port_first);
+  assign held_by_planner    = start_pointer_next - plan_keep_pointer;
+  assign held_by_reader     = start_pointer_next - reader_pointer;
+  assign records_in_use     = (held_by_planner > held_by_reader) ? 7'(held_by_planner) : 7'(held_by_reader);
 
   assign first_possible_now   = in_ready && first_after_port;
   assign first_possible_later = in_ready || first_after_port;
   assign credit_needed        = 2'(first_possible_now) + 2'(first_possible_later);
 
   assign room_ok    = (4'(input_count_next) + 4'(in_ready)) <= 4'(INPUT_DEPTH - 1);
-  assign first_ok   = !first_possible_later || (cfg_enable_q && record_credit_next >= 6'(credit_needed));
+  assign first_ok   = !first_possible_later || (cfg_enable_q && (records_in_use + 7'(credit_needed) <= 7'(RECORDS)));
   assign ready_next = room_ok && first_ok && !(want_pending && !take_credit) && !(want_id && !take_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_credit <= 6'(RECORDS);
+      start_pointer <= '0;
     end else begin
-      record_credit <= record_credit_next;
+      start_pointer <= start_pointer_next;
     end
   end
 

@@ -19,17 +19,19 @@ module frag_plan
   input  logic                       record_has_id,
   input  logic                       record_csum_enable,
   input  logic [7:0]                 record_csum_half,
-  output logic                       record_free,
+  input  logic [15:0]                record_csum,
+  input  logic                       record_csum_ready,
+  output logic [5:0]                 record_keep_pointer,
 
   // records of packets that are cut
   input  logic                       cut_valid,
   input  logic [CUT_RECORD_BITS-1:0] cut_head,
   output logic                       cut_pop,
 
-  // inner checksum of the packet being sent
-  output logic [4:0]                 fetch_index,
-  input  logic [15:0]                fetch_value,
-  input  logic                       fetch_ready,
+  // inner checksum as it is made
+  input  logic                       csum_valid,
+  input  logic [4:0]                 csum_tag,
+  input  logic [15:0]                csum_value,
 
   // identifiers
   input  logic                       grant_valid,
@@ -112,7 +114,7 @@ module frag_plan
   logic [1:0]  packet_flags;
   logic [7:0]  packet_next_header;
   logic [31:0] packet_id;
-  logic [4:0]  packet_tag;
+  logic [15:0] packet_csum;
   logic        packet_csum_enable;
   logic [7:0]  packet_csum_half;
   logic [6:0]  packet_header_end;
@@ -153,6 +155,7 @@ module frag_plan
   logic [5:0] plan_pointer;
   logic       head_available;
   logic       head_cut;
+  logic       head_csum_now;
   logic       head_ready;
   logic       emit;
   logic       fragment_done;
@@ -164,16 +167,19 @@ module frag_plan
   assign record_index   = plan_pointer[4:0];
   assign head_available = (plan_pointer != record_write_pointer);
   assign head_cut       = record_cut && record_has_id;
+  assign head_csum_now  = csum_valid && (csum_tag == plan_pointer[4:0]);
   assign head_ready     = head_available && (!record_has_id || (cut_valid && id_valid));
 
   assign need_load = !active || packet_done;
-  assign load      = need_load && head_ready && !record_drop && (!head_cut || first_check_ok);
+  // A packet starts only with its inner checksum, so that it never waits
+  // inside; the checksum is taken as it is made or from the record.
+  assign load      = need_load && head_ready && !record_drop && (!head_cut || first_check_ok) &&
+                     (record_csum_ready || head_csum_now);
   assign skip      = head_ready && record_drop && !packet_done;
 
-  assign cut_pop     = (load || skip) && record_has_id;
-  assign id_pop      = cut_pop;
-  assign id_release  = (packet_done && packet_cut) || (skip && record_has_id);
-  assign record_free = packet_done || skip;
+  assign cut_pop    = (load || skip) && record_has_id;
+  assign id_pop     = cut_pop;
+  assign id_release = (packet_done && packet_cut) || (skip && record_has_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,34 +189,17 @@ module frag_plan
     end
   end
 
-  // ----------------------------------------------------------------------
-  // Inner checksum fetch
-  // ----------------------------------------------------------------------
-
-  logic [15:0] fetch_value_q;
-  logic        fetch_ready_q;
-  logic [4:0]  fetch_tag_q;
-
-  assign fetch_index = packet_tag;
-
-  always_ff @(posedge clk) begin
-    fetch_value_q <= fetch_value;
-    fetch_ready_q <= fetch_ready;
-    fetch_tag_q   <= packet_tag;
-  end
+  assign record_keep_pointer = plan_pointer;
 
   // ----------------------------------------------------------------------
   // Word emission
   // ----------------------------------------------------------------------
 
   logic csum_word;
-  logic csum_ok;
 
   assign csum_word     = fragment_first && packet_csum_enable && (word_number == packet_csum_half[7:3]);
-  assign csum_ok       = !csum_word || (fetch_ready_q && fetch_tag_q == packet_tag);
   assign fragment_done = (fragment_words == 11'd1);
-  assign emit          = active && (!cmd_valid || cmd_fire) && csum_ok &&
-                         (!fragment_done || fragment_last || next_ready);
+  assign emit          = active && (!cmd_valid || cmd_fire) && (!fragment_done || fragment_last || next_ready);
   assign packet_done   = emit && fragment_done && fragment_last;
 
   // ----------------------------------------------------------------------
@@ -298,7 +287,7 @@ module frag_plan
         endcase
       end
       if (csum_word && packet_csum_half[2:0] == 3'(m)) begin
-        value = fetch_value_q;
+        value = packet_csum;
         bytes = 2'b11;
       end
       patch_data[16*m +: 8]   = value[15:8];
@@ -456,7 +445,7 @@ module frag_plan
       packet_flags        <= cut.flags;
       packet_next_header  <= cut.next_header;
       packet_id           <= id_head;
-      packet_tag          <= plan_pointer[4:0];
+      packet_csum         <= record_csum_ready ? record_csum : csum_value;
       packet_csum_enable  <= record_csum_enable;
       packet_csum_half    <= record_csum_half;
 

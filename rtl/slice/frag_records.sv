@@ -36,11 +36,8 @@ module frag_records (
   output logic        plan_has_id,
   output logic        plan_csum_enable,
   output logic [7:0]  plan_csum_half,
-
-  // checksum of the packet being sent
-  input  logic [4:0]  fetch_index,
-  output logic [15:0] fetch_value,
-  output logic        fetch_ready
+  output logic [15:0] plan_csum,
+  output logic        plan_csum_ready
 );
 
   logic [9:0]  last_index  [32];
@@ -57,8 +54,8 @@ module frag_records (
   // Writes
   // ----------------------------------------------------------------------
 
-  // A checksum arrives about four cycles after its push, and an index is
-  // reused only 32 packets later, so the two writes never meet.
+  // A checksum arrives two cycles after its push, and an index is reused
+  // only 32 packets later, so the two writes never meet on one entry.
   always_ff @(posedge clk) begin
     if (push_valid) begin
       last_index[push_index]  <= push_last_index;
@@ -76,10 +73,10 @@ module frag_records (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (csum_valid && csum_index == 5'(i)) begin
-        csum_ready[i] <= 1'b1;
-      end else if (push_valid && push_index == 5'(i)) begin
+      if (push_valid && push_index == 5'(i)) begin
         csum_ready[i] <= !push_csum_enable;
+      end else if (csum_valid && csum_index == 5'(i)) begin
+        csum_ready[i] <= 1'b1;
       end
     end
   end
@@ -98,8 +95,7 @@ module frag_records (
   assign plan_has_id      = has_id[plan_index];
   assign plan_csum_enable = csum_enable[plan_index];
   assign plan_csum_half   = csum_half[plan_index];
-
-  assign fetch_value = csum[fetch_index];
-  assign fetch_ready = csum_ready[fetch_index];
+  assign plan_csum        = csum[plan_index];
+  assign plan_csum_ready  = csum_ready[plan_index];
 
 endmodule

@@ -14,7 +14,7 @@ module frag_ring (
 
   // packet records, read in order
   input  logic [5:0]   record_write_pointer,
-  output logic [4:0]   record_index,
+  output logic [5:0]   record_pointer,
   input  logic [9:0]   record_last_index,
   input  logic         record_drop,
 
@@ -62,11 +62,12 @@ module frag_ring (
 
   logic        reader_active;
   logic [10:0] words_left;
-  logic [5:0]  record_pointer;
   logic        record_available;
   logic        word_available;
   logic        credit;
   logic        issue;
+  logic        issue_active;
+  logic        issue_first;
   logic        last_issue;
   logic        start;
   logic        skip;
@@ -77,17 +78,20 @@ module frag_ring (
   logic        read_bypass_1;
   logic [2:0]  fifo_count;
 
-  assign record_index     = record_pointer[4:0];
   assign record_available = (record_pointer != record_write_pointer);
   assign word_available   = (read_pointer != write_pointer);
 
   // Count reads in flight so that every word issued finds room
   assign credit = (3'(fifo_count) + 3'(read_issue) + 3'(read_valid_1)) < 3'(FIFO_DEPTH);
 
-  assign issue      = reader_active && word_available && credit;
-  assign last_issue = issue && (words_left == 11'd1);
-  assign start      = record_available && !record_drop && (!reader_active || last_issue);
-  assign skip       = record_available && record_drop && !reader_active;
+  // An idle reader issues the first word of a packet in the cycle it takes
+  // the record. A busy one takes the next record with its last issue.
+  assign issue_active = reader_active && word_available && credit;
+  assign last_issue   = issue_active && (words_left == 11'd1);
+  assign start        = record_available && !record_drop && (!reader_active || last_issue);
+  assign skip         = record_available && record_drop && !reader_active;
+  assign issue_first  = start && !reader_active && word_available && credit;
+  assign issue        = issue_active || issue_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +101,10 @@ module frag_ring (
       read_pointer   <= '0;
       read_issue     <= 1'b0;
     end else begin
-      if (start) begin
+      if (start && issue_first) begin
+        reader_active <= (record_last_index != '0);
+        words_left    <= 11'(record_last_index);
+      end else if (start) begin
         reader_active <= 1'b1;
         words_left    <= 11'(record_last_index) + 11'd1;
       end else if (last_issue) begin

@@ -76,7 +76,8 @@ module frag_slice
   logic                       record_push_csum_enable;
   logic [7:0]                 record_push_csum_half;
   logic [5:0]                 record_write_pointer;
-  logic                       record_free;
+  logic [5:0]                 plan_keep_pointer;
+  logic [5:0]                 reader_pointer;
   logic                       cut_valid;
   logic [CUT_RECORD_BITS-1:0] cut_head;
   logic                       cut_pop;
@@ -117,7 +118,8 @@ module frag_slice
     .record_csum_enable   (record_push_csum_enable),
     .record_csum_half     (record_push_csum_half),
     .record_write_pointer (record_write_pointer),
-    .record_free          (record_free),
+    .plan_keep_pointer    (plan_keep_pointer),
+    .reader_pointer       (reader_pointer),
     .cut_valid            (cut_valid),
     .cut_head             (cut_head),
     .cut_pop              (cut_pop),
@@ -163,7 +165,6 @@ module frag_slice
   // Packet records
   // ----------------------------------------------------------------------
 
-  logic [4:0]  reader_index;
   logic [9:0]  reader_last_index;
   logic        reader_drop;
   logic [4:0]  plan_index;
@@ -174,9 +175,8 @@ module frag_slice
   logic        plan_has_id;
   logic        plan_csum_enable;
   logic [7:0]  plan_csum_half;
-  logic [4:0]  fetch_index;
-  logic [15:0] fetch_value;
-  logic        fetch_ready;
+  logic [15:0] plan_csum;
+  logic        plan_csum_ready;
 
   frag_records u_records (
     .clk               (clk),
@@ -192,7 +192,7 @@ module frag_slice
     .csum_valid        (csum_valid),
     .csum_index        (csum_tag),
     .csum_value        (csum_value),
-    .reader_index      (reader_index),
+    .reader_index      (reader_pointer[4:0]),
     .reader_last_index (reader_last_index),
     .reader_drop       (reader_drop),
     .plan_index        (plan_index),
@@ -203,9 +203,8 @@ module frag_slice
     .plan_has_id       (plan_has_id),
     .plan_csum_enable  (plan_csum_enable),
     .plan_csum_half    (plan_csum_half),
-    .fetch_index       (fetch_index),
-    .fetch_value       (fetch_value),
-    .fetch_ready       (fetch_ready)
+    .plan_csum         (plan_csum),
+    .plan_csum_ready   (plan_csum_ready)
   );
 
   // ----------------------------------------------------------------------
@@ -223,7 +222,7 @@ module frag_slice
     .write_data           (write_data),
     .write_ready          (write_ready),
     .record_write_pointer (record_write_pointer),
-    .record_index         (reader_index),
+    .record_pointer       (reader_pointer),
     .record_last_index    (reader_last_index),
     .record_drop          (reader_drop),
     .fifo_valid           (fifo_valid),
@@ -260,13 +259,15 @@ module frag_slice
     .record_has_id        (plan_has_id),
     .record_csum_enable   (plan_csum_enable),
     .record_csum_half     (plan_csum_half),
-    .record_free          (record_free),
+    .record_csum          (plan_csum),
+    .record_csum_ready    (plan_csum_ready),
+    .record_keep_pointer  (plan_keep_pointer),
     .cut_valid            (cut_valid),
     .cut_head             (cut_head),
     .cut_pop              (cut_pop),
-    .fetch_index          (fetch_index),
-    .fetch_value          (fetch_value),
-    .fetch_ready          (fetch_ready),
+    .csum_valid           (csum_valid),
+    .csum_tag             (csum_tag),
+    .csum_value           (csum_value),
     .grant_valid          (grant_valid),
     .grant_value          (grant_value),
     .id_release           (id_release),
