@@ -319,7 +319,7 @@ module frag_ingress
   // ----------------------------------------------------------------------
 
   // A packet that will be cut reserves a cut record when its header is
-  // complete. Without a free one the input stops until one is returned; a
+  // complete. Without a free one the input stops until one is returned. A
   // real cut packet is far longer than the words still in flight.
   logic       want_id;
   logic       want_pending;

@@ -172,7 +172,7 @@ module frag_plan
 
   assign need_load = !active || packet_done;
   // A packet starts only with its inner checksum, so that it never waits
-  // inside; the checksum is taken as it is made or from the record.
+  // inside. The checksum is taken as it is made, or from the record.
   assign load      = need_load && head_ready && !record_drop && (!head_cut || first_check_ok) &&
                      (record_csum_ready || head_csum_now);
   assign skip      = head_ready && record_drop && !packet_done;
@@ -326,8 +326,8 @@ module frag_plan
   // Next-fragment calculation
   // ----------------------------------------------------------------------
 
-  // Runs during each fragment for the one after it, which takes six
-  // cycles; a fragment that is not the last has at least 36 words.
+  // Runs during each fragment for the one after it and takes six cycles.
+  // A fragment that is not the last has at least 36 words.
   localparam logic [2:0] CALC_IDLE  = 3'd0;
   localparam logic [2:0] CALC_START = 3'd1;
   localparam logic [2:0] CALC_SIZE  = 3'd2;
