@@ -28,7 +28,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------
 
 define level_flow
-$(1)_SOURCES ?= $$(wildcard rtl/common/*.sv rtl/$(2)/*.sv)
+$(1)_SOURCES ?= $$(wildcard rtl/$(2)/*_pkg.sv) $$(filter-out %_pkg.sv,$$(wildcard rtl/common/*.sv rtl/$(2)/*.sv))
 $(1)_SDC     ?= constraints/$(1)_func.sdc
 $(1)_BUILD   ?= build/$(2)_flow
 $(1)_CONFIG  := flow/$(2)/config.mk
@@ -106,6 +106,7 @@ $(1)-image: $$($(1)_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$$(abspath $$<) PLACED_IMAGE=$$(abspath doc/images/$(1)_placed.png) \
 	  $(OPENROAD) -exit -no_init flow/scripts/placed_image.tcl > $$($(1)_BUILD)/placed/image.log 2>&1
+	convert doc/images/$(1)_placed.png -colors 16 doc/images/$(1)_placed.png
 
 .PHONY: $(1)-synth $(1)-place $(1)-def $(1)-timing $(1)-check $(1)-early $(1)-image $(1)-views
 endef
