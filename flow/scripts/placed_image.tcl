@@ -11,12 +11,11 @@ foreach vt {R L SL} {
 read_lef $lef_dir/fakeram_256x128.lef
 read_def $::env(PLACED_DEF)
 
-# Cells, macros, pins, M6 bands and the M5 and M6 supply straps. The
+# Cells, macros and the M6 supply straps between the reserved bands. The
 # display controls exist only in a GUI session, which runs offscreen here.
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/M5" visible true
   gui::set_display_controls "Layers/M6" visible true
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
@@ -24,6 +23,6 @@ set view {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.16 $::env(PLACED_IMAGE)
+  save_image -resolution 0.25 $::env(PLACED_IMAGE)
 }
 gui::show $view false

@@ -32,8 +32,8 @@ export ASAP7_USE_VT        = RVT LVT SLVT
 
 # Outline derived in the layout document (section 2): 52% utilization
 # with the four SRAMs, 1:2, snapped to the 4.32 um row, M4 and M6 grid.
-export DIE_AREA            = 0 0 190.08 95.04
-export CORE_AREA           = 0.864 1.08 189.216 93.96
+export DIE_AREA            = 0 0 196.56 95.04
+export CORE_AREA           = 0.864 1.08 195.696 93.96
 
 export FOOTPRINT_TCL       = $(SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/slice_macros.tcl
@@ -63,6 +63,6 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
