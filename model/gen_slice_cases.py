@@ -77,6 +77,7 @@ def build(rng, *, link=14, outer6=False, options=0, tunnel=0, inner6=False, l4="
     inner_length = 40 if inner6 else 20
     inner_l4 = inner_l3 + inner_length
     l4_length = {"tcp": 20, "udp": 8, None: 8}[l4]
+    assert inner_l4 <= 255 or not l4, "inner offsets must fit the descriptor"
     fixed = inner_l4 + l4_length
     if payload is None:
         payload = size - fixed
@@ -165,14 +166,18 @@ def refresh_outer_checksum(packet):
 
 def random_valid(rng, small=False):
     outer6 = rng.random() < 0.3
-    mtu = rng.choice([1280, 1500, 2000, 4000, 9216] if outer6 else [576, 1000, 1500, 1500, 9000])
-    link = rng.choice([0, 2, 14, 14, 18, 22, 32])
-    options = 0 if outer6 else rng.choice([0, 0, 0, 1, 3, 10])
+    mtu_min = model.MTU_MIN_IPV6 if outer6 else model.MTU_MIN_IPV4
+    mtu = rng.choice([mtu_min, rng.randrange(mtu_min, 2000), rng.randrange(mtu_min, model.MTU_MAX + 1)])
+    link = 2 * rng.randrange(17)
+    options = 0 if outer6 else rng.choice([0, 0, rng.randrange(11)])
+    inner6 = rng.random() < 0.4
     l4 = rng.choice(["tcp", "udp", None])
+    fixed = link + (40 if outer6 else 20 + 4 * options) + (40 if inner6 else 20)
+    tunnel = 2 * rng.randrange((255 - fixed) // 2 + 1) if rng.random() < 0.5 else 0
     size_limit = 1200 if small else 4000
-    size = rng.randrange(link + 200, size_limit)
-    return build(rng, link=link, outer6=outer6, options=options, inner6=rng.random() < 0.4,
-                 tunnel=rng.choice([0, 0, 16, 30]), l4=l4, size=size, mtu=mtu)
+    size = rng.randrange(fixed + tunnel + 60, size_limit)
+    return build(rng, link=link, outer6=outer6, options=options, inner6=inner6,
+                 tunnel=tunnel, l4=l4, size=size, mtu=mtu)
 
 
 def set_workload(rng):
@@ -211,6 +216,9 @@ def set_directed(rng):
     add(build(rng, size=400, l4=None))
     add(build(rng, size=400, l4="tcp", tunnel=30, inner6=True))
     add(with_udp_zero(rng, size=333))
+    add(build(rng, size=900, l4="tcp", tunnel=200, mtu=576))
+    add(build(rng, size=700, l4="udp", tunnel=190, options=1, inner6=False))
+    add(build(rng, outer6=True, link=32, size=1500, l4="tcp", tunnel=142, inner6=True, mtu=1280))
     add(with_udp_zero(rng, size=2001, mtu=1500))
 
     # Length at, just over and well over the MTU
@@ -337,6 +345,22 @@ def set_malformed(rng):
     udp_short.frame = bytes(frame)
     bad(refresh_outer_checksum(udp_short), note="row 9 udp")
 
+    # Rows 8 and 9 with the inner header far into the frame
+    for l4, need in (("tcp", 18), ("udp", 8)):
+        for extra in (0, -1):
+            packet = build(rng, size=None, payload=0, l4=l4, tunnel=190)
+            keep = packet.desc.inner_l4_off + need + extra
+            frame = bytearray(packet.frame[:keep])
+            put16(frame, 16, len(frame) - 14)
+            packet.frame = bytes(frame)
+            refresh_outer_checksum(packet)
+            if extra:
+                bad(packet, note="row 9 far")
+            else:
+                packets.append(packet)
+    bad(build(rng, size=600, l4="udp", tunnel=200), lambda d: setattr(d, "inner_l4_off", d.inner_l3_off + 18),
+        note="row 8 far")
+
     # Don't-fragment on a packet that needs a cut
     df = build(rng, size=1600, mtu=1500, l4="tcp")
     bad(refresh_outer_checksum(edit(df, 14 + 6, 0x40)), note="don't fragment")
@@ -425,6 +449,8 @@ def write_set(name, packets, directory, rng):
     separate_destinations(packets, results, rng)
     results = [model.process(p.frame, p.desc.encode(), i) for p, i in zip(packets, identifiers)]
     for packet, result in zip(packets, results):
+        if name == "directed":
+            assert not result.dropped, "directed cases are all valid"
         if packet.note:
             assert result.dropped, packet.note
         if packet.note.startswith("row"):

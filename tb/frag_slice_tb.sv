@@ -20,6 +20,7 @@ module frag_slice_tb;
   localparam int PACKET_WINDOW = 32;
   localparam int REQUEST_DELAY = 12;
   localparam int OUTPUT_PIPELINE = 4;
+  localparam int RESETS_MAX      = 10;
 
   localparam int KIND_UNCUT = 0;
   localparam int KIND_CUT   = 1;
@@ -273,7 +274,8 @@ module frag_slice_tb;
   bit  stall_history  [0:3];
   bit  enable_history [0:3];
   bit  reset_previous;
-  int  reset_end;
+  int  reset_low_left;
+  int  reset_delay;
   int  resets_done;
   int  next_reset;
   int  stall_end;
@@ -358,18 +360,18 @@ module frag_slice_tb;
     return packet_pulses_due.size() == 0 && fragment_pulses_due.size() == 0 && !request_active;
   endfunction
 
-  task automatic drive_input(input bit reset_next, input bit holding);
+  task automatic drive_input(input bit reset_next, input bit holding, input bit force_offer);
     logic [135:0] word;
     logic [127:0] junk;
     int valid_bytes;
     bit offer;
 
-    if (holding && !reset_next) begin
+    if (holding && (!reset_next || force_offer)) begin
       return;
     end
 
     junk = random_word();
-    offer = 1'b0;
+    offer = force_offer;
     if (!reset_next && send_packet < packet_count) begin
       offer = !chance(gap_percent);
       if (send_word == 0 && wait_idle && !(idle_before(send_packet) && quiet_cycles >= 4)) begin
@@ -702,22 +704,42 @@ module frag_slice_tb;
   // Scenario drivers
   // --------------------------------------------------------------------
 
-  function automatic bit next_reset_value();
-    if (cycle + 1 < 10) return 1'b0;
-    if (reset_mode && cycle + 1 >= next_reset && cycle + 1 < reset_end) return 1'b0;
-    return 1'b1;
+  // Resets in mid-traffic take turns at five moments: any cycle, the cycle
+  // in which a last input word is accepted, the cycle of an out_last
+  // transfer, a few cycles after a last input word, and while an
+  // identifier request waits for its grant.
+  function automatic bit reset_moment();
+    if (cycle + 1 > next_reset + 400) return 1'b1;
+    case (resets_done % 5)
+      1:       return in_ready === 1'b1 && send_packet < packet_count &&
+                      send_word == in_words_of(send_packet) - 1;
+      2:       return out_valid === 1'b1 && out_last === 1'b1;
+      3:       return started_count > 0 && input_done[started_count - 1] &&
+                      cycle + 1 == last_in[started_count - 1] + reset_delay;
+      4:       return id_req === 1'b1 && request_active;
+      default: return 1'b1;
+    endcase
   endfunction
 
-  task automatic plan_reset();
-    if (reset_mode && cycle + 1 == reset_end) begin
-      resets_done++;
-      next_reset = cycle + between(800, 2500);
-      reset_end = next_reset + ((resets_done % 2 == 0) ? 8 : between(8, 14));
-      if (resets_done >= 4) begin
-        next_reset = CYCLES_MAX * 2;
-        reset_end = CYCLES_MAX * 2;
+  task automatic drive_reset(output bit reset_next, output bit force_offer, output bit force_ready);
+    force_offer = 1'b0;
+    force_ready = 1'b0;
+    reset_next = (cycle + 1 < 10);
+    if (reset_low_left > 0) begin
+      reset_low_left--;
+      reset_next = 1'b1;
+      if (reset_low_left == 0) begin
+        resets_done++;
+        next_reset = cycle + between(300, 900);
+        reset_delay = between(1, 8);
       end
+    end else if (reset_mode && resets_done < RESETS_MAX && cycle + 1 >= next_reset && reset_moment()) begin
+      reset_next = 1'b1;
+      reset_low_left = (resets_done % 2 == 0) ? 7 : between(7, 13);
+      force_offer = (resets_done % 5 == 1);
+      force_ready = (resets_done % 5 == 2);
     end
+    rst_n <= !reset_next;
   endtask
 
   task automatic drive_stall();
@@ -893,6 +915,8 @@ module frag_slice_tb;
     end
     reset_previous = 1'b1;
     resets_done = 0;
+    reset_low_left = 0;
+    reset_delay = 3;
     stall_end = 0;
     enable_low_until = 0;
     enable_check_packet = -1;
@@ -979,6 +1003,8 @@ module frag_slice_tb;
     bit in_transfer;
     bit out_transfer;
     bit holding;
+    bit force_offer;
+    bit force_ready;
     int finish_cycle;
 
     clear_state();
@@ -998,8 +1024,7 @@ module frag_slice_tb;
     stall = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    next_reset = between(1500, 2500);
-    reset_end = next_reset + 8;
+    next_reset = between(300, 900);
     finish_cycle = -1;
 
     // Outputs are sampled at the falling edge and inputs change a quarter
@@ -1084,14 +1109,12 @@ module frag_slice_tb;
       // Inputs of the next cycle
       @(posedge clk);
       #(period_ns / 4.0);
-      reset_next = !next_reset_value();
-      plan_reset();
-      rst_n <= !reset_next;
-      drive_input(reset_next, holding);
+      drive_reset(reset_next, force_offer, force_ready);
+      drive_input(reset_next, holding, force_offer);
       drive_identifier(reset_next);
       drive_stall();
       drive_enable();
-      out_ready <= chance(ready_percent);
+      out_ready <= force_ready || chance(ready_percent);
       cycle++;
     end
   end
