@@ -45,20 +45,24 @@ Set            Packets  Content
 =============  =======  =============================================================
 ``workload``   42       30 uncut IPv4 packets of up to 1,514 bytes, then 12 cut packets
                         of 1,900 to 3,000 bytes at MTUs of 576 to 700
-``directed``   42       every last-word byte count, link headers of 0 to 32 bytes,
-                        IPv4 options, inner IPv6, tunnel headers, a UDP checksum of 0,
+``directed``   45       every last-word byte count, link headers of 0 to 32 bytes,
+                        IPv4 options, inner IPv6, tunnel headers that put the inner
+                        L4 header as far as byte 254, a UDP checksum of 0,
                         packets at, one byte over and far over the MTU, the reserved
                         flag, don't-fragment on an uncut packet, IPv6 with an extension
                         header
 ``jumbo``      2        the 9,000-byte IPv4 packet behind a 14-byte header at an MTU of
                         1,500, then the same size in IPv6
-``malformed``  65       every row of the table in section 3.2 (several ways for most
-                        rows), don't-fragment on a packet that needs a cut, frames of
+``malformed``  73       every row of the table in section 3.2 (several ways for most
+                        rows, rows 8 and 9 also with the inner header past byte 190, and
+                        the valid boundary of row 9), don't-fragment on a packet that
+                        needs a cut, frames of
                         1,024 words, 1,024 words and a byte, and longer, each followed
                         by a good packet
 ``ipv6``       14       IPv6 outer headers with MTUs of 1,280 to 9,216, extension
                         headers and both inner versions
-``mixed``      70       random valid packets of both versions with some drops
+``mixed``      70       random packets of both versions, with random MTUs, link header
+                        lengths, IPv4 options and tunnel headers, and some drops
 ``cut``        24       back-to-back cut packets of both versions
 =============  =======  =============================================================
 
@@ -90,7 +94,8 @@ Reset                      ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*``
                            unknown after reset.
 Identifier                 ``id_req`` and ``id_dest`` hold until the grant, ``id_dest`` is the
                            packet's ``dest``, requests come in packet order, at most two packets
-                           hold identifiers, a grant with ``id_req`` low is ignored, and the first
+                           hold identifiers (a packet with at most 4 output words left no longer
+                           counts), a grant with ``id_req`` low is ignored, and the first
                            fragment is offered only after its grant. In the directed run the
                            request comes within 12 cycles of the word that holds the outer length
                            and flags.
@@ -139,9 +144,12 @@ Plusargs                     Set          Conditions, and what the run adds
 ``+test=stall``              mixed        A stall of 240 cycles while the first packets arrive, then
                                           random stalls of 1 to 24 cycles during packets and during
                                           backpressure (``out_ready`` 70%)
-``+test=reset``              mixed        Three resets in mid-traffic, of 8 to 14 cycles, each
+``+test=reset``              mixed        Up to ten resets in mid-traffic, of 8 to 14 cycles, each
                                           followed by a first word offered in the first cycle after
-                                          reset
+                                          reset. They start in turn at a random cycle, in the cycle a
+                                          last input word is accepted, in the cycle of an ``out_last``
+                                          transfer, 1 to 8 cycles after a last input word, and while
+                                          an identifier request waits
 ``+test=grant``              cut          Grants after 1 to 60 cycles, and stray grants while
                                           ``id_req`` is low
 ``+test=enable``             mixed        ``cfg_enable`` low for 30 to 60 cycles between packets and for
@@ -176,4 +184,43 @@ The bench takes the following readings where the specification leaves room.
 1.5 Results
 -----------
 
-Results against the slice RTL are listed in section 1.6 once the RTL has run.
+All twelve runs pass on the slice RTL as first committed with its
+registered reset fan-out. The runs were made in Verilator
+(``verilator --binary --timing``, with the files of the sign-off
+configuration), in the four-state simulator, and in the four-state simulator
+from a random start state of ``frag_slice`` for the workload, second random
+and reset runs. The figures below come from the sign-off command's bench
+check, whose Verilator build gives the same figures as the four-state
+simulator.
+
+==========================  ============  ==============  ==========================
+Figure                      Run           Value           Limit
+==========================  ============  ==============  ==========================
+``in_gbps``                 workload      136.000         at least 136.0
+``out_gbps``                workload      136.000         at least 136.0
+``first_word_cycles``       directed      9               at most 11
+``jumbo_cycles``            jumbo         587             at most 590
+==========================  ============  ==============  ==========================
+
+The sign-off command's coverage and mutant checks on the same sources gave
+the results below. All twelve runs together take 0.53 s of simulation.
+
+==========================  ==============================  ==================
+Check                       Result                          Bar
+==========================  ==============================  ==================
+Lines                       100% (664 of 664)               90%
+Branches                    99.3% (301 of 303)              90%
+Mutants, all modules        26 of 30 caught                 26 of 30
+Mutants, control logic      18 of 20 caught                 14 of 20
+==========================  ==============================  ==================
+
+The four surviving mutants of the first group lie in the ring's read start,
+the planner's calculation states, the ingress reset of its first-word flag
+and one bit of the aligner's previous-word register. A plain Verilator build
+that takes the clock-gate model from ``tb/cells`` gives first-word and jumbo
+figures one cycle lower (8 and 586) than the four-state simulator and the
+sign-off build, and a different cycle-by-cycle history in the enable run. The
+same build with the model's latch written as a nonblocking assignment agrees
+with the four-state simulator, so the difference is an ordering effect at the
+gated clocks of that build, not a behaviour of the RTL. Gate-level runs were
+not made, because no netlist had been built when these results were taken.
