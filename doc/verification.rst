@@ -76,38 +76,38 @@ inputs a quarter period after the rising edge. It checks the rules below in
 every cycle. Cycle numbers count rising edges, so a value driven in cycle c is
 seen by the slice's input registers at the end of cycle c.
 
-=========================  ===================================================================
-Item                       Rule checked
-=========================  ===================================================================
-Output words               Every transferred word equals the model's, all 128 bits (bytes past
-                           the end are zero), ``out_last`` on every word and ``out_bytes`` on the
-                           last word. Frames leave in packet order and dropped packets leave
-                           nothing. ``out_valid`` with no frame expected fails.
-Valid rule                 A word offered and not taken is offered again unchanged in the next
-                           cycle, unless the stall has cleared ``out_valid``.
-Stall                      ``out_valid`` is low in every cycle c with ``stall`` high in cycle
-                           c-2. A word held over a stall is offered again, unchanged, no later
-                           than the third cycle after ``stall`` falls. Input is accepted during a
-                           stall while the ring has room.
-Reset                      ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*`` are low in every
-                           cycle after a cycle with ``rst_n`` low. These outputs are never
-                           unknown after reset.
-Identifier                 ``id_req`` and ``id_dest`` hold until the grant, ``id_dest`` is the
-                           packet's ``dest``, requests come in packet order, at most two packets
-                           hold identifiers (a packet with at most 4 output words left no longer
-                           counts), a grant with ``id_req`` low is ignored, and the first
-                           fragment is offered only after its grant. In the directed run the
-                           request comes within 12 cycles of the word that holds the outer length
-                           and flags.
-Enable                     No first word is accepted, and ``in_ready`` is low between packets,
-                           while ``cfg_enable`` was low two cycles earlier. A started packet is
-                           accepted through its last word and the ring is emptied.
-``sts_packet``             One pulse for each packet whose last word is accepted, within 32
-                           cycles.
-``sts_fragment``           One pulse for each ``out_last`` transfer, in its cycle or the next.
-``sts_drop``, ``sts_cause``  One pulse for each dropped packet, in packet order, with its cause,
-                           after its first word and within 16 cycles of its last word.
-=========================  ===================================================================
+=============================  ===================================================================
+Item                           Rule checked
+=============================  ===================================================================
+Output words                   Every transferred word equals the model's, all 128 bits (bytes past
+                               the end are zero), ``out_last`` on every word and ``out_bytes`` on the
+                               last word. Frames leave in packet order and dropped packets leave
+                               nothing. ``out_valid`` with no frame expected fails.
+Valid rule                     A word offered and not taken is offered again unchanged in the next
+                               cycle, unless the stall has cleared ``out_valid``.
+Stall                          ``out_valid`` is low in every cycle c with ``stall`` high in cycle
+                               c-2. A word held over a stall is offered again, unchanged, no later
+                               than the third cycle after ``stall`` falls. Input is accepted during a
+                               stall while the ring has room.
+Reset                          ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*`` are low in every
+                               cycle after a cycle with ``rst_n`` low. These outputs are never
+                               unknown after reset.
+Identifier                     ``id_req`` and ``id_dest`` hold until the grant, ``id_dest`` is the
+                               packet's ``dest``, requests come in packet order, at most two packets
+                               hold identifiers (a packet with at most 4 output words left no longer
+                               counts), a grant with ``id_req`` low is ignored, and the first
+                               fragment is offered only after its grant. In the directed run the
+                               request comes within 12 cycles of the word that holds the outer length
+                               and flags.
+Enable                         No first word is accepted, and ``in_ready`` is low between packets,
+                               while ``cfg_enable`` was low two cycles earlier. A started packet is
+                               accepted through its last word and the ring is emptied.
+``sts_packet``                 One pulse for each packet whose last word is accepted, within 32
+                               cycles.
+``sts_fragment``               One pulse for each ``out_last`` transfer, in its cycle or the next.
+``sts_drop``, ``sts_cause``    One pulse for each dropped packet, in packet order, with its cause,
+                               after its first word and within 16 cycles of its last word.
+=============================  ===================================================================
 
 The bench drives the inputs that the specification says are ignored with
 random values: ``in_desc`` on words other than the first, ``in_bytes`` on
