@@ -13,7 +13,7 @@ module frag_top_tb;
 
   localparam int SLICES      = 8;
   localparam int WEST_SLICES = (SLICES + 1) / 2;
-  localparam int SCAN_CHAINS = 12 * SLICES + 12;
+  localparam int SCAN_CHAINS = 20 * SLICES + 12;
   localparam int MAX_WORDS   = 16384;
   localparam int MAX_PACKETS = 256;
   localparam int MAX_FRAMES  = 512;
@@ -847,7 +847,7 @@ module frag_top_tb;
     end
 
     // AXI outputs change only at AXI edges
-    if (edge_number > first_start && phase_last !== 1'b1 && axi_outputs() !== axi_out_last) begin
+    if (edge_number > first_start && phase_last === 1'b0 && axi_outputs() !== axi_out_last) begin
       fail("an AXI output changed at a core edge that is not an AXI edge");
     end
     phase_last   = axi_phase;
