@@ -1,0 +1,256 @@
+.. ----------------------------------------------------------------------
+.. slice_layout.rst
+.. Outline, macros, pins, grid, budgets and scan of the slice
+.. ----------------------------------------------------------------------
+
+==================
+frag_slice layout
+==================
+
+``frag_slice`` is the hardened partition of mollendo-frag, placed eight
+times in ``frag_top``, four in the north row (R0) and four in the south row
+(MX), with its port edge towards the central spine. It holds four
+``fakeram_256x128`` SRAMs and about 18,400 cells of logic, routes on M1 to
+M6 and leaves a third of the M6 tracks to the top. This document gives its
+outline, macro and pin placement, power grid, port budgets and scan, and the
+results of the placed design. The ports themselves are defined in
+*mollendo-frag interface specification*, section 2.1.
+
+1 Outline
+=========
+
+1.1 Derivation
+--------------
+
+The outline is sized for a starting utilization of 52% of the core, counting
+the synthesized standard cells, the growth of every flop into its scan twin
+and the footprints of the four SRAMs. The figures of the first synthesis
+(RTL commit b44db72, run slice_01) are listed in the table below.
+
+==========================================  ===============  ==========
+Item                                        Count            um2
+==========================================  ===============  ==========
+Standard cells at synthesis (SS)            18,366 cells     3,293.7
+Flops into scan flops (0.0729 um2 each)     6,752 flops      492.2
+SRAMs (16.72 x 84 um)                       4                5,617.9
+Total                                                        9,403.8
+Core at 52% (total / 0.52)                                   18,084
+==========================================  ===============  ==========
+
+The height is set by the SRAMs, which stand upright at 84 um, by a strip of
+standard-cell rows below them and by the M6 band period of 10.56 um
+(section 4.2). Nine periods give a die height of 95.04 um, and margins of
+1.08 um (four rows) at top and bottom give a core of 92.88 um, 344 rows of
+0.27 um. The core width is then 18,084 / 92.88 = 194.70 um. With margins of
+0.864 um at each side and the die width rounded up to the 0.432 um grid
+shared by the placement sites, M3 and M5, the die is 196.56 um wide.
+
+1.2 Result
+----------
+
+The outline is listed in the table below. The aspect is 2.07, close to the
+1:2 of the plan, and the core is 52.0% used at the start.
+
+==================  ==========================  =====================
+Item                Value                       Note
+==================  ==========================  =====================
+Die                 196.56 x 95.04 um           origin at lower left
+Core                0.864 1.08 195.696 93.96    194.832 x 92.88 um
+Core area           18,096 um2
+Utilization         52.0%                       at the floorplan
+==================  ==========================  =====================
+
+The outline follows the cell area. If a later synthesis moves the total by
+more than about 2%, the die width is derived again in the same way, and the
+height, pin order and M6 bands stay.
+
+2 Macro placement
+=================
+
+The four SRAMs stand upright against the north edge of the core, in two
+pairs. Each pair faces one logic column between its two macros, so that the
+pins of both macros, which lie on the west edge of the master, face the
+column (one macro in MY and one in R0). The backs of the outer macros lie on
+the west and east edges of the core, and the backs of the inner macros face
+the centre region. Both columns and the centre reach the strip of rows below
+the SRAMs and the port edge. The M4 supply stripes of the SRAMs run across
+each macro and are crossed by the M5 straps of the grid.
+
+``flow/scripts/slice_macros.tcl`` finds the SRAMs by master name, sorts them
+by instance name (banks 0 to 3, west to east), gives the three logic regions
+equal widths and places the macros on the M4 track grid. The positions of
+the placed design are listed in the table below.
+
+=====================================  ======  ==================  ==========================
+Instance                               Orient  Lower left (um)     Pins face
+=====================================  ======  ==================  ==========================
+``u_ring.g_bank[0].u_bank.u_macro``    MY      0.864, 9.936        west column (east side)
+``u_ring.g_bank[1].u_bank.u_macro``    R0      60.048, 9.936       west column (west side)
+``u_ring.g_bank[2].u_bank.u_macro``    MY      119.232, 9.936      east column (east side)
+``u_ring.g_bank[3].u_bank.u_macro``    R0      178.976, 9.936      east column (west side)
+=====================================  ======  ==================  ==========================
+
+The logic regions between the macros are 42.5 um (west column), 42.5 um
+(centre) and 43.0 um (east column) wide, and the strip below the SRAMs is
+8.86 um high. Rows are cut 1.08 um around each macro.
+
+3 Pins
+======
+
+All 407 ports lie on the south edge, on vertical layers, alternately M3 and
+M5, each 0.2 um deep. They are spread evenly from 35.5 um to 161.1 um, so
+that none lies within 35 um of either end of the edge, at a pitch of
+0.309 um, each snapped to a track of its layer. The order from west to east
+is listed in the table below, each bus from bit 0.
+
+==========  ==========================================================  ======
+Group       Ports                                                       Count
+==========  ==========================================================  ======
+Input       ``in_data``, ``in_desc``, ``in_bytes``, ``in_last``,        199
+            ``in_valid``, ``in_ready``
+Control     ``cfg_enable``, ``stall``, ``rst_n``, ``clk``, ``scan_en``  5
+Scan        ``scan_in``, ``scan_out``                                   24
+Status      ``sts_packet``, ``sts_fragment``, ``sts_drop``,             5
+            ``sts_cause``
+Identifier  ``id_req``, ``id_dest``, ``id_grant``, ``id_value``         39
+Output      ``out_ready``, ``out_valid``, ``out_last``, ``out_bytes``,  135
+            ``out_data``
+==========  ==========================================================  ======
+
+The ingress logic lies at the west end near the ``in_`` pins and the egress
+logic at the east end near the ``out_`` pins, and ``clk`` lies near the
+middle of the edge. A slice in the south row is mirrored about the x axis
+(MX), which keeps every x position, so one set of pin positions serves both
+rows. ``flow/scripts/slice_pins.tcl`` places the pins and stops if a port of
+the design is missing from its order.
+
+4 Power grid and M6 bands
+=========================
+
+4.1 Grid
+--------
+
+The grid of ``flow/scripts/slice_pdn.tcl`` is listed in the table below.
+The supply pins of the slice are its M6 straps (VDD and VSS), which the top
+joins from above.
+
+=======  ===========  ==========  =============  ==================================
+Layer    Direction    Width (um)  Pitch (um)     Use
+=======  ===========  ==========  =============  ==================================
+M1, M2   rails        0.018       0.54           standard-cell rows
+M4       horizontal   (macro)     0.768          SRAM supply stripes
+M5       vertical     0.12        5.4            straps over cells and SRAMs
+M6       horizontal   0.288       10.56 (two     straps and supply pins, clear of
+                                  pairs)         the bands
+=======  ===========  ==========  =============  ==================================
+
+The M6 pairs (VDD and VSS, 0.096 um apart) are centred 1.76 um either side
+of each multiple of 10.56 um. Vias join M1 to M2, M2 to M5 and M5 to M6, and
+M4 to M5 over each SRAM.
+
+4.2 M6 bands
+------------
+
+M6 is horizontal with a pitch of 0.064 um. In each period of 10.56 um
+(165 tracks) a band of 3.52 um (55 tracks) is blocked for the slice by a
+routing blockage over the whole die width, from 3.52 + 10.56 k to
+7.04 + 10.56 k um (k = 0 to 8). The nine bands take exactly one third of the
+M6 tracks over the height, and the M6 straps lie between them. The abstract
+of the slice leaves the bands open on M6, so that east-west top wires can
+pass over the slice there. ``flow/scripts/slice_m6_bands.tcl`` makes the
+blockages, and ``flow/scripts/slice_abstract.tcl`` opens them in the LEF.
+
+5 Port budgets
+==============
+
+The budgets are external delays counted from the mean arrival of ``clk`` at
+the slice's registers, so the slice's own clock insertion delay is not part
+of them, and the top balances its tree to that mean. Every input goes to a
+register with no logic ahead of it, and every output comes from a register
+(*mollendo-frag interface specification*, section 2.1). With a period T of
+941 ps and a setup uncertainty U of 28 ps, an input budget d leaves the
+slice T - U - d for the port buffer, the wire to the register and its setup,
+and an output budget d leaves it T - U - d from the clock to the pin. The
+budgets and their split are listed in the table below (func mode, in ps).
+
+==========  =====  ======  ==================================  ==========================================
+Group       Max    Slice   Ports                               Top side
+==========  =====  ======  ==================================  ==========================================
+Inputs      600    313     ``in_*`` inputs, ``stall``,         600 from the top's register or port, of
+                           ``out_ready``, ``id_grant``,        which 175 follow the 425 of a north-edge
+                           ``id_value``, ``cfg_enable``,       stream port (the wire over the north row
+                           ``rst_n``, ``scan_in``              and the spine to a south-row slice)
+Outputs     450    463     ``out_*``, ``id_req``,              450 to the merge or allocator register,
+                           ``id_dest``, ``sts_*``,             setup included
+                           ``scan_out``
+Ready       600    313     ``in_ready``                        225 to ``enc_ready``, which must leave the
+                                                               top by 538 (375 out)
+==========  =====  ======  ==================================  ==========================================
+
+With 450 ps on ``in_ready``, as on the other outputs, the top would have had
+75 ps for about 165 um of wire and a port buffer to a north-edge port, so
+``in_ready`` has its own budget of 600 ps and comes from a register near its
+pin. The hold budgets (``-min``) are 0 on every port. In the shift mode every
+port has 3,000 ps each way at the 10,000 ps shift period. ``scan_en`` is held
+at 0 by case analysis in func and left free in shift, so that shift and
+capture paths are both timed there. The farthest placement, a south-row
+slice seen from the north edge, sets the figures, so one set of budgets
+holds for all eight slices.
+
+The constraints also drive every input with ``BUFx4_ASAP7_75t_R``, load every
+output with 4 fF, and derate cells and nets by 5% early and late and the
+SRAM, which has only a typical view, by 10%.
+
+6 Scan
+======
+
+After the floorplan, ``flow/scripts/scan_swap.tcl`` makes every
+``DFFHQNxN`` (and ``DFFLQNxN``) into the ``SDFHxN`` (``SDFLxN``) of the
+same threshold, under the same instance name and on the same nets, with
+``SE`` on ``scan_en``, and moves the test enable of every clock gate,
+inferred or instantiated, to ``scan_en``. Synthesis uses no ``DFFHQx4``,
+which has no scan twin. After global placement,
+``flow/scripts/scan_stitch.tcl`` cuts the scan flops into 12 vertical
+strips of equal count, west to east, and runs each chain north along the
+west half of its strip and back south along the east half, from
+``scan_in[k]`` to ``scan_out[k]`` near the port edge. The scan flops have an
+inverting output only, so each stage of a chain inverts.
+
+The RTL of commit b44db72 has 6,752 flops. At most 350 a chain, they need 20
+chains, and the slice has 12 scan port pairs, so the chains now hold 562 or
+563 flops and the floorplan check fails on their length. The chain count is
+a matter of the port list and is open.
+
+7 Placed design
+===============
+
+The flow runs through placement with ``make -f tools/flow.mk
+frag_slice-place`` (``tools/README.rst`` names the tools of each step). The
+placed design is timed at SS with the func constraints above, scan flops and
+clock gates in place, ideal clocks and placement wire estimates
+(``frag_slice-timing``), and checked by
+``flow/checks/check_slice_floorplan.py`` for utilization, pin sides, macro
+orientation, routing layers, M6 bands and chains (``frag_slice-check``). The
+figures of run slice_02 (density 0.50) are listed in the table below. They
+rest on placement estimates and on the SRAM's typical-only view, so they are
+estimates.
+
+=============================  =========================  ==========
+Figure                         Value                      Target
+=============================  =========================  ==========
+Setup WNS at SS                -8.4 ps (1 endpoint)       0
+Setup TNS at SS                -8.4 ps
+Cells placed                   25,027 (taps, buffers)
+Utilization after placement    54.1%
+SLVT share                     8.5%                       35%
+Scan chains                    12 of 562 to 563 flops     350
+=============================  =========================  ==========
+
+The picture below shows the placed slice of run slice_02 with its M6 supply
+straps. The gaps between the strap pairs are the bands left to the top.
+
+.. image:: images/frag_slice_placed.png
+   :width: 100%
+
+Clock tree synthesis, timing repair, routing and the sign-off of the layout
+have not been run on the slice yet.

@@ -1,0 +1,37 @@
+.. ----------------------------------------------------------------------
+.. slice_03_floorplan_check.rst
+.. Floorplan check seen failing on a moved pin
+.. ----------------------------------------------------------------------
+
+=========================================
+slice_03: floorplan check on a bad input
+=========================================
+
+``flow/checks/check_slice_floorplan.py`` holds the placed slice to its
+floorplan and scan targets. To see it fail, the placed DEF of slice_02 was
+copied with one pin, ``in_valid``, moved from the south edge to the west
+edge (``FIXED ( 96396 100 ) N`` became ``FIXED ( 0 40100 ) E``)::
+
+   python3 flow/checks/check_slice_floorplan.py --def pin_moved.def \
+     --config flow/slice/config.mk
+
+It exits with 1 and names the pin::
+
+   pins: 406 of 407 on the south edge, M3/M5, 35 um from its ends
+   check_slice_floorplan: FAIL in_valid is not on the south edge (y 40.088)
+
+A DEF that does not exist also fails, with ``cannot check:`` and the cause,
+so a check that cannot run is never a pass. The table below gives the
+check's verdict on each input.
+
+======================  ========================================  ======
+Input                   Failures                                  Exit
+======================  ========================================  ======
+slice_02 DEF            12 chains over 350 flops                  1
+Same, in_valid moved    the pin, and the 12 chains                1
+Missing DEF             cannot check                              1
+======================  ========================================  ======
+
+The chain failures are real: 6,752 scan flops need 20 chains of at most
+350, and the slice has 12 scan port pairs. The check stays red on the
+slice until the chain count is settled.
