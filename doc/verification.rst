@@ -224,3 +224,232 @@ same build with the model's latch written as a nonblocking assignment agrees
 with the four-state simulator, so the difference is an ordering effect at the
 gated clocks of that build, not a behaviour of the RTL. Gate-level runs were
 not made, because no netlist had been built when these results were taken.
+
+2 Top testbench
+===============
+
+``tb/frag_top_tb.sv`` checks ``frag_top`` at its own ports against the
+interface specification (sections 1, 2.2, 3.5, 5, 6 and 7). It was written
+from the specification alone, without the RTL. The bench plays the eight
+encapsulation stages, the two MACs and the AXI4-Lite master, and drives the
+sensor through the variables of ``droop_temp_sensor_pkg``. The design stands
+once, as ``dut``, with ``SLICES`` at its default of 8. The bench reads its
+cases with ``$readmemh``, writes no file and uses no DPI, so it runs unchanged
+in Verilator and in the four-state simulator.
+
+2.1 Cases
+---------
+
+``python3 model/gen_top_cases.py`` builds the packets, runs each one through
+the reference model and writes four tables per set into ``tests/cases/top/``:
+``SET_packets.hex`` (one 256-bit record per packet, with its slice,
+descriptor, input words, kind, drop cause and expected frames),
+``SET_words.hex`` (input words), ``SET_frames.hex`` and ``SET_expect.hex``
+(expected frames and their words). Its seeds are fixed, so it rewrites the
+same files. Bytes 6 to 11 of every link header carry the set, the packet
+number and the slice, so the bench can tell which slice sent a frame on a MAC
+port. Cut packets are modelled with identifier 0, and the bench checks the
+identifier fields itself. The sets are listed below.
+
+============  =======  ==============================================================
+Set           Packets  Content
+============  =======  ==============================================================
+``workload``  48       Six uncut 1,514-byte IPv4 frames with UDP inside for each slice
+``merge``     128      16 uncut frames of 90 to 640 bytes for each slice, both outer
+                       versions, link headers of 14 to 22 bytes, every frame length
+                       modulo 64 on each port, garbage past the end of the last word
+``ids``       48       Cut packets of both versions to destination 9, MTUs of 576 to
+                       2,000, IPv4 options, 2 to 5 fragments each
+``idwrite``   128      16 rounds of one small cut packet per slice to destination 17
+``regs``      69       Good, cut and don't-fragment packets, every row of the malformed
+                       table and two frames longer than 1,024 words, a different mix
+                       for each slice
+``alert``     16       One 6,014-byte and one 600-byte frame for each slice
+``reset``     64       Uncut packets of 64 to 700 bytes and cut packets of both
+                       versions to destinations 0 to 3
+============  =======  ==============================================================
+
+2.2 Checks
+----------
+
+The bench samples the outputs at the rising edge of ``clk``. Its stream
+drivers and MAC ready change at that edge through nonblocking assignments, and
+its AXI master, resets and sensor settings change a fifth of a period after
+it. Edges are numbered from 1. A reset input that changes after edge n acts
+from edge n + 3 on (section 1.2). The rules below are checked in every cycle.
+
+=====================  =====================================================================
+Item                   Rule checked
+=====================  =====================================================================
+MAC frames             Every transferred beat equals the model's frame. Bytes past the end
+                       are zero, ``mac_keep`` covers exactly the valid bytes and
+                       ``mac_last`` is on the last beat only. Frames of one slice leave in
+                       packet order, and a frame with nothing due fails.
+Cut frames             The identification bytes are taken from the frame. Every fragment
+                       of a packet carries the same identifier, and the IPv4 header
+                       checksum sums to 0xFFFF.
+Identifiers            Per destination, each value is given once and the values are
+                       consecutive from the counter's start, or from a written value on.
+                       One slice's identifiers for one destination rise in packet order.
+                       ``ID_COUNTER`` is read back after the traffic.
+Valid rule             A beat offered and not taken is offered again unchanged.
+Merge order            When a port starts a frame, no slice lies between the last sender
+                       and the chosen slice in round-robin order whose next frame was ready
+                       (below).
+Rate                   In the workload run, beats of one frame are at most 4 cycles apart.
+``axi_phase``          High at every edge at which the core reset acts, low at the second
+                       edge after it ends, and alternating otherwise.
+AXI4-Lite              Outputs change only at edges with ``axi_phase`` high. Responses are
+                       OKAY. ``bvalid`` and ``rvalid`` come only for a transfer taken and
+                       not answered, and hold with their data until taken. The ready
+                       outputs, ``bvalid`` and ``rvalid`` are low from the first edge after
+                       a core reset starts to act (the second for an AXI reset alone)
+                       through the last edge at which it acts.
+Core reset             ``enc_ready`` and ``mac_valid`` are low while it acts. Packets in the
+                       slices and a frame in progress are lost, and the counters restart.
+Registers              Every read equals a register model kept by the bench: the reset
+                       values, strobed writes, W1C fields, read-only fields, counts of the
+                       bench's own packets, frames, drops and causes, and 0 at unlisted
+                       addresses.
+Enable                 ``enc_ready`` is low between packets from 8 cycles after the response
+                       to a write that clears the slice's ``CONFIG`` bit.
+Alert                  No MAC beat from 12 cycles after the sensor's alert until it falls.
+                       At each phase of the beat pattern, every slice and both ports show
+                       the same delay from the alert to the first missing beat.
+=====================  =====================================================================
+
+A slice's next frame is taken as ready 16 cycles after its last word was
+accepted or its previous frame ended at the MAC port, whichever is later, and
+64 cycles after for the first fragment of a cut packet, which may wait for its
+identifier. The merge-order rule applies to slices whose next frame was ready
+at least 8 cycles before the last beat of the previous frame was first
+offered.
+
+2.3 Runs
+--------
+
+The runs are listed below with their plusargs. The sign-off command adds
+``+period_ns=0.941``, which sets the clock. Each run starts with both resets
+low for 12 cycles (8 in ``reset_min``) and ends with ``BENCH PASS`` when all
+its frames have left. A run stops at the tenth mismatch, and a watchdog fails
+it at 60,000 cycles.
+
+===============================  ===========================================================
+Plusargs                         Conditions, and what the run adds
+===============================  ===========================================================
+``+test=workload``               All slices loaded, MAC ready throughout. Prints
+                                 ``FIGURE mac_gbps`` (port 0) and ``FIGURE mac1_gbps``. The
+                                 activity for power
+``+test=merge``                  Three frames per slice held behind a low MAC ready, then
+                                 released (12 frames per port in round-robin order). Then MAC
+                                 ready 70% and input gaps 30%, then port 0 blocked until its
+                                 slices stop taking input
+``+test=ids``                    All slices cut packets to one destination, MAC ready 85%
+``+test=idwrite``                16 rounds in which all slices start a cut packet to one
+                                 destination at once and an AXI write to its counter lands one
+                                 core cycle later each round, from before the first grant to
+                                 after the last
+``+test=regs``                   Every address read after reset, written and read again, all
+                                 16 strobe patterns, address and data in either order, a read
+                                 and a write of one register at one edge, traffic with every
+                                 drop cause, W1C with strobes, slice enable between packets and
+                                 inside one
+``+test=alert``                  Four alerts in each of four rounds, with one slice streaming
+                                 on each port, at every phase of the beat pattern; an idle
+                                 slice takes input during the stall. ``STATUS``,
+                                 ``ALERT_COUNT``, ``SENSOR`` codes and the sensor enable.
+                                 Prints ``FIGURE alert_mac_cycles``
+``+test=reset_core``             Six core resets of 8 to 20 cycles in mid-traffic and during
+                                 an AXI write and read, each followed by an access and a first
+                                 word in the first cycle after it ends
+``+test=reset_axi``              Five AXI resets in mid-traffic with an address, data, a
+                                 response or read data left in the slave, then an AXI reset
+                                 wholly inside a core reset
+``+test=reset_min``              Both resets at 8 cycles from time 0, then core, AXI and both
+                                 resets of 8 cycles starting in each of 12 cycles of an AXI
+                                 write and read, so at both phases of ``axi_clk``. Meant to run
+                                 with ``+verilator+rand+reset+2 +verilator+seed+5`` for a random
+                                 start state
+``+test=mixed +seed=N``          Traffic, MAC ready 75%, input gaps 15%, and 40 random alerts,
+                                 counter writes and register reads
+===============================  ===========================================================
+
+2.4 Figures
+-----------
+
+``mac_gbps`` is the rate of MAC port 0 while frames pass: the bytes of all its
+frames x 8 x 1.0625 / the cycles from its first beat to its last beat,
+inclusive, in Gb/s. ``alert_mac_cycles`` is the largest number of cycles from
+the edge at which the sensor's ``alert`` changes to the first beat that a
+MAC port then misses. It is the stall latency of section 5.3 plus the merge's
+own delay, which the specification does not fix. The latency at each slice's
+``out_valid`` is measured by the project's alert-latency script.
+
+2.5 Readings of the specification
+---------------------------------
+
+The bench takes the following readings where the specification leaves room.
+
+- "After the core reset ends, axi_clk rises at the second clk edge" counts
+  from the edge on which the reset ends. That edge may or may not be an AXI
+  edge, the next one is not, and the one after it is.
+- The reset starts to act at the third edge after its input falls, and
+  ``axi_clk`` passes every edge at which it acts, that first edge included.
+- After a reset, a MAC port may take its first frame from any slice.
+- A whole AXI write whose response an AXI reset cuts off may have landed, so
+  the bench accepts the old or the new value.
+- The delay from a ``CONFIG`` write to the slices is not specified, so the
+  enable rule starts 8 cycles after the write's response.
+- ``trim`` has no effect in the sensor model, so the bench cannot see it.
+- The specification gives no limit on the number of packets a slice holds.
+  With its output blocked, each slice of the RTL took 32 packets (674 to 830
+  words) and then lowered ``enc_ready``.
+
+2.6 Results
+-----------
+
+The runs were made in Verilator 5.046 (``--binary --timing``) with the RTL of
+commit 343f430 and with ``rtl/top/frag_merge.sv`` as it stood in the working
+tree, and through ``signoff run signoff/frag_top.toml --only bench``. The
+results are listed below. Together the eleven runs take under 1 s of
+simulation.
+
+====================================================  ======  ======  =============================
+Run                                                   Cycles  Result  Figures
+====================================================  ======  ======  =============================
+``+test=workload``                                    2,680   pass    ``mac_gbps`` 135.6,
+                                                                      ``mac1_gbps`` 135.6
+``+test=merge``                                       11,000  pass
+``+test=ids``                                         4,566   pass
+``+test=idwrite``                                     5,622   pass
+``+test=regs``                                        29,646  pass
+``+test=alert``                                       4,422   pass    ``alert_mac_cycles`` 10
+``+test=reset_core``                                  3,520   fail
+``+test=reset_axi``                                   2,656   pass
+``+test=reset_min +verilator+rand+reset+2 ...``       5,740   fail
+``+test=mixed +seed=1``                               10,366  pass
+``+test=mixed +seed=2``                               9,900   pass
+====================================================  ======  ======  =============================
+
+A port carries 135.6 Gb/s with four slices loaded, one slice's rate, as
+section 5.1 states. In the ``idwrite`` run the counter write fell between
+grants of the same burst in seven rounds, with 1 to 7 grants before it, and
+no identifier was given twice. From the alert to the first missing MAC beat
+took 7 to 10 cycles, depending on the beat phase, equal on all eight slices.
+
+The two failing runs show one fault of the RTL. When the core reset starts to
+act at an edge that is not an AXI edge, ``axi_clk`` does not pass that edge
+(``axi_phase`` is low in the cycle that ends on it). The AXI registers then
+take the reset one edge later, so ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready`` or ``s_axi_rvalid`` are still high in the next cycle, which
+ends on an edge at which ``axi_clk`` passes and the core reset acts. A
+transfer that the master makes there is accepted and lost. This breaks
+section 5.4 (the ready outputs are low and ``axi_clk`` passes every edge while
+the core reset acts). It shows in every core reset that starts on the low
+phase of the divider, six of twelve in ``reset_min``, and at power-on in the
+four-state simulator, where ``axi_phase`` is unknown at that edge.
+
+The same eleven runs in the four-state simulator give the same results, with
+one more mismatch in each run: ``axi_phase`` is unknown at the first edge of
+the power-on reset, the same fault. Gate-level runs and the mutant and
+coverage checks were not made.
