@@ -216,14 +216,16 @@ Mutants, control logic      18 of 20 caught                 14 of 20
 
 The four surviving mutants of the first group lie in the ring's read start,
 the planner's calculation states, the ingress reset of its first-word flag
-and one bit of the aligner's previous-word register. A plain Verilator build
-that takes the clock-gate model from ``tb/cells`` gives first-word and jumbo
-figures one cycle lower (8 and 586) than the four-state simulator and the
-sign-off build, and a different cycle-by-cycle history in the enable run. The
-same build with the model's latch written as a nonblocking assignment agrees
-with the four-state simulator, so the difference is an ordering effect at the
-gated clocks of that build, not a behaviour of the RTL. Gate-level runs were
-not made, because no netlist had been built when these results were taken.
+and one bit of the aligner's previous-word register. With an earlier version
+of the RTL, a plain Verilator build that took the clock-gate model from
+``tb/cells`` gave first-word and jumbo figures one cycle lower (8 and 586)
+than the four-state simulator and the sign-off build, and a different
+cycle-by-cycle history in the enable run. The same build with the model's
+latch written as a nonblocking assignment agreed with the four-state
+simulator, so the difference was an ordering effect at the gated clocks of
+that build. The current RTL gives the same figures in all three builds.
+Gate-level runs were not made, because no netlist had been built when these
+results were taken.
 
 2 Top testbench
 ===============
