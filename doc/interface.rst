@@ -91,8 +91,8 @@ Port               Dir    Width  Function
 ``sts_drop``       out    1      One cycle per packet dropped
 ``sts_cause``      out    2      Reason of the drop, valid with ``sts_drop``
 ``scan_en``        in     1      Scan shift enable
-``scan_in``        in     12     Scan chain inputs
-``scan_out``       out    12     Scan chain outputs
+``scan_in``        in     20     Scan chain inputs
+``scan_out``       out    20     Scan chain outputs
 =================  =====  =====  ==================================================
 
 In the RTL ``scan_out`` is driven low and ``scan_in`` is unused. The chains
@@ -116,13 +116,13 @@ Port                 Dir    Width       Edge    Function
 ``enc_desc``         in     64 S        north
 ``enc_bytes``        in     4 S         north
 ``enc_last``         in     S           north
-``scan_in``          in     12 S + 12   north   Scan chain inputs, slices' first
+``scan_in``          in     20 S + 12   north   Scan chain inputs, slices' first
 ``mac_valid``        out    2           south   Fragment streams to the two MACs
 ``mac_ready``        in     2           south
 ``mac_data``         out    1024        south   512 bits per port
 ``mac_keep``         out    128         south   64 byte enables per port
 ``mac_last``         out    2           south
-``scan_out``         out    12 S + 12   south   Scan chain outputs
+``scan_out``         out    20 S + 12   south   Scan chain outputs
 ``axi_rst_n``        in     1           west    AXI reset, asynchronous, active low
 ``axi_phase``        out    1           west    High in core cycles that end on an AXI edge
 ``scan_en``          in     1           west    Scan shift enable
@@ -348,8 +348,8 @@ accepted through its last word, and packets in the ring are sent.
 ----------
 
 ``sts_packet`` pulses once for each packet whose last word is accepted,
-dropped or not. ``sts_fragment`` pulses once for each frame sent (in the
-cycle of its ``out_last`` transfer). ``sts_drop`` pulses once for each
+dropped or not. ``sts_fragment`` pulses once for each frame sent, in the
+cycle after its ``out_last`` transfer. ``sts_drop`` pulses once for each
 dropped packet, with ``sts_cause``, no later than 16 cycles after its last
 word is accepted.
 

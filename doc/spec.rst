@@ -166,12 +166,13 @@ divider state. Each reset's minimum length is 8 core cycles.
 4.3 Scan
 --------
 
-Scan is full, with chains of at most 350 flops. A slice has 12 chains on
-``scan_in[11:0]`` and ``scan_out[11:0]``. The top brings each slice's chains to
-its own ports and adds 12 chains of its own. ``scan_en`` holds every clock
-gate's test enable, so in ``shift`` every register shifts on ``clk`` at
-100 MHz. Synthesis infers clock gates on register enables, and the RTL gates
-idle units through the clock gate wrapper.
+Scan is full, with chains of at most 350 flops. The first synthesis of a
+slice gave 6,651 registers, so a slice has 20 chains of at most 333 flops on
+``scan_in[19:0]`` and ``scan_out[19:0]``, where the plan had 12. The top
+brings each slice's chains to its own ports and adds 12 chains of its own.
+``scan_en`` holds every clock gate's test enable, so in ``shift`` every
+register shifts on ``clk`` at 100 MHz. Synthesis infers clock gates on
+register enables, and the RTL gates idle units through the clock gate wrapper.
 
 5 Floorplan
 ===========

@@ -58,8 +58,8 @@ module frag_slice_tb;
   logic         sts_drop;
   logic [1:0]   sts_cause;
   logic         scan_en;
-  logic [11:0]  scan_in;
-  logic [11:0]  scan_out;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
 
   frag_slice dut (
     .clk          (clk),

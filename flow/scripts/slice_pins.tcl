@@ -25,7 +25,7 @@ proc bus {name width} {
 
 set order [concat \
   [bus in_data 128] [bus in_desc 64] [bus in_bytes 4] in_last in_valid in_ready \
-  cfg_enable stall rst_n clk scan_en [bus scan_in 12] [bus scan_out 12] \
+  cfg_enable stall rst_n clk scan_en [bus scan_in 20] [bus scan_out 20] \
   sts_packet sts_fragment sts_drop [bus sts_cause 2] \
   id_req [bus id_dest 5] id_grant [bus id_value 32] \
   out_ready out_valid out_last [bus out_bytes 4] [bus out_data 128]]

@@ -30,8 +30,8 @@ module frag_slice
   output logic         sts_drop,
   output logic [1:0]   sts_cause,
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   // Scan chains are stitched after placement

@@ -14,13 +14,13 @@ module frag_top #(
   input  logic [64*SLICES-1:0]   enc_desc,
   input  logic [4*SLICES-1:0]    enc_bytes,
   input  logic [SLICES-1:0]      enc_last,
-  input  logic [12*SLICES+11:0]  scan_in,
+  input  logic [20*SLICES+11:0]  scan_in,
   output logic [1:0]             mac_valid,
   input  logic [1:0]             mac_ready,
   output logic [1023:0]          mac_data,
   output logic [127:0]           mac_keep,
   output logic [1:0]             mac_last,
-  output logic [12*SLICES+11:0]  scan_out,
+  output logic [20*SLICES+11:0]  scan_out,
   input  logic                   axi_rst_n,
   output logic                   axi_phase,
   input  logic                   scan_en,
@@ -121,13 +121,13 @@ module frag_top #(
       .sts_drop     (sts_drop[s]),
       .sts_cause    (sts_cause[2*s +: 2]),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[12*s +: 12]),
-      .scan_out     (scan_out[12*s +: 12])
+      .scan_in      (scan_in[20*s +: 20]),
+      .scan_out     (scan_out[20*s +: 20])
     );
   end
 
   // Top chains are stitched after placement
-  assign scan_out[12*SLICES +: 12] = '0;
+  assign scan_out[20*SLICES +: 12] = '0;
 
   // ----------------------------------------------------------------------
   // MAC merges

@@ -14,7 +14,7 @@ module ICGx2_ASAP7_75t_R (
 
   always_latch begin
     if (!CLK) begin
-      enable_latched = ENA | SE;
+      enable_latched <= ENA | SE;
     end
   end
 
