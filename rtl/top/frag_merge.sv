@@ -87,29 +87,28 @@ module frag_merge #(
   logic [INPUTS-1:0] current;
   logic [INPUTS-1:0] select;
   logic [127:0]      word_data;
-  logic [3:0]        word_bytes;
+  logic [15:0]       word_keep;
   logic              word_last;
   logic              push;
-  logic              push_room;
-  logic              pop;
+  logic              room;
 
   assign select = active ? current : round_robin(held, current);
-  assign take   = select & held & {INPUTS{push_room}};
+  assign take   = select & held & {INPUTS{room}};
   assign push   = take != '0;
 
   // Selected word, bytes past the end of the frame zeroed
   always_comb begin
     logic [15:0] keep;
-    word_data  = '0;
-    word_bytes = '0;
-    word_last  = 1'b0;
+    word_data = '0;
+    word_keep = '0;
+    word_last = 1'b0;
     for (int s = 0; s < INPUTS; s++) begin
       keep = byte_keep(held_bytes[s], held_last[s]);
       for (int b = 0; b < 16; b++) begin
         word_data[8*b +: 8] = word_data[8*b +: 8] | ({8{select[s] & keep[b]}} & held_data[s][8*b +: 8]);
       end
-      word_bytes = word_bytes | ({4{select[s]}} & held_bytes[s]);
-      word_last  = word_last | (select[s] & held_last[s]);
+      word_keep = word_keep | ({16{select[s]}} & keep);
+      word_last = word_last | (select[s] & held_last[s]);
     end
   end
 
@@ -124,106 +123,72 @@ module frag_merge #(
   end
 
   // ----------------------------------------------------------------------
-  // Two-word queue ahead of the beat
-  // ----------------------------------------------------------------------
-
-  logic         head_valid;
-  logic [127:0] head_data;
-  logic [3:0]   head_bytes;
-  logic         head_last;
-  logic         tail_valid;
-  logic [127:0] tail_data;
-  logic [3:0]   tail_bytes;
-  logic         tail_last;
-  logic         head_load;
-  logic         tail_load;
-
-  assign pop       = head_valid & (~mac_valid | mac_ready);
-  assign push_room = ~tail_valid | pop;
-  assign head_load = pop | ~head_valid;
-  assign tail_load = push & ~(head_load & ~tail_valid);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else begin
-      head_valid <= ~head_load | tail_valid | push;
-      tail_valid <= tail_load | (tail_valid & ~head_load);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_load && tail_valid) begin
-      head_data  <= tail_data;
-      head_bytes <= tail_bytes;
-      head_last  <= tail_last;
-    end else if (head_load && push) begin
-      head_data  <= word_data;
-      head_bytes <= word_bytes;
-      head_last  <= word_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      tail_data  <= word_data;
-      tail_bytes <= word_bytes;
-      tail_last  <= word_last;
-    end
-  end
-
-  // ----------------------------------------------------------------------
   // Beat assembly
   // ----------------------------------------------------------------------
 
-  logic [1:0]  lane;
-  logic        complete;
-  logic [15:0] head_keep;
+  logic [1:0]   lane;
+  logic         complete;
+  logic         move;
+  logic         beat_full;
+  logic [511:0] beat_data;
+  logic [63:0]  beat_keep;
+  logic         beat_last;
 
-  assign complete  = head_last | (lane == 2'd3);
-  assign head_keep = byte_keep(head_bytes, head_last);
+  // The beat under assembly and the output beat are separate registers, so
+  // that mac_ready reaches only the output load and not the word flow.
+  assign complete = word_last | (lane == 2'd3);
+  assign move     = beat_full & (~mac_valid | mac_ready);
+  assign room     = ~beat_full | ~mac_valid;
 
   // Lane 0 of a new beat clears the other lanes, so a short last beat carries
   // zero data and keep beyond its last word.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (pop && lane == 2'(k)) begin
-        mac_data[128*k +: 128] <= head_data;
-      end else if (pop && lane == 2'd0) begin
-        mac_data[128*k +: 128] <= '0;
+      if (push && lane == 2'(k)) begin
+        beat_data[128*k +: 128] <= word_data;
+        beat_keep[16*k +: 16]   <= word_keep;
+      end else if (push && lane == 2'd0) begin
+        beat_data[128*k +: 128] <= '0;
+        beat_keep[16*k +: 16]   <= '0;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mac_keep <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (pop && lane == 2'(k)) begin
-          mac_keep[16*k +: 16] <= head_keep;
-        end else if (pop && lane == 2'd0) begin
-          mac_keep[16*k +: 16] <= '0;
-        end
-      end
+    if (push && complete) begin
+      beat_last <= word_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane      <= '0;
-      mac_valid <= 1'b0;
-      mac_last  <= 1'b0;
+      beat_full <= 1'b0;
     end else begin
-      if (pop) begin
+      if (push) begin
         lane <= complete ? 2'd0 : lane + 2'd1;
       end
-      if (pop && complete) begin
-        mac_valid <= 1'b1;
-        mac_last  <= head_last;
-      end else if (mac_ready) begin
-        mac_valid <= 1'b0;
+      beat_full <= (push & complete) | (beat_full & ~move);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // MAC output
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      mac_data <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_valid <= 1'b0;
+      mac_keep  <= '0;
+      mac_last  <= 1'b0;
+    end else begin
+      mac_valid <= move | (mac_valid & ~mac_ready);
+      if (move) begin
+        mac_keep <= beat_keep;
+        mac_last <= beat_last;
       end
     end
   end
@@ -235,7 +200,7 @@ module frag_merge #(
   logic [INPUTS-1:0] held_next;
   logic              active_next;
   logic [INPUTS-1:0] current_next;
-  logic              tail_valid_next;
+  logic              beat_full_next;
   logic              mac_valid_next;
   logic              room_next;
   logic [INPUTS-1:0] select_next;
@@ -243,13 +208,13 @@ module frag_merge #(
   // Ready looks one edge ahead. A capture register counts as full whenever its
   // ready was high, and the next selection is predicted from that count; a wrong
   // prediction only ever names a slice whose register is in fact empty.
-  assign held_next       = (held & ~take) | ready;
-  assign active_next     = push ? ~word_last : active;
-  assign current_next    = push ? select : current;
-  assign tail_valid_next = tail_load | (tail_valid & ~head_load);
-  assign mac_valid_next  = (pop & complete) | (mac_valid & ~mac_ready);
-  assign room_next       = ~tail_valid_next | ~mac_valid_next;
-  assign select_next     = active_next ? current_next : round_robin(held_next, current_next);
+  assign held_next      = (held & ~take) | ready;
+  assign active_next    = push ? ~word_last : active;
+  assign current_next   = push ? select : current;
+  assign beat_full_next = (push & complete) | (beat_full & ~move);
+  assign mac_valid_next = move | (mac_valid & ~mac_ready);
+  assign room_next      = ~beat_full_next | ~mac_valid_next;
+  assign select_next    = active_next ? current_next : round_robin(held_next, current_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
