@@ -66,6 +66,12 @@ close $list
 read_rtl -top $design -ignore_assertions $sources
 link_design $design
 read_sdc -read_dir /opt/signoff $sdc
+
+# Synthesis times with a late derate of 10%, 5% above the constraints',
+# because placement wires and buffers cost the adder chains about 20 ps
+# more than the estimate foresees (run slice_04).
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
 synthesize -effort high
 
 # ----------------------------------------------------------------------
