@@ -2,3 +2,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
 slice_01,frag_slice,placement,-30.7,-138.3,-8.3,,,9744,4ff766b,RTL b44db72; density 0.62; SS ideal clocks; area is cells with SRAMs and taps; 12 chains of 563 (20 needed)
 slice_02,frag_slice,placement,-8.4,-8.4,-6.6,,,9785,4ff766b,RTL b44db72; density 0.50 seed 1; early sign-off PARTIAL with 5 of 5 groups passed
 slice_03,frag_slice,placement,,,,,,9785,4ff766b,floorplan check on slice_02 with in_valid moved to the west edge: fails as it should
+slice_04,frag_slice,placement,8.2,0.0,-8.4,,,9628,2703e1c,RTL 41939c4; synthesis late derate 10%; seed 2 gives +25.3 ps; before the change -19.0 / -44.9 ps
