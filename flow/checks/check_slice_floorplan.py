@@ -246,7 +246,11 @@ def check_chains(design, settings, failures):
     lengths = []
     reached = set()
     for chain in range(chains):
-        net = next(net for net, connections in design["nets"].items() if ("PIN", f"scan_in[{chain}]") in connections)
+        nets = [net for net, connections in design["nets"].items() if ("PIN", f"scan_in[{chain}]") in connections]
+        if not nets:
+            failures.append(f"scan_in[{chain}] has no net, the settings ask for {chains} chains")
+            continue
+        net = nets[0]
         length = 0
         step = next_flop(net, set())
         while step and step[0] == "flop":
@@ -294,7 +298,7 @@ def main():
         check_macros(design, sizes, failures)
         check_layers(design, settings, failures)
         check_chains(design, settings, failures)
-    except (OSError, KeyError, AttributeError, ValueError, StopIteration) as error:
+    except (OSError, KeyError, AttributeError, ValueError) as error:
         failures.append(f"cannot check: {type(error).__name__} {error}")
 
     for failure in failures:

@@ -54,7 +54,7 @@ export MAX_ROUTING_LAYER   = M6
 # Scan
 # ----------------------------------------------------------------------
 
-export SCAN_CHAINS         = 12
+export SCAN_CHAINS         = 20
 export SCAN_MAX_LENGTH     = 350
 export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
