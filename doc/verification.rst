@@ -322,7 +322,7 @@ Alert                  No MAC beat from 12 cycles after the sensor's alert until
 
 A slice's next frame is taken as ready 16 cycles after its last word was
 accepted or its previous frame ended at the MAC port, whichever is later, and
-64 cycles after for the first fragment of a cut packet, which may wait for its
+48 cycles after for the first fragment of a cut packet, which may wait for its
 identifier. The merge-order rule applies to slices whose next frame was ready
 at least 8 cycles before the last beat of the previous frame was first
 offered.

@@ -212,7 +212,7 @@ def merge_set():
     return packets
 
 
-def cut_packet(packets, slice_index, dest, rng, small=False):
+def cut_shape(rng, small=False):
     outer_ipv6 = rng.randrange(3) == 0
     offset = rng.choice([14, 14, 18, 32])
     options = b""
@@ -224,6 +224,11 @@ def cut_packet(packets, slice_index, dest, rng, small=False):
     else:
         mtu = rng.randrange(1280, 2000) if outer_ipv6 else rng.randrange(576, 1600)
         length = offset + mtu + rng.randrange(1, 2 * mtu)
+    return outer_ipv6, offset, options, mtu, length
+
+
+def cut_packet(packets, slice_index, dest, rng, small=False, shape=None):
+    outer_ipv6, offset, options, mtu, length = shape or cut_shape(rng, small)
     kind = rng.choice([model.L4_NONE, model.L4_TCP, model.L4_UDP])
     frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, length,
                                outer_ipv6=outer_ipv6, offset=offset, options=options, l4_kind=kind,
@@ -243,9 +248,11 @@ def ids_set():
 
 def idwrite_set():
     packets = PacketSet("idwrite", 404)
+    # Every slice gets a packet of the same shape in a round, so all request at once
     for round_index in range(16):
+        shape = cut_shape(packets.rng, small=True)
         for slice_index in range(SLICES):
-            cut_packet(packets, slice_index, 17, packets.rng, small=True)
+            cut_packet(packets, slice_index, 17, packets.rng, shape=shape)
     return packets
 
 

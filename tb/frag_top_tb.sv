@@ -1206,11 +1206,14 @@ module frag_top_tb;
 
   // Identifiers of one destination are the values base, base + 1, ...
   // of each counter segment, each once; returns how many came from each.
+  int grant_rank [$];
+
   task automatic check_segments(input int dest, input int unsigned bases[$], output int counts[$],
                                 input string what);
     int total;
     int seen [$];
     counts.delete();
+    grant_rank.delete();
     foreach (bases[j]) counts.push_back(0);
     total = id_value_q[dest].size();
     for (int i = 0; i < id_value_q[dest].size(); i++) begin
@@ -1227,6 +1230,7 @@ module frag_top_tb;
           found = 1'b1;
           counts[j]++;
           seen.push_back(j * 65536 + distance);
+          grant_rank.push_back(j * 65536 + distance);
         end
       end
       if (!found) begin
@@ -1368,10 +1372,12 @@ module frag_top_tb;
   task automatic run_idwrite();
     int unsigned next_value;
     int met;
+    int last_granted;
     load_set("idwrite");
     id_order_check = 1'b0;
     next_value = 0;
     met = 0;
+    last_granted = -1;
     for (int round = 0; round < 16; round++) begin
       int unsigned bases [$];
       int counts [$];
@@ -1404,6 +1410,30 @@ module frag_top_tb;
                round, written, axi_w_edge - start, counts[0], counts[1]);
       if (counts[0] > 0 && counts[1] > 0) begin
         met++;
+      end
+
+      // All slices asked at once, so the grants go round the slices from
+      // the one after the last slice granted
+      begin
+        int order [SLICES];
+        int first;
+        for (int i = 0; i < SLICES; i++) begin
+          order[i] = -1;
+        end
+        for (int i = 0; i < id_slice_q[17].size() && i < grant_rank.size(); i++) begin
+          int position;
+          position = (grant_rank[i] / 65536) * counts[0] + grant_rank[i] % 65536;
+          if (position < SLICES) order[position] = id_slice_q[17][i];
+        end
+        first = (last_granted >= 0) ? (last_granted + 1) % SLICES : order[0];
+        for (int k = 0; k < SLICES; k++) begin
+          if (order[k] != (first + k) % SLICES) begin
+            fail($sformatf("round %0d: grant %0d went to slice %0d, round robin gives slice %0d",
+                           round, k, order[k], (first + k) % SLICES));
+            break;
+          end
+        end
+        last_granted = order[SLICES - 1];
       end
       next_value = written + counts[1];
       check_read(12'h200 + 4 * 17, next_value, "ID_COUNTER after a write among grants");
