@@ -13,8 +13,6 @@ module frag_clkdiv (
 
   logic phase;
 
-  // The reset value opens the gate, so axi_clk passes every clk edge while the
-  // core reset acts and an AXI reset or power-on reset still reaches the AXI side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b1;
@@ -23,13 +21,16 @@ module frag_clkdiv (
     end
   end
 
+  // The gate opens as soon as the synchronized reset falls, so axi_clk passes
+  // every edge at which the core reset acts, its first edge included, and an
+  // AXI reset or the power-on reset still reaches the AXI registers.
+  assign axi_phase = phase | ~rst_n;
+
   frag_clock_gate u_gate (
     .clk         (clk),
-    .enable      (phase),
+    .enable      (axi_phase),
     .test_enable (scan_en),
     .gated_clk   (axi_clk)
   );
-
-  assign axi_phase = phase;
 
 endmodule

@@ -53,27 +53,25 @@ module frag_idalloc #(
 
   logic [SLICES-1:0] winner;
   logic [DESTS-1:0]  winner_dest;
-  logic [SLICES-1:0] last_granted;
+  logic [SLICES-1:0] after_last;
   logic [SLICES-1:0] granted_1;
-  logic [SLICES-1:0] granted_2;
   logic [SLICES-1:0] busy;
   logic [SLICES-1:0] candidates;
-  logic [SLICES-1:0] after_last;
   logic [SLICES-1:0] pick;
-  logic [4:0]        pick_dest;
+  logic [DESTS-1:0]  pick_dest;
 
   // A slice sees its grant two cycles after the decision and drops or changes
   // its request two cycles later, and the captured request lags one more, so
   // a granted slice sits out the four decisions that follow.
-  assign busy       = winner | id_grant | granted_1 | granted_2;
-  assign candidates = request & ~busy;
-
-  always_comb begin
-    after_last = '0;
-    for (int s = 1; s < SLICES; s++) begin
-      after_last[s] = after_last[s-1] | last_granted[s-1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= pick | winner | id_grant | granted_1;
     end
   end
+
+  assign candidates = request & ~busy;
 
   always_comb begin
     if ((candidates & after_last) != '0) begin
@@ -83,10 +81,22 @@ module frag_idalloc #(
     end
   end
 
+  // Slices above the last one granted come first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (pick != '0) begin
+      after_last <= ~((pick << 1) - 1'b1);
+    end
+  end
+
+  // Destination decode runs beside the arbitration
   always_comb begin
     pick_dest = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      pick_dest = pick_dest | ({5{pick[s]}} & request_dest[5*s +: 5]);
+    for (int d = 0; d < DESTS; d++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        pick_dest[d] = pick_dest[d] | (pick[s] & (request_dest[5*s +: 5] == 5'(d)));
+      end
     end
   end
 
@@ -96,15 +106,7 @@ module frag_idalloc #(
       winner_dest <= '0;
     end else begin
       winner      <= pick;
-      winner_dest <= (pick != '0) ? (DESTS'(1) << pick_dest) : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_granted <= SLICES'(1) << (SLICES - 1);
-    end else if (pick != '0) begin
-      last_granted <= pick;
+      winner_dest <= pick_dest;
     end
   end
 
@@ -130,11 +132,9 @@ module frag_idalloc #(
     if (!rst_n) begin
       id_grant  <= '0;
       granted_1 <= '0;
-      granted_2 <= '0;
     end else begin
       id_grant  <= winner;
       granted_1 <= id_grant;
-      granted_2 <= granted_1;
     end
   end
 

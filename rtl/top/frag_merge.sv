@@ -85,6 +85,9 @@ module frag_merge #(
 
   logic              active;
   logic [INPUTS-1:0] current;
+  logic [INPUTS-1:0] upcoming;
+  logic [INPUTS-1:0] upcoming_next;
+  logic [INPUTS-1:0] current_next;
   logic [INPUTS-1:0] select;
   logic [127:0]      word_data;
   logic [15:0]       word_keep;
@@ -92,9 +95,14 @@ module frag_merge #(
   logic              push;
   logic              room;
 
-  assign select = active ? current : round_robin(held, current);
-  assign take   = select & held & {INPUTS{room}};
-  assign push   = take != '0;
+  // The next frame's slice is chosen a cycle ahead from the words already
+  // held, so that the word multiplexer is driven from registers. A held word
+  // stays until taken, so the choice is still valid when it is used.
+  assign select        = active ? current : upcoming;
+  assign take          = select & held & {INPUTS{room}};
+  assign push          = take != '0;
+  assign current_next  = push ? select : current;
+  assign upcoming_next = round_robin(held & ~take, current_next);
 
   // Selected word, bytes past the end of the frame zeroed
   always_comb begin
@@ -114,11 +122,15 @@ module frag_merge #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active  <= 1'b0;
-      current <= INPUTS'(1) << (INPUTS - 1);
-    end else if (push) begin
-      active  <= ~word_last;
-      current <= select;
+      active   <= 1'b0;
+      current  <= INPUTS'(1) << (INPUTS - 1);
+      upcoming <= '0;
+    end else begin
+      if (push) begin
+        active  <= ~word_last;
+        current <= select;
+      end
+      upcoming <= upcoming_next;
     end
   end
 
@@ -199,22 +211,19 @@ module frag_merge #(
 
   logic [INPUTS-1:0] held_next;
   logic              active_next;
-  logic [INPUTS-1:0] current_next;
   logic              beat_full_next;
   logic              mac_valid_next;
   logic              room_next;
   logic [INPUTS-1:0] select_next;
 
-  // Ready looks one edge ahead. A capture register counts as full whenever its
-  // ready was high, and the next selection is predicted from that count; a wrong
-  // prediction only ever names a slice whose register is in fact empty.
+  // Ready is set one edge ahead. A capture register counts as full whenever
+  // its ready was high, because the valid from the slice is not looked at here.
   assign held_next      = (held & ~take) | ready;
   assign active_next    = push ? ~word_last : active;
-  assign current_next   = push ? select : current;
   assign beat_full_next = (push & complete) | (beat_full & ~move);
   assign mac_valid_next = move | (mac_valid & ~mac_ready);
   assign room_next      = ~beat_full_next | ~mac_valid_next;
-  assign select_next    = active_next ? current_next : round_robin(held_next, current_next);
+  assign select_next    = active_next ? current_next : upcoming_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
