@@ -49,7 +49,9 @@ shared by the placement sites, M3 and M5, the die is 196.56 um wide.
 ----------
 
 The outline is listed in the table below. The aspect is 2.07, close to the
-1:2 of the plan, and the core is 52.0% used at the start.
+1:2 of the plan, and the core was 52.0% used at the start. The RTL of commit
+41939c4 has 6,651 registers and 3,271.1 um2 of standard cells at synthesis,
+a total of 9,373.9 um2 with scan and SRAMs, or 51.8% of the same core.
 
 ==================  ==========================  =====================
 Item                Value                       Note
@@ -97,10 +99,10 @@ The logic regions between the macros are 42.5 um (west column), 42.5 um
 3 Pins
 ======
 
-All 407 ports lie on the south edge, on vertical layers, alternately M3 and
-M5, each 0.2 um deep. They are spread evenly from 35.5 um to 161.1 um, so
+All 423 ports lie on the south edge, on vertical layers, alternately M3 and
+M5, each 0.2 um deep. They are spread evenly from 35.5 um to 161.0 um, so
 that none lies within 35 um of either end of the edge, at a pitch of
-0.309 um, each snapped to a track of its layer. The order from west to east
+0.298 um, each snapped to a track of its layer. The order from west to east
 is listed in the table below, each bus from bit 0.
 
 ==========  ==========================================================  ======
@@ -109,7 +111,7 @@ Group       Ports                                                       Count
 Input       ``in_data``, ``in_desc``, ``in_bytes``, ``in_last``,        199
             ``in_valid``, ``in_ready``
 Control     ``cfg_enable``, ``stall``, ``rst_n``, ``clk``, ``scan_en``  5
-Scan        ``scan_in``, ``scan_out``                                   24
+Scan        ``scan_in``, ``scan_out``                                   40
 Status      ``sts_packet``, ``sts_fragment``, ``sts_drop``,             5
             ``sts_cause``
 Identifier  ``id_req``, ``id_dest``, ``id_grant``, ``id_value``         39
@@ -210,16 +212,16 @@ same threshold, under the same instance name and on the same nets, with
 ``SE`` on ``scan_en``, and moves the test enable of every clock gate,
 inferred or instantiated, to ``scan_en``. Synthesis uses no ``DFFHQx4``,
 which has no scan twin. After global placement,
-``flow/scripts/scan_stitch.tcl`` cuts the scan flops into 12 vertical
+``flow/scripts/scan_stitch.tcl`` cuts the scan flops into 20 vertical
 strips of equal count, west to east, and runs each chain north along the
 west half of its strip and back south along the east half, from
 ``scan_in[k]`` to ``scan_out[k]`` near the port edge. The scan flops have an
 inverting output only, so each stage of a chain inverts.
 
-The RTL of commit b44db72 has 6,752 flops. At most 350 a chain, they need 20
-chains, and the slice has 12 scan port pairs, so the chains now hold 562 or
-563 flops and the floorplan check fails on their length. The chain count is
-a matter of the port list and is open.
+The first RTL (commit b44db72) had 6,752 flops, which at most 350 a chain
+need 20 chains, where the plan had 12. The port list now has 20 scan port
+pairs (``scan_in[19:0]``, ``scan_out[19:0]``), and the 6,651 flops of
+commit 41939c4 form 20 chains of 332 or 333 flops.
 
 7 Placed design
 ===============
@@ -230,23 +232,29 @@ placed design is timed at SS with the func constraints above, scan flops and
 clock gates in place, ideal clocks and placement wire estimates
 (``frag_slice-timing``), and checked by
 ``flow/checks/check_slice_floorplan.py`` for utilization, pin sides, macro
-orientation, routing layers, M6 bands and chains (``frag_slice-check``). The
-figures of run slice_02 (density 0.50) are listed in the table below. They
-rest on placement estimates and on the SRAM's typical-only view, so they are
-estimates.
+orientation, routing layers, M6 bands and chains (``frag_slice-check``). The figures of run slice_05 (RTL commit 41939c4,
+flow commit 3815a49) are listed in the table below. They rest on placement
+estimates and on the SRAM's typical-only view, so they are estimates.
 
-=============================  =========================  ==========
-Figure                         Value                      Target
-=============================  =========================  ==========
-Setup WNS at SS                -8.4 ps (1 endpoint)       0
-Setup TNS at SS                -8.4 ps
-Cells placed                   25,027 (taps, buffers)
-Utilization after placement    54.1%
-SLVT share                     8.5%                       35%
-Scan chains                    12 of 562 to 563 flops     350
-=============================  =========================  ==========
+=============================  ===============================  ==========
+Figure                         Value                            Target
+=============================  ===============================  ==========
+Setup WNS at SS                -12.3 ps (5 endpoints)           0
+Setup TNS at SS                -27.0 ps
+WNS over three seeds           -12.3, -19.9 and +9.6 ps
+Cells placed                   23,074 (with taps and buffers)
+Utilization after placement    53.1%
+SLVT share                     5.4%                             35%
+Scan chains                    20 of 332 to 333 flops           350
+=============================  ===============================  ==========
 
-The picture below shows the placed slice of run slice_02 with its M6 supply
+The closest paths are arithmetic: the checksum's header and L4 totals
+(``u_csum.header_total``, ``u_csum.l4_total``), the ring's word and read
+counts (``u_ring.words_left``, ``u_ring.read_pointer``) behind the record
+select, and ``u_ingress.in_ready``. The output ``in_ready`` meets its
+313 ps with 6.1 ps to spare, so its register must stay near its pin.
+
+The picture below shows the placed slice of run slice_05 with its M6 supply
 straps. The gaps between the strap pairs are the bands left to the top.
 
 .. image:: images/frag_slice_placed.png
