@@ -66,8 +66,15 @@ $$($(1)_DEF): $$($(1)_RESULTS)/3_place.odb
 	PLACED_ODB=$$< PLACED_DEF=$$@ $(LAYPNR) -exit -no_init flow/scripts/write_placed_def.tcl \
 	  > $$(@D)/write_def.log 2>&1 || (tail -20 $$(@D)/write_def.log; false)
 
+# constraints matched, endpoints constrained, macros legal, supplies joined
+$$($(1)_BUILD)/placed/checks.txt: $$($(1)_RESULTS)/3_place.odb $$($(1)_SDC)
+	mkdir -p $$(@D)
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$$< PLACED_SDC=$$($(1)_SDC) \
+	  $(LAYPNR) -exit -no_init flow/scripts/placed_checks.tcl > $$@.log 2>&1 || (grep FAIL $$@.log; false)
+	grep placed_checks $$@.log > $$@
+
 $(1)-synth: $$($(1)_NETLIST)
-$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-place: $$($(1)_BUILD)/placed/checks.txt
 $(1)-def:   $$($(1)_DEF)
 
 # placed timing at SS with the sign-off constraints of the func mode
