@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. slice_03_floorplan_check.rst
-.. Floorplan check seen failing on a moved pin
+.. Floorplan and placed checks seen failing on bad inputs
 .. ----------------------------------------------------------------------
 
-=========================================
-slice_03: floorplan check on a bad input
-=========================================
+=============================================
+slice_03: floorplan and placed checks failing
+=============================================
 
 ``flow/checks/check_slice_floorplan.py`` holds the placed slice to its
 floorplan and scan targets. To see it fail, the placed DEF of slice_02 was
@@ -35,3 +35,23 @@ Missing DEF             cannot check                              1
 The chain failures are real: 6,752 scan flops need 20 chains of at most
 350, and the slice has 12 scan port pairs. The check stays red on the
 slice until the chain count is settled.
+
+The placement step of the flow also runs ``flow/scripts/placed_checks.tcl``,
+which fails on a constraint that matches nothing, an unconstrained
+endpoint, an illegal or overlapping macro, an illegal cell or a supply net
+that is not connected. It was run on the placed slice of slice_05 with two
+damaged copies of the func constraints, and passes on the committed one.
+The table below gives the results.
+
+==================================================  ========================================  ====
+Constraints                                         Report                                    Exit
+==================================================  ========================================  ====
+``frag_slice_func.sdc``                             PASS (4 macros, supplies VDD and VSS,     0
+                                                    no unconstrained endpoint)
+Same, plus a delay on ``nonexistent_port``          FAIL constraint matches nothing: port     1
+                                                    'nonexistent_port' not found
+Same, without the output delays of ``sts_*``        FAIL unconstrained endpoints (5)          1
+==================================================  ========================================  ====
+
+The supply and macro checks were not seen failing, since no damaged layout
+was made for them.
