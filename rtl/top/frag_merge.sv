@@ -85,53 +85,57 @@ module frag_merge #(
 
   logic              active;
   logic [INPUTS-1:0] current;
-  logic [INPUTS-1:0] upcoming;
-  logic [INPUTS-1:0] upcoming_next;
   logic [INPUTS-1:0] current_next;
   logic [INPUTS-1:0] select;
+  logic [INPUTS-1:0] select_next;
+  logic [INPUTS-1:0] word_select;
+  logic              active_next;
   logic [127:0]      word_data;
   logic [15:0]       word_keep;
   logic              word_last;
   logic              push;
   logic              room;
 
-  // The next frame's slice is chosen a cycle ahead from the words already
-  // held, so that the word multiplexer is driven from registers. A held word
-  // stays until taken, so the choice is still valid when it is used.
-  assign select        = active ? current : upcoming;
-  assign take          = select & held & {INPUTS{room}};
-  assign push          = take != '0;
-  assign current_next  = push ? select : current;
-  assign upcoming_next = round_robin(held & ~take, current_next);
+  // The slice of the next word is chosen a cycle ahead, so that the word
+  // multiplexer is driven from a register. Between frames the choice falls on
+  // a word already held, which stays until it is taken; a word that arrives
+  // in the same cycle is considered a cycle later.
+  assign take         = select & held & {INPUTS{room}};
+  assign push         = take != '0;
+  assign active_next  = push ? ~word_last : active;
+  assign current_next = push ? select : current;
+  assign select_next  = active_next ? current_next : round_robin(held & ~take, current_next);
 
-  // Selected word, bytes past the end of the frame zeroed
+  // Selected word. A slice drives zero bytes past the end of its last word,
+  // so only the keep bits are formed here.
   always_comb begin
-    logic [15:0] keep;
     word_data = '0;
     word_keep = '0;
     word_last = 1'b0;
     for (int s = 0; s < INPUTS; s++) begin
-      keep = byte_keep(held_bytes[s], held_last[s]);
-      for (int b = 0; b < 16; b++) begin
-        word_data[8*b +: 8] = word_data[8*b +: 8] | ({8{select[s] & keep[b]}} & held_data[s][8*b +: 8]);
-      end
-      word_keep = word_keep | ({16{select[s]}} & keep);
+      word_data = word_data | ({128{word_select[s]}} & held_data[s]);
+      word_keep = word_keep | ({16{select[s]}} & byte_keep(held_bytes[s], held_last[s]));
       word_last = word_last | (select[s] & held_last[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active   <= 1'b0;
-      current  <= INPUTS'(1) << (INPUTS - 1);
-      upcoming <= '0;
+      active  <= 1'b0;
+      current <= INPUTS'(1) << (INPUTS - 1);
+      select  <= '0;
     end else begin
       if (push) begin
         active  <= ~word_last;
         current <= select;
       end
-      upcoming <= upcoming_next;
+      select  <= select_next;
     end
+  end
+
+  // A copy of select drives the 128-bit multiplexer alone
+  always_ff @(posedge clk) begin
+    word_select <= select_next;
   end
 
   // ----------------------------------------------------------------------
@@ -156,12 +160,9 @@ module frag_merge #(
   // zero data and keep beyond its last word.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (push && lane == 2'(k)) begin
-        beat_data[128*k +: 128] <= word_data;
-        beat_keep[16*k +: 16]   <= word_keep;
-      end else if (push && lane == 2'd0) begin
-        beat_data[128*k +: 128] <= '0;
-        beat_keep[16*k +: 16]   <= '0;
+      if (push && (lane == 2'(k) || lane == 2'd0)) begin
+        beat_data[128*k +: 128] <= (lane == 2'(k)) ? word_data : '0;
+        beat_keep[16*k +: 16]   <= (lane == 2'(k)) ? word_keep : '0;
       end
     end
     if (push && complete) begin
@@ -210,20 +211,16 @@ module frag_merge #(
   // ----------------------------------------------------------------------
 
   logic [INPUTS-1:0] held_next;
-  logic              active_next;
   logic              beat_full_next;
   logic              mac_valid_next;
   logic              room_next;
-  logic [INPUTS-1:0] select_next;
 
   // Ready is set one edge ahead. A capture register counts as full whenever
   // its ready was high, because the valid from the slice is not looked at here.
   assign held_next      = (held & ~take) | ready;
-  assign active_next    = push ? ~word_last : active;
   assign beat_full_next = (push & complete) | (beat_full & ~move);
   assign mac_valid_next = move | (mac_valid & ~mac_ready);
   assign room_next      = ~beat_full_next | ~mac_valid_next;
-  assign select_next    = active_next ? current_next : upcoming_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -233,13 +233,12 @@ module frag_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alert_count <= '0;
-    end else if (alert_rise) begin
-      alert_count <= alert_count + 32'd1;
-    end
-  end
+  frag_event_counter u_alert_count (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (alert_rise),
+    .count       (alert_count)
+  );
 
   // ----------------------------------------------------------------------
   // Slice status
@@ -281,22 +280,31 @@ module frag_regs #(
 
     assign cause_clear = write_strobe_core & (write_addr == ADDR_SLICE_BASE + 10'(4 * s + 3)) & write_strobe[0];
 
+    frag_event_counter u_packets (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (packet_event[s]),
+      .count       (packets[s])
+    );
+
+    frag_event_counter u_fragments (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (fragment_event[s]),
+      .count       (fragments[s])
+    );
+
+    frag_event_counter u_drops (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (drop_event[s]),
+      .count       (drops[s])
+    );
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        packets[s]   <= '0;
-        fragments[s] <= '0;
-        drops[s]     <= '0;
-        causes[s]    <= '0;
+        causes[s] <= '0;
       end else begin
-        if (packet_event[s]) begin
-          packets[s] <= packets[s] + 32'd1;
-        end
-        if (fragment_event[s]) begin
-          fragments[s] <= fragments[s] + 32'd1;
-        end
-        if (drop_event[s]) begin
-          drops[s] <= drops[s] + 32'd1;
-        end
         causes[s] <= (causes[s] & ~({3{cause_clear}} & write_data[2:0])) | cause_set;
       end
     end
