@@ -9,6 +9,7 @@ THREADS ?= 4
 
 FLOW_LEVELS = frag_slice:slice frag_top:top
 include tools/flow.mk
+include tools/sim.mk
 
 LEVELS = frag_slice frag_top
 
@@ -43,14 +44,14 @@ function-%:
 # Own checks seen failing on a bad input
 # ----------------------------------------------------------------------
 
-check-selftest:
+check-selftest: xcheck-selftest
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest function frag_slice-place frag_slice-check frag_slice-early frag_top-early
+test: model-test check-selftest xcheck function frag_slice-place frag_slice-check frag_slice-early frag_top-early
 
 ci: test
 

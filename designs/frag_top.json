@@ -17,6 +17,7 @@
     "views/droop_temp_sensor/droop_temp_sensor_stub.sv",
     "rtl/top/frag_alert.sv",
     "rtl/top/frag_clkdiv.sv",
+    "rtl/top/frag_event_counter.sv",
     "rtl/top/frag_idalloc.sv",
     "rtl/top/frag_merge.sv",
     "rtl/top/frag_regs.sv",

@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# sim_filelist.py
+# Simulation file list of a level from its design description
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+
+# Models that stand in for macros and kit cells in the project's own runs
+MODELS = [
+    "views/droop_temp_sensor/droop_temp_sensor_pkg.sv",
+    "views/droop_temp_sensor/droop_temp_sensor_model.sv",
+    "views/fakeram_256x128/fakeram_256x128.v",
+    "tb/cells/ICGx2_ASAP7_75t_R.sv",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="designs/NAME.json")
+    parser.add_argument("bench", nargs="+", help="bench files, last")
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as handle:
+        design = json.load(handle)
+
+    # the sensor's ports-only stub gives way to its model
+    sources = [path for path in design["files"] if not path.endswith("_stub.sv")]
+    for path in MODELS + sources + arguments.bench:
+        print(path)
+
+
+if __name__ == "__main__":
+    main()
