@@ -148,7 +148,10 @@ M6       horizontal   0.288       10.56 (two     straps and supply pins, clear o
 
 The M6 pairs (VDD and VSS, 0.096 um apart) are centred 1.76 um either side
 of each multiple of 10.56 um. Vias join M1 to M2, M2 to M5 and M5 to M6, and
-M4 to M5 over each SRAM.
+M4 to M5 over each SRAM. Where an M5 pair straddles the edge of an SRAM, it
+overlaps the SRAM's stripes by 0.04 um and gets no via (109 in all). The
+other straps over each SRAM join it, and offsets clear of the edges placed
+worse (run slice_06).
 
 4.2 M6 bands
 ------------
@@ -232,7 +235,10 @@ placed design is timed at SS with the func constraints above, scan flops and
 clock gates in place, ideal clocks and placement wire estimates
 (``frag_slice-timing``), and checked by
 ``flow/checks/check_slice_floorplan.py`` for utilization, pin sides, macro
-orientation, routing layers, M6 bands and chains (``frag_slice-check``). The figures of run slice_05 (RTL commit 41939c4,
+orientation, routing layers, M6 bands and chains (``frag_slice-check``).
+The placement step itself ends with ``flow/scripts/placed_checks.tcl``,
+which fails on a constraint that matches nothing, an unconstrained
+endpoint, an illegal macro or cell, or an unconnected supply. The figures of run slice_05 (RTL commit 41939c4,
 flow commit 3815a49) are listed in the table below. They rest on placement
 estimates and on the SRAM's typical-only view, so they are estimates.
 
