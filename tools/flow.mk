@@ -8,7 +8,7 @@
 # Each level in FLOW_LEVELS (design:folder) gets the targets DESIGN-synth,
 # -place, -def, -timing, -check, -early, -image and -views. A level's own
 # variables (DESIGN_SOURCES, DESIGN_SDC, DESIGN_BUILD, DESIGN_EARLY_INPUT,
-# DESIGN_VIEWS) may be set before this file is included.
+# DESIGN_VIEWS, DESIGN_SCRIPTS) may be set before this file is included.
 
 FLOW_LEVELS ?= frag_slice:slice
 THREADS     ?= 4
@@ -38,6 +38,7 @@ $(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
 $(1)_DEF     := $$($(1)_BUILD)/placed/$(1).def
 $(1)_EARLY_INPUT ?= $$($(1)_DEF)
 $(1)_VIEWS   ?= build/views/$(1)
+$(1)_SCRIPTS ?= $$(wildcard flow/scripts/$(2)_*.tcl flow/scripts/scan_*.tcl)
 
 # synthesis
 $$($(1)_BUILD)/synth/files.f: $$($(1)_SOURCES)
@@ -52,7 +53,7 @@ $$($(1)_NETLIST): $$($(1)_BUILD)/synth/files.f $$($(1)_SDC) tools/synth.tcl
 	cat $$($(1)_BUILD)/synth/reports/vt_share.txt
 
 # layout through placement, from a clean folder each time
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$(wildcard flow/scripts/*.tcl)
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_SCRIPTS)
 	rm -rf $$($(1)_ORFS)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$(abspath $$($(1)_ORFS)) \
