@@ -11,9 +11,7 @@ frag_slice layout
 times in ``frag_top``, four in the north row (R0) and four in the south row
 (MX), with its port edge towards the central spine. It holds four
 ``fakeram_256x128`` SRAMs and about 18,400 cells of logic, routes on M1 to
-M6 and leaves a third of the M6 tracks to the top. This document gives its
-outline, macro and pin placement, power grid, port budgets and scan, and the
-results of the placed design. The ports themselves are defined in
+M6 and leaves a third of the M6 tracks to the top. Its ports are defined in
 *mollendo-frag interface specification*, section 2.1.
 
 1 Outline
@@ -119,9 +117,10 @@ Output      ``out_ready``, ``out_valid``, ``out_last``, ``out_bytes``,  135
             ``out_data``
 ==========  ==========================================================  ======
 
-The ingress logic lies at the west end near the ``in_`` pins and the egress
-logic at the east end near the ``out_`` pins, and ``clk`` lies near the
-middle of the edge. A slice in the south row is mirrored about the x axis
+The data flow runs west to east along the edge, and the placer follows it.
+In run slice_05 the ingress cells lie around x = 80 um on average, the
+aligner and egress cells around 160 um. ``clk`` lies near the middle of the
+edge. A slice in the south row is mirrored about the x axis
 (MX), which keeps every x position, so one set of pin positions serves both
 rows. ``flow/scripts/slice_pins.tcl`` places the pins and stops if a port of
 the design is missing from its order.
