@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_top_floorplan.py
+# Floorplan rules of the placed top
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+CHANNEL_LIMIT_UM = 12.0
+TOP_LAYER = "M7"
+SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+PIN_EDGES = [
+    (r"enc_|clk$|rst_n$|scan_in\[", "north"),
+    (r"mac_|scan_out\[", "south"),
+    (r"s_axi_|axi_rst_n$|axi_phase$|scan_en$", "west"),
+]
+ORIENT_NAMES = {"N": "R0", "S": "R180", "E": "R90", "W": "R270",
+                "FN": "MY", "FS": "MX", "FE": "MY90", "FW": "MX90"}
+
+
+# ----------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match[1]] = match[2]
+    return settings
+
+
+def read_lef(path, masters):
+    """Size and signal pin boxes of each macro, in um."""
+    name = None
+    pin = None
+    use = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1]
+            masters[name] = {"size": (0.0, 0.0), "pins": [], "block": False}
+        elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+            masters[name]["block"] = True
+        elif name and words[0] == "SIZE":
+            masters[name]["size"] = (float(words[1]), float(words[3]))
+        elif name and words[0] == "PIN":
+            pin = words[1]
+            use = "SIGNAL"
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "RECT" and use in ("SIGNAL", "CLOCK"):
+            masters[name]["pins"].append(tuple(float(value) for value in words[1:5]))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)[1]
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
+        if match:
+            components.append({"name": match[1], "master": match[2], "x": float(match[3]) / units,
+                               "y": float(match[4]) / units, "orient": match[5]})
+
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)[1]
+    for entry in re.split(r"\n\s*- ", section):
+        name = re.match(r"\s*-?\s*(\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+        if name and layer and place and "+ SPECIAL" not in entry:
+            pins.append({"name": name[1], "layer": layer[1],
+                         "x": float(place[1]) / units, "y": float(place[2]) / units})
+
+    routing = {}
+    placement = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in (section[1].split(";") if section else []):
+        box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not box:
+            continue
+        box = tuple(float(value) / units for value in box.groups())
+        layer = re.search(r"- LAYER (\S+)", entry)
+        if layer:
+            routing.setdefault(layer[1], []).append(box)
+        elif "PLACEMENT" in entry:
+            placement.append(box)
+    return die, components, pins, routing, placement
+
+
+# ----------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------
+
+def placed_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def covers(boxes, area):
+    """Whether the union of boxes covers area."""
+    return not uncovered(boxes, area)
+
+
+def uncovered(boxes, area):
+    """Rectangles of area that no box covers, on the grid of their edges, merged by rows."""
+    xs = sorted({area[0], area[2]} | {x for box in boxes for x in (box[0], box[2]) if area[0] < x < area[2]})
+    ys = sorted({area[1], area[3]} | {y for box in boxes for y in (box[1], box[3]) if area[1] < y < area[3]})
+    holes = []
+    for y0, y1 in zip(ys, ys[1:]):
+        for x0, x1 in zip(xs, xs[1:]):
+            cell = (x0, y0, x1, y1)
+            if not any(box[0] <= x0 + 1e-6 and box[2] >= x1 - 1e-6 and box[1] <= y0 + 1e-6 and box[3] >= y1 - 1e-6
+                       for box in boxes):
+                holes.append(cell)
+    return holes
+
+
+def bounding(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+def check(args):
+    results = []
+
+    def item(name, passed, detail):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+    config = read_config(args.config)
+    masters = {}
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    for flavour in ("R", "L", "SL"):
+        read_lef(os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"), masters)
+    for path in args.lef:
+        read_lef(path, masters)
+    die, components, pins, routing, placement = read_def(args.def_file)
+    missing = sorted({component["master"] for component in components} - masters.keys())
+    if missing:
+        raise RuntimeError(f"no LEF for {', '.join(missing[:5])}")
+
+    keepout = float(config["TOP_KEEPOUT_UM"])
+    sensors = [component for component in components if component["master"] == "droop_temp_sensor"]
+    slices = [component for component in components if component["master"] == "frag_slice"]
+    cells = [component for component in components if not masters[component["master"]]["block"]]
+
+    # Sensor orientation
+    item("sensor/count", len(sensors) == 1, f"{len(sensors)} droop_temp_sensor instance(s)")
+    if len(sensors) != 1:
+        return results
+    sensor = sensors[0]
+    orient = ORIENT_NAMES.get(sensor["orient"], sensor["orient"])
+    item("sensor/orientation", orient in ("R0", "MX"), f"{sensor['name']} is {orient}, R0 or MX allowed")
+
+    # Keep-out free of cells and under a placement blockage
+    body = placed_box(sensor, masters)
+    zone = (body[0] - keepout, body[1] - keepout, body[2] + keepout, body[3] + keepout)
+    inside = [cell["name"] for cell in cells if overlaps(placed_box(cell, masters), zone)]
+    item("keepout/cells", not inside, f"{len(inside)} cells in the keep-out {zone}" + (f", first {inside[0]}" if inside else ""))
+    item("keepout/placement_blockage", covers(placement, zone), "a placement blockage covers the keep-out")
+
+    # Routing blockages: one gap only, the pin corridor
+    width, height = masters["droop_temp_sensor"]["size"]
+    pin_boxes = masters["droop_temp_sensor"]["pins"]
+    if orient == "MX":
+        pin_boxes = [(box[0], height - box[3], box[2], height - box[1]) for box in pin_boxes]
+    pin_span = bounding([(body[0] + box[0], body[1] + box[1], body[0] + box[2], body[1] + box[3]) for box in pin_boxes])
+    for layer in SIGNAL_LAYERS:
+        holes = uncovered(routing.get(layer, []), zone)
+        if not holes:
+            item(f"corridor/{layer}", False, "no gap in the blockages, so the sensor pins cannot be reached")
+            continue
+        gap = bounding(holes)
+        area = sum((hole[2] - hole[0]) * (hole[3] - hole[1]) for hole in holes)
+        one = abs(area - (gap[2] - gap[0]) * (gap[3] - gap[1])) < 1e-3
+        reaches_pins = gap[0] <= pin_span[0] and gap[2] >= pin_span[2] and gap[1] <= pin_span[3] and gap[3] >= pin_span[1]
+        reaches_edge = gap[3] >= zone[3] - 1e-6 if orient == "R0" else gap[1] <= zone[1] + 1e-6
+        narrow = gap[2] - gap[0] <= pin_span[2] - pin_span[0] + 2.0
+        item(f"corridor/{layer}", one and reaches_pins and reaches_edge and narrow,
+             f"gap {tuple(round(value, 3) for value in gap)}: one rectangle {one}, over the pins {reaches_pins}, "
+             f"to the keep-out edge {reaches_edge}, within 1 um of the pins {narrow}")
+
+    # Pin sides
+    wrong = []
+    edges = {"north": 0, "south": 0, "west": 0}
+    for pin in pins:
+        if abs(pin["y"] - die[3]) < 1.0:
+            edge = "north"
+        elif abs(pin["y"] - die[1]) < 1.0:
+            edge = "south"
+        elif abs(pin["x"] - die[0]) < 1.0:
+            edge = "west"
+        else:
+            edge = "east"
+        wanted = next((side for pattern, side in PIN_EDGES if re.match(pattern, pin["name"])), None)
+        if wanted != edge:
+            wrong.append(f"{pin['name']} on {edge}")
+        elif edge in edges:
+            edges[edge] += 1
+    item("pins/sides", not wrong and pins, f"{len(pins)} pins, north {edges['north']}, south {edges['south']}, west {edges['west']}"
+         + (f"; misplaced {len(wrong)}, first {wrong[0]}" if wrong else ""))
+    clock = [pin for pin in pins if pin["name"] == "clk"]
+    middle = (die[0] + die[2]) / 2
+    item("pins/clock", len(clock) == 1 and abs(clock[0]["x"] - middle) < 5.0,
+         f"clk at x {clock[0]['x']:.3f}, middle {middle:.3f}" if clock else "no clk pin")
+    high = sorted({pin["layer"] for pin in pins if pin["layer"] not in SIGNAL_LAYERS})
+    item("pins/layers", not high, f"pins only on M1 to {TOP_LAYER}" + (f"; also on {', '.join(high)}" if high else ""))
+
+    # Slice rows: port edges facing the spine, plain narrow channels
+    spine = (die[1] + die[3]) / 2
+    facing = [f"{piece['name']} {ORIENT_NAMES.get(piece['orient'], piece['orient'])}" for piece in slices
+              if ORIENT_NAMES.get(piece["orient"]) != ("R0" if piece["y"] > spine else "MX")]
+    item("slices/orientation", slices and not facing, f"{len(slices)} slices, north row R0, south row MX"
+         + (f"; not so: {', '.join(facing[:3])}" if facing else ""))
+    channels = []
+    for north in (True, False):
+        row = sorted((placed_box(piece, masters) for piece in slices if (piece["y"] > spine) == north), key=lambda box: box[0])
+        for left, right in zip(row, row[1:]):
+            channels.append((left[2], max(left[1], right[1]), right[0], min(left[3], right[3])))
+    widest = max((channel[2] - channel[0] for channel in channels), default=0.0)
+    item("channels/width", channels and 0 <= min(channel[2] - channel[0] for channel in channels) and widest <= CHANNEL_LIMIT_UM,
+         f"{len(channels)} channels, widest {widest:.3f} um, limit {CHANNEL_LIMIT_UM}")
+    crowded = [cell["name"] for cell in cells for channel in channels if overlaps(placed_box(cell, masters), channel)]
+    item("channels/plain", not crowded, f"{len(crowded)} cells in the channels" + (f", first {crowded[0]}" if crowded else ""))
+
+    # Routing layers of the flow
+    lowest = config.get("MIN_ROUTING_LAYER", "")
+    highest = config.get("MAX_ROUTING_LAYER", "")
+    item("layers/routing", highest == TOP_LAYER and lowest in SIGNAL_LAYERS,
+         f"signal routing {lowest} to {highest}, limit {TOP_LAYER}")
+
+    # Units along the spine
+    def centre(prefix):
+        xs = [cell["x"] for cell in cells if cell["name"].startswith(prefix)]
+        return sum(xs) / len(xs) if xs else None
+    places = {unit: centre(unit) for unit in ("u_regs/", "u_idalloc/", "u_alert/", "u_merge_west/", "u_merge_east/")}
+    absent = [unit for unit, x in places.items() if x is None]
+    if absent:
+        item("units/places", False, f"no cells of {', '.join(absent)}")
+    else:
+        west_end = places["u_regs/"] < die[0] + 0.15 * (die[2] - die[0])
+        beside = all(body[0] - 100.0 < places[unit] < body[0] for unit in ("u_idalloc/", "u_alert/"))
+        halves = places["u_merge_west/"] < body[0] and places["u_merge_east/"] > body[2]
+        item("units/places", west_end and beside and halves,
+             ", ".join(f"{unit.rstrip('/')} at x {x:.1f}" for unit, x in places.items()))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan rules of the placed top")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+    try:
+        results = check(args)
+    except (OSError, KeyError, TypeError, ValueError, RuntimeError) as error:
+        print(f"FAIL check: cannot run ({type(error).__name__}: {error})")
+        print("0 passed, 1 failed")
+        return 1
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed or not results else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

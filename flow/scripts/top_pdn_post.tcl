@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------
+# top_pdn_post.tcl
+# Sensor ground joined to the core, bump pins on M9
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_geometry.tcl]
+
+set m9 [[ord::get_db_tech] findLayer M9]
+lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
+
+# M9 shapes of a supply net as {x0 y0 x1 y1} in database units
+proc m9_straps {net} {
+  set layer [[ord::get_db_tech] findLayer M9]
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] == $layer} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# ----------------------------------------------------------------------
+# Sensor ground
+# ----------------------------------------------------------------------
+
+# The grid generator keeps a region's grid apart from the core grid, so
+# the VSS straps over the keep-out would float. Each lies in a core VSS
+# slot, so the gap to the core strap above and below it is filled with
+# M9 of the same width.
+set ground [$block findNet VSS]
+set swire  [lindex [$ground getSWires] 0]
+set straps [m9_straps $ground]
+set joined 0
+foreach strap $straps {
+  lassign $strap x0 y0 x1 y1
+  if {$x0 < [dbu $keep_x0] || $x1 > [dbu $keep_x1] || $y0 < [dbu $keep_y0] || $y1 > [dbu $keep_y1]} {
+    continue
+  }
+  set below -1
+  set above -1
+  foreach other $straps {
+    lassign $other other_x0 other_y0 other_x1 other_y1
+    if {$other_x0 != $x0 || $other_x1 != $x1} {
+      continue
+    }
+    if {$other_y1 < $y0 && $other_y1 > $below} {
+      set below $other_y1
+    }
+    if {$other_y0 > $y1 && ($above < 0 || $other_y0 < $above)} {
+      set above $other_y0
+    }
+  }
+  if {$below < 0 || $above < 0} {
+    utl::error FLW 106 "sensor VSS strap at x [um $x0] has no core VSS strap above and below it"
+  }
+  odb::dbSBox_create $swire $m9 $x0 $below $x1 $y0 STRIPE
+  odb::dbSBox_create $swire $m9 $x0 $y1 $x1 $above STRIPE
+  incr joined
+}
+if {$joined == 0} {
+  utl::error FLW 107 "no sensor VSS strap found to join to the core ground"
+}
+utl::info FLW 108 "sensor VSS joined to the core grid by $joined M9 straps"
+
+# ----------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------
+
+# A checkerboard of VDD and VSS bumps centred on the die, none over the
+# keep-out, and two VDDA bumps beside the sensor on the VDDA straps west
+# and east of it. Each bump becomes pins on the M9 straps of its net under
+# its pad; the grid generator's pins on the die edge are removed, so the
+# bumps are the only feed.
+set pitch $::env(TOP_BUMP_PITCH_UM)
+set pad   $::env(TOP_BUMP_PAD_UM)
+set bumps {}
+set columns [expr {int(floor(($die_w - $pad) / $pitch / 2.0))}]
+set rows    [expr {int(floor(($die_h - $pad) / $pitch / 2.0))}]
+for {set column -$columns} {$column < $columns} {incr column} {
+  set x [expr {$die_w / 2.0 + ($column + 0.5) * $pitch}]
+  for {set row -$rows} {$row <= $rows} {incr row} {
+    set y [expr {$die_h / 2.0 + $row * $pitch}]
+    if {$x + $pad / 2 > $keep_x0 - 2 && $x - $pad / 2 < $keep_x1 + 2 &&
+        $y + $pad / 2 > $keep_y0 - 2 && $y - $pad / 2 < $keep_y1 + 2} {
+      continue
+    }
+    lappend bumps [list [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}] $x $y]
+  }
+}
+
+set analog [$block findNet VDDA]
+set sensor_middle [expr {$sensor_y + $sensor_h / 2.0}]
+foreach strap [m9_straps $analog] {
+  lassign $strap x0 y0 x1 y1
+  set x [expr {[um [expr {$x0 + $x1}]] / 2.0}]
+  if {$x < $sensor_x || $x > $sensor_x + $sensor_w} {
+    lappend bumps [list VDDA $x $sensor_middle]
+  }
+}
+
+set net_straps {}
+foreach name {VDD VSS VDDA} {
+  set net   [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  dict set net_straps $name [m9_straps $net]
+}
+
+set sources [open [file join $::env(RESULTS_DIR) frag_top_bumps.toml] w]
+puts $sources "# Bump feed points of frag_top on M9, one a pin shape (x, y in um)"
+set count [dict create VDD 0 VSS 0 VDDA 0]
+set points [dict create VDD {} VSS {} VDDA {}]
+foreach bump $bumps {
+  lassign $bump name x y
+  set bterm [$block findBTerm $name]
+  set pad_x0 [dbu [expr {$x - $pad / 2}]]
+  set pad_y0 [dbu [expr {$y - $pad / 2}]]
+  set pad_x1 [dbu [expr {$x + $pad / 2}]]
+  set pad_y1 [dbu [expr {$y + $pad / 2}]]
+  set landed 0
+  foreach strap [dict get $net_straps $name] {
+    lassign $strap x0 y0 x1 y1
+    set pin_x0 [expr {max($x0, $pad_x0)}]
+    set pin_y0 [expr {max($y0, $pad_y0)}]
+    set pin_x1 [expr {min($x1, $pad_x1)}]
+    set pin_y1 [expr {min($y1, $pad_y1)}]
+    if {$pin_x1 - $pin_x0 < $x1 - $x0 || $pin_y1 <= $pin_y0} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 $pin_x0 $pin_y0 $pin_x1 $pin_y1
+    $bpin setPlacementStatus FIRM
+    dict lappend points $name [format {["M9", %.3f, %.3f]} [um [expr {($pin_x0 + $pin_x1) / 2}]] [um [expr {($pin_y0 + $pin_y1) / 2}]]]
+    incr landed
+  }
+  if {!$landed} {
+    utl::error FLW 110 [format "%s bump at (%.1f, %.1f) lands on no %s strap" $name $x $y $name]
+  }
+  dict incr count $name
+}
+foreach name {VDD VSS VDDA} {
+  puts $sources "sources.$name = \[[join [dict get $points $name] {, }]\]"
+}
+close $sources
+utl::info FLW 111 [format "bumps: %d VDD, %d VSS, %d VDDA at a %.1f um pitch" \
+  [dict get $count VDD] [dict get $count VSS] [dict get $count VDDA] $pitch]

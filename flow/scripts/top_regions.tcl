@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# top_regions.tcl
+# Placement regions of the top's units, and wire estimates
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_geometry.tcl]
+
+# The registers, the AXI clock divider and the AXI reset synchronizer at
+# the west end, next to the AXI pins; the identifier allocator and the
+# alert register just west of the sensor, where every slice is within
+# reach. Synthesis keeps these units whole, so their cells carry the
+# unit's instance name. Other cells stay out of a region.
+lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
+set regions [list \
+  registers $::env(TOP_REGS_WIDTH_UM) 0.0 {u_regs/* u_clkdiv.* u_axi_reset.*} \
+  allocator $::env(TOP_ALLOC_WIDTH_UM) [expr {$keep_x0 - $::env(TOP_ALLOC_WIDTH_UM)}] {u_idalloc/* u_alert/*}]
+
+foreach {name width x0 units} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $spine_lo] [dbu [expr {$x0 + $width}]] [dbu $spine_hi]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $units {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  utl::info FLW 109 [format "region %s: x %.1f to %.1f, %d cells of %s" $name $x0 [expr {$x0 + $width}] $members $units]
+}
+
+source [file join [file dirname [info script]] top_wire_rc.tcl]

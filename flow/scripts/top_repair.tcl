@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# top_repair.tcl
+# Cell choice and wire estimates for the setup repair after placement
+# ----------------------------------------------------------------------
+
+# The flow's repair step after detailed placement does not apply the
+# design's list of cells kept out, so it would bring back the low-drive
+# and hold cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
+source [file join [file dirname [info script]] top_wire_rc.tcl]

@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# top.mk
+# Synthesis and layout of frag_top through placement
+# ----------------------------------------------------------------------
+
+# Run from the repository root:  make -f tools/top.mk frag_top-place
+# The slices enter as hardened blocks (abstract and SS view from
+# SLICE_VIEWS) and the sensor as a black box; neither is synthesized here.
+
+TOP_THREADS ?= 3
+FLOW_HOME   ?= /opt/orfs/flow
+GATESYN     ?= gatesyn
+LAYPNR      ?= /usr/local/bin/laypnr
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+PYTHON      ?= python3
+
+TOP_BUILD   ?= build/top_flow
+SLICE_VIEWS ?= build/views/frag_slice
+TOP_CONFIG  := flow/top/config.mk
+TOP_SDC     := constraints/frag_top_func.sdc
+TOP_ORFS    := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/frag_top/base
+TOP_NETLIST := $(TOP_BUILD)/synth/frag_top.v
+TOP_DEF     := $(TOP_BUILD)/placed/frag_top.def
+
+TOP_SOURCES := $(wildcard rtl/common/*.sv rtl/top/*.sv)
+KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+BLOCK_LIBS  := views/droop_temp_sensor/droop_temp_sensor_ss.lib $(SLICE_VIEWS)/frag_slice_ss.lib
+
+# DFFHQx4 has no scan twin, so repair must not bring it back; the
+# platform's own list is repeated because a setting replaces it.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The kit's libraries come first, since the first sets the units (ps).
+# frag_slice and droop_temp_sensor resolve to their Liberty cells. The
+# units that the floorplan places by region are kept whole, so that their
+# cells carry the unit's name. Synthesis times 5% over the constraints'
+# derate, as at the slice, to leave margin for placement.
+define TOP_SYNTH_SCRIPT
+foreach file {$(KIT_LIBS) $(BLOCK_LIBS)} { read_liberty $$file }
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+unset_dont_use ICGx2_ASAP7_75t_R
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+set_port_buffer BUFx2_ASAP7_75t_R
+set_thread_count $(TOP_THREADS)
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_keep_hierarchy frag_regs frag_idalloc frag_alert frag_merge
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
+set_layout_estimate -figures {leak_price 0.25}
+read_rtl -top frag_top -ignore_assertions {$(TOP_SOURCES)}
+link_design frag_top
+read_sdc -read_dir /opt/signoff $(TOP_SDC)
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+synthesize -effort high
+write_netlist $(TOP_NETLIST)
+report_cell_usage > $(TOP_BUILD)/synth/cell_usage.txt
+report_checks -path_count 20 -digits 1 > $(TOP_BUILD)/synth/paths.txt
+endef
+export TOP_SYNTH_SCRIPT
+
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(BLOCK_LIBS) tools/top.mk
+	mkdir -p $(@D)
+	$(GATESYN) -e "$$TOP_SYNTH_SCRIPT" > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/synth/synth.log; false)
+	grep -E 'FLOW-040|SEQ-011' $(TOP_BUILD)/synth/synth.log
+
+# ----------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------
+
+TOP_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS)) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# From a clean folder each time, with a setup repair after detailed placement
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard flow/scripts/top_*.tcl) \
+                            $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef
+	rm -rf $(TOP_ORFS)
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) place place_repair_timing
+
+# Placed design as DEF, for the checks, the picture and sign-off
+$(TOP_DEF): $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(@D)
+	PLACED_ODB=$< PLACED_DEF=$@ $(LAYPNR) -exit -no_init flow/scripts/write_placed_def.tcl \
+	  > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
+
+frag_top-synth: $(TOP_NETLIST)
+frag_top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+frag_top-def:   $(TOP_DEF)
+
+# Placed timing at SS of the top's own logic, slices and sensor by their views
+frag_top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(TOP_BUILD)/placed
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
+	  PLACED_LIBS='$(BLOCK_LIBS)' \
+	  $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_timing.tcl \
+	  > $(TOP_BUILD)/placed/timing.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/timing.log; false)
+	cat $(TOP_BUILD)/placed/summary.txt
+
+# Floorplan targets of the placed design
+frag_top-check: $(TOP_DEF)
+	$(PYTHON) flow/checks/check_top_floorplan.py --def $< --config $(TOP_CONFIG) \
+	  --lef $(SLICE_VIEWS)/frag_slice.lef --lef views/droop_temp_sensor/droop_temp_sensor.lef
+
+# The floorplan check seen failing on a placed top with known faults
+frag_top-check-selftest: $(SLICE_VIEWS)/frag_slice.lef
+	mkdir -p $(TOP_BUILD)
+	! $(PYTHON) flow/checks/check_top_floorplan.py --def tests/cases/checks/top_floorplan_bad.def \
+	  --config $(TOP_CONFIG) --lef $< --lef views/droop_temp_sensor/droop_temp_sensor.lef \
+	  > $(TOP_BUILD)/check_selftest.txt
+	grep -q 'FAIL sensor/orientation' $(TOP_BUILD)/check_selftest.txt
+	grep -q 'FAIL channels/width' $(TOP_BUILD)/check_selftest.txt
+	grep -q 'FAIL corridor/M1' $(TOP_BUILD)/check_selftest.txt
+
+# Constraints and taps before routing
+frag_top-early: $(TOP_DEF)
+	$(SIGNOFF) run signoff/frag_top.toml --early $<
+
+# Picture of the placed top
+frag_top-image: $(TOP_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(abspath $<) \
+	  PLACED_LEFS='$(abspath $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef)' \
+	  PLACED_IMAGE=$(abspath doc/images/frag_top_placed.png) \
+	  $(OPENROAD) -exit -no_init flow/scripts/top_image.tcl > $(TOP_BUILD)/placed/image.log 2>&1
+
+# One ORFS stage at a time, for work on the floorplan (STAGE=floorplan, place)
+frag_top-stage: $(TOP_NETLIST)
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) $(STAGE)
+
+.PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-check frag_top-check-selftest \
+        frag_top-early frag_top-image frag_top-stage
