@@ -111,22 +111,35 @@ module frag_idalloc #(
   end
 
   // ----------------------------------------------------------------------
-  // Counter read, grant and increment
+  // Counter read and grant
   // ----------------------------------------------------------------------
 
-  logic [31:0] counter [DESTS];
-  logic [31:0] granted_value;
-  logic [31:0] next_value;
+  // The incremented value is written back a cycle after the read. Until then
+  // it is pending, and a read of the same counter takes the pending bytes.
+  logic [31:0]      counter [DESTS];
+  logic [31:0]      stored_value;
+  logic [31:0]      granted_value;
+  logic [DESTS-1:0] pending_dest;
+  logic [3:0]       pending_bytes;
+  logic [31:0]      pending_value;
+  logic [2:0]       value_byte_full;
+  logic             pending_hit;
+  logic             write_on_winner;
 
   always_comb begin
-    granted_value = '0;
+    stored_value = '0;
     for (int d = 0; d < DESTS; d++) begin
-      granted_value = granted_value | ({32{winner_dest[d]}} & counter[d]);
+      stored_value = stored_value | ({32{winner_dest[d]}} & counter[d]);
     end
   end
 
-  // Zero on the shared bus clears every counter during reset
-  assign next_value = (granted_value + 32'd1) & {32{rst_n}};
+  assign pending_hit = (pending_dest & winner_dest) != '0;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      granted_value[8*b +: 8] = (pending_hit && pending_bytes[b]) ? pending_value[8*b +: 8] : stored_value[8*b +: 8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,22 +153,62 @@ module frag_idalloc #(
 
   always_ff @(posedge clk) begin
     id_value <= granted_value;
+    for (int b = 0; b < 3; b++) begin
+      value_byte_full[b] <= granted_value[8*b +: 8] == 8'hFF;
+    end
   end
 
-  // A register write on the granted counter in the same cycle lands after the
-  // grant, so strobed bytes take the written data and the others the increment.
+  // Increment byte by byte, each carry taken from the registered byte flags
+  always_comb begin
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      pending_value[8*b +: 8] = id_value[8*b +: 8] + {7'd0, carry};
+      if (b < 3) begin
+        carry = carry & value_byte_full[b];
+      end
+    end
+  end
+
+  // A register write on the granted counter in the cycle of the read lands
+  // after the grant, so its strobed bytes are left out of the write-back.
+  assign write_on_winner = write_enable & winner_dest[write_dest];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_dest <= '0;
+    end else begin
+      pending_dest <= winner_dest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_bytes <= write_on_winner ? ~write_strobe : 4'hF;
+  end
+
+  // ----------------------------------------------------------------------
+  // Counter write-back and register writes
+  // ----------------------------------------------------------------------
+
+  logic [31:0] next_value;
+
+  // Zero on the shared bus clears every counter during reset
+  assign next_value = pending_value & {32{rst_n}};
+
+  // A register write meeting a write-back on the same counter is the later of
+  // the two, so its strobed bytes win.
   for (genvar d = 0; d < DESTS; d++) begin : g_counter
     logic [3:0] write_hit;
-    logic       step;
+    logic [3:0] step;
 
     assign write_hit = {4{write_enable & (write_dest == 5'(d))}} & write_strobe;
-    assign step      = winner_dest[d] | ~rst_n;
+    assign step      = ({4{pending_dest[d]}} & pending_bytes) | {4{~rst_n}};
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 4; b++) begin
         if (write_hit[b]) begin
           counter[d][8*b +: 8] <= write_data[8*b +: 8];
-        end else if (step) begin
+        end else if (step[b]) begin
           counter[d][8*b +: 8] <= next_value[8*b +: 8];
         end
       end
@@ -166,6 +219,14 @@ module frag_idalloc #(
   // Register read port
   // ----------------------------------------------------------------------
 
-  assign read_value = counter[read_dest];
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (pending_dest[read_dest] && pending_bytes[b]) begin
+        read_value[8*b +: 8] = pending_value[8*b +: 8];
+      end else begin
+        read_value[8*b +: 8] = counter[read_dest][8*b +: 8];
+      end
+    end
+  end
 
 endmodule
