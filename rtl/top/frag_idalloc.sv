@@ -14,8 +14,7 @@ module frag_idalloc #(
   output logic [SLICES-1:0]   id_grant,
   output logic [31:0]         id_value,
 
-  input  logic                write_enable,
-  input  logic [4:0]          write_dest,
+  input  logic [31:0]         write_select,
   input  logic [31:0]         write_data,
   input  logic [3:0]          write_strobe,
   input  logic [4:0]          read_dest,
@@ -121,6 +120,7 @@ module frag_idalloc #(
   logic [31:0]      granted_value;
   logic [DESTS-1:0] pending_dest;
   logic [3:0]       pending_bytes;
+  logic [31:0]      pending_count;
   logic [31:0]      pending_value;
   logic [2:0]       value_byte_full;
   logic             pending_hit;
@@ -151,8 +151,10 @@ module frag_idalloc #(
     end
   end
 
+  // id_value runs to every slice, so the write-back works from its own copy
   always_ff @(posedge clk) begin
-    id_value <= granted_value;
+    id_value      <= granted_value;
+    pending_count <= granted_value;
     for (int b = 0; b < 3; b++) begin
       value_byte_full[b] <= granted_value[8*b +: 8] == 8'hFF;
     end
@@ -163,7 +165,7 @@ module frag_idalloc #(
     logic carry;
     carry = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      pending_value[8*b +: 8] = id_value[8*b +: 8] + {7'd0, carry};
+      pending_value[8*b +: 8] = pending_count[8*b +: 8] + {7'd0, carry};
       if (b < 3) begin
         carry = carry & value_byte_full[b];
       end
@@ -172,7 +174,7 @@ module frag_idalloc #(
 
   // A register write on the granted counter in the cycle of the read lands
   // after the grant, so its strobed bytes are left out of the write-back.
-  assign write_on_winner = write_enable & winner_dest[write_dest];
+  assign write_on_winner = (write_select & winner_dest) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +203,7 @@ module frag_idalloc #(
     logic [3:0] write_hit;
     logic [3:0] step;
 
-    assign write_hit = {4{write_enable & (write_dest == 5'(d))}} & write_strobe;
+    assign write_hit = {4{write_select[d]}} & write_strobe;
     assign step      = ({4{pending_dest[d]}} & pending_bytes) | {4{~rst_n}};
 
     always_ff @(posedge clk) begin

@@ -44,8 +44,7 @@ module frag_regs #(
   input  logic [9:0]          sensor_temp,
   input  logic                sensor_temp_valid,
 
-  output logic                counter_write,
-  output logic [4:0]          counter_write_dest,
+  output logic [31:0]         counter_write,
   output logic [31:0]         counter_write_data,
   output logic [3:0]          counter_write_strobe,
   output logic [4:0]          counter_read_dest,
@@ -165,18 +164,40 @@ module frag_regs #(
   // Register writes (clk)
   // ----------------------------------------------------------------------
 
-  logic write_strobe_core;
-  logic write_config;
-  logic write_status;
+  logic              staged_command;
+  logic              staged_config;
+  logic              staged_status;
+  logic [31:0]       staged_counter;
+  logic [SLICES-1:0] staged_cause;
+  logic              write_strobe_core;
+  logic              write_config;
+  logic              write_status;
 
-  // write_command holds for two core cycles and acts only in the one that
-  // ends on an AXI edge
-  assign write_strobe_core = write_command & axi_phase;
-  assign write_config      = write_strobe_core & (write_addr == ADDR_CONFIG);
-  assign write_status      = write_strobe_core & (write_addr == ADDR_STATUS) & write_strobe[0];
+  // The address is decoded into core registers at the edge between two AXI
+  // edges, so the acting edge sees only registered selects. write_command
+  // holds for two core cycles and acts only in the one that ends on an AXI edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_command <= 1'b0;
+    end else begin
+      staged_command <= write_command;
+    end
+  end
 
-  assign counter_write        = write_strobe_core & (write_addr[9:5] == ADDR_ID_COUNTER);
-  assign counter_write_dest   = write_addr[4:0];
+  always_ff @(posedge clk) begin
+    staged_config  <= write_addr == ADDR_CONFIG;
+    staged_status  <= write_addr == ADDR_STATUS;
+    staged_counter <= (write_addr[9:5] == ADDR_ID_COUNTER) ? (32'd1 << write_addr[4:0]) : '0;
+    for (int s = 0; s < SLICES; s++) begin
+      staged_cause[s] <= write_addr == ADDR_SLICE_BASE + 10'(4 * s + 3);
+    end
+  end
+
+  assign write_strobe_core = staged_command & axi_phase;
+  assign write_config      = write_strobe_core & staged_config;
+  assign write_status      = write_strobe_core & staged_status & write_strobe[0];
+
+  assign counter_write        = {32{write_strobe_core}} & staged_counter;
   assign counter_write_data   = write_data;
   assign counter_write_strobe = write_strobe;
 
@@ -278,7 +299,7 @@ module frag_regs #(
       assign cause_set[c] = drop_event[s] & (drop_cause[2*s +: 2] == 2'(c));
     end
 
-    assign cause_clear = write_strobe_core & (write_addr == ADDR_SLICE_BASE + 10'(4 * s + 3)) & write_strobe[0];
+    assign cause_clear = write_strobe_core & staged_cause[s] & write_strobe[0];
 
     frag_event_counter u_packets (
       .clk         (clk),

@@ -171,8 +171,7 @@ module frag_top #(
   // Identifier allocator
   // ----------------------------------------------------------------------
 
-  logic        counter_write;
-  logic [4:0]  counter_write_dest;
+  logic [31:0] counter_write;
   logic [31:0] counter_write_data;
   logic [3:0]  counter_write_strobe;
   logic [4:0]  counter_read_dest;
@@ -187,8 +186,7 @@ module frag_top #(
     .id_dest      (id_dest),
     .id_grant     (id_grant),
     .id_value     (id_value),
-    .write_enable (counter_write),
-    .write_dest   (counter_write_dest),
+    .write_select (counter_write),
     .write_data   (counter_write_data),
     .write_strobe (counter_write_strobe),
     .read_dest    (counter_read_dest),
@@ -271,7 +269,6 @@ module frag_top #(
     .sensor_temp          (sensor_temp),
     .sensor_temp_valid    (sensor_temp_valid),
     .counter_write        (counter_write),
-    .counter_write_dest   (counter_write_dest),
     .counter_write_data   (counter_write_data),
     .counter_write_strobe (counter_write_strobe),
     .counter_read_dest    (counter_read_dest),
