@@ -107,6 +107,16 @@ frag_top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	  > $(TOP_BUILD)/placed/timing.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/timing.log; false)
 	cat $(TOP_BUILD)/placed/summary.txt
 
+# Static drop estimate of the grid, each slice taken at IR_SLICE_MW
+IR_SLICE_MW ?= 40
+frag_top-ir: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(TOP_BUILD)/placed
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
+	  PLACED_LIBS='views/droop_temp_sensor/droop_temp_sensor_tt.lib $(SLICE_VIEWS)/frag_slice_tt.lib' \
+	  IR_SLICE_MW=$(IR_SLICE_MW) $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_ir.tcl \
+	  > $(TOP_BUILD)/placed/ir.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/ir.log; false)
+	grep -E 'Total power|Worstcase IR drop|Percentage drop' $(TOP_BUILD)/placed/ir.log
+
 # Floorplan targets of the placed design
 frag_top-check: $(TOP_DEF)
 	$(PYTHON) flow/checks/check_top_floorplan.py --def $< --config $(TOP_CONFIG) \
@@ -138,5 +148,5 @@ frag_top-image: $(TOP_DEF)
 frag_top-stage: $(TOP_NETLIST)
 	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) $(STAGE)
 
-.PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-check frag_top-check-selftest \
-        frag_top-early frag_top-image frag_top-stage
+.PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-ir frag_top-check \
+        frag_top-check-selftest frag_top-early frag_top-image frag_top-stage

@@ -65,6 +65,38 @@ foreach bterm [$block getBTerms] {
 }
 set top_chains [expr {$top_chains - $slice_count * $slice_chains}]
 
+# Span in x (um, from the slice's west edge) of the slice pins that match
+proc pin_span {master pattern} {
+  set low  Inf
+  set high -Inf
+  foreach mterm [$master getMTerms] {
+    if {![string match $pattern [$mterm getName]]} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low  [expr {min($low, [$box xMin])}]
+        set high [expr {max($high, [$box xMax])}]
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {$low / $dbu}] [expr {$high / $dbu}]]
+}
+
+# The lanes of other, inserted into lanes where they land over the point
+# at offset (um) of a span from first to last.
+proc insert_at {lanes other offset first last} {
+  set at [expr {round([llength $lanes] * ($offset - $first) / ($last - $first) - [llength $other] / 2.0)}]
+  set at [expr {max(0, min([llength $lanes], $at))}]
+  return [concat [lrange $lanes 0 [expr {$at - 1}]] $other [lrange $lanes $at end]]
+}
+
+# Stream lanes spread 10 um beyond the slice pins they feed
+set stream_span [list [lindex [pin_span $slice_master {in_*}] 0] [lindex [pin_span $slice_master {scan_in\[*\]}] 1]]
+set scan_out_span [pin_span $slice_master {scan_out\[*\]}]
+set scan_out_offset [expr {([lindex $scan_out_span 0] + [lindex $scan_out_span 1]) / 2.0}]
+
 # Slices of each column, north row first
 set column_slices [lrepeat $column_count {}]
 foreach place [lsort -integer -index 3 $slice_places] {
@@ -77,8 +109,8 @@ foreach place [lsort -integer -index 3 $slice_places] {
 # ----------------------------------------------------------------------
 
 # The lanes of the two slices of a column alternate in the order of the
-# slice pins, so the wires that come down over the north row on M7 keep
-# that order and cross nothing.
+# slice pins and lie over them, so the wires that come down over the
+# north row on M7 keep that order and cross nothing.
 for {set column 0} {$column < $column_count} {incr column} {
   set lanes {}
   foreach bit [concat [bits in_data 0 128] [bits in_desc 0 64] [bits in_bytes 0 4] in_last in_valid in_ready] {
@@ -100,7 +132,7 @@ for {set column 0} {$column < $column_count} {incr column} {
     }
   }
   set x [lindex $column_x $column]
-  spread $lanes M7 north [expr {$x + $edge_gap}] [expr {$x + $slice_w - $edge_gap}]
+  spread $lanes M7 north [expr {$x + [lindex $stream_span 0] - 10.0}] [expr {$x + [lindex $stream_span 1] + 10.0}]
 }
 
 # Clock at the middle of the north edge, with the core reset and the
@@ -115,23 +147,25 @@ spread [concat rst_n [lrange $top_scan $half end]] M7 north [expr {$middle + 0.7
 # South edge: MAC streams and scan outputs
 # ----------------------------------------------------------------------
 
-# Each MAC port leaves under its own half, after the scan outputs of the
-# slices of that half.
+# Each MAC port leaves under its own half, half of its lanes under each
+# of the two columns; the scan outputs of a column's slices sit under
+# the slices' own scan output pins.
 foreach port {0 1} {
-  set first_column [expr {2 * $port}]
-  set lanes {}
-  foreach column [list $first_column [expr {$first_column + 1}]] {
+  set mac [concat "mac_valid\[$port\]" "mac_ready\[$port\]" "mac_last\[$port\]" \
+    [bits mac_keep [expr {64 * $port}] 64] [bits mac_data [expr {512 * $port}] 512]]
+  set half [expr {[llength $mac] / 2}]
+  foreach column [list [expr {2 * $port}] [expr {2 * $port + 1}]] share [list [lrange $mac 0 [expr {$half - 1}]] [lrange $mac $half end]] {
+    set scan {}
     for {set chain 0} {$chain < $slice_chains} {incr chain} {
       foreach index [lindex $column_slices $column] {
-        lappend lanes "scan_out\[[expr {$slice_chains * $index + $chain}]\]"
+        lappend scan "scan_out\[[expr {$slice_chains * $index + $chain}]\]"
       }
     }
+    set x     [lindex $column_x $column]
+    set first [expr {$x + $edge_gap}]
+    set last  [expr {$x + $slice_w - $edge_gap}]
+    spread [insert_at $share $scan [expr {$x + $scan_out_offset}] $first $last] M7 south $first $last
   }
-  lappend lanes "mac_valid\[$port\]" "mac_ready\[$port\]" "mac_last\[$port\]"
-  set lanes [concat $lanes [bits mac_keep [expr {64 * $port}] 64] [bits mac_data [expr {512 * $port}] 512]]
-  set first [expr {[lindex $column_x $first_column] + $edge_gap}]
-  set last  [expr {[lindex $column_x [expr {$first_column + 1}]] + $slice_w - $edge_gap}]
-  spread $lanes M7 south $first $last
 }
 
 set top_scan [bits scan_out [expr {$slice_chains * $slice_count}] $top_chains]
