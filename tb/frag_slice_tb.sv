@@ -738,6 +738,10 @@ module frag_slice_tb;
       reset_low_left = (resets_done % 2 == 0) ? 7 : between(7, 13);
       force_offer = (resets_done % 5 == 1);
       force_ready = (resets_done % 5 == 2);
+      if (resets_done % 5 >= 3) begin
+        enable_low_until = cycle + reset_low_left + between(4, 30);
+        enable_windows++;
+      end
     end
     rst_n <= !reset_next;
   endtask
@@ -771,7 +775,7 @@ module frag_slice_tb;
 
   task automatic drive_enable();
     if (!enable_mode) begin
-      cfg_enable <= 1'b1;
+      cfg_enable <= (cycle >= enable_low_until);
     end else if (cycle < enable_low_until) begin
       cfg_enable <= 1'b0;
     end else begin
