@@ -180,6 +180,12 @@ def random_valid(rng, small=False):
                  tunnel=tunnel, l4=l4, size=size, mtu=mtu)
 
 
+def smallest(rng):
+    """The shortest valid frame: a bare IPv4 header and 8 bytes, in two words."""
+    frame = bytes(ipv4_header(28, 17, rng) + bytes(rng.randrange(256) for _ in range(8)))
+    return Packet(frame, Descriptor(outer_l3_off=0, dest=rng.randrange(32), mtu=1500))
+
+
 def set_workload(rng):
     packets = []
     for index in range(30):
@@ -257,14 +263,14 @@ def set_malformed(rng):
     packets = []
     good = lambda **kwargs: build(rng, size=rng.randrange(200, 700), **kwargs)
 
-    def bad(packet, desc_change=None, frame_change=None, note=""):
+    def bad(packet, desc_change=None, frame_change=None, note="", follow=None):
         if desc_change:
             desc_change(packet.desc)
         if frame_change:
             frame_change(packet)
         packet.note = note
         packets.append(packet)
-        packets.append(good(l4="udp"))
+        packets.append(follow or good(l4="udp"))
 
     # Row 1
     bad(good(l4="tcp"), lambda d: setattr(d, "reserved", 1 << 7), note="row 1 bit 7")
@@ -369,7 +375,7 @@ def set_malformed(rng):
     longest = build(rng, size=model.MAX_BYTES, mtu=9216, l4="udp", link=32)
     packets.append(longest)
     too_long = build(rng, size=model.MAX_BYTES + 1, mtu=9216, l4="tcp")
-    bad(too_long, note="too long by a byte")
+    bad(too_long, note="too long by a byte", follow=smallest(rng))
     too_long = build(rng, size=model.MAX_BYTES + 100, mtu=1500, l4="tcp", outer6=True)
     bad(too_long, note="too long")
     return packets
