@@ -7,9 +7,9 @@ include = "signoff/frag_slice.limits.toml"
 design  = "designs/frag_slice.json"
 
 [files]
-synth = "build/frag_slice/synth/frag_slice.v"
-def   = "build/frag_slice/final/frag_slice.def"
-gds   = "build/frag_slice/final/frag_slice.gds"
+synth = "build/slice_flow/synth/frag_slice.v"
+def   = "build/slice_flow/final/frag_slice.def"
+gds   = "build/slice_flow/final/frag_slice.gds"
 
 # ----------------------------------------------------------------------
 # Modes

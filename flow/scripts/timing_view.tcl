@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # timing_view.tcl
-# Liberty view of a placed level at one corner
+# Liberty view of a routed level at one corner
 # ----------------------------------------------------------------------
 
 # One corner a session, so that no other corner's delays leak into the
@@ -16,9 +16,12 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_ODB)
+
+# The tree is built, so the port budgets count from its mean arrival.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $::env(VIEW_LIB)

@@ -26,6 +26,18 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNER              = WC
 export ASAP7_USE_VT        = RVT LVT SLVT
 
+# Setup is repaired at SS and hold at FF, the SRAM view in both.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The sign-off constraints are sourced again after the clock tree, when
+# the flow no longer carries SDC_FILE.
+export SLICE_SDC           = $(SDC_FILE)
+
+# Clock wires are estimated on M5, the middle of the tree's layers.
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/slice_wire_rc.tcl
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
@@ -66,3 +78,42 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree aims at 50 ps on register clock pins at SS, under the 60 ps
+# limit that applies at TT, and holds all skew to 30 ps, the limit on
+# registers at the ports. The SRAM clock pins are taken off the clock
+# before the tree and hung on it afterwards (slice_cts_pre.tcl and
+# slice_cts_post.tcl), because the tree builder would put them on a macro
+# tree of their own, clocked well before the registers.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30
+export PRE_CTS_TCL         = $(SCRIPTS)/slice_cts_pre.tcl
+export POST_CTS_TCL        = $(SCRIPTS)/slice_cts_post.tcl
+
+# Timing is repaired in POST_CTS_TCL, after the constraints have been
+# read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at FF, with margin for the SRAM inputs and for the top,
+# where hold inside a slice reads a few ps worse than alone.
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/slice_stage_timing.tcl
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# The kit has no density rules for metal fill, so only filler and decap
+# cells are placed. The final report reads the extracted parasitics once
+# for each corner (slice_final_timing.tcl).
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/slice_final_timing.tcl
+export SKIP_REPORT_METRICS = 1
