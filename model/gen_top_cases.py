@@ -212,11 +212,14 @@ def merge_set():
     return packets
 
 
-def cut_shape(rng, small=False):
-    outer_ipv6 = rng.randrange(3) == 0
-    offset = rng.choice([14, 14, 18, 32])
+def cut_shape(rng, small=False, variant=None):
+    """Outer version, link header, options, MTU and length of a packet that needs a cut."""
+    if variant is None:
+        variant = rng.randrange(6)
+    outer_ipv6 = variant in (2, 4)
+    offset = [14, 14, 14, 32, 18, 18][variant]
     options = b""
-    if not outer_ipv6 and rng.randrange(3) == 0:
+    if variant in (1, 5):
         options = bytes([0x01] * (4 * rng.randrange(1, 4)))
     if small:
         mtu = 1280 if outer_ipv6 else 576
@@ -242,7 +245,8 @@ def ids_set():
     packets = PacketSet("ids", 303)
     for slice_index in range(SLICES):
         for number in range(6):
-            cut_packet(packets, slice_index, 9, packets.rng)
+            shape = cut_shape(packets.rng, variant=(number + slice_index) % 6)
+            cut_packet(packets, slice_index, 9, packets.rng, shape=shape)
     return packets
 
 
@@ -295,15 +299,14 @@ def regs_set():
     packets = PacketSet("regs", 505)
     rng = packets.rng
     for slice_index in range(SLICES):
+        # Every slice sees every drop cause; the counts differ from slice to slice
         cases = malformed_packets(packets, slice_index, rng)
         plan = []
         plan += ["good"] * (slice_index % 3 + 1)
         plan += ["cut"] * (slice_index % 2 + 1)
-        plan += ["bad"] * (slice_index + 1)
-        if slice_index % 2 == 0:
-            plan += ["dont_fragment"]
-        if slice_index in (3, 6):
-            plan += ["too_long"]
+        plan += [("bad", row) for row in range(len(cases))]
+        plan += [("bad", row) for row in range(slice_index % 4)]
+        plan += ["dont_fragment", "too_long"]
         rng.shuffle(plan)
         for kind in plan:
             index = len(packets.packets)
@@ -314,20 +317,20 @@ def regs_set():
             elif kind == "cut":
                 frame, desc = build_packet(rng, packets.code, index, slice_index, 2100, mtu=1000, dest=3)
                 result = packets.add(slice_index, frame, desc)
-            elif kind == "bad":
-                frame, desc = cases[(slice_index + len(packets.packets)) % len(cases)]
-                result = packets.add(slice_index, frame, desc)
-                assert result.cause == model.CAUSE_MALFORMED
             elif kind == "dont_fragment":
                 frame, desc = build_packet(rng, packets.code, index, slice_index, 1600, mtu=1000,
                                            dest=3, dont_fragment=True)
                 result = packets.add(slice_index, frame, desc)
                 assert result.cause == model.CAUSE_DONT_FRAGMENT
-            else:
+            elif kind == "too_long":
                 frame, desc = build_packet(rng, packets.code, index, slice_index, 16 * 1024 + 40,
                                            mtu=9216, l4_kind=model.L4_NONE)
                 result = packets.add(slice_index, frame, desc)
                 assert result.cause == model.CAUSE_TOO_LONG
+            else:
+                frame, desc = cases[kind[1]]
+                result = packets.add(slice_index, frame, desc)
+                assert result.cause == model.CAUSE_MALFORMED
     return packets
 
 

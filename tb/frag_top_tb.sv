@@ -1311,13 +1311,14 @@ module frag_top_tb;
     lane_idle_pct = 0;
     check_slice_counters("after merge");
 
-    // With port 0 blocked its slices fill up, then in_ready falls
+    // With both ports blocked the slices fill up, then in_ready falls
     begin
       int taken [SLICES];
       int words [SLICES];
       int packets [SLICES];
       mac_hold_low[0] = 1'b1;
-      for (int s = 0; s < WEST_SLICES; s++) begin
+      mac_hold_low[1] = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
         taken[s] = lane_accepted[s];
         packets[s] = lane_done[s];
         words[s] = 0;
@@ -1329,7 +1330,7 @@ module frag_top_tb;
         end
       end
       wait_cycles(2000);
-      for (int s = 0; s < WEST_SLICES; s++) begin
+      for (int s = 0; s < SLICES; s++) begin
         $display("slice %0d with its output blocked took %0d packets, %0d words", s,
                  lane_done[s] - packets[s], lane_accepted[s] - taken[s]);
         if (lane_accepted[s] - taken[s] >= words[s]) begin
@@ -1340,6 +1341,7 @@ module frag_top_tb;
         end
       end
       mac_hold_low[0] = 1'b0;
+      mac_hold_low[1] = 1'b0;
       drain(20000, "merge, full rings");
       check_slice_counters("after full rings");
     end
@@ -1801,7 +1803,16 @@ module frag_top_tb;
         begin
           wait_cycles(round * 2);
           length = 8 + $urandom_range(12);
+          // Odd rounds reset the slices while the sensor holds them stalled
+          if (round % 2 == 1) begin
+            sensor_alert(1'b1);
+            wait_cycles(6);
+          end
           reset_pulse(0, length);
+          if (round % 2 == 1) begin
+            wait_cycles(round * 3);
+            sensor_alert(1'b0);
+          end
         end
       join
       access_after_reset(core_end, "a core reset");
