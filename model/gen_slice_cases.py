@@ -394,7 +394,12 @@ def set_ipv6(rng):
 
 
 def set_mixed(rng):
+    # Short packets first, so that a slice whose output waits runs out of
+    # packet records before its ring is full
     packets = []
+    for index in range(40):
+        packets.append(build(rng, l4=rng.choice(["tcp", "udp"]), payload=rng.randrange(24),
+                             inner6=False, mtu=1500))
     for index in range(70):
         if index % 12 == 11:
             packet = build(rng, size=rng.randrange(1600, 3000), mtu=1500, l4="tcp")
