@@ -5,3 +5,6 @@ slice_03,frag_slice,placement,,,,,,9785,4ff766b,floorplan check on slice_02 with
 slice_04,frag_slice,placement,8.2,0.0,-8.4,,,9628,2703e1c,RTL 41939c4; synthesis late derate 10%; seed 2 gives +25.3 ps; before the change -19.0 / -44.9 ps
 slice_05,frag_slice,placement,-12.3,-27.0,-9.5,,,9610,3815a49,RTL 41939c4; 20 scan chains of 332-333; floorplan check passes; seeds 2 and 3 give -19.9 and +9.6 ps; early sign-off PARTIAL 5 of 5
 slice_06,frag_slice,placement,-12.3,-27.0,-9.5,,,9610,6e31834,M5 strap offsets 1.2 and 2.7 um tried over three seeds (WNS -21 to -54 ps); offset 0.3 um kept
+top_01,frag_top,placement,27.1,0.0,49.4,,,4858,c74e825,top RTL 50aaa7f; slice views of RTL 41939c4; SS ideal clocks; wires on M6/M7; area is the top's cells; 14406 buffers; on RTL f4deaff scan_out[51] missed by 104.0 ps
+top_02,frag_top,placement,74.7,0.0,51.0,,,4237,26088e7,top RTL 50aaa7f; pins over slice pins and fresh buffering (pins alone -449.6 ps on id_value); global-route estimate -142.9/-624.9 ps; early sign-off PARTIAL 5 of 5; drop 0.80/0.95/0.09 %
+top_03,frag_top,placement,,,,,,,26088e7,floorplan check on tests/cases/checks/top_floorplan_bad.def: 14 items fail as they should

@@ -107,6 +107,15 @@ frag_top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	  > $(TOP_BUILD)/placed/timing.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/timing.log; false)
 	cat $(TOP_BUILD)/placed/summary.txt
 
+# The same on global routes, as a cross-check of the placement estimate
+frag_top-route-estimate: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(TOP_BUILD)/placed
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
+	  PLACED_LIBS='$(BLOCK_LIBS)' \
+	  $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_route_estimate.tcl \
+	  > $(TOP_BUILD)/placed/route_estimate.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/route_estimate.log; false)
+	cat $(TOP_BUILD)/placed/route_summary.txt
+
 # Static drop estimate of the grid, each slice taken at IR_SLICE_MW
 IR_SLICE_MW ?= 40
 frag_top-ir: $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -148,5 +157,5 @@ frag_top-image: $(TOP_DEF)
 frag_top-stage: $(TOP_NETLIST)
 	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) $(STAGE)
 
-.PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-ir frag_top-check \
+.PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-route-estimate frag_top-ir frag_top-check \
         frag_top-check-selftest frag_top-early frag_top-image frag_top-stage
