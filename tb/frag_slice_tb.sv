@@ -21,6 +21,8 @@ module frag_slice_tb;
   localparam int REQUEST_DELAY = 12;
   localparam int OUTPUT_PIPELINE = 4;
   localparam int RESETS_MAX      = 10;
+  localparam int FIRST_WORD_MAX  = 11;
+  localparam int JUMBO_MAX       = 590;
 
   localparam int KIND_UNCUT = 0;
   localparam int KIND_CUT   = 1;
@@ -160,6 +162,7 @@ module frag_slice_tb;
   bit          reset_mode;
   bit          enable_mode;
   bit          spurious_grants;
+  bit          rate_checks;
   logic [31:0] random_state;
 
   function automatic int unsigned next_random();
@@ -465,6 +468,10 @@ module frag_slice_tb;
             if (cycle - last_in[p] > worst_first_word) begin
               worst_first_word = cycle - last_in[p];
             end
+            if (cycle - last_in[p] > FIRST_WORD_MAX) begin
+              fail($sformatf("packet %0d: first word offered %0d cycles after the last input word, limit %0d",
+                             p, cycle - last_in[p], FIRST_WORD_MAX));
+            end
           end
         end
       end
@@ -513,11 +520,38 @@ module frag_slice_tb;
       frame_index = 0;
       frame_word = 0;
       output_done[p] = 1'b1;
+      if ((flags_of(p) & FLAG_JUMBO) != 0 && cycle - last_in[p] > JUMBO_MAX) begin
+        fail($sformatf("packet %0d: last word accepted %0d cycles after the last input word, limit %0d",
+                       p, cycle - last_in[p], JUMBO_MAX));
+      end
       if (kind_of(p) == KIND_CUT && matched[p]) begin
         identifiers_held--;
       end
       expect_word = 0;
       expect_packet++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Rates of the workload
+  // --------------------------------------------------------------------
+
+  // Inside a run of back-to-back packets of one kind, from its first word
+  // to its last, every cycle must carry a word.
+  function automatic bit inside_run(int p, int word, int flag);
+    if (p >= packet_count || (flags_of(p) & flag) == 0) return 1'b0;
+    return word > 0 || (p > 0 && (flags_of(p - 1) & flag) != 0);
+  endfunction
+
+  task automatic check_rates(input bit in_transfer, input bit out_transfer);
+    if (!rate_checks) begin
+      return;
+    end
+    if (inside_run(send_packet, send_word, FLAG_IN_RATE) && !in_transfer) begin
+      fail("no input word accepted inside back-to-back uncut packets with the output ready");
+    end
+    if (inside_run(expect_packet, expect_word, FLAG_OUT_RATE) && !out_transfer) begin
+      fail("no output word sent inside back-to-back cut packets");
     end
   endtask
 
@@ -867,6 +901,7 @@ module frag_slice_tb;
     reset_mode = 1'b0;
     enable_mode = 1'b0;
     spurious_grants = 1'b0;
+    rate_checks = 1'b0;
     cycle = 0;
     error_count = 0;
     for (int p = 0; p < PACKETS_MAX; p++) begin
@@ -949,7 +984,7 @@ module frag_slice_tb;
     grant_max = 3;
     set_name = "mixed";
     case (test_name)
-      "workload":  set_name = "workload";
+      "workload":  begin set_name = "workload"; rate_checks = 1'b1; end
       "directed":  begin set_name = "directed"; wait_idle = 1'b1; end
       "jumbo":     set_name = "jumbo";
       "malformed": begin set_name = "malformed"; ready_percent = 90; grant_max = 6; end
@@ -1062,6 +1097,7 @@ module frag_slice_tb;
             cycle - last_in_transfer >= 2) begin
           fail("in_ready high between packets with cfg_enable low");
         end
+        check_rates(in_transfer, out_transfer);
         if (in_transfer) begin
           accept_input();
         end
