@@ -19,9 +19,8 @@ create_clock -name clk -period $core_period [get_ports clk]
 
 # axi_clk is generated at the divider's clock gate, whose enable toggles
 # every core cycle: high from edge 1 to edge 2 of clk, period two cycles.
-set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clkdiv*]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
-    [get_pins -of_objects $divider_gate -filter "direction == output"]
+    [get_pins -hierarchical *u_clkdiv*/GCLK]
 
 set_clock_uncertainty -setup $setup_margin [all_clocks]
 set_clock_uncertainty -hold  $hold_margin  [all_clocks]

@@ -4,8 +4,12 @@
 # ----------------------------------------------------------------------
 
 # Run from the repository root:  make -f tools/top.mk frag_top-place
-# The slices enter as hardened blocks (abstract and SS view from
-# SLICE_VIEWS) and the sensor as a black box; neither is synthesized here.
+# or include it from the project Makefile in place of a frag_top entry in
+# FLOW_LEVELS: the level flow's synthesis script has no slice or sensor
+# view and cannot build the top. Synthesis needs no slice view, so the
+# early sign-off can run on the netlist (TOP_EARLY_INPUT) before the slice
+# is finished; layout takes the slice abstract and views from SLICE_VIEWS
+# (make -f tools/flow.mk frag_slice-views) and the sensor's own views.
 
 TOP_THREADS ?= 3
 FLOW_HOME   ?= /opt/orfs/flow
@@ -25,8 +29,11 @@ TOP_NETLIST := $(TOP_BUILD)/synth/frag_top.v
 TOP_DEF     := $(TOP_BUILD)/placed/frag_top.def
 
 TOP_SOURCES := $(wildcard rtl/common/*.sv rtl/top/*.sv)
+SLICE_PORTS := $(wildcard rtl/slice/*_pkg.sv) rtl/slice/frag_slice.sv
+TOP_EARLY_INPUT ?= $(TOP_DEF)
 KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-BLOCK_LIBS  := views/droop_temp_sensor/droop_temp_sensor_ss.lib $(SLICE_VIEWS)/frag_slice_ss.lib
+SENSOR_LIB  := views/droop_temp_sensor/droop_temp_sensor_ss.lib
+BLOCK_LIBS  := $(SENSOR_LIB) $(SLICE_VIEWS)/frag_slice_ss.lib
 
 # DFFHQx4 has no scan twin, so repair must not bring it back; the
 # platform's own list is repeated because a setting replaces it.
@@ -37,12 +44,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------
 
 # The kit's libraries come first, since the first sets the units (ps).
-# frag_slice and droop_temp_sensor resolve to their Liberty cells. The
-# units that the floorplan places by region are kept whole, so that their
-# cells carry the unit's name. Synthesis times 5% over the constraints'
-# derate, as at the slice, to leave margin for placement.
+# The sensor resolves to its Liberty cell, and frag_slice stays a black
+# box whose ports come from its RTL. The units that the floorplan places
+# by region are kept whole, so that their cells carry the unit's name.
+# Synthesis times 5% over the constraints' derate, as at the slice, to
+# leave margin for placement.
 define TOP_SYNTH_SCRIPT
-foreach file {$(KIT_LIBS) $(BLOCK_LIBS)} { read_liberty $$file }
+foreach file {$(KIT_LIBS) $(SENSOR_LIB)} { read_liberty $$file }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
 unset_dont_use ICGx2_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
@@ -54,7 +62,7 @@ set_keep_registers
 set_keep_hierarchy frag_regs frag_idalloc frag_alert frag_merge
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 set_layout_estimate -figures {leak_price 0.25}
-read_rtl -top frag_top -ignore_assertions {$(TOP_SOURCES)}
+read_rtl -top frag_top -blackbox frag_slice -ignore_assertions {$(SLICE_PORTS) $(TOP_SOURCES)}
 link_design frag_top
 read_sdc -read_dir /opt/signoff $(TOP_SDC)
 set_timing_derate -late 1.10 -cell_delay
@@ -66,7 +74,7 @@ report_checks -path_count 20 -digits 1 > $(TOP_BUILD)/synth/paths.txt
 endef
 export TOP_SYNTH_SCRIPT
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(BLOCK_LIBS) tools/top.mk
+$(TOP_NETLIST): $(TOP_SOURCES) $(SLICE_PORTS) $(TOP_SDC) $(SENSOR_LIB) tools/top.mk
 	mkdir -p $(@D)
 	$(GATESYN) -e "$$TOP_SYNTH_SCRIPT" > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/synth/synth.log; false)
@@ -141,8 +149,8 @@ frag_top-check-selftest: $(SLICE_VIEWS)/frag_slice.lef
 	grep -q 'FAIL channels/width' $(TOP_BUILD)/check_selftest.txt
 	grep -q 'FAIL corridor/M1' $(TOP_BUILD)/check_selftest.txt
 
-# Constraints and taps before routing
-frag_top-early: $(TOP_DEF)
+# Constraints and taps before routing, on the placed DEF or the netlist
+frag_top-early: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/frag_top.toml --early $<
 
 # Picture of the placed top
