@@ -272,6 +272,9 @@ def set_malformed(rng):
         packets.append(packet)
         packets.append(follow or good(l4="udp"))
 
+    # A drop with no inner checksum reaches an idle slice first
+    bad(good(l4=None), frame_change=lambda p: edit(p, 14, 0x44), note="row 5 idle")
+
     # Row 1
     bad(good(l4="tcp"), lambda d: setattr(d, "reserved", 1 << 7), note="row 1 bit 7")
     bad(good(l4="tcp"), lambda d: setattr(d, "reserved", 1 << 46), note="row 1 bit 46")
