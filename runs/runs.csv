@@ -8,3 +8,4 @@ slice_06,frag_slice,placement,-12.3,-27.0,-9.5,,,9610,6e31834,M5 strap offsets 1
 top_01,frag_top,placement,27.1,0.0,49.4,,,4858,c74e825,top RTL 50aaa7f; slice views of RTL 41939c4; SS ideal clocks; wires on M6/M7; area is the top's cells; 14406 buffers; on RTL f4deaff scan_out[51] missed by 104.0 ps
 top_02,frag_top,placement,74.7,0.0,51.0,,,4237,26088e7,top RTL 50aaa7f; pins over slice pins and fresh buffering (pins alone -449.6 ps on id_value); global-route estimate -142.9/-624.9 ps; early sign-off PARTIAL 5 of 5; drop 0.80/0.95/0.09 %
 top_03,frag_top,placement,,,,,,,26088e7,floorplan check on tests/cases/checks/top_floorplan_bad.def: 14 items fail as they should
+top_04,frag_top,placement,54.9,0.0,45.3,,,4492,521dee3,top RTL 49ab814; frag_slice a black box in synthesis (no slice view needed); global-route estimate -143.3/-917.8 ps on merge word select; early sign-off on the netlist PARTIAL 4 of 4; drop 0.86/0.95/0.09 %
