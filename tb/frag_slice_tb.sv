@@ -279,6 +279,7 @@ module frag_slice_tb;
   bit  reset_previous;
   int  reset_low_left;
   int  reset_delay;
+  int  reset_resume;
   int  resets_done;
   int  next_reset;
   int  stall_end;
@@ -307,6 +308,7 @@ module frag_slice_tb;
       end
     end
     send_packet = resume;
+    reset_resume = resume;
     send_word = 0;
     started_count = resume;
     between_packets = 1'b1;
@@ -378,6 +380,9 @@ module frag_slice_tb;
     if (!reset_next && send_packet < packet_count) begin
       offer = !chance(gap_percent);
       if (send_word == 0 && wait_idle && !(idle_before(send_packet) && quiet_cycles >= 4)) begin
+        offer = 1'b0;
+      end
+      if (send_word == 0 && reset_mode && reset_kind() == 2 && send_packet > reset_resume) begin
         offer = 1'b0;
       end
       if (rst_n === 1'b0) begin
@@ -717,8 +722,9 @@ module frag_slice_tb;
 
   task automatic check_reset_outputs();
     if (in_ready !== 1'b0 || out_valid !== 1'b0 || id_req !== 1'b0 ||
-        sts_packet !== 1'b0 || sts_fragment !== 1'b0 || sts_drop !== 1'b0) begin
-      fail($sformatf("in_ready %b out_valid %b id_req %b sts %b%b%b must be low while rst_n is low", in_ready, out_valid, id_req, sts_packet, sts_fragment, sts_drop));
+        sts_packet !== 1'b0 || sts_fragment !== 1'b0 || sts_drop !== 1'b0 || sts_cause !== 2'd0) begin
+      fail($sformatf("in_ready %b out_valid %b id_req %b sts %b%b%b cause %b must be low while rst_n is low",
+                     in_ready, out_valid, id_req, sts_packet, sts_fragment, sts_drop, sts_cause));
     end
   endtask
 
@@ -738,13 +744,17 @@ module frag_slice_tb;
   // Scenario drivers
   // --------------------------------------------------------------------
 
-  // Resets in mid-traffic take turns at five moments: any cycle, the cycle
-  // in which a last input word is accepted, the cycle of an out_last
-  // transfer, a few cycles after a last input word, and while an
-  // identifier request waits for its grant.
+  // Resets in mid-traffic take turns at five moments: the cycle in which a
+  // last input word is accepted, the cycle of an out_last transfer, a few
+  // cycles after a last input word, while an identifier request waits for
+  // its grant, and any cycle.
+  function automatic int reset_kind();
+    return (resets_done + 1) % 5;
+  endfunction
+
   function automatic bit reset_moment();
     if (cycle + 1 > next_reset + 400) return 1'b1;
-    case (resets_done % 5)
+    case (reset_kind())
       1:       return in_ready === 1'b1 && send_packet < packet_count &&
                       send_word == in_words_of(send_packet) - 1;
       2:       return out_valid === 1'b1 && out_last === 1'b1;
@@ -764,15 +774,18 @@ module frag_slice_tb;
       reset_next = 1'b1;
       if (reset_low_left == 0) begin
         resets_done++;
-        next_reset = cycle + between(300, 900);
+        // The reset at an out_last transfer takes the first frame after
+        // this one, and input waits for it, so the slice restarts right
+        // after its first packet.
+        next_reset = (reset_kind() == 2) ? cycle : cycle + between(300, 900);
         reset_delay = between(1, 8);
       end
     end else if (reset_mode && resets_done < RESETS_MAX && cycle + 1 >= next_reset && reset_moment()) begin
       reset_next = 1'b1;
       reset_low_left = (resets_done % 2 == 0) ? 7 : between(7, 13);
-      force_offer = (resets_done % 5 == 1);
-      force_ready = (resets_done % 5 == 2);
-      if (resets_done % 5 >= 3) begin
+      force_offer = (reset_kind() == 1);
+      force_ready = (reset_kind() == 2);
+      if (reset_kind() >= 3) begin
         enable_low_until = cycle + reset_low_left + between(4, 30);
         enable_windows++;
       end
@@ -956,6 +969,7 @@ module frag_slice_tb;
     resets_done = 0;
     reset_low_left = 0;
     reset_delay = 3;
+    reset_resume = 0;
     stall_end = 0;
     enable_low_until = 0;
     enable_check_packet = -1;
@@ -1063,7 +1077,7 @@ module frag_slice_tb;
     stall = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    next_reset = between(300, 900);
+    next_reset = between(60, 200);
     finish_cycle = -1;
 
     // Outputs are sampled at the falling edge and inputs change a quarter
