@@ -9,3 +9,5 @@ top_01,frag_top,placement,27.1,0.0,49.4,,,4858,c74e825,top RTL 50aaa7f; slice vi
 top_02,frag_top,placement,74.7,0.0,51.0,,,4237,26088e7,top RTL 50aaa7f; pins over slice pins and fresh buffering (pins alone -449.6 ps on id_value); global-route estimate -142.9/-624.9 ps; early sign-off PARTIAL 5 of 5; drop 0.80/0.95/0.09 %
 top_03,frag_top,placement,,,,,,,26088e7,floorplan check on tests/cases/checks/top_floorplan_bad.def: 14 items fail as they should
 top_04,frag_top,placement,54.9,0.0,45.3,,,4492,521dee3,top RTL 49ab814; frag_slice a black box in synthesis (no slice view needed); global-route estimate -143.3/-917.8 ps on merge word select; early sign-off on the netlist PARTIAL 4 of 4; drop 0.86/0.95/0.09 %
+slice_07,frag_slice,route,46.2,0.0,9.2,0,0,9943,99c343d,RTL 41939c4; flow final report with SPEF per corner; ingress pins east of the second SRAM; with the old pins global route 145% at the tightest area and a trial detailed route left 3618 violations
+slice_08,frag_slice,signoff,52.5,0.0,9.0,0,0,9869,e391a64,whole sign-off FAIL: electrical port_buffers (10 scan_out ports unbuffered) and record (no row yet); 27 checks passed; IR 0.43%; area is cells and SRAMs without taps
