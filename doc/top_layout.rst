@@ -298,7 +298,11 @@ their counts have no latency limit.
 =================
 
 ``tools/top.mk`` runs the top from synthesis through placement with the
-ORFS flow and these scripts. The scripts are listed in the table below in
+ORFS flow and these scripts. Synthesis keeps ``frag_slice`` a black box
+whose ports come from its RTL, so the netlist and its early sign-off need no
+slice view; layout takes the slice abstract and views. With the slice taken
+as a black box in synthesis, run top_04 placed at +54.9 ps (TNS 0, hold
++45.3 ps). The scripts are listed in the table below in
 the order in which they run.
 
 ======================  ==============================================================

@@ -17,12 +17,14 @@ The top's synthesis in ``tools/top.mk`` had read the slice's SS view instead,
 so it could not run before the slice was placed. From commit 521dee3 it keeps
 ``frag_slice`` a black box whose ports come from ``rtl/slice/frag_slice.sv``
 and reads the sensor's own Liberty. The early sign-off then runs on the
-netlist alone (``TOP_EARLY_INPUT``), PARTIAL with lock, exceptions,
-constrained and sdc passed, in 55 s from a clean export with ``tools/top.mk``
-included by the project Makefile in place of the top's level flow. Layout
+netlist alone (``TOP_EARLY_INPUT``): PARTIAL with exceptions, constrained
+and sdc passed in 55 s, from a clean export in which the project Makefile
+included ``tools/top.mk`` in place of the top's level flow (lock was not
+applicable there and passes in the repository). Layout
 still takes the slice abstract and views.
 
-The top RTL of commit 49ab814 was placed with this flow. The table below
+The top RTL of commit 49ab814, the same as in top_02, was placed with this
+flow. The table below
 compares it with top_02, whose synthesis read the slice's view.
 
 ==========================  ===========  ===========  =========================  ============
