@@ -34,6 +34,8 @@ set_load $port_load [all_outputs]
 # Derates
 # ----------------------------------------------------------------------
 
+# The sensor has views at all three corners and the SRAMs sit inside the
+# slices, so no instance here takes the 10% derate of a typical-only view.
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
