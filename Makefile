@@ -44,14 +44,14 @@ function-%:
 # Own checks seen failing on a bad input
 # ----------------------------------------------------------------------
 
-check-selftest: xcheck-selftest
+check-selftest: xcheck-selftest alert-latency-selftest
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest xcheck function frag_slice-place frag_slice-check frag_slice-early frag_top-early
+test: model-test check-selftest xcheck alert-latency function frag_slice-place frag_slice-check frag_slice-early frag_top-early
 
 ci: test
 
