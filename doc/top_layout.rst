@@ -94,14 +94,14 @@ the two west columns, the others feed port 1 and fill the two east columns.
 Within a half, slice 2k is in the north row and slice 2k+1 in the south row
 of column k. The placement of run top_02 is listed in the table below.
 
-========  ======  ===========  ==========  ===========
-Slice     Column  Row          Origin x    Orientation
-========  ======  ===========  ==========  ===========
-0, 1      0       north, south 3.888       R0, MX
-2, 3      1       north, south 209.088     R0, MX
-4, 5      2       north, south 414.288     R0, MX
-6, 7      3       north, south 619.488     R0, MX
-========  ======  ===========  ==========  ===========
+========  ======  =============  ==========  ===========
+Slice     Column  Row            Origin x    Orientation
+========  ======  =============  ==========  ===========
+0, 1      0       north, south   3.888       R0, MX
+2, 3      1       north, south   209.088     R0, MX
+4, 5      2       north, south   414.288     R0, MX
+6, 7      3       north, south   619.488     R0, MX
+========  ======  =============  ==========  ===========
 
 The channels, the margins and the strips above and below the slice rows have
 no placement rows, so they stay plain. The top's cells lie only in the
@@ -128,7 +128,9 @@ three rectangles, which leave one gap: the pin corridor, from x 397.900 to
 and from 0.3 um inside the sensor's pin edge (y 167.176 um) to the top of
 the keep-out (y 177.476 um). The corridor is closed on three sides, so no
 net can pass through it, and no cell can stand in it, so only the sensor's
-own nets enter it. M8 and M9 are free for the sensor's supply.
+own nets enter it. M8 and M9 are free for the sensor's supply. East-west
+wires pass the sensor in the lanes above and below the keep-out, or over
+the slices on their open M6 bands.
 
 4 Spine logic
 =============
