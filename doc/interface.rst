@@ -209,13 +209,13 @@ for the pseudo-header (its addresses at ``inner_l3_off`` + 12 and + 16).
 An IPv4 packet whose total length exceeds ``mtu`` and whose don't-fragment
 flag is set is dropped and counted with cause 1. Causes are listed below.
 
-========  =========================================
+=============  ======================================================
 ``sts_cause``  Reason
-========  =========================================
-0         Malformed (section 3.2 table)
-1         Don't-fragment flag set on a packet that needs a cut
-2         Frame longer than 1,024 words
-========  =========================================
+=============  ======================================================
+0              Malformed (section 3.2 table)
+1              Don't-fragment flag set on a packet that needs a cut
+2              Frame longer than 1,024 words
+=============  ======================================================
 
 3.3 Inner checksum
 ------------------

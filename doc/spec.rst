@@ -26,14 +26,17 @@ The table below gives the planned size, against which the sign-off
 configuration's ``cells`` values are set at twice the estimate (the size check
 then allows 1.5 times those values, 78,000 and 48,000 cells).
 
-===================  ============  ======================================
-Item                 Planned       Note
-===================  ============  ======================================
-``frag_slice``       26,000 cells  plus four ``fakeram_256x128``
-``frag_top`` logic   16,000 cells  plus the sensor
-``SLICES``           8             6 to 8 allowed, set after synthesis
-Subsystem            224,000 cells 32 SRAM macros
-===================  ============  ======================================
+===================  ==============  ======================================
+Item                 Planned         Note
+===================  ==============  ======================================
+``frag_slice``       26,000 cells    plus four ``fakeram_256x128``
+``frag_top`` logic   16,000 cells    plus the sensor
+``SLICES``           8               6 to 8 allowed, set after synthesis
+Subsystem            224,000 cells   32 SRAM macros
+===================  ==============  ======================================
+
+The first synthesis gave 18,366 cells in a slice and 18,103 in the top,
+165,000 in all, so ``SLICES`` stays at its largest value, 8 (run top_00).
 
 1.2 Names
 ---------
