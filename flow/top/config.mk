@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER   = M7
 
 export PRE_GLOBAL_PLACE_TCL   = $(SCRIPTS)/top_regions.tcl
 export PRE_RESIZE_TCL         = $(SCRIPTS)/top_resize.tcl
+export TOP_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL   = $(SCRIPTS)/top_wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_repair.tcl
 export TOP_REGS_WIDTH_UM      = 100.0
