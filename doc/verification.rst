@@ -53,16 +53,18 @@ Set            Packets  Content
                         header
 ``jumbo``      2        the 9,000-byte IPv4 packet behind a 14-byte header at an MTU of
                         1,500, then the same size in IPv6
-``malformed``  73       every row of the table in section 3.2 (several ways for most
-                        rows, rows 8 and 9 also with the inner header past byte 190, and
-                        the valid boundary of row 9), don't-fragment on a packet that
-                        needs a cut, frames of
-                        1,024 words, 1,024 words and a byte, and longer, each followed
-                        by a good packet
+``malformed``  75       a drop with no inner checksum as the first packet, every row of
+                        the table in section 3.2 (several ways for most rows, rows 8 and
+                        9 also with the inner header past byte 190, and the valid
+                        boundary of row 9), don't-fragment on a packet that needs a cut,
+                        frames of 1,024 words, 1,024 words and a byte, and longer, each
+                        followed by a good packet, the shortest valid frame (two words)
+                        after the frame of 1,024 words and a byte
 ``ipv6``       14       IPv6 outer headers with MTUs of 1,280 to 9,216, extension
                         headers and both inner versions
-``mixed``      70       random packets of both versions, with random MTUs, link header
-                        lengths, IPv4 options and tunnel headers, and some drops
+``mixed``      110      40 short TCP and UDP packets (4 to 6 words), then 70 random
+                        packets of both versions, with random MTUs, link header lengths,
+                        IPv4 options and tunnel headers, and some drops
 ``cut``        24       back-to-back cut packets of both versions
 =============  =======  =============================================================
 
@@ -89,9 +91,9 @@ Stall                          ``out_valid`` is low in every cycle c with ``stal
                                c-2. A word held over a stall is offered again, unchanged, no later
                                than the third cycle after ``stall`` falls. Input is accepted during a
                                stall while the ring has room.
-Reset                          ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*`` are low in every
-                               cycle after a cycle with ``rst_n`` low. These outputs are never
-                               unknown after reset.
+Reset                          ``in_ready``, ``out_valid``, ``id_req`` and ``sts_*`` (``sts_cause``
+                               included) are low in every cycle after a cycle with ``rst_n`` low.
+                               These outputs are never unknown after reset.
 Identifier                     ``id_req`` and ``id_dest`` hold until the grant, ``id_dest`` is the
                                packet's ``dest``, requests come in packet order, at most two packets
                                hold identifiers (a packet with at most 4 output words left no longer
@@ -107,6 +109,14 @@ Enable                         No first word is accepted, and ``in_ready`` is lo
 ``sts_fragment``               One pulse for each ``out_last`` transfer, in its cycle or the next.
 ``sts_drop``, ``sts_cause``    One pulse for each dropped packet, in packet order, with its cause,
                                after its first word and within 16 cycles of its last word.
+Rates (workload run)           From the first to the last word of the uncut packets, a word is
+                               accepted in every cycle, and from the first to the last output
+                               word of the cut packets, a word is sent in every cycle (section
+                               4.1).
+Latency                        In the directed run, every first word is offered within 11 cycles
+                               of the packet's last input word. In the jumbo run, the last word
+                               of the IPv4 packet is accepted within 590 cycles of its last input
+                               word (section 4.2).
 =============================  ===================================================================
 
 The bench drives the inputs that the specification says are ignored with
@@ -127,14 +137,16 @@ run that makes no transfer for 4,000 cycles or passes 120,000 cycles.
 ===========================  ===========  ===========================================================
 Plusargs                     Set          Conditions, and what the run adds
 ===========================  ===========  ===========================================================
-``+test=workload``           workload     Input always offered and ``out_ready`` always high. Prints
-                                          ``FIGURE in_gbps`` over the uncut packets and
-                                          ``FIGURE out_gbps`` over the cut ones. The activity for power
-``+test=directed``           directed     Each packet starts when the slice is idle. Prints
-                                          ``FIGURE first_word_cycles``, the worst first-word latency
-                                          (section 4.2) over the cases, and checks request timing
-``+test=jumbo``              jumbo        Prints ``FIGURE jumbo_cycles``, from the last input word to
-                                          the last output word of the IPv4 packet
+``+test=workload``           workload     Input always offered and ``out_ready`` always high. Checks
+                                          the rates, prints ``FIGURE in_gbps`` over the uncut packets
+                                          and ``FIGURE out_gbps`` over the cut ones. The activity for
+                                          power
+``+test=directed``           directed     Each packet starts when the slice is idle. Checks the
+                                          latency of each case and prints ``FIGURE first_word_cycles``,
+                                          the worst first-word latency (section 4.2), and checks
+                                          request timing
+``+test=jumbo``              jumbo        Checks and prints ``FIGURE jumbo_cycles``, from the last
+                                          input word to the last output word of the IPv4 packet
 ``+test=malformed``          malformed    Drops with their causes, ``out_ready`` high 90% of cycles
 ``+test=ipv6``               ipv6         Input gaps 10%, ``out_ready`` 80%
 ``+test=random +seed=1``     mixed        Input gaps 30%, ``out_ready`` 50%, grants after 1 to 12
@@ -146,10 +158,14 @@ Plusargs                     Set          Conditions, and what the run adds
                                           backpressure (``out_ready`` 70%)
 ``+test=reset``              mixed        Up to ten resets in mid-traffic, of 8 to 14 cycles, each
                                           followed by a first word offered in the first cycle after
-                                          reset. They start in turn at a random cycle, in the cycle a
-                                          last input word is accepted, in the cycle of an ``out_last``
-                                          transfer, 1 to 8 cycles after a last input word, and while
-                                          an identifier request waits
+                                          reset, the first at cycle 60 to 200. They start in turn in
+                                          the cycle a last input word is accepted, in the cycle of the
+                                          first ``out_last`` transfer after that reset (input waits
+                                          for it, so the slice restarts right after one packet), 1 to
+                                          8 cycles after a last input word, while an identifier request
+                                          waits, and at a random cycle. In the third and fourth kinds
+                                          ``cfg_enable`` is low from the start of the reset until 4 to
+                                          30 cycles after it
 ``+test=grant``              cut          Grants after 1 to 60 cycles, and stray grants while
                                           ``id_req`` is low
 ``+test=enable``             mixed        ``cfg_enable`` low for 30 to 60 cycles between packets and for
@@ -180,18 +196,22 @@ The bench takes the following readings where the specification leaves room.
   words), but pulses come in packet order.
 - A frame shorter than ``o + hlen`` fails row 6 even when its length field
   matches (an IPv4 total length below the header length).
+- With ``cfg_enable`` low through the end of a reset, ``in_ready`` stays low
+  after it (sections 4.5 and 4.8 together).
+- The input keeps the ring supplied (section 4.1) in the workload run,
+  because each of its cut packets has more output words than the next one
+  has input words, so a cycle without an output word among them fails.
 
 1.5 Results
 -----------
 
-All twelve runs pass on the slice RTL as first committed with its
-registered reset fan-out. The runs were made in Verilator
-(``verilator --binary --timing``, with the files of the sign-off
-configuration), in the four-state simulator, and in the four-state simulator
-from a random start state of ``frag_slice`` for the workload, second random
-and reset runs. The figures below come from the sign-off command's bench
-check, whose Verilator build gives the same figures as the four-state
-simulator.
+All twelve runs pass on the slice RTL of commit 50aaa7f with the bench of
+commit ed96421, in the sign-off command's Verilator build and in the
+four-state simulator. With the bench as first committed they also passed in
+the four-state simulator from a random start state of ``frag_slice`` for the
+workload, second random and reset runs; those were not repeated. The figures
+below come from the sign-off command's bench check, whose Verilator build
+gives the same figures as the four-state simulator.
 
 ==========================  ============  ==============  ==========================
 Figure                      Run           Value           Limit
@@ -203,20 +223,25 @@ Figure                      Run           Value           Limit
 ==========================  ============  ==============  ==========================
 
 The sign-off command's coverage and mutant checks on the same sources gave
-the results below. All twelve runs together take 0.53 s of simulation.
+the results below, for its default draw of mutants. All twelve runs together
+take 0.51 s of simulation.
 
 ==========================  ==============================  ==================
 Check                       Result                          Bar
 ==========================  ==============================  ==================
 Lines                       100% (664 of 664)               90%
 Branches                    99.3% (301 of 303)              90%
-Mutants, all modules        26 of 30 caught                 26 of 30
+Mutants, all modules        27 of 30 caught                 26 of 30
 Mutants, control logic      18 of 20 caught                 14 of 20
 ==========================  ==============================  ==================
 
-The four surviving mutants of the first group lie in the ring's read start,
-the planner's calculation states, the ingress reset of its first-word flag
-and one bit of the aligner's previous-word register. With an earlier version
+The draws of seeds 2 and 3 catch 27 and 29 of 30 over all modules and 17
+and 17 of 20 in control logic. Before the tests of run tb_01 the three draws
+caught 26, 25 and 28 of 30 and 18, 17 and 16 of 20. The mutants that still
+survive change nothing that the specification fixes: a value recomputed in
+cycles in which it is not used, a timing change within the limits of
+section 4.2, ``sts_cause`` changing while ``sts_drop`` is low, or logic that
+never reaches an output. Run tb_01 gives the reason for each. With an earlier version
 of the RTL, a plain Verilator build that took the clock-gate model from
 ``tb/cells`` gave first-word and jumbo figures one cycle lower (8 and 586)
 than the four-state simulator and the sign-off build, and a different

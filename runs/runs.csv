@@ -11,3 +11,4 @@ top_03,frag_top,placement,,,,,,,26088e7,floorplan check on tests/cases/checks/to
 top_04,frag_top,placement,54.9,0.0,45.3,,,4492,521dee3,top RTL 49ab814; frag_slice a black box in synthesis (no slice view needed); global-route estimate -143.3/-917.8 ps on merge word select; early sign-off on the netlist PARTIAL 4 of 4; drop 0.86/0.95/0.09 %
 slice_07,frag_slice,route,46.2,0.0,9.2,0,0,9943,99c343d,RTL 41939c4; flow final report with SPEF per corner; ingress pins east of the second SRAM; with the old pins global route 145% at the tightest area and a trial detailed route left 3618 violations
 slice_08,frag_slice,signoff,52.5,0.0,9.0,0,0,9869,e391a64,whole sign-off FAIL: electrical port_buffers (10 scan_out ports unbuffered) and record (no row yet); 27 checks passed; IR 0.43%; area is cells and SRAMs without taps
+tb_01,frag_slice,bench,,,,,,,ed96421,RTL 50aaa7f; mutants draw 1: 27/30 all and 18/20 control (before 26/30 and 18/20); seed 2: 27/30 and 17/20 (before 25/30 and 17/20); seed 3: 29/30 and 17/20 (before 28/30 and 16/20); figures 136/136 Gb/s 9 and 587 cycles; twelve runs 0.51 s
