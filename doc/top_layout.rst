@@ -16,7 +16,7 @@ specification*, section 2.2, and the slice abstract in *frag_slice layout*.
 
 .. image:: images/frag_top_placed.png
 
-The picture shows the placed top of run top_02, with the placement density
+The picture shows the placed top of run top_05, with the placement density
 of the spine in colour. The dense blocks at the west end and just west of
 the sensor are the register and allocator regions of section 4.
 
@@ -71,7 +71,7 @@ two masters and the ``TOP_*`` settings of ``flow/top/config.mk``.
 1.3 Result
 ----------
 
-The outline of run top_02 is listed in the table below.
+The outline of run top_05 is listed in the table below.
 
 =========================  ====================================  ==================
 Item                       Value                                 Note
@@ -83,7 +83,7 @@ North row                  y 182.464 to 277.504 um, R0           port edge south
 Columns                    x 3.888, 209.088, 414.288, 619.488    196.56 um each
 Spine rows                 y 108.568 to 181.384 um, 510 rows     split at keep-out
 Spine free area            59,334 um2
-Standard cells (placed)    4,237 um2                             9.7% of the spine
+Standard cells (placed)    4,461 um2                             run top_05
 =========================  ====================================  ==================
 
 2 Slice rows
@@ -92,7 +92,7 @@ Standard cells (placed)    4,237 um2                             9.7% of the spi
 The slices west of the sensor (index below (S+1)/2) feed MAC port 0 and fill
 the two west columns, the others feed port 1 and fill the two east columns.
 Within a half, slice 2k is in the north row and slice 2k+1 in the south row
-of column k. The placement of run top_02 is listed in the table below.
+of column k. The placement of run top_05 is listed in the table below.
 
 ========  ======  =============  ==========  ===========
 Slice     Column  Row            Origin x    Orientation
@@ -151,15 +151,16 @@ allocator    315.004 to 385.004  ``u_idalloc`` and ``u_alert``, just west of the
 ===========  ==================  ==================================================
 
 The two merges are not fenced. Each takes the output ports of the slices of
-its own half and lands there (run top_02: ``u_merge_west`` centred at
-x 259 um, ``u_merge_east`` at x 640 um). The core reset synchronizer is not
+its own half and lands there (run top_05: ``u_merge_west`` centred at
+x 255 um, ``u_merge_east`` at x 639 um). The core reset synchronizer is not
 fenced and follows its loads towards the register region.
 
 Global placement is timing driven at a density of 0.45. It leaves the
 buffers of each of its repairs in the netlist, and on the identifier
 broadcast to the slices these piled up into chains of twenty buffers (run
 top_02). All buffers are therefore removed after global placement, the ports
-are buffered again, and the repair that follows buffers each net anew. A
+are buffered again with the RVT ``BUFx2``, and the repair that follows
+buffers each net anew. A
 setup repair follows detailed placement. Wires are estimated on M6 and M7,
 which carry most of the top's wire length over the slices.
 
@@ -233,7 +234,7 @@ on a chessboard. Sites whose pad would reach within 2 um of the keep-out
 are left out. Two ``VDDA`` bumps stand beside the sensor, west and east of
 it at its mid-height, on the ``VDDA`` M9 straps of the keep-out. Each bump
 becomes block pins on the M9 straps of its net under its pad, and the grid
-generator's pins on the die edge are removed. The bump count of run top_02
+generator's pins on the die edge are removed. The bump count of run top_05
 is listed in the table below.
 
 ======  =====  ==========  ==================================================
@@ -258,12 +259,12 @@ top's cells, and 1.5% for ``VDDA`` with the sensor drawing 0.5 mW. An
 estimate of the top's share is made by ``make -f tools/top.mk frag_top-ir``
 at TT (0.7 V), each slice taken at 40 mW until its own run gives its power,
 and the top's cells by their Liberty with default activity. The results of
-run top_02 are listed in the table below.
+run top_05 are listed in the table below.
 
 ======  ==========  ==========  ========  ======
 Net     Power (mW)  Drop (mV)   Drop (%)  Budget
 ======  ==========  ==========  ========  ======
-VDD     326         5.6         0.80      1.5%
+VDD     326         6.3         0.89      1.5%
 VSS     326         6.7         0.95      1.5%
 VDDA    0.5         0.66        0.09      1.5%
 ======  ==========  ==========  ========  ======
@@ -276,25 +277,29 @@ the workload's activity on the routed layout.
 
 Setup is timed at SS (0.63 V, 100 C) in the ``func`` mode with ideal clocks,
 the slices and the sensor by their SS views, and placement wire estimates
-on M6 and M7. The figures of run top_02 are listed in the table below.
+on M6 and M7. The figures of run top_05 are listed in the table below.
 
 ====================================  ==========
 Paths                                 Slack (ps)
 ====================================  ==========
-Inputs to registers and slice pins    +158.5
-Registers and slices to outputs       +87.9
-Register to register                  +74.7
-Alert register to every slice stall   +289.5
-Worst setup (WNS), total (TNS)        +74.7, 0
-Worst hold                            +51.0
+Inputs to registers and slice pins    +93.8
+Registers and slices to outputs       +60.9
+Register to register                  +146.5
+Alert register to every slice stall   +264.2
+Worst setup (WNS), total (TNS)        +60.9, 0
+Worst hold                            +51.2
 ====================================  ==========
 
 Timed on global routes instead, with the router's layers, the worst setup
-slack is -142.9 ps (TNS -624.9 ps). The misses are the status pulses of the
-east slices to the registers at the west end (about 650 um) and the merge's
-word select to its beat registers. Routing must keep these nets on M6 and
-M7, or the status pulses can take a register stage near the slices, since
-their counts have no latency limit.
+slack is -143.0 ps (TNS -2,061 ps). The misses are the identifier broadcast
+from the allocator to the east slices (about 400 um), the status pulses of
+the east slices to the registers at the west end (about 650 um, run top_02)
+and the merge's word select to its beat registers. Which of them leads
+changes from run to run. Routing must keep these nets on M6 and M7, or the
+status pulses can take a register stage near the slices, since their counts
+have no latency limit. The placed slack itself moves by some 20 ps with
+changes that should not matter (run top_05), so a margin of that size is
+kept in view.
 
 9 Flow and checks
 =================
