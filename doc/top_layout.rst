@@ -298,8 +298,8 @@ and the merge's word select to its beat registers. Which of them leads
 changes from run to run. Routing must keep these nets on M6 and M7, or the
 status pulses can take a register stage near the slices, since their counts
 have no latency limit. The placed slack itself moves by some 20 ps with
-changes that should not matter (run top_05), so a margin of that size is
-kept in view.
+changes that should not matter (run top_05), so a figure within 20 ps of
+zero is neither a pass nor a miss.
 
 9 Flow and checks
 =================
@@ -307,10 +307,8 @@ kept in view.
 ``tools/top.mk`` runs the top from synthesis through placement with the
 ORFS flow and these scripts. Synthesis keeps ``frag_slice`` a black box
 whose ports come from its RTL, so the netlist and its early sign-off need no
-slice view; layout takes the slice abstract and views. With the slice taken
-as a black box in synthesis, run top_04 placed at +54.9 ps (TNS 0, hold
-+45.3 ps). The scripts are listed in the table below in
-the order in which they run.
+slice view; layout takes the slice abstract and views. The scripts are
+listed in the table below in the order in which they run.
 
 ======================  ==============================================================
 Script                  Step
