@@ -85,12 +85,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # last flop to scan_out, in place of the tie cell that drove it
+  # last flop to scan_out, in place of the tie cell that drove it; a port
+  # without its own buffer gets one, so that no flop drives a port directly
   set load [scan_out_load "scan_out\[$chain\]"]
   if {$load eq ""} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old  [$port getNet]
-    $port connect $previous
+    set port   [$block findBTerm "scan_out\[$chain\]"]
+    set old    [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    $port disconnect
+    set output [odb::dbNet_create $block "scan_out_$chain"]
+    $port connect $output
+    [$buffer findITerm Y] connect $output
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   } else {
     set old [$load getNet]
     $load disconnect

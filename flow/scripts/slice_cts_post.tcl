@@ -47,43 +47,65 @@ proc ::slice_net_driver {net} {
 # SRAM clocks
 # ----------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, of the same cell as the leaf driver
-# nearest its clock pin and fed from the same net, so that it is clocked
-# at about the latency of the registers around it.
+# Each SRAM gets a buffer of its own, fed from the net that drives the
+# leaf buffer nearest its clock pin, so that it is clocked at about the
+# latency of the registers around it. The buffer stands halfway between
+# that leaf buffer and the SRAM's pin edge, which splits the wire between
+# the tree net and the SRAM's own net. It is strong and kept from repair:
+# the SRAM pin and its wire load it with about 30 fF, and a resized copy
+# broke the clock slew limit.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set gap           [expr {round(1.5 * [$block getDefUnits])}]
+
+# Leaf drivers are chosen for every SRAM before any buffer is added, so
+# that no SRAM is fed beside another SRAM's buffer.
+set feeds {}
 foreach entry $::slice_sram_clocks {
   lassign $entry inst_name net_name
-  set sram [$block findInst $inst_name]
-  set pin  [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-
+  lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
   set nearest  NULL
   set distance 0
   foreach leaf [::slice_leaf_nets [$block findNet $net_name]] {
     set driver [::slice_net_driver $leaf]
     if {$driver eq "NULL"} continue
     lassign [$driver getLocation] x y
-    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "NULL" || $gap < $distance} {
+    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $span < $distance} {
       set nearest  $driver
-      set distance $gap
+      set distance $span
     }
   }
   if {$nearest eq "NULL"} {
     utl::error FLW 51 "no buffered leaf of $net_name for SRAM $inst_name"
   }
+  lappend feeds [list $inst_name $nearest]
+}
 
+foreach feed $feeds {
+  lassign $feed inst_name nearest
+  set sram [$block findInst $inst_name]
+  set pin  [$sram findITerm clk]
   set suffix [regsub -all {[^A-Za-z0-9]+} $inst_name _]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$suffix]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$suffix]
   set net    [odb::dbNet_create $block sram_clock_$suffix]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lassign [$nearest getLocation] x y
-  $buffer setLocation $x $y
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set edge_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set edge_x [expr {[$box xMax] + $gap}]
+  }
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($edge_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts post: %s clocked by %s beside %s, %.1f um from its pin" $inst_name \
-    [$buffer getName] [$nearest getName] [expr {$distance / double([$block getDefUnits])}]]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  puts [format "cts post: %s clocked by %s, fed beside %s" $inst_name [$buffer getName] [$nearest getName]]
 }
 global_connect
 detailed_placement

@@ -83,13 +83,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The tree aims at 50 ps on register clock pins at SS, under the 60 ps
-# limit that applies at TT, and holds all skew to 30 ps, the limit on
-# registers at the ports. The SRAM clock pins are taken off the clock
+# The tree aims at 45 ps on register clock pins at SS, which leaves room
+# for what extraction adds under the 60 ps limit (an aim of 50 ps read up
+# to 62 ps extracted), and holds all skew to 30 ps, the limit on registers
+# at the ports. The SRAM clock pins are taken off the clock
 # before the tree and hung on it afterwards (slice_cts_pre.tcl and
 # slice_cts_post.tcl), because the tree builder would put them on a macro
 # tree of their own, clocked well before the registers.
-export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_slew 45 -max_skew 30
 export PRE_CTS_TCL         = $(SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL        = $(SCRIPTS)/slice_cts_post.tcl
 
