@@ -7,8 +7,13 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-FLOW_LEVELS = frag_slice:slice frag_top:top
+FLOW_LEVELS = frag_slice:slice
 include tools/flow.mk
+
+# The top synthesizes with the slice as a black box, so CI's early run
+# needs no slice view
+TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
+include tools/top.mk
 include tools/sim.mk
 
 LEVELS = frag_slice frag_top

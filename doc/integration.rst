@@ -86,6 +86,6 @@ at the rate of the slice that sends it, so each port carries at most
 ======
 
 Scan is full. ``scan_en`` high shifts every register on ``clk`` at up to
-100 MHz. ``scan_in`` and ``scan_out`` have 172 lanes: 20 for each slice
-(lanes 20 s to 20 s + 19) and 12 for the top's own chains, each chain at
+100 MHz. ``scan_in`` and ``scan_out`` have 180 lanes: 20 for each slice
+(lanes 20 s to 20 s + 19) and 20 for the top's own chains, each chain at
 most 350 flops long.

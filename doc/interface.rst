@@ -116,13 +116,13 @@ Port                 Dir    Width       Edge    Function
 ``enc_desc``         in     64 S        north
 ``enc_bytes``        in     4 S         north
 ``enc_last``         in     S           north
-``scan_in``          in     20 S + 12   north   Scan chain inputs, slices' first
+``scan_in``          in     20 S + 20   north   Scan chain inputs, slices' first
 ``mac_valid``        out    2           south   Fragment streams to the two MACs
 ``mac_ready``        in     2           south
 ``mac_data``         out    1024        south   512 bits per port
 ``mac_keep``         out    128         south   64 byte enables per port
 ``mac_last``         out    2           south
-``scan_out``         out    20 S + 12   south   Scan chain outputs
+``scan_out``         out    20 S + 20   south   Scan chain outputs
 ``axi_rst_n``        in     1           west    AXI reset, asynchronous, active low
 ``axi_phase``        out    1           west    High in core cycles that end on an AXI edge
 ``scan_en``          in     1           west    Scan shift enable

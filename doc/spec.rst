@@ -172,7 +172,8 @@ divider state. Each reset's minimum length is 8 core cycles.
 Scan is full, with chains of at most 350 flops. The first synthesis of a
 slice gave 6,651 registers, so a slice has 20 chains of at most 333 flops on
 ``scan_in[19:0]`` and ``scan_out[19:0]``, where the plan had 12. The top
-brings each slice's chains to its own ports and adds 12 chains of its own.
+brings each slice's chains to its own ports and adds 20 chains of its own,
+since its 5,786 registers need at least 17.
 ``scan_en`` holds every clock gate's test enable, so in ``shift`` every
 register shifts on ``clk`` at 100 MHz. Synthesis infers clock gates on
 register enables, and the RTL gates idle units through the clock gate wrapper.

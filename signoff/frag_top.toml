@@ -34,9 +34,9 @@ model = ["views/fakeram_256x128/fakeram_256x128.v"]
 
 [[macro]]
 name  = "frag_slice"
-lef   = "build/frag_slice/views/frag_slice.lef"
-gds   = "build/frag_slice/final/frag_slice.gds"
-lib   = { slow = "build/frag_slice/views/frag_slice_ss.lib", typical = "build/frag_slice/views/frag_slice_tt.lib", fast = "build/frag_slice/views/frag_slice_ff.lib" }
+lef   = "build/views/frag_slice/frag_slice.lef"
+gds   = "build/slice_flow/final/frag_slice.gds"
+lib   = { slow = "build/views/frag_slice/frag_slice_ss.lib", typical = "build/views/frag_slice/frag_slice_tt.lib", fast = "build/views/frag_slice/frag_slice_ff.lib" }
 
 [[macro]]
 name  = "droop_temp_sensor"

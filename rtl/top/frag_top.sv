@@ -14,13 +14,13 @@ module frag_top #(
   input  logic [64*SLICES-1:0]   enc_desc,
   input  logic [4*SLICES-1:0]    enc_bytes,
   input  logic [SLICES-1:0]      enc_last,
-  input  logic [20*SLICES+11:0]  scan_in,
+  input  logic [20*SLICES+19:0]  scan_in,
   output logic [1:0]             mac_valid,
   input  logic [1:0]             mac_ready,
   output logic [1023:0]          mac_data,
   output logic [127:0]           mac_keep,
   output logic [1:0]             mac_last,
-  output logic [20*SLICES+11:0]  scan_out,
+  output logic [20*SLICES+19:0]  scan_out,
   input  logic                   axi_rst_n,
   output logic                   axi_phase,
   input  logic                   scan_en,
@@ -127,7 +127,7 @@ module frag_top #(
   end
 
   // Top chains are stitched after placement
-  assign scan_out[20*SLICES +: 12] = '0;
+  assign scan_out[20*SLICES +: 20] = '0;
 
   // ----------------------------------------------------------------------
   // MAC merges
