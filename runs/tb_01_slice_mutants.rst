@@ -108,10 +108,11 @@ Results
 =======
 
 The table below gives the mutants caught in each draw, with the bench of
-commit 50aaa7f and with that of commit ed96421. Draw 1 after the change and
-the three draws before it are the sign-off command's own figures; the other
-two after-figures come from the rerun of the same mutated netlists and were
-confirmed by the command (see below).
+commit 50aaa7f and with that of commit ed96421. All figures are the sign-off
+command's own, except draw 3 before the change, which comes from the rerun
+of its mutated netlist with the old bench. The command's own run of that
+draw gave the same figures but overlapped the first changes of the bench.
+The reruns agreed with the command on every mutant of the other five.
 
 =====  ===================  ===================  =============================
 Draw   All, before / after  Control, before /    Survivors after
