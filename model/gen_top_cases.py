@@ -331,6 +331,14 @@ def regs_set():
                 frame, desc = cases[kind[1]]
                 result = packets.add(slice_index, frame, desc)
                 assert result.cause == model.CAUSE_MALFORMED
+
+        # Last two of each slice: a 4-word good packet and a 4-word malformed one,
+        # sent hundreds of times to carry the status counters past a byte
+        frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, 64,
+                                   l4_kind=model.L4_NONE, mtu=1500, dest=3)
+        packets.add(slice_index, frame, desc)
+        result = packets.add(slice_index, frame, desc | (1 << 7))
+        assert result.cause == model.CAUSE_MALFORMED
     return packets
 
 

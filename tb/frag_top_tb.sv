@@ -13,7 +13,7 @@ module frag_top_tb;
 
   localparam int SLICES      = 8;
   localparam int WEST_SLICES = (SLICES + 1) / 2;
-  localparam int SCAN_CHAINS = 20 * SLICES + 12;
+  localparam int SCAN_CHAINS = 20 * SLICES + 20;
   localparam int MAX_WORDS   = 16384;
   localparam int MAX_PACKETS = 256;
   localparam int MAX_FRAMES  = 512;
@@ -358,7 +358,6 @@ module frag_top_tb;
   bit          in_frame      [2];
   int          frame_slice   [2];
   int          frame_beat    [2];
-  int          frame_number  [2];
   logic [7:0]  frame_header  [2][128];
   int          last_sender   [2];
   int          free_edge     [2];
@@ -403,7 +402,6 @@ module frag_top_tb;
       in_frame[p]        = 1'b0;
       frame_slice[p]     = 0;
       frame_beat[p]      = 0;
-      frame_number[p]    = 0;
       last_sender[p]     = -1;
       free_edge[p]       = 0;
       beat_offer_edge[p] = 0;
@@ -1385,7 +1383,8 @@ module frag_top_tb;
       int counts [$];
       int unsigned written;
       int start;
-      written = {8'(round * 37 + 5), 8'(round), 4'(round + 1), 12'h011} ^ 32'h0100_0000;
+      // Eight grants from the written value carry into bit 12, and past 2^32 in round 1
+      written = (round == 1) ? 32'hffff_fffc : {8'(round * 37 + 5), 8'(round), 4'(round), 12'hffc};
       for (int d = 0; d < DESTS; d++) begin
         id_value_q[d].delete();
         id_v6_q[d].delete();
@@ -1533,6 +1532,18 @@ module frag_top_tb;
     end
     check_slice_counters("after clearing all causes");
 
+    // Counts past 255 carry into the second byte of every status counter
+    for (int s = 0; s < SLICES; s++) begin
+      int last;
+      last = slice_packets[s].size() - 1;
+      for (int i = 0; i < 260; i++) begin
+        send_queue[s].push_back(slice_packets[s][last - 1]);
+        send_queue[s].push_back(slice_packets[s][last]);
+      end
+    end
+    drain(20000, "long counts");
+    check_slice_counters("after long counts");
+
     // A disabled slice takes no new packet, a started one finishes
     for (int s = 0; s < SLICES; s += 3) begin
       int taken;
@@ -1677,6 +1688,16 @@ module frag_top_tb;
       fail($sformatf("alert took %0d cycles to stop the MAC streams", worst));
     end
 
+    // Short alerts carry ALERT_COUNT past a byte
+    for (int pulse = 0; pulse < 260; pulse++) begin
+      sensor_alert(1'b1);
+      wait_cycles(1);
+      sensor_alert(1'b0);
+      wait_cycles(2);
+      model_alerts++;
+    end
+    wait_cycles(10);
+
     model_status = 32'h2;
     check_modelled(12'h010, "ALERT_COUNT");
     check_modelled(12'h008, "STATUS after alerts");
@@ -1771,6 +1792,18 @@ module frag_top_tb;
     drain(20000, what);
   endtask
 
+  // Since the last core reset every granted identifier left in a frame, so
+  // each destination's values run from 0 and its counter is their number
+  task automatic check_traffic_ids(input string what);
+    for (int d = 0; d < 4; d++) begin
+      int unsigned bases [$];
+      int counts [$];
+      bases.push_back(0);
+      check_segments(d, bases, counts, what);
+      check_read(12'h200 + 4 * d, counts[0], {what, ": ID_COUNTER of a traffic destination"});
+    end
+  endtask
+
   // A pulse of one reset or both; kind 0 core, 1 AXI, 2 both
   task automatic reset_pulse(input int kind, input int length);
     apply_resets(kind != 1, 1'b0, kind != 0, 1'b0);
@@ -1820,6 +1853,7 @@ module frag_top_tb;
       check_modelled(12'h200 + 4 * 29, "counter written during a core reset");
     end
     stop_traffic("core resets");
+    check_traffic_ids("after core resets");
     check_slice_counters("after core resets");
   endtask
 
@@ -1898,6 +1932,7 @@ module frag_top_tb;
     check_modelled(12'h200 + 4 * 27, "counter whose address a reset cut off");
     check_modelled(12'h200 + 4 * 26, "counter after resets inside resets");
     stop_traffic("AXI resets");
+    check_traffic_ids("after AXI resets");
     check_slice_counters("after AXI resets");
   endtask
 
@@ -1945,6 +1980,7 @@ module frag_top_tb;
       end
     end
     stop_traffic("minimum resets");
+    check_traffic_ids("after minimum resets");
     check_slice_counters("after minimum resets");
   endtask
 
@@ -1982,6 +2018,7 @@ module frag_top_tb;
       endcase
     end
     stop_traffic("mixed traffic");
+    check_traffic_ids("after mixed traffic");
     check_slice_counters("after mixed traffic");
     model_status = (model_alerts != 0) ? 32'h2 : 32'h0;
     check_modelled(12'h010, "ALERT_COUNT after mixed traffic");
