@@ -37,7 +37,6 @@ module frag_align
 );
 
   logic [127:0] current;
-  logic [127:0] previous;
   logic [127:0] template_word [6];
 
   // ----------------------------------------------------------------------
@@ -55,17 +54,14 @@ module frag_align
   // ----------------------------------------------------------------------
 
   logic [127:0] current_now;
-  logic [127:0] previous_now;
   logic [127:0] shifted;
 
   assign current_now  = pop_word ? fifo_data : current;
-  assign previous_now = (cmd_mode == MODE_HOLD) ? previous : current;
-  assign shifted      = cmd_shift ? {current_now[63:0], previous_now[127:64]} : current_now;
+  assign shifted      = cmd_shift ? {current_now[63:0], current[127:64]} : current_now;
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      current  <= fifo_data;
-      previous <= current;
+      current <= fifo_data;
     end
   end
 

@@ -41,7 +41,6 @@ module frag_ingress
   output logic [9:0]                 record_last_index,
   output logic [3:0]                 record_last_bytes,
   output logic                       record_drop,
-  output logic                       record_cut,
   output logic                       record_has_id,
   output logic                       record_csum_enable,
   output logic [7:0]                 record_csum_half,
@@ -458,7 +457,6 @@ module frag_ingress
       record_last_index  <= a_too_long ? 10'd1023 : 10'((a_length - 15'd1) >> 4);
       record_last_bytes  <= a_length[3:0];
       record_drop        <= a_too_long || malformed || (needs_cut && dont_fragment);
-      record_cut         <= needs_cut;
       record_has_id      <= has_id_next;
       record_csum_enable <= (a_l4_kind == 2'd1) || (a_l4_kind == 2'd2);
       record_csum_half   <= 8'((csum_position + (csum_shifted ? 9'd8 : 9'd0)) >> 1);

@@ -15,7 +15,6 @@ module frag_plan
   input  logic [9:0]                 record_last_index,
   input  logic [3:0]                 record_last_bytes,
   input  logic                       record_drop,
-  input  logic                       record_cut,
   input  logic                       record_has_id,
   input  logic                       record_csum_enable,
   input  logic [7:0]                 record_csum_half,
@@ -166,7 +165,7 @@ module frag_plan
 
   assign record_index   = plan_pointer[4:0];
   assign head_available = (plan_pointer != record_write_pointer);
-  assign head_cut       = record_cut && record_has_id;
+  assign head_cut       = record_has_id;
   assign head_csum_now  = csum_valid && (csum_tag == plan_pointer[4:0]);
   assign head_ready     = head_available && (!record_has_id || (cut_valid && id_valid));
 

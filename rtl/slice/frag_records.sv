@@ -12,7 +12,6 @@ module frag_records (
   input  logic [9:0]  push_last_index,
   input  logic [3:0]  push_last_bytes,
   input  logic        push_drop,
-  input  logic        push_cut,
   input  logic        push_has_id,
   input  logic        push_csum_enable,
   input  logic [7:0]  push_csum_half,
@@ -32,7 +31,6 @@ module frag_records (
   output logic [9:0]  plan_last_index,
   output logic [3:0]  plan_last_bytes,
   output logic        plan_drop,
-  output logic        plan_cut,
   output logic        plan_has_id,
   output logic        plan_csum_enable,
   output logic [7:0]  plan_csum_half,
@@ -43,7 +41,6 @@ module frag_records (
   logic [9:0]  last_index  [32];
   logic [3:0]  last_bytes  [32];
   logic        drop        [32];
-  logic        cut         [32];
   logic        has_id      [32];
   logic        csum_enable [32];
   logic [7:0]  csum_half   [32];
@@ -61,7 +58,6 @@ module frag_records (
       last_index[push_index]  <= push_last_index;
       last_bytes[push_index]  <= push_last_bytes;
       drop[push_index]        <= push_drop;
-      cut[push_index]         <= push_cut;
       has_id[push_index]      <= push_has_id;
       csum_enable[push_index] <= push_csum_enable;
       csum_half[push_index]   <= push_csum_half;
@@ -91,7 +87,6 @@ module frag_records (
   assign plan_last_index  = last_index[plan_index];
   assign plan_last_bytes  = last_bytes[plan_index];
   assign plan_drop        = drop[plan_index];
-  assign plan_cut         = cut[plan_index];
   assign plan_has_id      = has_id[plan_index];
   assign plan_csum_enable = csum_enable[plan_index];
   assign plan_csum_half   = csum_half[plan_index];

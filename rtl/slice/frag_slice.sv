@@ -71,7 +71,6 @@ module frag_slice
   logic [9:0]                 record_push_last_index;
   logic [3:0]                 record_push_last_bytes;
   logic                       record_push_drop;
-  logic                       record_push_cut;
   logic                       record_push_has_id;
   logic                       record_push_csum_enable;
   logic [7:0]                 record_push_csum_half;
@@ -113,7 +112,6 @@ module frag_slice
     .record_last_index    (record_push_last_index),
     .record_last_bytes    (record_push_last_bytes),
     .record_drop          (record_push_drop),
-    .record_cut           (record_push_cut),
     .record_has_id        (record_push_has_id),
     .record_csum_enable   (record_push_csum_enable),
     .record_csum_half     (record_push_csum_half),
@@ -171,7 +169,6 @@ module frag_slice
   logic [9:0]  plan_last_index;
   logic [3:0]  plan_last_bytes;
   logic        plan_drop;
-  logic        plan_cut;
   logic        plan_has_id;
   logic        plan_csum_enable;
   logic [7:0]  plan_csum_half;
@@ -185,7 +182,6 @@ module frag_slice
     .push_last_index   (record_push_last_index),
     .push_last_bytes   (record_push_last_bytes),
     .push_drop         (record_push_drop),
-    .push_cut          (record_push_cut),
     .push_has_id       (record_push_has_id),
     .push_csum_enable  (record_push_csum_enable),
     .push_csum_half    (record_push_csum_half),
@@ -199,7 +195,6 @@ module frag_slice
     .plan_last_index   (plan_last_index),
     .plan_last_bytes   (plan_last_bytes),
     .plan_drop         (plan_drop),
-    .plan_cut          (plan_cut),
     .plan_has_id       (plan_has_id),
     .plan_csum_enable  (plan_csum_enable),
     .plan_csum_half    (plan_csum_half),
@@ -255,7 +250,6 @@ module frag_slice
     .record_last_index    (plan_last_index),
     .record_last_bytes    (plan_last_bytes),
     .record_drop          (plan_drop),
-    .record_cut           (plan_cut),
     .record_has_id        (plan_has_id),
     .record_csum_enable   (plan_csum_enable),
     .record_csum_half     (plan_csum_half),

@@ -31,8 +31,8 @@ package frag_slice_pkg;
   // Aligner word sources
   // ----------------------------------------------------------------------
 
-  // POP takes the next ring word, HOLD keeps the current pair, TAIL shifts
-  // the current word into the previous position without reading.
+  // POP takes the next ring word. HOLD and TAIL read nothing and use the
+  // current word again.
   localparam logic [1:0] MODE_POP  = 2'd0;
   localparam logic [1:0] MODE_HOLD = 2'd1;
   localparam logic [1:0] MODE_TAIL = 2'd2;
