@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# flat.mk
+# Flat timing across both levels with extracted parasitics
+# ----------------------------------------------------------------------
+
+# Reads the final netlists and parasitics that sign-off extracted at each
+# level, so both levels' whole runs come first.
+FLAT_BUILD  ?= build/flat
+FLAT_SLICE  ?= build/signoff/frag_slice
+FLAT_TOP    ?= build/signoff/frag_top
+FLAT_CASES  := func_SS func_FF shift_SS shift_FF
+
+$(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) FLAT_REPORTS=$(FLAT_BUILD) \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/$*.log; false)
+
+# every case must have non-negative slack
+flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_BUILD)/$(case)_summary.txt)
+	$(PYTHON) flow/checks/flat_summary.py $^
+
+.PHONY: flat-timing
