@@ -15,6 +15,7 @@ include tools/flow.mk
 TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
 include tools/top.mk
 include tools/sim.mk
+include tools/flat.mk
 
 LEVELS = frag_slice frag_top
 
@@ -50,6 +51,7 @@ function-%:
 # ----------------------------------------------------------------------
 
 check-selftest: xcheck-selftest alert-latency-selftest
+	! $(PYTHON) flow/checks/flat_summary.py tests/cases/checks/flat_summary_negative.txt
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 
 # ----------------------------------------------------------------------

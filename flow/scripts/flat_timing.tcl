@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of frag_top with each slice's own parasitics
+# ----------------------------------------------------------------------
+
+set corner   $::env(FLAT_CORNER)
+set mode     $::env(FLAT_MODE)
+set reports  $::env(FLAT_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+
+# ----------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------
+
+foreach vt {RVT LVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+
+# The SRAM has a typical view only; the constraints derate it.
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty views/droop_temp_sensor/droop_temp_sensor_[string tolower $corner].lib
+
+# ----------------------------------------------------------------------
+# Both netlists and their parasitics
+# ----------------------------------------------------------------------
+
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design frag_top
+
+read_spef $::env(FLAT_TOP_SPEF)
+set slices [get_cells -filter "ref_name == frag_slice"]
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+puts "flat: [llength $slices] slices annotated from $::env(FLAT_SLICE_SPEF)"
+
+# ----------------------------------------------------------------------
+# Constraints of the top, with the tree built
+# ----------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE)   $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc constraints/frag_top_${mode}.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+report_checks -path_delay $check -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $reports/${mode}_${corner}_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${mode}_${corner}_electrical.txt
+
+set worst [sta::worst_slack_cmd $check]
+set total [sta::total_negative_slack_cmd $check]
+set kind  [expr {$check eq "max" ? "setup" : "hold"}]
+puts [format "flat: %s %s %s worst %.1f ps total %.1f ps" $mode $corner $kind $worst $total]
+set summary [open $reports/${mode}_${corner}_summary.txt w]
+puts $summary [format "%s %s %s %.1f %.1f" $mode $corner $kind $worst $total]
+close $summary
