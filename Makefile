@@ -52,7 +52,20 @@ function-%:
 
 check-selftest: xcheck-selftest alert-latency-selftest
 	! $(PYTHON) flow/checks/flat_summary.py tests/cases/checks/flat_summary_negative.txt
+	! $(PYTHON) flow/checks/ir_report.py --block tests/cases/checks/ir_top_vdda_high.json \
+	  --top tests/cases/checks/ir_top_vdda_high.json
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
+
+# ----------------------------------------------------------------------
+# Own checks on the signed-off levels
+# ----------------------------------------------------------------------
+
+# static drop of every rail, both levels added, against the 2% target
+ir-report:
+	$(PYTHON) flow/checks/ir_report.py --block build/signoff/frag_slice/report.json \
+	  --top build/signoff/frag_top/report.json
+
+.PHONY: ir-report
 
 # ----------------------------------------------------------------------
 # Continuous integration
