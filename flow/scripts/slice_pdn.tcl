@@ -28,7 +28,10 @@ set m6_pair     [expr {0.288 + 0.096 + 0.288}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um: at 5.4 um the rows beside the east edges of the
+# two middle SRAMs were fed from one side only, over 4.3 to 4.5 um of M2
+# rail, and the clock buffers there dropped 0.64% (run slice_09).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 foreach centre {1.76 8.80} {
   set offset [expr {fmod($centre - $m6_pair / 2 - $core_bottom + $m6_period, $m6_period)}]
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_period -offset $offset
