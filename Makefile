@@ -42,9 +42,16 @@ cases:
 
 function: function-frag_slice function-frag_top
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out build/signoff/$*.function
+# coverage and mutants run with the bench from the first landing on
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+function-frag_slice:
+	$(SIGNOFF) run signoff/frag_slice.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/frag_slice.function
+
+function-frag_top:
+	$(SIGNOFF) run signoff/frag_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/frag_top.function
 
 # ----------------------------------------------------------------------
 # Own checks seen failing on a bad input
