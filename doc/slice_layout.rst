@@ -10,7 +10,7 @@ frag_slice layout
 ``frag_slice`` is the hardened partition of mollendo-frag, placed eight
 times in ``frag_top``, four in the north row (R0) and four in the south row
 (MX), with its port edge towards the central spine. It holds four
-``fakeram_256x128`` SRAMs and about 18,400 cells of logic, routes on M1 to
+``fakeram_256x128`` SRAMs and about 17,900 cells of logic, routes on M1 to
 M6 and leaves a third of the M6 tracks to the top. Its ports are defined in
 *mollendo-frag interface specification*, section 2.1.
 
@@ -98,32 +98,43 @@ The logic regions between the macros are 42.5 um (west column), 42.5 um
 ======
 
 All 423 ports lie on the south edge, on vertical layers, alternately M3 and
-M5, each 0.2 um deep. They are spread evenly from 35.5 um to 161.0 um, so
-that none lies within 35 um of either end of the edge, at a pitch of
-0.298 um, each snapped to a track of its layer. The order from west to east
-is listed in the table below, each bus from bit 0.
+M5, each 0.2 um deep, and none lies within 35 um of either end of the edge.
+They form two groups, each spread evenly and snapped to the tracks of its
+layers. The control, scan, status and identifier ports lie below the west
+logic column, from 35.5 to 76.8 um at a pitch of 0.469 um. The stream ports
+start 1.08 um east of the second SRAM, at 77.9 um, and end at 161.0 um, at a
+pitch of 0.250 um. The order from west to east is listed in the table below,
+each bus from bit 0.
 
 ==========  ==========================================================  ======
 Group       Ports                                                       Count
 ==========  ==========================================================  ======
-Input       ``in_data``, ``in_desc``, ``in_bytes``, ``in_last``,        199
-            ``in_valid``, ``in_ready``
-Control     ``cfg_enable``, ``stall``, ``rst_n``, ``clk``, ``scan_en``  5
+Control     ``cfg_enable``, ``stall``, ``rst_n``, ``scan_en``           4
 Scan        ``scan_in``, ``scan_out``                                   40
 Status      ``sts_packet``, ``sts_fragment``, ``sts_drop``,             5
             ``sts_cause``
-Identifier  ``id_req``, ``id_dest``, ``id_grant``, ``id_value``         39
+Identifier  ``id_req``, ``id_dest``, ``id_grant``, ``id_value``,        40
+            ``clk``
+Input       ``in_data``, ``in_desc``, ``in_bytes``, ``in_last``,        199
+            ``in_valid``, ``in_ready``
 Output      ``out_ready``, ``out_valid``, ``out_last``, ``out_bytes``,  135
             ``out_data``
 ==========  ==========================================================  ======
 
-The data flow runs west to east along the edge, and the placer follows it.
-In run slice_05 the ingress cells lie around x = 80 um on average, the
-aligner and egress cells around 160 um. ``clk`` lies near the middle of the
-edge. A slice in the south row is mirrored about the x axis
-(MX), which keeps every x position, so one set of pin positions serves both
-rows. ``flow/scripts/slice_pins.tcl`` places the pins and stops if a port of
-the design is missing from its order.
+The stream ports begin east of the second SRAM because only M6 runs
+east-west over an SRAM, and a third of it is left to the top. With the
+input ports spread under the west column and that SRAM, the input
+registers and the checksum tree were placed west of it and the ingress
+control east of it, and global routing asked 145% of what detailed routing
+can fill over the SRAM (run slice_07). With the input ports in the centre
+region, the ingress and checksum logic stays there, and the tightest area
+fell to 117%. The aligner and egress lie below the east column, near the
+output ports. ``clk`` lies at 76.8 um, at the east end of the west group. A
+slice in the south row is mirrored about the x axis (MX), which keeps every
+x position, so one set of pin positions serves both rows.
+``flow/scripts/slice_pins.tcl`` places the pins, finds the east edge of the
+second SRAM from the core and the SRAM master as the macro script will
+place it, and stops if a port of the design is missing from its order.
 
 4 Power grid and M6 bands
 =========================
@@ -140,7 +151,7 @@ Layer    Direction    Width (um)  Pitch (um)     Use
 =======  ===========  ==========  =============  ==================================
 M1, M2   rails        0.018       0.54           standard-cell rows
 M4       horizontal   (macro)     0.768          SRAM supply stripes
-M5       vertical     0.12        5.4            straps over cells and SRAMs
+M5       vertical     0.12        2.7            straps over cells and SRAMs
 M6       horizontal   0.288       10.56 (two     straps and supply pins, clear of
                                   pairs)         the bands
 =======  ===========  ==========  =============  ==================================
@@ -148,9 +159,13 @@ M6       horizontal   0.288       10.56 (two     straps and supply pins, clear o
 The M6 pairs (VDD and VSS, 0.096 um apart) are centred 1.76 um either side
 of each multiple of 10.56 um. Vias join M1 to M2, M2 to M5 and M5 to M6, and
 M4 to M5 over each SRAM. Where an M5 pair straddles the edge of an SRAM, it
-overlaps the SRAM's stripes by 0.04 um and gets no via (109 in all). The
+overlaps the SRAM's stripes by 0.04 um and gets no via (219 in all). The
 other straps over each SRAM join it, and offsets clear of the edges placed
-worse (run slice_06).
+worse (run slice_06). The M5 pitch was 5.4 um until run slice_09. The rows
+beside the east edges of the two middle SRAMs were then fed from one strap
+pair only, 4.3 to 4.5 um away, and the static drop at the clock buffers
+there reached 0.64% against the slice's 0.5%. At 2.7 um every row has a
+strap pair within 2 um at each end, and the drop is 0.30%.
 
 4.2 M6 bands
 ------------
@@ -217,13 +232,18 @@ which has no scan twin. After global placement,
 ``flow/scripts/scan_stitch.tcl`` cuts the scan flops into 20 vertical
 strips of equal count, west to east, and runs each chain north along the
 west half of its strip and back south along the east half, from
-``scan_in[k]`` to ``scan_out[k]`` near the port edge. The scan flops have an
-inverting output only, so each stage of a chain inverts.
+``scan_in[k]`` to ``scan_out[k]``. The scan flops have an inverting output
+only, so each stage of a chain inverts. Where synthesis left a
+``scan_out`` port without a port buffer, the stitch puts a
+``BUFx2_ASAP7_75t_R`` between the last flop and the port, because sign-off
+wants a buffer at every port that switches (run slice_08). The scan ports
+now lie below the west logic column (section 3), so the chains of the
+eastern strips end with a longer wire to their ports.
 
 The first RTL (commit b44db72) had 6,752 flops, which at most 350 a chain
 need 20 chains, where the plan had 12. The port list now has 20 scan port
-pairs (``scan_in[19:0]``, ``scan_out[19:0]``), and the 6,651 flops of
-commit 41939c4 form 20 chains of 332 or 333 flops.
+pairs (``scan_in[19:0]``, ``scan_out[19:0]``), and the 6,554 flops of
+commit e4cf979 form 20 chains of 327 or 328 flops.
 
 7 Placed design
 ===============
@@ -237,33 +257,126 @@ clock gates in place, ideal clocks and placement wire estimates
 orientation, routing layers, M6 bands and chains (``frag_slice-check``).
 The placement step itself ends with ``flow/scripts/placed_checks.tcl``,
 which fails on a constraint that matches nothing, an unconstrained
-endpoint, an illegal macro or cell, or an unconnected supply. The figures of run slice_05 (RTL commit 41939c4,
-flow commit 3815a49) are listed in the table below. They rest on placement
-estimates and on the SRAM's typical-only view, so they are estimates.
+endpoint, an illegal macro or cell, or an unconnected supply. The figures of
+the placement of run slice_09 (RTL commit e4cf979) are listed in the table
+below. They rest on placement estimates and on the SRAM's typical-only view,
+so they are estimates.
 
 =============================  ===============================  ==========
 Figure                         Value                            Target
 =============================  ===============================  ==========
-Setup WNS at SS                -12.3 ps (5 endpoints)           0
-Setup TNS at SS                -27.0 ps
-WNS over three seeds           -12.3, -19.9 and +9.6 ps
-Cells placed                   23,074 (with taps and buffers)
-Utilization after placement    53.1%
-SLVT share                     5.4%                             35%
-Scan chains                    20 of 332 to 333 flops           350
+Setup WNS at SS                -34.6 ps (2 endpoints)           0
+Setup TNS at SS                -41.4 ps
+Utilization after placement    53.9%
+Scan chains                    20 of 327 to 328 flops           350
 =============================  ===============================  ==========
 
-The closest paths are arithmetic: the checksum's header and L4 totals
-(``u_csum.header_total``, ``u_csum.l4_total``), the ring's word and read
-counts (``u_ring.words_left``, ``u_ring.read_pointer``) behind the record
-select, and ``u_ingress.in_ready``. The output ``in_ready`` meets its
-313 ps with 6.1 ps to spare, so its register must stay near its pin.
-
-The picture below shows the placed slice of run slice_05 with its M6 supply
-straps. The gaps between the strap pairs are the bands left to the top.
+The closest path ends at ``u_ingress.in_ready`` from the ingress port
+index, and the next at ``u_ring.read_pointer``. Both are closed by the
+repair after the clock tree (section 8). The picture below shows the placed
+slice with its M6 supply straps. The gaps between the strap pairs are the
+bands left to the top.
 
 .. image:: images/frag_slice_placed.png
    :width: 100%
 
-Clock tree synthesis, timing repair, routing and the sign-off of the layout
-have not been run on the slice yet.
+8 Clock tree and repair
+=======================
+
+The tree is built by the flow's clock tree step on the placed design with
+the settings listed in the table below (``flow/slice/config.mk``).
+
+==========================  ============================================
+Setting                     Value
+==========================  ============================================
+Slew aim at register pins   45 ps at SS, under the 60 ps clock-pin limit
+Skew limit                  30 ps, the limit on port registers
+Clock wire estimate         M5 (19 ohm/um), where the platform takes 51
+Routing layers of clocks    M4 to M6
+SRAM clock pins             off the tree while it is built
+==========================  ============================================
+
+The tree builder would put the four SRAMs on a macro tree of their own,
+clocked well before the registers, so ``flow/scripts/slice_cts_pre.tcl``
+takes their clock pins off ``clk`` before the tree is built.
+``flow/scripts/slice_cts_post.tcl`` then gives each SRAM a
+``BUFx12f_ASAP7_75t_R`` fed from the net that drives the leaf buffer
+nearest its clock pin, placed halfway between that buffer and the SRAM's
+pin edge and kept from repair. A weaker copy, resized by repair, drove the
+SRAM pin with a 177 ps slew (run slice_08). In run slice_09 the registers are
+clocked 282 to 312 ps after the port at SS (mean 291 ps), and the SRAMs 243
+to 277 ps, which gives the read path from the SRAMs a little more time.
+
+The same script then reads the sign-off constraints again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+arrival of the built tree, propagates the clock, and repairs setup at SS and
+hold at FF (``CORNERS = slow fast``) with margins of 10 ps. ``scan_en`` is
+left free there, so that the shift paths get hold repair, and its own setup
+is left to the shift mode, since it is held low in func. The flow's own
+repair after the tree is switched off (``SKIP_CTS_REPAIR_TIMING = 1``).
+
+9 Routing and finishing
+=======================
+
+Global routing repairs slew, capacitance and timing again on its own
+parasitics and stops on overflow. Its result is judged before detailed
+routing: with the pin order of run slice_05 it asked 145% of what detailed
+routing can fill over the second SRAM, and a trial detailed route ended with
+3,618 violations (run slice_07). With the pins of section 3 the tightest
+area is 124% and every gcell edge has free tracks. Detailed routing then
+converges to no violation in about 20 s on 8 threads. The kit has no
+antenna rules, so the flow's antenna repair finds nothing. Filler and decap
+cells fill the rows after routing. The kit has no density rules for metal
+fill, so none is added. The final report extracts the parasitics, reads
+them once for each corner (``flow/scripts/slice_final_timing.tcl``) and
+writes ``6_final.def``, the netlist, the SPEF and, through KLayout, the GDS.
+``make -f tools/flow.mk frag_slice-final`` copies the DEF and GDS to
+``build/slice_flow/final/``, where sign-off reads them with the netlist of
+synthesis. Each stage has its own target and starts from the database that
+the stage before it saved.
+
+10 Sign-off
+===========
+
+The whole sign-off run (``signoff run signoff/frag_slice.toml -j 8``) on the
+layout of run slice_09 passed every check but ``record``, which failed only
+on its own pending row after the run had recorded the figures. Its figures are listed in the table below. The
+timing figures through the SRAMs rest on their typical-only view, derated by
+10%, so they are estimates.
+
+=================================  ======================  ==============
+Figure                             Value                   Limit or goal
+=================================  ======================  ==============
+Setup slack, func, SS              +18.3 ps                0
+Setup slack, func, TT / FF         +112.5 / +155.0         0
+Hold slack, func, FF               +9.9 ps                 0
+Hold slack, func, TT / SS          +19.3 / +31.6 ps        0
+Setup slack, shift, SS             +5,819 ps               0
+Clock latency, SS (mean)           268 ps
+Clock skew                         32.5 ps
+Port register skew                 22.3 ps                 30 ps
+Clock slew at TT                   29.0 ps                 60 ps
+Static IR drop                     0.30% (2.1 mV)          0.5%
+Power at TT (workload)             39.8 mW                 (SRAMs 28.1)
+Router and DRC violations          0 and 0                 0
+Cells placed / cell area           24,285 / 4,236 um2
+Utilization                        54.9%
+Wire length / vias                 252,588 um / 260,778
+=================================  ======================  ==============
+
+11 Views
+========
+
+``make -f tools/flow.mk frag_slice-views`` writes the views of the routed
+slice for the top to ``build/views/frag_slice/``: the abstract
+``frag_slice.lef`` and the Liberty views ``frag_slice_ss.lib``,
+``frag_slice_tt.lib`` and ``frag_slice_ff.lib``. The abstract blocks M1 to
+M5 over the whole die and M6 everywhere but the nine bands of section 4.2.
+Each Liberty view is written in a session with only its corner's libraries
+loaded, because with several corners loaded the fast view takes the slow
+clock-to-output, from the extracted parasitics, with the clock propagated
+and the port budgets counted from the built tree. The constraints for the
+views are the func constraints without ``set_driving_cell``, which would be
+counted into every arc, and without the case analysis on ``scan_en``, so
+that the scan arcs stay in the views. The GDS of the same layout is
+``build/slice_flow/final/frag_slice.gds``.
