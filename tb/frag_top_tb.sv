@@ -1544,50 +1544,85 @@ module frag_top_tb;
     drain(20000, "long counts");
     check_slice_counters("after long counts");
 
-    // A disabled slice takes no new packet, a started one finishes
-    for (int s = 0; s < SLICES; s += 3) begin
-      int taken;
+    // A disabled slice takes no new packet, alternate slices at a time so
+    // that each enable bit is seen to reach its own slice
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [7:0] off;
+      int taken [SLICES];
+      int done [SLICES];
+      off = pattern ? 8'haa : 8'h55;
       // The delay from a CONFIG write to the slice is not specified
-      write_modelled(12'h004, model_config & ~(32'h1 << s));
+      write_modelled(12'h004, (model_config & ~32'hff) | {24'h0, ~off});
       wait_cycles(8);
-      cfg_disabled_from[s] = cycle;
-      cfg_disabled_to[s]   = NEVER;
-      taken = lane_accepted[s];
-      send_queue[s].push_back(slice_packets[s][0]);
+      for (int s = 0; s < SLICES; s++) begin
+        taken[s] = lane_accepted[s];
+        done[s]  = lane_done[s];
+        if (off[s]) begin
+          cfg_disabled_from[s] = cycle;
+          cfg_disabled_to[s]   = NEVER;
+        end
+        send_queue[s].push_back(slice_packets[s][slice_packets[s].size() - 2]);
+      end
       wait_cycles(150);
-      if (lane_accepted[s] != taken) begin
-        fail($sformatf("slice %0d took a first word at cycle %0d, %0d cycles after its disable was answered",
-                       s, lane_first_edge[s], lane_first_edge[s] - cfg_disabled_from[s] + 8));
+      for (int s = 0; s < SLICES; s++) begin
+        if (off[s] && lane_accepted[s] != taken[s]) begin
+          fail($sformatf("slice %0d took a first word at cycle %0d, %0d cycles after its disable was answered",
+                         s, lane_first_edge[s], lane_first_edge[s] - cfg_disabled_from[s] + 8));
+        end
+        if (!off[s] && lane_done[s] != done[s] + 1) begin
+          fail($sformatf("slice %0d did not take a packet while enabled", s));
+        end
+        cfg_disabled_to[s] = cycle;
       end
-      cfg_disabled_to[s] = cycle;
-      write_modelled(12'h004, model_config | (32'h1 << s));
-      drain(4000, "after enabling a slice");
+      write_modelled(12'h004, model_config | 32'hff);
+      drain(4000, "after enabling slices");
     end
+
+    // A packet that has started is taken whole, the next one waits
     begin
-      int s;
-      int long_packet;
-      int done;
-      s = 6;
-      long_packet = -1;
-      for (int i = 0; i < slice_packets[s].size(); i++) begin
-        if (pkt_words(slice_packets[s][i]) > 200) long_packet = slice_packets[s][i];
+      int done [SLICES];
+      bit waiting;
+      for (int s = 0; s < SLICES; s++) begin
+        int long_packet;
+        long_packet = slice_packets[s][0];
+        for (int i = 0; i < slice_packets[s].size(); i++) begin
+          if (pkt_words(slice_packets[s][i]) > pkt_words(long_packet) && pkt_words(slice_packets[s][i]) < 200) begin
+            long_packet = slice_packets[s][i];
+          end
+        end
+        done[s] = lane_done[s];
+        send_queue[s].push_back(long_packet);
+        send_queue[s].push_back(slice_packets[s][slice_packets[s].size() - 2]);
       end
-      if (long_packet < 0) begin
-        fail("no long packet for the enable test");
-      end
-      done = lane_done[s];
-      send_queue[s].push_back(long_packet);
-      send_queue[s].push_back(slice_packets[s][0]);
-      while (!(lane_busy[s] && lane_word[s] > 0)) @(posedge clk);
-      write_modelled(12'h004, model_config & ~(32'h1 << s));
-      while (lane_done[s] == done) @(posedge clk);
-      cfg_disabled_from[s] = cycle;
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (!(lane_busy[s] && lane_word[s] > 0)) waiting = 1'b1;
+        end
+      end while (waiting);
+      write_modelled(12'h004, model_config & ~32'hff);
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (lane_done[s] == done[s]) begin
+            waiting = 1'b1;
+          end else if (cfg_disabled_from[s] == NEVER || cfg_disabled_to[s] != NEVER) begin
+            cfg_disabled_from[s] = cycle;
+            cfg_disabled_to[s]   = NEVER;
+          end
+        end
+      end while (waiting);
       wait_cycles(100);
-      if (lane_done[s] != done + 1 || lane_word[s] != 0) begin
-        fail("a packet was taken by a disabled slice");
+      for (int s = 0; s < SLICES; s++) begin
+        if (lane_done[s] != done[s] + 1 || lane_word[s] != 0) begin
+          fail($sformatf("slice %0d took %0d packets after a disable inside its packet",
+                         s, lane_done[s] - done[s]));
+        end
+        cfg_disabled_to[s] = cycle;
       end
-      cfg_disabled_to[s] = cycle;
-      write_modelled(12'h004, model_config | (32'h1 << s));
+      write_modelled(12'h004, model_config | 32'hff);
       drain(4000, "after the enable test");
     end
     check_slice_counters("after the enable tests");
