@@ -339,8 +339,8 @@ the stage before it saved.
 ===========
 
 The whole sign-off run (``signoff run signoff/frag_slice.toml -j 8``) on the
-layout of run slice_09 passed every check but ``record``, which failed only
-on its own pending row after the run had recorded the figures. Its figures are listed in the table below. The
+layout of run slice_09 gave ``SIGNOFF PASS frag_slice: 29 passed``, with
+frozen, antenna, rebuilt, levels and faults not applicable. Its figures are listed in the table below. The
 timing figures through the SRAMs rest on their typical-only view, derated by
 10%, so they are estimates.
 

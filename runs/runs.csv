@@ -13,4 +13,4 @@ slice_07,frag_slice,route,46.2,0.0,9.2,0,0,9943,99c343d,RTL 41939c4; flow final 
 slice_08,frag_slice,signoff,52.5,0.0,9.0,0,0,9869,e391a64,whole sign-off FAIL: electrical port_buffers (10 scan_out ports unbuffered) and record (no row yet); 27 checks passed; IR 0.43%; area is cells and SRAMs without taps
 tb_01,frag_slice,bench,,,,,,,ed96421,RTL 50aaa7f; mutants draw 1: 27/30 all and 18/20 control (before 26/30 and 18/20); seed 2: 27/30 and 17/20 (before 25/30 and 17/20); seed 3: 29/30 and 17/20 (before 28/30 and 16/20); figures 136/136 Gb/s 9 and 587 cycles; twelve runs 0.51 s
 top_05,frag_top,placement,60.9,0.0,51.2,,,4461,d8f4535,top RTL 49ab814; port buffers RVT BUFx2 after fresh buffering (hold buffers before); two clean runs identical; global-route estimate -143.0/-2061 ps on id_value and merge select; SLVT 6.0%; drop 0.89/0.95/0.09 %
-slice_09,frag_slice,signoff,18.3,0.0,9.9,0,0,9854,2d64536,RTL e4cf979; scan_out buffers; SRAM clock buffers BUFx12f kept from repair; M5 straps every 2.7 um (IR 0.64% to 0.30%); whole sign-off passes all checks but record (its stale pending row)
+slice_09,frag_slice,signoff,18.3,0.0,9.9,0,0,9854,2d64536,RTL e4cf979; scan_out buffers; SRAM clock buffers BUFx12f kept from repair; M5 straps every 2.7 um (IR 0.64% to 0.30%); whole sign-off SIGNOFF PASS (29 checks)

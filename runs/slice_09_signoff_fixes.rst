@@ -39,9 +39,12 @@ only, 4.3 and 4.5 um east, and the clock buffers at the row ends drew their
 current along the M2 rails. The first run had the same grid and passed at
 0.43% because no large tree buffer stood there. The M5 pitch was halved to
 2.7 um. ``--only ir,slack,routing --out build/signoff/slice.ir`` then read
-0.30%, and the setup slack at SS fell from +36 to +18 ps. The whole run that
-followed passed every check but ``record``, which failed only on its
-pending row, since the run had recorded the figures.
+0.30%, and the setup slack at SS fell from +36 to +18 ps. The whole run
+with ``--record`` that followed passed every check but ``record``, which
+failed only on its pending row, since the run had recorded the figures.
+With the row removed, the next whole run (8 minutes) gave::
+
+   SIGNOFF PASS frag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The table below compares the runs (sign-off figures, func mode).
 
