@@ -24,26 +24,26 @@ The other 27 checks passed, among them slack, clocks, sdc, constrained,
 routing, drc, lvs, grid, ir, power, equiv, gatesim, bench, coverage and
 mutants. The main figures of the run are listed in the table below.
 
-=================================  ==============  ===============
-Figure                             Value           Limit or goal
-=================================  ==============  ===============
-Setup slack, func, SS              +52.5 ps        0
-Hold slack, func, FF               +9.0 ps         0
-Hold slack, func, SS / TT          +26.4 / +17.5   0
-Setup slack, shift, SS             +5,994 ps       0
+=================================  ====================  ===============
+Figure                             Value                 Limit or goal
+=================================  ====================  ===============
+Setup slack, func, SS              +52.5 ps              0
+Hold slack, func, FF               +9.0 ps               0
+Hold slack, func, SS / TT          +26.4 / +17.5         0
+Setup slack, shift, SS             +5,994 ps             0
 Clock latency at SS (mean)         289 ps
 Clock skew                         25.0 ps
-Port register skew                 16.1 ps         30 ps
-Clock slew at TT                   37.3 ps         60 ps
-Static IR drop                     0.43% (3.0 mV)  0.5%
-Power (workload, TT)               39.8 mW         (28.3 mW SRAMs)
-Router and DRC violations          0 and 0         0
+Port register skew                 16.1 ps               30 ps
+Clock slew at TT                   37.3 ps               60 ps
+Static IR drop                     0.43% (3.0 mV)        0.5%
+Power (workload, TT)               39.8 mW               (28.3 mW SRAMs)
+Router and DRC violations          0 and 0               0
 Cells placed / cell area           24,295 / 4,251 um2
 Utilization                        54.9%
 Wire length                        249,905 um
-Bench rates                        136 / 136 Gb/s  136
-First word / jumbo                 9 / 587 cycles  11 / 590
-=================================  ==============  ===============
+Bench rates                        136 / 136 Gb/s        136
+First word / jumbo                 9 / 587 cycles        11 / 590
+=================================  ====================  ===============
 
 Figures through the SRAMs rest on the SRAM's typical-only view, derated by
 10%, so they are estimates.
