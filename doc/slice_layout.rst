@@ -238,7 +238,10 @@ only, so each stage of a chain inverts. Where synthesis left a
 ``BUFx2_ASAP7_75t_R`` between the last flop and the port, because sign-off
 wants a buffer at every port that switches (run slice_08). The scan ports
 now lie below the west logic column (section 3), so the chains of the
-eastern strips end with a longer wire to their ports.
+eastern strips end with a longer wire to their ports. The flow leaves
+``scan_en`` free of case analysis, so the placement's repair buffers it.
+In run slice_09 it reaches its 7,131 loads (6,554 flops and 577 clock
+gates) through a tree of about a thousand buffers and inverters.
 
 The first RTL (commit b44db72) had 6,752 flops, which at most 350 a chain
 need 20 chains, where the plan had 12. The port list now has 20 scan port
