@@ -345,7 +345,8 @@ The whole sign-off run (``signoff run signoff/frag_slice.toml -j 8``) on the
 layout of run slice_09 gave ``SIGNOFF PASS frag_slice: 29 passed``, with
 frozen, antenna, rebuilt, levels and faults not applicable. Its figures are listed in the table below. The
 timing figures through the SRAMs rest on their typical-only view, derated by
-10%, so they are estimates.
+10%, so they are estimates. The SLVT share is the project's own check
+(``flow/checks/vt_share.py``) on the final netlist of the flow.
 
 =================================  ======================  ==============
 Figure                             Value                   Limit or goal
@@ -364,6 +365,7 @@ Power at TT (workload)             39.8 mW                 (SRAMs 28.1)
 Router and DRC violations          0 and 0                 0
 Cells placed / cell area           24,285 / 4,236 um2
 Utilization                        54.9%
+SLVT share (final netlist)         3.7% of 24,285 cells    35%
 Wire length / vias                 252,588 um / 260,778
 =================================  ======================  ==============
 
