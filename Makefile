@@ -16,11 +16,12 @@ TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
 include tools/top.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 LEVELS = frag_slice frag_top
 
 .PHONY: all ci test model-test cases function function-frag_slice function-frag_top \
-        early check-selftest signoff clean
+        check-selftest clean
 
 all: frag_slice-place frag_top-place
 
@@ -73,6 +74,25 @@ ir-report:
 	  --top build/signoff/frag_top/report.json
 
 .PHONY: ir-report
+
+# ----------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------
+
+# Each step runs even when an earlier one fails, and the target fails if
+# any did. The slice is signed off first, since the top's run needs it.
+SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
+                flat-timing ir-report xcheck alert-latency handoff
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff
 
 # ----------------------------------------------------------------------
 # Continuous integration

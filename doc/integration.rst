@@ -11,7 +11,8 @@ mollendo-frag is delivered as one hard block, ``frag_top``, with eight
 ``frag_slice`` blocks and the droop and temperature sensor inside it. This
 document lists what the chip must provide around it and the views that are
 handed over. Ports, registers and behaviour are given in *mollendo-frag
-interface specification*.
+interface specification*. ASAP7 has one set of extraction rules, so one
+parasitics file serves every corner.
 
 1 Views
 =======
@@ -27,7 +28,7 @@ GDS             ``frag_top.gds`` (slices merged)     ``frag_slice.gds``
 LEF abstract    ``frag_top.lef``                     ``frag_slice.lef``, M6 bands open
 Liberty         ``frag_top_{ss,tt,ff}.lib``          ``frag_slice_{ss,tt,ff}.lib``
 Netlist         ``frag_top.v``                       ``frag_slice.v``
-Parasitics      ``frag_top_{ss,ff}.spef``            ``frag_slice_{ss,ff}.spef``
+Parasitics      ``frag_top.spef``                    ``frag_slice.spef``
 Constraints     ``frag_top_func.sdc``,               ``frag_slice_func.sdc``,
                 ``frag_top_shift.sdc``               ``frag_slice_shift.sdc``
 ==============  ===================================  ====================================

@@ -15,6 +15,13 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# Views of the blocks inside the level, for the top
+if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
+  foreach lib $::env(VIEW_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(VIEW_ODB)
 
 # The tree is built, so the port budgets count from its mean arrival.
