@@ -72,7 +72,14 @@ read_sdc -read_dir /opt/signoff $sdc
 # more than the estimate foresees (run slice_04).
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
-synthesize -effort high
+
+# SYNTH_STAGES names a folder for the stage files that guide eqcheck;
+# they leave the netlist unchanged, and are not written by default.
+if {[info exists ::env(SYNTH_STAGES)]} {
+  synthesize -effort high -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize -effort high
+}
 
 # ----------------------------------------------------------------------
 # Results
