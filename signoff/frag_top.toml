@@ -8,9 +8,9 @@ design   = "designs/frag_top.json"
 patience = 3
 
 [files]
-synth = "build/frag_top/synth/frag_top.v"
-def   = "build/frag_top/final/frag_top.def"
-gds   = "build/frag_top/final/frag_top.gds"
+synth = "build/top_flow/synth/frag_top.v"
+def   = "build/top_flow/final/frag_top.def"
+gds   = "build/top_flow/final/frag_top.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -99,7 +99,13 @@ def read_def(path):
             routing.setdefault(layer[1], []).append(box)
         elif "PLACEMENT" in entry:
             placement.append(box)
-    return die, components, pins, routing, placement
+    connections = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in (section[1].split(";") if section else []):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if name:
+            connections[name[1]] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+    return die, components, pins, routing, placement, connections
 
 
 # ----------------------------------------------------------------------
@@ -159,7 +165,7 @@ def check(args):
         read_lef(os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"), masters)
     for path in args.lef:
         read_lef(path, masters)
-    die, components, pins, routing, placement = read_def(args.def_file)
+    die, components, pins, routing, placement, connections = read_def(args.def_file)
     missing = sorted({component["master"] for component in components} - masters.keys())
     if missing:
         raise RuntimeError(f"no LEF for {', '.join(missing[:5])}")
@@ -268,7 +274,78 @@ def check(args):
         halves = places["u_merge_west/"] < body[0] and places["u_merge_east/"] > body[2]
         item("units/places", west_end and beside and halves,
              ", ".join(f"{unit.rstrip('/')} at x {x:.1f}" for unit, x in places.items()))
+
+    # Scan chains of the top's own flops
+    check_chains(item, components, connections, int(config["TOP_SCAN_CHAINS"]), int(config["SCAN_MAX_LENGTH"]))
     return results
+
+
+def check_chains(item, components, connections, chains, longest):
+    """Trace each scan_in port through buffers and scan flops to a scan_out port."""
+    masters = {component["name"]: component["master"] for component in components}
+    net_of = {}
+    for net, terminals in connections.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+
+    def next_terminals(net):
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in connections.get(current, []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(("port", pin))
+                elif master.startswith("SDF") and pin == "SI":
+                    found.append(("flop", inst))
+                elif master == "frag_slice" and pin.startswith("scan_in"):
+                    found.append(("slice", inst))
+                elif re.match(r"(BUF|HB)", master) and pin == "A" and (inst, "Y") in net_of:
+                    frontier.append(net_of[(inst, "Y")])
+        return found
+
+    lengths = []
+    faults = []
+    chained = 0
+    for inst, pin in sorted(net_of, key=lambda terminal: terminal[1]):
+        if inst != "PIN" or not pin.startswith("scan_in"):
+            continue
+        found = next_terminals(net_of[(inst, pin)])
+        if not any(kind == "flop" for kind, name in found):
+            continue
+        length = 0
+        last = None
+        while True:
+            if len(found) != 1:
+                faults.append(f"{pin} forks or ends after {length} flops ({len(found)} ways on)")
+                break
+            kind, name = found[0]
+            if kind == "port":
+                break
+            if kind != "flop":
+                faults.append(f"{pin} runs into a slice after {length} flops")
+                break
+            length += 1
+            last = name
+            if (name, "QN") not in net_of or length > 10 * longest:
+                faults.append(f"{pin} stops at {name}")
+                break
+            found = next_terminals(net_of[(name, "QN")])
+        lengths.append(length)
+        chained += length
+        if last and re.search(r"u_sync\W*\.?stage1", last):
+            faults.append(f"{pin} ends on the synchronizer stage {last}")
+    flops = sum(1 for master in masters.values() if master.startswith("SDF"))
+    item("scan/chains", len(lengths) == chains and chained == flops and not faults,
+         f"{len(lengths)} chains of the top, {chained} of {flops} scan flops chained, wanted {chains} chains"
+         + (f"; {faults[0]}" if faults else ""))
+    item("scan/length", lengths and max(lengths) <= longest,
+         f"longest chain {max(lengths, default=0)} flops, limit {longest}")
 
 
 def main():

@@ -28,12 +28,15 @@ set_voltage_domain -name SENSOR -power VDDA -ground VSS -region sensor_supply
 # ----------------------------------------------------------------------
 
 # Spine rows on M1 and M2, M5 straps over the spine, and the M8 and M9
-# mesh over the whole die that the bumps feed.
+# mesh over the whole die that the bumps feed. The M8 straps stand clear
+# of the spine's edges (y 107.488 and 182.464 um, both 2.47 modulo 5):
+# a strap across an edge put its M5 to M8 via stack beside the slice
+# pins there and left the router shorts to them.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.6 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4 -pitch 10.0 -offset 4.17
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

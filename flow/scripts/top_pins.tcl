@@ -149,12 +149,15 @@ spread [concat rst_n [lrange $top_scan $half end]] M7 north [expr {$middle + 0.7
 
 # Each MAC port leaves under its own half, half of its lanes under each
 # of the two columns; the scan outputs of a column's slices sit under
-# the slices' own scan output pins.
+# the slices' own scan output pins. The handshake lanes lead the share
+# of the column east of the port's own, where its merge lands, so that
+# mac_ready, which enables the merge's clock gates, has the shortest way.
 foreach port {0 1} {
-  set mac [concat "mac_valid\[$port\]" "mac_ready\[$port\]" "mac_last\[$port\]" \
-    [bits mac_keep [expr {64 * $port}] 64] [bits mac_data [expr {512 * $port}] 512]]
-  set half [expr {[llength $mac] / 2}]
-  foreach column [list [expr {2 * $port}] [expr {2 * $port + 1}]] share [list [lrange $mac 0 [expr {$half - 1}]] [lrange $mac $half end]] {
+  set lanes [concat [bits mac_keep [expr {64 * $port}] 64] [bits mac_data [expr {512 * $port}] 512]]
+  set half  [expr {[llength $lanes] / 2}]
+  set handshake [list "mac_valid\[$port\]" "mac_ready\[$port\]" "mac_last\[$port\]"]
+  set shares [list [lrange $lanes 0 [expr {$half - 1}]] [concat $handshake [lrange $lanes $half end]]]
+  foreach column [list [expr {2 * $port}] [expr {2 * $port + 1}]] share $shares {
     set scan {}
     for {set chain 0} {$chain < $slice_chains} {incr chain} {
       foreach index [lindex $column_slices $column] {

@@ -33,3 +33,7 @@ foreach {name width x0 units} $regions {
 }
 
 source [file join [file dirname [info script]] top_wire_rc.tcl]
+
+# scan_en is held low in func; its setup to the scan flops is no path
+# for timing-driven placement (see top_repair.tcl).
+set_false_path -setup -from [get_ports scan_en]

@@ -9,3 +9,8 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] top_wire_rc.tcl]
+
+# scan_en is left free after the scan swap so that the shift paths get
+# hold repair later, but it is held low in func, so its setup into every
+# scan flop and clock gate is no path to repair here.
+set_false_path -setup -from [get_ports scan_en]

@@ -6,6 +6,7 @@
 REPO_ROOT   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SCRIPTS     := $(REPO_ROOT)/flow/scripts
 SLICE_VIEWS ?= $(REPO_ROOT)/build/views/frag_slice
+SLICE_GDS   ?= $(REPO_ROOT)/build/slice_flow/final/frag_slice.gds
 SENSOR_VIEWS = $(REPO_ROOT)/views/droop_temp_sensor
 
 # ----------------------------------------------------------------------
@@ -25,9 +26,22 @@ export SDC_FILE            = $(REPO_ROOT)/constraints/frag_top_func.sdc
 export ADDITIONAL_LEFS     = $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
 export ADDITIONAL_LIBS     = $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib
 
+# Wire estimates of every stage (top_wire_rc.tcl)
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/top_wire_rc.tcl
+
 # Setup is closed at SS; all three thresholds are loaded, RVT first.
 export CORNER              = WC
 export ASAP7_USE_VT        = RVT LVT SLVT
+
+# Setup is repaired at SS and hold at FF, with the slice and sensor views
+# of each corner.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ff.lib $(SENSOR_VIEWS)/droop_temp_sensor_ff.lib
+
+# The sign-off constraints are sourced again after the clock tree, when
+# the flow no longer carries SDC_FILE.
+export TOP_SDC             = $(SDC_FILE)
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -67,6 +81,17 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# The top's own flops form TOP_SCAN_CHAINS chains on the scan ports that
+# follow the slices' lanes; the slices' own chains pass through.
+export TOP_SCAN_CHAINS     = 20
+export SCAN_MAX_LENGTH     = 350
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan_stitch.tcl
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
@@ -81,3 +106,60 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# One tree from clk at the middle of the north edge, with the top's
+# registers, the gated axi_clk branch and the slices' clk pins as sinks.
+# A slice is balanced by the clock latency that its view states (about
+# 285 ps at SS), so its clk pin is reached that much ahead of the top's
+# registers. The tree aims at 45 ps at SS on register clock pins, below
+# the 60 ps limit, and at 30 ps of skew, the limit at the port registers.
+# CTS_TOOL_ARGS adds the router's own options from the make include.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_slew 45 -max_skew 30 $(CTS_TOOL_ARGS)
+export POST_CTS_TCL        = $(SCRIPTS)/top_cts_post.tcl
+
+# The slices' registers are clocked this much after the mean of the top's
+# registers (top_cts_post.tcl). A later slice clock helps the stream
+# inputs and the identifier broadcast but costs the slices' scan outputs,
+# which go straight to south-edge ports, so the two are balanced.
+export TOP_SLICE_CLOCK_SKEW_PS = 0
+
+# Timing is repaired in POST_CTS_TCL, after the constraints have been
+# read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(SCRIPTS)/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_grt_post.tcl
+
+# Successive repairs pile slew buffers a few microns apart on the long
+# nets between ports and slice pins; a buffer that only drives the next
+# one within this span is removed after the tree and after global route
+# (top_buffer_chains.tcl).
+export TOP_CHAIN_SPAN_UM     = 10
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# The slices' layout is merged into the GDS; the sensor is a black box
+# without one.
+export ADDITIONAL_GDS      = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY     = droop_temp_sensor|fakeram.*
+
+# The flow's own drop analysis feeds every strap and is left out; the
+# drop is judged from the bumps (top_ir.tcl and sign-off). M8 and M9 get
+# the kit's resistance before the final report, which reads the
+# extracted parasitics once for each corner.
+export PWR_NETS_VOLTAGES   =
+export GND_NETS_VOLTAGES   =
+export PRE_FINAL_REPORT_TCL  = $(SCRIPTS)/top_final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/top_final_timing.tcl
