@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top.mk
-# Synthesis and layout of frag_top through placement
+# Synthesis and layout of frag_top from RTL to GDS
 # ----------------------------------------------------------------------
 
 # Run from the repository root:  make -f tools/top.mk frag_top-place
@@ -11,7 +11,7 @@
 # is finished; layout takes the slice abstract and views from SLICE_VIEWS
 # (make -f tools/flow.mk frag_slice-views) and the sensor's own views.
 
-TOP_THREADS ?= 3
+TOP_THREADS ?= 6
 FLOW_HOME   ?= /opt/orfs/flow
 GATESYN     ?= gatesyn
 LAYPNR      ?= /usr/local/bin/laypnr
@@ -27,6 +27,9 @@ TOP_ORFS    := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/frag_top/base
 TOP_NETLIST := $(TOP_BUILD)/synth/frag_top.v
 TOP_DEF     := $(TOP_BUILD)/placed/frag_top.def
+TOP_FINAL   := $(TOP_BUILD)/final
+TOP_REPORTS := $(TOP_ORFS)/reports/asap7/frag_top/base
+SLICE_GDS   ?= build/slice_flow/final/frag_slice.gds
 
 TOP_SOURCES := $(wildcard rtl/common/*.sv rtl/top/*.sv)
 SLICE_PORTS := $(wildcard rtl/slice/*_pkg.sv) rtl/slice/frag_slice.sv
@@ -88,13 +91,35 @@ TOP_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS)) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)'
+  SLICE_GDS=$(abspath $(SLICE_GDS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TOP_ROUTER_TCL=$(abspath $(TOP_ROUTER_TCL)) CTS_TOOL_ARGS='$(TOP_CTS_TOOL_ARGS)'
 
-# From a clean folder each time, with a setup repair after detailed placement
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard flow/scripts/top_*.tcl) \
-                            $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef
+# Settings of the router's own, sourced by every stage through
+# flow/scripts/top_wire_rc.tcl. Its repairs would also buffer every net
+# into or over a slice against crosstalk, which no limit asks for (18,599
+# buffers at global route, and overflow), so those cures are turned off.
+TOP_ROUTER_TCL := $(TOP_BUILD)/router.tcl
+define TOP_ROUTER_SETTINGS
+set_signoff_parts -noise_cures 0
+endef
+export TOP_ROUTER_SETTINGS
+
+$(TOP_ROUTER_TCL): tools/top.mk
+	mkdir -p $(@D)
+	printf '%s\n' "$$TOP_ROUTER_SETTINGS" > $@
+
+# Clock gates may be copied towards their registers, so that a gate
+# enabled from a port is clocked nearer the registers' latency.
+TOP_CTS_TOOL_ARGS = -clone_clock_gates
+
+# From a clean folder each time, with a setup repair after detailed
+# placement; the clock tree starts from the repaired placement, so it
+# takes the place of the flow's 3_place.odb.
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl \
+                            $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef $(TOP_ROUTER_TCL)
 	rm -rf $(TOP_ORFS)
 	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) place place_repair_timing
+	cp $@ $(TOP_RESULTS)/3_place.odb
 
 # Placed design as DEF, for the checks, the picture and sign-off
 $(TOP_DEF): $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -148,6 +173,7 @@ frag_top-check-selftest: $(SLICE_VIEWS)/frag_slice.lef
 	grep -q 'FAIL sensor/orientation' $(TOP_BUILD)/check_selftest.txt
 	grep -q 'FAIL channels/width' $(TOP_BUILD)/check_selftest.txt
 	grep -q 'FAIL corridor/M1' $(TOP_BUILD)/check_selftest.txt
+	grep -q 'FAIL scan/chains' $(TOP_BUILD)/check_selftest.txt
 
 # Constraints and taps before routing, on the placed DEF or the netlist
 frag_top-early: $(TOP_EARLY_INPUT)
@@ -161,9 +187,62 @@ frag_top-image: $(TOP_DEF)
 	  PLACED_IMAGE=$(abspath doc/images/frag_top_placed.png) \
 	  $(OPENROAD) -exit -no_init flow/scripts/top_image.tcl > $(TOP_BUILD)/placed/image.log 2>&1
 
+# ----------------------------------------------------------------------
+# Past placement, one stage a call from its saved database
+# ----------------------------------------------------------------------
+
+# clock tree, then the constraints read again and timing repaired
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) TOP_STAGE=cts do-cts
+	cat $(TOP_REPORTS)/cts_timing.txt
+
+# global route with repair on its parasitics
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) TOP_STAGE=grt do-5_1_grt
+	cat $(TOP_REPORTS)/grt_timing.txt
+
+# detailed route with antenna repair
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) do-5_2_route
+
+# filler and decap cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final database, DEF and netlist, timing at each corner
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) TOP_STAGE=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cat $(TOP_REPORTS)/final_timing.txt
+
+# GDS merged with the slices' layout
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_GDS)
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) do-gds
+
+# files that sign-off reads
+$(TOP_FINAL)/frag_top.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_FINAL)/frag_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+frag_top-cts:    $(TOP_RESULTS)/4_cts.odb
+frag_top-grt:    $(TOP_RESULTS)/5_1_grt.odb
+frag_top-route:  $(TOP_RESULTS)/5_2_route.odb
+frag_top-fill:   $(TOP_RESULTS)/5_route.odb
+frag_top-report: $(TOP_RESULTS)/6_final.odb
+frag_top-gds:    $(TOP_RESULTS)/6_final.gds
+frag_top-final:  $(TOP_FINAL)/frag_top.def $(TOP_FINAL)/frag_top.gds $(TOP_NETLIST)
+
+# whole sign-off run of the top
+frag_top-signoff: frag_top-final
+	$(SIGNOFF) run signoff/frag_top.toml -j $(TOP_THREADS)
+
 # One ORFS stage at a time, for work on the floorplan (STAGE=floorplan, place)
 frag_top-stage: $(TOP_NETLIST)
 	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) $(STAGE)
 
 .PHONY: frag_top-synth frag_top-place frag_top-def frag_top-timing frag_top-route-estimate frag_top-ir frag_top-check \
-        frag_top-check-selftest frag_top-early frag_top-image frag_top-stage
+        frag_top-check-selftest frag_top-early frag_top-image frag_top-stage frag_top-cts frag_top-grt frag_top-route \
+        frag_top-fill frag_top-report frag_top-gds frag_top-final frag_top-signoff
