@@ -176,17 +176,21 @@ Edge     Pins   Layer    Order
 North    1,766  M7       Per column, the ``enc_*`` and ``scan_in`` lanes of its two
                          slices alternating in the order of the slice pins, spread
                          10 um beyond those pins; ``clk`` at the middle (x 410.0 um)
-                         with ``rst_n`` and the top's own 12 scan inputs beside it
+                         with ``rst_n`` and the top's own 20 scan inputs beside it
 South    1,330  M7       Per half, the lanes of its MAC port spread under its two
                          columns; each column's ``scan_out`` lanes under the slices'
-                         own scan outputs; the top's 12 scan outputs at the middle
+                         own scan outputs; the top's 20 scan outputs at the middle;
+                         ``mac_valid``, ``mac_ready`` and ``mac_last`` of a port
+                         at the west end of the column that holds its merge
 West     109    M6       ``s_axi_*``, ``axi_rst_n``, ``axi_phase`` and ``scan_en``
                          over the spine height, beside the registers
 =======  =====  =======  ================================================================
 
 The stream lanes then run straight down over the north row on M7, which the
 slices leave free, and the wires to the south row continue across the
-spine. The MAC lanes run south over the south row on M7.
+spine. The MAC lanes run south over the south row on M7. ``mac_ready``
+enables the merge's clock gates, so its pin stands nearest the merge; from
+the west end of the port's span it missed setup by 50 ps on global routes.
 
 6 Power grid and bumps
 ======================
@@ -203,13 +207,16 @@ Layer   Width  Pitch      Nets     Where
 M1, M2  0.018  0.54       VDD VSS  rails of the spine rows
 M5      0.12   10.8       VDD VSS  over the spine, to the rails by stacked vias
 M7      0.544  10.8       VDD VSS  over each slice, crossing its M6 supply pins
-M8      1.6    10.0       VDD VSS  over the die, outside the keep-out
+M8      1.6    10.0       VDD VSS  over the die, outside the keep-out, offset 4.17
 M9      1.6    10.0       VDD VSS  over the die, outside the keep-out
 ======  =====  =========  =======  ===============================================
 
 The slices' M6 supply pins (two pairs per 10.56 um) are reached by the M7
 straps of a macro grid on every slice, which connect M6 to M7 and M7 to the
-M8 mesh.
+M8 mesh. The M8 straps stand at least 1.4 um clear of the spine's edges
+(y 107.488 and 182.464 um). At an offset of 2.0 um a strap crossed each
+edge, and its M5 to M8 via stacks stood beside the slice pins there, which
+left 61 detailed-route violations (run top_06).
 
 6.2 Sensor supply
 -----------------
@@ -301,30 +308,112 @@ have no latency limit. The placed slack itself moves by some 20 ps with
 changes that should not matter (run top_05), so a figure within 20 ps of
 zero is neither a pass nor a miss.
 
-9 Flow and checks
-=================
+9 Scan
+======
 
-``tools/top.mk`` runs the top from synthesis through placement with the
-ORFS flow and these scripts. Synthesis keeps ``frag_slice`` a black box
-whose ports come from its RTL, so the netlist and its early sign-off need no
-slice view; layout takes the slice abstract and views. The scripts are
-listed in the table below in the order in which they run.
+The flops are swapped for scan flops after the floorplan and every clock
+gate's test enable is tied to ``scan_en``. After global placement the top's
+5,786 scan flops are cut into 20 vertical strips of equal count, west to
+east, and each strip becomes one chain, north along its west half and back
+south along its east half, on the lanes ``scan_in`` and ``scan_out``
+160 to 179. A chain never ends on the first stage of a reset synchronizer.
+The slices' own lanes pass straight through to the slice pins. Run top_06
+has chains of 289 and 290 flops, which the floorplan check traces in the
+placed DEF.
+
+10 Clock tree
+=============
+
+One tree is built from ``clk`` at the middle of the north edge. Its sinks are
+the top's registers, the clock gates (among them the ``axi_clk`` divider
+gate, whose branch the tree balances against the rest) and the eight slice
+``clk`` pins and the sensor as block sinks. A slice's registers are clocked
+by the latency its view states (about 280 ps at SS), so the tree reaches its
+pin that much earlier. After the tree, each slice pin whose registers would
+come more than 20 ps before the mean of the top's registers gets one
+``BUFx4`` ahead of it (seven of the eight in run top_06). The tree aims at
+45 ps of slew at SS on register clock pins and 30 ps of skew. Clock gates
+may be copied towards their registers.
+
+The constraints are then read again with the tree built, so that the port
+budgets count from the mean clock arrival, and setup at SS and hold at FF
+are repaired with 10 ps of margin. ``scan_en`` stays free in the flow so
+that the shift paths get hold repair; its setup is no path in ``func``.
+
+Successive repairs leave slew buffers a few microns apart on the long nets
+between ports and slice pins. On ``enc_data[242]`` seven of them took
+140 ps. A buffer that only drives the next buffer within 10 um is removed
+before the repair after the tree, and once more after the repair on global
+routes where its path is within 50 ps of failing setup. On the global-route
+database of run top_06 this moved the placement estimate of WNS from -64 to
+-34 ps and TNS from -2,401 to -195 ps.
+
+11 Routing and finishing
+========================
+
+Global routing uses M2 to M7 with a quarter of the tracks of M2 to M5 kept
+back and a tenth of M6 and M7. The router's own cures against crosstalk on
+nets into and over the slices are turned off: no limit asks for them, and at
+global route they added 18,599 buffers and left overflow (run top_06). Setup
+and hold are repaired on the global routes. Detailed routing with antenna
+repair, filler cells and the final report with extracted parasitics read for
+each corner follow. The GDS is the top's layout merged with the slice GDS;
+the sensor is a black box without a layout.
+
+12 Routed timing
+================
+
+The final figures of run top_06 at each corner, on parasitics extracted from
+the routed top and the slices and sensor by their views, are listed in the
+table below.
+
+=======  ==========  =========  ==========  =========
+Corner   Setup WNS   Setup TNS  Hold WNS    Hold TNS
+=======  ==========  =========  ==========  =========
+SS       +7.2 ps     0          +36.0 ps    0
+FF       +181.5 ps   0          +6.7 ps     0
+=======  ==========  =========  ==========  =========
+
+The closest setup endpoints are the merges' ``mac_valid`` register and
+clock-gate enables behind ``mac_ready`` (+7.2 to +24 ps); the stream inputs
+to the slices and the identifier broadcast have more. These are the flow's
+own figures; sign-off timing is recorded in the run records.
+
+13 Flow and checks
+==================
+
+``tools/top.mk`` runs the top from synthesis to GDS with the ORFS flow and
+these scripts, one stage a call from the database that the stage before it
+saved (``frag_top-place``, ``-cts``, ``-grt``, ``-route``, ``-fill``,
+``-report``, ``-gds``, ``-final``). Synthesis keeps ``frag_slice`` a black
+box whose ports come from its RTL, so the netlist and its early sign-off
+need no slice view; layout takes the slice abstract, views and GDS. The
+scripts are listed in the table below in the order in which they run.
 
 ======================  ==============================================================
 Script                  Step
 ======================  ==============================================================
 top_geometry.tcl        Figures shared by the others (sourced by each)
+top_wire_rc.tcl         Wire estimates on M6 and M7, clock on M5 (every stage)
 top_pins.tcl            Pins, at the floorplan
+scan_swap.tcl           Scan flops and clock-gate test enables
 top_macros.tcl          Slices, sensor, keep-out and routing blockages
 top_rows.tcl            Spine rows, split at the keep-out, and taps
 top_pdn.tcl             Core, slice and sensor grids
 top_pdn_post.tcl        Sensor ground join and bump pins
 top_regions.tcl         Unit regions before global placement
+top_scan_stitch.tcl     The top's own scan chains, after global placement
 top_resize.tcl          Fresh buffering after global placement
 top_repair.tcl          Cell list and wire estimates of the last setup repair
-top_wire_rc.tcl         Wire estimates on M6 and M7
+top_cts_post.tcl        Slice clock balance, constraints read again, repair
+top_buffer_chains.tcl   Buffers that only drive the next one (sourced)
+top_grt_pre.tcl         Layer adjustments of global routing
+top_grt_post.tcl        Buffer chains removed again and repair on global routes
+top_stage_timing.tcl    Setup and hold at each corner after a stage
+top_final_pre.tcl       Resistance of M8 and M9 before extraction
+top_final_timing.tcl    Final timing with the parasitics read for each corner
 top_timing.tcl          Placed timing at SS
-top_route_estimate.tcl  The same on global routes
+top_route_estimate.tcl  Placed top timed on global routes
 top_ir.tcl              Static drop estimate
 top_image.tcl           Picture
 ======================  ==============================================================
@@ -334,5 +423,7 @@ settings to this floorplan: the sensor in R0 or MX, no cell in its keep-out
 and a placement blockage over it, on each of M1 to M7 no blockage gap but
 the pin corridor, every pin on its edge and ``clk`` at the middle of the
 north edge, the slice rows facing the spine, channels of at most 12 um with
-no cells, routing up to M7, and the units in their places. It is seen to
-fail on ``tests/cases/checks/top_floorplan_bad.def`` (run top_03).
+no cells, routing up to M7, the units in their places, and the top's 20
+scan chains traced from port to port with at most 350 flops each. It is
+seen to fail on ``tests/cases/checks/top_floorplan_bad.def`` (run top_03),
+which has no chain either.

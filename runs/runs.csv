@@ -14,3 +14,4 @@ slice_08,frag_slice,signoff,52.5,0.0,9.0,0,0,9869,e391a64,whole sign-off FAIL: e
 tb_01,frag_slice,bench,,,,,,,ed96421,RTL 50aaa7f; mutants draw 1: 27/30 all and 18/20 control (before 26/30 and 18/20); seed 2: 27/30 and 17/20 (before 25/30 and 17/20); seed 3: 29/30 and 17/20 (before 28/30 and 16/20); figures 136/136 Gb/s 9 and 587 cycles; twelve runs 0.51 s
 top_05,frag_top,placement,60.9,0.0,51.2,,,4461,d8f4535,top RTL 49ab814; port buffers RVT BUFx2 after fresh buffering (hold buffers before); two clean runs identical; global-route estimate -143.0/-2061 ps on id_value and merge select; SLVT 6.0%; drop 0.89/0.95/0.09 %
 slice_09,frag_slice,signoff,18.3,0.0,9.9,0,0,9854,2d64536,RTL e4cf979; scan_out buffers; SRAM clock buffers BUFx12f kept from repair; M5 straps every 2.7 um (IR 0.64% to 0.30%); whole sign-off SIGNOFF PASS (29 checks)
+top_06,frag_top,route,7.2,0.0,6.7,0,0,4572,ea9aca1,top RTL 68e4ce3; slice views of slice_09; 20 own chains of 289-290; flow timing on extracted parasitics (SS setup / FF hold); global-route estimate -23.5/-80.3 ps; crosstalk cures off; buffer chains removed; M8 offset 4.17 (61 route violations to 0); wire 1089675 um; SLVT 10.6%

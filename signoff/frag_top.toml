@@ -45,6 +45,20 @@ lib   = { slow = "views/droop_temp_sensor/droop_temp_sensor_ss.lib", typical = "
 model = ["views/droop_temp_sensor/droop_temp_sensor_pkg.sv", "views/droop_temp_sensor/droop_temp_sensor_model.sv"]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI4-Lite response is OKAY (interface specification, register access)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word-aligned byte addresses, so the two low address bits select nothing"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
