@@ -156,3 +156,9 @@ $(PYTHON) flow/checks/scan_shift.py prepare --top $(1) --netlist $(2) --cells $(
 endef
 
 $(foreach level,$(DFT_LEVELS),$(eval $(call level_dft,$(word 1,$(subst :, ,$(level))),$(word 2,$(subst :, ,$(level))))))
+
+# Tool-neutral names for the project Makefile and the documents
+frag_slice-equivalence: frag_slice-eqcheck
+frag_slice-equivalence-selftest: frag_slice-eqcheck-selftest
+
+.PHONY: frag_slice-equivalence frag_slice-equivalence-selftest
