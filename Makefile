@@ -17,6 +17,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/eqcheck.mk
 
 LEVELS = frag_slice frag_top
 
@@ -58,7 +59,8 @@ function-frag_top:
 # Own checks seen failing on a bad input
 # ----------------------------------------------------------------------
 
-check-selftest: xcheck-selftest alert-latency-selftest
+check-selftest: xcheck-selftest alert-latency-selftest frag_slice-equivalence-selftest \
+                frag_slice-scan-shift-selftest
 	! $(PYTHON) flow/checks/flat_summary.py tests/cases/checks/flat_summary_negative.txt
 	! $(PYTHON) flow/checks/ir_report.py --block tests/cases/checks/ir_top_vdda_high.json \
 	  --top tests/cases/checks/ir_top_vdda_high.json
@@ -82,7 +84,8 @@ ir-report:
 # Each step runs even when an earlier one fails, and the target fails if
 # any did. The slice is signed off first, since the top's run needs it.
 SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
-                flat-timing ir-report xcheck alert-latency handoff
+                flat-timing ir-report xcheck alert-latency frag_slice-equivalence \
+                frag_slice-scan-shift handoff
 
 signoff:
 	@failed=""; \
@@ -98,7 +101,8 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest xcheck alert-latency function frag_slice-place frag_slice-check frag_slice-early frag_top-early
+test: model-test check-selftest xcheck alert-latency function frag_slice-place frag_slice-check \
+      frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
 
 ci: test
 

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. dft_01_eqcheck.rst
+.. dft_01_equivalence.rst
 .. Equivalence of the placed slice with its RTL
 .. ----------------------------------------------------------------------
 
@@ -11,8 +11,8 @@ The slice RTL of commit e4cf979 was synthesized and placed in a build
 folder of its own, so that the shared slice build was left alone, and the
 placed netlist was proved against the RTL with::
 
-   make -f tools/eqcheck.mk frag_slice_BUILD=build/slice_dft/flow THREADS=2 \
-     frag_slice-eqcheck frag_slice-eqcheck-selftest
+   make frag_slice_BUILD=build/slice_dft/flow THREADS=2 \
+     frag_slice-equivalence frag_slice-equivalence-selftest
 
 The netlist is written from the placement database, after the scan flops
 have been swapped in and the 20 chains stitched

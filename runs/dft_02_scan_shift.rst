@@ -11,7 +11,7 @@ The placed netlist of dft_01 (RTL commit e4cf979, 20 chains stitched by
 location) was simulated with the platform's Verilog cell models, without
 timing, and the testbench ``tb/scan_shift_tb.sv``::
 
-   make -f tools/eqcheck.mk frag_slice_BUILD=build/slice_dft/flow THREADS=2 \
+   make frag_slice_BUILD=build/slice_dft/flow THREADS=2 \
      frag_slice-scan-shift frag_slice-scan-shift-selftest
 
 The platform ships models of the RVT cells only, so
