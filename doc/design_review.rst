@@ -34,7 +34,7 @@ scheme.
      - None in the design. Full rate needs a frame buffer of about two SRAMs
        per slice. The port rate is stated in the interface specification
        (section 5.1) and listed in the README as a limit.
-     - Top bench run ``merge`` prints ``FIGURE mac_gbps``
+     - Top bench run ``workload`` prints ``FIGURE mac_gbps`` (135.6 Gb/s)
    * - R2
      - Both resets fall together. A divider held in core reset stops
        ``axi_clk``, so the AXI reset never acts and a stale write address is
@@ -43,7 +43,8 @@ scheme.
      - Both resets are synchronized on ``clk``. ``axi_clk`` runs through a core
        reset (R8). Either reset clears the AXI handshake state, and the AXI
        ready outputs are low while either acts.
-     - Top bench reset runs, four-state check after reset
+     - Top bench runs ``reset_core``, ``reset_axi`` and ``reset_min``,
+       four-state check after reset (``make xcheck``)
    * - R3
      - An AXI write of 1,000 to counter 7 meets grants on destination 7 in back
        to back core cycles. A strobe held for two core cycles acts twice and
@@ -53,7 +54,8 @@ scheme.
        order against a grant in the same cycle is fixed in the interface
        specification (section 5.2). Core status is held in core registers that
        the AXI side reads.
-     - Top bench run ``idalloc`` (identifiers unique under an AXI write)
+     - Top bench run ``idwrite`` (identifiers unique under an AXI write in
+       every phase of the grants)
    * - R4
      - With 0.45 ns on every slice output, ``enc_ready`` leaves the top 75 ps
        for about 165 um of wire from a south-row slice.
@@ -67,7 +69,8 @@ scheme.
      - Moderate
      - Slices west of the sensor feed port 0 and those east of it port 1
        (4 and 4, 4 and 3, 3 and 3).
-     - Elaboration of ``frag_top`` at 6, 7 and 8 slices
+     - Elaboration and synthesis of ``frag_top`` at 6, 7 and 8 slices
+       (run top_00)
    * - R6
      - With ``scan_en`` high the divider's gate passes every edge, so a 1.882 ns
        ``axi_clk`` in ``shift`` would be wrong.
@@ -88,7 +91,8 @@ scheme.
      - While the core reset acts the gate passes every ``clk`` edge and the
        divider is held at its start phase, so every ``axi_clk`` register is
        cleared and the phase is known when the reset ends.
-     - Four-state check after reset, top bench reset runs
+     - Four-state check after reset (``make xcheck``), top bench run
+       ``reset_min``
    * - S1
      - All four slices of a port send 1,514-byte fragments. The port carries
        one slice's rate, 272 Gb/s for both ports together.
@@ -96,7 +100,7 @@ scheme.
      - Same case as R1. Not fixed: a frame buffer per slice would add about 16
        SRAMs beyond the 32 of the requirements and change the die. Still open
        and listed in the README and in ``signoff/pending``.
-     - Top bench run ``merge`` prints ``FIGURE mac_gbps``
+     - Top bench run ``workload`` prints ``FIGURE mac_gbps`` (135.6 Gb/s)
    * - S2
      - A sensor with pins on a short edge turned to face west needs a quarter
        turn, which a FinFET layout does not allow.
@@ -104,7 +108,8 @@ scheme.
      - The sensor is placed upright (R0 or MX only). The spine is about 75 um
        high for the 50 by 65 um keep-out, and the pin corridor leaves through
        the lane above or below the sensor.
-     - Top floorplan check (sensor orientation, keep-out)
+     - Top floorplan check ``flow/checks/check_top_floorplan.py`` (sensor
+       orientation, keep-out)
    * - S3
      - A valid 16,400-byte packet (1,026 words) fills the 1,024-word ring, the
        cutter waits for a last word that cannot enter, and the slice hangs.
@@ -112,7 +117,8 @@ scheme.
      - The largest frame is 1,024 words. A longer frame is accepted and
        discarded through its last word and counted as a drop with cause 2
        (interface specification section 3.2).
-     - Slice bench run ``malformed`` (too-long frame, then normal traffic)
+     - Slice bench run ``malformed`` (frames of 1,024 words, one byte more
+       and longer, each followed by normal traffic)
    * - S4
      - ``rst_n`` alone is pulsed in mid-packet. The slice takes the rest of the
        packet as a new one, and the MAC joins a cut-off frame to the next.
@@ -120,7 +126,8 @@ scheme.
      - The interface specification (section 5.4) makes ``rst_n`` the reset of
        the encapsulation stage's and the MACs' stream logic too, so both
        streams restart at a first word.
-     - Slice and top bench reset runs (traffic restarts at a first word)
+     - Slice bench run ``reset`` and top bench run ``reset_core`` (traffic
+       restarts at a first word in the first cycle after reset)
    * - S5
      - ``enc_ready`` from an outer south-row slice: a 0.60 ns slice budget
        leaves about 50 ps for the clock to reach the slice from the north edge.
