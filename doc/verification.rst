@@ -285,12 +285,15 @@ Set           Packets  Content
 ``merge``     128      16 uncut frames of 90 to 640 bytes for each slice, both outer
                        versions, link headers of 14 to 22 bytes, every frame length
                        modulo 64 on each port, garbage past the end of the last word
-``ids``       48       Cut packets of both versions to destination 9, MTUs of 576 to
-                       2,000, IPv4 options, 2 to 5 fragments each
-``idwrite``   128      16 rounds of one small cut packet per slice to destination 17
-``regs``      69       Good, cut and don't-fragment packets, every row of the malformed
-                       table and two frames longer than 1,024 words, a different mix
-                       for each slice
+``ids``       48       Cut packets to destination 9, six shapes for each slice (IPv4
+                       behind 14, 18 and 32-byte link headers, with and without
+                       options, and IPv6), MTUs of 576 to 2,000, 2 to 5 fragments each
+``idwrite``   128      16 rounds of one small cut packet per slice to destination 17,
+                       of one shape for all slices in a round
+``regs``      143      For each slice good, cut and don't-fragment packets, every row
+                       of the malformed table and a frame longer than 1,024 words, in
+                       numbers that differ from slice to slice, then a good and a
+                       malformed packet of 4 words
 ``alert``     16       One 6,014-byte and one 600-byte frame for each slice
 ``reset``     64       Uncut packets of 64 to 700 bytes and cut packets of both
                        versions to destinations 0 to 3
@@ -318,7 +321,11 @@ Cut frames             The identification bytes are taken from the frame. Every 
 Identifiers            Per destination, each value is given once and the values are
                        consecutive from the counter's start, or from a written value on.
                        One slice's identifiers for one destination rise in packet order.
-                       ``ID_COUNTER`` is read back after the traffic.
+                       Where all slices ask at once, the grants go round the slices from
+                       the one after the last slice granted. ``ID_COUNTER`` is read back
+                       after the traffic. At the end of the reset and mixed runs, the
+                       identifiers of each traffic destination since the last core reset
+                       run from 0.
 Valid rule             A beat offered and not taken is offered again unchanged.
 Merge order            When a port starts a frame, no slice lies between the last sender
                        and the chosen slice in round-robin order whose next frame was ready
@@ -339,7 +346,8 @@ Registers              Every read equals a register model kept by the bench: the
                        bench's own packets, frames, drops and causes, and 0 at unlisted
                        addresses.
 Enable                 ``enc_ready`` is low between packets from 8 cycles after the response
-                       to a write that clears the slice's ``CONFIG`` bit.
+                       to a write that clears the slice's ``CONFIG`` bit, a started packet is
+                       taken whole, and the enabled slices take their packets.
 Alert                  No MAC beat from 12 cycles after the sensor's alert until it falls.
                        At each phase of the beat pattern, every slice and both ports show
                        the same delay from the alert to the first missing beat.
@@ -369,25 +377,29 @@ Plusargs                         Conditions, and what the run adds
                                  activity for power
 ``+test=merge``                  Three frames per slice held behind a low MAC ready, then
                                  released (12 frames per port in round-robin order). Then MAC
-                                 ready 70% and input gaps 30%, then port 0 blocked until its
-                                 slices stop taking input
+                                 ready 70% and input gaps 30%, then both ports blocked until
+                                 the slices stop taking input
 ``+test=ids``                    All slices cut packets to one destination, MAC ready 85%
 ``+test=idwrite``                16 rounds in which all slices start a cut packet to one
                                  destination at once and an AXI write to its counter lands one
                                  core cycle later each round, from before the first grant to
-                                 after the last
+                                 after the last. The written values end in 0xFFC, so the grants
+                                 carry into bit 12, and one is 0xFFFFFFFC, so they wrap
 ``+test=regs``                   Every address read after reset, written and read again, all
                                  16 strobe patterns, address and data in either order, a read
                                  and a write of one register at one edge, traffic with every
-                                 drop cause, W1C with strobes, slice enable between packets and
-                                 inside one
+                                 drop cause, 260 of each 4-word packet per slice to carry the
+                                 status counters past 255, W1C with strobes, the enable of
+                                 alternate slices between packets, and of all slices inside a
+                                 packet
 ``+test=alert``                  Four alerts in each of four rounds, with one slice streaming
                                  on each port, at every phase of the beat pattern; an idle
                                  slice takes input during the stall. ``STATUS``,
-                                 ``ALERT_COUNT``, ``SENSOR`` codes and the sensor enable.
-                                 Prints ``FIGURE alert_mac_cycles``
+                                 ``ALERT_COUNT`` (past 255 with 260 short alerts), ``SENSOR``
+                                 codes and the sensor enable. Prints ``FIGURE alert_mac_cycles``
 ``+test=reset_core``             Six core resets of 8 to 20 cycles in mid-traffic and during
-                                 an AXI write and read, each followed by an access and a first
+                                 an AXI write and read, three of them while the sensor holds
+                                 the slices stalled, each followed by an access and a first
                                  word in the first cycle after it ends
 ``+test=reset_axi``              Five AXI resets in mid-traffic with an address, data, a
                                  response or read data left in the slave, then an AXI reset
@@ -436,10 +448,8 @@ The bench takes the following readings where the specification leaves room.
 -----------
 
 The runs were made in Verilator 5.046 (``--binary --timing``) with the RTL of
-commit 343f430 and with ``rtl/top/frag_merge.sv`` as it stood in the working
-tree, and through ``signoff run signoff/frag_top.toml --only bench``. The
-results are listed below. Together the eleven runs take under 1 s of
-simulation.
+commit e4cf979. Together the eleven runs take under 1 s of simulation. The
+results are listed below.
 
 ====================================================  ======  ======  =============================
 Run                                                   Cycles  Result  Figures
@@ -447,36 +457,45 @@ Run                                                   Cycles  Result  Figures
 ``+test=workload``                                    2,680   pass    ``mac_gbps`` 135.6,
                                                                       ``mac1_gbps`` 135.6
 ``+test=merge``                                       11,000  pass
-``+test=ids``                                         4,566   pass
-``+test=idwrite``                                     5,622   pass
-``+test=regs``                                        29,646  pass
-``+test=alert``                                       4,422   pass    ``alert_mac_cycles`` 10
-``+test=reset_core``                                  3,520   fail
-``+test=reset_axi``                                   2,656   pass
-``+test=reset_min +verilator+rand+reset+2 ...``       5,740   fail
-``+test=mixed +seed=1``                               10,366  pass
-``+test=mixed +seed=2``                               9,900   pass
+``+test=ids``                                         4,580   pass
+``+test=idwrite``                                     5,240   pass
+``+test=regs``                                        32,358  pass
+``+test=alert``                                       5,214   pass    ``alert_mac_cycles`` 10
+``+test=reset_core``                                  3,209   pass
+``+test=reset_axi``                                   3,012   pass
+``+test=reset_min +verilator+rand+reset+2 ...``       5,014   pass
+``+test=mixed +seed=1``                               10,030  pass
+``+test=mixed +seed=2``                               9,744   pass
 ====================================================  ======  ======  =============================
 
 A port carries 135.6 Gb/s with four slices loaded, one slice's rate, as
 section 5.1 states. In the ``idwrite`` run the counter write fell between
-grants of the same burst in seven rounds, with 1 to 7 grants before it, and
-no identifier was given twice. From the alert to the first missing MAC beat
-took 7 to 10 cycles, depending on the beat phase, equal on all eight slices.
+grants of the same burst in seven rounds, with 1 to 7 grants before it, no
+identifier was given twice, and the grants went round the slices in order.
+From the alert to the first missing MAC beat took 7 to 10 cycles, depending
+on the beat phase, equal on all eight slices. With its output blocked, each
+slice took 32 packets (674 to 830 words) before ``enc_ready`` fell.
 
-The two failing runs show one fault of the RTL. When the core reset starts to
-act at an edge that is not an AXI edge, ``axi_clk`` does not pass that edge
-(``axi_phase`` is low in the cycle that ends on it). The AXI registers then
-take the reset one edge later, so ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready`` or ``s_axi_rvalid`` are still high in the next cycle, which
-ends on an edge at which ``axi_clk`` passes and the core reset acts. A
-transfer that the master makes there is accepted and lost. This breaks
-section 5.4 (the ready outputs are low and ``axi_clk`` passes every edge while
-the core reset acts). It shows in every core reset that starts on the low
-phase of the divider, six of twelve in ``reset_min``, and at power-on in the
-four-state simulator, where ``axi_phase`` is unknown at that edge.
+The same eleven runs pass in the four-state simulator, and ``reset_min`` also
+passes there from two random two-state starts of ``frag_top``. The sign-off
+command, run with ``--only bench,coverage,mutants`` on the same RTL, passed
+all three checks. Coverage reached 99.8% of lines (958 of 960) and 99.3% of
+branches (422 of 425). The benches caught 27 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic, and 4 more were proved to change
+no output. The survivors are the third or fourth byte of a status counter,
+which only 65,536 events reach, two reset values that no output shows
+(a slice's stall flag and its identifier destination), and one stuck
+first-word flag of one slice.
 
-The same eleven runs in the four-state simulator give the same results, with
-one more mismatch in each run: ``axi_phase`` is unknown at the first edge of
-the power-on reset, the same fault. Gate-level runs and the mutant and
-coverage checks were not made.
+The bench found one fault in the RTL, which commit 327a2cb fixed. When the
+core reset started to act at an edge that was not an AXI edge, ``axi_clk`` did
+not pass that edge, so the AXI registers took the reset one edge later.
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` or ``s_axi_rvalid`` were
+then still high in the next cycle, which ended on an AXI edge at which the
+core reset acted, and a transfer made there was accepted and lost (section
+5.4). It showed in every core reset that started on the low phase of the
+divider, six of the twelve in each kind of ``reset_min``, and at power-on in
+the four-state simulator, where ``axi_phase`` was unknown at that edge.
+
+Gate-level runs were not made, because no netlist of the top had been built
+when these results were taken.

@@ -3,7 +3,7 @@
 // Self-checking testbench of the subsystem top
 // ----------------------------------------------------------------------
 
-`timescale 1ns/1ps
+`timescale 1ns/10fs
 
 module frag_top_tb;
 
