@@ -63,8 +63,9 @@
       "+test=alert",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_min",
-      "+test=mixed +seed=1"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
