@@ -18,6 +18,16 @@ MODULE = re.compile(r"^module\s+(\w+)(.*?)^endmodule", re.MULTILINE | re.DOTALL)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|\w+)\s*\(", re.MULTILINE)
 PORT = r"^\s*{direction}\s+\[(\d+):0\]\s+{name}\s*;"
 
+# chain tracing in the routed netlist
+PIN_CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+CELL_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+ASSIGNMENT = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*;", re.MULTILINE)
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.MULTILINE)
+CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+# Inverters may pass a chain too, in pairs after repair; the simulation
+# finds an odd count by the chain's polarity.
+PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(?:R|L|SL)$")
+
 CHAIN_LINE = re.compile(r"^scan_shift: chain (\d+) (?:length (\d+) )?.*\b(PASS|FAIL)\b")
 VERDICT = re.compile(r"^SCAN SHIFT (PASS|FAIL)")
 
@@ -131,6 +141,119 @@ def verdict(arguments):
         fail("the chains do not hold every scan flop")
 
 
+# ----------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------
+
+def bits(value):
+    value = value.strip()
+    if value.startswith("{"):
+        return [part.strip() for part in value.strip("{}").split(",")]
+    return [value]
+
+
+def port_directions(text):
+    directions = {}
+    for direction, high, low, name in DECLARATION.findall(text):
+        if high:
+            for index in range(int(low), int(high) + 1):
+                directions[f"{name}[{index}]"] = direction
+        else:
+            directions[name] = direction
+    return directions
+
+
+# Driver of every net, and the pins of every instance by bit
+def connections(modules, top):
+    blocks = {name: port_directions(text) for name, text in modules.items() if name != top}
+    drivers = {}
+    instances = {}
+    for cell, name, body in CELL_INSTANCE.findall(modules[top]):
+        name = name.strip().lstrip("\\")
+        pins = {}
+        for pin, value in PIN_CONNECTION.findall(body):
+            nets = bits(value)
+            if len(nets) == 1:
+                pins[pin] = nets[0]
+            for index, net in enumerate(reversed(nets)):
+                pins[f"{pin}[{index}]"] = net
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            if cell in blocks:
+                output = blocks[cell].get(pin) == "output"
+            else:
+                output = pin in CELL_OUTPUTS
+            if output and net:
+                drivers[net] = (name, pin)
+    for target, source in ASSIGNMENT.findall(modules[top]):
+        drivers[target] = (None, source)
+    return drivers, instances
+
+
+# Walk back from scan_out[chain] to the scan_in port that feeds it. The
+# flops are listed from scan_out back, so the chain's last flop comes first.
+def trace_chain(chain, drivers, instances, limit):
+    net = f"scan_out[{chain}]"
+    flops = []
+    blocks = []
+    while len(flops) <= limit:
+        if net.startswith("scan_in["):
+            return net, flops, blocks, None
+        if net not in drivers:
+            return None, flops, blocks, f"net {net} has no driver"
+        name, pin = drivers[net]
+        if name is None:
+            net = pin
+            continue
+        cell, pins = instances[name]
+        if SCAN_FLOP.match(cell) and pin == "QN":
+            flops.append(name)
+            net = pins.get("SI", "")
+        elif PASS_CELL.match(cell) and pin == "Y":
+            net = pins.get("A", "")
+        elif pin.startswith("scan_out["):
+            blocks.append(f"{name} {pin}")
+            net = pins.get(pin.replace("scan_out", "scan_in"), "")
+        else:
+            return None, flops, blocks, f"{name} ({cell}) pin {pin} drives the chain"
+    return None, flops, blocks, f"more than {limit} flops"
+
+
+def trace(arguments):
+    modules = {}
+    for path in arguments.netlist:
+        with open(path) as handle:
+            modules.update(MODULE.findall(handle.read()))
+    if arguments.top not in modules:
+        fail(f"no module {arguments.top} in {' '.join(arguments.netlist)}")
+    chains = port_width(modules[arguments.top], "output", "scan_out")
+    drivers, instances = connections(modules, arguments.top)
+    first_stage = re.compile(arguments.first_stage)
+
+    failures = 0
+    for chain in range(chains):
+        source, flops, blocks, lost = trace_chain(chain, drivers, instances, arguments.limit)
+        faults = [lost] if lost else []
+        if flops and first_stage.search(flops[0]):
+            faults.append(f"ends on the synchronizer first stage {flops[0]}")
+        if not lost and source != f"scan_in[{chain}]":
+            faults.append(f"fed from {source}")
+
+        if faults:
+            failures += 1
+            print(f"scan_trace: chain {chain} FAIL {'; '.join(faults)}")
+        elif blocks:
+            print(f"scan_trace: chain {chain} through {', '.join(blocks)} PASS")
+        elif flops:
+            print(f"scan_trace: chain {chain} length {len(flops)} starts {flops[-1]} ends {flops[0]} PASS")
+        else:
+            failures += 1
+            print(f"scan_trace: chain {chain} FAIL no flop between the ports")
+    if failures:
+        fail(f"{failures} of {chains} chains traced with faults")
+    print(f"scan_trace: PASS {chains} chains traced")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -147,9 +270,18 @@ def main():
     result.add_argument("--log", required=True)
     result.add_argument("--chains", type=int, required=True)
 
+    ends = commands.add_parser("trace", help="where each chain starts and ends")
+    ends.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then its blocks'")
+    ends.add_argument("--top", required=True)
+    ends.add_argument("--limit", type=int, default=1000, help="flops after which a chain counts as lost")
+    ends.add_argument("--first-stage", default=r"\.stage1\b",
+                      help="instance names of synchronizer first stages")
+
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)
+    elif arguments.command == "trace":
+        trace(arguments)
     else:
         verdict(arguments)
 
