@@ -15,3 +15,4 @@ tb_01,frag_slice,bench,,,,,,,ed96421,RTL 50aaa7f; mutants draw 1: 27/30 all and 
 top_05,frag_top,placement,60.9,0.0,51.2,,,4461,d8f4535,top RTL 49ab814; port buffers RVT BUFx2 after fresh buffering (hold buffers before); two clean runs identical; global-route estimate -143.0/-2061 ps on id_value and merge select; SLVT 6.0%; drop 0.89/0.95/0.09 %
 slice_09,frag_slice,signoff,18.3,0.0,9.9,0,0,9854,2d64536,RTL e4cf979; scan_out buffers; SRAM clock buffers BUFx12f kept from repair; M5 straps every 2.7 um (IR 0.64% to 0.30%); whole sign-off SIGNOFF PASS (29 checks)
 top_06,frag_top,route,7.2,0.0,6.7,0,0,4572,ea9aca1,top RTL 68e4ce3; slice views of slice_09; 20 own chains of 289-290; flow timing on extracted parasitics (SS setup / FF hold); global-route estimate -23.5/-80.3 ps; crosstalk cures off; buffer chains removed; M8 offset 4.17 (61 route violations to 0); wire 1089675 um; SLVT 10.6%
+dft_03,frag_top,scan,,,,,,,3f68e4c,routed top of top_06 (RTL 68e4ce3) with routed slice of slice_09 (RTL e4cf979); scan shift PASS: 180 chains (160 slice lanes of 327-328 and 20 top chains of 289-290) hold all 58218 scan flops; no top chain ends on a synchronizer first stage; cut chain 165 and chain 170 ending on a synchronizer fail
