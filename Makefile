@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/eqcheck.mk
+include tools/dft_top.mk
 
 LEVELS = frag_slice frag_top
 
@@ -85,7 +86,7 @@ ir-report:
 # any did. The slice is signed off first, since the top's run needs it.
 SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
                 flat-timing ir-report xcheck alert-latency frag_slice-equivalence \
-                frag_slice-scan-shift handoff
+                frag_slice-scan-shift frag_top-scan-shift handoff
 
 signoff:
 	@failed=""; \
