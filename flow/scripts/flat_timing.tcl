@@ -56,9 +56,16 @@ set check [expr {$corner eq "SS" ? "max" : "min"}]
 report_checks -path_delay $check -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/${mode}_${corner}_paths.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${mode}_${corner}_electrical.txt
+report_checks -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+  > $reports/${mode}_${corner}_worst.txt
 
-set worst [sta::worst_slack_cmd $check]
-set total [sta::total_negative_slack_cmd $check]
+# Clock arrival at every register of both levels
+report_clock_skew -digits 1 > $reports/${mode}_${corner}_skew.txt
+report_clock_latency -digits 1 > $reports/${mode}_${corner}_latency.txt
+
+# The timer's own figures are in seconds
+set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
+set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
 set kind  [expr {$check eq "max" ? "setup" : "hold"}]
 puts [format "flat: %s %s %s worst %.1f ps total %.1f ps" $mode $corner $kind $worst $total]
 set summary [open $reports/${mode}_${corner}_summary.txt w]
