@@ -16,3 +16,4 @@ top_05,frag_top,placement,60.9,0.0,51.2,,,4461,d8f4535,top RTL 49ab814; port buf
 slice_09,frag_slice,signoff,18.3,0.0,9.9,0,0,9854,2d64536,RTL e4cf979; scan_out buffers; SRAM clock buffers BUFx12f kept from repair; M5 straps every 2.7 um (IR 0.64% to 0.30%); whole sign-off SIGNOFF PASS (29 checks)
 top_06,frag_top,route,7.2,0.0,6.7,0,0,4572,ea9aca1,top RTL 68e4ce3; slice views of slice_09; 20 own chains of 289-290; flow timing on extracted parasitics (SS setup / FF hold); global-route estimate -23.5/-80.3 ps; crosstalk cures off; buffer chains removed; M8 offset 4.17 (61 route violations to 0); wire 1089675 um; SLVT 10.6%
 dft_03,frag_top,scan,,,,,,,3f68e4c,routed top of top_06 (RTL 68e4ce3) with routed slice of slice_09 (RTL e4cf979); scan shift PASS: 180 chains (160 slice lanes of 327-328 and 20 top chains of 289-290) hold all 58218 scan flops; no top chain ends on a synchronizer first stage; cut chain 165 and chain 170 ending on a synchronizer fail
+flat_01,flat,signoff,-0.3,-0.3,1.5,,,,a7399cd,top_06 with slice_09 flat: func SS setup -0.3 ps on mac_ready[1] to u_merge_east/mac_valid (8 hold buffers; flat mean clock arrival 90 ps later than the top's own); func FF hold +1.5; shift +772.2 / +8.0
