@@ -46,3 +46,13 @@ handoff: frag_slice-final frag_slice-views frag_top-final frag_top-views
 	ls -l $(HANDOFF)
 
 .PHONY: frag_top-views handoff
+
+# picture of the routed top for the README
+frag_top-routed-image: $(TOP_FINAL)/frag_top.def flow/scripts/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_WIDTH=900 \
+	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef" \
+	  IMAGE_FILE=doc/images/frag_top_routed.png \
+	  $(OPENROAD) -exit -no_init flow/scripts/layout_image.tcl > $(TOP_BUILD)/final/image.log 2>&1
+
+.PHONY: frag_top-routed-image
