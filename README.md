@@ -8,56 +8,80 @@ headers. The top (`frag_top`) allocates fragment identifiers, merges four
 slices onto each of two 512-bit MAC streams, holds the AXI4-Lite registers
 on a divided clock and carries a droop and temperature sensor as a black box.
 
-![frag_top placed: two rows of four slices around the spine with the sensor](doc/images/frag_top_placed.png)
+![frag_top routed (run top_06): M7 streams over the north row and MAC outputs over the south row, M6 along the spine, the sensor in its keep-out between slices 2/3 and 4/5](doc/images/frag_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-(`SLICES` = 8) and placed on their floorplans; clock tree, routing, GDS and
-the sign-off runs are in progress. The table below gives the targets against
-the latest measured figures, each with the run that made it.
+The subsystem is **not signed off**. `frag_slice` passes its whole sign-off
+run (SIGNOFF PASS, run slice_09). `frag_top` is routed with GDS and its
+whole run (top_07) fails on the items listed in `signoff/pending`; flat
+timing across both levels misses by 0.3 ps (run flat_01). The RTL is frozen
+at commit e4cf979; after it an RTL change needs a reason from a report, a
+review or a failing test.
+
+The figures below come from the runs named in the last column; each run's
+record in `runs/` gives its commit. Figures that depend on the SRAM's
+typical-only timing view (derated by 10%) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice input rate, uncut packets | >= 136 Gb/s | 136.0 | slice bench `workload`, RTL |
-| Slice output rate, cut packets | >= 136 Gb/s | 136.0 | slice bench `workload`, RTL |
-| First-word latency, cutter idle | <= 11 cycles | 9 | slice bench `directed`, RTL |
-| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587 | slice bench `jumbo`, RTL |
-| MAC port rate with four slices loaded | none (limit of the subsystem) | 135.6 Gb/s | top bench `workload`, RTL |
-| Slice setup at SS, placed, ideal clocks | >= 0 ps | -12.3 ps | runs/slice_05 |
-| Top setup at SS, placed, ideal clocks | >= 0 ps | +74.7 ps | runs/top (placement) |
-| SLVT share, slice | <= 35% | 5.4% (placed) | runs/slice_05 |
-| Alert to stall at every slice output | <= 4 cycles | 3 by construction, not yet measured | - |
-| Static IR drop, every rail incl. VDDA | <= 2% | not yet measured | - |
-| Scan chains | <= 350 flops | 332 to 333 (20 per slice) | runs/slice_05 |
+| Slice input rate, uncut packets | >= 136 Gb/s | 136.0 | slice bench `workload`, RTL e4cf979 |
+| Slice output rate, cut packets | >= 136 Gb/s | 136.0 | slice bench `workload` |
+| First-word latency, cutter idle | <= 11 cycles | 9 | slice bench `directed` |
+| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587 | slice bench `jumbo` |
+| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | `make alert-latency` |
+| Slice setup at SS / hold at FF, extracted | >= 0 | +18.3 / +9.9 ps | slice_09 |
+| Top setup at SS / hold at FF, extracted | >= 0 | +7.6 / +8.0 ps | top_07 |
+| Flat setup at SS / hold at FF, both levels | >= 0 | -0.3 / +1.5 ps | flat_01 |
+| Static IR drop, slice share | <= 0.5% | 0.30% | slice_09 |
+| Static IR drop, top share (VDD, VSS) | <= 1.5% | 2.66%, 2.54% | top_07 |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.145% | top_07 |
+| SLVT share | <= 35% per level | 3.7% slice | slice_09 |
+| Scan chains | <= 350 flops | 289 to 328, 180 chains | dft_03 |
+| MAC port rate, four slices loaded | none (limit of the subsystem) | 135.6 Gb/s | top bench `workload` |
 
-Known limit of the subsystem: a MAC port carries one slice's rate, 136 Gb/s,
-during a frame, because the merge passes whole frames at the rate of the
-slice that sends them (design review R1 and S1).
+A MAC port carries one slice's rate during a frame, 136 Gb/s, because the
+merge passes whole frames at the rate of the slice that sends them, so the
+two ports together carry at most 272 Gb/s (design review R1). A frame
+buffer that would lift this needs about two more SRAMs per slice.
 
-## Layout of the repository
+## Closed and open
+
+Closed: both levels synthesize at full size (`SLICES` = 8, run top_00);
+the benches of both levels pass with coverage and mutants; the slice is
+signed off; both levels reach GDS; the equivalence proof of the placed
+slice, the scan shift through all 180 chains of the routed top, the
+four-state check after reset and the alert latency pass.
+
+Open: the top's static IR drop on VDD and VSS, its grid's DRC markers (V6
+spacing and M6 width in the grid's via stacks), slew on two slices' scan
+outputs, two listing items (constant AXI response bits and unread address
+bits, the resets' crossing in `shift`), the top's sign-off record, and the
+flat miss of 0.3 ps. Each stands in `signoff/pending` with its figure.
+
+## Repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the slice, the top and the wrappers of SRAM, clock gate and synchronizer |
-| `tb/`, `model/`, `tests/` | Testbenches, Python reference model, generated cases and inputs of the own checks |
+| `rtl/` | SystemVerilog of the slice, the top and the SRAM, clock gate and synchronizer wrappers |
+| `tb/`, `model/`, `tests/` | Testbenches, Python reference model, generated cases, inputs of the own checks |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | Layout settings and scripts (floorplan, pins, grid, scan, checks) |
+| `flow/` | Layout settings and scripts (floorplan, pins, grid, scan, clock, checks) |
 | `views/` | The sensor's LEF, Liberty and model, and the SRAM model |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `doc/` | Specification, interface, layout of each level, verification, design review |
-| `runs/` | Table and records of the runs |
-| `tools/` | Make includes and scripts of the synthesis, layout, simulation and equivalence tools, with their versions |
+| `doc/` | Specification, interface, layout of each level, verification, integration, design review |
+| `runs/` | Table of the runs (`runs.csv`) and a record of each run that decided something |
+| `tools/` | Make includes and scripts that drive the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Tools and commands
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
-the ASAP7 platform, Python 3.11, and the synthesis, layout, simulation and
-equivalence tools listed in `tools/README.rst`.
+its ASAP7 platform, OpenROAD, Python 3.11, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`.
 
-- Test command (what CI runs): `make test`
-- Function checks of both levels: `make function`
-- Flow of a level through placement: `make frag_slice-place`, `make frag_top-place`
-- Four-state check after reset: `make xcheck`
-
-Figures in the status table come from commit given in each run's record.
+| Command | What it does |
+|---|---|
+| `make test` | The test command that CI runs: model self-checks, own checks and their failing cases, function checks of both levels with coverage and mutants, the slice flow through placement with its floorplan check, equivalence proof and scan shift, and the early sign-off of both levels |
+| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of each, flat timing, the IR report, the own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and SDC of both levels in `build/handoff/` |
+| `make frag_slice-final`, `make frag_top-final` | Flow of one level to its final database and GDS |
