@@ -66,6 +66,7 @@ check-selftest: xcheck-selftest alert-latency-selftest frag_slice-equivalence-se
 	! $(PYTHON) flow/checks/ir_report.py --block tests/cases/checks/ir_top_vdda_high.json \
 	  --top tests/cases/checks/ir_top_vdda_high.json
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
+	! $(PYTHON) flow/checks/keepout_wires.py --def tests/cases/checks/keepout_wire_cross.def
 
 # ----------------------------------------------------------------------
 # Own checks on the signed-off levels
@@ -76,7 +77,16 @@ ir-report:
 	$(PYTHON) flow/checks/ir_report.py --block build/signoff/frag_slice/report.json \
 	  --top build/signoff/frag_top/report.json
 
-.PHONY: ir-report
+# no other signal wire below M8 over the sensor and its keep-out
+keepout-wires:
+	$(PYTHON) flow/checks/keepout_wires.py --def $(TOP_FINAL)/frag_top.def
+
+# SLVT share of each level's final netlist
+vt-share:
+	$(PYTHON) flow/checks/vt_share.py build/slice_flow/orfs/results/asap7/frag_slice/base/6_final.v
+	$(PYTHON) flow/checks/vt_share.py $(TOP_RESULTS)/6_final.v
+
+.PHONY: ir-report keepout-wires vt-share
 
 # ----------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
@@ -86,7 +96,7 @@ ir-report:
 # any did. The slice is signed off first, since the top's run needs it.
 SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
                 flat-timing ir-report xcheck alert-latency frag_slice-equivalence \
-                frag_slice-scan-shift frag_top-scan-shift handoff
+                frag_slice-scan-shift frag_top-scan-shift keepout-wires vt-share handoff
 
 signoff:
 	@failed=""; \
