@@ -7,10 +7,14 @@ include  = "signoff/frag_top.limits.toml"
 design   = "designs/frag_top.json"
 patience = 3
 
+# The flow's build folder; a trial layout is judged with -D flow=FOLDER.
+[vars]
+flow = "build/top_flow"
+
 [files]
-synth = "build/top_flow/synth/frag_top.v"
-def   = "build/top_flow/final/frag_top.def"
-gds   = "build/top_flow/final/frag_top.gds"
+synth = "$flow/synth/frag_top.v"
+def   = "$flow/final/frag_top.def"
+gds   = "$flow/final/frag_top.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -67,6 +71,12 @@ scheme = "synchroniser"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized on clk by two flops and used synchronously"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizers' first stages are scan flops fed by their chains, and the tester holds both resets inactive while it shifts"
 
 # ----------------------------------------------------------------------
 # Scan

@@ -13,9 +13,10 @@ set db    [ord::get_db]
 # A slice's registers are clocked its view's clock latency after its clk
 # pin (the view's figure at the sharpest edge). The tree builder balances
 # them against the top's registers only roughly, so each slice clock gets
-# buffers ahead of its pin until its registers come within half a
-# buffer's delay of the mean of the top's registers at SS, moved by
-# TOP_SLICE_CLOCK_SKEW_PS.
+# buffers ahead of its pin while its registers come more than a buffer's
+# delay less 5 ps before the mean of the top's registers at SS, moved by
+# TOP_SLICE_CLOCK_SKEW_PS. A buffer that left a slice 15 ps late took its
+# scan outputs, which go straight to ports, below zero (run top_07).
 proc ::top_view_latency {lib_file} {
   set channel [open $lib_file]
   set text    [read $channel]
@@ -46,7 +47,7 @@ set target       [expr {[::top_mean_register_arrival] - $view_latency + $::env(T
 set buffer       [$db findMaster BUFx4_ASAP7_75t_R]
 
 # A buffer ahead of a slice pin adds about 40 ps at SS
-set half_step    20.0
+set lead         35.0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "frag_slice"} continue
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
   set before [get_property [get_pins $name] arrival_max_rise]
   set stages 0
   set kept   {}
-  while {[get_property [get_pins $name] arrival_max_rise] < $target - $half_step && $stages < 12} {
+  while {[get_property [get_pins $name] arrival_max_rise] < $target - $lead && $stages < 12} {
     set feed  [$pin getNet]
     set cell  [odb::dbInst_create $block $buffer slice_clock_delay_${suffix}_$stages]
     set net   [odb::dbNet_create $block slice_clock_${suffix}_$stages]

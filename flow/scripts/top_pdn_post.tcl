@@ -71,9 +71,10 @@ utl::info FLW 108 "sensor VSS joined to the core grid by $joined M9 straps"
 
 # A checkerboard of VDD and VSS bumps centred on the die, none over the
 # keep-out, and two VDDA bumps beside the sensor on the VDDA straps west
-# and east of it. Each bump becomes pins on the M9 straps of its net under
-# its pad; the grid generator's pins on the die edge are removed, so the
-# bumps are the only feed.
+# and east of it. Each bump becomes pins on the M9 straps of its net that
+# its pad covers by half their width or more, clipped to the pad; the
+# grid generator's pins on the die edge are removed, so the bumps are the
+# only feed.
 set pitch $::env(TOP_BUMP_PITCH_UM)
 set pad   $::env(TOP_BUMP_PAD_UM)
 set bumps {}
@@ -91,14 +92,26 @@ for {set column -$columns} {$column < $columns} {incr column} {
   }
 }
 
+# The VDDA straps nearest the sensor body on its west and east side
 set analog [$block findNet VDDA]
 set sensor_middle [expr {$sensor_y + $sensor_h / 2.0}]
+set west ""
+set east ""
 foreach strap [m9_straps $analog] {
   lassign $strap x0 y0 x1 y1
   set x [expr {[um [expr {$x0 + $x1}]] / 2.0}]
-  if {$x < $sensor_x || $x > $sensor_x + $sensor_w} {
-    lappend bumps [list VDDA $x $sensor_middle]
+  if {[um $x1] < $sensor_x && ($west eq "" || $x > $west)} {
+    set west $x
   }
+  if {[um $x0] > $sensor_x + $sensor_w && ($east eq "" || $x < $east)} {
+    set east $x
+  }
+}
+foreach x [list $west $east] {
+  if {$x eq ""} {
+    utl::error FLW 113 "no VDDA strap beside the sensor for a bump"
+  }
+  lappend bumps [list VDDA $x $sensor_middle]
 }
 
 set net_straps {}
@@ -135,7 +148,7 @@ foreach bump $bumps {
     set pin_y0 [expr {max($y0, $pad_y0)}]
     set pin_x1 [expr {min($x1, $pad_x1)}]
     set pin_y1 [expr {min($y1, $pad_y1)}]
-    if {$pin_x1 - $pin_x0 < $x1 - $x0 || $pin_y1 <= $pin_y0} {
+    if {2 * ($pin_x1 - $pin_x0) < $x1 - $x0 || $pin_y1 <= $pin_y0} {
       continue
     }
     set bpin [odb::dbBPin_create $bterm]

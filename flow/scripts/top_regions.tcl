@@ -9,7 +9,11 @@ source [file join [file dirname [info script]] top_geometry.tcl]
 # the west end, next to the AXI pins; the identifier allocator and the
 # alert register just west of the sensor, where every slice is within
 # reach. Synthesis keeps these units whole, so their cells carry the
-# unit's instance name. Other cells stay out of a region.
+# unit's instance name. Other cells stay out of a region. A region
+# leaves a band of TOP_REGION_BAND_UM along each slice row free, because
+# the slice pins of column 0 and the in_ pins of column 1 lie over the
+# regions, and repair buffers held 40 um off at the region's edge broke
+# the slew limit of the slices' scan outputs (run top_07).
 lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
 set regions [list \
   registers $::env(TOP_REGS_WIDTH_UM) 0.0 {u_regs/* u_clkdiv.* u_axi_reset.*} \
@@ -18,7 +22,8 @@ set regions [list \
 foreach {name width x0 units} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $x0] [dbu $spine_lo] [dbu [expr {$x0 + $width}]] [dbu $spine_hi]
+  set band $::env(TOP_REGION_BAND_UM)
+  odb::dbBox_create $region [dbu $x0] [dbu [expr {$spine_lo + $band}]] [dbu [expr {$x0 + $width}]] [dbu [expr {$spine_hi - $band}]]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {

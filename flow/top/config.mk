@@ -74,7 +74,7 @@ export PDN_TCL             = $(SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL        = $(SCRIPTS)/top_pdn_post.tcl
 
 # Bump array that feeds the grid (section 5 of the top layout document)
-export TOP_BUMP_PITCH_UM   = 40.0
+export TOP_BUMP_PITCH_UM   = 30.0
 export TOP_BUMP_PAD_UM     = 16.0
 
 export MIN_ROUTING_LAYER   = M2
@@ -102,6 +102,7 @@ export PRE_DETAIL_PLACE_TCL   = $(SCRIPTS)/top_wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_repair.tcl
 export TOP_REGS_WIDTH_UM      = 100.0
 export TOP_ALLOC_WIDTH_UM     = 70.0
+export TOP_REGION_BAND_UM     = 6.0
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
