@@ -135,8 +135,8 @@ the slices on their open M6 bands.
 4 Spine logic
 =============
 
-The top's units are guided by two fenced regions over the full spine
-height. Synthesis keeps ``frag_regs``, ``frag_idalloc``, ``frag_alert`` and
+The top's units are guided by two fenced regions, which leave a band of
+6 um free along each slice row. Synthesis keeps ``frag_regs``, ``frag_idalloc``, ``frag_alert`` and
 ``frag_merge`` whole, so every cell of these units carries the unit's
 instance name and joins its region. The regions are listed in the table
 below.
@@ -206,17 +206,27 @@ Layer   Width  Pitch      Nets     Where
 ======  =====  =========  =======  ===============================================
 M1, M2  0.018  0.54       VDD VSS  rails of the spine rows
 M5      0.12   10.8       VDD VSS  over the spine, to the rails by stacked vias
-M7      0.544  10.8       VDD VSS  over each slice, crossing its M6 supply pins
-M8      1.6    10.0       VDD VSS  over the die, outside the keep-out, offset 4.17
-M9      1.6    10.0       VDD VSS  over the die, outside the keep-out
+M7      0.544  3.6        VDD VSS  over each slice, crossing its M6 supply pins
+M8      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 4.976
+M9      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 2.0
 ======  =====  =========  =======  ===============================================
 
 The slices' M6 supply pins (two pairs per 10.56 um) are reached by the M7
 straps of a macro grid on every slice, which connect M6 to M7 and M7 to the
-M8 mesh. The M8 straps stand at least 1.4 um clear of the spine's edges
-(y 107.488 and 182.464 um). At an offset of 2.0 um a strap crossed each
-edge, and its M5 to M8 via stacks stood beside the slice pins there, which
-left 61 detailed-route violations (run top_06).
+M8 mesh. A pair every 3.6 um at the widest width M7 allows takes about a
+third of the M7 tracks over the slices; with a pair every 10.8 um a slice's
+pins read 14 mV below the top's rows beside it, and with one every 2.7 um
+the stream lanes that cross the north row on M7 missed setup (run top_08).
+The M5 to M8 via stacks in the spine keep their V6 cuts 0.078 um apart and
+their pads at most four cuts tall, as the deck asks (run top_07).
+
+M8 and M9 are 2 um wide, the widest the layers allow, because sign-off
+reads M9 at 0.4 ohm a square: with 1.6 um straps and bumps at a 40 um pitch
+the drop reached 2.7% (run top_07). The gaps between M8 straps
+are centred on the spine's edges (y 107.488 and 182.464 um, both 2.48
+modulo 5), so no strap comes within 1.5 um of them. At an offset of 2.0 um
+a strap crossed each edge, and its M5 to M8 via stacks stood beside the
+slice pins there, which left 61 detailed-route violations (run top_06).
 
 6.2 Sensor supply
 -----------------
@@ -235,20 +245,20 @@ and ``VDDA`` stays on its own straps.
 6.3 Bumps
 ---------
 
-The grid is fed from a bump array only. Bumps stand on a 40 um pitch
+The grid is fed from a bump array only. Bumps stand on a 30 um pitch
 centred on the die, with pads of 16 um, ``VDD`` and ``VSS`` alternating as
 on a chessboard. Sites whose pad would reach within 2 um of the keep-out
 are left out. Two ``VDDA`` bumps stand beside the sensor, west and east of
 it at its mid-height, on the ``VDDA`` M9 straps of the keep-out. Each bump
 becomes block pins on the M9 straps of its net under its pad, and the grid
-generator's pins on the die edge are removed. The bump count of run top_05
+generator's pins on the die edge are removed. The bump count of run top_08
 is listed in the table below.
 
 ======  =====  ==========  ==================================================
 Net     Bumps  Pin shapes  Position
 ======  =====  ==========  ==================================================
-VDD     67     134         x = 410 + 40 (i + 0.5), y = 144.99 + 40 j, i + j even
-VSS     67     67          the same grid, i + j odd
+VDD     114    114         x = 410 + 30 (i + 0.5), y = 144.99 + 30 j, i + j even
+VSS     114    228         the same grid, i + j odd
 VDDA    2      2           (387.0, 144.976) and (427.0, 144.976) um
 ======  =====  ==========  ==================================================
 
@@ -262,22 +272,24 @@ a sign-off configuration that names them.
 
 The 2% drop budget is shared out between the levels, since their drops
 add: 0.5% inside a slice, 1.5% from the bumps to the slice pins and the
-top's cells, and 1.5% for ``VDDA`` with the sensor drawing 0.5 mW. An
-estimate of the top's share is made by ``make -f tools/top.mk frag_top-ir``
-at TT (0.7 V), each slice taken at 40 mW until its own run gives its power,
-and the top's cells by their Liberty with default activity. The results of
-run top_05 are listed in the table below.
+top's cells, and 1.5% for ``VDDA`` with the sensor drawing 0.5 mW. Sign-off
+judges the top's share on the routed layout, each slice drawing the power
+of its own run (39.8 mW) and the top's cells that of the workload, fed at
+the bump pins. The figures of run top_09 are listed in the table below.
 
-======  ==========  ==========  ========  ======
-Net     Power (mW)  Drop (mV)   Drop (%)  Budget
-======  ==========  ==========  ========  ======
-VDD     326         6.3         0.89      1.5%
-VSS     326         6.7         0.95      1.5%
-VDDA    0.5         0.66        0.09      1.5%
-======  ==========  ==========  ========  ======
+======  ==========  ==========  ========  ========================  ======
+Net     Power (mW)  Drop (mV)   Drop (%)  Worst at                  Budget
+======  ==========  ==========  ========  ========================  ======
+VDD     332         10.3        1.47      slice 1 (102.2, 59.9)     1.5%
+VSS     332         9.5         1.35      slice 7 (717.8, 60.3)     1.5%
+VDDA    0.5         0.90        0.13      the sensor                1.5%
+======  ==========  ==========  ========  ========================  ======
 
-These are estimates, on an assumed slice power. The sign-off drop comes from
-the workload's activity on the routed layout.
+VDD is within 0.03% of its share, so any growth of the slices' power or a
+sparser grid over them breaks it. The estimate of
+``make -f tools/top.mk frag_top-ir`` (0.89% on VDD in run top_05) takes
+M8 and M9 far less resistive than sign-off does and is no guide to the
+figure above.
 
 8 Placed timing
 ===============
@@ -329,9 +341,11 @@ the top's registers, the clock gates (among them the ``axi_clk`` divider
 gate, whose branch the tree balances against the rest) and the eight slice
 ``clk`` pins and the sensor as block sinks. A slice's registers are clocked
 by the latency its view states (about 280 ps at SS), so the tree reaches its
-pin that much earlier. After the tree, each slice pin whose registers would
-come more than 20 ps before the mean of the top's registers gets one
-``BUFx4`` ahead of it (seven of the eight in run top_06). The tree aims at
+pin that much earlier. After the tree, a slice pin whose registers would
+come more than 35 ps before the mean of the top's registers gets a
+``BUFx4`` (about 40 ps) ahead of it. With a threshold of 20 ps, a slice
+left 15 ps late took its scan outputs, which go straight to south-edge
+ports, below zero (run top_07). The tree aims at
 45 ps of slew at SS on register clock pins and 30 ps of skew. Clock gates
 may be copied towards their registers.
 
@@ -363,21 +377,23 @@ the sensor is a black box without a layout.
 12 Routed timing
 ================
 
-The final figures of run top_06 at each corner, on parasitics extracted from
-the routed top and the slices and sensor by their views, are listed in the
-table below.
+The flow's final figures of run top_09 at each corner, on parasitics
+extracted from the routed top and the slices and sensor by their views,
+are listed in the table below. Sign-off times the same layout at SS, TT and
+FF in both modes and finds no negative slack (run top_09).
 
 =======  ==========  =========  ==========  =========
 Corner   Setup WNS   Setup TNS  Hold WNS    Hold TNS
 =======  ==========  =========  ==========  =========
-SS       +7.2 ps     0          +36.0 ps    0
-FF       +181.5 ps   0          +6.7 ps     0
+SS       +16.9 ps    0          +23.2 ps    0
+FF       +211.0 ps   0          +9.4 ps     0
 =======  ==========  =========  ==========  =========
 
-The closest setup endpoints are the merges' ``mac_valid`` register and
-clock-gate enables behind ``mac_ready`` (+7.2 to +24 ps); the stream inputs
-to the slices and the identifier broadcast have more. These are the flow's
-own figures; sign-off timing is recorded in the run records.
+The closest setup endpoints are the pass-through paths between the stream
+and scan ports and the slice pins, and the merges' ``mac_valid`` register
+and clock-gate enables behind ``mac_ready``. A register stage on
+``mac_ready`` with a one-beat skid buffer in ``frag_merge`` would take the
+latter off the port budget; that is an RTL change and was not made.
 
 13 Flow and checks
 ==================
