@@ -8,16 +8,16 @@ headers. The top (`frag_top`) allocates fragment identifiers, merges four
 slices onto each of two 512-bit MAC streams, holds the AXI4-Lite registers
 on a divided clock and carries a droop and temperature sensor as a black box.
 
-![frag_top routed (run top_06): M7 streams over the north row and MAC outputs over the south row, M6 along the spine, the sensor in its keep-out between slices 2/3 and 4/5](doc/images/frag_top_routed.png)
+![frag_top routed (run top_09): M7 streams over the north row and MAC outputs over the south row, M6 along the spine, the sensor in its keep-out between slices 2/3 and 4/5](doc/images/frag_top_routed.png)
 
 ## Status
 
 The subsystem is **not signed off**. `frag_slice` passes its whole sign-off
-run (SIGNOFF PASS, run slice_09). `frag_top` is routed with GDS and its
-whole run (top_07) fails on the items listed in `signoff/pending`; flat
-timing across both levels misses by 0.3 ps (run flat_01). The RTL is frozen
-at commit e4cf979; after it an RTL change needs a reason from a report, a
-review or a failing test.
+run (SIGNOFF PASS, run slice_09). `frag_top` is routed with GDS (run
+top_09); its first whole run (top_07) failed, and the checks run again on
+top_09 leave the items listed in `signoff/pending`. Flat timing across both
+levels passes (run flat_02). The RTL is frozen at commit e4cf979; after it
+an RTL change needs a reason from a report, a review or a failing test.
 
 The figures below come from the runs named in the last column; each run's
 record in `runs/` gives its commit. Figures that depend on the SRAM's
@@ -31,12 +31,13 @@ typical-only timing view (derated by 10%) are estimates.
 | 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587 | slice bench `jumbo` |
 | Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | `make alert-latency` |
 | Slice setup at SS / hold at FF, extracted | >= 0 | +18.3 / +9.9 ps | slice_09 |
-| Top setup at SS / hold at FF, extracted | >= 0 | +7.6 / +8.0 ps | top_07 |
-| Flat setup at SS / hold at FF, both levels | >= 0 | -0.3 / +1.5 ps | flat_01 |
+| Top setup at SS / hold at FF, extracted | >= 0 | +16.9 / +9.4 ps | top_09 |
+| Flat setup at SS / hold at FF, both levels | >= 0 | +11.0 / +9.9 ps | flat_02 |
 | Static IR drop, slice share | <= 0.5% | 0.30% | slice_09 |
-| Static IR drop, top share (VDD, VSS) | <= 1.5% | 2.66%, 2.54% | top_07 |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.145% | top_07 |
-| SLVT share | <= 35% per level | 3.7% slice | slice_09 |
+| Static IR drop, top share (VDD, VSS) | <= 1.5% | 1.47%, 1.35% | top_09 |
+| Static IR drop, VDD with the slice's share added | <= 2% | 1.77% | top_09, slice_09 |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% | top_09 |
+| SLVT share | <= 35% per level | 3.7% slice, 11.8% top | slice_09, top_09 |
 | Scan chains | <= 350 flops | 289 to 328, 180 chains | dft_03 |
 | MAC port rate, four slices loaded | none (limit of the subsystem) | 135.6 Gb/s | top bench `workload` |
 
@@ -53,11 +54,11 @@ signed off; both levels reach GDS; the equivalence proof of the placed
 slice, the scan shift through all 180 chains of the routed top, the
 four-state check after reset and the alert latency pass.
 
-Open: the top's static IR drop on VDD and VSS, its grid's DRC markers (V6
-spacing and M6 width in the grid's via stacks), slew on two slices' scan
-outputs, two listing items (constant AXI response bits and unread address
-bits, the resets' crossing in `shift`), the top's sign-off record, and the
-flat miss of 0.3 ps. Each stands in `signoff/pending` with its figure.
+Open: one slew miss at the top (a 216 um net to the register read
+multiplexer, 0.3219 ns against 0.32 ns), the whole DRC deck on the top_09
+GDS, the top's sign-off record, and 19 other nets that pass over the
+sensor's keep-out through its open pin corridor. Each stands in
+`signoff/pending` with its figure.
 
 ## Repository
 
