@@ -20,3 +20,4 @@ flat_01,flat,signoff,-0.3,-0.3,1.5,,,,a7399cd,top_06 with slice_09 flat: func SS
 top_07,frag_top,signoff,7.6,0.0,8.0,0,33808,4572,ea9aca1,whole sign-off of top_06 FAIL: structure; crossings (shift); electrical (slice scan_out slew 0.401 ns); ir VDD 2.66% VSS 2.54% VDDA 0.15%; drc M6.W.2/M6.W.3/V6.S in M5-M8 via stacks; record; 23 checks pass incl. slack clocks routing lvs bench levels; power 331.8 mW
 top_08,frag_top,route,16.9,0.0,9.4,0,0,4592,5adc34b,trial layouts in a second build folder: region bands (slew); M8 M9 2 um and bumps 30 um (2.48/1.59%); M7 pair every 5.4/2.7/3.6 um (1.78/1.28/1.47% VDD; 2.7 um missed setup by 13.8 ps); via stacks 0.078 pitch 4 rows (sample windows clean); figures of the kept 3.6 um row
 flat_02,flat,signoff,11.0,0.0,9.9,,,,f663119,top_09 with slice_09 flat: func SS setup +11.0 (scan_in[152] to slice 7 input register); func FF hold +9.9; shift +782.8 / +4.1; all pass
+top_09,frag_top,signoff,10.2,0.0,10.1,0,0,4592,5adc34b,checks of top_07 again with --only on the fixed layout: structure crossings ir (VDD 1.47% VSS 1.35% VDDA 0.13%) drc slack clocks routing lvs pass; electrical open on one 216 um net (0.3219 ns against 0.32); keep-out wires 19 nets through the pin corridor; flow figures +16.9/+9.4 ps
