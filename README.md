@@ -31,7 +31,7 @@ typical-only timing view (derated by 10%) are estimates.
 | 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587 | slice bench `jumbo` |
 | Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | `make alert-latency` |
 | Slice setup at SS / hold at FF, extracted | >= 0 | +18.3 / +9.9 ps | slice_09 |
-| Top setup at SS / hold at FF, extracted | >= 0 | +16.9 / +9.4 ps | top_09 |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +10.2 / +10.1 ps | top_09 |
 | Flat setup at SS / hold at FF, both levels | >= 0 | +11.0 / +9.9 ps | flat_02 |
 | Static IR drop, slice share | <= 0.5% | 0.30% | slice_09 |
 | Static IR drop, top share (VDD, VSS) | <= 1.5% | 1.47%, 1.35% | top_09 |
@@ -55,9 +55,11 @@ slice, the scan shift through all 180 chains of the routed top, the
 four-state check after reset and the alert latency pass.
 
 Open: one slew miss at the top (a 216 um net to the register read
-multiplexer, 0.3219 ns against 0.32 ns), the whole DRC deck on the top_09
-GDS, the top's sign-off record, and 19 other nets that pass over the
-sensor's keep-out through its open pin corridor. Each stands in
+multiplexer, 0.3219 ns against 0.32 ns, to be mended by a repeater as a
+scripted ECO), the top's sign-off record (taken on a whole run that passes
+the rest), and 19 other nets that pass over the sensor's keep-out through
+its open pin corridor. The top's checks after the fixes of run top_09 were
+run with `--only`, not as one whole run. Each stands in
 `signoff/pending` with its figure.
 
 ## Repository
