@@ -56,3 +56,11 @@ max    = 11
 [[goal]]
 figure = "bench_max_jumbo_cycles"   # 9,000-byte IPv4 packet at 1,500-byte MTU, last word in to last word out
 max    = 590
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 196.56 x 95.04 um, 52 % starting utilization at the first synthesis
+max    = 18682

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000                       # ceiling, twice the planned 16,000 of the top's own logic
+cells = 72000                       # ceiling, twice the planned 36,000: 16,000 of own logic and about 20,000 of frame buffers
 
 # ----------------------------------------------------------------------
 # Power and routing
@@ -20,6 +20,7 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.droop_temp_sensor = 0.5
+macro_mw.fakeram7_64x256   = 4.0    # frame-buffer SRAMs, 4 mW each
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -70,3 +71,15 @@ input_ns  = [0.0, 3.0]              # tester, 30 % of the shift period
 output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# MAC port rate
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_mac_gbps"           # MAC port 0, every slice loaded, 400GbE line rate
+min    = 400.0
+
+[[goal]]
+figure = "bench_mac1_gbps"          # MAC port 1, the same
+min    = 400.0
