@@ -36,6 +36,7 @@ SLICE_PORTS := $(wildcard rtl/slice/*_pkg.sv) rtl/slice/frag_slice.sv
 TOP_EARLY_INPUT ?= $(TOP_DEF)
 KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SENSOR_LIB  := views/droop_temp_sensor/droop_temp_sensor_ss.lib
+BUFFER_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 BLOCK_LIBS  := $(SENSOR_LIB) $(SLICE_VIEWS)/frag_slice_ss.lib
 
 # DFFHQx4 has no scan twin, so repair must not bring it back; the
@@ -47,13 +48,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------
 
 # The kit's libraries come first, since the first sets the units (ps).
-# The sensor resolves to its Liberty cell, and frag_slice stays a black
-# box whose ports come from its RTL. The units that the floorplan places
+# The sensor and the frame-buffer SRAM resolve to their Liberty cells,
+# and frag_slice stays a black box whose ports come from its RTL. The units that the floorplan places
 # by region are kept whole, so that their cells carry the unit's name.
 # Synthesis times 5% over the constraints' derate, as at the slice, to
 # leave margin for placement.
 define TOP_SYNTH_SCRIPT
-foreach file {$(KIT_LIBS) $(SENSOR_LIB)} { read_liberty $$file }
+foreach file {$(KIT_LIBS) $(SENSOR_LIB) $(BUFFER_SRAM_LIB)} { read_liberty $$file }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
 unset_dont_use ICGx2_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
@@ -62,7 +63,7 @@ set_thread_count $(TOP_THREADS)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_keep_hierarchy frag_regs frag_idalloc frag_alert frag_merge
+set_keep_hierarchy frag_regs frag_idalloc frag_alert frag_merge frag_framebuf
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 set_layout_estimate -figures {leak_price 0.25}
 read_rtl -top frag_top -blackbox frag_slice -ignore_assertions {$(SLICE_PORTS) $(TOP_SOURCES)}
