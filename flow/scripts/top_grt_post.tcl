@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_grt_post.tcl
-# Buffer chains removed after the global-route repair
+# Buffer chains and slew after the global-route repair
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_buffer_chains.tcl]
@@ -22,5 +22,16 @@ if {[llength $chained]} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# Slew and capacitance once more, after the last timing repair. Without
+# it a net that repair_timing resized or moved stayed as it was: a 216 um
+# net from an INVx11 in the allocator missed the slew limit by 1.9 ps
+# after extraction (run top_09). The flow's margins cover the step from
+# global-route parasitics to extracted ones.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] top_stage_timing.tcl]

@@ -134,6 +134,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 10
 
+# Slew and capacitance are repaired 10% inside their limits, since the
+# extracted wires of the routed top load some nets more than the global
+# routes estimated (run top_09).
+export SLEW_MARGIN         = 10
+export CAP_MARGIN          = 10
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
