@@ -49,8 +49,9 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # The kit's libraries come first, since the first sets the units (ps).
 # The sensor and the frame-buffer SRAM resolve to their Liberty cells,
-# and frag_slice stays a black box whose ports come from its RTL. The units that the floorplan places
-# by region are kept whole, so that their cells carry the unit's name.
+# and frag_slice stays a black box whose ports come from its RTL. The
+# units that the floorplan places by region are kept whole, so that
+# their cells carry the unit's name.
 # Synthesis times 5% over the constraints' derate, as at the slice, to
 # leave margin for placement.
 define TOP_SYNTH_SCRIPT
