@@ -21,3 +21,4 @@ top_07,frag_top,signoff,7.6,0.0,8.0,0,33808,4572,ea9aca1,whole sign-off of top_0
 top_08,frag_top,route,16.9,0.0,9.4,0,0,4592,5adc34b,trial layouts in a second build folder: region bands (slew); M8 M9 2 um and bumps 30 um (2.48/1.59%); M7 pair every 5.4/2.7/3.6 um (1.78/1.28/1.47% VDD; 2.7 um missed setup by 13.8 ps); via stacks 0.078 pitch 4 rows (sample windows clean); figures of the kept 3.6 um row
 flat_02,flat,signoff,11.0,0.0,9.9,,,,f663119,top_09 with slice_09 flat: func SS setup +11.0 (scan_in[152] to slice 7 input register); func FF hold +9.9; shift +782.8 / +4.1; all pass
 top_09,frag_top,signoff,10.2,0.0,10.1,0,0,4592,5adc34b,checks of top_07 again with --only on the fixed layout: structure crossings ir (VDD 1.47% VSS 1.35% VDDA 0.13%) drc slack clocks routing lvs pass; electrical open on one 216 um net (0.3219 ns against 0.32); keep-out wires 19 nets through the pin corridor; flow figures +16.9/+9.4 ps
+slice_10,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,76d20d2,whole sign-off of slice_09's database against the revised limits (die_area_um2 18681 of 18682): SIGNOFF PASS; figures unchanged
