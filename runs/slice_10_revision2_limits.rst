@@ -24,14 +24,14 @@ were::
 
 The main figures are listed in the table below.
 
-=======================  ==============  ==============
+=======================  ==============  ===========================
 Figure                   slice_09        slice_10
-=======================  ==============  ==============
+=======================  ==============  ===========================
 Die area                 18,681 um2      18,681 um2 (limit 18,682)
 Setup slack, SS          +18.3 ps        +18.3 ps
 Hold slack, FF           +9.9 ps         +9.9 ps
 Checks passed            28              28
-=======================  ==============  ==============
+=======================  ==============  ===========================
 
 The layout was not rebuilt from RTL for this run. A clean rebuild is part
 of ``make signoff``.
