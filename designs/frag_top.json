@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/frag_sync.sv",
     "rtl/common/frag_sram.sv",
+    "rtl/common/frag_sram_wide.sv",
     "rtl/common/frag_clock_gate.sv",
     "rtl/slice/frag_slice_pkg.sv",
     "rtl/slice/frag_align.sv",
@@ -18,6 +19,7 @@
     "rtl/top/frag_alert.sv",
     "rtl/top/frag_clkdiv.sv",
     "rtl/top/frag_event_counter.sv",
+    "rtl/top/frag_framebuf.sv",
     "rtl/top/frag_idalloc.sv",
     "rtl/top/frag_merge.sv",
     "rtl/top/frag_regs.sv",
@@ -72,6 +74,7 @@
   "model": "model/frag_model.py",
   "macros": [
     "fakeram_256x128",
+    "fakeram7_64x256",
     "frag_slice",
     "droop_temp_sensor"
   ],

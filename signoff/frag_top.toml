@@ -37,6 +37,10 @@ name  = "fakeram_256x128"
 model = ["views/fakeram_256x128/fakeram_256x128.v"]
 
 [[macro]]
+name  = "fakeram7_64x256"
+model = ["views/fakeram7_64x256/fakeram7_64x256.v"]
+
+[[macro]]
 name  = "frag_slice"
 lef   = "build/views/frag_slice/frag_slice.lef"
 gds   = "build/slice_flow/final/frag_slice.gds"

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // frag_merge.sv
-// Frame-by-frame merge of slices onto one MAC stream
+// Frame-by-frame merge of frame buffers onto one MAC stream
 // ----------------------------------------------------------------------
 
 module frag_merge #(
@@ -9,11 +9,14 @@ module frag_merge #(
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [INPUTS-1:0]     slice_valid,
-  output logic [INPUTS-1:0]     slice_ready,
-  input  logic [128*INPUTS-1:0] slice_data,
-  input  logic [4*INPUTS-1:0]   slice_bytes,
-  input  logic [INPUTS-1:0]     slice_last,
+  input  logic [INPUTS-1:0]     frame_ready,
+  output logic [INPUTS-1:0]     grant,
+  output logic                  credit,
+  input  logic [INPUTS-1:0]     read_last,
+  input  logic [INPUTS-1:0]     row_valid,
+  input  logic [512*INPUTS-1:0] row_data,
+  input  logic [INPUTS-1:0]     row_last,
+  input  logic [6*INPUTS-1:0]   row_bytes,
 
   output logic                  mac_valid,
   input  logic                  mac_ready,
@@ -21,6 +24,12 @@ module frag_merge #(
   output logic [63:0]           mac_keep,
   output logic                  mac_last
 );
+
+  // Beats held past the output register. With the output register they
+  // cover the credit loop of four edges (credit, SRAM, read row, store),
+  // so a port sends a beat in every cycle while mac_ready is high.
+  localparam int STORE = 3;
+  localparam int SLOTS = STORE + 1;
 
   function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] offered,
                                                     input logic [INPUTS-1:0] previous);
@@ -37,148 +46,163 @@ module frag_merge #(
     return offered & (~offered + 1'b1);
   endfunction
 
-  function automatic logic [15:0] byte_keep(input logic [3:0] bytes,
-                                            input logic       last);
-    logic [15:0] keep;
-    for (int b = 0; b < 16; b++) begin
-      keep[b] = !last || bytes == 4'd0 || b < int'(bytes);
+  function automatic logic [63:0] byte_keep(input logic       last,
+                                            input logic [5:0] bytes);
+    logic [63:0] keep;
+    for (int b = 0; b < 64; b++) begin
+      keep[b] = !last || bytes == 6'd0 || b < int'(bytes);
     end
     return keep;
   endfunction
 
   // ----------------------------------------------------------------------
-  // Slice capture
-  // ----------------------------------------------------------------------
-
-  logic [INPUTS-1:0] ready;
-  logic [INPUTS-1:0] held;
-  logic [127:0]      held_data  [INPUTS];
-  logic [3:0]        held_bytes [INPUTS];
-  logic [INPUTS-1:0] held_last;
-  logic [INPUTS-1:0] take;
-
-  // A slice is ready only when its capture register is empty or sure to be
-  // emptied at the same edge, so the data register can load whenever ready is high.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < INPUTS; s++) begin
-      if (ready[s]) begin
-        held_data[s]  <= slice_data[128*s +: 128];
-        held_bytes[s] <= slice_bytes[4*s +: 4];
-        held_last[s]  <= slice_last[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held <= '0;
-    end else begin
-      held <= (held & ~take) | (slice_valid & ready);
-    end
-  end
-
-  assign slice_ready = ready;
-
-  // ----------------------------------------------------------------------
   // Frame selection
   // ----------------------------------------------------------------------
 
-  logic              active;
-  logic [INPUTS-1:0] current;
-  logic [INPUTS-1:0] current_next;
-  logic [INPUTS-1:0] select;
-  logic [INPUTS-1:0] select_next;
-  logic [INPUTS-1:0] word_select;
-  logic              active_next;
-  logic [127:0]      word_data;
-  logic [15:0]       word_keep;
-  logic              word_last;
-  logic              push;
-  logic              room;
+  logic [INPUTS-1:0] previous;
+  logic [INPUTS-1:0] following;
+  logic [INPUTS-1:0] grant_next;
+  logic [INPUTS-1:0] following_next;
+  logic              handover;
 
-  // The slice of the next word is chosen a cycle ahead, so that the word
-  // multiplexer is driven from a register. Between frames the choice falls on
-  // a word already held, which stays until it is taken; a word that arrives
-  // in the same cycle is considered a cycle later.
-  assign take         = select & held & {INPUTS{room}};
-  assign push         = take != '0;
-  assign active_next  = push ? ~word_last : active;
-  assign current_next = push ? select : current;
-  assign select_next  = active_next ? current_next : round_robin(held & ~take, current_next);
+  // The buffer after the current frame is chosen a frame ahead, so that a
+  // read of a last row hands the grant on at the next edge. The buffer
+  // just left is not offered in that cycle, since its ready still counts
+  // the frame that ends.
+  assign handover = read_last != '0;
 
-  // Selected word. A slice drives zero bytes past the end of its last word,
-  // so only the keep bits are formed here.
   always_comb begin
-    word_data = '0;
-    word_keep = '0;
-    word_last = 1'b0;
-    for (int s = 0; s < INPUTS; s++) begin
-      word_data = word_data | ({128{word_select[s]}} & held_data[s]);
-      word_keep = word_keep | ({16{select[s]}} & byte_keep(held_bytes[s], held_last[s]));
-      word_last = word_last | (select[s] & held_last[s]);
+    if (handover) begin
+      grant_next     = following;
+      following_next = round_robin(frame_ready & ~grant & ~following, following);
+    end else if (grant == '0) begin
+      grant_next     = round_robin(frame_ready, previous);
+      following_next = round_robin(frame_ready & ~grant_next, grant_next);
+    end else begin
+      grant_next     = grant;
+      following_next = round_robin(frame_ready & ~grant, grant);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active  <= 1'b0;
-      current <= INPUTS'(1) << (INPUTS - 1);
-      select  <= '0;
+      grant     <= '0;
+      following <= '0;
+      previous  <= INPUTS'(1) << (INPUTS - 1);
     end else begin
-      if (push) begin
-        active  <= ~word_last;
-        current <= select;
+      grant     <= grant_next;
+      following <= following_next;
+      if (grant_next != '0) begin
+        previous <= grant_next;
       end
-      select  <= select_next;
     end
   end
 
-  // A copy of select drives the 128-bit multiplexer alone
-  always_ff @(posedge clk) begin
-    word_select <= select_next;
-  end
-
   // ----------------------------------------------------------------------
-  // Beat assembly
+  // Rows of the buffers
   // ----------------------------------------------------------------------
 
-  logic [1:0]   lane;
-  logic         complete;
-  logic         move;
-  logic         beat_full;
   logic [511:0] beat_data;
-  logic [63:0]  beat_keep;
+  logic         beat_valid;
   logic         beat_last;
+  logic [5:0]   beat_bytes;
 
-  // The beat under assembly and the output beat are separate registers, so
-  // that mac_ready reaches only the output load and not the word flow.
-  assign complete = word_last | (lane == 2'd3);
-  assign move     = beat_full & (~mac_valid | mac_ready);
-  assign room     = ~beat_full | ~mac_valid;
-
-  // Lane 0 of a new beat clears the other lanes, so a short last beat carries
-  // zero data and keep beyond its last word.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (push && (lane == 2'(k) || lane == 2'd0)) begin
-        beat_data[128*k +: 128] <= (lane == 2'(k)) ? word_data : '0;
-        beat_keep[16*k +: 16]   <= (lane == 2'(k)) ? word_keep : '0;
-      end
+  // A buffer's read row is zero unless valid
+  always_comb begin
+    beat_data  = '0;
+    beat_valid = 1'b0;
+    beat_last  = 1'b0;
+    beat_bytes = '0;
+    for (int s = 0; s < INPUTS; s++) begin
+      beat_data  = beat_data | row_data[512*s +: 512];
+      beat_valid = beat_valid | row_valid[s];
+      beat_last  = beat_last | row_last[s];
+      beat_bytes = beat_bytes | row_bytes[6*s +: 6];
     end
-    if (push && complete) begin
-      beat_last <= word_last;
+  end
+
+  // ----------------------------------------------------------------------
+  // Credit
+  // ----------------------------------------------------------------------
+
+  logic       credit_middle;
+  logic       credit_late;
+  logic [2:0] reserved;
+  logic [2:0] reserved_left;
+  logic       credit_next;
+  logic       pop;
+  logic       unused;
+
+  // A credit reserves a slot of the output stage for one row read. The
+  // slot is freed when its beat leaves, or two cycles after the credit
+  // when no row came, since the buffer gave the cycle to a write.
+  assign pop           = mac_valid & mac_ready;
+  assign unused        = credit_late & ~beat_valid;
+  assign reserved_left = reserved - 3'(pop) - 3'(unused);
+  assign credit_next   = reserved_left < 3'(SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit        <= 1'b0;
+      credit_middle <= 1'b0;
+      credit_late   <= 1'b0;
+      reserved      <= '0;
+    end else begin
+      credit        <= credit_next;
+      credit_middle <= credit;
+      credit_late   <= credit_middle;
+      reserved      <= reserved_left + 3'(credit_next);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Beat store
+  // ----------------------------------------------------------------------
+
+  logic [511:0] store_data  [STORE];
+  logic         store_last  [STORE];
+  logic [5:0]   store_bytes [STORE];
+  logic [1:0]   store_write;
+  logic [1:0]   store_read;
+  logic [1:0]   stored;
+  logic         output_free;
+  logic         from_store;
+  logic         load;
+  logic         keep_beat;
+  logic         take_stored;
+
+  // The output register takes a stored beat first, or the new beat
+  // directly when none is stored. Select inputs come from registers, so
+  // mac_ready drives only load enables.
+  assign output_free = ~mac_valid | mac_ready;
+  assign from_store  = stored != '0;
+  assign load        = output_free & (from_store | beat_valid);
+  assign keep_beat   = beat_valid & ~(output_free & ~from_store);
+  assign take_stored = load & from_store;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STORE; e++) begin
+      if (keep_beat && store_write == 2'(e)) begin
+        store_data[e]  <= beat_data;
+        store_last[e]  <= beat_last;
+        store_bytes[e] <= beat_bytes;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane      <= '0;
-      beat_full <= 1'b0;
+      store_write <= '0;
+      store_read  <= '0;
+      stored      <= '0;
     end else begin
-      if (push) begin
-        lane <= complete ? 2'd0 : lane + 2'd1;
+      if (keep_beat) begin
+        store_write <= (store_write == 2'(STORE - 1)) ? 2'd0 : store_write + 2'd1;
       end
-      beat_full <= (push & complete) | (beat_full & ~move);
+      if (take_stored) begin
+        store_read <= (store_read == 2'(STORE - 1)) ? 2'd0 : store_read + 2'd1;
+      end
+      stored <= stored + 2'(keep_beat) - 2'(take_stored);
     end
   end
 
@@ -186,9 +210,17 @@ module frag_merge #(
   // MAC output
   // ----------------------------------------------------------------------
 
+  logic [511:0] source_data;
+  logic         source_last;
+  logic [5:0]   source_bytes;
+
+  assign source_data  = from_store ? store_data[store_read]  : beat_data;
+  assign source_last  = from_store ? store_last[store_read]  : beat_last;
+  assign source_bytes = from_store ? store_bytes[store_read] : beat_bytes;
+
   always_ff @(posedge clk) begin
-    if (move) begin
-      mac_data <= beat_data;
+    if (load) begin
+      mac_data <= source_data;
     end
   end
 
@@ -198,35 +230,11 @@ module frag_merge #(
       mac_keep  <= '0;
       mac_last  <= 1'b0;
     end else begin
-      mac_valid <= move | (mac_valid & ~mac_ready);
-      if (move) begin
-        mac_keep <= beat_keep;
-        mac_last <= beat_last;
+      mac_valid <= load | (mac_valid & ~mac_ready);
+      if (load) begin
+        mac_keep <= byte_keep(source_last, source_bytes);
+        mac_last <= source_last;
       end
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Slice ready
-  // ----------------------------------------------------------------------
-
-  logic [INPUTS-1:0] held_next;
-  logic              beat_full_next;
-  logic              mac_valid_next;
-  logic              room_next;
-
-  // Ready is set one edge ahead. A capture register counts as full whenever
-  // its ready was high, because the valid from the slice is not looked at here.
-  assign held_next      = (held & ~take) | ready;
-  assign beat_full_next = (push & complete) | (beat_full & ~move);
-  assign mac_valid_next = move | (mac_valid & ~mac_ready);
-  assign room_next      = ~beat_full_next | ~mac_valid_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= '0;
-    end else begin
-      ready <= ~held_next | (select_next & {INPUTS{room_next}});
     end
   end
 

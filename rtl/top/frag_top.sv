@@ -4,43 +4,44 @@
 // ----------------------------------------------------------------------
 
 module frag_top #(
-  parameter int SLICES = 8
+  parameter  int SLICES     = 8,
+  localparam int TOP_CHAINS = 88
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic [SLICES-1:0]      enc_valid,
-  output logic [SLICES-1:0]      enc_ready,
-  input  logic [128*SLICES-1:0]  enc_data,
-  input  logic [64*SLICES-1:0]   enc_desc,
-  input  logic [4*SLICES-1:0]    enc_bytes,
-  input  logic [SLICES-1:0]      enc_last,
-  input  logic [20*SLICES+19:0]  scan_in,
-  output logic [1:0]             mac_valid,
-  input  logic [1:0]             mac_ready,
-  output logic [1023:0]          mac_data,
-  output logic [127:0]           mac_keep,
-  output logic [1:0]             mac_last,
-  output logic [20*SLICES+19:0]  scan_out,
-  input  logic                   axi_rst_n,
-  output logic                   axi_phase,
-  input  logic                   scan_en,
-  input  logic                   s_axi_awvalid,
-  output logic                   s_axi_awready,
-  input  logic [11:0]            s_axi_awaddr,
-  input  logic                   s_axi_wvalid,
-  output logic                   s_axi_wready,
-  input  logic [31:0]            s_axi_wdata,
-  input  logic [3:0]             s_axi_wstrb,
-  output logic                   s_axi_bvalid,
-  input  logic                   s_axi_bready,
-  output logic [1:0]             s_axi_bresp,
-  input  logic                   s_axi_arvalid,
-  output logic                   s_axi_arready,
-  input  logic [11:0]            s_axi_araddr,
-  output logic                   s_axi_rvalid,
-  input  logic                   s_axi_rready,
-  output logic [31:0]            s_axi_rdata,
-  output logic [1:0]             s_axi_rresp
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [SLICES-1:0]               enc_valid,
+  output logic [SLICES-1:0]               enc_ready,
+  input  logic [128*SLICES-1:0]           enc_data,
+  input  logic [64*SLICES-1:0]            enc_desc,
+  input  logic [4*SLICES-1:0]             enc_bytes,
+  input  logic [SLICES-1:0]               enc_last,
+  input  logic [20*SLICES+TOP_CHAINS-1:0] scan_in,
+  output logic [1:0]                      mac_valid,
+  input  logic [1:0]                      mac_ready,
+  output logic [1023:0]                   mac_data,
+  output logic [127:0]                    mac_keep,
+  output logic [1:0]                      mac_last,
+  output logic [20*SLICES+TOP_CHAINS-1:0] scan_out,
+  input  logic                            axi_rst_n,
+  output logic                            axi_phase,
+  input  logic                            scan_en,
+  input  logic                            s_axi_awvalid,
+  output logic                            s_axi_awready,
+  input  logic [11:0]                     s_axi_awaddr,
+  input  logic                            s_axi_wvalid,
+  output logic                            s_axi_wready,
+  input  logic [31:0]                     s_axi_wdata,
+  input  logic [3:0]                      s_axi_wstrb,
+  output logic                            s_axi_bvalid,
+  input  logic                            s_axi_bready,
+  output logic [1:0]                      s_axi_bresp,
+  input  logic                            s_axi_arvalid,
+  output logic                            s_axi_arready,
+  input  logic [11:0]                     s_axi_araddr,
+  output logic                            s_axi_rvalid,
+  input  logic                            s_axi_rready,
+  output logic [31:0]                     s_axi_rdata,
+  output logic [1:0]                      s_axi_rresp
 );
 
   // Slices west of the sensor feed MAC port 0
@@ -127,7 +128,43 @@ module frag_top #(
   end
 
   // Top chains are stitched after placement
-  assign scan_out[20*SLICES +: 20] = '0;
+  assign scan_out[20*SLICES +: TOP_CHAINS] = '0;
+
+  // ----------------------------------------------------------------------
+  // Frame buffers
+  // ----------------------------------------------------------------------
+
+  logic [SLICES-1:0]     frame_ready;
+  logic [SLICES-1:0]     grant;
+  logic [SLICES-1:0]     credit;
+  logic [SLICES-1:0]     read_last;
+  logic [SLICES-1:0]     row_valid;
+  logic [512*SLICES-1:0] row_data;
+  logic [SLICES-1:0]     row_last;
+  logic [6*SLICES-1:0]   row_bytes;
+  logic [1:0]            port_credit;
+
+  for (genvar s = 0; s < SLICES; s++) begin : u_buffer
+    assign credit[s] = (s < WEST) ? port_credit[0] : port_credit[1];
+
+    frag_framebuf u_framebuf (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .slice_valid (out_valid[s]),
+      .slice_ready (out_ready[s]),
+      .slice_data  (out_data[128*s +: 128]),
+      .slice_bytes (out_bytes[4*s +: 4]),
+      .slice_last  (out_last[s]),
+      .frame_ready (frame_ready[s]),
+      .grant       (grant[s]),
+      .credit      (credit[s]),
+      .read_last   (read_last[s]),
+      .row_valid   (row_valid[s]),
+      .row_data    (row_data[512*s +: 512]),
+      .row_last    (row_last[s]),
+      .row_bytes   (row_bytes[6*s +: 6])
+    );
+  end
 
   // ----------------------------------------------------------------------
   // MAC merges
@@ -138,11 +175,14 @@ module frag_top #(
   ) u_merge_west (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .slice_valid (out_valid[WEST-1:0]),
-    .slice_ready (out_ready[WEST-1:0]),
-    .slice_data  (out_data[128*WEST-1:0]),
-    .slice_bytes (out_bytes[4*WEST-1:0]),
-    .slice_last  (out_last[WEST-1:0]),
+    .frame_ready (frame_ready[WEST-1:0]),
+    .grant       (grant[WEST-1:0]),
+    .credit      (port_credit[0]),
+    .read_last   (read_last[WEST-1:0]),
+    .row_valid   (row_valid[WEST-1:0]),
+    .row_data    (row_data[512*WEST-1:0]),
+    .row_last    (row_last[WEST-1:0]),
+    .row_bytes   (row_bytes[6*WEST-1:0]),
     .mac_valid   (mac_valid[0]),
     .mac_ready   (mac_ready[0]),
     .mac_data    (mac_data[511:0]),
@@ -155,11 +195,14 @@ module frag_top #(
   ) u_merge_east (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .slice_valid (out_valid[SLICES-1:WEST]),
-    .slice_ready (out_ready[SLICES-1:WEST]),
-    .slice_data  (out_data[128*SLICES-1:128*WEST]),
-    .slice_bytes (out_bytes[4*SLICES-1:4*WEST]),
-    .slice_last  (out_last[SLICES-1:WEST]),
+    .frame_ready (frame_ready[SLICES-1:WEST]),
+    .grant       (grant[SLICES-1:WEST]),
+    .credit      (port_credit[1]),
+    .read_last   (read_last[SLICES-1:WEST]),
+    .row_valid   (row_valid[SLICES-1:WEST]),
+    .row_data    (row_data[512*SLICES-1:512*WEST]),
+    .row_last    (row_last[SLICES-1:WEST]),
+    .row_bytes   (row_bytes[6*SLICES-1:6*WEST]),
     .mac_valid   (mac_valid[1]),
     .mac_ready   (mac_ready[1]),
     .mac_data    (mac_data[1023:512]),
