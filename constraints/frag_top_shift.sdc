@@ -34,10 +34,14 @@ set_load $port_load [all_outputs]
 # Derates
 # ----------------------------------------------------------------------
 
-# The sensor has views at all three corners and the SRAMs sit inside the
-# slices, so no instance here takes the 10% derate of a typical-only view.
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The frame-buffer SRAMs have a typical view only, so their own delays
+# take 10% each way in place of the 5%. The sensor has views at all three
+# corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # ----------------------------------------------------------------------
 # Ports
