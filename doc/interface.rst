@@ -116,13 +116,13 @@ Port                 Dir    Width       Edge    Function
 ``enc_desc``         in     64 S        north
 ``enc_bytes``        in     4 S         north
 ``enc_last``         in     S           north
-``scan_in``          in     20 S + 20   north   Scan chain inputs, slices' first
+``scan_in``          in     20 S + 88   north   Scan chain inputs, slices' first
 ``mac_valid``        out    2           south   Fragment streams to the two MACs
 ``mac_ready``        in     2           south
 ``mac_data``         out    1024        south   512 bits per port
 ``mac_keep``         out    128         south   64 byte enables per port
 ``mac_last``         out    2           south
-``scan_out``         out    20 S + 20   south   Scan chain outputs
+``scan_out``         out    20 S + 88   south   Scan chain outputs
 ``axi_rst_n``        in     1           west    AXI reset, asynchronous, active low
 ``axi_phase``        out    1           west    High in core cycles that end on an AXI edge
 ``scan_en``          in     1           west    Scan shift enable
@@ -374,22 +374,80 @@ in the first cycle after reset.
 5 Top behaviour
 ===============
 
-5.1 Merge
----------
+5.1 Frame buffers and merge
+---------------------------
 
-Each MAC port takes frames from its slices one whole frame at a time and
-never interleaves two frames. Four 128-bit words, word 0 in bits 127:0, form
-one 512-bit beat. ``mac_keep`` has one bit per byte and is all ones except on
-the beat with ``mac_last``, where it covers exactly the valid bytes.
-Bytes not covered by ``mac_keep`` are zero.
+Every slice's ``out_`` stream ends in a frame buffer of its own inside the
+top. The buffer holds 64 rows of 512 bits (4 KB) in two single-port SRAMs
+and keeps the frames that its slice has sent until the merge of its MAC port
+takes them. Word k of a frame goes to row k / 4 of that frame, in lane k mod
+4 (lane 0 in bits 127:0), and every frame starts on a new row, so beat k of
+a frame on the MAC stream is row k of the frame. Lanes of a frame's last row
+beyond its last word are zero.
 
-When the port is free, it takes the next frame from the first slice with a
-word offered, in round-robin order starting after the slice that sent the
-last frame. Frames of one slice leave in order. A frame passes at the rate
-of its slice, one beat in four cycles, so a MAC port carries at most
-136 Gb/s during a frame, whatever the number of slices that have frames
-waiting. This is a limit of the subsystem (design review R1): two ports
-together carry at most 272 Gb/s.
+Words are collected in a row register. A row is complete when it holds four
+words or the frame's last word, and it then waits in a staging register of
+one row until the SRAMs take it. A row is written in any cycle in which the
+buffer is not read. A read that is due gives its cycle to the write when the
+staging register is occupied and the row register completes another row,
+unless the frame being read is complete in the SRAMs and another buffer of
+the same port is holding its slice. Hence the read of a frame holds its own
+slice only while the port is saturated. ``out_ready`` comes from a register
+and is low only in cycles in which the buffer cannot take a word: the row
+and staging registers are both occupied and the SRAMs hold 64 rows or 16
+frames.
+
+A frame is ready to leave when its last row is in the SRAMs, or when it is
+the oldest frame of a buffer whose SRAMs hold 64 rows (a frame longer than
+the buffer). Each MAC port takes one frame at a time from the buffers of its
+slices, chosen in round-robin order among the buffers with a frame ready,
+starting after the buffer that sent the last frame. It never interleaves two frames. Frames of
+one slice leave in the order in which the slice sent them. The order of
+frames of different slices on a port is free, and the bench checks order
+only within each slice.
+
+Each 512-bit beat carries one row. ``mac_keep`` has one bit per byte and is
+all ones except on the beat with ``mac_last``, where it covers exactly the
+valid bytes of the frame. Bytes not covered by ``mac_keep`` are zero.
+``mac_valid`` may fall between two beats of a frame. The read of a frame
+gives up one cycle for each row that its slice completes while it is read
+(one in four for long frames), and a frame longer than the buffer waits for
+rows that its slice has not yet sent. The MACs must therefore accept a gap
+inside a frame. ``mac_ready`` drives only the port's output stage, which holds a few beats
+so that the SRAM reads can run ahead of it.
+
+The rates of a port are listed in the table below, with ``mac_ready`` high
+and no stall.
+
+=================================================  ==========================================
+Traffic                                            Port rate
+=================================================  ==========================================
+Four slices cutting packets at an MTU of 1,500     at least 400 Gb/s on each port (figures
+(frames of at most 1,514 bytes)                    ``mac_gbps`` and ``mac1_gbps``)
+One frame ready, its slice idle                    one beat in every cycle
+One frame ready, its slice sending                 one cycle lost for each row the slice
+                                                   completes (one in four for 95-word frames,
+                                                   up to one in two for 2-word frames)
+Frames longer than the buffer (uncut packets       the slice's rate, about 255 Gb/s for
+above 4 KB, path MTU above 4,096 bytes)            9,014-byte frames (design review R11)
+Three slices on a port (``SLICES`` = 7 or 6)       at most about 400 Gb/s of 1,514-byte frames
+                                                   (design review R10)
+=================================================  ==========================================
+
+The rate of a port is counted as the bits of the frames that it sends
+(``mac_keep`` bits times 8) over a window, times 1.0625 GHz over the window's
+cycles. In the workload run every slice is offered back-to-back IPv4 packets
+that are cut at an MTU of 1,500 and both MACs are always ready. The window
+measures the steady state: it opens once every buffer of the port has held
+its slice at least once, and it lasts at least 20,000 cycles, during which
+every slice of the port is offered packets without a break.
+
+The slice's own latency targets (section 4.2) hold at the slice's ``out_``
+port inside the top while its port is not saturated (at most two other
+slices of the port sending): the first word of a packet within 11 cycles
+and a 9,000-byte IPv4 packet at an MTU of 1,500 within 590 cycles of its
+last input word. A saturated port holds its slices by their full buffers,
+and each then sends at the port's share.
 
 5.2 Identifier allocator
 ------------------------
@@ -414,8 +472,12 @@ which edge is free.
 The sensor's ``alert`` is registered next to the sensor and drives the
 ``stall`` input of every slice. From the edge at which the sensor's output
 changes, the stall reaches every slice's ``out_valid`` in three cycles, and
-the target is four. A rising edge of the registered alert is counted in
-``ALERT_COUNT`` and sets ``STATUS.alert_seen``.
+the target is four. The stall acts at the slices' ports only, so the merges
+go on emptying the frame buffers, which hold at most 4 KB for each slice. A
+port that is sending a frame longer than the buffer waits for that frame's
+rows until its slice's stall ends. A
+rising edge of the registered alert is counted in ``ALERT_COUNT`` and sets
+``STATUS.alert_seen``.
 
 5.4 Resets
 ----------
@@ -427,14 +489,16 @@ pipeline and handshake that it clears).
 ======================  ==================================================================================
 Reset                   Effect
 ======================  ==================================================================================
-``rst_n`` alone         Clears the slices (packets in them are lost), the merges (a frame in progress is
-                        cut off without ``mac_last``), the allocator's counters, the registers and status
-                        counters, and the AXI slave's handshake state. ``enc_ready``, ``mac_valid`` and the
+``rst_n`` alone         Clears the slices (packets in them are lost), the frame buffers (frames held in
+                        them are lost, and none of their rows leaves after the reset), the merges (a frame
+                        in progress is cut off without ``mac_last``), the allocator's counters, the
+                        registers and status counters, and the AXI slave's handshake state. ``enc_ready``, ``mac_valid`` and the
                         AXI ready outputs are low while it acts. ``axi_clk`` passes every ``clk`` edge while
                         it acts, so ``axi_phase`` is high
 ``axi_rst_n`` alone     Clears only the AXI slave's handshake state: an accepted address or data without its
                         response is dropped, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. The AXI ready
-                        outputs are low while it acts. The core and its configuration run on
+                        outputs are low while it acts. The core, its configuration and the frames in
+                        the frame buffers run on
 both                    The union of the two. An AXI reset that falls within a core reset still acts
 ======================  ==================================================================================
 
