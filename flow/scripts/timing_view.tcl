@@ -6,22 +6,15 @@
 # One corner a session, so that no other corner's delays leak into the
 # view. The SDC given here has no set_driving_cell, which would otherwise
 # be counted into every arc.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner   $::env(VIEW_CORNER)
-
-foreach vt {RVT LVT SLVT} {
-  foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${date}.lib*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+set corner $::env(VIEW_CORNER)
 
 # Views of the blocks inside the level, for the top
+set block_libs {}
 if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
-  foreach lib $::env(VIEW_BLOCK_LIBS) {
-    read_liberty $lib
-  }
+  set block_libs $::env(VIEW_BLOCK_LIBS)
 }
+read_level_libraries $corner $block_libs
 read_db $::env(VIEW_ODB)
 
 # The tree is built, so the port budgets count from its mean arrival.
