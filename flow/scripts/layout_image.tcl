@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # layout_image.tcl
-# Picture of a routed level from its DEF
+# Picture of the routed top with its instances by kind
 # ----------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,14 +13,103 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# The top's own routing layers and the macros' outlines; the lower layers
-# and the grid would hide them at this size.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------
+# Kinds
+# ----------------------------------------------------------------------
+
+# Without the graphical interface an instance cannot be given a colour,
+# so each kind's outlines are drawn as obstructions on a layer of its
+# own, whose colour then marks the kind. This session's database is never
+# written. Hardened blocks and macros go by master, the spine's units by
+# the name that synthesis kept for their cells; other cells (clock tree,
+# port and hold buffers) are left out.
+set masters {
+  frag_slice         M4
+  fakeram*           M7
+  droop_temp_sensor  M2
+}
+set units {
+  u_regs             M3
+  u_idalloc          M1
+  u_alert            M5
+  u_merge_*          M6
+  u_framebuf*        M8
+}
+
+# Single cells are far below a pixel, so each unit is drawn as the tiles
+# of 6 um in which it has most cells, about six pixels at the
+# README width (smaller shapes are not drawn).
+set tile  [expr {round(6.0 * [$block getDefUnits])}]
+set tiles   [dict create]
+set centres [dict create]
+set drawn   [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box    [$inst getBBox]
+  set layer  ""
+  foreach {pattern name} $masters {
+    if {[string match $pattern $master]} {
+      set layer $name
+    }
+  }
+  if {$layer ne ""} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    dict incr drawn $layer
+    continue
+  }
+  if {![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
+    continue
+  }
+  foreach {pattern name} $units {
+    if {[string match $pattern $unit]} {
+      set key [list [expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]]
+      dict set tiles $key $name [expr {[dict exists $tiles $key $name] ? [dict get $tiles $key $name] + 1 : 1}]
+      dict lappend centres $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+dict for {key counts} $tiles {
+  lassign $key column row
+  set layer [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$column * $tile}] [expr {$row * $tile}] \
+    [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}]
+  dict incr drawn $layer
+}
+
+# A unit too small to win a tile (the alert register) gets one tile at
+# the middle of its cells.
+dict for {layer points} $centres {
+  if {[dict exists $drawn $layer]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x - $tile / 2}] [expr {$y - $tile / 2}] \
+    [expr {$x + $tile / 2}] [expr {$y + $tile / 2}]
+  dict incr drawn $layer
+}
+dict for {layer count} $drawn {
+  puts "layout_image: $count shapes drawn on $layer"
+}
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# Wires, pins and the blocks' own obstructions are hidden, so only the
+# kinds' outlines and the sensor's keep-out (a placement blockage) show.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Nets/Power false}
-lappend options -display_option {Nets/Ground false}
-lappend options -display_option {Misc/Instances/Pins false}
+foreach control {Nets/* Misc/Instances/Pins Misc/Instances/Blockages Misc/Instances/Names Tracks/* Instances/Physical/*} {
+  lappend options -display_option [list $control false]
+}
+lappend options -display_option {Blockages/Placement true}
+lappend options -display_option {Blockages/Routing true}
+lappend options -display_option {Misc/Regions false}
 
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
