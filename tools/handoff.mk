@@ -1,13 +1,34 @@
 # ----------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of both levels
+# Hand-off views of both levels, their checks and reports
 # ----------------------------------------------------------------------
 
-# The top's abstract and Liberty come from its routed database, one corner
-# a session, with the slice and sensor views that the top was built with.
-HANDOFF       ?= build/handoff
-TOP_VIEW_DIR  := $(TOP_BUILD)/views
-SLICE_RESULTS := build/slice_flow/orfs/results/asap7/frag_slice/base
+# Included by the project Makefile after flow.mk, top.mk and flat.mk.
+# Every file comes from the final databases of both levels; the top's
+# abstract, Liberty and budgets are written one corner a session, with
+# the slice and sensor views that the top was built with.
+HANDOFF        ?= build/handoff
+HANDOFF_WORK   ?= build/handoff_work
+HANDOFF_SAMPLE ?= 24
+HANDOFF_SELFTEST ?= build/handoff_selftest
+TOP_VIEW_DIR   ?= $(TOP_BUILD)/views
+SLICE_RESULTS  := $(frag_slice_RESULTS)
+SLICE_FINAL    := $(frag_slice_FINAL)
+SLICE_VIEW_SDC := $(frag_slice_BUILD)/views/frag_slice_views.sdc
+SENSOR_VIEWS   := views/droop_temp_sensor
+CORNERS        := ss tt ff
+BUDGET_CORNERS := ss ff
+MODES          := func shift
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Sign-off reports whose inputs and checks the README names
+SLICE_SIGNOFF_REPORT ?= build/signoff/frag_slice/report.json
+TOP_SIGNOFF_REPORT   ?= build/signoff/frag_top/report.json
+
+# ----------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------
 
 $(TOP_VIEW_DIR)/frag_top.lef: $(TOP_RESULTS)/6_final.odb flow/scripts/top_abstract.tcl
 	mkdir -p $(@D)
@@ -22,37 +43,184 @@ $(TOP_VIEW_DIR)/frag_top_views.sdc: $(TOP_SDC)
 $(TOP_VIEW_DIR)/frag_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/frag_top_views.sdc flow/scripts/timing_view.tcl
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_ODB=$< \
-	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/frag_slice_$*.lib views/droop_temp_sensor/droop_temp_sensor_$*.lib" \
+	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/frag_slice_$*.lib $(SENSOR_VIEWS)/droop_temp_sensor_$*.lib" \
 	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEW_DIR)/frag_top_views.sdc VIEW_LIB=$@ \
 	  $(LAYPNR) -exit -no_init flow/scripts/timing_view.tcl > $(TOP_VIEW_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(TOP_VIEW_DIR)/$*.log; false)
 
-frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/frag_top_$(corner).lib)
+frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/frag_top_$(corner).lib)
 
-# GDS, LEF, Liberty, netlist, parasitics and constraints of each level
-handoff: frag_slice-final frag_slice-views frag_top-final frag_top-views
-	mkdir -p $(HANDOFF)
-	cp build/slice_flow/final/frag_slice.gds $(SLICE_VIEWS)/frag_slice.lef $(HANDOFF)/
-	cp $(foreach corner,ss tt ff,$(SLICE_VIEWS)/frag_slice_$(corner).lib) $(HANDOFF)/
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/frag_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/frag_slice.spef
-	cp $(TOP_FINAL)/frag_top.gds $(TOP_VIEW_DIR)/frag_top.lef $(HANDOFF)/
-	cp $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/frag_top_$(corner).lib) $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/frag_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/frag_top.spef
-	cp constraints/frag_slice_func.sdc constraints/frag_slice_shift.sdc $(HANDOFF)/
-	cp constraints/frag_top_func.sdc constraints/frag_top_shift.sdc $(HANDOFF)/
-	cp views/droop_temp_sensor/droop_temp_sensor.lef views/droop_temp_sensor/droop_temp_sensor_*.lib $(HANDOFF)/
+.PHONY: frag_top-views
+
+# ----------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------
+
+# $(1) design, $(2) final database, $(3) parasitics, $(4) views of the
+# blocks inside, with CORNER in place of the corner's name
+define level_budgets
+$(HANDOFF)/$(1)_budgets_%.sdc: $(2) $(3) flow/scripts/handoff_budgets.tcl flow/scripts/handoff_budgets.py \
+                               constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	mkdir -p $$(@D) $(HANDOFF_WORK)/budgets
+	mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
+	FLOW_HOME=$(FLOW_HOME) BUDGET_CORNER=$$$$(echo $$$$corner | tr a-z A-Z) BUDGET_ODB=$(2) BUDGET_SPEF=$(3) \
+	  BUDGET_BLOCK_LIBS="$$$$(echo '$(4)' | sed "s/CORNER/$$$$corner/g")" BUDGET_SDC=constraints/$(1)_$$$$mode.sdc \
+	  BUDGET_CONSTRAINTS=$(HANDOFF_WORK)/budgets/$(1)_$$*.sdc BUDGET_CLOCKS=$(HANDOFF_WORK)/budgets/$(1)_$$*_clocks.txt \
+	  $(LAYPNR) -exit -no_init flow/scripts/handoff_budgets.tcl > $(HANDOFF_WORK)/budgets/$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/budgets/$(1)_$$*.log; exit 1; }; \
+	$(PYTHON) flow/scripts/handoff_budgets.py --design $(1) --mode $$$$mode --corner $$$$(echo $$$$corner | tr a-z A-Z) \
+	  --source constraints/$(1)_$$$$mode.sdc --constraints $(HANDOFF_WORK)/budgets/$(1)_$$*.sdc \
+	  --clocks $(HANDOFF_WORK)/budgets/$(1)_$$*_clocks.txt --output $$@
+endef
+
+$(eval $(call level_budgets,frag_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,))
+$(eval $(call level_budgets,frag_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+  $(SLICE_VIEWS)/frag_slice_CORNER.lib $(SENSOR_VIEWS)/droop_temp_sensor_CORNER.lib))
+
+HANDOFF_BUDGETS := $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
+                     $(HANDOFF)/$(design)_budgets_$(mode)_$(corner).sdc)))
+
+# ----------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------
+
+# hand-off name, then where it comes from
+HANDOFF_COPIES := \
+  frag_slice.gds:$(SLICE_FINAL)/frag_slice.gds \
+  frag_slice.lef:$(SLICE_VIEWS)/frag_slice.lef \
+  frag_slice.v:$(SLICE_RESULTS)/6_final.v \
+  frag_slice.spef:$(SLICE_RESULTS)/6_final.spef \
+  frag_top.gds:$(TOP_FINAL)/frag_top.gds \
+  frag_top.lef:$(TOP_VIEW_DIR)/frag_top.lef \
+  frag_top.v:$(TOP_RESULTS)/6_final.v \
+  frag_top.spef:$(TOP_RESULTS)/6_final.spef \
+  $(foreach corner,$(CORNERS),frag_slice_$(corner).lib:$(SLICE_VIEWS)/frag_slice_$(corner).lib \
+                              frag_top_$(corner).lib:$(TOP_VIEW_DIR)/frag_top_$(corner).lib \
+                              droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
+  $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(design)_$(mode).sdc:constraints/$(design)_$(mode).sdc)) \
+  $(foreach view,droop_temp_sensor.lef droop_temp_sensor_model.sv droop_temp_sensor_pkg.sv droop_temp_sensor_stub.sv,\
+    $(view):$(SENSOR_VIEWS)/$(view))
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
+
+# Report of the final flat run, wherever FLAT_BUILD put it
+HANDOFF_FLAT := $(foreach case,$(FLAT_CASES),$(foreach part,summary worst paths skew latency,\
+                  $(HANDOFF)/flat/$(case)_$(part).txt))
+
+$(HANDOFF)/flat/%.txt: $(FLAT_BUILD)/%.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
+                 $(HANDOFF_BUDGETS) $(HANDOFF_FLAT)
+
+# ----------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------
+
+# Each check leaves its report in $(HANDOFF)/checks and runs again at
+# every call, since it is short and its verdict goes into the README.
+HANDOFF_CHECKS := lef-frag_slice lef-frag_top flat \
+                  $(foreach design,frag_slice frag_top,$(foreach corner,$(CORNERS),liberty-$(design)-$(corner))) \
+                  $(foreach corner,$(CORNERS),liberty-droop_temp_sensor-$(corner))
+
+handoff_check_lef-frag_slice = $(PYTHON) flow/checks/lef_check.py --lef $(HANDOFF)/frag_slice.lef \
+  --def $(SLICE_FINAL)/frag_slice.def --blocked M1 M2 M3 M4 M5
+
+handoff_check_lef-frag_top = $(PYTHON) flow/checks/lef_check.py --lef $(HANDOFF)/frag_top.lef \
+  --def $(TOP_FINAL)/frag_top.def --blocked M1 M2 M3 M4 M5 M6 M7 --grid-layers M8 M9 --open M8 M9
+
+handoff_check_flat = $(PYTHON) flow/checks/flat_summary.py $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat/$(case)_summary.txt)
+
+# The sensor's views hold the data sheet's figures at every corner: outputs
+# 180 ps after clk, inputs 90 ps of setup and 25 ps of hold.
+$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-droop_temp_sensor-$(corner) = \
+  $(PYTHON) flow/checks/liberty_check.py --lib $(HANDOFF)/droop_temp_sensor_$(corner).lib \
+    --datasheet setup=90 hold=25 delay=180))
+
+# $(1) design, $(2) corner, $(3) database, $(4) parasitics, $(5) SDC of
+# the view, $(6) views of the blocks inside
+handoff_arcs = FLOW_HOME=$(FLOW_HOME) ARCS_CORNER=$(call upper,$(2)) ARCS_SAMPLE=$(HANDOFF_SAMPLE) \
+  ARCS_ODB=$(strip $(3)) ARCS_SPEF=$(strip $(4)) ARCS_SDC=$(strip $(5)) ARCS_BLOCK_LIBS="$(strip $(6))" \
+  ARCS_REPORT=$(HANDOFF_WORK)/checks/$(1)_$(2)_paths.txt \
+  $(LAYPNR) -exit -no_init flow/checks/liberty_arcs.tcl > $(HANDOFF_WORK)/checks/$(1)_$(2).log 2>&1 \
+  && $(PYTHON) flow/checks/liberty_check.py --lib $(HANDOFF)/$(1)_$(2).lib \
+       --paths $(HANDOFF_WORK)/checks/$(1)_$(2)_paths.txt
+
+$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_slice-$(corner) = \
+  $(call handoff_arcs,frag_slice,$(corner),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,\
+    $(SLICE_VIEW_SDC),)))
+$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_top-$(corner) = \
+  $(call handoff_arcs,frag_top,$(corner),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+    $(TOP_VIEW_DIR)/frag_top_views.sdc,$(SLICE_VIEWS)/frag_slice_$(corner).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib)))
+
+# Every check runs even when one before it fails; the README then names
+# each file with the check that covers it, and the target fails after.
+handoff-check: $(HANDOFF_FILES) $(SLICE_VIEW_SDC) $(TOP_VIEW_DIR)/frag_top_views.sdc
+	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/checks; failed=""; \
+	$(foreach check,$(HANDOFF_CHECKS),\
+	  { $(handoff_check_$(check)); } > $(HANDOFF)/checks/$(check).txt 2>&1 || failed="$$failed $(check)"; \
+	  tail -1 $(HANDOFF)/checks/$(check).txt | sed 's/^/$(check): /';) \
+	$(PYTHON) flow/scripts/handoff_readme.py --handoff $(HANDOFF) \
+	  --signoff frag_slice=$(SLICE_SIGNOFF_REPORT) --signoff frag_top=$(TOP_SIGNOFF_REPORT) \
+	  --layout frag_slice=$(SLICE_FINAL)/frag_slice.def --layout frag_top=$(TOP_FINAL)/frag_top.def \
+	  || failed="$$failed readme"; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every check passed"
+
+# GDS, LEF, Liberty, netlist, parasitics, constraints and budgets of each
+# level, the sensor's views and the flat timing report, with their checks
+handoff: $(HANDOFF_FILES) handoff-check
 	ls -l $(HANDOFF)
 
-.PHONY: frag_top-views handoff
+.PHONY: handoff handoff-check
 
-# picture of the routed top for the README
+# ----------------------------------------------------------------------
+# Figures of the final layouts for the reports
+# ----------------------------------------------------------------------
+
+REPORTS ?= build/reports
+
+# Utilization, clock insertion delay and skew of a level at SS and FF,
+# one corner a session. $(1) design, $(2) final database, $(3)
+# parasitics, $(4) views of the blocks inside with CORNER for the corner
+define level_figures
+$(REPORTS)/layout_$(1).txt: $(2) $(3) constraints/$(1)_func.sdc flow/checks/layout_figures.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)/reports
+	rm -f $$@
+	for corner in ss ff; do \
+	  FLOW_HOME=$(FLOW_HOME) FIGURES_CORNER=$$$$(echo $$$$corner | tr a-z A-Z) FIGURES_ODB=$(2) FIGURES_SPEF=$(3) \
+	    FIGURES_SDC=constraints/$(1)_func.sdc FIGURES_BLOCK_LIBS="$$$$(echo '$(4)' | sed "s/CORNER/$$$$corner/g")" \
+	    FIGURES_REPORT=$$@ $(LAYPNR) -exit -no_init flow/checks/layout_figures.tcl \
+	    > $(HANDOFF_WORK)/reports/$(1)_$$$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/reports/$(1)_$$$$corner.log; rm -f $$@; exit 1; }; \
+	done
+	cat $$@
+endef
+
+$(eval $(call level_figures,frag_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,))
+$(eval $(call level_figures,frag_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+  $(SLICE_VIEWS)/frag_slice_CORNER.lib $(SENSOR_VIEWS)/droop_temp_sensor_CORNER.lib))
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# routed top with its kinds of instances told apart, for the README
+IMAGE_FILE ?= doc/images/frag_top_routed.png
+
 frag_top-routed-image: $(TOP_FINAL)/frag_top.def flow/scripts/layout_image.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_WIDTH=900 \
-	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef" \
-	  IMAGE_FILE=doc/images/frag_top_routed.png \
-	  $(OPENROAD) -exit -no_init flow/scripts/layout_image.tcl > $(TOP_BUILD)/final/image.log 2>&1
+	mkdir -p $(dir $(IMAGE_FILE)) $(HANDOFF_WORK)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$< IMAGE_WIDTH=1000 \
+	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef) \
+	              $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef" \
+	  IMAGE_FILE=$(IMAGE_FILE) \
+	  $(OPENROAD) -exit -no_init flow/scripts/layout_image.tcl > $(HANDOFF_WORK)/image.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/image.log; false)
 
 .PHONY: frag_top-routed-image
