@@ -67,6 +67,20 @@ check-selftest: xcheck-selftest alert-latency-selftest frag_slice-equivalence-se
 	  --top tests/cases/checks/ir_top_vdda_high.json
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 	! $(PYTHON) flow/checks/keepout_wires.py --def tests/cases/checks/keepout_wire_cross.def
+	mkdir -p $(HANDOFF_SELFTEST)
+	! $(PYTHON) flow/checks/lef_check.py --lef tests/cases/checks/lef_check_bad.lef \
+	  --def tests/cases/checks/lef_check_block.def --blocked M1 --grid-layers M8 M9 --open M8 M9 \
+	  > $(HANDOFF_SELFTEST)/lef_check.txt
+	grep -q 'FAIL size' $(HANDOFF_SELFTEST)/lef_check.txt && grep -q 'FAIL direction' $(HANDOFF_SELFTEST)/lef_check.txt \
+	  && grep -q 'FAIL shape' $(HANDOFF_SELFTEST)/lef_check.txt && grep -q 'FAIL obstruction M8' $(HANDOFF_SELFTEST)/lef_check.txt \
+	  && grep -q 'FAIL wires' $(HANDOFF_SELFTEST)/lef_check.txt
+	! $(PYTHON) flow/checks/liberty_check.py --lib tests/cases/checks/liberty_check_bad.lib \
+	  --paths tests/cases/checks/liberty_check_paths.txt > $(HANDOFF_SELFTEST)/liberty_check.txt
+	grep -q 'FAIL in_data.4. setup rise' $(HANDOFF_SELFTEST)/liberty_check.txt \
+	  && grep -q 'FAIL scan_en setup rise' $(HANDOFF_SELFTEST)/liberty_check.txt
+	! $(PYTHON) flow/checks/liberty_check.py --lib tests/cases/checks/liberty_check_bad.lib \
+	  --datasheet setup=90 hold=25 delay=180
+	! $(PYTHON) flow/checks/report_figures.py drops frag_top=tests/cases/checks/ir_top_vdda_high.json
 
 # ----------------------------------------------------------------------
 # Own checks on the signed-off levels
@@ -87,6 +101,40 @@ vt-share:
 	$(PYTHON) flow/checks/vt_share.py $(TOP_RESULTS)/6_final.v
 
 .PHONY: ir-report keepout-wires vt-share
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Gathered from the runs that make them: the alert simulation, both
+# levels' sign-off reports, the final netlists and databases, the scan
+# shift simulations and the top bench's workload run. Every report is
+# written even when one before it fails; the target fails after.
+ALERT_LOG      ?= build/xcheck/alert.log
+SLICE_SCAN_LOG ?= build/slice_dft/scan_shift/sim.log
+TOP_SCAN_LOG   ?= build/top_dft/scan_shift/sim.log
+TOP_BENCH_LOG  ?= build/signoff/frag_top/bench/run.test=workload.log
+
+REPORT_STEPS = \
+  "alert_latency:grep -E '^alert_latency:|ALERT LATENCY' $(ALERT_LOG)" \
+  "ir_drop:$(PYTHON) flow/checks/ir_report.py --block $(SLICE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)" \
+  "ir_share:$(PYTHON) flow/checks/report_figures.py drops frag_slice=$(SLICE_SIGNOFF_REPORT) frag_top=$(TOP_SIGNOFF_REPORT)" \
+  "slvt_slice:$(PYTHON) flow/checks/vt_share.py $(SLICE_RESULTS)/6_final.v" \
+  "slvt_top:$(PYTHON) flow/checks/vt_share.py $(TOP_RESULTS)/6_final.v" \
+  "scan:$(PYTHON) flow/checks/report_figures.py chains frag_slice=$(SLICE_SCAN_LOG) frag_top=$(TOP_SCAN_LOG)" \
+  "mac_rate:$(PYTHON) flow/checks/report_figures.py figures 'frag_top=$(TOP_BENCH_LOG)'"
+
+reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_top.txt
+	@mkdir -p $(REPORTS); failed=""; \
+	for step in $(REPORT_STEPS); do \
+	  name=$${step%%:*}; \
+	  eval "$${step#*:}" > $(REPORTS)/$$name.txt 2>&1 || failed="$$failed $$name"; \
+	  cat $(REPORTS)/$$name.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports: failed:$$failed"; exit 1; fi; \
+	echo "reports: written to $(REPORTS)"
+
+.PHONY: reports
 
 # ----------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
