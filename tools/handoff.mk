@@ -112,9 +112,13 @@ $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, 
 HANDOFF_FLAT := $(foreach case,$(FLAT_CASES),$(foreach part,summary worst paths skew latency,\
                   $(HANDOFF)/flat/$(case)_$(part).txt))
 
-$(HANDOFF)/flat/%.txt: $(FLAT_BUILD)/%.txt
-	mkdir -p $(@D)
-	cp $< $@
+# The summary's rule in flat.mk writes the other files of its case too.
+define flat_copy
+$(HANDOFF)/flat/$(1)_$(2).txt: $(FLAT_BUILD)/$(1)_summary.txt
+	mkdir -p $$(@D)
+	cp $(FLAT_BUILD)/$(1)_$(2).txt $$@
+endef
+$(foreach case,$(FLAT_CASES),$(foreach part,summary worst paths skew latency,$(eval $(call flat_copy,$(case),$(part)))))
 
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
                  $(HANDOFF_BUDGETS) $(HANDOFF_FLAT)
