@@ -59,7 +59,7 @@ frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(foreach corner,$(CORNERS),$(TOP_V
 # $(1) design, $(2) final database, $(3) parasitics, $(4) views of the
 # blocks inside, with CORNER in place of the corner's name
 define level_budgets
-$(HANDOFF)/$(1)_budgets_%.sdc: $(2) $(3) flow/scripts/handoff_budgets.tcl flow/scripts/handoff_budgets.py \
+$(HANDOFF)/$(1)_budgets_%.sdc: $(2) flow/scripts/handoff_budgets.tcl flow/scripts/handoff_budgets.py \
                                constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	mkdir -p $$(@D) $(HANDOFF_WORK)/budgets
 	mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
@@ -84,16 +84,17 @@ HANDOFF_BUDGETS := $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),
 # Copies
 # ----------------------------------------------------------------------
 
-# hand-off name, then where it comes from
+# Hand-off name, where it comes from and, for a file that the final
+# report writes beside the database, the database whose rule makes it
 HANDOFF_COPIES := \
   frag_slice.gds:$(SLICE_FINAL)/frag_slice.gds \
   frag_slice.lef:$(SLICE_VIEWS)/frag_slice.lef \
-  frag_slice.v:$(SLICE_RESULTS)/6_final.v \
-  frag_slice.spef:$(SLICE_RESULTS)/6_final.spef \
+  frag_slice.v:$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.odb \
+  frag_slice.spef:$(SLICE_RESULTS)/6_final.spef:$(SLICE_RESULTS)/6_final.odb \
   frag_top.gds:$(TOP_FINAL)/frag_top.gds \
   frag_top.lef:$(TOP_VIEW_DIR)/frag_top.lef \
-  frag_top.v:$(TOP_RESULTS)/6_final.v \
-  frag_top.spef:$(TOP_RESULTS)/6_final.spef \
+  frag_top.v:$(TOP_RESULTS)/6_final.v:$(TOP_RESULTS)/6_final.odb \
+  frag_top.spef:$(TOP_RESULTS)/6_final.spef:$(TOP_RESULTS)/6_final.odb \
   $(foreach corner,$(CORNERS),frag_slice_$(corner).lib:$(SLICE_VIEWS)/frag_slice_$(corner).lib \
                               frag_top_$(corner).lib:$(TOP_VIEW_DIR)/frag_top_$(corner).lib \
                               droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
@@ -102,11 +103,13 @@ HANDOFF_COPIES := \
     $(view):$(SENSOR_VIEWS)/$(view))
 
 define handoff_copy
-$(HANDOFF)/$(1): $(2)
+$(HANDOFF)/$(1): $(or $(strip $(3)),$(strip $(2)))
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(strip $(2)) $$@
 endef
-$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
+handoff_field = $(word $(2),$(subst :, ,$(1)))
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(copy),1),\
+  $(call handoff_field,$(copy),2),$(call handoff_field,$(copy),3))))
 
 # Report of the final flat run, wherever FLAT_BUILD put it
 HANDOFF_FLAT := $(foreach case,$(FLAT_CASES),$(foreach part,summary worst paths skew latency,\
@@ -194,7 +197,7 @@ REPORTS ?= build/reports
 # one corner a session. $(1) design, $(2) final database, $(3)
 # parasitics, $(4) views of the blocks inside with CORNER for the corner
 define level_figures
-$(REPORTS)/layout_$(1).txt: $(2) $(3) constraints/$(1)_func.sdc flow/checks/layout_figures.tcl
+$(REPORTS)/layout_$(1).txt: $(2) constraints/$(1)_func.sdc flow/checks/layout_figures.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)/reports
 	rm -f $$@
 	for corner in ss ff; do \
