@@ -136,9 +136,11 @@ def main():
             made = text.format(design)
             layout = layouts.get(design)
             result = signoff_result(report, sha256(layout), ["equiv"]) if layout and os.path.exists(layout) else None
-            checked = (f"{result}{source}, on the DEF of the same layout" if result
-                       else "unchecked: no equivalence proof covers this layout's netlist (no sign-off report "
-                            "holds its DEF)")
+            if result and "equiv pass" in result:
+                checked = f"{result}{source}, on the DEF of the same layout"
+            else:
+                checked = ("unchecked: no equivalence proof covers this layout's netlist ("
+                           + (f"{result}{source}" if result else "no sign-off report holds its DEF") + ")")
         elif kind == "spef":
             made = text.format(design)
             checked = "unchecked: the Liberty views and their check read it; it is not compared with sign-off's own extraction"
