@@ -7,18 +7,18 @@
 # Every file comes from the final databases of both levels; the top's
 # abstract, Liberty and budgets are written one corner a session, with
 # the slice and sensor views that the top was built with.
-HANDOFF        ?= build/handoff
-HANDOFF_WORK   ?= build/handoff_work
-HANDOFF_SAMPLE ?= 24
+HANDOFF          ?= build/handoff
+HANDOFF_WORK     ?= build/handoff_work
+HANDOFF_SAMPLE   ?= 24
 HANDOFF_SELFTEST ?= build/handoff_selftest
-TOP_VIEW_DIR   ?= $(TOP_BUILD)/views
-SLICE_RESULTS  := $(frag_slice_RESULTS)
-SLICE_FINAL    := $(frag_slice_FINAL)
-SLICE_VIEW_SDC := $(frag_slice_BUILD)/views/frag_slice_views.sdc
-SENSOR_VIEWS   := views/droop_temp_sensor
-CORNERS        := ss tt ff
-BUDGET_CORNERS := ss ff
-MODES          := func shift
+TOP_VIEW_DIR     ?= $(TOP_BUILD)/views
+SLICE_RESULTS    := $(frag_slice_RESULTS)
+SLICE_FINAL      := $(frag_slice_FINAL)
+SLICE_VIEW_SDC   := $(frag_slice_BUILD)/views/frag_slice_views.sdc
+SENSOR_VIEWS     := views/droop_temp_sensor
+CORNERS          := ss tt ff
+BUDGET_CORNERS   := ss ff
+MODES            := func shift
 
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
