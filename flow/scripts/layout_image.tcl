@@ -40,9 +40,9 @@ set units {
 }
 
 # Single cells are far below a pixel, so each unit is drawn as the tiles
-# of 6 um in which it has most cells, about six pixels at the
-# README width (smaller shapes are not drawn).
-set tile  [expr {round(6.0 * [$block getDefUnits])}]
+# of 6 um in which it has most cells: about seven pixels at the README's
+# width, since shapes of under about five pixels are not drawn.
+set tile    [expr {round(6.0 * [$block getDefUnits])}]
 set tiles   [dict create]
 set centres [dict create]
 set drawn   [dict create]
