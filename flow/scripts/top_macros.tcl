@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_macros.tcl
-# Slice rows, sensor placement and the sensor keep-out
+# Slice rows, frame-buffer SRAMs, sensor and its keep-out
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_geometry.tcl]
@@ -29,6 +29,22 @@ foreach place $slice_places {
 # A FinFET layout is never turned by a quarter turn, so only R0 or MX.
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation $sensor_orient -exact
 $sensor setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------
+# Frame-buffer SRAMs
+# ----------------------------------------------------------------------
+
+# Each slice's pair in the tier next to it, pin edges facing the gap
+# between them (top_geometry.tcl)
+foreach pair $pairs {
+  lassign $pair index column row west_x east_x y west_orient east_orient west east
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation $west_orient -exact
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation $east_orient -exact
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+  utl::info FLW 120 [format "slice %d SRAMs at x %.3f %s and %.3f %s, y %.3f, gap %.3f" \
+    $index $west_x $west_orient $east_x $east_orient $y [expr {$east_x - $west_x - $sram_w}]]
+}
 
 # ----------------------------------------------------------------------
 # Keep-out

@@ -21,26 +21,60 @@ foreach row [$block getRows] {
   }
 }
 
-# Rows that cross the keep-out are split into a west and an east part.
-lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
+# No rows in the keep-out, around each SRAM within its halo, or between a
+# pair and its slice row, where the slice pins' wires turn. A row that
+# meets such a box is cut into the parts beside it; parts shorter than
+# 2 um are left out.
+set cuts [list $keepout_box]
+foreach pair $pairs {
+  lassign $pair index column row west_x east_x y
+  set y0 [expr {$y - $sram_halo}]
+  set y1 [expr {$y + $sram_h + $sram_halo}]
+  if {$row == 0} {
+    set y1 $spine_hi
+  } else {
+    set y0 $spine_lo
+  }
+  lappend cuts [list [expr {$west_x - $sram_halo}] $y0 [expr {$west_x + $sram_w + $sram_halo}] $y1]
+  lappend cuts [list [expr {$east_x - $sram_halo}] $y0 [expr {$east_x + $sram_w + $sram_halo}] $y1]
+  if {$row == 0} {
+    lappend cuts [list [expr {$west_x + $sram_w}] [expr {$y + $sram_h}] $east_x $spine_hi]
+  } else {
+    lappend cuts [list [expr {$west_x + $sram_w}] $spine_lo $east_x $y]
+  }
+}
+set shortest [dbu 2.0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $keep_y0] || [$box yMin] >= [dbu $keep_y1]} {
+  set spans {}
+  foreach cut $cuts {
+    lassign $cut x0 y0 x1 y1
+    if {[$box yMax] > [dbu $y0] && [$box yMin] < [dbu $y1] && [$box xMax] > [dbu $x0] && [$box xMin] < [dbu $x1]} {
+      lappend spans [list [dbu $x0] [dbu $x1]]
+    }
+  }
+  if {![llength $spans]} {
     continue
   }
-  set site    [$row getSite]
-  set step    [$row getSpacing]
-  set name    [$row getName]
-  set orient  [$row getOrient]
-  set x0      [$box xMin]
-  set x1      [$box xMax]
-  set y       [$box yMin]
-  set west    [expr {([dbu $keep_x0] - $x0) / $step}]
-  set east_x  [expr {$x0 + int(ceil(([dbu $keep_x1] - $x0) / double($step))) * $step}]
-  set east    [expr {($x1 - $east_x) / $step}]
+  set site   [$row getSite]
+  set step   [$row getSpacing]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set x0     [$box xMin]
+  set x1     [$box xMax]
+  set y      [$box yMin]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west $step
-  odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east $step
+  set start $x0
+  set part  0
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list $x1 $x1]]] {
+    lassign $span cut_x0 cut_x1
+    set end [expr {$x0 + (($cut_x0 - $x0) / $step) * $step}]
+    if {$end - $start >= $shortest} {
+      odb::dbRow_create $block ${name}_$part $site $start $y $orient HORIZONTAL [expr {($end - $start) / $step}] $step
+      incr part
+    }
+    set start [expr {max($start, $x0 + int(ceil(($cut_x1 - $x0) / double($step))) * $step)}]
+  }
 }
 
 utl::info FLW 105 [format "%d spine rows from %.3f to %.3f um" \

@@ -8,6 +8,8 @@ SCRIPTS     := $(REPO_ROOT)/flow/scripts
 SLICE_VIEWS ?= $(REPO_ROOT)/build/views/frag_slice
 SLICE_GDS   ?= $(REPO_ROOT)/build/slice_flow/final/frag_slice.gds
 SENSOR_VIEWS = $(REPO_ROOT)/views/droop_temp_sensor
+SRAM_LEF     = $(FLOW_HOME)/platforms/asap7/lef/$(TOP_SRAM_MASTER).lef
+SRAM_LIB     = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(TOP_SRAM_MASTER).lib
 
 # ----------------------------------------------------------------------
 # Design and inputs
@@ -23,8 +25,10 @@ export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(REPO_ROOT)/constraints/frag_top_func.sdc
 
 # Slices are hardened blocks, the sensor is a black box; both by abstract.
-export ADDITIONAL_LEFS     = $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
-export ADDITIONAL_LIBS     = $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib
+# The frame-buffer SRAMs are the kit's macros, with one Liberty view.
+export TOP_SRAM_MASTER     = fakeram7_64x256
+export ADDITIONAL_LEFS     = $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS     = $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib $(SRAM_LIB)
 
 # Wire estimates of every stage (top_wire_rc.tcl)
 export LAYER_PARASITICS_FILE = $(SCRIPTS)/top_wire_rc.tcl
@@ -34,10 +38,10 @@ export CORNER              = WC
 export ASAP7_USE_VT        = RVT LVT SLVT
 
 # Setup is repaired at SS and hold at FF, with the slice and sensor views
-# of each corner.
+# of each corner. The SRAM's only view serves both corners.
 export CORNERS             = slow fast
-export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib
-export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ff.lib $(SENSOR_VIEWS)/droop_temp_sensor_ff.lib
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ss.lib $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib $(SRAM_LIB)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/frag_slice_ff.lib $(SENSOR_VIEWS)/droop_temp_sensor_ff.lib $(SRAM_LIB)
 
 # The sign-off constraints are sourced again after the clock tree, when
 # the flow no longer carries SDC_FILE.
@@ -47,10 +51,11 @@ export TOP_SDC             = $(SDC_FILE)
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Outline derived in the top layout document (section 2): two rows of
-# four slices around a spine whose height the sensor keep-out sets.
-export DIE_AREA            = 0 0 820.0 289.98
-export CORE_AREA           = 0 0 820.0 289.98
+# Outline derived in the top layout document (section 1): two rows of
+# four slices around a spine whose height the two tiers of frame-buffer
+# SRAMs set.
+export DIE_AREA            = 0 0 820.0 340.2
+export CORE_AREA           = 0 0 820.0 340.2
 
 # Spine and sensor
 #   TOP_CHANNEL_UM   plain channel between neighbouring slices
@@ -62,6 +67,23 @@ export TOP_KEEPOUT_UM      = 10.0
 export TOP_LANE_UM         = 4.988
 export TOP_ROW_HALO_UM     = 1.08
 
+# Frame-buffer SRAM pairs, one a slice, in two tiers of the spine
+#   TOP_SRAM_EDGE_UM       least distance from an SRAM to its slice row,
+#                          a strip without rows for the slice pins' wires
+#   TOP_SRAM_MIDDLE_UM     least middle channel between the two tiers
+#   TOP_SRAM_GAP_UM        between the pin edges of a pair, for the
+#                          buffer's row registers
+#   TOP_SRAM_HALO_UM       no rows this close to an SRAM
+#   TOP_SRAM_CLEARANCE_UM  least distance from a pair to the keep-out
+#   TOP_SRAM_REACH_UM      depth of a buffer's region into the middle
+#                          channel along its pair
+export TOP_SRAM_EDGE_UM      = 3.0
+export TOP_SRAM_MIDDLE_UM    = 22.0
+export TOP_SRAM_GAP_UM       = 36.0
+export TOP_SRAM_HALO_UM      = 1.08
+export TOP_SRAM_CLEARANCE_UM = 20.0
+export TOP_SRAM_REACH_UM     = 6.0
+
 export FOOTPRINT_TCL       = $(SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL         = $(SCRIPTS)/top_rows.tcl
@@ -72,6 +94,10 @@ export TAPCELL_TCL         = $(SCRIPTS)/top_rows.tcl
 
 export PDN_TCL             = $(SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL        = $(SCRIPTS)/top_pdn_post.tcl
+
+# M5 straps over each frame-buffer SRAM, one VDD and one VSS a pitch
+export TOP_SRAM_STRAP_UM       = 0.216
+export TOP_SRAM_STRAP_PITCH_UM = 3.072
 
 # Bump array that feeds the grid (section 5 of the top layout document)
 export TOP_BUMP_PITCH_UM   = 30.0
@@ -86,7 +112,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # The top's own flops form TOP_SCAN_CHAINS chains on the scan ports that
 # follow the slices' lanes; the slices' own chains pass through.
-export TOP_SCAN_CHAINS     = 20
+export TOP_SCAN_CHAINS     = 88
 export SCAN_MAX_LENGTH     = 350
 export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan_stitch.tcl
@@ -101,7 +127,6 @@ export TOP_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL   = $(SCRIPTS)/top_wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/top_repair.tcl
 export TOP_REGS_WIDTH_UM      = 100.0
-export TOP_ALLOC_WIDTH_UM     = 70.0
 export TOP_REGION_BAND_UM     = 6.0
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
