@@ -31,15 +31,16 @@ set_voltage_domain -name SENSOR -power VDDA -ground VSS -region sensor_supply
 # mesh over the whole die that the bumps feed. M8 and M9 are thin (0.4
 # ohm a square on M9), so their straps are 2 um wide, the most the layers
 # allow: at 1.6 um the drop from the bumps to the slice pins was 2.7%
-# (run top_07). The M8 gaps are centred on the spine's edges (y 107.488
-# and 182.464 um, both 2.48 modulo 5): a strap across an edge put its M5
-# to M8 via stack beside the slice pins there and left the router shorts
-# to them.
-set mesh_width   2.0
-set mesh_spacing 3.0
-set mesh_pitch   10.0
-set m9_core      2.0
-set m8_core      4.976
+# (run top_07). The M8 gaps are centred on the spine's edges (a multiple
+# of the 5 um step apart, top_geometry.tcl): a strap across an edge put
+# its M5 to M8 via stack beside the slice pins there and left the router
+# shorts to them (run top_06).
+set m9_core 2.0
+set spine_rest [expr {$spine_h - round($spine_h / $mesh_step) * $mesh_step}]
+if {abs($spine_rest) > 0.1} {
+  utl::error FLW 121 "spine height $spine_h is no multiple of the M8 step $mesh_step"
+}
+set m8_core [residue [expr {$spine_lo + $spine_rest / 2.0 - $mesh_step / 2.0}] $mesh_step]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -69,6 +70,26 @@ define_pdn_grid -name slices -macro -cells frag_slice -voltage_domains CORE -hal
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 1.0 -pitch 3.6 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
+
+# ----------------------------------------------------------------------
+# Frame-buffer SRAMs
+# ----------------------------------------------------------------------
+
+# Each SRAM draws 4 mW through its M4 supply stripes (VDD and VSS every
+# 0.768 um across it). M5 straps over the SRAM cross every fourth stripe
+# pair, and via stacks join them to the M8 straps above, with the cut
+# pitch and pad height of the spine's stacks. M6 and M7 over the SRAMs
+# stay free of straps for the wires that cross the tiers. The spine's
+# straps stop half the row halo short of an SRAM, so the rails of the
+# rows beside it still meet them.
+set sram_strap_width [expr {$::env(TOP_SRAM_STRAP_UM)}]
+set sram_strap_pitch [expr {$::env(TOP_SRAM_STRAP_PITCH_UM)}]
+define_pdn_grid -name srams -macro -cells $::env(TOP_SRAM_MASTER) -voltage_domains CORE \
+  -halo [lrepeat 4 [expr {$sram_halo / 2.0}]]
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing [expr {$sram_strap_pitch / 2.0 - $sram_strap_width}] \
+  -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4.0}]
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # ----------------------------------------------------------------------
 # Sensor

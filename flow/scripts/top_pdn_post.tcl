@@ -69,26 +69,45 @@ utl::info FLW 108 "sensor VSS joined to the core grid by $joined M9 straps"
 # Bumps
 # ----------------------------------------------------------------------
 
-# A checkerboard of VDD and VSS bumps centred on the die, none over the
-# keep-out, and two VDDA bumps beside the sensor on the VDDA straps west
-# and east of it. Each bump becomes pins on the M9 straps of its net that
-# its pad covers by half their width or more, clipped to the pad; the
-# grid generator's pins on the die edge are removed, so the bumps are the
-# only feed.
+# A checkerboard of VDD and VSS bumps, none over the keep-out, and two
+# VDDA bumps beside the sensor on the VDDA straps west and east of it.
+# Columns are centred on the die. Over each slice row the rows stand
+# where they stood in revision 1 relative to the slices (from three
+# quarters of a pitch beyond the spine edge), so the slices' own drop is
+# unchanged; over the spine an odd number of rows at most a pitch apart
+# fills the span between, which puts two rows over each tier of SRAMs
+# and one over the middle channel. Each bump becomes pins on the M9
+# straps of its net that its pad covers by half their width or more,
+# clipped to the pad; the grid generator's pins on the die edge are
+# removed, so the bumps are the only feed.
 set pitch $::env(TOP_BUMP_PITCH_UM)
 set pad   $::env(TOP_BUMP_PAD_UM)
+
+# {y parity}: the VDD bumps of a row are those whose column index has
+# the row's parity
+set bump_rows {}
+set first [expr {0.75 * $pitch}]
+for {set k 0} {$spine_hi + $first + $k * $pitch + $pad / 2 <= $die_h} {incr k} {
+  lappend bump_rows [list [expr {$spine_hi + $first + $k * $pitch}] [expr {$k % 2}]]
+  lappend bump_rows [list [expr {$spine_lo - $first - $k * $pitch}] [expr {$k % 2}]]
+}
+set span  [expr {$spine_h + 2 * $first}]
+set steps [expr {2 * int(ceil($span / $pitch / 2.0 - 1e-6))}]
+for {set step 1} {$step < $steps} {incr step} {
+  lappend bump_rows [list [expr {$spine_lo - $first + $step * $span / $steps}] [expr {$step % 2}]]
+}
+
 set bumps {}
 set columns [expr {int(floor(($die_w - $pad) / $pitch / 2.0))}]
-set rows    [expr {int(floor(($die_h - $pad) / $pitch / 2.0))}]
 for {set column -$columns} {$column < $columns} {incr column} {
   set x [expr {$die_w / 2.0 + ($column + 0.5) * $pitch}]
-  for {set row -$rows} {$row <= $rows} {incr row} {
-    set y [expr {$die_h / 2.0 + $row * $pitch}]
+  foreach bump_row $bump_rows {
+    lassign $bump_row y parity
     if {$x + $pad / 2 > $keep_x0 - 2 && $x - $pad / 2 < $keep_x1 + 2 &&
         $y + $pad / 2 > $keep_y0 - 2 && $y - $pad / 2 < $keep_y1 + 2} {
       continue
     }
-    lappend bumps [list [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}] $x $y]
+    lappend bumps [list [expr {($column + $parity) % 2 == 0 ? "VDD" : "VSS"}] $x $y]
   }
 }
 
