@@ -15,9 +15,11 @@ proc bits {name first count} {
   return $names
 }
 
-# Spread names evenly from first to last (um), each on the nearest track
-# of its layer, along one edge.
-proc spread {names layer edge first last} {
+# Spread names evenly from first to last (um), or place them at the
+# points given, along one edge, each on the nearest track of its layer
+# that no other pin of that edge holds.
+proc spread {names layer edge first last {points {}}} {
+  global used_tracks
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -32,9 +34,25 @@ proc spread {names layer edge first last} {
   set die   [$block getDieArea]
   set index 0
   foreach name $names {
-    set target [expr {round(($first + $index * $step) * $dbu)}]
-    set track  [lindex $tracks [lsearch -bisect -integer $tracks $target]]
-    set along  [expr {$track / double($dbu)}]
+    if {[llength $points]} {
+      set target [expr {round([lindex $points $index] * $dbu)}]
+    } else {
+      set target [expr {round(($first + $index * $step) * $dbu)}]
+    }
+    set nearest [expr {max(0, [lsearch -bisect -integer $tracks $target])}]
+    if {$nearest + 1 < [llength $tracks] &&
+        [lindex $tracks [expr {$nearest + 1}]] - $target < $target - [lindex $tracks $nearest]} {
+      incr nearest
+    }
+    for {set offset 0} {$offset < [llength $tracks]} {incr offset} {
+      set choice [expr {$nearest + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)}]
+      if {$choice >= 0 && $choice < [llength $tracks] && ![info exists used_tracks($edge,$choice)]} {
+        break
+      }
+    }
+    set used_tracks($edge,$choice) $name
+    set track [lindex $tracks $choice]
+    set along [expr {$track / double($dbu)}]
     switch $edge {
       north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
       south { set location [list $along 0] }
@@ -65,25 +83,6 @@ foreach bterm [$block getBTerms] {
 }
 set top_chains [expr {$top_chains - $slice_count * $slice_chains}]
 
-# Span in x (um, from the slice's west edge) of the slice pins that match
-proc pin_span {master pattern} {
-  set low  Inf
-  set high -Inf
-  foreach mterm [$master getMTerms] {
-    if {![string match $pattern [$mterm getName]]} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set low  [expr {min($low, [$box xMin])}]
-        set high [expr {max($high, [$box xMax])}]
-      }
-    }
-  }
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {$low / $dbu}] [expr {$high / $dbu}]]
-}
-
 # The lanes of other, inserted into lanes where they land over the point
 # at offset (um) of a span from first to last.
 proc insert_at {lanes other offset first last} {
@@ -92,8 +91,6 @@ proc insert_at {lanes other offset first last} {
   return [concat [lrange $lanes 0 [expr {$at - 1}]] $other [lrange $lanes $at end]]
 }
 
-# Stream lanes spread 10 um beyond the slice pins they feed
-set stream_span [list [lindex [pin_span $slice_master {in_*}] 0] [lindex [pin_span $slice_master {scan_in\[*\]}] 1]]
 set scan_out_span [pin_span $slice_master {scan_out\[*\]}]
 set scan_out_offset [expr {([lindex $scan_out_span 0] + [lindex $scan_out_span 1]) / 2.0}]
 
@@ -104,44 +101,123 @@ foreach place [lsort -integer -index 3 $slice_places] {
   lset column_slices $column [concat [lindex $column_slices $column] $index]
 }
 
+# Port bit that serves a slice pin of the given slice
+proc port_bit {pin index slice_chains} {
+  if {[regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
+    return "scan_in\[[expr {$slice_chains * $index + $chain}]\]"
+  }
+  regexp {^in_(\w+?)(?:\[(\d+)\])?$} $pin -> field offset
+  switch $field {
+    data    { set width 128 }
+    desc    { set width 64 }
+    bytes   { set width 4 }
+    default { set width 1 }
+  }
+  return "enc_$field\[[expr {$width * $index + ($offset eq "" ? 0 : $offset)}]\]"
+}
+
 # ----------------------------------------------------------------------
 # North edge: encapsulation streams and scan inputs
 # ----------------------------------------------------------------------
 
-# The lanes of the two slices of a column alternate in the order of the
-# slice pins and lie over them, so the wires that come down over the
-# north row on M7 keep that order and cross nothing.
+# The slice pins that the north edge feeds, west to east. The lanes of
+# the two slices of a column alternate in this order and are spread
+# 10 um beyond those pins, so the wires that come down over the north
+# row on M7 keep that order and cross nothing.
+set fed {}
+foreach mterm [$slice_master getMTerms] {
+  set name [$mterm getName]
+  if {[string match {in_*} $name] || [string match {scan_in\[*\]} $name]} {
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    lappend fed [list $name [expr {[$box xMin] + [$box xMax]}]]
+  }
+}
+set fed [lmap entry [lsort -integer -index 1 $fed] {lindex $entry 0}]
+set stream_span [list Inf -Inf]
+foreach pattern {{in_*} {scan_in\[*\]}} {
+  lassign [pin_span $slice_master $pattern] low high
+  set stream_span [list [expr {min([lindex $stream_span 0], $low)}] [expr {max([lindex $stream_span 1], $high)}]]
+}
 for {set column 0} {$column < $column_count} {incr column} {
   set lanes {}
-  foreach bit [concat [bits in_data 0 128] [bits in_desc 0 64] [bits in_bytes 0 4] in_last in_valid in_ready] {
-    regexp {^in_(\w+?)(?:\[(\d+)\])?$} $bit -> field offset
+  foreach pin $fed {
     foreach index [lindex $column_slices $column] {
-      switch $field {
-        data   { set width 128 }
-        desc   { set width 64 }
-        bytes  { set width 4 }
-        default { set width 1 }
-      }
-      set port_bit [expr {$width * $index + ($offset eq "" ? 0 : $offset)}]
-      lappend lanes "enc_$field\[$port_bit\]"
-    }
-  }
-  for {set chain 0} {$chain < $slice_chains} {incr chain} {
-    foreach index [lindex $column_slices $column] {
-      lappend lanes "scan_in\[[expr {$slice_chains * $index + $chain}]\]"
+      lappend lanes [port_bit $pin $index $slice_chains]
     }
   }
   set x [lindex $column_x $column]
   spread $lanes M7 north [expr {$x + [lindex $stream_span 0] - 10.0}] [expr {$x + [lindex $stream_span 1] + 10.0}]
 }
 
-# Clock at the middle of the north edge, with the core reset and the
-# top's own scan inputs beside it above the middle channel.
-set middle   [expr {$die_w / 2.0}]
-set top_scan [bits scan_in [expr {$slice_chains * $slice_count}] $top_chains]
-set half     [expr {$top_chains / 2}]
-spread [concat [lrange $top_scan 0 [expr {$half - 1}]] clk] M7 north [expr {$middle - 4.2}] $middle
-spread [concat rst_n [lrange $top_scan $half end]] M7 north [expr {$middle + 0.7}] [expr {$middle + 4.9}]
+# Clock at the middle of the north edge, the core reset beside it
+set middle [expr {$die_w / 2.0}]
+spread {clk rst_n} M7 north $middle [expr {$middle + 0.5}]
+
+# The top's own chains are vertical strips of its scan flops, west to
+# east, of equal count (top_scan_stitch.tcl). Each chain's scan input
+# lies over the middle of its strip, as far as the regions of the units
+# foretell it: a unit's flops spread over its region, the others over
+# the whole spine.
+set bins    [expr {int(ceil($die_w))}]
+set density [lrepeat $bins 0.0]
+proc spread_flops {count boxes} {
+  upvar density density bins bins
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set share [expr {$count * ($x1 - $x0) * ($y1 - $y0) / $area / ($x1 - $x0)}]
+    for {set bin [expr {max(0, int(floor($x0)))}]} {$bin < min($bins, int(ceil($x1)))} {incr bin} {
+      set width [expr {min($bin + 1, $x1) - max($bin, $x0)}]
+      lset density $bin [expr {[lindex $density $bin] + $share * $width}]
+    }
+  }
+}
+set counts [dict create]
+set others 0
+foreach inst [$block getInsts] {
+  if {![string match {DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name  [$inst getName]
+  set owner ""
+  foreach {region boxes prefixes} $regions {
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set owner $region
+      }
+    }
+  }
+  if {$owner eq ""} {
+    incr others
+  } else {
+    dict incr counts $owner
+  }
+}
+foreach {region boxes prefixes} $regions {
+  if {[dict exists $counts $region]} {
+    spread_flops [dict get $counts $region] $boxes
+  }
+}
+spread_flops $others [list [list $rows_x0 $spine_lo $rows_x1 $spine_hi]]
+set flops  [::tcl::mathop::+ {*}$density]
+set total  0.0
+set points {}
+set chain  0
+for {set bin 0} {$bin < $bins && $chain < $top_chains} {incr bin} {
+  set total [expr {$total + [lindex $density $bin]}]
+  while {$chain < $top_chains && $total >= ($chain + 0.5) * $flops / $top_chains} {
+    lappend points [expr {$bin + 0.5}]
+    incr chain
+  }
+}
+set top_first [expr {$slice_chains * $slice_count}]
+spread [bits scan_in $top_first $top_chains] M7 north 0 0 $points
+utl::info FLW 124 [format "top scan lanes %d to %d at x %.1f to %.1f um" \
+  $top_first [expr {$top_first + $top_chains - 1}] [lindex $points 0] [lindex $points end]]
 
 # ----------------------------------------------------------------------
 # South edge: MAC streams and scan outputs
@@ -171,8 +247,8 @@ foreach port {0 1} {
   }
 }
 
-set top_scan [bits scan_out [expr {$slice_chains * $slice_count}] $top_chains]
-spread $top_scan M7 south [expr {$middle - 4.9}] [expr {$middle + 4.9}]
+# The top's own scan outputs under the strips of their chains
+spread [bits scan_out $top_first $top_chains] M7 south 0 0 $points
 
 # ----------------------------------------------------------------------
 # West edge: AXI4-Lite, its reset, the phase and the scan enable

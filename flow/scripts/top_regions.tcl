@@ -5,36 +5,41 @@
 
 source [file join [file dirname [info script]] top_geometry.tcl]
 
-# The registers, the AXI clock divider and the AXI reset synchronizer at
-# the west end, next to the AXI pins; the identifier allocator and the
-# alert register just west of the sensor, where every slice is within
-# reach. Synthesis keeps these units whole, so their cells carry the
-# unit's instance name. Other cells stay out of a region. A region
-# leaves a band of TOP_REGION_BAND_UM along each slice row free, because
-# the slice pins of column 0 and the in_ pins of column 1 lie over the
-# regions, and repair buffers held 40 um off at the region's edge broke
-# the slew limit of the slices' scan outputs (run top_07).
-lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
-set regions [list \
-  registers $::env(TOP_REGS_WIDTH_UM) 0.0 {u_regs/* u_clkdiv.* u_axi_reset.*} \
-  allocator $::env(TOP_ALLOC_WIDTH_UM) [expr {$keep_x0 - $::env(TOP_ALLOC_WIDTH_UM)}] {u_idalloc/* u_alert/*}]
-
-foreach {name width x0 units} $regions {
+# Fenced regions of top_geometry.tcl: the registers at the west end, the
+# allocator and alert beside the sensor, each merge between the pairs of
+# its half, and each frame buffer at its pair. Other cells stay out of a
+# region.
+foreach {name boxes prefixes} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  set band $::env(TOP_REGION_BAND_UM)
-  odb::dbBox_create $region [dbu $x0] [dbu [expr {$spine_lo + $band}]] [dbu [expr {$x0 + $width}]] [dbu [expr {$spine_hi - $band}]]
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
+  set cells 0.0
   foreach inst [$block getInsts] {
-    foreach pattern $units {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
+    set inst_name [$inst getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        if {![[$inst getMaster] isBlock]} {
+          $group addInst $inst
+          incr members
+          set master [$inst getMaster]
+          set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        break
       }
     }
   }
-  utl::info FLW 109 [format "region %s: x %.1f to %.1f, %d cells of %s" $name $x0 [expr {$x0 + $width}] $members $units]
+  if {$members == 0} {
+    utl::error FLW 123 "region $name: no cell of $prefixes"
+  }
+  utl::info FLW 109 [format "region %s: %d boxes of %.0f um2, %d cells of %s, %.0f um2 (%.0f%%)" \
+    $name [llength $boxes] $area $members [join $prefixes] $cells [expr {100.0 * $cells / $area}]]
 }
 
 source [file join [file dirname [info script]] top_wire_rc.tcl]
