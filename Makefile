@@ -67,6 +67,13 @@ check-selftest: xcheck-selftest alert-latency-selftest frag_slice-equivalence-se
 	  --top tests/cases/checks/ir_top_vdda_high.json
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 	! $(PYTHON) flow/checks/keepout_wires.py --def tests/cases/checks/keepout_wire_cross.def
+	mkdir -p $(TOP_BUILD)
+	! $(PYTHON) flow/checks/check_top_floorplan.py --def tests/cases/checks/top_framebuf_bad.def \
+	  --config flow/top/config.mk --lef $(SLICE_VIEWS)/frag_slice.lef \
+	  --lef views/droop_temp_sensor/droop_temp_sensor.lef > $(TOP_BUILD)/check_framebuf_selftest.txt
+	for item in count orientation tracks pairs tier out_pins keepout halo; do \
+	  grep -q "FAIL srams/$$item" $(TOP_BUILD)/check_framebuf_selftest.txt || exit 1; \
+	done
 	mkdir -p $(HANDOFF_SELFTEST)
 	! $(PYTHON) flow/checks/lef_check.py --lef tests/cases/checks/lef_check_bad.lef \
 	  --def tests/cases/checks/lef_check_block.def --blocked M1 --grid-layers M8 M9 --open M8 M9 \

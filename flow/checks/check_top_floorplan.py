@@ -10,6 +10,9 @@ import re
 import sys
 
 CHANNEL_LIMIT_UM = 12.0
+PAIR_DISTANCE_UM = 50.0
+STRAY_SHARE = 0.02
+TIER_SLACK_UM = 2.5
 TOP_LAYER = "M7"
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 PIN_EDGES = [
@@ -19,6 +22,8 @@ PIN_EDGES = [
 ]
 ORIENT_NAMES = {"N": "R0", "S": "R180", "E": "R90", "W": "R270",
                 "FN": "MY", "FS": "MX", "FE": "MY90", "FW": "MX90"}
+UPRIGHT = ("R0", "MX", "MY", "R180")
+M4_TRACKS = (0.012, 0.048)
 
 
 # ----------------------------------------------------------------------
@@ -45,7 +50,7 @@ def read_lef(path, masters):
             continue
         if words[0] == "MACRO":
             name = words[1]
-            masters[name] = {"size": (0.0, 0.0), "pins": [], "block": False}
+            masters[name] = {"size": (0.0, 0.0), "pins": [], "named": {}, "block": False}
         elif name and words[0] == "CLASS" and words[1] == "BLOCK":
             masters[name]["block"] = True
         elif name and words[0] == "SIZE":
@@ -56,7 +61,9 @@ def read_lef(path, masters):
         elif pin and words[0] == "USE":
             use = words[1]
         elif pin and words[0] == "RECT" and use in ("SIGNAL", "CLOCK"):
-            masters[name]["pins"].append(tuple(float(value) for value in words[1:5]))
+            box = tuple(float(value) for value in words[1:5])
+            masters[name]["pins"].append(box)
+            masters[name]["named"].setdefault(pin, []).append(box)
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -99,13 +106,19 @@ def read_def(path):
             routing.setdefault(layer[1], []).append(box)
         elif "PLACEMENT" in entry:
             placement.append(box)
+    groups = {}
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    for entry in (section[1].split(";") if section else []):
+        words = entry.split()
+        if len(words) > 1 and words[0] == "-":
+            groups[words[1]] = [word for word in words[2:words.index("+")]] if "+" in words else words[2:]
     connections = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for entry in (section[1].split(";") if section else []):
         name = re.match(r"\s*-\s+(\S+)", entry)
         if name:
             connections[name[1]] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
-    return die, components, pins, routing, placement, connections
+    return die, components, pins, routing, placement, connections, groups
 
 
 # ----------------------------------------------------------------------
@@ -142,6 +155,28 @@ def uncovered(boxes, area):
     return holes
 
 
+def oriented(box, size, orient):
+    """A master's box (um, own frame) in the frame of an upright placement."""
+    width, height = size
+    x0, y0, x1, y1 = box
+    if orient in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    return (x0, y0, x1, y1)
+
+
+def gap_between(a, b):
+    """Least distance between two boxes, 0 where they touch or overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
 def bounding(boxes):
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
@@ -163,9 +198,11 @@ def check(args):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     for flavour in ("R", "L", "SL"):
         read_lef(os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"), masters)
+    sram_master = config["TOP_SRAM_MASTER"]
+    read_lef(os.path.join(platform, f"{sram_master}.lef"), masters)
     for path in args.lef:
         read_lef(path, masters)
-    die, components, pins, routing, placement, connections = read_def(args.def_file)
+    die, components, pins, routing, placement, connections, groups = read_def(args.def_file)
     missing = sorted({component["master"] for component in components} - masters.keys())
     if missing:
         raise RuntimeError(f"no LEF for {', '.join(missing[:5])}")
@@ -254,6 +291,9 @@ def check(args):
     crowded = [cell["name"] for cell in cells for channel in channels if overlaps(placed_box(cell, masters), channel)]
     item("channels/plain", not crowded, f"{len(crowded)} cells in the channels" + (f", first {crowded[0]}" if crowded else ""))
 
+    # Frame-buffer SRAMs
+    check_srams(item, config, masters, components, cells, slices, zone, groups)
+
     # Routing layers of the flow
     lowest = config.get("MIN_ROUTING_LAYER", "")
     highest = config.get("MAX_ROUTING_LAYER", "")
@@ -278,6 +318,144 @@ def check(args):
     # Scan chains of the top's own flops
     check_chains(item, components, connections, int(config["TOP_SCAN_CHAINS"]), int(config["SCAN_MAX_LENGTH"]))
     return results
+
+
+def check_srams(item, config, masters, components, cells, slices, keepout_zone, groups):
+    """Two SRAMs a slice, upright, pin edges facing, in the tier at the slice's out_ pins."""
+    master = config["TOP_SRAM_MASTER"]
+    size = masters[master]["size"]
+    srams = [component for component in components if component["master"] == master]
+    item("srams/count", slices and len(srams) == 2 * len(slices),
+         f"{len(srams)} {master} instances for {len(slices)} slices, two a slice wanted")
+
+    orients = {sram["name"]: ORIENT_NAMES.get(sram["orient"], sram["orient"]) for sram in srams}
+    tilted = [f"{name} {orient}" for name, orient in orients.items() if orient not in UPRIGHT]
+    item("srams/orientation", srams and not tilted, f"{len(srams)} SRAMs upright (R0, MX, MY, R180)"
+         + (f"; not so: {', '.join(tilted[:3])}" if tilted else ""))
+    if not srams or not slices:
+        return
+
+    # Signal pins: x span of the pin edge and each pin's centre height
+    pins = masters[master]["pins"]
+    pin_x = bounding(pins)
+    boxes = {sram["name"]: placed_box(sram, masters) for sram in srams}
+
+    def pin_side(sram):
+        box = oriented(pin_x, size, orients[sram["name"]])
+        return "west" if box[0] + box[2] < size[0] else "east"
+
+    off_track = []
+    for sram in srams:
+        if orients[sram["name"]] not in UPRIGHT:
+            continue
+        for pin in pins[:8]:
+            centre = sram["y"] + sum(oriented(pin, size, orients[sram["name"]])[1::2]) / 2
+            steps = (centre - M4_TRACKS[0]) / M4_TRACKS[1]
+            if abs(steps - round(steps)) > 0.01:
+                off_track.append(f"{sram['name']} pin at y {centre:.3f}")
+                break
+    item("srams/tracks", not off_track, f"SRAM pins on the M4 tracks ({M4_TRACKS[0]} + k x {M4_TRACKS[1]} um)"
+         + (f"; not so: {off_track[0]}" if off_track else ""))
+
+    # Pairs by the slice index in their names
+    by_index = {}
+    for sram in srams:
+        index = re.search(r"\[(\d+)\\?\]", sram["name"])
+        by_index.setdefault(int(index[1]) if index else -1, []).append(sram)
+    slice_by_index = {}
+    for piece in slices:
+        index = re.search(r"u_slice\\?\[(\d+)\\?\]", piece["name"])
+        slice_by_index[int(index[1]) if index else -1] = piece
+    spine_lo = max(placed_box(piece, masters)[3] for piece in slices if ORIENT_NAMES.get(piece["orient"]) == "MX")
+    spine_hi = min(placed_box(piece, masters)[1] for piece in slices if ORIENT_NAMES.get(piece["orient"]) == "R0")
+    edge = float(config["TOP_SRAM_EDGE_UM"])
+    out_pins = [box for name, shapes in masters["frag_slice"]["named"].items() if name.startswith("out_") for box in shapes]
+    out_span = bounding(out_pins) if out_pins else None
+
+    unpaired = []
+    facing = []
+    tiers = []
+    distances = []
+    for index, piece in sorted(slice_by_index.items()):
+        pair = by_index.get(index, [])
+        if len(pair) != 2:
+            unpaired.append(f"slice {index} has {len(pair)}")
+            continue
+        west, east = sorted(pair, key=lambda sram: boxes[sram["name"]][0])
+        west_box, east_box = boxes[west["name"]], boxes[east["name"]]
+        if not (pin_side(west) == "east" and pin_side(east) == "west" and west_box[2] < east_box[0]
+                and abs(west_box[1] - east_box[1]) < 1e-3):
+            facing.append(f"slice {index}: {west['name']} {orients[west['name']]} pins {pin_side(west)}, "
+                          f"{east['name']} {orients[east['name']]} pins {pin_side(east)}")
+        # Tier: inside the spine, next to the slice's own row
+        north = ORIENT_NAMES.get(piece["orient"]) == "R0"
+        inside = west_box[1] >= spine_lo - 1e-6 and west_box[3] <= spine_hi + 1e-6
+        reach = spine_hi - west_box[3] if north else west_box[1] - spine_lo
+        if not inside or not edge - 1e-6 <= reach <= edge + TIER_SLACK_UM:
+            tiers.append(f"slice {index} pair {reach:.3f} um from its row")
+        # Across: the middle of the gap near the middle of the slice's out_ pins
+        if out_span:
+            pins_middle = placed_box(piece, masters)[0] + (out_span[0] + out_span[2]) / 2
+            gap_middle = (west_box[2] + east_box[0]) / 2
+            distances.append((abs(gap_middle - pins_middle), index))
+    item("srams/pairs", not unpaired and not facing,
+         f"{len(by_index)} pairs by slice index, pin edges facing each other"
+         + (f"; {unpaired[0]}" if unpaired else "") + (f"; {facing[0]}" if facing else ""))
+    item("srams/tier", not tiers and not unpaired,
+         f"each pair in the spine {edge} to {edge + TIER_SLACK_UM} um from its own slice row"
+         + (f"; not so: {tiers[0]}" if tiers else ""))
+    farthest = max(distances, default=(float("inf"), -1))
+    item("srams/out_pins", out_span is not None and distances and farthest[0] <= PAIR_DISTANCE_UM and not unpaired,
+         f"each pair's gap within {PAIR_DISTANCE_UM} um of its slice's out_ pins in x, farthest "
+         f"{farthest[0]:.1f} um (slice {farthest[1]})")
+
+    # Clearance to the keep-out and halos free of cells
+    clearance = float(config["TOP_SRAM_CLEARANCE_UM"])
+    closest = min((gap_between(box, keepout_zone), name) for name, box in boxes.items())
+    item("srams/keepout", closest[0] >= clearance - 1e-3,
+         f"nearest SRAM {closest[1]} {closest[0]:.3f} um from the keep-out, at least {clearance}")
+    halo = float(config["TOP_SRAM_HALO_UM"])
+    zones = [grown(box, halo) for box in boxes.values()]
+    for pair in by_index.values():
+        if len(pair) == 2:
+            span = bounding([boxes[sram["name"]] for sram in pair])
+            north = span[3] > (spine_lo + spine_hi) / 2
+            zones.append((span[0], span[3], span[2], spine_hi) if north else (span[0], spine_lo, span[2], span[1]))
+    crowded = [cell["name"] for cell in cells if any(overlaps(placed_box(cell, masters), zone) for zone in zones)]
+    blocked = [f"{a} and {b}" for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
+    blocked += [f"{name} and {piece['name']}" for name in boxes for piece in slices
+                if overlaps(boxes[name], placed_box(piece, masters))]
+    # Each buffer's cells in a placement group, and the group around its
+    # own pair. Repair buffers may carry the unit's name without joining
+    # its group, so at most a small share of the named cells is left out.
+    reach = float(config["TOP_SRAM_REACH_UM"]) + halo
+    grouped = {member: name for name, members in groups.items() for member in members}
+    position = {cell["name"]: cell for cell in cells}
+    strays = []
+    for index, pair in sorted(by_index.items()):
+        name = pair[0]["name"]
+        if len(pair) != 2 or "/" not in name:
+            strays.append(f"slice {index}: no unit holds {name}")
+            continue
+        prefix = name[:name.index("/") + 1]
+        named = [cell["name"] for cell in cells if cell["name"].startswith(prefix)]
+        owners = {grouped.get(cell) for cell in named} - {None}
+        members = [member for owner in owners for member in groups[owner] if member in position]
+        span = bounding([boxes[sram["name"]] for sram in pair])
+        area = (span[0], span[1] - reach, span[2], span[3] + reach)
+        away = [member for member in members if gap_between(placed_box(position[member], masters), area) > 0.0]
+        left = len([cell for cell in named if cell not in grouped])
+        if len(owners) != 1 or away or left > STRAY_SHARE * len(named):
+            strays.append(f"slice {index}: {len(named)} cells of {prefix} in groups {sorted(owners)}, "
+                          f"{left} in none, {len(away)} of the group away from the pair"
+                          + (f", first {away[0]}" if away else ""))
+    item("srams/buffers", not strays,
+         f"each buffer's cells in one group within {reach:.2f} um of its pair in y and inside it in x, at most {STRAY_SHARE:.0%} "
+         f"of them outside a group" + (f"; {strays[0]}" if strays else ""))
+
+    item("srams/halo", not crowded and not blocked,
+         f"{len(crowded)} cells within {halo} um of an SRAM or between a pair and its slice row"
+         + (f", first {crowded[0]}" if crowded else "") + (f"; overlap of {blocked[0]}" if blocked else ""))
 
 
 def check_chains(item, components, connections, chains, longest):
