@@ -44,12 +44,14 @@ module frag_framebuf (
   assign ends_row      = slice_last | (assembly_lane == 2'd3);
   assign complete_next = (take & ends_row) | (assembly_complete & ~move);
 
-  // Lane 0 of a new row clears the other lanes, so a frame's last row
-  // carries zero beyond its last word.
+  // A lane loads whenever ready is high, offered or not: ready is high
+  // only while the lane is free, and the load enable then comes from
+  // registers alone. Lanes past a frame's last word keep stale words,
+  // which the read row register clears.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (take && (assembly_lane == 2'(k) || assembly_lane == 2'd0)) begin
-        assembly_data[128*k +: 128] <= (assembly_lane == 2'(k)) ? slice_data : '0;
+      if (slice_ready && assembly_lane == 2'(k)) begin
+        assembly_data[128*k +: 128] <= slice_data;
       end
     end
   end
@@ -108,47 +110,47 @@ module frag_framebuf (
   // Write and read choice
   // ----------------------------------------------------------------------
 
-  logic [5:0]             write_address;
-  logic [5:0]             read_address;
-  logic [6:0]             rows_held;
-  logic [4:0]             records;
-  logic [3:0]             record_write;
-  logic [3:0]             record_read;
-  logic [5:0]             record_end   [RECORDS];
-  logic [5:0]             record_bytes [RECORDS];
-  logic                   rows_free;
-  logic                   records_free;
-  logic                   write_room;
-  logic                   read_due;
-  logic                   read;
-  logic                   at_last;
-  logic [6:0]             rows_held_next;
-  logic [4:0]             records_next;
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+  logic [6:0] rows_held;
+  logic [4:0] records;
+  logic [3:0] record_write;
+  logic [3:0] record_read;
+  logic [5:0] record_end   [RECORDS];
+  logic [5:0] record_bytes [RECORDS];
+  logic [5:0] head_end;
+  logic       rows_full;
+  logic       records_full;
+  logic       record_push;
+  logic       write_room;
+  logic       read_due;
+  logic       read;
+  logic       at_last;
+
+  // The counts never pass ROWS and RECORDS, so their top bits mark full
+  assign rows_full    = rows_held[6];
+  assign records_full = records[4];
 
   // A waiting row is written whenever the buffer is not read, and before
   // the read when the assembly holds the next row, so the read of a frame
   // never holds its own slice. Both depend on registers only.
-  assign rows_free    = rows_held != 7'(ROWS);
-  assign records_free = records != 5'(RECORDS);
-  assign write_room   = staging_valid & rows_free & (~staging_last | records_free);
-  assign read_due     = grant & credit & (rows_held != '0);
-  assign write        = write_room & (assembly_complete | ~read_due);
-  assign read         = read_due & ~write;
-  assign at_last      = (records != '0) && (read_address == record_end[record_read]);
-  assign read_last    = read & at_last;
-
-  assign rows_held_next = rows_held + 7'(write) - 7'(read);
-  assign records_next   = records + 5'(write & staging_last) - 5'(read_last);
+  assign write_room  = staging_valid & ~rows_full & (~staging_last | ~records_full);
+  assign read_due    = grant & credit & (rows_held != '0);
+  assign write       = write_room & (assembly_complete | ~read_due);
+  assign read        = read_due & ~write;
+  assign record_push = write & staging_last;
+  assign at_last     = (records != '0) && (read_address == head_end);
+  assign read_last   = read & at_last;
 
   // A frame longer than the buffer is offered once the buffer is full
-  assign frame_ready = (records != '0) | ~rows_free;
+  assign frame_ready = (records != '0) | rows_full;
 
   // ----------------------------------------------------------------------
   // Pointers and frame records
   // ----------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (write && staging_last) begin
+    if (record_push) begin
       record_end[record_write]   <= write_address;
       record_bytes[record_write] <= staging_bytes;
     end
@@ -169,14 +171,28 @@ module frag_framebuf (
       if (read) begin
         read_address <= read_address + 6'd1;
       end
-      rows_held <= rows_held_next;
-      if (write && staging_last) begin
+      if (write) begin
+        rows_held <= rows_held + 7'd1;
+      end else if (read) begin
+        rows_held <= rows_held - 7'd1;
+      end
+      if (record_push) begin
         record_write <= record_write + 4'd1;
-      end
-      if (read_last) begin
+        records      <= records + 5'd1;
+      end else if (read_last) begin
         record_read <= record_read + 4'd1;
+        records     <= records - 5'd1;
       end
-      records <= records_next;
+    end
+  end
+
+  // End address of the oldest record, kept apart so that the last-row
+  // test needs no record select
+  always_ff @(posedge clk) begin
+    if (record_push && records == '0) begin
+      head_end <= write_address;
+    end else if (read_last) begin
+      head_end <= record_end[record_read + 4'd1];
     end
   end
 
@@ -214,11 +230,24 @@ module frag_framebuf (
   logic       read_pending;
   logic       pending_last;
   logic [5:0] pending_bytes;
-  logic       fill;
+  logic [3:1] pending_lanes;
+  logic [5:0] head_bytes;
+  logic       row_load;
+
+  // Lanes of a frame's last row that hold its words
+  assign head_bytes = record_bytes[record_read];
 
   always_ff @(posedge clk) begin
     if (read_last) begin
-      pending_bytes <= record_bytes[record_read];
+      pending_bytes <= head_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      for (int k = 1; k < 4; k++) begin
+        pending_lanes[k] <= !at_last || head_bytes == '0 || head_bytes > 6'(16 * k);
+      end
     end
   end
 
@@ -233,12 +262,17 @@ module frag_framebuf (
   end
 
   // The row is zero unless valid, so the merge ORs the rows of its
-  // buffers. Reset takes the same zero load.
-  assign fill = rst_n & read_pending;
+  // buffers. It loads with a read, once more to clear, and in reset.
+  always_ff @(posedge clk) begin
+    row_load <= !rst_n || read || read_pending;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || read_pending || row_valid) begin
-      row_data <= {512{fill}} & read_data;
+    if (row_load) begin
+      row_data[127:0] <= {128{read_pending}} & read_data[127:0];
+      for (int k = 1; k < 4; k++) begin
+        row_data[128*k +: 128] <= {128{read_pending & pending_lanes[k]}} & read_data[128*k +: 128];
+      end
     end
   end
 
@@ -258,15 +292,18 @@ module frag_framebuf (
   // Slice ready
   // ----------------------------------------------------------------------
 
-  logic       staging_last_next;
-  logic       room_next;
+  logic staging_last_next;
+  logic rows_full_next;
+  logic records_full_next;
+  logic room_next;
 
   // Ready is set one edge ahead. The slice is held only when the next
   // cycle finds a complete row, an occupied staging row, and no room in
   // the SRAMs or the records to write it.
   assign staging_last_next = move ? assembly_last : staging_last;
-  assign room_next         = (rows_held_next != 7'(ROWS))
-                           & (~staging_last_next | (records_next != 5'(RECORDS)));
+  assign rows_full_next    = (rows_full & ~read) | (rows_held == 7'(ROWS - 1) & write);
+  assign records_full_next = (records_full & ~read_last) | (records == 5'(RECORDS - 1) & record_push);
+  assign room_next         = ~rows_full_next & (~staging_last_next | ~records_full_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -102,19 +102,35 @@ module frag_merge #(
   // Rows of the buffers
   // ----------------------------------------------------------------------
 
+  localparam int COLUMNS = (INPUTS + 1) / 2;
+
+  logic [511:0] column_data [COLUMNS];
   logic [511:0] beat_data;
   logic         beat_valid;
   logic         beat_last;
   logic [5:0]   beat_bytes;
 
-  // A buffer's read row is zero unless valid
+  // A buffer's read row is zero unless valid. Buffers 2k and 2k+1 share a
+  // slice column, so their rows are joined first and one set of wires
+  // leaves each column.
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_data[c] = row_data[1024*c +: 512];
+      if (2 * c + 1 < INPUTS) begin
+        column_data[c] = column_data[c] | row_data[1024*c+512 +: 512];
+      end
+    end
+  end
+
   always_comb begin
     beat_data  = '0;
     beat_valid = 1'b0;
     beat_last  = 1'b0;
     beat_bytes = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      beat_data = beat_data | column_data[c];
+    end
     for (int s = 0; s < INPUTS; s++) begin
-      beat_data  = beat_data | row_data[512*s +: 512];
       beat_valid = beat_valid | row_valid[s];
       beat_last  = beat_last | row_last[s];
       beat_bytes = beat_bytes | row_bytes[6*s +: 6];
@@ -159,30 +175,37 @@ module frag_merge #(
   // Beat store
   // ----------------------------------------------------------------------
 
-  logic [511:0] store_data  [STORE];
-  logic         store_last  [STORE];
-  logic [5:0]   store_bytes [STORE];
-  logic [1:0]   store_write;
-  logic [1:0]   store_read;
-  logic [1:0]   stored;
-  logic         output_free;
-  logic         from_store;
-  logic         load;
-  logic         keep_beat;
-  logic         take_stored;
+  logic [511:0]     store_data  [STORE];
+  logic [STORE-1:0] store_last;
+  logic [5:0]       store_bytes [STORE];
+  logic [STORE-1:0] store_write;
+  logic [STORE-1:0] store_read;
+  logic [1:0]       stored;
+  logic             store_any;
+  logic [STORE-1:0] keep_read;
+  logic             keep_any;
+  logic             load;
+  logic [1:0]       stored_ready;
+  logic [1:0]       stored_held;
+  logic             take_ready;
+  logic             take_held;
 
-  // The output register takes a stored beat first, or the new beat
-  // directly when none is stored. Select inputs come from registers, so
-  // mac_ready drives only load enables.
-  assign output_free = ~mac_valid | mac_ready;
-  assign from_store  = stored != '0;
-  assign load        = output_free & (from_store | beat_valid);
-  assign keep_beat   = beat_valid & ~(output_free & ~from_store);
-  assign take_stored = load & from_store;
+  // Every beat is written to the store, and the output register takes the
+  // oldest stored beat, or the new beat itself when none is stored. So
+  // mac_ready drives only the output load, the read pointer and the
+  // counts. Credits keep a beat from arriving at a full store unless its
+  // oldest beat leaves at the same edge.
+  assign load = (~mac_valid | mac_ready) & (store_any | beat_valid);
+
+  // Counts for either value of mac_ready, which selects last
+  assign take_ready   = store_any | beat_valid;
+  assign take_held    = ~mac_valid & (store_any | beat_valid);
+  assign stored_ready = stored + 2'(beat_valid) - 2'(take_ready);
+  assign stored_held  = stored + 2'(beat_valid) - 2'(take_held);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE; e++) begin
-      if (keep_beat && store_write == 2'(e)) begin
+      if (beat_valid && store_write[e]) begin
         store_data[e]  <= beat_data;
         store_last[e]  <= beat_last;
         store_bytes[e] <= beat_bytes;
@@ -190,19 +213,27 @@ module frag_merge #(
     end
   end
 
+  // keep_read and keep_any copy store_read and store_any for the byte
+  // enables alone, apart from the wide fanout of the data select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_write <= '0;
-      store_read  <= '0;
+      store_write <= STORE'(1);
+      store_read  <= STORE'(1);
+      keep_read   <= STORE'(1);
       stored      <= '0;
+      store_any   <= 1'b0;
+      keep_any    <= 1'b0;
     end else begin
-      if (keep_beat) begin
-        store_write <= (store_write == 2'(STORE - 1)) ? 2'd0 : store_write + 2'd1;
+      if (beat_valid) begin
+        store_write <= {store_write[STORE-2:0], store_write[STORE-1]};
       end
-      if (take_stored) begin
-        store_read <= (store_read == 2'(STORE - 1)) ? 2'd0 : store_read + 2'd1;
+      if (load) begin
+        store_read <= {store_read[STORE-2:0], store_read[STORE-1]};
+        keep_read  <= {keep_read[STORE-2:0], keep_read[STORE-1]};
       end
-      stored <= stored + 2'(keep_beat) - 2'(take_stored);
+      stored    <= mac_ready ? stored_ready : stored_held;
+      store_any <= mac_ready ? stored_ready != '0 : stored_held != '0;
+      keep_any  <= mac_ready ? stored_ready != '0 : stored_held != '0;
     end
   end
 
@@ -214,9 +245,16 @@ module frag_merge #(
   logic         source_last;
   logic [5:0]   source_bytes;
 
-  assign source_data  = from_store ? store_data[store_read]  : beat_data;
-  assign source_last  = from_store ? store_last[store_read]  : beat_last;
-  assign source_bytes = from_store ? store_bytes[store_read] : beat_bytes;
+  always_comb begin
+    source_data  = {512{~store_any}} & beat_data;
+    source_last  = ~keep_any & beat_last;
+    source_bytes = {6{~keep_any}} & beat_bytes;
+    for (int e = 0; e < STORE; e++) begin
+      source_data  = source_data | ({512{store_any & store_read[e]}} & store_data[e]);
+      source_last  = source_last | (keep_any & keep_read[e] & store_last[e]);
+      source_bytes = source_bytes | ({6{keep_any & keep_read[e]}} & store_bytes[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
