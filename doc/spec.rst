@@ -110,8 +110,10 @@ Unit                 Function
 ===================  ================================================================
 ``frag_idalloc``     32 counters of 32 bits, round robin over the slices, one grant
                      per cycle
-``frag_merge``       Two instances, frame-by-frame round robin with a 128-to-512
-                     gearbox
+``frag_framebuf``    One per slice between its ``out_`` port and its merge, 64 rows
+                     of 512 bits in two ``fakeram7_64x256``, frame records
+``frag_merge``       Two instances, frame-by-frame round robin over the frame
+                     buffers of a port, credit-fed output stage of four beats
 ``frag_regs``        AXI4-Lite slave on ``axi_clk``, registers on ``clk``
 ``frag_alert``       Sensor alert register, stall to every slice
 ``frag_clkdiv``      Clock gate divider for ``axi_clk``, ``axi_phase``
@@ -122,16 +124,156 @@ A cut packet gives at least two fragments and 9 output words, so a slice
 needs an identifier at most once in 9 cycles. Round robin over eight slices
 serves each at least once in 8 cycles, so one grant per cycle is enough.
 
-3.2 MAC port rate
------------------
+3.2 Frame buffer
+----------------
 
-The merge sends one frame at a time at the rate of its slice, so a MAC port
-carries 136 Gb/s during a frame. Four slices can give 544 Gb/s, so a port
-with all its slices loaded holds each of them to a quarter of its rate. This is
-a limit of the subsystem, listed in the README. Full port rate would need a
-frame buffer of about two SRAMs per slice ahead of the merge.
+Each buffer holds two ``fakeram7_64x256`` side by side behind the wrapper
+``frag_sram_wide``. Both take the same address, enable and write enable, the
+low macro holds lanes 0 and 1 (bits 255 to 0) of a row and the high macro
+lanes 2 and 3, so the pair is 64 rows of 512 bits. A macro has one port, so a
+buffer is read or written in a cycle, never both.
 
-3.3 Alert path
+Words enter a row register of four lanes, word k of a frame in lane k mod 4,
+and every frame starts a new row. A row is complete at its fourth word or at
+the frame's last word. A lane loads whenever ``out_ready`` is high, since the
+lane is then free, so its load enable comes from registers only. Lanes past a
+frame's last word keep stale words, which the read row register clears. A
+complete row moves to one staging row register and waits there for the
+SRAMs, whose write data come straight from it.
+
+The operation of each cycle is chosen from registers of the buffer and the
+grant and credit registers of the merge, as the table below lists. Room means
+fewer than 64 rows held and, for a frame's last row, fewer than 16 records. A
+read is due when the buffer holds the grant and a credit and at least one
+row.
+
+===================  ==============  ========  ==========
+Staging row          Row register    Read due  Operation
+===================  ==============  ========  ==========
+occupied, room       complete        any       write
+occupied, room       not complete    no        write
+occupied, room       not complete    yes       read
+empty, or no room    any             yes       read
+===================  ==============  ========  ==========
+
+A row that would otherwise hold the slice is thus written before the read,
+and the read of a frame never holds its own slice. ``out_ready`` comes from a
+register set one edge ahead. It falls only when the next cycle finds a
+complete row register, an occupied staging row and no room, which is a full
+buffer.
+
+A record is pushed into a queue of 16 when a frame's last row is written. It
+holds the SRAM address of that row and the byte count of the row (1 to 64,
+0 standing for 64). A read recognizes the frame's last row as the row at the
+address of the oldest record once that record exists, and the oldest
+record's address is copied into a register of its own so that the test needs
+no select among the records. The same test serves a frame longer
+than the buffer, whose record appears while it is read. A buffer offers a
+frame to its merge when it holds a record, or when it holds 64 rows with no
+record, which is a frame longer than the buffer. The read of such a frame
+waits whenever it has caught up with the writes.
+
+A read row register sits next to the macros. It takes the SRAM output in the
+cycle after the read, with the lanes past a frame's last word masked to zero,
+and it loads zero once more after its last valid row and throughout reset.
+With the row go a valid bit, the last flag and the byte count of a last row,
+all zero when no row is valid. The merge therefore combines the rows of its
+buffers with an OR and needs no wide select.
+
+3.3 Merge
+---------
+
+The merge holds a one-hot grant register that stays on one buffer for a
+whole frame. It chooses among the buffers with a frame ready in round-robin
+order, starting after the buffer of the last frame. The buffer of the next
+frame is chosen a frame ahead in a second register, among the ready buffers
+other than the granted one. A buffer flags the read of a frame's last row,
+and the grant moves to the chosen buffer at the next edge, so the next frame
+is read in the following cycle. The buffer just left is not chosen in that
+cycle, since its ready still counts the frame that ends.
+
+The output stage holds four beats, the output register and a store of
+three. A credit register in the merge allows one SRAM read in the next
+cycle and reserves one of the four slots for it. A slot is freed when its beat
+leaves, or two cycles after the credit when no row arrived, because the buffer
+gave the cycle to a write. A read reaches the store four edges after the credit
+that allowed it (credit, SRAM, read row register, store), so four slots carry
+one beat in every cycle while ``mac_ready`` is high.
+
+Every arriving beat is written to the store. The output register takes the
+oldest stored beat, or the arriving beat itself when none is stored, and forms
+``mac_keep`` from the last flag and the byte count. The store's selects come
+from registers, so ``mac_ready`` drives only the output register's load, the
+store's read pointer and the credit count, and never reaches an SRAM control
+in the same cycle. No top input port has a combinational path to an SRAM
+pin.
+
+With its slice sending one word in every cycle, a buffer writes one row in
+every four cycles, and the read of its own frame gives way to those writes.
+A 1,514-byte frame of 24 rows then leaves in 32 cycles. Four loaded slices
+give their port four such frames in 128 cycles, 402 Gb/s, against the
+400 Gb/s that the port needs. A port of three slices (``SLICES`` = 7 or 6) is
+limited by its slices instead (design review R10), and a frame longer than the
+buffer passes at the rate of its slice (design review R11).
+
+3.4 Register count
+------------------
+
+The registers of the frame buffers and merges, counted from the RTL, are
+listed in the table below. Every data register loads under an enable, so
+synthesis gives it a clock gate.
+
+===============================  ==========  ======================================
+Registers                        Flops       Note
+===============================  ==========  ======================================
+Row register                     522         four lanes, lane, complete, last, bytes
+Staging row                      520         row, valid, last, bytes
+Read row register                532         row, valid, last, bytes, pending read
+Frame records                    192         16 of 12 bits
+Pointers and counts              39          addresses, rows, records, oldest record
+                                             end, ``out_ready``
+One frame buffer                 1,805
+Eight frame buffers              14,440
+Output register and store        2,135       four beats of 512 data bits
+Selection, credit and pointers   31
+One merge of four buffers        2,166
+===============================  ==========  ======================================
+
+3.5 Read-path timing
+--------------------
+
+The read path is budgeted at SS against the period of 941 ps. The SRAM's
+clock-to-output time of 218 ps counts with 10% added for its typical-only
+view. Each pair of macros lies in the spine next to its slice's ``out_``
+pins, with its pin edges facing a gap of about 30 um that holds the buffer's
+registers. Each merge's output stage lies in the middle channel of its half,
+so a read row register is 90 to 110 um from its merge, plus up to 50 um
+across the spine. The rows of the north and south buffers of a column are
+combined before the wires leave the column, so 512 wires per column reach
+the merge. A wire of 160 um on M4 or M5 adds about 35 ps by the platform's
+layer figures (about 20 ohm and 0.18 fF per um), so 80 ps is allowed for it
+with its driver. Flops are taken at 100 ps from clock to output and 30 ps of
+setup. The estimates are listed in the table below.
+
+===================================================  ========  =========
+Path                                                 Estimate  Margin
+===================================================  ========  =========
+SRAM output, lane mask, read row register            300 ps    640 ps
+Read row register, two ORs, 160 um, store or output  350 ps    590 ps
+Grant and credit, 160 um, choice, address, SRAM      450 ps    490 ps
+Last-row flag, 160 um, grant and next choice         480 ps    460 ps
+===================================================  ========  =========
+
+The SRAM path counts 240 ps of clock to output, 30 ps for the mask gate and
+the setup. The row path counts 140 ps for the column OR, the port OR and the
+select of the output register. The SRAM control path counts 150 ps for the choice of the
+operation, 60 ps for the address select and its fanout to both macros, and
+the SRAM's setup of 50 ps. The last-row flag counts 150 ps for the compare
+with the oldest record's end address, which a register of its own holds, and
+the read choice, and 120 ps for the grant and next-choice select. ``mac_ready`` has no path into the SRAMs. It
+arrives 425 ps into the cycle and drives the output register's clock gates.
+
+3.6 Alert path
 --------------
 
 The sensor's ``alert`` switches 180 ps after the clock. It is taken next to
