@@ -16,7 +16,7 @@ module frag_framebuf (
   output logic         frame_ready,
   input  logic         grant,
   input  logic         credit,
-  output logic         read_last,
+  output logic         last_readable,
   output logic         row_valid,
   output logic [511:0] row_data,
   output logic         row_last,
@@ -44,10 +44,10 @@ module frag_framebuf (
   assign ends_row      = slice_last | (assembly_lane == 2'd3);
   assign complete_next = (take & ends_row) | (assembly_complete & ~move);
 
-  // A lane loads whenever ready is high, offered or not: ready is high
-  // only while the lane is free, and the load enable then comes from
-  // registers alone. Lanes past a frame's last word keep stale words,
-  // which the read row register clears.
+  // A lane loads whenever ready is high, offered or not. Ready is high
+  // only while the lane is free, so the load enable comes from registers
+  // alone. Lanes past a frame's last word keep stale words, which the
+  // read row register clears.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (slice_ready && assembly_lane == 2'(k)) begin
@@ -124,8 +124,10 @@ module frag_framebuf (
   logic       record_push;
   logic       write_room;
   logic       read_due;
+  logic       readable;
   logic       read;
   logic       at_last;
+  logic       read_last;
 
   // The counts never pass ROWS and RECORDS, so their top bits mark full
   assign rows_full    = rows_held[6];
@@ -135,15 +137,18 @@ module frag_framebuf (
   // the read when the assembly holds the next row, so the read of a frame
   // never holds its own slice. Both depend on registers only.
   assign write_room  = staging_valid & ~rows_full & (~staging_last | ~records_full);
+  assign readable    = (rows_held != '0) & ~(write_room & assembly_complete);
   assign read_due    = grant & credit & (rows_held != '0);
   assign write       = write_room & (assembly_complete | ~read_due);
-  assign read        = read_due & ~write;
+  assign read        = grant & credit & readable;
   assign record_push = write & staging_last;
   assign at_last     = (records != '0) && (read_address == head_end);
   assign read_last   = read & at_last;
 
-  // A frame longer than the buffer is offered once the buffer is full
-  assign frame_ready = (records != '0) | rows_full;
+  // The merge hands its grant on when a granted buffer with a credit has
+  // its last row readable, so the flag depends on this buffer's registers
+  // alone and crosses to the merge once.
+  assign last_readable = readable & at_last;
 
   // ----------------------------------------------------------------------
   // Pointers and frame records
@@ -234,7 +239,6 @@ module frag_framebuf (
   logic [5:0] head_bytes;
   logic       row_load;
 
-  // Lanes of a frame's last row that hold its words
   assign head_bytes = record_bytes[record_read];
 
   always_ff @(posedge clk) begin
@@ -243,6 +247,7 @@ module frag_framebuf (
     end
   end
 
+  // Lanes of the row that hold words of its frame
   always_ff @(posedge clk) begin
     if (read) begin
       for (int k = 1; k < 4; k++) begin
@@ -289,12 +294,13 @@ module frag_framebuf (
   end
 
   // ----------------------------------------------------------------------
-  // Slice ready
+  // Slice ready and frame ready
   // ----------------------------------------------------------------------
 
   logic staging_last_next;
   logic rows_full_next;
   logic records_full_next;
+  logic records_any_next;
   logic room_next;
 
   // Ready is set one edge ahead. The slice is held only when the next
@@ -303,13 +309,17 @@ module frag_framebuf (
   assign staging_last_next = move ? assembly_last : staging_last;
   assign rows_full_next    = (rows_full & ~read) | (rows_held == 7'(ROWS - 1) & write);
   assign records_full_next = (records_full & ~read_last) | (records == 5'(RECORDS - 1) & record_push);
+  assign records_any_next  = record_push | ((records != '0) & ~(records == 5'd1 & read_last));
   assign room_next         = ~rows_full_next & (~staging_last_next | ~records_full_next);
 
+  // A frame longer than the buffer is offered once the buffer is full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_ready <= 1'b0;
+      frame_ready <= 1'b0;
     end else begin
       slice_ready <= ~(complete_next & staging_valid_next & ~room_next);
+      frame_ready <= records_any_next | rows_full_next;
     end
   end
 

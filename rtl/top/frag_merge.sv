@@ -12,7 +12,7 @@ module frag_merge #(
   input  logic [INPUTS-1:0]     frame_ready,
   output logic [INPUTS-1:0]     grant,
   output logic                  credit,
-  input  logic [INPUTS-1:0]     read_last,
+  input  logic [INPUTS-1:0]     last_readable,
   input  logic [INPUTS-1:0]     row_valid,
   input  logic [512*INPUTS-1:0] row_data,
   input  logic [INPUTS-1:0]     row_last,
@@ -66,10 +66,11 @@ module frag_merge #(
   logic              handover;
 
   // The buffer after the current frame is chosen a frame ahead, so that a
-  // read of a last row hands the grant on at the next edge. The buffer
-  // just left is not offered in that cycle, since its ready still counts
-  // the frame that ends.
-  assign handover = read_last != '0;
+  // read of a last row hands the grant on at the next edge. The granted
+  // buffer reads its last row when it has that row readable and the port
+  // a credit. The buffer just left is not offered in that cycle, since its
+  // ready still counts the frame that ends.
+  assign handover = credit & ((grant & last_readable) != '0);
 
   always_comb begin
     if (handover) begin
@@ -92,8 +93,8 @@ module frag_merge #(
     end else begin
       grant     <= grant_next;
       following <= following_next;
-      if (grant_next != '0) begin
-        previous <= grant_next;
+      if (grant != '0) begin
+        previous <= grant;
       end
     end
   end
@@ -180,28 +181,24 @@ module frag_merge #(
   logic [5:0]       store_bytes [STORE];
   logic [STORE-1:0] store_write;
   logic [STORE-1:0] store_read;
+  logic [STORE-1:0] read_next;
   logic [1:0]       stored;
+  logic [1:0]       stored_next;
   logic             store_any;
-  logic [STORE-1:0] keep_read;
-  logic             keep_any;
+  logic [STORE:0]   pick_next;
+  logic [STORE:0]   lane_pick [4];
+  logic [STORE:0]   keep_pick;
   logic             load;
-  logic [1:0]       stored_ready;
-  logic [1:0]       stored_held;
-  logic             take_ready;
-  logic             take_held;
 
   // Every beat is written to the store, and the output register takes the
   // oldest stored beat, or the new beat itself when none is stored. So
   // mac_ready drives only the output load, the read pointer and the
   // counts. Credits keep a beat from arriving at a full store unless its
   // oldest beat leaves at the same edge.
-  assign load = (~mac_valid | mac_ready) & (store_any | beat_valid);
-
-  // Counts for either value of mac_ready, which selects last
-  assign take_ready   = store_any | beat_valid;
-  assign take_held    = ~mac_valid & (store_any | beat_valid);
-  assign stored_ready = stored + 2'(beat_valid) - 2'(take_ready);
-  assign stored_held  = stored + 2'(beat_valid) - 2'(take_held);
+  assign load        = (~mac_valid | mac_ready) & (store_any | beat_valid);
+  assign read_next   = load ? {store_read[STORE-2:0], store_read[STORE-1]} : store_read;
+  assign stored_next = stored + 2'(beat_valid) - 2'(load);
+  assign pick_next   = (stored_next != '0) ? {1'b0, read_next} : {1'b1, STORE'(0)};
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE; e++) begin
@@ -213,27 +210,31 @@ module frag_merge #(
     end
   end
 
-  // keep_read and keep_any copy store_read and store_any for the byte
-  // enables alone, apart from the wide fanout of the data select.
+  // The source of the output register is picked one-hot from registers,
+  // the stored beats first and the arriving beat last, with a copy for
+  // each lane of 128 bits and one for the byte enables, which keeps each
+  // select's fanout small.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_write <= STORE'(1);
       store_read  <= STORE'(1);
-      keep_read   <= STORE'(1);
       stored      <= '0;
       store_any   <= 1'b0;
-      keep_any    <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        lane_pick[k] <= {1'b1, STORE'(0)};
+      end
+      keep_pick <= {1'b1, STORE'(0)};
     end else begin
       if (beat_valid) begin
         store_write <= {store_write[STORE-2:0], store_write[STORE-1]};
       end
-      if (load) begin
-        store_read <= {store_read[STORE-2:0], store_read[STORE-1]};
-        keep_read  <= {keep_read[STORE-2:0], keep_read[STORE-1]};
+      store_read <= read_next;
+      stored     <= stored_next;
+      store_any  <= stored_next != '0;
+      for (int k = 0; k < 4; k++) begin
+        lane_pick[k] <= pick_next;
       end
-      stored    <= mac_ready ? stored_ready : stored_held;
-      store_any <= mac_ready ? stored_ready != '0 : stored_held != '0;
-      keep_any  <= mac_ready ? stored_ready != '0 : stored_held != '0;
+      keep_pick <= pick_next;
     end
   end
 
@@ -246,13 +247,18 @@ module frag_merge #(
   logic [5:0]   source_bytes;
 
   always_comb begin
-    source_data  = {512{~store_any}} & beat_data;
-    source_last  = ~keep_any & beat_last;
-    source_bytes = {6{~keep_any}} & beat_bytes;
+    for (int k = 0; k < 4; k++) begin
+      source_data[128*k +: 128] = {128{lane_pick[k][STORE]}} & beat_data[128*k +: 128];
+      for (int e = 0; e < STORE; e++) begin
+        source_data[128*k +: 128] = source_data[128*k +: 128]
+                                  | ({128{lane_pick[k][e]}} & store_data[e][128*k +: 128]);
+      end
+    end
+    source_last  = keep_pick[STORE] & beat_last;
+    source_bytes = {6{keep_pick[STORE]}} & beat_bytes;
     for (int e = 0; e < STORE; e++) begin
-      source_data  = source_data | ({512{store_any & store_read[e]}} & store_data[e]);
-      source_last  = source_last | (keep_any & keep_read[e] & store_last[e]);
-      source_bytes = source_bytes | ({6{keep_any & keep_read[e]}} & store_bytes[e]);
+      source_last  = source_last | (keep_pick[e] & store_last[e]);
+      source_bytes = source_bytes | ({6{keep_pick[e]}} & store_bytes[e]);
     end
   end
 
