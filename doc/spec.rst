@@ -169,9 +169,11 @@ address of the oldest record once that record exists, and the oldest
 record's address is copied into a register of its own so that the test needs
 no select among the records. The same test serves a frame longer
 than the buffer, whose record appears while it is read. A buffer offers a
-frame to its merge when it holds a record, or when it holds 64 rows with no
-record, which is a frame longer than the buffer. The read of such a frame
-waits whenever it has caught up with the writes.
+frame to its merge from a register, set when it holds a record, or when it
+holds 64 rows with no record, which is a frame longer than the buffer. The
+read of such a frame waits whenever it has caught up with the writes. A
+buffer also tells its merge, from its own registers, when its next read
+would be of a frame's last row and no write would take the cycle.
 
 A read row register sits next to the macros. It takes the SRAM output in the
 cycle after the read, with the lanes past a frame's last word masked to zero,
@@ -187,26 +189,30 @@ The merge holds a one-hot grant register that stays on one buffer for a
 whole frame. It chooses among the buffers with a frame ready in round-robin
 order, starting after the buffer of the last frame. The buffer of the next
 frame is chosen a frame ahead in a second register, among the ready buffers
-other than the granted one. A buffer flags the read of a frame's last row,
-and the grant moves to the chosen buffer at the next edge, so the next frame
-is read in the following cycle. The buffer just left is not chosen in that
-cycle, since its ready still counts the frame that ends.
+other than the granted one. When the granted buffer has its last row
+readable and the port has a credit, the buffer reads that row and the grant
+moves to the chosen buffer at the next edge, so the next frame is read in the
+following cycle. The merge forms this handover from its own grant and credit
+registers and the buffer's flag, so the wires between them are crossed once
+in the cycle. The buffer just left is not chosen in that cycle, since its
+ready still counts the frame that ends.
 
-The output stage holds four beats, the output register and a store of
-three. A credit register in the merge allows one SRAM read in the next
-cycle and reserves one of the four slots for it. A slot is freed when its beat
-leaves, or two cycles after the credit when no row arrived, because the buffer
-gave the cycle to a write. A read reaches the store four edges after the credit
+The output stage holds four beats, the output register and a store of three.
+A credit register in the merge allows one SRAM read in the next cycle and
+reserves one of the four slots for it. A slot is freed when its beat leaves,
+or two cycles after the credit when no row arrived, because the buffer gave
+the cycle to a write. A read reaches the store four edges after the credit
 that allowed it (credit, SRAM, read row register, store), so four slots carry
 one beat in every cycle while ``mac_ready`` is high.
 
 Every arriving beat is written to the store. The output register takes the
-oldest stored beat, or the arriving beat itself when none is stored, and forms
-``mac_keep`` from the last flag and the byte count. The store's selects come
-from registers, so ``mac_ready`` drives only the output register's load, the
-store's read pointer and the credit count, and never reaches an SRAM control
-in the same cycle. No top input port has a combinational path to an SRAM
-pin.
+oldest stored beat, or the arriving beat itself when none is stored, and
+forms ``mac_keep`` from the last flag and the byte count. The source is
+picked by a one-hot register, with a copy for each lane of 128 bits and one
+for the byte enables, which keeps the fanout of each select small.
+``mac_ready`` drives only the output register's load, the store's read
+pointer and counts and the credit count, and never reaches an SRAM control in
+the same cycle. No top input port has a combinational path to an SRAM pin.
 
 With its slice sending one word in every cycle, a buffer writes one row in
 every four cycles, and the read of its own frame gives way to those writes.
@@ -230,13 +236,13 @@ Row register                     522         four lanes, lane, complete, last, b
 Staging row                      520         row, valid, last, bytes
 Read row register                532         row, valid, last, bytes, pending read
 Frame records                    192         16 of 12 bits
-Pointers and counts              39          addresses, rows, records, oldest record
-                                             end, ``out_ready``
-One frame buffer                 1,805
-Eight frame buffers              14,440
+Pointers and counts              40          addresses, rows, records, oldest record
+                                             end, frame ready, ``out_ready``
+One frame buffer                 1,806
+Eight frame buffers              14,448
 Output register and store        2,135       four beats of 512 data bits
-Selection, credit and pointers   31
-One merge of four buffers        2,166
+Selection, credit and pointers   47          with five copies of the source pick
+One merge of four buffers        2,182
 ===============================  ==========  ======================================
 
 3.5 Read-path timing
@@ -266,12 +272,14 @@ Last-row flag, 160 um, grant and next choice         480 ps    460 ps
 
 The SRAM path counts 240 ps of clock to output, 30 ps for the mask gate and
 the setup. The row path counts 140 ps for the column OR, the port OR and the
-select of the output register. The SRAM control path counts 150 ps for the choice of the
-operation, 60 ps for the address select and its fanout to both macros, and
-the SRAM's setup of 50 ps. The last-row flag counts 150 ps for the compare
-with the oldest record's end address, which a register of its own holds, and
-the read choice, and 120 ps for the grant and next-choice select. ``mac_ready`` has no path into the SRAMs. It
-arrives 425 ps into the cycle and drives the output register's clock gates.
+select of the output register. The SRAM control path counts 150 ps for the
+choice of the operation, 60 ps for the address select and its fanout to both
+macros, and the SRAM's setup of 50 ps. The last-row flag counts 150 ps for
+the compare with the oldest record's end address, which a register of its own
+holds, and the readable test, both from the buffer's registers, and 120 ps
+for the handover and the grant and next-choice select. ``mac_ready`` has no
+path into the SRAMs. It arrives 425 ps into the cycle and drives the output
+register's clock gates.
 
 3.6 Alert path
 --------------
