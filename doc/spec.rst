@@ -222,6 +222,12 @@ give their port four such frames in 128 cycles, 402 Gb/s, against the
 limited by its slices instead (design review R10), and a frame longer than the
 buffer passes at the rate of its slice (design review R11).
 
+A read that gives way to a write leaves the output stage one beat short, and
+four slots cannot cover it, so ``mac_valid`` falls for a cycle inside a frame
+whose slice is sending. The interface specification (section 5.1) allows
+that only for a frame longer than the buffer. Covering it takes about R / 4
+beats more for a frame of R rows, which the output stage does not hold.
+
 3.4 Register count
 ------------------
 
