@@ -416,11 +416,6 @@ def check_srams(item, config, masters, components, cells, slices, keepout_zone, 
          f"nearest SRAM {closest[1]} {closest[0]:.3f} um from the keep-out, at least {clearance}")
     halo = float(config["TOP_SRAM_HALO_UM"])
     zones = [grown(box, halo) for box in boxes.values()]
-    for pair in by_index.values():
-        if len(pair) == 2:
-            span = bounding([boxes[sram["name"]] for sram in pair])
-            north = span[3] > (spine_lo + spine_hi) / 2
-            zones.append((span[0], span[3], span[2], spine_hi) if north else (span[0], spine_lo, span[2], span[1]))
     crowded = [cell["name"] for cell in cells if any(overlaps(placed_box(cell, masters), zone) for zone in zones)]
     blocked = [f"{a} and {b}" for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     blocked += [f"{name} and {piece['name']}" for name in boxes for piece in slices
@@ -454,7 +449,7 @@ def check_srams(item, config, masters, components, cells, slices, keepout_zone, 
          f"of them outside a group" + (f"; {strays[0]}" if strays else ""))
 
     item("srams/halo", not crowded and not blocked,
-         f"{len(crowded)} cells within {halo} um of an SRAM or between a pair and its slice row"
+         f"{len(crowded)} cells within {halo} um of an SRAM"
          + (f", first {crowded[0]}" if crowded else "") + (f"; overlap of {blocked[0]}" if blocked else ""))
 
 

@@ -111,86 +111,7 @@ if {[dict size $srams_by_index] != $slice_count} {
 }
 
 # ----------------------------------------------------------------------
-# Slice columns and rows
-# ----------------------------------------------------------------------
-
-# Four columns separated by plain channels and centred on the die. A
-# column starts on the 0.144 um grid common to the M3 and M5 tracks, so
-# the slice pins (M3 and M5) land on the top's tracks in R0 and MX.
-set column_count 4
-set channel      $::env(TOP_CHANNEL_UM)
-set column_pitch [expr {$slice_w + $channel}]
-set row_width    [expr {$column_count * $slice_w + ($column_count - 1) * $channel}]
-set column_x0    [snap [expr {($die_w - $row_width) / 2.0}] 0.144]
-set column_x {}
-for {set column 0} {$column < $column_count} {incr column} {
-  lappend column_x [expr {$column_x0 + $column * $column_pitch}]
-}
-
-# M8 and M9 mesh of top_pdn.tcl: 2 um straps, VDD and VSS alternating
-# every 5 um
-set mesh_width   2.0
-set mesh_spacing 3.0
-set mesh_pitch   10.0
-set mesh_step    [expr {$mesh_pitch / 2.0}]
-
-# The spine holds the sensor keep-out with a routing lane above and
-# below it, and two tiers of frame-buffer SRAMs, each TOP_SRAM_EDGE_UM
-# from its slice row, with a middle channel between them. Its height is
-# a multiple of the M8 step, so that the gaps between M8 straps can be
-# centred on both of its edges.
-set keepout     $::env(TOP_KEEPOUT_UM)
-set lane        $::env(TOP_LANE_UM)
-set sram_edge   $::env(TOP_SRAM_EDGE_UM)
-set sram_middle $::env(TOP_SRAM_MIDDLE_UM)
-set spine_goal  [expr {max($sensor_h + 2 * $keepout + 2 * $lane, 2 * $sram_h + 2 * $sram_edge + $sram_middle)}]
-set spine_goal  [snap_up $spine_goal $mesh_step]
-
-# The open M6 tracks over a slice must meet the top's M6 tracks (pitch
-# 0.064, offset 0.016). In R0 that puts the slice origin on a multiple
-# of 0.064; mirrored (MX) it puts it at 0.032 - height, modulo 0.064.
-set m6_pitch     0.064
-set m6_offset    0.016
-set south_offset [expr {fmod(2 * $m6_offset - $slice_h, $m6_pitch) + $m6_pitch}]
-set south_y      [snap [expr {($die_h - 2 * $slice_h - $spine_goal) / 2.0}] $m6_pitch $south_offset]
-set spine_lo     [expr {$south_y + $slice_h}]
-set north_y      [snap [expr {$spine_lo + $spine_goal}] $m6_pitch]
-set spine_hi     $north_y
-set spine_h      [expr {$spine_hi - $spine_lo}]
-
-# Placement of each slice: {index inst column row}, row 0 north (R0) and
-# row 1 south (MX). Slices west of the sensor (index below (S+1)/2) fill
-# the two west columns, the others the two east columns.
-set west_count [expr {($slice_count + 1) / 2}]
-set slice_places {}
-foreach entry $slice_by_index {
-  lassign $entry index inst
-  if {$index < $west_count} {
-    set order  $index
-    set column [expr {$order / 2}]
-  } else {
-    set order  [expr {$index - $west_count}]
-    set column [expr {2 + $order / 2}]
-  }
-  lappend slice_places [list $index $inst $column [expr {$order % 2}]]
-}
-
-# ----------------------------------------------------------------------
-# Sensor and keep-out
-# ----------------------------------------------------------------------
-
-# Upright (R0), pin edge north, in the middle of the spine. Its pins sit
-# on multiples of 0.048 um, so x = 0.012 modulo 0.048 puts them on the
-# top's M5 tracks.
-set sensor_orient R0
-set sensor_x [snap [expr {($die_w - $sensor_w) / 2.0}] 0.048 0.012]
-set sensor_y [snap [expr {($spine_lo + $spine_hi - $sensor_h) / 2.0}] 0.001]
-set keepout_box [list \
-  [expr {$sensor_x - $keepout}] [expr {$sensor_y - $keepout}] \
-  [expr {$sensor_x + $sensor_w + $keepout}] [expr {$sensor_y + $sensor_h + $keepout}]]
-
-# ----------------------------------------------------------------------
-# Frame-buffer SRAM pairs
+# Track grids of the SRAM pins
 # ----------------------------------------------------------------------
 
 # Offset and pitch (um) of a layer's tracks across its direction
@@ -288,6 +209,106 @@ for {set nm 0} {$nm < round($x_period * 1000)} {incr nm} {
   }
 }
 set x_offset(pins_east) [residue [expr {$x_offset(pins_west) - $sram_w + $sram_pin_x0 + $sram_pin_x1}] $x_period]
+
+# ----------------------------------------------------------------------
+# Slice columns and rows
+# ----------------------------------------------------------------------
+
+# Four columns separated by plain channels and centred on the die. A
+# column starts on the 0.144 um grid common to the M3 and M5 tracks, so
+# the slice pins (M3 and M5) land on the top's tracks in R0 and MX.
+set column_count 4
+set channel      $::env(TOP_CHANNEL_UM)
+set column_pitch [expr {$slice_w + $channel}]
+set row_width    [expr {$column_count * $slice_w + ($column_count - 1) * $channel}]
+set column_x0    [snap [expr {($die_w - $row_width) / 2.0}] 0.144]
+set column_x {}
+for {set column 0} {$column < $column_count} {incr column} {
+  lappend column_x [expr {$column_x0 + $column * $column_pitch}]
+}
+
+# M8 and M9 mesh of top_pdn.tcl: 2 um straps, VDD and VSS alternating
+# every 5 um
+set mesh_width   2.0
+set mesh_spacing 3.0
+set mesh_pitch   10.0
+set mesh_step    [expr {$mesh_pitch / 2.0}]
+
+# The spine holds the sensor keep-out with a routing lane above and
+# below it, and two tiers of frame-buffer SRAMs, each TOP_SRAM_EDGE_UM
+# from its slice row, with a middle channel between them. Its height is
+# a multiple of the M8 step, so that the gaps between M8 straps can be
+# centred on both of its edges.
+set keepout     $::env(TOP_KEEPOUT_UM)
+set lane        $::env(TOP_LANE_UM)
+set sram_edge   $::env(TOP_SRAM_EDGE_UM)
+set sram_middle $::env(TOP_SRAM_MIDDLE_UM)
+set spine_goal  [expr {max($sensor_h + 2 * $keepout + 2 * $lane, 2 * $sram_h + 2 * $sram_edge + $sram_middle)}]
+set spine_goal  [snap_up $spine_goal $mesh_step]
+
+# The open M6 tracks over a slice must meet the top's M6 tracks (pitch
+# 0.064, offset 0.016). In R0 that puts the slice origin on a multiple
+# of 0.064; mirrored (MX) it puts it at 0.032 - height, modulo 0.064.
+set m6_pitch     0.064
+set m6_offset    0.016
+set south_offset [expr {fmod(2 * $m6_offset - $slice_h, $m6_pitch) + $m6_pitch}]
+# The rows and the spine are centred on the die to within a micron: of
+# the places on that grid, the one whose SRAM tiers land nearest their
+# slice rows on the SRAMs' own grid (below) leaves the widest middle
+# channel.
+set centred [snap [expr {($die_h - 2 * $slice_h - $spine_goal) / 2.0}] $m6_pitch $south_offset]
+set best Inf
+for {set step -16} {$step <= 16} {incr step} {
+  set try_lo [expr {$centred + $step * $m6_pitch + $slice_h}]
+  set try_hi [snap [expr {$try_lo + $spine_goal}] $m6_pitch]
+  set north_edge [expr {$try_hi - $sram_h - [snap_down [expr {$try_hi - $sram_edge - $sram_h}] $y_period $y_offset(upright)]}]
+  set south_edge [expr {[snap_up [expr {$try_lo + $sram_edge}] $y_period $y_offset(flipped)] - $try_lo}]
+  set cost [expr {max($north_edge, $south_edge) + 1e-3 * abs($step)}]
+  if {$cost < $best} {
+    set best    $cost
+    set south_y [expr {$centred + $step * $m6_pitch}]
+  }
+}
+set south_y      [expr {round($south_y * 1000.0) / 1000.0}]
+set spine_lo     [expr {$south_y + $slice_h}]
+set north_y      [snap [expr {$spine_lo + $spine_goal}] $m6_pitch]
+set spine_hi     $north_y
+set spine_h      [expr {$spine_hi - $spine_lo}]
+
+# Placement of each slice: {index inst column row}, row 0 north (R0) and
+# row 1 south (MX). Slices west of the sensor (index below (S+1)/2) fill
+# the two west columns, the others the two east columns.
+set west_count [expr {($slice_count + 1) / 2}]
+set slice_places {}
+foreach entry $slice_by_index {
+  lassign $entry index inst
+  if {$index < $west_count} {
+    set order  $index
+    set column [expr {$order / 2}]
+  } else {
+    set order  [expr {$index - $west_count}]
+    set column [expr {2 + $order / 2}]
+  }
+  lappend slice_places [list $index $inst $column [expr {$order % 2}]]
+}
+
+# ----------------------------------------------------------------------
+# Sensor and keep-out
+# ----------------------------------------------------------------------
+
+# Upright (R0), pin edge north, in the middle of the spine. Its pins sit
+# on multiples of 0.048 um, so x = 0.012 modulo 0.048 puts them on the
+# top's M5 tracks.
+set sensor_orient R0
+set sensor_x [snap [expr {($die_w - $sensor_w) / 2.0}] 0.048 0.012]
+set sensor_y [snap [expr {($spine_lo + $spine_hi - $sensor_h) / 2.0}] 0.001]
+set keepout_box [list \
+  [expr {$sensor_x - $keepout}] [expr {$sensor_y - $keepout}] \
+  [expr {$sensor_x + $sensor_w + $keepout}] [expr {$sensor_y + $sensor_h + $keepout}]]
+
+# ----------------------------------------------------------------------
+# Frame-buffer SRAM pairs
+# ----------------------------------------------------------------------
 
 # Each slice's pair lies in the tier next to its slice row, centred
 # under the slice's out_ pins: the west SRAM with its pins facing east

@@ -21,27 +21,18 @@ foreach row [$block getRows] {
   }
 }
 
-# No rows in the keep-out, around each SRAM within its halo, or between a
-# pair and its slice row, where the slice pins' wires turn. A row that
+# No rows in the keep-out or around each SRAM within its halo. A row that
 # meets such a box is cut into the parts beside it; parts shorter than
-# 2 um are left out.
+# 2 um are left out. The rows between a pair and its slice row stay:
+# without them the stream lanes to a south-row slice ran some 160 um
+# from their port to the first cell that could buffer them (run fp2).
 set cuts [list $keepout_box]
 foreach pair $pairs {
   lassign $pair index column row west_x east_x y
   set y0 [expr {$y - $sram_halo}]
   set y1 [expr {$y + $sram_h + $sram_halo}]
-  if {$row == 0} {
-    set y1 $spine_hi
-  } else {
-    set y0 $spine_lo
-  }
   lappend cuts [list [expr {$west_x - $sram_halo}] $y0 [expr {$west_x + $sram_w + $sram_halo}] $y1]
   lappend cuts [list [expr {$east_x - $sram_halo}] $y0 [expr {$east_x + $sram_w + $sram_halo}] $y1]
-  if {$row == 0} {
-    lappend cuts [list [expr {$west_x + $sram_w}] [expr {$y + $sram_h}] $east_x $spine_hi]
-  } else {
-    lappend cuts [list [expr {$west_x + $sram_w}] $spine_lo $east_x $y]
-  }
 }
 set shortest [dbu 2.0]
 foreach row [$block getRows] {

@@ -54,8 +54,8 @@ export TOP_SDC             = $(SDC_FILE)
 # Outline derived in the top layout document (section 1): two rows of
 # four slices around a spine whose height the two tiers of frame-buffer
 # SRAMs set.
-export DIE_AREA            = 0 0 820.0 340.2
-export CORE_AREA           = 0 0 820.0 340.2
+export DIE_AREA            = 0 0 820.0 345.2
+export CORE_AREA           = 0 0 820.0 345.2
 
 # Spine and sensor
 #   TOP_CHANNEL_UM   plain channel between neighbouring slices
@@ -68,8 +68,7 @@ export TOP_LANE_UM         = 4.988
 export TOP_ROW_HALO_UM     = 1.08
 
 # Frame-buffer SRAM pairs, one a slice, in two tiers of the spine
-#   TOP_SRAM_EDGE_UM       least distance from an SRAM to its slice row,
-#                          a strip without rows for the slice pins' wires
+#   TOP_SRAM_EDGE_UM       least distance from an SRAM to its slice row
 #   TOP_SRAM_MIDDLE_UM     least middle channel between the two tiers
 #   TOP_SRAM_GAP_UM        between the pin edges of a pair, for the
 #                          buffer's row registers
@@ -78,11 +77,11 @@ export TOP_ROW_HALO_UM     = 1.08
 #   TOP_SRAM_REACH_UM      depth of a buffer's region into the middle
 #                          channel along its pair
 export TOP_SRAM_EDGE_UM      = 3.0
-export TOP_SRAM_MIDDLE_UM    = 22.0
+export TOP_SRAM_MIDDLE_UM    = 27.0
 export TOP_SRAM_GAP_UM       = 36.0
 export TOP_SRAM_HALO_UM      = 1.08
 export TOP_SRAM_CLEARANCE_UM = 20.0
-export TOP_SRAM_REACH_UM     = 6.0
+export TOP_SRAM_REACH_UM     = 3.0
 
 export FOOTPRINT_TCL       = $(SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
@@ -99,7 +98,7 @@ export POST_PDN_TCL        = $(SCRIPTS)/top_pdn_post.tcl
 export TOP_SRAM_STRAP_UM       = 0.216
 export TOP_SRAM_STRAP_PITCH_UM = 3.072
 
-# Bump array that feeds the grid (section 5 of the top layout document)
+# Bump array that feeds the grid (section 7 of the top layout document)
 export TOP_BUMP_PITCH_UM   = 30.0
 export TOP_BUMP_PAD_UM     = 16.0
 
