@@ -71,12 +71,11 @@ utl::info FLW 108 "sensor VSS joined to the core grid by $joined M9 straps"
 
 # A checkerboard of VDD and VSS bumps, none over the keep-out, and two
 # VDDA bumps beside the sensor on the VDDA straps west and east of it.
-# Columns are centred on the die. Over each slice row the rows stand
-# where they stood in revision 1 relative to the slices (from three
-# quarters of a pitch beyond the spine edge), so the slices' own drop is
-# unchanged; over the spine an odd number of rows at most a pitch apart
-# fills the span between, which puts two rows over each tier of SRAMs
-# and one over the middle channel. Each bump becomes pins on the M9
+# Over each slice row the rows stand where they stood in revision 1
+# relative to the slices (from three quarters of a pitch beyond the
+# spine edge); over the spine an odd number of rows at most a pitch
+# apart fills the span between, which puts two rows over each tier of
+# SRAMs and one over the middle channel. Each bump becomes pins on the M9
 # straps of its net that its pad covers by half their width or more,
 # clipped to the pad; the grid generator's pins on the die edge are
 # removed, so the bumps are the only feed.
@@ -97,10 +96,28 @@ for {set step 1} {$step < $steps} {incr step} {
   lappend bump_rows [list [expr {$spine_lo - $first + $step * $span / $steps}] [expr {$step % 2}]]
 }
 
-set bumps {}
+# Columns: the centred array, and one more as near each die edge as a
+# pad fits with 2 um to spare, where that lies a pad and 4 um beyond the
+# array. The east pairs of the last column reach past the array's last
+# column, and their SRAMs read the highest drop of the spine without it
+# (run fp2).
 set columns [expr {int(floor(($die_w - $pad) / $pitch / 2.0))}]
+set bump_columns {}
 for {set column -$columns} {$column < $columns} {incr column} {
-  set x [expr {$die_w / 2.0 + ($column + 0.5) * $pitch}]
+  lappend bump_columns [list $column [expr {$die_w / 2.0 + ($column + 0.5) * $pitch}]]
+}
+set west_x [expr {$pad / 2.0 + 2.0}]
+set east_x [expr {$die_w - $pad / 2.0 - 2.0}]
+if {[lindex $bump_columns 0 1] - $west_x >= $pad + 4.0} {
+  set bump_columns [linsert $bump_columns 0 [list [expr {-$columns - 1}] $west_x]]
+}
+if {$east_x - [lindex $bump_columns end 1] >= $pad + 4.0} {
+  lappend bump_columns [list $columns $east_x]
+}
+
+set bumps {}
+foreach bump_column $bump_columns {
+  lassign $bump_column column x
   foreach bump_row $bump_rows {
     lassign $bump_row y parity
     if {$x + $pad / 2 > $keep_x0 - 2 && $x - $pad / 2 < $keep_x1 + 2 &&
