@@ -401,6 +401,9 @@ lappend regions registers [list [list 0.0 [expr {$spine_lo + $band}] $x1 [expr {
 # every slice is within reach: the strip between the keep-out and the
 # pairs west of it. The middle channel beside it stays open for the
 # repeaters of the stream lanes that cross the spine over those pairs.
+# The core reset synchronizer joins them in the middle of the die, since
+# its loads now lie all along the spine: from beside the registers its
+# buffer tree missed setup by 235 ps at the east buffers (run fp2).
 set x0 -Inf
 foreach column [dict keys $pair_x1] {
   if {[dict get $pair_x1 $column] < $keep_x0} {
@@ -408,7 +411,7 @@ foreach column [dict keys $pair_x1] {
   }
 }
 lappend regions allocator [list [list $x0 [expr {$spine_lo + $band}] $keep_x0 [expr {$spine_hi - $band}]]] \
-  {u_idalloc/ u_alert/}
+  {u_idalloc/ u_alert/ u_core_reset.}
 
 # Each merge between the pairs of the two columns of its half, where the
 # rows of its four buffers meet. It keeps the band from the pairs as
