@@ -8,17 +8,19 @@ frag_top layout
 ================
 
 ``frag_top`` places eight hardened ``frag_slice`` blocks in two rows around
-a central spine. The spine holds the top's own logic (about 18,000 cells)
-and the ``droop_temp_sensor`` black box with its keep-out. The top routes
-signals on M1 to M7 and carries its power grid on M8 and M9, fed from a
-bump array. The ports are defined in *mollendo-frag interface
-specification*, section 2.2, and the slice abstract in *frag_slice layout*.
+a central spine. The spine holds the top's own logic (about 21,000
+registers and 56,000 cells after synthesis), a frame buffer of two
+``fakeram7_64x256`` SRAMs for each slice and the ``droop_temp_sensor``
+black box with its keep-out. The top routes signals on M1 to M7 and
+carries its power grid on M8 and M9, fed from a bump array. The ports are
+defined in *mollendo-frag interface specification*, section 2.2, the frame
+buffers in its section 5.1, and the slice abstract in *frag_slice layout*.
 
 .. image:: images/frag_top_placed.png
 
-The picture shows the placed top of run top_05, with the placement density
-of the spine in colour. The dense blocks at the west end and just west of
-the sensor are the register and allocator regions of section 4.
+The picture shows the placed top of run top_05 (revision 1, without the
+frame buffers), with the placement density of the spine in colour. The
+revision 2 layout of run fp2 has not replaced it yet.
 
 1 Outline
 =========
@@ -26,33 +28,43 @@ the sensor are the register and allocator regions of section 4.
 1.1 Derivation
 --------------
 
-The height is two slice rows and the spine. The sensor stands upright,
-because a finished FinFET layout cannot be turned by a quarter turn, so its
-45 um height and a keep-out of 10 um above and below it take 65 um. A
-routing lane of about 5 um between the keep-out and each slice row carries
-the sensor's nets out of its pin corridor and lets east-west wires pass the
-sensor. The width is four slices, three plain channels and two margins. The
-figures are listed in the table below.
+The height is two slice rows and the spine. The spine holds two tiers of
+SRAM pairs, one tier along each slice row, with a middle channel between
+them. An SRAM is 46.8 um tall, and at least 3 um separate it from its
+slice row, where the wires of the slice pins turn and the first repeaters
+of the stream lanes stand. The middle channel carries the rows of the
+buffers to their merges and the wires along the spine, and it is at least
+27 um. The sensor upright with its keep-out takes 65 um and fits beside
+the tiers. The spine height is rounded up to a multiple of the 5 um step
+of the M8 straps, so that the gaps between them lie on both spine edges
+(section 7.1). The width is four slices, three plain channels and two
+margins, as in revision 1. The figures are listed in the table below.
 
 =====================================  ===============  ===================================
 Item                                   Value (um)       Source
 =====================================  ===============  ===================================
 Slice outline                          196.56 x 95.04   slice abstract
-Sensor outline                         30 x 45          sensor abstract
-Keep-out around the sensor             10               specification
-Routing lane above and below           4.988            rounded to the M6 track grid
-Spine height                           74.976           45 + 2 x 10 + 2 x 4.988
-Rows of slices plus spine              265.056          2 x 95.04 + 74.976
-Die height                             289.98           1,074 rows of 0.27 um
+SRAM outline                           33.25 x 46.8     SRAM abstract
+Sensor with keep-out                   50 x 65          sensor abstract, specification
+Two tiers of SRAMs                     93.6             2 x 46.8
+SRAM to slice row, least               3.0              2 x 3.0 in the spine
+Middle channel, least                  27.0             run fp2, global route
+Spine height                           130.016          126.6 rounded up to 5, M6 grid
+Rows of slices plus spine              320.096          2 x 95.04 + 130.016
+Die height                             345.2            margins of 12.96 and 12.144
 Channel between slices                 8.64             at most 12
 Row of four slices                     812.16           4 x 196.56 + 3 x 8.64
 Die width                              820.0            margins of 3.888 and 3.952
 =====================================  ===============  ===================================
 
-The slices are 6.56 um wider than the 190 um of the plan, so the die is
-820 um wide rather than about 810 um. The channels are kept at 8.64 um,
-wide enough for the clock and the few wires that pass between slices, since
-no slice pin lies within 35 um of either end of the port edge.
+With a middle channel of 23.4 um (spine 125 um) global routing left four
+cells of one track over capacity at the ends of the pairs, where the rows
+of the buffers turn towards the merges. At 29.9 um it left none (run fp2).
+The die is 55.2 um taller than in revision 1 (289.98 um), and the slices
+are 6.56 um wider than the 190 um of the plan, so the die is 820 um wide.
+The channels stay at 8.64 um, wide enough for the clock and the few wires
+that pass between slices, since no slice pin lies within 35 um of either
+end of the port edge.
 
 1.2 Grids
 ---------
@@ -64,26 +76,31 @@ top's tracks in R0 and in MX. The open M6 bands of a slice must meet the
 top's M6 tracks (pitch 0.064 um, offset 0.016 um), so a north-row slice
 (R0) starts on a multiple of 0.064 um and a south-row slice (MX) at 0.032 um
 modulo 0.064 um. The sensor pins lie on multiples of 0.048 um in its own
-frame, so its x is 0.012 um modulo 0.048 um, on the top's M5 tracks. All
-figures are derived by ``flow/scripts/top_geometry.tcl`` from the die, the
-two masters and the ``TOP_*`` settings of ``flow/top/config.mk``.
+frame, so its x is 0.012 um modulo 0.048 um, on the top's M5 tracks. The
+SRAM grids are given in section 3.2. Of the places of the slice rows on
+their grid within a micron of the die's centre, the one whose SRAM tiers
+come nearest their rows is taken. All figures are derived by
+``flow/scripts/top_geometry.tcl`` from the die, the three masters and the
+``TOP_*`` settings of ``flow/top/config.mk``.
 
 1.3 Result
 ----------
 
-The outline of run top_05 is listed in the table below.
+The outline of run fp2 is listed in the table below.
 
 =========================  ====================================  ==================
 Item                       Value                                 Note
 =========================  ====================================  ==================
-Die                        820.0 x 289.98 um                     origin lower left
-South row                  y 12.448 to 107.488 um, MX            port edge north
-Spine                      y 107.488 to 182.464 um               74.976 um
-North row                  y 182.464 to 277.504 um, R0           port edge south
+Die                        820.0 x 345.2 um                      origin lower left
+South row                  y 12.96 to 108.0 um, MX               port edge north
+Spine                      y 108.0 to 238.016 um                 130.016 um
+North row                  y 238.016 to 333.056 um, R0           port edge south
 Columns                    x 3.888, 209.088, 414.288, 619.488    196.56 um each
-Spine rows                 y 108.568 to 181.384 um, 510 rows     split at keep-out
-Spine free area            59,334 um2
-Standard cells (placed)    4,461 um2                             run top_05
+South tier of SRAMs        y 111.24 to 158.04 um                 3.24 um from row
+Middle channel             y 158.04 to 187.92 um                 29.88 um
+North tier of SRAMs        y 187.92 to 234.72 um                 3.296 um from row
+Spine rows                 y 109.08 to 236.936 um, 3,627 rows    73,577 um2
+Standard cells (placed)    12,159 um2, 16.5% of the rows         run fp2
 =========================  ====================================  ==================
 
 2 Slice rows
@@ -92,7 +109,7 @@ Standard cells (placed)    4,461 um2                             run top_05
 The slices west of the sensor (index below (S+1)/2) feed MAC port 0 and fill
 the two west columns, the others feed port 1 and fill the two east columns.
 Within a half, slice 2k is in the north row and slice 2k+1 in the south row
-of column k. The placement of run top_05 is listed in the table below.
+of column k. The placement of run fp2 is listed in the table below.
 
 ========  ======  =============  ==========  ===========
 Slice     Column  Row            Origin x    Orientation
@@ -107,64 +124,128 @@ The channels, the margins and the strips above and below the slice rows have
 no placement rows, so they stay plain. The top's cells lie only in the
 spine, whose rows keep 1.08 um from the slice edges.
 
-3 Sensor
+3 Frame-buffer SRAMs
+====================
+
+3.1 Pairs
+---------
+
+Each slice's frame buffer holds two SRAMs, found by their master and
+assigned to their slice by the index in their instance name. The pair lies
+in the tier next to the slice's own row, with its gap centred under the
+slice's ``out_`` pins (x 127.5 to 161.0 um in the slice's frame). All
+signal pins of the SRAM lie on its west edge in R0, so the west SRAM of a
+pair is mirrored (MY, or R180 in the south tier) and the east one is not
+(R0, or MX), and both pin edges face the gap of 36 um between them. The
+gap is as wide as the slice's ``out_`` pins (33.5 um) with a little margin
+and holds the buffer's row registers, its staging row, its read row
+register and the hold buffers of the SRAM inputs. The south tier is flipped, so in both tiers the read data pins lie
+on the side of the middle channel and the control pins on the side of the
+slice. The SRAM that sorts first by name is the west one.
+
+The pairs of column 1, centred under their ``out_`` pins at x 353.4 um,
+would overlap the keep-out (x 385.004 to 435.004 um). They move west until
+20 um lie between them and the keep-out, which is the strip of the
+allocator (section 5). The pairs of column 2 are clear of it, and a pair
+that would reach past the ends of the slice rows moves in. The pairs of
+run fp2 are listed in the table below.
+
+=======  ======  =====  ======================  ================  =================
+Slices   Column  Tier   x (um)                  Orientation       Gap centre (um)
+=======  ======  =====  ======================  ================  =================
+0, 1     0       N, S   96.668 to 199.132       MY R0, R180 MX    147.9 (148.2)
+2, 3     1       N, S   262.412 to 364.876      MY R0, R180 MX    313.6 (353.4)
+4, 5     2       N, S   507.068 to 609.532      MY R0, R180 MX    558.4 (558.6)
+6, 7     3       N, S   712.268 to 814.732      MY R0, R180 MX    763.6 (763.8)
+=======  ======  =====  ======================  ================  =================
+
+The figure in brackets is the centre of the slices' ``out_`` pins.
+
+3.2 Grids and halo
+------------------
+
+The SRAM's signal pins lie on every M4 track of its west edge (pitch
+0.048 um). Its y lies on the 0.27 um rows and puts those pins on the top's
+M4 tracks (offset 0.012 um), which gives a multiple of 2.16 um upright (R0,
+MY) and 1.08 um modulo 2.16 um flipped (MX, R180). Its x puts the centre of
+the pin shapes on an M5 track, with an M3 track 3 nm from it, so each pin
+can be reached from above and below. The pin edge thus lies at 0.138 um
+modulo 0.144 um. No row lies within 1.08 um of an SRAM. The rows between a
+pair and its slice row stay. Without them the stream lanes to a south-row
+slice ran about 160 um from their port to the first cell that could buffer
+them, and missed setup by 95 to 145 ps on global routes (run fp2).
+
+4 Sensor
 ========
 
-3.1 Placement and keep-out
+4.1 Placement and keep-out
 --------------------------
 
-The sensor is placed in R0 at (395.004, 122.476) um, centred on the middle
+The sensor is placed in R0 at (395.004, 150.508) um, centred on the middle
 channel and in the spine. Its pin edge faces north, so its pin corridor
 leaves through the lane above it. A hard placement blockage covers the
-keep-out, x 385.004 to 435.004 um and y 112.476 to 177.476 um, and no row
+keep-out, x 385.004 to 435.004 um and y 140.508 to 205.508 um, and no row
 reaches into it.
 
-3.2 Routing blockages and pin corridor
+4.2 Routing blockages and pin corridor
 --------------------------------------
 
 Routing blockages on each of M1 to M7 cover the sensor and its keep-out in
 three rectangles, which leave one gap: the pin corridor, from x 397.900 to
 422.108 um (the span of the sensor's signal pins with 0.5 um on each side)
-and from 0.3 um inside the sensor's pin edge (y 167.176 um) to the top of
-the keep-out (y 177.476 um). The corridor is closed on three sides, so no
+and from 0.3 um inside the sensor's pin edge (y 195.208 um) to the top of
+the keep-out (y 205.508 um). The corridor is closed on three sides, so no
 net can pass through it, and no cell can stand in it, so only the sensor's
 own nets enter it. M8 and M9 are free for the sensor's supply. East-west
-wires pass the sensor in the lanes above and below the keep-out, or over
-the slices on their open M6 bands.
+wires pass the sensor in the lanes above and below the keep-out, now
+32.5 um each, or over the slices on their open M6 bands.
 
-4 Spine logic
+5 Spine logic
 =============
 
-The top's units are guided by two fenced regions, which leave a band of
-6 um free along each slice row. Synthesis keeps ``frag_regs``, ``frag_idalloc``, ``frag_alert`` and
-``frag_merge`` whole, so every cell of these units carries the unit's
-instance name and joins its region. The regions are listed in the table
-below.
+The top's units are guided by fenced regions, which leave a band of 6 um
+free along each slice row, where the slices' pins get their repair
+buffers. Synthesis keeps ``frag_regs``, ``frag_idalloc``, ``frag_alert``,
+``frag_merge`` and ``frag_framebuf`` whole, so every cell of these units
+carries the unit's instance name and joins its region. The regions of run
+fp2 are listed in the table below, with the cell area at global placement.
 
-===========  ==================  ==================================================
-Region       x (um)              Cells
-===========  ==================  ==================================================
-registers    0 to 100            ``u_regs``, the AXI clock divider, the AXI reset
-                                 synchronizer (next to the AXI pins)
-allocator    315.004 to 385.004  ``u_idalloc`` and ``u_alert``, just west of the
-                                 sensor, within reach of every slice
-===========  ==================  ==================================================
+==============  ===============================  ========  ===========  ==================================
+Region          x (um)                           Area      Cells        Units
+                                                 (um2)     (um2)
+==============  ===============================  ========  ===========  ==================================
+registers       0 to 95.588                      11,281    752 (7%)     ``u_regs``, the AXI clock divider,
+                                                                        the AXI reset synchronizer
+allocator       365.956 to 385.004               2,248     922 (41%)    ``u_idalloc``, ``u_alert``, the
+                                                                        core reset synchronizer
+merge_west      205.132 to 256.412               6,052     1,098 (18%)  ``u_merge_west``
+merge_east      615.532 to 706.268               10,708    1,098 (10%)  ``u_merge_east``
+buffer_0 to 7   the gap of each pair, and 3 um   1,926     852 (44%)    the pair's ``frag_framebuf``
+                of the middle channel along it   each      each
+==============  ===============================  ========  ===========  ==================================
 
-The two merges are not fenced. Each takes the output ports of the slices of
-its own half and lands there (run top_05: ``u_merge_west`` centred at
-x 255 um, ``u_merge_east`` at x 639 um). The core reset synchronizer is not
-fenced and follows its loads towards the register region.
+The registers stand at the west end, next to the AXI pins. The allocator
+and the alert register stand in the strip between the pairs of column 1
+and the keep-out, where every slice is within reach. The core reset
+synchronizer joins them, since its loads now lie all along the spine. From
+beside the registers its buffer tree missed setup by 235 ps at the east
+frame buffers on global routes (run fp2). Each merge lies between the
+pairs of its half, where the rows of its four buffers meet, and keeps the
+6 um band from the pairs as well. Where it reached their halo, the rows
+coming in and the merge's own wires overflowed at its edge (run fp2). The
+middle channel beyond the buffers' strips stays open for the repeaters of the
+stream lanes that cross the spine.
 
 Global placement is timing driven at a density of 0.45. It leaves the
 buffers of each of its repairs in the netlist, and on the identifier
 broadcast to the slices these piled up into chains of twenty buffers (run
 top_02). All buffers are therefore removed after global placement, the ports
 are buffered again with the RVT ``BUFx2``, and the repair that follows
-buffers each net anew. A
-setup repair follows detailed placement. Wires are estimated on M6 and M7,
-which carry most of the top's wire length over the slices.
+buffers each net anew. A setup repair follows detailed placement. Wires are
+estimated on M6 and M7, which carry most of the top's wire length over the
+slices.
 
-5 Pins
+6 Pins
 ======
 
 Each port lies on the edge that the specification gives it, over the
@@ -173,29 +254,33 @@ slices it serves. The edges are listed in the table below.
 =======  =====  =======  ================================================================
 Edge     Pins   Layer    Order
 =======  =====  =======  ================================================================
-North    1,766  M7       Per column, the ``enc_*`` and ``scan_in`` lanes of its two
+North    1,842  M7       Per column, the ``enc_*`` and ``scan_in`` lanes of its two
                          slices alternating in the order of the slice pins, spread
-                         10 um beyond those pins; ``clk`` at the middle (x 410.0 um)
-                         with ``rst_n`` and the top's own 20 scan inputs beside it
-South    1,330  M7       Per half, the lanes of its MAC port spread under its two
+                         from 10 um west to 10 um east of those pins; ``clk`` at the
+                         middle (x 410.0 um) with ``rst_n`` beside it; the top's own
+                         88 scan inputs over their chains (section 10)
+South    1,406  M7       Per half, the lanes of its MAC port spread under its two
                          columns; each column's ``scan_out`` lanes under the slices'
-                         own scan outputs; the top's 20 scan outputs at the middle;
-                         ``mac_valid``, ``mac_ready`` and ``mac_last`` of a port
-                         at the west end of the column that holds its merge
+                         own scan outputs; the top's own 88 scan outputs under their
+                         chains; ``mac_valid``, ``mac_ready`` and ``mac_last`` of a
+                         port at the west end of the column east of its merge
 West     109    M6       ``s_axi_*``, ``axi_rst_n``, ``axi_phase`` and ``scan_en``
                          over the spine height, beside the registers
 =======  =====  =======  ================================================================
 
-The stream lanes then run straight down over the north row on M7, which the
-slices leave free, and the wires to the south row continue across the
-spine. The MAC lanes run south over the south row on M7. ``mac_ready``
-enables the merge's clock gates, so its pin stands nearest the merge; from
-the west end of the port's span it missed setup by 50 ps on global routes.
+A pin takes the nearest track of its layer that no other pin of its edge
+holds. The stream lanes run straight down over the north row on M7, which
+the slices leave free, and the wires to the south row continue across the
+spine over the SRAM tiers. Until run fp2 the span of the stream lanes ran
+from the first ``in_`` pin to the last ``scan_in`` pin, which lie west of
+it, so the lanes were packed west of the pins they feed. The MAC lanes run
+south over the south row on M7. ``mac_ready`` enables the merge's clock
+gates, so its pin stands nearest the merge.
 
-6 Power grid and bumps
+7 Power grid and bumps
 ======================
 
-6.1 Core grid
+7.1 Core grid
 -------------
 
 The grid of ``flow/scripts/top_pdn.tcl`` is listed in the table below.
@@ -206,8 +291,9 @@ Layer   Width  Pitch      Nets     Where
 ======  =====  =========  =======  ===============================================
 M1, M2  0.018  0.54       VDD VSS  rails of the spine rows
 M5      0.12   10.8       VDD VSS  over the spine, to the rails by stacked vias
+M5      0.216  3.072      VDD VSS  over each SRAM, crossing its M4 supply stripes
 M7      0.544  3.6        VDD VSS  over each slice, crossing its M6 supply pins
-M8      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 4.976
+M8      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 0.508
 M9      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 2.0
 ======  =====  =========  =======  ===============================================
 
@@ -222,13 +308,27 @@ their pads at most four cuts tall, as the deck asks (run top_07).
 
 M8 and M9 are 2 um wide, the widest the layers allow, because sign-off
 reads M9 at 0.4 ohm a square: with 1.6 um straps and bumps at a 40 um pitch
-the drop reached 2.7% (run top_07). The gaps between M8 straps
-are centred on the spine's edges (y 107.488 and 182.464 um, both 2.48
-modulo 5), so no strap comes within 1.5 um of them. At an offset of 2.0 um
-a strap crossed each edge, and its M5 to M8 via stacks stood beside the
-slice pins there, which left 61 detailed-route violations (run top_06).
+the drop reached 2.7% (run top_07). The gaps between M8 straps are centred
+on the spine's edges (y 108.0 and 238.016 um, both 3.0 modulo 5), so no
+strap comes within 1.5 um of them. At an offset of 2.0 um a strap crossed
+each edge, and its M5 to M8 via stacks stood beside the slice pins there,
+which left 61 detailed-route violations (run top_06).
 
-6.2 Sensor supply
+7.2 SRAM grid
+-------------
+
+Each SRAM draws 4 mW through its M4 supply stripes, a ``VDD`` and a ``VSS``
+stripe every 0.768 um across its width. A macro grid on every SRAM puts M5
+straps over it, a pair every 3.072 um, which cross every fourth pair of
+stripes, and joins them to the M8 straps above by via stacks with the
+cut pitch and pad height of the spine's stacks. The M8 straps cross each
+SRAM about five times a net. M6 and M7 over the SRAMs carry no straps, so
+the wires that cross the tiers keep them, but for the tracks that the
+stacks take where they pass the M8 straps. The spine's own M5 straps stop
+half a row halo (0.54 um) short of an SRAM, so the rails of the rows
+beside it still meet them.
+
+7.3 Sensor supply
 -----------------
 
 ``VDDA`` has a region of its own over the keep-out, so the core mesh stops
@@ -242,40 +342,48 @@ core ``VSS`` straps in the same slots above and below the keep-out with M9
 of the same width. The sensor thus shares ``VSS`` with the core in metal,
 and ``VDDA`` stays on its own straps.
 
-6.3 Bumps
+7.4 Bumps
 ---------
 
-The grid is fed from a bump array only. Bumps stand on a 30 um pitch
-centred on the die, with pads of 16 um, ``VDD`` and ``VSS`` alternating as
-on a chessboard. Sites whose pad would reach within 2 um of the keep-out
-are left out. Two ``VDDA`` bumps stand beside the sensor, west and east of
-it at its mid-height, on the ``VDDA`` M9 straps of the keep-out. Each bump
-becomes block pins on the M9 straps of its net under its pad, and the grid
-generator's pins on the die edge are removed. The bump count of run top_08
-is listed in the table below.
+The grid is fed from a bump array only, with pads of 16 um and ``VDD`` and
+``VSS`` alternating as on a chessboard. The columns stand on a 30 um pitch
+centred on the die, and one more column stands 10 um inside each die edge.
+Over each slice row the rows stand where they stood in revision 1 relative
+to the slices, from 22.5 um beyond the spine edge on a 30 um pitch. Over
+the spine five rows 29.17 um apart fill the span between, two over each
+tier of SRAMs and one over the middle channel. Sites whose pad would reach
+within 2 um of the keep-out are left out. Two ``VDDA`` bumps stand beside
+the sensor, west and east of it at its mid-height, on the ``VDDA`` M9
+straps of the keep-out. Each bump becomes block pins on the M9 straps of
+its net under its pad, and the grid generator's pins on the die edge are
+removed. The bumps of run fp2 are listed in the table below.
 
-======  =====  ==========  ==================================================
+======  =====  ==========  =======================================================
 Net     Bumps  Pin shapes  Position
-======  =====  ==========  ==================================================
-VDD     114    114         x = 410 + 30 (i + 0.5), y = 144.99 + 30 j, i + j even
-VSS     114    228         the same grid, i + j odd
-VDDA    2      2           (387.0, 144.976) and (427.0, 144.976) um
-======  =====  ==========  ==================================================
+======  =====  ==========  =======================================================
+VDD     151    302         x 10, 35 to 785 every 30, 810; y 25.5, 55.5, 85.5,
+                           114.7, 143.8, 173.0, 202.2, 231.3, 260.5, 290.5, 320.5
+VSS     151    302         the same sites, the other colour of the chessboard
+VDDA    2      2           (387.0, 173.008) and (427.0, 173.008) um
+======  =====  ==========  =======================================================
 
-Sign-off feeds a net over its block pins on their highest layer, so the
-bumps are its sources. The flow also writes the same points as
-``power.sources`` lines (``frag_top_bumps.toml`` in the flow's results) for
-a sign-off configuration that names them.
+Without the columns at the die edges, the east SRAMs of column 3 stood
+past the last column of the array and read the highest drop of the spine
+in the flow's estimate (section 8). Sign-off feeds a net over its block
+pins on their highest layer, so the bumps are its sources. The flow also
+writes the same points as ``power.sources`` lines (``frag_top_bumps.toml``
+in the flow's results) for a sign-off configuration that names them.
 
-7 Static drop
+8 Static drop
 =============
 
 The 2% drop budget is shared out between the levels, since their drops
-add: 0.5% inside a slice, 1.5% from the bumps to the slice pins and the
-top's cells, and 1.5% for ``VDDA`` with the sensor drawing 0.5 mW. Sign-off
-judges the top's share on the routed layout, each slice drawing the power
-of its own run (39.8 mW) and the top's cells that of the workload, fed at
-the bump pins. The figures of run top_09 are listed in the table below.
+add: 0.5% inside a slice, 1.5% from the bumps to the slice pins, the SRAM
+pins and the top's cells, and 1.5% for ``VDDA`` with the sensor drawing
+0.5 mW. Each SRAM counts 4 mW. Sign-off judges the top's share on the
+routed layout, each slice drawing the power of its own run (39.8 mW) and
+the top's cells that of the workload, fed at the bump pins. The figures of
+run top_09 (revision 1) are listed in the table below.
 
 ======  ==========  ==========  ========  ========================  ======
 Net     Power (mW)  Drop (mV)   Drop (%)  Worst at                  Budget
@@ -285,55 +393,91 @@ VSS     332         9.5         1.35      slice 7 (717.8, 60.3)     1.5%
 VDDA    0.5         0.90        0.13      the sensor                1.5%
 ======  ==========  ==========  ========  ========================  ======
 
-VDD is within 0.03% of its share, so any growth of the slices' power or a
-sparser grid over them breaks it. The estimate of
-``make -f tools/top.mk frag_top-ir`` (0.89% on VDD in run top_05) takes
-M8 and M9 far less resistive than sign-off does and is no guide to the
-figure above.
+Revision 2 has not been routed or signed off. The flow's own drop analysis
+was run on the placed top of revision 1 (the flow of run top_09) and on
+that of run fp2, each slice
+at 39.8 mW, each SRAM at 4 mW and the top's cells at their default
+activity (351 and 455 mW in all). It reads M8 and M9 by the kit's
+extraction values and reports a block at a single point, so its figures
+are far below sign-off's and serve only to compare the two. The worst
+pins of the blocks are listed in the table below, in mV.
 
-8 Placed timing
-===============
+=======  ======================  =========================================  ========================================
+Net      Revision 1, slices      Revision 2, slices                         Revision 2, SRAMs
+=======  ======================  =========================================  ========================================
+VDD      2.53 (slice 1)          1.16 (slice 2)                             1.95 (slice 2, column 1 north)
+VSS      2.30 (slice 7)          1.13 (slice 5)                             2.16 (slice 3, column 1 south)
+=======  ======================  =========================================  ========================================
+
+By this estimate the worst SRAM of revision 2 reads less than the worst
+slice of revision 1 did, which sign-off read at 1.47%. Whether the SRAMs
+keep within the 1.5% share is for sign-off's ``ir`` check on the routed
+top. The same analysis places its worst standard cells on the rows next
+to the spine edges (16.6 mV in revision 1, 23.2 mV in revision 2), where
+sign-off found no such drop in run top_09, so those figures are left out.
+
+9 Placed timing and global routes
+=================================
 
 Setup is timed at SS (0.63 V, 100 C) in the ``func`` mode with ideal clocks,
-the slices and the sensor by their SS views, and placement wire estimates
-on M6 and M7. The figures of run top_05 are listed in the table below.
+the slices, the sensor and the SRAMs by their views (the SRAM's only view
+at all corners), and placement wire estimates on M6 and M7. The figures of
+run fp2 are listed in the table below.
 
 ====================================  ==========
 Paths                                 Slack (ps)
 ====================================  ==========
-Inputs to registers and slice pins    +93.8
-Registers and slices to outputs       +60.9
-Register to register                  +146.5
-Alert register to every slice stall   +264.2
-Worst setup (WNS), total (TNS)        +60.9, 0
-Worst hold                            +51.2
+Inputs to registers and slice pins    +79.3
+Registers and slices to outputs       +75.3
+Register to register                  +75.6
+Alert register to every slice stall   +194.6
+Worst setup (WNS), total (TNS)        +75.3, 0
+Worst hold                            +35.8
 ====================================  ==========
 
-Timed on global routes instead, with the router's layers, the worst setup
-slack is -143.0 ps (TNS -2,061 ps). The misses are the identifier broadcast
-from the allocator to the east slices (about 400 um), the status pulses of
-the east slices to the registers at the west end (about 650 um, run top_02)
-and the merge's word select to its beat registers. Which of them leads
-changes from run to run. Routing must keep these nets on M6 and M7, or the
-status pulses can take a register stage near the slices, since their counts
-have no latency limit. The placed slack itself moves by some 20 ps with
-changes that should not matter (run top_05), so a figure within 20 ps of
-zero is neither a pass nor a miss.
+After the clock tree and on global routes, with the repairs of each
+stage, the flow's figures of run fp2 are listed in the table below.
 
-9 Scan
-======
+==================  ==========  =========  ==========  =========
+Stage and corner    Setup WNS   Setup TNS  Hold WNS    Hold TNS
+==================  ==========  =========  ==========  =========
+Clock tree, SS      +10.5 ps    0          +20.7 ps    0
+Clock tree, FF      +188.3 ps   0          +10.0 ps    0
+Global route, SS    -4.7 ps     -7.4 ps    +24.1 ps    0
+Global route, FF    +176.3 ps   0          +10.1 ps    0
+==================  ==========  =========  ==========  =========
+
+The four endpoints below zero on global routes are stream inputs into the
+south-row slices 1 and 5 (-0.2 to -4.7 ps). Revision 1 stood at -68.0 ps
+at the same stage and routed to +16.9 ps (run top_09). Global routing uses
+14.5% of the tracks and leaves no edge over capacity outside the sensor's
+pin corridor, where the sensor's clock net, with its wide spacing, needs
+three tracks in 18 cells that have two. The repairs add 27,588 hold
+buffers in all (26,296 remain). About 22,000 of them stand on paths
+between registers inside the frame buffers and about 400 on the SRAM
+inputs, whose hold time is 50 ps. The standard cells grow from 12,159 um2
+placed to 14,133 um2 on global routes. The same floorplan with an earlier
+netlist of the same units read +12.8 ps on global routes (run fp2). The
+placed slack itself moves by some 20 ps with changes that should not
+matter (run top_05), so a figure within 20 ps of zero is neither a pass
+nor a miss.
+
+10 Scan
+=======
 
 The flops are swapped for scan flops after the floorplan and every clock
 gate's test enable is tied to ``scan_en``. After global placement the top's
-5,786 scan flops are cut into 20 vertical strips of equal count, west to
+21,174 scan flops are cut into 88 vertical strips of equal count, west to
 east, and each strip becomes one chain, north along its west half and back
 south along its east half, on the lanes ``scan_in`` and ``scan_out``
-160 to 179. A chain never ends on the first stage of a reset synchronizer.
-The slices' own lanes pass straight through to the slice pins. Run top_06
-has chains of 289 and 290 flops, which the floorplan check traces in the
-placed DEF.
+160 to 247. A chain never ends on the first stage of a reset synchronizer.
+The slices' own lanes pass straight through to the slice pins. The pins of
+a chain lie over and under the middle of its strip, as far as the regions
+foretell the strips at the floorplan, with each unit's flops spread over
+its region and the others over the whole spine. Run fp2 has chains of 240 and 241 flops,
+which the floorplan check traces in the placed DEF.
 
-10 Clock tree
+11 Clock tree
 =============
 
 One tree is built from ``clk`` at the middle of the north edge. Its sinks are
@@ -347,7 +491,10 @@ come more than 35 ps before the mean of the top's registers gets a
 left 15 ps late took its scan outputs, which go straight to south-edge
 ports, below zero (run top_07). The tree aims at
 45 ps of slew at SS on register clock pins and 30 ps of skew. Clock gates
-may be copied towards their registers.
+may be copied towards their registers. In run fp2 the tree has 21,199
+sinks and 18 levels and reaches the registers 302 to 692 ps after ``clk``
+at SS on placement wires, and each slice pin takes one or two of the
+delay buffers.
 
 The constraints are then read again with the tree built, so that the port
 budgets count from the mean clock arrival, and setup at SS and hold at FF
@@ -362,7 +509,7 @@ routes where its path is within 50 ps of failing setup. On the global-route
 database of run top_06 this moved the placement estimate of WNS from -64 to
 -34 ps and TNS from -2,401 to -195 ps.
 
-11 Routing and finishing
+12 Routing and finishing
 ========================
 
 Global routing uses M2 to M7 with a quarter of the tracks of M2 to M5 kept
@@ -374,10 +521,11 @@ repair, filler cells and the final report with extracted parasitics read for
 each corner follow. The GDS is the top's layout merged with the slice GDS;
 the sensor is a black box without a layout.
 
-12 Routed timing
+13 Routed timing
 ================
 
-The flow's final figures of run top_09 at each corner, on parasitics
+Revision 2 has not been routed. The flow's final figures of run top_09
+(revision 1) at each corner, on parasitics
 extracted from the routed top and the slices and sensor by their views,
 are listed in the table below. Sign-off times the same layout at SS, TT and
 FF in both modes and finds no negative slack (run top_09).
@@ -395,7 +543,7 @@ and clock-gate enables behind ``mac_ready``. A register stage on
 ``mac_ready`` with a one-beat skid buffer in ``frag_merge`` would take the
 latter off the port budget; that is an RTL change and was not made.
 
-13 Flow and checks
+14 Flow and checks
 ==================
 
 ``tools/top.mk`` runs the top from synthesis to GDS with the ORFS flow and
@@ -413,9 +561,9 @@ top_geometry.tcl        Figures shared by the others (sourced by each)
 top_wire_rc.tcl         Wire estimates on M6 and M7, clock on M5 (every stage)
 top_pins.tcl            Pins, at the floorplan
 scan_swap.tcl           Scan flops and clock-gate test enables
-top_macros.tcl          Slices, sensor, keep-out and routing blockages
-top_rows.tcl            Spine rows, split at the keep-out, and taps
-top_pdn.tcl             Core, slice and sensor grids
+top_macros.tcl          Slices, SRAM pairs, sensor, keep-out and routing blockages
+top_rows.tcl            Spine rows, cut at the keep-out and the SRAM halos, and taps
+top_pdn.tcl             Core, slice, SRAM and sensor grids
 top_pdn_post.tcl        Sensor ground join and bump pins
 top_regions.tcl         Unit regions before global placement
 top_scan_stitch.tcl     The top's own scan chains, after global placement
@@ -439,7 +587,16 @@ settings to this floorplan: the sensor in R0 or MX, no cell in its keep-out
 and a placement blockage over it, on each of M1 to M7 no blockage gap but
 the pin corridor, every pin on its edge and ``clk`` at the middle of the
 north edge, the slice rows facing the spine, channels of at most 12 um with
-no cells, routing up to M7, the units in their places, and the top's 20
-scan chains traced from port to port with at most 350 flops each. It is
-seen to fail on ``tests/cases/checks/top_floorplan_bad.def`` (run top_03),
-which has no chain either.
+no cells, routing up to M7, the units in their places, and the top's
+``TOP_SCAN_CHAINS`` scan chains traced from port to port with at most 350
+flops each. For the frame buffers it asks for two SRAMs a slice, each
+upright (R0, MX, MY or R180) with its pins on the M4 tracks, the pin edges
+of a pair facing each other across the gap, each pair in the spine 3 to
+5.5 um from its own slice's row with its gap within 50 um of the slice's
+``out_`` pins, every SRAM at least ``TOP_SRAM_CLEARANCE_UM`` from the
+keep-out, no cell within ``TOP_SRAM_HALO_UM`` of an SRAM and no SRAM over
+another block, and each buffer's cells in one placement group at its pair.
+It passes all 30 items on the placed DEF of run fp2. It is seen to fail on
+``tests/cases/checks/top_floorplan_bad.def`` (run top_03), which has no
+chain either, and on ``tests/cases/checks/top_framebuf_bad.def``, a placed
+top with eight SRAM faults, which ``make check-selftest`` runs.
