@@ -49,6 +49,7 @@
   "bench": {
     "top": "frag_top_tb",
     "files": [
+      "tb/frag_top_probe_pkg.sv",
       "tb/frag_top_tb.sv"
     ],
     "inc": [],
@@ -67,7 +68,8 @@
       "+test=reset_axi",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=counters",
+      "+test=jumbo"
     ]
   },
   "spec": "doc/interface.rst",

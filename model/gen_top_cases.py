@@ -30,6 +30,8 @@ SET_CODES = {
     "regs":     5,
     "alert":    6,
     "reset":    7,
+    "counters": 8,
+    "jumbo":    9,
 }
 
 
@@ -65,6 +67,8 @@ def ipv6_header(payload_length, next_header, rng):
 
 
 def link_header(offset, set_code, index, slice_index):
+    if offset == 0:
+        return bytearray()
     header = bytearray(offset)
     header[0:6] = bytes([0x00, 0x1B, 0x21, 0x0A, 0x0B, 0x0C])
     header[6:12] = bytes([0x02, set_code, index >> 8, index & 0xFF, slice_index, 0x5A])
@@ -186,11 +190,17 @@ class PacketSet:
 
 def workload_set():
     packets = PacketSet("workload", 101)
+    rng = packets.rng
+    # Every slice cuts IPv4 packets at an MTU of 1,500; the bench sends them
+    # several times over, so the slices stay busy for thousands of cycles
     for slice_index in range(SLICES):
-        for number in range(6):
-            frame, desc = build_packet(packets.rng, packets.code, len(packets.packets), slice_index,
-                                       1514, mtu=1500, dest=slice_index)
-            packets.add(slice_index, frame, desc)
+        for number in range(3):
+            length = rng.randrange(6000, 9015)
+            kind = rng.choice([model.L4_NONE, model.L4_TCP, model.L4_UDP])
+            frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, length,
+                                       l4_kind=kind, mtu=1500, dest=slice_index)
+            result = packets.add(slice_index, frame, desc, garbage=True)
+            assert result.cut and max(len(f) for f in result.frames) <= 1514
     return packets
 
 
@@ -209,7 +219,25 @@ def merge_set():
                                        outer_ipv6=outer_ipv6, offset=offset, l4_kind=kind,
                                        mtu=9216, dest=rng.randrange(32))
             packets.add(slice_index, frame, desc, garbage=True)
+        # Then the shortest frames: one row each, and one word in a last row
+        for length in SHORT_LENGTHS:
+            short_packet(packets, slice_index, length, rng)
     return packets
+
+
+# Frame lengths of 2 to 9 words: 20 bytes is the shortest frame a slice can
+# send (an IPv4 header alone), 65 to 80 bytes leave one word in the last row
+SHORT_LENGTHS = [20, 34, 48, 64, 65, 20, 80, 129, 30, 72]
+
+
+def short_packet(packets, slice_index, length, rng, garbage=True):
+    offset = 0 if length < 34 else 14
+    frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, length,
+                               offset=offset, l4_kind=model.L4_NONE, mtu=1500,
+                               dest=rng.randrange(32))
+    result = packets.add(slice_index, frame, desc, garbage=garbage)
+    assert not result.dropped and len(result.frames) == 1
+    return result
 
 
 def cut_shape(rng, small=False, variant=None):
@@ -367,12 +395,46 @@ def reset_set():
     return packets
 
 
+def counters_set():
+    packets = PacketSet("counters", 808)
+    rng = packets.rng
+    # For each slice the shortest frame (two words) and a one-word packet,
+    # which is malformed (shorter than its IPv4 header)
+    for slice_index in range(SLICES):
+        short_packet(packets, slice_index, 20, rng)
+        frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, 20,
+                                   offset=0, l4_kind=model.L4_NONE, mtu=1500, dest=3)
+        result = packets.add(slice_index, frame[:16], desc)
+        assert result.dropped and result.cause == model.CAUSE_MALFORMED
+    return packets
+
+
+def jumbo_set():
+    packets = PacketSet("jumbo", 909)
+    rng = packets.rng
+    # For each slice the 9,000-byte IPv4 packet behind a 14-byte header, cut
+    # at an MTU of 1,500 (seven fragments, 579 words), then the same length
+    # uncut at an MTU of 9,216 (a 9,014-byte frame, longer than a frame buffer)
+    for slice_index in range(SLICES):
+        frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, 9014,
+                                   l4_kind=model.L4_UDP, mtu=1500, dest=slice_index)
+        result = packets.add(slice_index, frame, desc)
+        assert result.cut and len(result.frames) == 7
+        assert sum(len(model.frame_words(f)) for f in result.frames) == 579
+        frame, desc = build_packet(rng, packets.code, len(packets.packets), slice_index, 9014,
+                                   l4_kind=model.L4_TCP, mtu=9216, dest=slice_index)
+        result = packets.add(slice_index, frame, desc, garbage=True)
+        assert not result.cut and len(result.frames[0]) == 9014
+    return packets
+
+
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
 def main():
-    for make in (workload_set, merge_set, ids_set, idwrite_set, regs_set, alert_set, reset_set):
+    for make in (workload_set, merge_set, ids_set, idwrite_set, regs_set, alert_set, reset_set,
+                 counters_set, jumbo_set):
         packets = make()
         packets.write()
         print(f"{packets.name}: {len(packets.packets)} packets, {len(packets.words)} words in, "

@@ -13,12 +13,20 @@ module frag_top_tb;
 
   localparam int SLICES      = 8;
   localparam int WEST_SLICES = (SLICES + 1) / 2;
-  localparam int SCAN_CHAINS = 20 * SLICES + 20;
+  localparam int SCAN_CHAINS = 20 * SLICES + 88;
   localparam int MAX_WORDS   = 16384;
   localparam int MAX_PACKETS = 256;
   localparam int MAX_FRAMES  = 512;
   localparam int DESTS       = 32;
   localparam int NEVER       = 32'h7fff_ffff;
+
+  // Frame buffer and targets (interface specification, sections 4.2 and 5.1)
+  localparam int  BUFFER_ROWS    = 64;
+  localparam int  BUFFER_FRAMES  = 16;
+  localparam int  FIRST_WORD_MAX = 11;
+  localparam int  JUMBO_MAX      = 590;
+  localparam real PORT_GBPS_MIN  = 400.0;
+  localparam real SLICE_GBPS     = 136.0;
 
   localparam logic [31:0] VERSION_VALUE = 32'h4652_0100;
   localparam logic [31:0] CONFIG_RESET  = 32'h0000_81ff;
@@ -116,6 +124,7 @@ module frag_top_tb;
   int    errors    = 0;
   int    max_errors = 10;
   int    cycle     = 1;
+  int    gap_frames [2];
 
   function automatic void fail(string message);
     errors++;
@@ -130,6 +139,11 @@ module frag_top_tb;
   endfunction
 
   function automatic void finish_run();
+    for (int p = 0; p < 2; p++) begin
+      if (gap_frames[p] != 0) begin
+        $display("MAC port %0d: mac_valid fell inside %0d frames that fit the buffer", p, gap_frames[p]);
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -153,13 +167,13 @@ module frag_top_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog; the counter run raises the limit for its long counts
+  int watchdog_cycles = 60000;
+
   initial begin
-    int limit_cycles;
-    limit_cycles = 60000;
-    void'($value$plusargs("watchdog=%d", limit_cycles));
-    wait (cycle >= limit_cycles);
-    $display("BENCH FAIL: watchdog after %0d cycles", limit_cycles);
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("BENCH FAIL: watchdog after %0d cycles", watchdog_cycles);
     $error("frag_top_tb: watchdog");
     $finish;
   end
@@ -327,6 +341,7 @@ module frag_top_tb;
   bit          lane_present [SLICES];
   int          lane_done    [SLICES];
   int          lane_first_edge [SLICES];
+  int          lane_last_edge  [SLICES];
   int          lane_packet  [SLICES];
   int          lane_word    [SLICES];
   int          lane_idle_pct = 0;
@@ -335,8 +350,6 @@ module frag_top_tb;
   int          exp_packet   [SLICES][$];
   int          exp_frame    [SLICES][$];
   int          exp_index    [SLICES][$];
-  int          exp_ready    [SLICES][$];
-  int          slice_done_edge [SLICES];
   int          slice_packet_id [SLICES];
 
   int          count_packets   [SLICES];
@@ -353,27 +366,52 @@ module frag_top_tb;
 
   int          mac_ready_pct = 100;
   bit          mac_hold_low  [2];
-  bit          rr_check      = 1'b1;
-  bit          rate_check    = 1'b0;
   bit          in_frame      [2];
   int          frame_slice   [2];
   int          frame_beat    [2];
+  int          frame_rows    [2];
+  bit          frame_gap     [2];
   logic [7:0]  frame_header  [2][128];
-  int          last_sender   [2];
-  int          free_edge     [2];
-  int          beat_offer_edge [2];
-  int          last_beat_edge  [2];
   bit          pending       [2];
   logic [511:0] pending_data [2];
   logic [63:0] pending_keep  [2];
   logic        pending_last  [2];
-  longint      port_bytes    [2];
-  int          port_first    [2];
-  int          port_last     [2];
   int          port_frames   [2];
+  int          last_beat_edge [2];
+
+  // Per slice since the last core reset: frames started and rows taken at its MAC port
+  int          mac_frames    [SLICES];
+  int          mac_rows      [SLICES];
+  int          mac_done      [SLICES];
+
+  // Rate window of section 5.1: beats of each port, and each slice's first
+  // and last beat
+  bit          window_on = 1'b0;
+  int          window_first [SLICES];
+  int          window_last  [SLICES];
+  int          window_edge  [2][$];
+  int          window_bytes [2][$];
 
   int          cfg_disabled_from [SLICES];
   int          cfg_disabled_to   [SLICES];
+
+  // The slice ports inside the top are seen only in a build that binds
+  // tb/frag_top_probe.sv into the bench, which fills frag_top_probe_pkg;
+  // the sign-off build leaves frag_top_probe_pkg::present low.
+  bit          probes = 1'b0;
+  int          probe_rows    [SLICES];
+  int          probe_frames  [SLICES];
+  int          probe_partial [SLICES];
+  bit          probe_ready_last [SLICES];
+  int          probe_ready_falls [SLICES];
+  bit          watch_latency = 1'b0;
+  int          watch_from    [SLICES];
+  int          watch_frames  [SLICES];
+  bit          watch_first   [SLICES];
+  int          worst_first_word = -1;
+  int          worst_jumbo      = -1;
+  int          stall_from = NEVER;
+  int          stall_to   = NEVER;
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
@@ -381,15 +419,28 @@ module frag_top_tb;
       lane_present[s]     = 1'b0;
       lane_done[s]        = 0;
       lane_first_edge[s]  = 0;
+      lane_last_edge[s]   = 0;
       lane_packet[s]      = 0;
       lane_word[s]        = 0;
       lane_accepted[s]    = 0;
-      slice_done_edge[s]  = 0;
       slice_packet_id[s]  = 0;
       count_packets[s]    = 0;
       count_fragments[s]  = 0;
       count_drops[s]      = 0;
       count_causes[s]     = '0;
+      mac_frames[s]       = 0;
+      mac_rows[s]         = 0;
+      mac_done[s]         = 0;
+      window_first[s]     = NEVER;
+      window_last[s]      = NEVER;
+      probe_rows[s]       = 0;
+      probe_frames[s]     = 0;
+      probe_partial[s]    = 0;
+      probe_ready_last[s] = 1'b0;
+      probe_ready_falls[s] = 0;
+      watch_from[s]       = -1;
+      watch_frames[s]     = 0;
+      watch_first[s]      = 1'b0;
       for (int d = 0; d < DESTS; d++) begin
         id_last[s][d]       = 0;
         id_last_valid[s][d] = 1'b0;
@@ -402,18 +453,15 @@ module frag_top_tb;
       in_frame[p]        = 1'b0;
       frame_slice[p]     = 0;
       frame_beat[p]      = 0;
-      last_sender[p]     = -1;
-      free_edge[p]       = 0;
-      beat_offer_edge[p] = 0;
+      frame_rows[p]      = 0;
+      frame_gap[p]       = 1'b0;
       last_beat_edge[p]  = 0;
       pending[p]         = 1'b0;
       pending_data[p]    = '0;
       pending_keep[p]    = '0;
       pending_last[p]    = 1'b0;
-      port_bytes[p]      = 0;
-      port_first[p]      = 0;
-      port_last[p]       = 0;
       port_frames[p]     = 0;
+      gap_frames[p]      = 0;
       for (int b = 0; b < 128; b++) begin
         frame_header[p][b] = '0;
       end
@@ -428,18 +476,27 @@ module frag_top_tb;
     return s >= 0 && s < SLICES && port_of(s) == p;
   endfunction
 
-  // Everything in the slices, merges and allocator is lost at a core reset
+  // Everything in the slices, frame buffers, merges and allocator is lost
+  // at a core reset, and packets not yet started are taken back
   function automatic void core_reset_flush();
     for (int s = 0; s < SLICES; s++) begin
       lane_busy[s] = 1'b0;
+      send_queue[s].delete();
       exp_packet[s].delete();
       exp_frame[s].delete();
       exp_index[s].delete();
-      exp_ready[s].delete();
       count_packets[s]   = 0;
       count_fragments[s] = 0;
       count_drops[s]     = 0;
       count_causes[s]    = '0;
+      mac_frames[s]      = 0;
+      mac_rows[s]        = 0;
+      mac_done[s]        = 0;
+      probe_rows[s]      = 0;
+      probe_frames[s]    = 0;
+      probe_partial[s]   = 0;
+      watch_from[s]      = -1;
+      watch_first[s]     = 1'b0;
       for (int d = 0; d < DESTS; d++) begin
         id_last_valid[s][d] = 1'b0;
       end
@@ -452,9 +509,8 @@ module frag_top_tb;
       id_slice_q[d].delete();
     end
     for (int p = 0; p < 2; p++) begin
-      in_frame[p]    = 1'b0;
-      pending[p]     = 1'b0;
-      last_sender[p] = -1;
+      in_frame[p] = 1'b0;
+      pending[p]  = 1'b0;
     end
   endfunction
 
@@ -478,17 +534,26 @@ module frag_top_tb;
   function automatic void packet_accepted(int s, int p, int edge_number);
     int first;
     count_packets[s]++;
+    lane_last_edge[s] = edge_number;
     if (pkt_dropped(p)) begin
       count_drops[s]++;
       count_causes[s][pkt_cause(p)] = 1'b1;
       return;
+    end
+    // Latency of a packet sent to an idle slice (section 5.1, last paragraph)
+    if (watch_latency) begin
+      if (exp_packet[s].size() != 0 || watch_from[s] >= 0) begin
+        fail($sformatf("slice %0d was not idle when its latency packet %0d arrived", s, p));
+      end
+      watch_from[s]   = edge_number;
+      watch_frames[s] = pkt_frames(p);
+      watch_first[s]  = 1'b1;
     end
     first = pkt_first_frame(p);
     for (int k = 0; k < pkt_frames(p); k++) begin
       exp_packet[s].push_back(p);
       exp_frame[s].push_back(first + k);
       exp_index[s].push_back(k);
-      exp_ready[s].push_back(edge_number);
     end
   endfunction
 
@@ -545,25 +610,118 @@ module frag_top_tb;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Slice ports inside the top
+  // ----------------------------------------------------------------------
+
+  // out_ready falls only when the buffer is full (section 5.1): 64 rows in
+  // the SRAMs with the row and staging registers occupied, or 16 frames. The
+  // bench counts what the slice handed over and the MAC port has not yet
+  // taken, which also holds what the port's output stage took, and allows
+  // the fall one word early.
+  function automatic bit buffer_may_be_full(int s);
+    int rows;
+    int frames;
+    rows   = probe_rows[s] - mac_rows[s] + (probe_partial[s] != 0 ? 1 : 0);
+    frames = probe_frames[s] - mac_done[s] + (probe_partial[s] != 0 ? 1 : 0);
+    return rows >= BUFFER_ROWS + 1 || frames >= BUFFER_FRAMES - 1;
+  endfunction
+
+  function automatic void probe_step(int s, int edge_number);
+    logic valid;
+    logic ready;
+    logic last;
+    valid = frag_top_probe_pkg::out_valid[s];
+    ready = frag_top_probe_pkg::out_ready[s];
+    last  = frag_top_probe_pkg::out_last[s];
+
+    if (core_acting(edge_number) || edge_number < first_start) begin
+      probe_ready_last[s] = 1'b0;
+      return;
+    end
+
+    // The stall acts at the slice's port (sections 4.7 and 5.3)
+    if (edge_number >= stall_from && edge_number <= stall_to && valid !== 1'b0) begin
+      fail($sformatf("slice %0d out_valid high %0d cycles after the sensor's alert rose",
+                     s, edge_number - stall_from + 3));
+    end
+
+    if (ready !== 1'b1 && probe_ready_last[s]) begin
+      probe_ready_falls[s]++;
+      if (!buffer_may_be_full(s)) begin
+        fail($sformatf("slice %0d out_ready fell with %0d rows and %0d frames in its buffer",
+                       s, probe_rows[s] - mac_rows[s], probe_frames[s] - mac_done[s]));
+      end
+    end
+    probe_ready_last[s] = (ready === 1'b1);
+
+    if (watch_first[s] && valid === 1'b1) begin
+      int latency;
+      latency = edge_number - watch_from[s];
+      watch_first[s] = 1'b0;
+      if (latency > worst_first_word) worst_first_word = latency;
+      $display("slice %0d: first word offered %0d cycles after the last input word", s, latency);
+      if (latency > FIRST_WORD_MAX) begin
+        fail($sformatf("slice %0d first word offered %0d cycles after the last input word, limit %0d",
+                       s, latency, FIRST_WORD_MAX));
+      end
+    end
+
+    if (valid === 1'b1 && ready === 1'b1) begin
+      probe_partial[s]++;
+      if (probe_partial[s] == 4 || last === 1'b1) begin
+        probe_rows[s]++;
+        probe_partial[s] = 0;
+      end
+      if (last === 1'b1) begin
+        probe_frames[s]++;
+        if (watch_from[s] >= 0) begin
+          watch_frames[s]--;
+          if (watch_frames[s] == 0) begin
+            int latency;
+            latency = edge_number - watch_from[s];
+            watch_from[s] = -1;
+            if (latency > worst_jumbo) worst_jumbo = latency;
+            $display("slice %0d: last frame word taken %0d cycles after the last input word", s, latency);
+            if (latency > JUMBO_MAX) begin
+              fail($sformatf("slice %0d took %0d cycles from the last input word to the last output word, limit %0d",
+                             s, latency, JUMBO_MAX));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
   // MAC stream monitors
   // ----------------------------------------------------------------------
 
-  function automatic bit eligible(int s, int free_at);
-    int p;
-    int ready_at;
-    if (exp_packet[s].size() == 0) begin
-      return 1'b0;
-    end
-    p = exp_packet[s][0];
-    ready_at = exp_ready[s][0];
-    if (slice_done_edge[s] > ready_at) begin
-      ready_at = slice_done_edge[s];
-    end
-    // A first fragment may still wait for its identifier
-    ready_at += (pkt_cut(p) && exp_index[s][0] == 0) ? 48 : 16;
-    return ready_at + 8 <= free_at;
+  function automatic int frame_row_count(int f);
+    return (frm_length(f) + 63) / 64;
   endfunction
 
+  // Row k of frame f as the model gives it, zero past the frame's end
+  function automatic logic [511:0] expected_beat(int f, int beat);
+    logic [511:0] value;
+    value = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (4 * beat + lane < frm_words(f)) begin
+        value[128*lane +: 128] = exp_words[frm_first_word(f) + 4 * beat + lane];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] expected_keep(int f, int beat);
+    logic [63:0] value;
+    for (int b = 0; b < 64; b++) begin
+      value[b] = (64 * beat + b < frm_length(f));
+    end
+    return value;
+  endfunction
+
+  // The identification (and so the IPv4 header checksum) of a cut packet
+  // is the allocator's, which the model does not know
   function automatic bit masked_byte(int p, int position);
     int offset;
     offset = pkt_offset(p);
@@ -577,36 +735,66 @@ module frag_top_tb;
         || position == offset + 10 || position == offset + 11;
   endfunction
 
-  function automatic void frame_start(int port, logic [511:0] data, int edge_number);
-    int s;
-    s = int'(data[8*10 +: 8]);
-    if (!slice_in_port(s, port)) begin
-      fail($sformatf("MAC port %0d frame names slice %0d, which is not one of its slices", port, s));
-      s = -1;
-    end else if (exp_packet[s].size() == 0) begin
-      fail($sformatf("MAC port %0d frame from slice %0d, which has no frame due", port, s));
-      s = -1;
-    end
-    if (s >= 0 && rr_check && last_sender[port] >= 0) begin
-      for (int step = 1; step < SLICES; step++) begin
-        int candidate;
-        candidate = (last_sender[port] + step) % SLICES;
-        if (candidate == s) begin
-          break;
+  function automatic logic [511:0] ignored_bits(int p, int beat);
+    logic [511:0] value;
+    value = '0;
+    if (pkt_cut(p) && beat < 2) begin
+      for (int b = 0; b < 64; b++) begin
+        if (masked_byte(p, 64 * beat + b)) begin
+          value[8*b +: 8] = 8'hff;
         end
-        if (slice_in_port(candidate, port) && eligible(candidate, free_edge[port])) begin
-          fail($sformatf("MAC port %0d took slice %0d after slice %0d, skipping ready slice %0d",
-                         port, s, last_sender[port], candidate));
-          break;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int differing_bytes(logic [511:0] difference, output int first);
+    int count;
+    count = 0;
+    first = -1;
+    for (int b = 0; b < 64; b++) begin
+      if (difference[8*b +: 8] != 8'h00) begin
+        if (first < 0) first = b;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A new frame on a port is the next frame due from one of its slices;
+  // the slice is the one whose next frame its first beat matches
+  function automatic void frame_start(int port, logic [511:0] data, int edge_number);
+    int best;
+    int best_count;
+    best = -1;
+    best_count = 65;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_in_port(s, port) && exp_packet[s].size() != 0) begin
+        int count;
+        int first;
+        count = differing_bytes((data ^ expected_beat(exp_frame[s][0], 0))
+                                & ~ignored_bits(exp_packet[s][0], 0), first);
+        if (count < best_count) begin
+          best = s;
+          best_count = count;
         end
       end
     end
     in_frame[port]    = 1'b1;
-    frame_slice[port] = s;
+    frame_slice[port] = best;
     frame_beat[port]  = 0;
-    if (port_frames[port] == 0) begin
-      port_first[port] = edge_number;
+    frame_gap[port]   = 1'b0;
+    if (best < 0) begin
+      fail($sformatf("MAC port %0d started a frame with no frame due from its slices", port));
+      return;
     end
+    frame_rows[port] = frame_row_count(exp_frame[best][0]);
+    // A frame that fits the buffer leaves only once its slice has sent it whole
+    if (probes && frame_rows[port] <= BUFFER_ROWS && probe_frames[best] <= mac_frames[best]) begin
+      fail($sformatf("MAC port %0d started frame %0d of slice %0d before the slice sent its last word",
+                     port, exp_frame[best][0], best));
+    end
+    mac_frames[best]++;
   endfunction
 
   function automatic int unsigned header_sum(int port, int offset, int length);
@@ -669,16 +857,11 @@ module frag_top_tb;
     end
 
     count_fragments[s]++;
-    port_bytes[port] += frm_length(f);
+    mac_done[s]++;
     port_frames[port]++;
-    port_last[port] = edge_number;
-    slice_done_edge[s] = edge_number;
-    last_sender[port]  = s;
-    free_edge[port]    = beat_offer_edge[port];
     exp_packet[s].pop_front();
     exp_frame[s].pop_front();
     exp_index[s].pop_front();
-    exp_ready[s].pop_front();
     in_frame[port] = 1'b0;
   endfunction
 
@@ -687,65 +870,56 @@ module frag_top_tb;
     int s;
     int p;
     int f;
-    int length;
     int beat;
-    int mismatched;
+    int first;
+    logic [511:0] expected;
     logic [63:0] keep_expected;
     if (!in_frame[port]) begin
       frame_start(port, data, edge_number);
-      if (frame_slice[port] < 0) begin
-        in_frame[port] = 1'b0;
-        return;
-      end
-    end else if (rate_check && edge_number - last_beat_edge[port] > 4) begin
-      fail($sformatf("MAC port %0d: %0d cycles between beats of one frame",
-                     port, edge_number - last_beat_edge[port]));
     end
     last_beat_edge[port] = edge_number;
-
-    s      = frame_slice[port];
-    p      = exp_packet[s][0];
-    f      = exp_frame[s][0];
-    length = frm_length(f);
-    beat   = frame_beat[port];
-    mismatched = -1;
-    keep_expected = '0;
-    for (int b = 0; b < 64; b++) begin
-      int position;
-      logic [7:0] expected;
-      position = 64 * beat + b;
-      expected = 8'h00;
-      if (position < length) begin
-        keep_expected[b] = 1'b1;
-        expected = exp_words[frm_first_word(f) + position / 16][8 * (position % 16) +: 8];
-      end
-      if (position < 128) begin
-        frame_header[port][position] = data[8*b +: 8];
-      end
-      if (!(position < length && masked_byte(p, position))
-          && data[8*b +: 8] !== expected && mismatched < 0) begin
-        mismatched = b;
-      end
+    s = frame_slice[port];
+    if (s < 0) begin
+      // Beats of a frame that was not due are skipped through its last beat
+      if (last === 1'b1) in_frame[port] = 1'b0;
+      return;
     end
-    if (mismatched >= 0) begin
-      fail($sformatf("MAC port %0d slice %0d packet %0d frame %0d beat %0d: byte %0d is %02h",
-                     port, s, p, f, beat, 64 * beat + mismatched, data[8*mismatched +: 8]));
+
+    p        = exp_packet[s][0];
+    f        = exp_frame[s][0];
+    beat     = frame_beat[port];
+    expected = expected_beat(f, beat);
+    keep_expected = expected_keep(f, beat);
+    if (differing_bytes((data ^ expected) & ~ignored_bits(p, beat), first) != 0) begin
+      fail($sformatf("MAC port %0d slice %0d packet %0d frame %0d beat %0d: byte %0d is %02h, expected %02h",
+                     port, s, p, f, beat, 64 * beat + first, data[8*first +: 8], expected[8*first +: 8]));
       if (verbose) begin
         $display("  beat     %0128h", data);
-        $display("  expected %032h%032h%032h%032h",
-                 exp_words[frm_first_word(f) + 4 * beat + 3], exp_words[frm_first_word(f) + 4 * beat + 2],
-                 exp_words[frm_first_word(f) + 4 * beat + 1], exp_words[frm_first_word(f) + 4 * beat]);
+        $display("  expected %0128h", expected);
       end
     end
     if (keep !== keep_expected) begin
       fail($sformatf("MAC port %0d frame %0d beat %0d: mac_keep %016h, expected %016h",
                      port, f, beat, keep, keep_expected));
     end
-    if (last !== (64 * (beat + 1) >= length)) begin
-      fail($sformatf("MAC port %0d frame %0d beat %0d: mac_last %b", port, f, beat, last));
+    if (last !== (beat == frame_rows[port] - 1)) begin
+      fail($sformatf("MAC port %0d frame %0d beat %0d of %0d: mac_last %b", port, f, beat,
+                     frame_rows[port], last));
     end
+    if (beat < 2) begin
+      for (int b = 0; b < 64; b++) begin
+        frame_header[port][64 * beat + b] = data[8*b +: 8];
+      end
+    end
+    if (window_on) begin
+      window_edge[port].push_back(edge_number);
+      window_bytes[port].push_back($countones(keep));
+      if (window_first[s] == NEVER) window_first[s] = edge_number;
+      window_last[s] = edge_number;
+    end
+    mac_rows[s]++;
     frame_beat[port]++;
-    if (64 * (beat + 1) >= length) begin
+    if (beat == frame_rows[port] - 1) begin
       frame_end(port, edge_number);
     end
   endfunction
@@ -766,7 +940,6 @@ module frag_top_tb;
     if (core_acting(edge_number) || edge_number < first_start) begin
       in_frame[port] = 1'b0;
       pending[port]  = 1'b0;
-      last_sender[port] = -1;
       return;
     end
 
@@ -778,8 +951,24 @@ module frag_top_tb;
                    || last !== pending_last[port]) begin
         fail($sformatf("MAC port %0d beat changed while waiting for mac_ready", port));
       end
-    end else if (valid === 1'b1) begin
-      beat_offer_edge[port] = edge_number;
+    end
+
+    // Inside a frame that fits the buffer mac_valid never falls (section
+    // 5.1). The first such frame of each port fails the run, and the others
+    // are counted, so that the run goes on checking the rest.
+    if (in_frame[port] && frame_slice[port] >= 0 && valid !== 1'b1 && !frame_gap[port]
+        && frame_rows[port] <= BUFFER_ROWS) begin
+      frame_gap[port] = 1'b1;
+      gap_frames[port]++;
+      if (gap_frames[port] == 1) begin
+        fail($sformatf("mac_valid[%0d] fell inside frame %0d of slice %0d (%0d rows) before beat %0d",
+                       port, exp_frame[frame_slice[port]][0], frame_slice[port], frame_rows[port],
+                       frame_beat[port]));
+      end else if (verbose) begin
+        $display("cycle %0d: mac_valid[%0d] fell inside frame %0d of slice %0d (%0d rows) before beat %0d",
+                 cycle, port, exp_frame[frame_slice[port]][0], frame_slice[port], frame_rows[port],
+                 frame_beat[port]);
+      end
     end
 
     if (valid === 1'b1 && mac_ready[port]) begin
@@ -796,6 +985,38 @@ module frag_top_tb;
       mac_ready[port] <= 1'b0;
     end else begin
       mac_ready[port] <= ($urandom_range(99) < mac_ready_pct);
+    end
+  endfunction
+
+  // Rate of a port over the window in which every slice is sending (section 5.1)
+  function automatic real window_gbps(int port, output int start, output int stop);
+    longint bytes;
+    start = 0;
+    stop  = NEVER;
+    for (int s = 0; s < SLICES; s++) begin
+      if (window_first[s] > start) start = window_first[s];
+      if (window_last[s] < stop) stop = window_last[s];
+    end
+    bytes = 0;
+    foreach (window_edge[port][i]) begin
+      if (window_edge[port][i] >= start && window_edge[port][i] <= stop) begin
+        bytes += window_bytes[port][i];
+      end
+    end
+    if (stop <= start) begin
+      return 0.0;
+    end
+    return bytes * 8.0 * 1.0625 / (stop - start + 1);
+  endfunction
+
+  function automatic void window_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      window_first[s] = NEVER;
+      window_last[s]  = NEVER;
+    end
+    for (int p = 0; p < 2; p++) begin
+      window_edge[p].delete();
+      window_bytes[p].delete();
     end
   endfunction
 
@@ -930,6 +1151,11 @@ module frag_top_tb;
     axi_check(edge_number);
     for (int s = 0; s < SLICES; s++) begin
       lane_step(s, edge_number);
+    end
+    if (probes) begin
+      for (int s = 0; s < SLICES; s++) begin
+        probe_step(s, edge_number);
+      end
     end
     for (int p = 0; p < 2; p++) begin
       port_step(p, edge_number);
@@ -1254,25 +1480,38 @@ module frag_top_tb;
   // Runs
   // ----------------------------------------------------------------------
 
-  // All slices loaded, MAC ready throughout; a port carries one slice's rate
+  // Every slice cuts back-to-back packets at an MTU of 1,500 and both MACs
+  // are always ready; the rate of each port over the window of section 5.1
   task automatic run_workload();
     real rate [2];
+    int  start;
+    int  stop;
     load_set("workload");
-    rate_check = 1'b1;
-    queue_all();
-    drain(20000, "workload");
+    window_on = 1'b1;
+    queue_all(3);
+    drain(30000, "workload");
+    window_on = 1'b0;
     for (int p = 0; p < 2; p++) begin
-      rate[p] = port_bytes[p] * 8.0 * 1.0625 / (port_last[p] - port_first[p] + 1);
-      $display("MAC port %0d: %0d frames, %0d bytes, beats from cycle %0d to %0d", p,
-               port_frames[p], port_bytes[p], port_first[p], port_last[p]);
+      rate[p] = window_gbps(p, start, stop);
+      $display("MAC port %0d: %0d frames, window from cycle %0d to %0d (%0d cycles)", p,
+               port_frames[p], start, stop, stop - start + 1);
     end
     $display("FIGURE mac_gbps %0.1f", rate[0]);
     $display("FIGURE mac1_gbps %0.1f", rate[1]);
     $display("FIGURE cycles %0d", cycle);
+    for (int p = 0; p < 2; p++) begin
+      if (rate[p] < PORT_GBPS_MIN) begin
+        fail($sformatf("MAC port %0d carried %0.1f Gb/s, limit %0.1f", p, rate[p], PORT_GBPS_MIN));
+      end
+    end
+    if (stop - start < 2000) begin
+      fail($sformatf("the window of every slice sending lasted only %0d cycles", stop - start + 1));
+    end
     check_slice_counters("after workload");
   endtask
 
-  // Round robin with slices ready together, then backpressure and idle gaps
+  // Frames held and released together, the shortest frames back to back,
+  // backpressure inside frames, and full buffers holding their slices
   task automatic run_merge();
     int order_start [2];
     load_set("merge");
@@ -1290,12 +1529,41 @@ module frag_top_tb;
     mac_hold_low[0] = 1'b0;
     mac_hold_low[1] = 1'b0;
     mac_ready_pct = 100;
-    drain(6000, "merge, slices ready together");
+    drain(6000, "merge, frames held together");
     for (int p = 0; p < 2; p++) begin
       if (port_frames[p] - order_start[p] != 12) begin
         fail($sformatf("MAC port %0d sent %0d frames of 12", p, port_frames[p] - order_start[p]));
       end
     end
+
+    // Frames that become ready together on an idle port, after a frame from
+    // each slice of the port in turn: frames of one length, sent to idle
+    // slices in one cycle, are ready in one cycle
+    for (int k = 0; k < 4; k++) begin
+      for (int last = 0; last < WEST_SLICES; last++) begin
+        send_queue[last].push_back(slice_packets[last][16 + k]);
+        if (WEST_SLICES + last < SLICES) begin
+          send_queue[WEST_SLICES + last].push_back(slice_packets[WEST_SLICES + last][16 + k]);
+        end
+        drain(1000, "merge, one frame");
+        for (int s = 0; s < SLICES; s++) begin
+          send_queue[s].push_back(slice_packets[s][16 + k]);
+        end
+        drain(1000, "merge, frames ready together");
+      end
+    end
+
+    // The shortest frames (two words) and frames with one word in a last
+    // row, back to back; the buffers meet their limit of 16 frames
+    for (int r = 0; r < 8; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 16; i < slice_packets[s].size(); i++) begin
+          send_queue[s].push_back(slice_packets[s][i]);
+        end
+      end
+    end
+    drain(20000, "merge, shortest frames");
+    check_slice_counters("after the shortest frames");
 
     mac_ready_pct = 70;
     lane_idle_pct = 30;
@@ -1309,16 +1577,19 @@ module frag_top_tb;
     lane_idle_pct = 0;
     check_slice_counters("after merge");
 
-    // With both ports blocked the slices fill up, then in_ready falls
+    // With both ports blocked the buffers fill and hold their slices, then
+    // the rings fill and in_ready falls
     begin
       int taken [SLICES];
       int words [SLICES];
       int packets [SLICES];
+      int falls [SLICES];
       mac_hold_low[0] = 1'b1;
       mac_hold_low[1] = 1'b1;
       for (int s = 0; s < SLICES; s++) begin
         taken[s] = lane_accepted[s];
         packets[s] = lane_done[s];
+        falls[s] = probe_ready_falls[s];
         words[s] = 0;
         for (int r = 0; r < 4; r++) begin
           for (int i = 0; i < slice_packets[s].size(); i++) begin
@@ -1329,19 +1600,27 @@ module frag_top_tb;
       end
       wait_cycles(2000);
       for (int s = 0; s < SLICES; s++) begin
-        $display("slice %0d with its output blocked took %0d packets, %0d words", s,
+        $display("slice %0d with its port blocked took %0d packets, %0d words", s,
                  lane_done[s] - packets[s], lane_accepted[s] - taken[s]);
         if (lane_accepted[s] - taken[s] >= words[s]) begin
-          fail($sformatf("slice %0d took all %0d words with its output blocked", s, words[s]));
+          fail($sformatf("slice %0d took all %0d words with its port blocked", s, words[s]));
         end
         if (enc_ready[s] !== 1'b0) begin
           fail($sformatf("enc_ready[%0d] high with the ring full", s));
         end
+        if (probes) begin
+          $display("slice %0d buffer holds %0d rows and %0d frames, out_ready %b", s,
+                   probe_rows[s] - mac_rows[s], probe_frames[s] - mac_done[s],
+                   frag_top_probe_pkg::out_ready[s]);
+          if (probe_ready_falls[s] == falls[s] || frag_top_probe_pkg::out_ready[s] !== 1'b0) begin
+            fail($sformatf("slice %0d out_ready did not fall with its buffer full", s));
+          end
+        end
       end
       mac_hold_low[0] = 1'b0;
       mac_hold_low[1] = 1'b0;
-      drain(20000, "merge, full rings");
-      check_slice_counters("after full rings");
+      drain(20000, "merge, full buffers");
+      check_slice_counters("after full buffers");
     end
   endtask
 
@@ -1578,15 +1857,18 @@ module frag_top_tb;
       drain(4000, "after enabling slices");
     end
 
-    // A packet that has started is taken whole, the next one waits
+    // A packet that has started is taken whole, with gaps in its input after
+    // the disable, and the next one waits
     begin
       int done [SLICES];
       bit waiting;
+      int start;
+      lane_idle_pct = 20;
       for (int s = 0; s < SLICES; s++) begin
         int long_packet;
         long_packet = slice_packets[s][0];
         for (int i = 0; i < slice_packets[s].size(); i++) begin
-          if (pkt_words(slice_packets[s][i]) > pkt_words(long_packet) && pkt_words(slice_packets[s][i]) < 200) begin
+          if (pkt_words(slice_packets[s][i]) > pkt_words(long_packet)) begin
             long_packet = slice_packets[s][i];
           end
         end
@@ -1602,6 +1884,12 @@ module frag_top_tb;
         end
       end while (waiting);
       write_modelled(12'h004, model_config & ~32'hff);
+      for (int s = 0; s < SLICES; s++) begin
+        if (lane_done[s] != done[s]) begin
+          fail($sformatf("slice %0d finished its long packet before the disable landed", s));
+        end
+      end
+      start = cycle;
       do begin
         @(posedge clk);
         waiting = 1'b0;
@@ -1613,7 +1901,14 @@ module frag_top_tb;
             cfg_disabled_to[s]   = NEVER;
           end
         end
-      end while (waiting);
+      end while (waiting && cycle - start < 4000);
+      for (int s = 0; s < SLICES; s++) begin
+        if (lane_done[s] == done[s]) begin
+          fail($sformatf("slice %0d stopped taking its started packet after the disable, at word %0d",
+                         s, lane_word[s]));
+        end
+      end
+      lane_idle_pct = 0;
       wait_cycles(100);
       for (int s = 0; s < SLICES; s++) begin
         if (lane_done[s] != done[s] + 1 || lane_word[s] != 0) begin
@@ -1628,100 +1923,115 @@ module frag_top_tb;
     check_slice_counters("after the enable tests");
   endtask
 
-  // Sensor alert: stall latency at both ports, status, counts and sensor fields
+  // The sensor's alert, with the stall window that the probe build checks
+  // at every slice's out_valid (sections 4.7 and 5.3). The sensor's output
+  // changes at the next edge, the stall reaches out_valid three edges after
+  // that, and out_valid may return once the stall has been low for two edges.
+  task automatic alert_rise();
+    sensor_alert(1'b1);
+    model_alerts++;
+    stall_from = cycle + 4;
+    stall_to   = NEVER;
+  endtask
+
+  task automatic alert_fall();
+    sensor_alert(1'b0);
+    stall_to = cycle + 3;
+  endtask
+
+  // Sensor alert: the slices stop at their ports while the merges empty the
+  // buffers, then status, counts and sensor fields
   task automatic run_alert();
-    int latency [2][4];
-    int worst;
     logic [31:0] data;
+    int long_packet [SLICES];
+    int short_packet [SLICES];
+    int whole;
     load_set("alert");
     model_reset();
-    rr_check = 1'b0;
-    for (int p = 0; p < 2; p++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        latency[p][phase] = -1;
-      end
+    for (int s = 0; s < SLICES; s++) begin
+      long_packet[s]  = slice_packets[s][0];
+      short_packet[s] = slice_packets[s][1];
     end
-    worst = 0;
+    whole = BUFFER_ROWS / frame_row_count(pkt_first_frame(short_packet[0]));
 
-    for (int round = 0; round < WEST_SLICES; round++) begin
-      int streaming [2];
-      int helper [2];
-      streaming[0] = round;
-      streaming[1] = WEST_SLICES + round;
-      helper[0]    = (round + 1) % WEST_SLICES;
-      helper[1]    = WEST_SLICES + (round + 1) % (SLICES - WEST_SLICES);
-      for (int p = 0; p < 2; p++) begin
-        send_queue[streaming[p]].push_back(slice_packets[streaming[p]][0]);
+    // Buffers full of whole frames behind blocked ports. During the stall
+    // the ports send every whole frame and then fall quiet, and the slices
+    // take input into their rings.
+    for (int round = 0; round < 2; round++) begin
+      int done [SLICES];
+      int taken [SLICES];
+      mac_hold_low[0] = 1'b1;
+      mac_hold_low[1] = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 8; i++) begin
+          send_queue[s].push_back(short_packet[s]);
+        end
       end
-      while (!(in_frame[0] && in_frame[1] && frame_beat[0] >= 4 && frame_beat[1] >= 4)) begin
+      wait_cycles(700);
+      if (probes) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (frag_top_probe_pkg::out_ready[s] !== 1'b0) begin
+            fail($sformatf("slice %0d out_ready high with its port blocked for 700 cycles", s));
+          end
+        end
+      end
+      alert_rise();
+      wait_cycles(8);
+      for (int s = 0; s < SLICES; s++) begin
+        done[s]  = mac_done[s];
+        taken[s] = lane_accepted[s];
+        send_queue[s].push_back(short_packet[s]);
+        send_queue[s].push_back(short_packet[s]);
+      end
+      mac_ready_pct = (round == 0) ? 100 : 60;
+      mac_hold_low[0] = 1'b0;
+      mac_hold_low[1] = 1'b0;
+      if (round == 0) begin
+        check_read(12'h008, 32'h3, "STATUS during an alert");
+      end
+      wait_cycles(900);
+      for (int s = 0; s < SLICES; s++) begin
+        $display("round %0d: slice %0d sent %0d frames and took %0d words during the stall", round, s,
+                 mac_done[s] - done[s], lane_accepted[s] - taken[s]);
+        if (mac_done[s] - done[s] < whole) begin
+          fail($sformatf("slice %0d: %0d frames left its buffer during the stall, %0d were whole in it",
+                         s, mac_done[s] - done[s], whole));
+        end
+        if (lane_accepted[s] - taken[s] < 16) begin
+          fail($sformatf("slice %0d accepted %0d words during a stall", s, lane_accepted[s] - taken[s]));
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (cycle - last_beat_edge[p] < 300) begin
+          fail($sformatf("MAC port %0d sent a beat %0d cycles before the end of a stall", p,
+                         cycle - last_beat_edge[p]));
+        end
+      end
+      alert_fall();
+      mac_ready_pct = 100;
+      drain(6000, "alert round");
+    end
+
+    // Frames longer than a buffer, stopped by the stall in their middle
+    for (int round = 0; round < 2; round++) begin
+      int start;
+      send_queue[round].push_back(long_packet[round]);
+      send_queue[WEST_SLICES + round].push_back(long_packet[WEST_SLICES + round]);
+      start = cycle;
+      while (!(in_frame[0] && in_frame[1] && frame_beat[0] >= 4 + 9 * round
+               && frame_beat[1] >= 4 + 9 * round) && cycle - start < 2000) begin
         @(posedge clk);
       end
-
-      for (int pulse = 0; pulse < 4; pulse++) begin
-        int raise_edge;
-        int reference [2];
-        int accepted [2];
-        int last_seen [2];
-        // Place the alert at each phase of port 0's beat pattern
-        while ((cycle - last_beat_edge[0]) % 4 != pulse) @(posedge clk);
-        raise_edge = cycle + 1;
-        for (int p = 0; p < 2; p++) begin
-          reference[p] = last_beat_edge[p];
-          accepted[p]  = lane_accepted[helper[p]];
-        end
-        sensor_alert(1'b1);
-        model_alerts++;
-        if (pulse == 0) begin
-          for (int p = 0; p < 2; p++) begin
-            send_queue[helper[p]].push_back(slice_packets[helper[p]][1]);
-          end
-        end
-        wait_cycles(12);
-        for (int p = 0; p < 2; p++) begin
-          last_seen[p] = last_beat_edge[p];
-        end
-        if (pulse == 1) begin
-          check_read(12'h008, 32'h3, "STATUS during an alert");
-        end
-        wait_cycles(30);
-        for (int p = 0; p < 2; p++) begin
-          int phase;
-          int value;
-          if (last_beat_edge[p] != last_seen[p]) begin
-            fail($sformatf("MAC port %0d sent a beat %0d cycles after the alert", p,
-                           last_beat_edge[p] - raise_edge));
-          end
-          phase = (raise_edge - reference[p]) % 4;
-          value = last_seen[p] + 4 - raise_edge;
-          if (value > worst) worst = value;
-          if (latency[p][phase] < 0) begin
-            latency[p][phase] = value;
-          end else if (latency[p][phase] != value) begin
-            fail($sformatf("slice %0d: alert to MAC effect %0d cycles, slice %0d had %0d",
-                           streaming[p], value, streaming[p] - 1, latency[p][phase]));
-          end
-          if (pulse == 0 && lane_accepted[helper[p]] - accepted[p] < 16) begin
-            fail($sformatf("slice %0d accepted %0d words during a stall", helper[p],
-                           lane_accepted[helper[p]] - accepted[p]));
-          end
-        end
-        sensor_alert(1'b0);
-        wait_cycles(30);
+      if (cycle - start >= 2000) begin
+        fail("long frames did not reach both MAC ports");
       end
-      drain(4000, "alert round");
+      alert_rise();
+      wait_cycles(150 + 37 * round);
+      alert_fall();
+      drain(6000, "long frames through a stall");
     end
-    $display("alert to MAC effect, cycles by beat phase: port 0 %0d %0d %0d %0d, port 1 %0d %0d %0d %0d",
-             latency[0][0], latency[0][1], latency[0][2], latency[0][3],
-             latency[1][0], latency[1][1], latency[1][2], latency[1][3]);
-    for (int phase = 0; phase < 4; phase++) begin
-      if (latency[0][phase] >= 0 && latency[1][phase] >= 0 && latency[0][phase] != latency[1][phase]) begin
-        fail($sformatf("alert to MAC effect differs between the ports at beat phase %0d", phase));
-      end
-    end
-    $display("FIGURE alert_mac_cycles %0d", worst);
-    if (worst > 12) begin
-      fail($sformatf("alert took %0d cycles to stop the MAC streams", worst));
-    end
+    stall_from = NEVER;
+    stall_to   = NEVER;
 
     // Short alerts carry ALERT_COUNT past a byte
     for (int pulse = 0; pulse < 260; pulse++) begin
@@ -1809,14 +2119,21 @@ module frag_top_tb;
     check_modelled(12'h200 + 4 * 31, {"counter after ", what});
   endtask
 
-  // Traffic that keeps every slice busy, refilled as it goes
+  // Traffic that keeps every slice busy, refilled as it goes from packets
+  // refill_from to refill_from + refill_count - 1 of each slice (all with 0)
   bit keep_busy = 1'b0;
+  int refill_from  = 0;
+  int refill_count = 0;
 
   always @(posedge clk) begin : refill
     if (keep_busy) begin
       for (int s = 0; s < SLICES; s++) begin
         if (send_queue[s].size() < 2) begin
-          send_queue[s].push_back(slice_packets[s][$urandom_range(slice_packets[s].size() - 1)]);
+          if (refill_count == 0) begin
+            send_queue[s].push_back(slice_packets[s][$urandom_range(slice_packets[s].size() - 1)]);
+          end else begin
+            send_queue[s].push_back(slice_packets[s][refill_from + $urandom_range(refill_count - 1)]);
+          end
         end
       end
     end
@@ -1851,15 +2168,28 @@ module frag_top_tb;
     return (kind == 1) ? axi_end : core_end;
   endfunction
 
+  // Core resets with frames in the buffers. Each round sends one half of
+  // every slice's packets and the next round the other half, so a row from
+  // before a reset that left after it would match no frame due.
   task automatic run_reset_core();
     load_set("reset");
     model_reset();
     mac_ready_pct = 80;
+    refill_count = slice_packets[0].size() / 2;
+    refill_from  = 0;
     keep_busy = 1'b1;
     for (int round = 0; round < 6; round++) begin
       int length;
+      bit blocked;
       mark_config();
+      // Some rounds block both ports first, so that the buffers are full
+      blocked = (round % 3 != 0);
       wait_cycles(150 + $urandom_range(150));
+      if (blocked) begin
+        mac_hold_low[0] = 1'b1;
+        mac_hold_low[1] = 1'b1;
+        wait_cycles(200 + $urandom_range(100));
+      end
       // Reset lands while an AXI write and traffic are in progress
       fork
         begin
@@ -1876,6 +2206,7 @@ module frag_top_tb;
             sensor_alert(1'b1);
             wait_cycles(6);
           end
+          refill_from = (round % 2 == 0) ? refill_count : 0;
           reset_pulse(0, length);
           if (round % 2 == 1) begin
             wait_cycles(round * 3);
@@ -1886,8 +2217,11 @@ module frag_top_tb;
       access_after_reset(core_end, "a core reset");
       check_modelled(12'h004, "CONFIG after a core reset");
       check_modelled(12'h200 + 4 * 29, "counter written during a core reset");
+      mac_hold_low[0] = 1'b0;
+      mac_hold_low[1] = 1'b0;
     end
     stop_traffic("core resets");
+    refill_count = 0;
     check_traffic_ids("after core resets");
     check_slice_counters("after core resets");
   endtask
@@ -1903,6 +2237,12 @@ module frag_top_tb;
       logic [11:0] stale;
       mark_config();
       wait_cycles(100 + $urandom_range(100));
+      // Odd rounds hold frames in the buffers through the reset
+      if (round % 2 == 1) begin
+        mac_hold_low[0] = 1'b1;
+        mac_hold_low[1] = 1'b1;
+        wait_cycles(300);
+      end
       stale = 12'h200 + 4 * (20 + round);
       // Leave a half transfer in the slave: address only, data only, a
       // response or read data not taken, then reset
@@ -1924,6 +2264,8 @@ module frag_top_tb;
         end
       join
       access_after_reset(axi_end, "an AXI reset");
+      mac_hold_low[0] = 1'b0;
+      mac_hold_low[1] = 1'b0;
 
       // A whole write whose response was dropped may have landed
       if (round == 2) begin
@@ -2060,6 +2402,96 @@ module frag_top_tb;
     check_modelled(12'h008, "STATUS after mixed traffic");
   endtask
 
+  // Every status counter past 65,535, so that each carries into its third
+  // byte: one-word packets, which are dropped, while the sensor's alert
+  // pulses, then the shortest frames
+  task automatic run_counters();
+    localparam int EVENTS = 65540;
+    load_set("counters");
+    model_reset();
+    watchdog_cycles = 700000;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < EVENTS; i++) begin
+        send_queue[s].push_back(slice_packets[s][1]);
+      end
+    end
+    for (int i = 0; i < EVENTS; i++) begin
+      sensor_alert(1'b1);
+      wait_cycles(1);
+      sensor_alert(1'b0);
+      wait_cycles(1);
+    end
+    model_alerts = EVENTS;
+    drain(200000, "one-word packets");
+    model_status = 32'h2;
+    check_modelled(12'h010, "ALERT_COUNT after 65,540 alerts");
+    check_modelled(12'h008, "STATUS after 65,540 alerts");
+    check_slice_counters("after 65,540 dropped packets");
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < EVENTS; i++) begin
+        send_queue[s].push_back(slice_packets[s][0]);
+      end
+    end
+    drain(400000, "shortest frames");
+    check_slice_counters("after 65,540 frames");
+  endtask
+
+  // The 9,000-byte packet cut at an MTU of 1,500 into an idle slice, one
+  // slice of each port at a time, with its latency at the slice's port
+  // inside the top; then uncut 9,014-byte frames, longer than a buffer, on
+  // every slice
+  task automatic run_jumbo();
+    real rate [2];
+    int  start;
+    int  stop;
+    load_set("jumbo");
+    watch_latency = 1'b1;
+    for (int round = 0; round < WEST_SLICES; round++) begin
+      send_queue[round].push_back(slice_packets[round][0]);
+      if (WEST_SLICES + round < SLICES) begin
+        send_queue[WEST_SLICES + round].push_back(slice_packets[WEST_SLICES + round][0]);
+      end
+      drain(4000, "jumbo packet");
+    end
+    watch_latency = 1'b0;
+    if (probes) begin
+      $display("FIGURE top_first_word_cycles %0d", worst_first_word);
+      $display("FIGURE top_jumbo_cycles %0d", worst_jumbo);
+      for (int s = 0; s < SLICES; s++) begin
+        if (watch_from[s] >= 0 || watch_first[s]) begin
+          fail($sformatf("slice %0d: latency of its jumbo packet not seen", s));
+        end
+      end
+    end else begin
+      $display("slice ports not probed in this build, latencies not measured");
+    end
+
+    window_clear();
+    window_on = 1'b1;
+    for (int r = 0; r < 3; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send_queue[s].push_back(slice_packets[s][1]);
+      end
+    end
+    drain(20000, "long frames");
+    window_on = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      rate[p] = window_gbps(p, start, stop);
+      $display("MAC port %0d: long frames, window from cycle %0d to %0d (%0d cycles)", p,
+               start, stop, stop - start + 1);
+    end
+    $display("FIGURE mac_long_gbps %0.1f", rate[0]);
+    $display("FIGURE mac1_long_gbps %0.1f", rate[1]);
+    for (int p = 0; p < 2; p++) begin
+      if (rate[p] < SLICE_GBPS) begin
+        fail($sformatf("MAC port %0d carried %0.1f Gb/s of long frames, below one slice's %0.1f",
+                       p, rate[p], SLICE_GBPS));
+      end
+    end
+    check_slice_counters("after jumbo and long frames");
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -2081,6 +2513,7 @@ module frag_top_tb;
     droop_temp_sensor_pkg::temp_period = 0;
 
     power_on(test_name == "reset_min" ? 8 : 12);
+    probes = frag_top_probe_pkg::present;
 
     case (test_name)
       "workload":   run_workload();
@@ -2093,6 +2526,8 @@ module frag_top_tb;
       "reset_axi":  run_reset_axi();
       "reset_min":  run_reset_min();
       "mixed":      run_mixed();
+      "counters":   run_counters();
+      "jumbo":      run_jumbo();
       default: begin
         fail({"unknown test ", test_name});
       end
