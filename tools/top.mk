@@ -37,7 +37,8 @@ TOP_EARLY_INPUT ?= $(TOP_DEF)
 KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SENSOR_LIB  := views/droop_temp_sensor/droop_temp_sensor_ss.lib
 BUFFER_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
-BLOCK_LIBS  := $(SENSOR_LIB) $(SLICE_VIEWS)/frag_slice_ss.lib
+BLOCK_LIBS  := $(SENSOR_LIB) $(SLICE_VIEWS)/frag_slice_ss.lib $(BUFFER_SRAM_LIB)
+BUFFER_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, so repair must not bring it back; the
 # platform's own list is repeated because a setting replaces it.
@@ -136,8 +137,8 @@ frag_top-def:   $(TOP_DEF)
 # Placed timing at SS of the top's own logic, slices and sensor by their views
 frag_top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p $(TOP_BUILD)/placed
-	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
-	  PLACED_LIBS='$(BLOCK_LIBS)' \
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) \
+	  PLACED_REPORTS=$(TOP_BUILD)/placed PLACED_LIBS='$(BLOCK_LIBS)' \
 	  $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_timing.tcl \
 	  > $(TOP_BUILD)/placed/timing.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/timing.log; false)
 	cat $(TOP_BUILD)/placed/summary.txt
@@ -145,8 +146,8 @@ frag_top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 # The same on global routes, as a cross-check of the placement estimate
 frag_top-route-estimate: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p $(TOP_BUILD)/placed
-	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
-	  PLACED_LIBS='$(BLOCK_LIBS)' \
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) \
+	  PLACED_REPORTS=$(TOP_BUILD)/placed PLACED_LIBS='$(BLOCK_LIBS)' \
 	  $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_route_estimate.tcl \
 	  > $(TOP_BUILD)/placed/route_estimate.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/route_estimate.log; false)
 	cat $(TOP_BUILD)/placed/route_summary.txt
@@ -156,7 +157,7 @@ IR_SLICE_MW ?= 40
 frag_top-ir: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p $(TOP_BUILD)/placed
 	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
-	  PLACED_LIBS='views/droop_temp_sensor/droop_temp_sensor_tt.lib $(SLICE_VIEWS)/frag_slice_tt.lib' \
+	  PLACED_LIBS='views/droop_temp_sensor/droop_temp_sensor_tt.lib $(SLICE_VIEWS)/frag_slice_tt.lib $(BUFFER_SRAM_LIB)' \
 	  IR_SLICE_MW=$(IR_SLICE_MW) $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_ir.tcl \
 	  > $(TOP_BUILD)/placed/ir.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/ir.log; false)
 	grep -E 'Total power|Worstcase IR drop|Percentage drop' $(TOP_BUILD)/placed/ir.log
@@ -185,7 +186,7 @@ frag_top-early: $(TOP_EARLY_INPUT)
 frag_top-image: $(TOP_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(abspath $<) \
-	  PLACED_LEFS='$(abspath $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef)' \
+	  PLACED_LEFS='$(abspath $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef) $(BUFFER_SRAM_LEF)' \
 	  PLACED_IMAGE=$(abspath doc/images/frag_top_placed.png) \
 	  $(OPENROAD) -exit -no_init flow/scripts/top_image.tcl > $(TOP_BUILD)/placed/image.log 2>&1
 
