@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 
 # Power at TT: the top's cells by their Liberty with default activity,
-# each slice at IR_SLICE_MW (an assumption until its own run gives it)
-# and the sensor at its 0.5 mW on VDDA. The bump pins are the sources.
+# each slice at IR_SLICE_MW (an assumption until its own run gives it),
+# each frame-buffer SRAM at 4 mW and the sensor at its 0.5 mW on VDDA.
+# The bump pins are the sources.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports  $::env(PLACED_REPORTS)
 foreach vt {RVT LVT SLVT} {
@@ -28,6 +29,9 @@ estimate_parasitics -placement
 
 foreach slice [get_cells -filter "ref_name == frag_slice" *] {
   set_pdnsim_inst_power -inst [get_name $slice] -power [expr {$::env(IR_SLICE_MW) / 1000.0}]
+}
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *] {
+  set_pdnsim_inst_power -inst [get_name $sram] -power 0.004
 }
 foreach sensor [get_cells -filter "ref_name == droop_temp_sensor" *] {
   set_pdnsim_inst_power -inst [get_name $sensor] -power 0.0005
