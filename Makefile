@@ -7,6 +7,11 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
+# The slice is built from its own files and the two wrappers that it
+# uses, so that a change to a wrapper of the top leaves it as it is.
+frag_slice_SOURCES = $(wildcard rtl/slice/*_pkg.sv) rtl/common/frag_clock_gate.sv rtl/common/frag_sram.sv \
+                     $(filter-out %_pkg.sv,$(wildcard rtl/slice/*.sv))
+
 FLOW_LEVELS = frag_slice:slice
 include tools/flow.mk
 
