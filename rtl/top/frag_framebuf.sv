@@ -14,8 +14,9 @@ module frag_framebuf (
   input  logic         slice_last,
 
   output logic         frame_ready,
-  input  logic         grant,
-  input  logic         credit,
+  input  logic         read_allowed_next,
+  input  logic         others_holding,
+  output logic         holding,
   output logic         last_readable,
   output logic         row_valid,
   output logic [511:0] row_data,
@@ -119,30 +120,54 @@ module frag_framebuf (
   logic [5:0] record_end   [RECORDS];
   logic [5:0] record_bytes [RECORDS];
   logic [5:0] head_end;
+  logic       rows_any;
+  logic       rows_nearly_full;
   logic       rows_full;
+  logic       records_any;
+  logic       records_one;
+  logic       records_nearly_full;
   logic       records_full;
+  logic       at_last;
   logic       record_push;
+  logic       read_allowed;
+  logic       others_seen;
   logic       write_room;
+  logic       keep_read;
+  logic       write_first;
   logic       read_due;
   logic       readable;
   logic       read;
-  logic       at_last;
   logic       read_last;
 
   // The counts never pass ROWS and RECORDS, so their top bits mark full
   assign rows_full    = rows_held[6];
   assign records_full = records[4];
 
+  // Next grant and credit of the merge, registered here. The merge's flag
+  // that another buffer of the port holds its slice is registered once
+  // more, so that the ready, set a cycle ahead, takes the merge's register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_allowed <= 1'b0;
+      others_seen  <= 1'b0;
+    end else begin
+      read_allowed <= read_allowed_next;
+      others_seen  <= others_holding;
+    end
+  end
+
   // A waiting row is written whenever the buffer is not read, and before
-  // the read when the assembly holds the next row, so the read of a frame
-  // never holds its own slice. Both depend on registers only.
+  // a due read when the assembly holds the next row, so that the slice
+  // goes on. The read keeps its cycle instead when its frame is complete
+  // and the port is saturated, which holds the slice for that cycle.
   assign write_room  = staging_valid & ~rows_full & (~staging_last | ~records_full);
-  assign readable    = (rows_held != '0) & ~(write_room & assembly_complete);
-  assign read_due    = grant & credit & (rows_held != '0);
-  assign write       = write_room & (assembly_complete | ~read_due);
-  assign read        = grant & credit & readable;
+  assign keep_read   = others_seen & records_any;
+  assign write_first = write_room & assembly_complete & ~keep_read;
+  assign readable    = rows_any & ~write_first;
+  assign read_due    = read_allowed & rows_any;
+  assign write       = write_first | (write_room & ~read_due);
+  assign read        = read_allowed & readable;
   assign record_push = write & staging_last;
-  assign at_last     = (records != '0) && (read_address == head_end);
   assign read_last   = read & at_last;
 
   // The merge hands its grant on when a granted buffer with a credit has
@@ -154,6 +179,13 @@ module frag_framebuf (
   // Pointers and frame records
   // ----------------------------------------------------------------------
 
+  logic [5:0] write_address_next;
+  logic [5:0] read_address_next;
+  logic [6:0] rows_held_next;
+  logic [4:0] records_next;
+  logic [5:0] head_end_next;
+  logic       head_load;
+
   always_ff @(posedge clk) begin
     if (record_push) begin
       record_end[record_write]   <= write_address;
@@ -161,43 +193,63 @@ module frag_framebuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_address <= '0;
-      read_address  <= '0;
-      rows_held     <= '0;
-      records       <= '0;
-      record_write  <= '0;
-      record_read   <= '0;
-    end else begin
-      if (write) begin
-        write_address <= write_address + 6'd1;
-      end
-      if (read) begin
-        read_address <= read_address + 6'd1;
-      end
-      if (write) begin
-        rows_held <= rows_held + 7'd1;
-      end else if (read) begin
-        rows_held <= rows_held - 7'd1;
-      end
-      if (record_push) begin
-        record_write <= record_write + 4'd1;
-        records      <= records + 5'd1;
-      end else if (read_last) begin
-        record_read <= record_read + 4'd1;
-        records     <= records - 5'd1;
-      end
-    end
-  end
+  assign write_address_next = write_address + 6'(write);
+  assign read_address_next  = read_address + 6'(read);
+  assign rows_held_next     = rows_held + 7'(write) - 7'(read);
+  assign records_next       = records + 5'(record_push) - 5'(read_last);
 
   // End address of the oldest record, kept apart so that the last-row
   // test needs no record select
+  assign head_load     = (record_push & ~records_any) | read_last;
+  assign head_end_next = read_last ? record_end[record_read + 4'd1] : write_address;
+
+  // Flags of the counts are registered, which keeps the compares off the
+  // paths of the write choice and of the ready
   always_ff @(posedge clk) begin
-    if (record_push && records == '0) begin
-      head_end <= write_address;
-    end else if (read_last) begin
-      head_end <= record_end[record_read + 4'd1];
+    if (!rst_n) begin
+      write_address       <= '0;
+      read_address        <= '0;
+      rows_held           <= '0;
+      records             <= '0;
+      record_write        <= '0;
+      record_read         <= '0;
+      rows_any            <= 1'b0;
+      rows_nearly_full    <= 1'b0;
+      records_any         <= 1'b0;
+      records_one         <= 1'b0;
+      records_nearly_full <= 1'b0;
+      at_last             <= 1'b0;
+    end else begin
+      if (write) begin
+        write_address <= write_address_next;
+      end
+      if (read) begin
+        read_address <= read_address_next;
+      end
+      if (write || read) begin
+        rows_held <= rows_held_next;
+      end
+      if (record_push) begin
+        record_write <= record_write + 4'd1;
+      end
+      if (read_last) begin
+        record_read <= record_read + 4'd1;
+      end
+      if (record_push || read_last) begin
+        records <= records_next;
+      end
+      rows_any            <= rows_held_next != '0;
+      rows_nearly_full    <= rows_held_next == 7'(ROWS - 1);
+      records_any         <= records_next != '0;
+      records_one         <= records_next == 5'd1;
+      records_nearly_full <= records_next == 5'(RECORDS - 1);
+      at_last             <= records_next != '0 && read_address_next == (head_load ? head_end_next : head_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_end <= head_end_next;
     end
   end
 
@@ -297,28 +349,51 @@ module frag_framebuf (
   // Slice ready and frame ready
   // ----------------------------------------------------------------------
 
-  logic staging_last_next;
+  logic moved_full;
+  logic kept_full;
   logic rows_full_next;
   logic records_full_next;
   logic records_any_next;
-  logic room_next;
+  logic hold_room;
+  logic hold_keep;
+  logic hold_next;
 
-  // Ready is set one edge ahead. The slice is held only when the next
-  // cycle finds a complete row, an occupied staging row, and no room in
-  // the SRAMs or the records to write it.
-  assign staging_last_next = move ? assembly_last : staging_last;
-  assign rows_full_next    = (rows_full & ~read) | (rows_held == 7'(ROWS - 1) & write);
-  assign records_full_next = (records_full & ~read_last) | (records == 5'(RECORDS - 1) & record_push);
-  assign records_any_next  = record_push | ((records != '0) & ~(records == 5'd1 & read_last));
-  assign room_next         = ~rows_full_next & (~staging_last_next | ~records_full_next);
+  // Ready is set one edge ahead and is exact. The next cycle holds the
+  // slice when both registers hold rows and the staging row is not
+  // written: no room in the SRAMs or the records, or a due read that
+  // keeps its cycle. Both registers are full next either when a row
+  // moves on as the slice ends another, or when the staging row stays.
+  // The two cases are taken apart so that the staging load enable, whose
+  // net reaches every clock gate of the staging row, stays off this path.
+  // The merge's next grant and credit come late and meet the rest in the
+  // last gate.
+  assign moved_full        = assembly_complete & take & ends_row;
+  assign kept_full         = staging_valid & ~write & (assembly_complete | (take & ends_row));
+  assign rows_full_next    = (rows_full & ~read) | (rows_nearly_full & write);
+  assign records_full_next = (records_full & ~read_last) | (records_nearly_full & record_push);
+  assign records_any_next  = record_push | (records_any & ~(records_one & read_last));
+  assign hold_room         = (moved_full & (rows_full_next | (assembly_last & records_full_next)))
+                           | (kept_full & (rows_full_next | (staging_last & records_full_next)));
+  assign hold_keep         = (moved_full | kept_full) & others_holding & records_any_next;
+  assign hold_next         = hold_room | (read_allowed_next & hold_keep);
 
-  // A frame longer than the buffer is offered once the buffer is full
+  // A separate flag tells the merge, so the ready register drives only
+  // the slice and the lane loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_ready <= 1'b0;
+      holding     <= 1'b0;
+    end else begin
+      slice_ready <= ~hold_next;
+      holding     <= hold_next;
+    end
+  end
+
+  // A frame longer than the buffer is offered once the SRAMs are full
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       frame_ready <= 1'b0;
     end else begin
-      slice_ready <= ~(complete_next & staging_valid_next & ~room_next);
       frame_ready <= records_any_next | rows_full_next;
     end
   end

@@ -10,8 +10,9 @@ module frag_merge #(
   input  logic                  rst_n,
 
   input  logic [INPUTS-1:0]     frame_ready,
-  output logic [INPUTS-1:0]     grant,
-  output logic                  credit,
+  output logic [INPUTS-1:0]     read_allowed_next,
+  input  logic [INPUTS-1:0]     holding,
+  output logic [INPUTS-1:0]     others_holding,
   input  logic [INPUTS-1:0]     last_readable,
   input  logic [INPUTS-1:0]     row_valid,
   input  logic [512*INPUTS-1:0] row_data,
@@ -59,6 +60,9 @@ module frag_merge #(
   // Frame selection
   // ----------------------------------------------------------------------
 
+  logic [INPUTS-1:0] grant;
+  logic              credit;
+  logic              credit_next;
   logic [INPUTS-1:0] previous;
   logic [INPUTS-1:0] following;
   logic [INPUTS-1:0] grant_next;
@@ -146,17 +150,20 @@ module frag_merge #(
   logic       credit_late;
   logic [2:0] reserved;
   logic [2:0] reserved_left;
-  logic       credit_next;
   logic       pop;
   logic       unused;
+  logic       credit_free;
 
   // A credit reserves a slot of the output stage for one row read. The
   // slot is freed when its beat leaves, or two cycles after the credit
-  // when no row came, since the buffer gave the cycle to a write.
+  // when no row came, since the buffer gave the cycle to a write. At most
+  // all slots are reserved, so a leaving beat always frees one, and
+  // mac_ready meets the credit in its last gate.
   assign pop           = mac_valid & mac_ready;
   assign unused        = credit_late & ~beat_valid;
   assign reserved_left = reserved - 3'(pop) - 3'(unused);
-  assign credit_next   = reserved_left < 3'(SLOTS);
+  assign credit_free   = (reserved - 3'(unused)) < 3'(SLOTS);
+  assign credit_next   = credit_free | pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,6 +176,27 @@ module frag_merge #(
       credit_middle <= credit;
       credit_late   <= credit_middle;
       reserved      <= reserved_left + 3'(credit_next);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Buffer controls
+  // ----------------------------------------------------------------------
+
+  // Each buffer registers its next grant and credit itself, and needs
+  // them a cycle ahead for its exact ready
+  assign read_allowed_next = grant_next & {INPUTS{credit_next}};
+
+  // A buffer's read keeps its cycle only while another buffer of the
+  // port holds its slice. The flags come from registers and return
+  // registered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      others_holding <= '0;
+    end else begin
+      for (int s = 0; s < INPUTS; s++) begin
+        others_holding[s] <= (holding & ~(INPUTS'(1) << s)) != '0;
+      end
     end
   end
 

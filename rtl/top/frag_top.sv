@@ -135,34 +135,33 @@ module frag_top #(
   // ----------------------------------------------------------------------
 
   logic [SLICES-1:0]     frame_ready;
-  logic [SLICES-1:0]     grant;
-  logic [SLICES-1:0]     credit;
+  logic [SLICES-1:0]     read_allowed_next;
+  logic [SLICES-1:0]     holding;
+  logic [SLICES-1:0]     others_holding;
   logic [SLICES-1:0]     last_readable;
   logic [SLICES-1:0]     row_valid;
   logic [512*SLICES-1:0] row_data;
   logic [SLICES-1:0]     row_last;
   logic [6*SLICES-1:0]   row_bytes;
-  logic [1:0]            port_credit;
 
   for (genvar s = 0; s < SLICES; s++) begin : u_buffer
-    assign credit[s] = (s < WEST) ? port_credit[0] : port_credit[1];
-
     frag_framebuf u_framebuf (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .slice_valid   (out_valid[s]),
-      .slice_ready   (out_ready[s]),
-      .slice_data    (out_data[128*s +: 128]),
-      .slice_bytes   (out_bytes[4*s +: 4]),
-      .slice_last    (out_last[s]),
-      .frame_ready   (frame_ready[s]),
-      .grant         (grant[s]),
-      .credit        (credit[s]),
-      .last_readable (last_readable[s]),
-      .row_valid     (row_valid[s]),
-      .row_data      (row_data[512*s +: 512]),
-      .row_last      (row_last[s]),
-      .row_bytes     (row_bytes[6*s +: 6])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .slice_valid       (out_valid[s]),
+      .slice_ready       (out_ready[s]),
+      .slice_data        (out_data[128*s +: 128]),
+      .slice_bytes       (out_bytes[4*s +: 4]),
+      .slice_last        (out_last[s]),
+      .frame_ready       (frame_ready[s]),
+      .read_allowed_next (read_allowed_next[s]),
+      .others_holding    (others_holding[s]),
+      .holding           (holding[s]),
+      .last_readable     (last_readable[s]),
+      .row_valid         (row_valid[s]),
+      .row_data          (row_data[512*s +: 512]),
+      .row_last          (row_last[s]),
+      .row_bytes         (row_bytes[6*s +: 6])
     );
   end
 
@@ -173,41 +172,43 @@ module frag_top #(
   frag_merge #(
     .INPUTS (WEST)
   ) u_merge_west (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .frame_ready   (frame_ready[WEST-1:0]),
-    .grant         (grant[WEST-1:0]),
-    .credit        (port_credit[0]),
-    .last_readable (last_readable[WEST-1:0]),
-    .row_valid     (row_valid[WEST-1:0]),
-    .row_data      (row_data[512*WEST-1:0]),
-    .row_last      (row_last[WEST-1:0]),
-    .row_bytes     (row_bytes[6*WEST-1:0]),
-    .mac_valid     (mac_valid[0]),
-    .mac_ready     (mac_ready[0]),
-    .mac_data      (mac_data[511:0]),
-    .mac_keep      (mac_keep[63:0]),
-    .mac_last      (mac_last[0])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .frame_ready       (frame_ready[WEST-1:0]),
+    .read_allowed_next (read_allowed_next[WEST-1:0]),
+    .holding           (holding[WEST-1:0]),
+    .others_holding    (others_holding[WEST-1:0]),
+    .last_readable     (last_readable[WEST-1:0]),
+    .row_valid         (row_valid[WEST-1:0]),
+    .row_data          (row_data[512*WEST-1:0]),
+    .row_last          (row_last[WEST-1:0]),
+    .row_bytes         (row_bytes[6*WEST-1:0]),
+    .mac_valid         (mac_valid[0]),
+    .mac_ready         (mac_ready[0]),
+    .mac_data          (mac_data[511:0]),
+    .mac_keep          (mac_keep[63:0]),
+    .mac_last          (mac_last[0])
   );
 
   frag_merge #(
     .INPUTS (EAST)
   ) u_merge_east (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .frame_ready   (frame_ready[SLICES-1:WEST]),
-    .grant         (grant[SLICES-1:WEST]),
-    .credit        (port_credit[1]),
-    .last_readable (last_readable[SLICES-1:WEST]),
-    .row_valid     (row_valid[SLICES-1:WEST]),
-    .row_data      (row_data[512*SLICES-1:512*WEST]),
-    .row_last      (row_last[SLICES-1:WEST]),
-    .row_bytes     (row_bytes[6*SLICES-1:6*WEST]),
-    .mac_valid     (mac_valid[1]),
-    .mac_ready     (mac_ready[1]),
-    .mac_data      (mac_data[1023:512]),
-    .mac_keep      (mac_keep[127:64]),
-    .mac_last      (mac_last[1])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .frame_ready       (frame_ready[SLICES-1:WEST]),
+    .read_allowed_next (read_allowed_next[SLICES-1:WEST]),
+    .holding           (holding[SLICES-1:WEST]),
+    .others_holding    (others_holding[SLICES-1:WEST]),
+    .last_readable     (last_readable[SLICES-1:WEST]),
+    .row_valid         (row_valid[SLICES-1:WEST]),
+    .row_data          (row_data[512*SLICES-1:512*WEST]),
+    .row_last          (row_last[SLICES-1:WEST]),
+    .row_bytes         (row_bytes[6*SLICES-1:6*WEST]),
+    .mac_valid         (mac_valid[1]),
+    .mac_ready         (mac_ready[1]),
+    .mac_data          (mac_data[1023:512]),
+    .mac_keep          (mac_keep[127:64]),
+    .mac_last          (mac_last[1])
   );
 
   // ----------------------------------------------------------------------
