@@ -8,7 +8,7 @@
 module frag_top_alert_tb;
 
   localparam int SLICES      = 8;
-  localparam int SCAN_CHAINS = 20 * SLICES + 20;
+  localparam int SCAN_CHAINS = 20 * SLICES + 88;
 
   // ----------------------------------------------------------------------
   // Ports of the design
@@ -172,9 +172,10 @@ module frag_top_alert_tb;
     repeat (6) @(posedge clk);
     #0.1;
 
-    // every slice holds a word offered behind the blocked MAC ports, which
-    // take at most two beats of one frame
-    repeat (4) send_frames();
+    // every slice holds a word offered behind the blocked MAC ports: its
+    // frame buffer takes 16 one-row frames in the SRAMs and one in each row
+    // register, and each port's output stage four more
+    repeat (24) send_frames();
     repeat (40) @(posedge clk);
     for (int s = 0; s < SLICES; s++) begin
       if (slice_out_valid[s] !== 1'b1) begin

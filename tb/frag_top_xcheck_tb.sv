@@ -8,7 +8,7 @@
 module frag_top_xcheck_tb;
 
   localparam int SLICES      = 8;
-  localparam int SCAN_CHAINS = 20 * SLICES + 20;
+  localparam int SCAN_CHAINS = 20 * SLICES + 88;
 
   // ----------------------------------------------------------------------
   // Ports of the design

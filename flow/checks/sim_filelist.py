@@ -12,6 +12,7 @@ MODELS = [
     "views/droop_temp_sensor/droop_temp_sensor_pkg.sv",
     "views/droop_temp_sensor/droop_temp_sensor_model.sv",
     "views/fakeram_256x128/fakeram_256x128.v",
+    "views/fakeram7_64x256/fakeram7_64x256.v",
     "tb/cells/ICGx2_ASAP7_75t_R.sv",
 ]
 
