@@ -141,39 +141,64 @@ frame's last word keep stale words, which the read row register clears. A
 complete row moves to one staging row register and waits there for the
 SRAMs, whose write data come straight from it.
 
-The operation of each cycle is chosen from registers of the buffer and the
-grant and credit registers of the merge, as the table below lists. Room means
-fewer than 64 rows held and, for a frame's last row, fewer than 16 records. A
-read is due when the buffer holds the grant and a credit and at least one
-row.
+The operation of each cycle is chosen from registers of the buffer, as the
+table below lists. The buffer registers the merge's next grant and credit
+itself, and a read is due when it holds the grant and a credit and at least
+one row. Room means fewer than 64 rows held and, for a frame's last row,
+fewer than 16 records. The read keeps its cycle when the frame being read is
+complete in the SRAMs, which is when the oldest record exists, and another
+buffer of the port holds its slice. No operation takes place otherwise.
 
-===================  ==============  ========  ==========
-Staging row          Row register    Read due  Operation
-===================  ==============  ========  ==========
-occupied, room       complete        any       write
-occupied, room       not complete    no        write
-occupied, room       not complete    yes       read
-empty, or no room    any             yes       read
-===================  ==============  ========  ==========
+===================  ==============  ========  ==========  ==========
+Staging row          Row register    Read due  Read keeps  Operation
+===================  ==============  ========  ==========  ==========
+occupied, room       complete        no        any         write
+occupied, room       complete        yes       no          write
+occupied, room       complete        yes       yes         read
+occupied, room       not complete    no        any         write
+occupied, room       not complete    yes       any         read
+empty, or no room    any             yes       any         read
+===================  ==============  ========  ==========  ==========
 
 A row that would otherwise hold the slice is thus written before the read,
-and the read of a frame never holds its own slice. ``out_ready`` comes from a
-register set one edge ahead. It falls only when the next cycle finds a
-complete row register, an occupied staging row and no room, which is a full
-buffer.
+and the read of a frame holds its own slice only while the port is
+saturated. The other buffers of the port then hold their slices already, and
+a read that gave its cycles to its own slice's rows would keep them waiting
+longer. Each buffer sends its merge a registered flag that it holds its
+slice. The merge returns to each buffer a register with the OR of the other
+buffers' flags, and the buffer registers it once more before the operation
+choice uses it, so the choice sees the slices as they were held two cycles
+before.
+
+``out_ready`` comes from a register that is set one edge ahead and is exact.
+Apart from reset and the first cycle after it, it is low only in a cycle in
+which the row register holds a complete row that cannot move on, because the
+staging row is occupied and is not written. That
+is the case when there is no room, or when a due read keeps its cycle. The
+register therefore takes the merge's next grant and credit, which enter its
+last gate, and the merge's flag register, whose value the operation choice
+uses in the next cycle. Both registers become occupied in two ways, a row
+moving on while the slice ends another, or the staging row staying. The two
+are formed apart, which keeps the staging row's load enable off the path,
+since that net reaches every clock gate of the staging row. The flag to the
+merge is a register of its own, so the ready register drives only the slice
+and the lane loads.
 
 A record is pushed into a queue of 16 when a frame's last row is written. It
 holds the SRAM address of that row and the byte count of the row (1 to 64,
 0 standing for 64). A read recognizes the frame's last row as the row at the
-address of the oldest record once that record exists, and the oldest
-record's address is copied into a register of its own so that the test needs
-no select among the records. The same test serves a frame longer
-than the buffer, whose record appears while it is read. A buffer offers a
-frame to its merge from a register, set when it holds a record, or when it
-holds 64 rows with no record, which is a frame longer than the buffer. The
-read of such a frame waits whenever it has caught up with the writes. A
-buffer also tells its merge, from its own registers, when its next read
-would be of a frame's last row and no write would take the cycle.
+address of the oldest record once that record exists. The oldest record's
+address is copied into a register of its own, and the test itself is a
+register, set from the next read address and the next oldest address. The
+counts of rows and records keep registered flags as well (not empty, one
+short of full, one record), so the compares lie off the paths of the
+operation choice and of the ready. The same test serves a frame longer than
+the buffer, whose record appears while it is read. A buffer offers a frame to
+its merge from a register, set when it holds a record, or when its SRAMs hold
+64 rows with no record, which is a frame longer than the buffer. The read of
+such a frame waits whenever it has caught up with the writes. A buffer also
+tells its merge, from its own registers, when its next read would be of a
+frame's last row and no write would take the cycle.
 
 A read row register sits next to the macros. It takes the SRAM output in the
 cycle after the read, with the lanes past a frame's last word masked to zero,
@@ -193,40 +218,79 @@ other than the granted one. When the granted buffer has its last row
 readable and the port has a credit, the buffer reads that row and the grant
 moves to the chosen buffer at the next edge, so the next frame is read in the
 following cycle. The merge forms this handover from its own grant and credit
-registers and the buffer's flag, so the wires between them are crossed once
-in the cycle. The buffer just left is not chosen in that cycle, since its
-ready still counts the frame that ends.
+registers and the buffer's flag. The buffer just left is not chosen in that
+cycle, since its ready still counts the frame that ends. Each buffer receives
+the AND of its next grant and the next credit on one wire and registers it
+next to its SRAMs, so the SRAM controls come from registers of the buffer
+alone.
 
 The output stage holds four beats, the output register and a store of three.
-A credit register in the merge allows one SRAM read in the next cycle and
-reserves one of the four slots for it. A slot is freed when its beat leaves,
-or two cycles after the credit when no row arrived, because the buffer gave
-the cycle to a write. A read reaches the store four edges after the credit
-that allowed it (credit, SRAM, read row register, store), so four slots carry
-one beat in every cycle while ``mac_ready`` is high.
+A credit allows one SRAM read in the next cycle and reserves one of the four
+slots for it. A slot is freed when its beat leaves, or two cycles after the
+credit when no row arrived, because the buffer gave the cycle to a write.
+Since at most all four slots are reserved, a leaving beat always frees one,
+and the next credit is the OR of a slot free by the merge's registers and a
+leaving beat. ``mac_ready`` therefore meets the credit in its last gate. A
+read reaches the store four edges after the credit that allowed it (credit,
+SRAM, read row register, store), so four slots carry one beat in every cycle
+while ``mac_ready`` is high.
 
 Every arriving beat is written to the store. The output register takes the
 oldest stored beat, or the arriving beat itself when none is stored, and
 forms ``mac_keep`` from the last flag and the byte count. The source is
 picked by a one-hot register, with a copy for each lane of 128 bits and one
 for the byte enables, which keeps the fanout of each select small.
-``mac_ready`` drives only the output register's load, the store's read
-pointer and counts and the credit count, and never reaches an SRAM control in
-the same cycle. No top input port has a combinational path to an SRAM pin.
+``mac_ready`` drives the output register's load, the store's read pointer and
+counts and the credit count, and through the next credit the buffers' read
+and ready registers. It never reaches an SRAM control in the same cycle, and
+no top input port has a combinational path to an SRAM pin.
 
 With its slice sending one word in every cycle, a buffer writes one row in
-every four cycles, and the read of its own frame gives way to those writes.
-A 1,514-byte frame of 24 rows then leaves in 32 cycles. Four loaded slices
-give their port four such frames in 128 cycles, 402 Gb/s, against the
-400 Gb/s that the port needs. A port of three slices (``SLICES`` = 7 or 6) is
-limited by its slices instead (design review R10), and a frame longer than the
-buffer passes at the rate of its slice (design review R11).
+every four cycles. A read that gives way to those writes takes about 32
+cycles for a 1,514-byte frame of 24 rows, which would hold a saturated port
+of four slices at about 400 Gb/s. While the port is saturated the reads keep
+their cycles instead. The rates in the table below were measured in a
+standalone bench of four buffers and one merge (Verilator, not kept in the
+repository). Its slices offer a word in every cycle in which they are not
+held, and its MAC is always ready. Each rate counts the ``mac_keep`` bytes
+over 40,000 cycles, starting after every buffer has held its slice and has
+been full, or at cycle 10,000 where no slice is held.
 
-A read that gives way to a write leaves the output stage one beat short, and
-four slots cannot cover it, so ``mac_valid`` falls for a cycle inside a frame
-whose slice is sending. The interface specification (section 5.1) allows
-that only for a frame longer than the buffer. Covering it takes about R / 4
-beats more for a frame of R rows, which the output stage does not hold.
+==============================================  ======  ==========  ================
+Traffic                                         Slices  Port rate   Words per cycle
+                                                                    of each slice
+==============================================  ======  ==========  ================
+9,000-byte packets cut at an MTU of 1,500,      4       444.5 Gb/s  0.821
+slices started together
+The same, slices started 100 cycles apart       4       450.1 Gb/s  0.832
+1,514-byte frames                               4       443.8 Gb/s  0.819
+9,000-byte packets cut at an MTU of 1,500       3       406.0 Gb/s  1 (never held)
+9,000-byte packets cut at an MTU of 1,500       1       135.3 Gb/s  1 (never held)
+Uncut 9,014-byte frames                         4       252.4 Gb/s  0.462 to 0.465
+60-byte frames (one row)                        4       510.0 Gb/s  1 (never held)
+20-byte frames (two words)                      4       170.0 Gb/s  0.5
+==============================================  ======  ==========  ================
+
+Over start offsets of 0, 47, 97, 100, 113 and 401 cycles between the slices
+the workload rate lay between 444.5 and 450.3 Gb/s, and over a window of
+200,000 cycles it stayed at 444.5 and 450.1 Gb/s. A port of three slices
+(``SLICES`` = 7 or 6) is limited by its slices (design review R10), and so is
+a frame longer than the buffer (design review R11). A port of four with at
+most three slices sending holds none of them. Runs with random frame lengths,
+random pauses of the slices and ``mac_ready`` low in 5 to 30% of the cycles,
+with four and with three buffers, and a pause of 15 cycles at each of words
+250 to 266 of a first uncut 9,014-byte frame, with one slice sending and with
+four, delivered every frame intact and in order. In every cycle of every run
+the bench compared ``out_ready`` with the row register's state and found it
+exact.
+
+A read that gives way to a write leaves the output stage one beat short, so
+``mac_valid`` falls for a cycle inside a frame whose slice is sending while
+the frame is read. It falls as well while a frame longer than the buffer
+waits for rows that its slice has not yet sent. The interface specification
+(section 5.1) allows both, and the output stage is not sized to cover them.
+In the workload run with the slices started together, 1,442 of 1,613 frames
+had such a gap, 6,803 cycles in all.
 
 3.4 Register count
 ------------------
@@ -242,14 +306,25 @@ Row register                     522         four lanes, lane, complete, last, b
 Staging row                      520         row, valid, last, bytes
 Read row register                532         row, valid, last, bytes, pending read
 Frame records                    192         16 of 12 bits
-Pointers and counts              40          addresses, rows, records, oldest record
-                                             end, frame ready, ``out_ready``
-One frame buffer                 1,806
-Eight frame buffers              14,448
+Pointers and counts              49          addresses, rows, records, oldest record
+                                             end, five count flags, last-row test,
+                                             frame ready, ``out_ready``, holding
+                                             flag, read and others' flag registers
+One frame buffer                 1,815
+Eight frame buffers              14,520
 Output register and store        2,135       four beats of 512 data bits
-Selection, credit and pointers   47          with five copies of the source pick
-One merge of four buffers        2,182
+Selection, credit and pointers   51          with five copies of the source pick
+                                             and the others' flags
+One merge of four buffers        2,186
 ===============================  ==========  ======================================
+
+The synthesis of the top (``make frag_top-synth`` into the build folder of
+this revision) keeps 1,815 flops and 150 clock gates in each buffer and 2,185
+flops in each merge of four, where one bit of the register of the last
+frame's buffer is never read.
+A buffer takes 724.0 um2 of standard cells besides its two macros (3,034.8
+um2). The whole top gives 56,124 cells, 21,254 of them registers, and 34,811
+um2.
 
 3.5 Read-path timing
 --------------------
@@ -267,25 +342,34 @@ layer figures (about 20 ohm and 0.18 fF per um), so 80 ps is allowed for it
 with its driver. Flops are taken at 100 ps from clock to output and 30 ps of
 setup. The estimates are listed in the table below.
 
-===================================================  ========  =========
-Path                                                 Estimate  Margin
-===================================================  ========  =========
-SRAM output, lane mask, read row register            300 ps    640 ps
-Read row register, two ORs, 160 um, store or output  350 ps    590 ps
-Grant and credit, 160 um, choice, address, SRAM      450 ps    490 ps
-Last-row flag, 160 um, grant and next choice         480 ps    460 ps
-===================================================  ========  =========
+=========================================================  ========  =========
+Path                                                       Estimate  Margin
+=========================================================  ========  =========
+SRAM output, lane mask, read row register                  300 ps    640 ps
+Read row register, two ORs, 160 um, store or output        350 ps    590 ps
+Read register, choice, address, SRAM                       360 ps    580 ps
+Last-row flag, 160 um, next grant, 160 um, ready register  560 ps    380 ps
+``mac_ready``, next credit, 160 um, ready register         630 ps    310 ps
+Holding flag, 160 um, OR, merge's flag register            250 ps    690 ps
+=========================================================  ========  =========
 
 The SRAM path counts 240 ps of clock to output, 30 ps for the mask gate and
 the setup. The row path counts 140 ps for the column OR, the port OR and the
 select of the output register. The SRAM control path counts 150 ps for the
 choice of the operation, 60 ps for the address select and its fanout to both
-macros, and the SRAM's setup of 50 ps. The last-row flag counts 150 ps for
-the compare with the oldest record's end address, which a register of its own
-holds, and the readable test, both from the buffer's registers, and 120 ps
-for the handover and the grant and next-choice select. ``mac_ready`` has no
-path into the SRAMs. It arrives 425 ps into the cycle and drives the output
-register's clock gates.
+macros, and the SRAM's setup of 50 ps. The last-row flag counts 80 ps for
+the readable test on the registered last-row test, 120 ps for the handover
+and the next grant, 30 ps for the AND with the next credit, and 40 ps for the
+ready register's last gate. ``mac_ready`` arrives 425 ps into the cycle and
+passes 50 ps of gates to the next credit and the AND with the next grant,
+one wire and the ready register's last gate. It has no path into the SRAMs.
+
+The synthesis estimate of the layout (the run of section 3.4) meets the clock
+with 0 ps to spare, with its latest path in the register block. In its
+timing without buffers, the latest path into a buffer's ready register ends
+29 ps late and does not pass the staging row's load enable. The latest paths
+of that timing run from ``mac_ready`` to the merges' output source picks
+(251 ps late), whose buffering the estimate counts.
 
 3.6 Alert path
 --------------
