@@ -264,6 +264,17 @@ once, as ``dut``, with ``SLICES`` at its default of 8. The bench reads its
 cases with ``$readmemh``, writes no file and uses no DPI, so it runs unchanged
 in Verilator and in the four-state simulator.
 
+Some targets of section 5 hold at the slices' ``out_`` ports inside the top,
+which the sign-off bench does not reach. ``tb/frag_top_probe.sv`` binds a
+module into the bench that copies each slice's ``out_valid``, ``out_ready``
+and ``out_last`` into ``frag_top_probe_pkg`` in the middle of every cycle.
+The probe build is the sign-off bench with that file added to its files. In
+that build the bench also checks the slice ports (section 2.2), and it prints
+``FIGURE top_first_word_cycles`` and ``FIGURE top_jumbo_cycles``. Without the
+file, ``frag_top_probe_pkg::present`` stays low and those checks are left
+out. The package file is one of the bench files, so both builds compile the
+same bench.
+
 2.1 Cases
 ---------
 
@@ -274,17 +285,21 @@ descriptor, input words, kind, drop cause and expected frames),
 ``SET_words.hex`` (input words), ``SET_frames.hex`` and ``SET_expect.hex``
 (expected frames and their words). Its seeds are fixed, so it rewrites the
 same files. Bytes 6 to 11 of every link header carry the set, the packet
-number and the slice, so the bench can tell which slice sent a frame on a MAC
-port. Cut packets are modelled with identifier 0, and the bench checks the
-identifier fields itself. The sets are listed below.
+number and the slice. Cut packets are modelled with identifier 0, and the
+bench checks the identifier fields itself. The sets are listed below.
 
 ============  =======  ==============================================================
 Set           Packets  Content
 ============  =======  ==============================================================
-``workload``  48       Six uncut 1,514-byte IPv4 frames with UDP inside for each slice
-``merge``     128      16 uncut frames of 90 to 640 bytes for each slice, both outer
+``workload``  24       Three IPv4 packets of 6,000 to 9,014 bytes for each slice, cut
+                       at an MTU of 1,500 (fragments of at most 1,514 bytes), with no
+                       inner checksum, TCP or UDP inside
+``merge``     208      16 uncut frames of 90 to 640 bytes for each slice, both outer
                        versions, link headers of 14 to 22 bytes, every frame length
-                       modulo 64 on each port, garbage past the end of the last word
+                       modulo 64 on each port, garbage past the end of the last word.
+                       Then 10 short frames for each slice: the shortest a slice can
+                       send (a 20-byte IPv4 header alone, two words), frames of one
+                       row, and frames of 65 to 80 bytes, whose last row holds one word
 ``ids``       48       Cut packets to destination 9, six shapes for each slice (IPv4
                        behind 14, 18 and 32-byte link headers, with and without
                        options, and IPv6), MTUs of 576 to 2,000, 2 to 5 fragments each
@@ -297,6 +312,12 @@ Set           Packets  Content
 ``alert``     16       One 6,014-byte and one 600-byte frame for each slice
 ``reset``     64       Uncut packets of 64 to 700 bytes and cut packets of both
                        versions to destinations 0 to 3
+``counters``  16       For each slice the 20-byte frame and a packet of one word,
+                       which is malformed (shorter than its IPv4 header)
+``jumbo``     16       For each slice the 9,000-byte IPv4 packet behind a 14-byte
+                       header at an MTU of 1,500 (seven fragments, 579 words), and a
+                       9,014-byte frame at an MTU of 9,216, which is not cut and is
+                       longer than a frame buffer
 ============  =======  ==============================================================
 
 2.2 Checks
@@ -311,10 +332,19 @@ from edge n + 3 on (section 1.2). The rules below are checked in every cycle.
 =====================  =====================================================================
 Item                   Rule checked
 =====================  =====================================================================
-MAC frames             Every transferred beat equals the model's frame. Bytes past the end
-                       are zero, ``mac_keep`` covers exactly the valid bytes and
-                       ``mac_last`` is on the last beat only. Frames of one slice leave in
-                       packet order, and a frame with nothing due fails.
+MAC frames             Every transferred beat equals row k of the model's frame, all 512
+                       bits. Bytes past the end are zero, ``mac_keep`` covers exactly the
+                       valid bytes and ``mac_last`` is on the last beat only. A new frame
+                       belongs to the slice of its port whose next frame its first beat
+                       matches, and a frame with nothing due fails. Frames of one slice
+                       leave in the order sent, and the order of frames of different
+                       slices is not checked (section 5.1). Frames never interleave,
+                       because every beat after the first must be the next row of the
+                       same frame.
+Beats inside a frame   Inside a frame of at most 64 rows, ``mac_valid`` does not fall
+                       from its first beat to its last (section 5.1). The first such
+                       frame of each port fails the run, and the others are counted and
+                       printed at its end.
 Cut frames             The identification bytes are taken from the frame. Every fragment
                        of a packet carries the same identifier, and the IPv4 header
                        checksum sums to 0xFFFF.
@@ -327,10 +357,10 @@ Identifiers            Per destination, each value is given once and the values 
                        identifiers of each traffic destination since the last core reset
                        run from 0.
 Valid rule             A beat offered and not taken is offered again unchanged.
-Merge order            When a port starts a frame, no slice lies between the last sender
-                       and the chosen slice in round-robin order whose next frame was ready
-                       (below).
-Rate                   In the workload run, beats of one frame are at most 4 cycles apart.
+Rates                  In the workload run each port carries at least 400 Gb/s over the
+                       window of section 5.1, and the window lasts at least 2,000 cycles.
+                       In the jumbo run each port carries at least one slice's 136 Gb/s
+                       of frames longer than a buffer.
 ``axi_phase``          High at every edge at which the core reset acts, low at the second
                        edge after it ends, and alternating otherwise.
 AXI4-Lite              Outputs change only at edges with ``axi_phase`` high. Responses are
@@ -340,25 +370,28 @@ AXI4-Lite              Outputs change only at edges with ``axi_phase`` high. Res
                        a core reset starts to act (the second for an AXI reset alone)
                        through the last edge at which it acts.
 Core reset             ``enc_ready`` and ``mac_valid`` are low while it acts. Packets in the
-                       slices and a frame in progress are lost, and the counters restart.
+                       slices, frames in the buffers and a frame in progress are lost, and
+                       the counters restart. Packets not yet started are taken back.
 Registers              Every read equals a register model kept by the bench: the reset
                        values, strobed writes, W1C fields, read-only fields, counts of the
                        bench's own packets, frames, drops and causes, and 0 at unlisted
                        addresses.
 Enable                 ``enc_ready`` is low between packets from 8 cycles after the response
                        to a write that clears the slice's ``CONFIG`` bit, a started packet is
-                       taken whole, and the enabled slices take their packets.
-Alert                  No MAC beat from 12 cycles after the sensor's alert until it falls.
-                       At each phase of the beat pattern, every slice and both ports show
-                       the same delay from the alert to the first missing beat.
+                       taken whole, also with gaps in its input, and the enabled slices
+                       take their packets.
+Slice ports            Probe build only. Each slice's ``out_valid`` is low from the fourth
+                       edge after the bench changes the sensor's alert to high (the third
+                       after the sensor's output changes) until the third edge after it
+                       changes it to low (sections 4.7 and 5.3). ``out_ready`` falls only
+                       when the slice has handed over at least 65 rows, or 15 frames, more
+                       than its MAC port has taken, counting a row or frame in progress.
+                       A frame of at most 64 rows starts at the MAC port only after its
+                       slice has handed over its last word. In the jumbo run the first
+                       word of each packet is offered within 11 cycles of its last input
+                       word, and its last fragment word is taken within 590 cycles
+                       (sections 4.2 and 5.1).
 =====================  =====================================================================
-
-A slice's next frame is taken as ready 16 cycles after its last word was
-accepted or its previous frame ended at the MAC port, whichever is later, and
-48 cycles after for the first fragment of a cut packet, which may wait for its
-identifier. The merge-order rule applies to slices whose next frame was ready
-at least 8 cycles before the last beat of the previous frame was first
-offered.
 
 2.3 Runs
 --------
@@ -367,18 +400,21 @@ The runs are listed below with their plusargs. The sign-off command adds
 ``+period_ns=0.941``, which sets the clock. Each run starts with both resets
 low for 12 cycles (8 in ``reset_min``) and ends with ``BENCH PASS`` when all
 its frames have left. A run stops at the tenth mismatch, and a watchdog fails
-it at 60,000 cycles.
+it at 60,000 cycles (700,000 in ``counters``).
 
 ===============================  ===========================================================
 Plusargs                         Conditions, and what the run adds
 ===============================  ===========================================================
-``+test=workload``               All slices loaded, MAC ready throughout. Prints
-                                 ``FIGURE mac_gbps`` (port 0) and ``FIGURE mac1_gbps``. The
-                                 activity for power
+``+test=workload``               Every slice offered its three cut packets three times over,
+                                 back to back, both MACs always ready. Prints ``FIGURE
+                                 mac_gbps`` (port 0) and ``FIGURE mac1_gbps`` over a window
+                                 of about 5,000 cycles. The activity for power
 ``+test=merge``                  Three frames per slice held behind a low MAC ready, then
-                                 released (12 frames per port in round-robin order). Then MAC
-                                 ready 70% and input gaps 30%, then both ports blocked until
-                                 the slices stop taking input
+                                 released (12 frames per port). The short frames eight times
+                                 over, back to back, so that each buffer meets its limit of
+                                 16 frames. Then MAC ready 70% and input gaps 30%. Then both
+                                 ports blocked until the buffers hold their slices and the
+                                 rings fill
 ``+test=ids``                    All slices cut packets to one destination, MAC ready 85%
 ``+test=idwrite``                16 rounds in which all slices start a cut packet to one
                                  destination at once and an AXI write to its counter lands one
@@ -391,38 +427,59 @@ Plusargs                         Conditions, and what the run adds
                                  drop cause, 260 of each 4-word packet per slice to carry the
                                  status counters past 255, W1C with strobes, the enable of
                                  alternate slices between packets, and of all slices inside a
-                                 packet
-``+test=alert``                  Four alerts in each of four rounds, with one slice streaming
-                                 on each port, at every phase of the beat pattern; an idle
-                                 slice takes input during the stall. ``STATUS``,
-                                 ``ALERT_COUNT`` (past 255 with 260 short alerts), ``SENSOR``
-                                 codes and the sensor enable. Prints ``FIGURE alert_mac_cycles``
+                                 packet of 1,027 words with input gaps of 20%
+``+test=alert``                  Two rounds in which both ports are blocked until the buffers
+                                 are full of 600-byte frames, the alert rises and the ports
+                                 are released (MAC ready 100%, then 60%) for 900 cycles of
+                                 stall. Every slice must send at least its six whole frames,
+                                 the ports must then be quiet for the last 300 cycles of the
+                                 stall, and every slice must take input. Then two 6,014-byte
+                                 frames, longer than a buffer, stalled in their middle.
+                                 ``STATUS``, ``ALERT_COUNT`` (past 255 with 260 short
+                                 alerts), ``SENSOR`` codes and the sensor enable
 ``+test=reset_core``             Six core resets of 8 to 20 cycles in mid-traffic and during
-                                 an AXI write and read, three of them while the sensor holds
-                                 the slices stalled, each followed by an access and a first
-                                 word in the first cycle after it ends
+                                 an AXI write and read, four of them with both ports blocked
+                                 for 200 to 300 cycles before, so that the buffers are full,
+                                 and three while the sensor holds the slices stalled. Each
+                                 round sends the other half of every slice's packets, and is
+                                 followed by an access and a first word in the first cycle
+                                 after the reset ends
 ``+test=reset_axi``              Five AXI resets in mid-traffic with an address, data, a
-                                 response or read data left in the slave, then an AXI reset
-                                 wholly inside a core reset
+                                 response or read data left in the slave, two of them with the
+                                 buffers full behind blocked ports, then an AXI reset wholly
+                                 inside a core reset
 ``+test=reset_min``              Both resets at 8 cycles from time 0, then core, AXI and both
                                  resets of 8 cycles starting in each of 12 cycles of an AXI
                                  write and read, so at both phases of ``axi_clk``. Meant to run
                                  with ``+verilator+rand+reset+2 +verilator+seed+5`` for a random
                                  start state
-``+test=mixed +seed=N``          Traffic, MAC ready 75%, input gaps 15%, and 40 random alerts,
+``+test=mixed +seed=1``          Traffic, MAC ready 75%, input gaps 15%, and 40 random alerts,
                                  counter writes and register reads
+``+test=counters``               65,540 one-word packets per slice while the sensor's alert
+                                 rises 65,540 times, then 65,540 frames of 20 bytes per slice.
+                                 Every status counter and ``ALERT_COUNT`` is read past 65,535
+``+test=jumbo``                  The cut 9,000-byte packet into each slice, one slice of each
+                                 port at a time, then three uncut 9,014-byte frames per slice
+                                 on all slices, MAC ready 100%. Prints ``FIGURE
+                                 mac_long_gbps`` and ``FIGURE mac1_long_gbps``, and in the
+                                 probe build the slice-port latencies
 ===============================  ===========================================================
 
 2.4 Figures
 -----------
 
-``mac_gbps`` is the rate of MAC port 0 while frames pass: the bytes of all its
-frames x 8 x 1.0625 / the cycles from its first beat to its last beat,
-inclusive, in Gb/s. ``alert_mac_cycles`` is the largest number of cycles from
-the edge at which the sensor's ``alert`` changes to the first beat that a
-MAC port then misses. It is the stall latency of section 5.3 plus the merge's
-own delay, which the specification does not fix. The latency at each slice's
-``out_valid`` is measured by the project's alert-latency script.
+``mac_gbps`` and ``mac1_gbps`` are the rates of MAC ports 0 and 1 as section
+5.1 counts them: the ``mac_keep`` bits x 8 of the beats that a port sends in
+the window, x 1.0625 / the cycles of the window, in Gb/s. The window runs from
+the first cycle by which a beat of every one of the eight slices has left on
+its port to the earliest cycle in which any slice sent its last beat, both
+included. ``mac_long_gbps`` and ``mac1_long_gbps`` are the same for the
+9,014-byte frames of the jumbo run. ``top_first_word_cycles`` is the largest
+number of cycles from the cycle in which the last word of a jumbo packet is
+accepted at ``enc_`` to the cycle in which its first word is offered at its
+slice's ``out_`` port, and ``top_jumbo_cycles`` the largest number to the
+cycle in which its last fragment word is taken there. The latter two come
+from the probe build only.
 
 2.5 Readings of the specification
 ---------------------------------
@@ -440,62 +497,116 @@ The bench takes the following readings where the specification leaves room.
 - The delay from a ``CONFIG`` write to the slices is not specified, so the
   enable rule starts 8 cycles after the write's response.
 - ``trim`` has no effect in the sensor model, so the bench cannot see it.
-- The specification gives no limit on the number of packets a slice holds.
-  With its output blocked, each slice of the RTL took 32 packets (674 to 830
-  words) and then lowered ``enc_ready``.
+- The window of section 5.1 is taken at the MAC ports, which the sign-off
+  bench sees, as one window for both ports. A slice has "sent a word" once a
+  beat of its frames has left on its port, and is "still sending" until its
+  last beat has left.
+- All rows of a frame of at most 64 rows are in the SRAMs before it leaves,
+  so by section 5.1 its beats follow each other with ``mac_valid`` high in
+  every cycle, whether or not its slice is sending. A frame of more than 64
+  rows may have gaps.
+- "About 255 Gb/s" for frames longer than the buffer is read as an estimate.
+  The bench requires at least one slice's rate, 136 Gb/s.
+- The buffer is full (section 5.1) with 64 rows in the SRAMs and the staging
+  and row registers occupied, or with 16 frames. The bench cannot tell the
+  rows in the port's output stage from those in the SRAMs, so it counts both,
+  and it allows the fall one word early, because ``out_ready`` comes from a
+  register.
+- The sensor model changes its ``alert`` output at the edge after the bench
+  sets its variable, and that edge is the one from which section 5.3 counts.
 
 2.6 Results
 -----------
 
-The runs were made in Verilator 5.046 (``--binary --timing``) with the RTL of
-commit e4cf979. Together the eleven runs take under 1 s of simulation. The
-results are listed below.
+The runs were made in Verilator 5.046 with the RTL of commit 9d2b811 and the
+bench of commit 6b6c305, through the sign-off command's bench check
+(``--only design,bench``) and in the probe build. Together the twelve runs
+take 3.4 s of simulation, most of it in the ``counters`` run. The results of
+the sign-off build are listed below. The probe build gives the same results
+and adds the two latency figures of the ``jumbo`` run.
 
-====================================================  ======  ======  =============================
-Run                                                   Cycles  Result  Figures
-====================================================  ======  ======  =============================
-``+test=workload``                                    2,680   pass    ``mac_gbps`` 135.6,
-                                                                      ``mac1_gbps`` 135.6
-``+test=merge``                                       11,000  pass
-``+test=ids``                                         4,580   pass
-``+test=idwrite``                                     5,240   pass
-``+test=regs``                                        32,358  pass
-``+test=alert``                                       5,214   pass    ``alert_mac_cycles`` 10
-``+test=reset_core``                                  3,209   pass
-``+test=reset_axi``                                   3,012   pass
-``+test=reset_min +verilator+rand+reset+2 ...``       5,014   pass
-``+test=mixed +seed=1``                               10,030  pass
-``+test=mixed +seed=2``                               9,744   pass
-====================================================  ======  ======  =============================
+====================================================  =======  ======  ==============================
+Run                                                   Cycles   Result  Figures
+====================================================  =======  ======  ==============================
+``+test=workload``                                    6,954    fail    ``mac_gbps`` 403.4,
+                                                                       ``mac1_gbps`` 402.5
+``+test=merge``                                       7,874    fail
+``+test=ids``                                         2,064    fail
+``+test=idwrite``                                     3,486    fail
+``+test=regs``                                        31,722   fail
+``+test=alert``                                       6,784    fail
+``+test=reset_core``                                  4,117    fail
+``+test=reset_axi``                                   3,038    fail
+``+test=reset_min +verilator+rand+reset+2 ...``       4,440    fail
+``+test=mixed +seed=1``                               6,878    fail
+``+test=counters``                                    393,842  pass
+``+test=jumbo``                                       9,580    fail    ``mac_long_gbps`` 252.0,
+                                                                       ``mac1_long_gbps`` 252.0,
+                                                                       ``top_first_word_cycles`` 9,
+                                                                       ``top_jumbo_cycles`` 587
+====================================================  =======  ======  ==============================
 
-A port carries 135.6 Gb/s with four slices loaded, one slice's rate, as
-section 5.1 states. In the ``idwrite`` run the counter write fell between
-grants of the same burst in seven rounds, with 1 to 7 grants before it, no
-identifier was given twice, and the grants went round the slices in order.
-From the alert to the first missing MAC beat took 7 to 10 cycles, depending
-on the beat phase, equal on all eight slices. With its output blocked, each
-slice took 32 packets (674 to 830 words) before ``enc_ready`` fell.
+Eleven runs fail on one rule alone, which the RTL does not meet: ``mac_valid``
+falls for a cycle inside frames that fit the buffer (section 5.1). In the
+workload run it did so in 193 of the 204 frames of port 0 and 194 of port 1,
+mostly before beat 1, and in the jumbo run once in every 24-row fragment
+that left while its slice was sending the next one, before beat 5. It also
+fell inside frames whose slice was stalled and so not sending: before beat 5
+of the 600-byte frames of the alert run, once their port was released during
+the stall. No frame of one row can show it, so the counters run passes. The
+first such frame of each port fails a run, and each run prints how many it
+saw, from 10 frames per port in ``idwrite`` to 202 in ``mixed``. The
+design specification (section 3.3) records the cause for a frame whose slice
+is sending: a read that gives way to a write leaves the output stage one
+beat short. It gives no cause for the gaps in frames whose slice is stalled.
 
-The same eleven runs pass in the four-state simulator, and ``reset_min`` also
-passes there from two random two-state starts of ``frag_top``. The sign-off
-command, run with ``--only bench,coverage,mutants`` on the same RTL, passed
-all three checks. Coverage reached 99.8% of lines (958 of 960) and 99.3% of
-branches (422 of 425). The benches caught 27 of the 30 mutants drawn over all
-modules and 19 of the 20 in control logic, and 4 more were proved to change
-no output. The survivors are the third or fourth byte of a status counter,
-which only 65,536 events reach, two reset values that no output shows
-(a slice's stall flag and its identifier destination), and one stuck
-first-word flag of one slice.
+With that one rule left out of a private copy of the bench, all twelve runs
+pass in both builds, so each other check passes on this RTL. Each port
+carries 403.4 and 402.5 Gb/s in the workload window of 5,051 cycles, above
+the limit of 400. A jumbo packet's first word is offered 9 cycles after its
+last input word and its last fragment word is taken after 587 cycles, at
+every slice's port inside the top, within 11 and 590. Frames longer than the
+buffer pass at 252.0 Gb/s on each port. With their ports blocked, the slices
+took 43 to 48 packets (641 to 811 words) before ``enc_ready`` fell, and
+each ``out_ready`` was low with 66 to 68 rows counted in its buffer and its
+port's output stage. During the stalls of the alert run each slice sent 6 or
+7 frames of 600 bytes, the ports then fell quiet, and every slice took 76
+words.
 
-The bench found one fault in the RTL, which commit 327a2cb fixed. When the
-core reset started to act at an edge that was not an AXI edge, ``axi_clk`` did
-not pass that edge, so the AXI registers took the reset one edge later.
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` or ``s_axi_rvalid`` were
-then still high in the next cycle, which ended on an AXI edge at which the
-core reset acted, and a transfer made there was accepted and lost (section
-5.4). It showed in every core reset that started on the low phase of the
-divider, six of the twelve in each kind of ``reset_min``, and at power-on in
-the four-state simulator, where ``axi_phase`` was unknown at that edge.
+The sign-off command's coverage and mutant checks need every run to pass,
+so they were run on the same RTL with the copy of the bench that leaves out
+the gap rule (``--only design,bench,coverage,mutants``, default draw). Both
+passed. Coverage reached 99.8% of lines (1,086 of 1,088) and 99.4% of
+branches (461 of 464). The points not reached lie in the slice: a UDP
+checksum of zero, which no top set holds, one branch of the aligner and one
+of the planner. The benches caught 28 of the 30 mutants drawn over all
+modules and 20 of the 20 in control logic, and 4 more were proved to change
+no output. The two survivors are bit 7 of the fourth byte of a status
+counter, which only 2^24 events reach, and a reset value of a slice's stall
+flag stuck at 0, the value that its reset writes anyway.
 
-Gate-level runs were not made, because no netlist of the top had been built
-when these results were taken.
+The survivors of revision 1 now have tests. The ``counters`` run carries
+every status counter and ``ALERT_COUNT`` past 65,535, and a private copy of
+the RTL with bit 7 of every counter's third byte inverted failed it. The
+``regs`` run now disables the slices inside a packet whose input has gaps,
+and a private copy with the ingress first-word flag stuck at 1 failed it
+(slices stopped inside their packets). An earlier draw on the RTL of commit
+138059a left one survivor in the merge: the choice of the next buffer could
+take two buffers at once when the port is idle and three or four frames are
+ready together. The ``merge`` run now makes frames ready together on an idle
+port after a frame from each slice in turn, and private copies with that
+fault at each of the three places where the next buffer is chosen each
+failed a run.
+
+The same twelve runs give the same results and figures in the four-state
+simulator, in both builds. Eleven fail on the gap rule alone, and all twelve
+pass with it left out. There ``reset_min`` also passes from two random
+two-state starts of ``frag_top``.
+
+The bench of revision 1 found one fault in the RTL, which commit 327a2cb
+fixed: when the core reset started to act at an edge that was not an AXI
+edge, the AXI registers took the reset one edge late, and a transfer made in
+the next cycle was accepted and lost (section 5.4).
+
+Gate-level runs of this bench were not made, because no netlist of the top
+of revision 2 had been built when these results were taken.
