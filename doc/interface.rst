@@ -394,8 +394,9 @@ unless the frame being read is complete in the SRAMs and another buffer of
 the same port is holding its slice. Hence the read of a frame holds its own
 slice only while the port is saturated. ``out_ready`` comes from a register
 and is low only in cycles in which the buffer cannot take a word: the row
-and staging registers are both occupied and the SRAMs hold 64 rows or 16
-frames.
+and staging registers are both occupied, and the row cannot be written in
+that cycle because the SRAMs hold 64 rows or 16 frames or because a due
+read keeps its cycle under the rule above.
 
 A frame is ready to leave when its last row is in the SRAMs, or when it is
 the oldest frame of a buffer whose SRAMs hold 64 rows (a frame longer than
