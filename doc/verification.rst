@@ -603,6 +603,12 @@ simulator, in both builds. Eleven fail on the gap rule alone, and all twelve
 pass with it left out. There ``reset_min`` also passes from two random
 two-state starts of ``frag_top``.
 
+The bench check was repeated on the RTL of commit 98703e1, in which a due
+read keeps its cycle against its own slice's next row. The ports then carry
+445.0 and 443.5 Gb/s in the workload run and 252.0 Gb/s of long frames. The
+same eleven runs fail on the gap rule alone, and all twelve pass without it.
+The other results above were not taken again on that RTL.
+
 The bench of revision 1 found one fault in the RTL, which commit 327a2cb
 fixed: when the core reset started to act at an edge that was not an AXI
 edge, the AXI registers took the reset one edge late, and a transfer made in

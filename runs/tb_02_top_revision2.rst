@@ -200,6 +200,17 @@ Questions on the specification
   leaves open whether those registers hold rows of a 17th frame. The bench
   allows ``out_ready`` to fall from 15 frames, counting a frame in progress.
 
+Later RTL
+=========
+
+The bench check was repeated on the RTL of commit 98703e1, in which a due read
+keeps its cycle against its own slice's next row. The ports then carry 445.0
+and 443.5 Gb/s in the workload run, and the long frames still 252.0 Gb/s.
+The same eleven runs fail on the gap rule alone (164 and 176 of the 204
+workload frames of ports 0 and 1), and all twelve pass without it. Coverage,
+mutants, the probe build and the four-state simulator were not run again on
+that RTL.
+
 Not run
 =======
 
