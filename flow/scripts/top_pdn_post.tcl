@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_pdn_post.tcl
-# Sensor ground joined to the core, bump pins on M9
+# Sensor ground, strap ends at the slice edges, bump pins
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_geometry.tcl]
@@ -64,6 +64,87 @@ if {$joined == 0} {
   utl::error FLW 107 "no sensor VSS strap found to join to the core ground"
 }
 utl::info FLW 108 "sensor VSS joined to the core grid by $joined M9 straps"
+
+# ----------------------------------------------------------------------
+# Spine straps at the slice edges
+# ----------------------------------------------------------------------
+
+# The spine's M5 straps end one row halo short of the slice edges, where
+# the rows end too. Ending at the edge, 0.15 um from the slice pins, their
+# line ends left about 60 spacing and end-of-line violations beside the
+# pins that the router could not clear (trial route of revision 2). The
+# grid generator keeps no halo between grids of its own, so the ends are
+# cut back here.
+set m5        [[ord::get_db_tech] findLayer M5]
+set edge_lo   [dbu $spine_lo]
+set edge_hi   [dbu $spine_hi]
+set edge_gap  [dbu $::env(TOP_ROW_HALO_UM)]
+set trimmed   0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set new_y0 [expr {$y0 >= $edge_lo && $y0 < $edge_lo + $edge_gap ? $edge_lo + $edge_gap : $y0}]
+      set new_y1 [expr {$y1 <= $edge_hi && $y1 > $edge_hi - $edge_gap ? $edge_hi - $edge_gap : $y1}]
+      if {$new_y0 == $y0 && $new_y1 == $y1} {
+        continue
+      }
+      set x0   [$box xMin]
+      set x1   [$box xMax]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      if {$new_y1 - $new_y0 > [$m5 getWidth]} {
+        odb::dbSBox_create $swire $m5 $x0 $new_y0 $x1 $new_y1 $type
+      }
+      incr trimmed
+    }
+  }
+}
+utl::info FLW 112 "$trimmed spine straps cut back from the slice edges"
+
+# The grid generator also leaves M8 slivers, 0.25 um tall, where an SRAM
+# pair's grid meets a slice edge, each with an M5 to M8 stack beside the
+# slice pins (trial route of revision 2). The slivers and every shape of
+# their stacks go.
+set m8      [[ord::get_db_tech] findLayer M8]
+set slivers 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set boxes [$swire getWires]
+    set gone  [dict create]
+    foreach box $boxes {
+      if {[dict exists $gone $box]} {
+        continue
+      }
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getDY] >= [dbu 1.0]} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach other $boxes {
+        if {$other eq $box || [dict exists $gone $other]} {
+          continue
+        }
+        if {[$other xMin] >= $x0 && [$other xMax] <= $x1 && [$other yMin] >= $y0 && [$other yMax] <= $y1} {
+          if {[$other isVia] || [[$other getTechLayer] getName] in {M6 M7}} {
+            odb::dbSBox_destroy $other
+            dict set gone $other 1
+          }
+        }
+      }
+      odb::dbSBox_destroy $box
+      dict set gone $box 1
+      incr slivers
+    }
+  }
+}
+utl::info FLW 113 "$slivers M8 slivers removed with their stacks"
 
 # ----------------------------------------------------------------------
 # Bumps

@@ -26,13 +26,19 @@ foreach row [$block getRows] {
 # 2 um are left out. The rows between a pair and its slice row stay:
 # without them the stream lanes to a south-row slice ran some 160 um
 # from their port to the first cell that could buffer them (run fp2).
+#
+# On the pin edge the halo is TOP_SRAM_PIN_HALO_UM: with cells 1.08 um
+# from the pins, the pin escapes of the read data and the wires that
+# pass over the SRAM met in shorts on M5 and M6 (trial routes of
+# revision 2).
+set pin_halo $::env(TOP_SRAM_PIN_HALO_UM)
 set cuts [list $keepout_box]
 foreach pair $pairs {
   lassign $pair index column row west_x east_x y
   set y0 [expr {$y - $sram_halo}]
   set y1 [expr {$y + $sram_h + $sram_halo}]
-  lappend cuts [list [expr {$west_x - $sram_halo}] $y0 [expr {$west_x + $sram_w + $sram_halo}] $y1]
-  lappend cuts [list [expr {$east_x - $sram_halo}] $y0 [expr {$east_x + $sram_w + $sram_halo}] $y1]
+  lappend cuts [list [expr {$west_x - $sram_halo}] $y0 [expr {$west_x + $sram_w + $pin_halo}] $y1]
+  lappend cuts [list [expr {$east_x - $pin_halo}] $y0 [expr {$east_x + $sram_w + $sram_halo}] $y1]
 }
 set shortest [dbu 2.0]
 foreach row [$block getRows] {
