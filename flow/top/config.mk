@@ -73,6 +73,7 @@ export TOP_ROW_HALO_UM     = 1.08
 #   TOP_SRAM_GAP_UM        between the pin edges of a pair, for the
 #                          buffer's row registers
 #   TOP_SRAM_HALO_UM       no rows this close to an SRAM
+#   TOP_SRAM_PIN_HALO_UM   no rows this close to an SRAM's pin edge
 #   TOP_SRAM_CLEARANCE_UM  least distance from a pair to the keep-out
 #   TOP_SRAM_REACH_UM      depth of a buffer's region into the middle
 #                          channel along its pair
@@ -80,6 +81,7 @@ export TOP_SRAM_EDGE_UM      = 3.0
 export TOP_SRAM_MIDDLE_UM    = 27.0
 export TOP_SRAM_GAP_UM       = 36.0
 export TOP_SRAM_HALO_UM      = 1.08
+export TOP_SRAM_PIN_HALO_UM  = 2.16
 export TOP_SRAM_CLEARANCE_UM = 20.0
 export TOP_SRAM_REACH_UM     = 3.0
 
@@ -170,6 +172,10 @@ export CAP_MARGIN          = 10
 
 export PRE_GLOBAL_ROUTE_TCL  = $(SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_grt_post.tcl
+
+# Last misses of the routed top are mended on its routes, with extracted
+# parasitics (top_route_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_route_eco.tcl
 
 # Successive repairs pile slew buffers a few microns apart on the long
 # nets between ports and slice pins; a buffer that only drives the next

@@ -1,0 +1,176 @@
+# ----------------------------------------------------------------------
+# top_route_eco.tcl
+# Last timing, slew and capacitance misses mended on the routed top
+# ----------------------------------------------------------------------
+
+# Runs after detailed routing. The routed nets are extracted as the final
+# report will extract them. Hold buffers that a failing setup path cannot
+# carry are taken out, and a net still over its slew, capacitance or
+# fanout limit gets a repair. New buffers are legalized with every other
+# cell locked, only nets whose pins were added, removed or moved lose
+# their wires, and those nets are routed again.
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------
+
+# Both corners take the one extraction, as the final report does.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+define_process_corner -ext_model_index 0 X
+
+proc ::eco_extract {} {
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+::eco_extract
+
+# ----------------------------------------------------------------------
+# Hold buffers that the setup cannot carry
+# ----------------------------------------------------------------------
+
+# Hold was repaired before the tree and the routes existed, on estimated
+# clock latencies that came out 60 to 100 ps later than extraction gives.
+# On the paths from a slice to a port that left chains of ten hold
+# buffers where two met hold, and setup then missed by up to 24.5 ps
+# (trial route of revision 2). On each path that misses setup at the slow
+# corner, hold buffers are taken out from the endpoint back, as long as
+# the fast corner's hold slack at that endpoint stays above the margin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set surplus {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set hold_paths [find_timing_paths -path_delay min -corner fast -to [get_property $path endpoint] -group_path_count 1]
+  if {[llength $hold_paths] == 0} {
+    continue
+  }
+  set spare [expr {[get_property [lindex $hold_paths 0] slack] - $hold_margin}]
+  set chain {}
+  foreach point [lreverse [get_property $path points]] {
+    set pin  [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {![string match hold* $name] || [get_property $pin direction] ne "output" || $name in $chain} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 1} {
+      lappend chain $name
+    }
+  }
+  foreach name $chain {
+    set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    if {$delay > $spare} {
+      break
+    }
+    set spare [expr {$spare - $delay}]
+    if {$name ni $surplus} {
+      lappend surplus $name
+    }
+  }
+}
+utl::info FLW 173 "[llength $surplus] hold buffers on paths that miss setup can go"
+
+proc ::eco_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+lassign [::eco_misses] slew_misses cap_misses fanout_misses
+utl::info FLW 170 "routed top: $slew_misses slew, $cap_misses capacitance and $fanout_misses fanout misses"
+
+if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0} {
+
+  # ----------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------
+
+  # pins of every net and place of every cell before the repair
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  set cell_state [dict create]
+  foreach inst [$block getInsts] {
+    dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  if {[llength $surplus]} {
+    remove_buffers {*}$surplus
+  }
+  if {$slew_misses + $cap_misses + $fanout_misses > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
+
+  # New cells are legalized around the old ones, which stay where they are
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cell_state [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # ----------------------------------------------------------------------
+  # Nets to route again
+  # ----------------------------------------------------------------------
+
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cell_state $name] \
+        || [dict get $cell_state $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed_cells $name
+    }
+  }
+  set rerouted 0
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set touched [expr {![dict exists $net_pins [$net getName]] \
+      || [dict get $net_pins [$net getName]] ne $pins}]
+    if {!$touched} {
+      foreach pin $pins {
+        if {[lindex $pin 0] in $changed_cells} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 171 "[llength $changed_cells] cells added or changed, $rerouted nets routed again"
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+  # ----------------------------------------------------------------------
+  # Result
+  # ----------------------------------------------------------------------
+
+  ::eco_extract
+  lassign [::eco_misses] slew_misses cap_misses fanout_misses
+  utl::info FLW 172 "after the repair: $slew_misses slew, $cap_misses capacitance and $fanout_misses fanout misses"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
