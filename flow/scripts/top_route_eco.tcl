@@ -43,7 +43,7 @@ proc ::eco_extract {} {
 # (trial route of revision 2). On each path that misses setup at the slow
 # corner, hold buffers are taken out from the endpoint back, as long as
 # the fast corner's hold slack at that endpoint stays above the margin.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
 set surplus {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set hold_paths [find_timing_paths -path_delay min -corner fast -to [get_property $path endpoint] -group_path_count 1]
@@ -110,7 +110,7 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0} {
     remove_buffers {*}$surplus
   }
   if {$slew_misses + $cap_misses + $fanout_misses > 0} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
   }
 
   # New cells are legalized around the old ones, which stay where they are
@@ -154,13 +154,16 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0} {
         }
       }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    if {!$touched} {
+      continue
     }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
   global_route -end_incremental
-  utl::info FLW 171 "[llength $changed_cells] cells added or changed, $rerouted nets routed again"
+  utl::info FLW 171 "[llength $changed_cells] cells added or changed, $rerouted nets to route again"
 
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 

@@ -174,8 +174,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_grt_post.tcl
 
 # Last misses of the routed top are mended on its routes, with extracted
-# parasitics (top_route_eco.tcl).
+# parasitics (top_route_eco.tcl). The flow drops its own margins from the
+# routing stage, so the stage takes copies.
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_route_eco.tcl
+export TOP_ECO_HOLD_MARGIN_PS = $(HOLD_SLACK_MARGIN)
+export TOP_ECO_SLEW_MARGIN    = $(SLEW_MARGIN)
+export TOP_ECO_CAP_MARGIN     = $(CAP_MARGIN)
 
 # Successive repairs pile slew buffers a few microns apart on the long
 # nets between ports and slice pins; a buffer that only drives the next
