@@ -12,7 +12,8 @@ through it. The table below keeps each finding that held, with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Rows R1 to R7 come from the first review of the plan, rows S1 to S5
 from a second review, and row R8 from the four-state analysis of the reset
-scheme.
+scheme. Section 2 holds the review of revision 2, which adds a frame buffer
+for every slice to the top.
 
 1 Findings
 ==========
@@ -31,10 +32,11 @@ scheme.
        one frame at a time at one beat in four cycles, so the port carries
        about 136 Gb/s and each slice a quarter of its rate.
      - Serious
-     - None in the design. Full rate needs a frame buffer of about two SRAMs
-       per slice. The port rate is stated in the interface specification
-       (section 5.1) and listed in the README as a limit.
-     - Top bench run ``workload`` prints ``FIGURE mac_gbps`` (135.6 Gb/s)
+     - Fixed by revision 2 (section 2): a frame buffer of two SRAMs per slice
+       in the top, so that a frame leaves at one 512-bit beat per cycle
+       (interface specification, section 5.1).
+     - Top bench run ``workload`` prints ``FIGURE mac_gbps`` and ``FIGURE
+       mac1_gbps`` against the limit of 400 Gb/s
    * - R2
      - Both resets fall together. A divider held in core reset stops
        ``axi_clk``, so the AXI reset never acts and a stale write address is
@@ -97,10 +99,8 @@ scheme.
      - All four slices of a port send 1,514-byte fragments. The port carries
        one slice's rate, 272 Gb/s for both ports together.
      - Serious
-     - Same case as R1. Not fixed: a frame buffer per slice would add about 16
-       SRAMs beyond the 32 of the requirements and change the die. Still open
-       and listed in the README and in ``signoff/pending``.
-     - Top bench run ``workload`` prints ``FIGURE mac_gbps`` (135.6 Gb/s)
+     - Same case as R1, fixed by revision 2.
+     - Same as R1
    * - S2
      - A sensor with pins on a short edge turned to face west needs a quarter
        turn, which a FinFET layout does not allow.
@@ -136,3 +136,154 @@ scheme.
        the insertion delay cancels on both sides. Only the skew of the port
        register from the mean remains, which the clock check bounds at 30 ps.
      - Flat timing across both levels on every ``enc_ready`` path
+
+2 Revision 2
+============
+
+Revision 2 puts a frame buffer of two ``fakeram7_64x256`` SRAMs (64 rows of
+512 bits) between every slice and its merge. It was reviewed against the
+requirements and the whole plan. The findings are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9
+     - A 1,514-byte fragment is 24 rows, read in 24 back-to-back cycles. If the
+       read of a buffer comes before its writes, the slice fills its row
+       register and one more row and then waits 16 cycles, so it sends 95
+       words in 111 cycles and the 9,000-byte packet leaves about 686 cycles
+       after its last input word, against 590.
+     - Serious
+     - A complete row waiting to be written takes the SRAMs ahead of the read
+       of the buffer's own frame once its staging row is occupied, so a slice
+       is held only when its buffer is full (interface specification, section
+       5.1).
+     - Top bench run ``jumbo`` (590 and 11 cycles at the slice port inside the
+       top) and the workload figures
+   * - R10
+     - At ``SLICES`` = 7 or 6 a port has three slices, which give at most about
+       406 Gb/s of 1,514-byte frames with nothing left for arbitration.
+     - Moderate
+     - ``SLICES`` stays at 8, as set at the first synthesis. The specification
+       states the lower port rate of 7- and 6-slice builds.
+     - Workload run at ``SLICES`` = 8, elaboration at 6 and 7
+   * - R11
+     - Uncut 9,014-byte frames (564 words) are longer than a buffer. Such a
+       frame starts once the buffer is full and then passes at the slice's
+       rate, so the port carries about 255 Gb/s.
+     - Moderate
+     - None in the design. A buffer for a whole 9,216-byte frame needs the
+       84 um tall ``fakeram7_256x256``, which does not fit the spine. The rate
+       is a stated limit (interface specification, section 5.1).
+     - Top bench run ``jumbo`` prints the port rate of uncut 9,014-byte frames
+       and checks every frame
+   * - R12
+     - The top's VDD drop was 1.47% against its 1.5% share. The 16 SRAMs add
+       64 mW in the spine, about 2.6 mW per 1,000 um2 over a pair, on a spine
+       grid of M5 straps sized for 0.23 mW per 1,000 um2.
+     - Serious
+     - Each pair gets its own grid from the SRAMs' M4 rails through M5 and M7
+       straps to M8, with bumps over the pairs (*frag_top layout*, sections 7.2
+       and 7.4).
+     - Sign-off ``ir`` check of ``frag_top`` and the project's IR report per
+       rail
+   * - R13
+     - About 12,000 row-register flops join the top's 5,786, which need at
+       least 52 chains of at most 350 flops against 20 top lanes.
+     - Moderate
+     - The top's own scan lanes grow to 88 (``scan_in`` and ``scan_out`` of
+       20 S + 88 bits), with the pin plans and the floorplan check.
+     - Scan shift through every chain of the routed top
+
+2.1 The project's own choices
+-----------------------------
+
+The choices that the project made beyond the plan (16 frame records a
+buffer, one staging row, the merge's ORed read rows and credit loop, two
+tiers of SRAM pairs in the spine, 88 top chains) were reviewed by a reviewer
+who had no part in them. The reviewer ran the first RTL of the frame buffer
+and merge (commit 6879c4b) in a cycle-accurate model of four slices and
+worked the floorplan figures from the SRAM's LEF. The findings are listed in
+the table below. The cases that held were the 16-record limit with short
+frames, frames longer than the buffer, the 590-cycle case of a lone slice,
+the core reset, the credit loop depth, the ORed read rows, the pin escape
+of the SRAM's edge, the buses of the middle channel, the keep-out clearance
+and the chain count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - Four slices cut 9,000-byte packets at an MTU of 1,500. Each row that a
+       slice completes takes a read cycle from the buffer being read, so a
+       24-row frame takes 32 cycles and the port carries 399.8 to 402.8 Gb/s
+       depending on the slices' phase, against 400.
+     - Serious
+     - A due read keeps its cycle when its frame is complete and another
+       buffer of the port is holding its slice (interface specification,
+       section 5.1). The port then carries 444.5 to 450.3 Gb/s in the RTL's
+       own steady-state bench.
+     - Top bench run ``workload`` (steady-state window)
+   * - R15
+     - A window over three packets a slice reads 405 to 416 Gb/s on a design
+       whose steady state is 399.8 Gb/s.
+     - Moderate
+     - The window opens once every buffer of the port has held its slice and
+       lasts at least 20,000 cycles.
+     - Top bench run ``workload`` prints and checks the window
+   * - R16
+     - A frame longer than the buffer was ready only with the row and staging
+       registers occupied as well, and a ready that falls a word early then
+       stops the slice at word 263 for good.
+     - Moderate
+     - Such a frame is ready when the SRAMs hold 64 rows, and ``out_ready`` is
+       exact (section 5.1). The RTL already did so.
+     - Top bench run ``jumbo`` (uncut frames), RTL bench with a stall swept
+       over words 250 to 266
+   * - R17
+     - ``mac_valid`` falls inside ordinary 1,514-byte frames (1,035 of about
+       1,088 frames of one slice), which section 5.1 forbade.
+     - Moderate
+     - Section 5.1 allows a gap inside a frame, and the integration notes
+       say that the MACs must accept it. A frame without gaps would need
+       about eight more stored beats a port.
+     - Top bench counts the gaps inside frames
+   * - R18
+     - A 30 um gap between the SRAMs of a pair leaves about 895 um2 of buffer
+       cells at 69% of it.
+     - Moderate
+     - The gap is 36 um, with a 3 um strip into the middle channel
+       (*frag_top layout*, section 3).
+     - Placed density of each buffer region, global route overflow
+   * - R19
+     - The rate table said that a read gives up at most one cycle in four; 2-word
+       frames give up one in two.
+     - Minor
+     - The table gives one cycle for each row that the slice completes.
+     - A statement only
+   * - R20
+     - The 590-cycle target at the slice port fails on a saturated port (about
+       780 cycles with three other slices cutting).
+     - Minor
+     - Section 5.1 states the condition (at most two other slices of the port
+       sending).
+     - Top bench run ``jumbo`` in the probe build
+   * - R21
+     - A frame longer than the buffer holds its port through a whole droop
+       stall of its slice.
+     - Minor
+     - Section 5.3 states it.
+     - A statement only
