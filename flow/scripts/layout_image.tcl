@@ -36,7 +36,7 @@ set units {
   u_idalloc          M1
   u_alert            M5
   u_merge_*          M6
-  u_framebuf*        M8
+  u_buffer*          M8
 }
 
 # Single cells are far below a pixel, so each unit is drawn as the tiles
