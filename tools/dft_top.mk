@@ -19,7 +19,8 @@ TOP_SCAN_NETLIST   ?= $(TOP_BUILD)/orfs/results/asap7/frag_top/base/6_final.v
 SLICE_SCAN_NETLIST ?= $(frag_slice_BUILD)/orfs/results/asap7/frag_slice/base/6_final.v
 TOP_SCAN           ?= build/top_dft
 TOP_SCAN_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-TOP_SCAN_MODELS    := views/fakeram_256x128/fakeram_256x128.v views/droop_temp_sensor/droop_temp_sensor_stub.sv
+TOP_SCAN_MODELS    := views/fakeram_256x128/fakeram_256x128.v views/fakeram7_64x256/fakeram7_64x256.v \
+                      views/droop_temp_sensor/droop_temp_sensor_stub.sv
 TOP_SCAN_CHECK     := flow/checks/scan_shift.py
 TOP_SCAN_INPUTS    := $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) tb/scan_shift_tb.sv $(TOP_SCAN_CHECK)
 
