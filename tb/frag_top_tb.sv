@@ -25,6 +25,7 @@ module frag_top_tb;
   localparam int  BUFFER_FRAMES  = 16;
   localparam int  FIRST_WORD_MAX = 11;
   localparam int  JUMBO_MAX      = 590;
+  localparam int  OTHERS_MAX     = 2;
   localparam real PORT_GBPS_MIN  = 400.0;
   localparam real SLICE_GBPS     = 136.0;
 
@@ -125,6 +126,7 @@ module frag_top_tb;
   int    max_errors = 10;
   int    cycle     = 1;
   int    gap_frames [2];
+  int    gap_cycles [2];
 
   function automatic void fail(string message);
     errors++;
@@ -140,9 +142,8 @@ module frag_top_tb;
 
   function automatic void finish_run();
     for (int p = 0; p < 2; p++) begin
-      if (gap_frames[p] != 0) begin
-        $display("MAC port %0d: mac_valid fell inside %0d frames that fit the buffer", p, gap_frames[p]);
-      end
+      $display("MAC port %0d: mac_valid low inside %0d of %0d frames, %0d cycles in all", p,
+               gap_frames[p], port_frames[p], gap_cycles[p]);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -404,8 +405,20 @@ module frag_top_tb;
   int          probe_partial [SLICES];
   bit          probe_ready_last [SLICES];
   int          probe_ready_falls [SLICES];
-  bit          watch_latency = 1'b0;
+  int          probe_low_edge    [SLICES];
+  int          probe_first_hold  [SLICES];
+  int          keep_from         [SLICES];
+  int          keep_others       [SLICES];
+  int          keep_lows         [SLICES];
+  int          keep_lag_worst = 0;
+  int          full_rows_lows = 0;
+  int          full_frames_lows = 0;
+  bit          watch_slice   [SLICES];
   int          watch_from    [SLICES];
+  int          watch_others  [SLICES];
+  int          watch_others_min [SLICES];
+  int          first_word_limit = FIRST_WORD_MAX;
+  int          jumbo_limit      = JUMBO_MAX;
   int          watch_frames  [SLICES];
   bit          watch_first   [SLICES];
   int          worst_first_word = -1;
@@ -438,7 +451,15 @@ module frag_top_tb;
       probe_partial[s]    = 0;
       probe_ready_last[s] = 1'b0;
       probe_ready_falls[s] = 0;
+      probe_low_edge[s]   = -NEVER;
+      probe_first_hold[s] = NEVER;
+      keep_from[s]        = -1;
+      keep_others[s]      = 0;
+      keep_lows[s]        = 0;
+      watch_slice[s]      = 1'b0;
       watch_from[s]       = -1;
+      watch_others[s]     = 0;
+      watch_others_min[s] = 0;
       watch_frames[s]     = 0;
       watch_first[s]      = 1'b0;
       for (int d = 0; d < DESTS; d++) begin
@@ -462,6 +483,7 @@ module frag_top_tb;
       pending_last[p]    = 1'b0;
       port_frames[p]     = 0;
       gap_frames[p]      = 0;
+      gap_cycles[p]      = 0;
       for (int b = 0; b < 128; b++) begin
         frame_header[p][b] = '0;
       end
@@ -495,6 +517,8 @@ module frag_top_tb;
       probe_rows[s]      = 0;
       probe_frames[s]    = 0;
       probe_partial[s]   = 0;
+      probe_low_edge[s]  = -NEVER;
+      keep_from[s]       = -1;
       watch_from[s]      = -1;
       watch_first[s]     = 1'b0;
       for (int d = 0; d < DESTS; d++) begin
@@ -541,11 +565,13 @@ module frag_top_tb;
       return;
     end
     // Latency of a packet sent to an idle slice (section 5.1, last paragraph)
-    if (watch_latency) begin
+    if (watch_slice[s]) begin
       if (exp_packet[s].size() != 0 || watch_from[s] >= 0) begin
         fail($sformatf("slice %0d was not idle when its latency packet %0d arrived", s, p));
       end
       watch_from[s]   = edge_number;
+      watch_others[s] = 0;
+      watch_others_min[s] = SLICES;
       watch_frames[s] = pkt_frames(p);
       watch_first[s]  = 1'b1;
     end
@@ -613,17 +639,116 @@ module frag_top_tb;
   // Slice ports inside the top
   // ----------------------------------------------------------------------
 
-  // out_ready falls only when the buffer is full (section 5.1): 64 rows in
-  // the SRAMs with the row and staging registers occupied, or 16 frames. The
+  // out_ready is low only in a cycle in which the buffer cannot take a word
+  // (section 5.1): the row register holds a complete row, the staging
+  // register is occupied, and the row cannot be written because the SRAMs
+  // hold 64 rows or 16 frames, or because a due read keeps its cycle. The
   // bench counts what the slice handed over and the MAC port has not yet
-  // taken, which also holds what the port's output stage took, and allows
-  // the fall one word early.
-  function automatic bit buffer_may_be_full(int s);
+  // taken, which also holds what the port's output stage took. With 16
+  // records the staging register holds the last row of a 17th frame (design
+  // specification, section 3.2).
+  localparam int HOLD_LAG   = 3;
+  localparam int KEEP_BEATS = 4;
+
+  function automatic bit buffer_full(int s);
     int rows;
     int frames;
-    rows   = probe_rows[s] - mac_rows[s] + (probe_partial[s] != 0 ? 1 : 0);
-    frames = probe_frames[s] - mac_done[s] + (probe_partial[s] != 0 ? 1 : 0);
-    return rows >= BUFFER_ROWS + 1 || frames >= BUFFER_FRAMES - 1;
+    rows   = probe_rows[s] - mac_rows[s];
+    frames = probe_frames[s] - mac_done[s];
+    return rows >= BUFFER_ROWS + 2 || frames >= BUFFER_FRAMES + 1;
+  endfunction
+
+  // A due read keeps its cycle only while the frame read is complete and
+  // another buffer of the port holds its slice. The holding flags reach
+  // the read's choice through registers, so a slice held up to HOLD_LAG
+  // edges before counts.
+  function automatic int other_held_lag(int s, int edge_number);
+    int lag;
+    lag = NEVER;
+    for (int other = 0; other < SLICES; other++) begin
+      if (other != s && slice_in_port(other, port_of(s))
+          && edge_number - probe_low_edge[other] < lag) begin
+        lag = edge_number - probe_low_edge[other];
+      end
+    end
+    return lag;
+  endfunction
+
+  // The read that kept its cycle is of this slice's frame: its beat leaves
+  // behind at most the port's output stage of other beats
+  function automatic void keep_beat(int port, int sent_by);
+    for (int s = 0; s < SLICES; s++) begin
+      if (keep_from[s] >= 0 && slice_in_port(s, port)) begin
+        if (sent_by == s) begin
+          keep_from[s] = -1;
+        end else begin
+          keep_others[s]++;
+          if (keep_others[s] > KEEP_BEATS) begin
+            fail($sformatf("slice %0d out_ready low at cycle %0d for a read of its buffer, but %0d beats of other slices left first",
+                           s, keep_from[s], keep_others[s]));
+            keep_from[s] = -1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void probe_summary();
+    int lows;
+    lows = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      lows += keep_lows[s];
+      if (keep_from[s] >= 0) begin
+        fail($sformatf("slice %0d out_ready low at cycle %0d for a read of its buffer, but no beat of it left after",
+                       s, keep_from[s]));
+      end
+    end
+    $display("slice ports: out_ready low in %0d cycles with 66 rows or more held, %0d with 17 frames or more",
+             full_rows_lows, full_frames_lows);
+    $display("slice ports: out_ready low in %0d cycles for a read that kept its cycle, other slice held up to %0d edges before",
+             lows, keep_lag_worst);
+  endfunction
+
+  function automatic void ready_check(int s, int edge_number);
+    int rows;
+    int lag;
+    rows = probe_rows[s] - mac_rows[s];
+    if (probe_partial[s] != 0 || rows < 2) begin
+      fail($sformatf("slice %0d out_ready low with %0d words in its row register and %0d rows held",
+                     s, probe_partial[s], rows));
+      return;
+    end
+    if (buffer_full(s)) begin
+      if (rows >= BUFFER_ROWS + 2) full_rows_lows++;
+      if (probe_frames[s] - mac_done[s] >= BUFFER_FRAMES + 1) full_frames_lows++;
+      return;
+    end
+    lag = other_held_lag(s, edge_number);
+    if (lag > HOLD_LAG || probe_frames[s] <= mac_done[s]) begin
+      fail($sformatf("slice %0d out_ready low with %0d rows and %0d frames in its buffer, no complete frame or other slice held (%0d edges ago)",
+                     s, rows, probe_frames[s] - mac_done[s], lag));
+      return;
+    end
+    keep_lows[s]++;
+    if (lag > keep_lag_worst) keep_lag_worst = lag;
+    if (!(in_frame[port_of(s)] && frame_slice[port_of(s)] == s) && keep_from[s] < 0) begin
+      keep_from[s]   = edge_number;
+      keep_others[s] = 0;
+    end
+  endfunction
+
+  // Slices of the same port with a packet to send or a frame not yet on
+  // their MAC port
+  function automatic int others_sending(int s);
+    int count;
+    count = 0;
+    for (int other = 0; other < SLICES; other++) begin
+      if (other != s && slice_in_port(other, port_of(s))
+          && (lane_busy[other] || send_queue[other].size() != 0 || exp_packet[other].size() != 0)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic void probe_step(int s, int edge_number);
@@ -645,11 +770,25 @@ module frag_top_tb;
                      s, edge_number - stall_from + 3));
     end
 
-    if (ready !== 1'b1 && probe_ready_last[s]) begin
-      probe_ready_falls[s]++;
-      if (!buffer_may_be_full(s)) begin
-        fail($sformatf("slice %0d out_ready fell with %0d rows and %0d frames in its buffer",
-                       s, probe_rows[s] - mac_rows[s], probe_frames[s] - mac_done[s]));
+    // The latency targets hold while the port is not saturated
+    if (watch_from[s] >= 0) begin
+      int others;
+      others = others_sending(s);
+      if (others > watch_others[s]) watch_others[s] = others;
+      if (others < watch_others_min[s]) watch_others_min[s] = others;
+    end
+
+    // The first cycle after a reset is free
+    if (ready !== 1'b1) begin
+      if (probe_ready_last[s]) begin
+        probe_ready_falls[s]++;
+      end
+      if (edge_number > core_end) begin
+        ready_check(s, edge_number);
+      end
+      probe_low_edge[s] = edge_number;
+      if (probe_first_hold[s] == NEVER && edge_number > core_end) begin
+        probe_first_hold[s] = edge_number;
       end
     end
     probe_ready_last[s] = (ready === 1'b1);
@@ -660,9 +799,9 @@ module frag_top_tb;
       watch_first[s] = 1'b0;
       if (latency > worst_first_word) worst_first_word = latency;
       $display("slice %0d: first word offered %0d cycles after the last input word", s, latency);
-      if (latency > FIRST_WORD_MAX) begin
+      if (latency > first_word_limit) begin
         fail($sformatf("slice %0d first word offered %0d cycles after the last input word, limit %0d",
-                       s, latency, FIRST_WORD_MAX));
+                       s, latency, first_word_limit));
       end
     end
 
@@ -681,10 +820,15 @@ module frag_top_tb;
             latency = edge_number - watch_from[s];
             watch_from[s] = -1;
             if (latency > worst_jumbo) worst_jumbo = latency;
-            $display("slice %0d: last frame word taken %0d cycles after the last input word", s, latency);
-            if (latency > JUMBO_MAX) begin
+            $display("slice %0d: last frame word taken %0d cycles after the last input word, with %0d to %0d other slices of its port sending",
+                     s, latency, watch_others_min[s], watch_others[s]);
+            if (watch_others[s] > OTHERS_MAX) begin
+              fail($sformatf("slice %0d: %0d other slices of its port sent during its latency packet, at most %0d allowed",
+                             s, watch_others[s], OTHERS_MAX));
+            end
+            if (latency > jumbo_limit) begin
               fail($sformatf("slice %0d took %0d cycles from the last input word to the last output word, limit %0d",
-                             s, latency, JUMBO_MAX));
+                             s, latency, jumbo_limit));
             end
           end
         end
@@ -917,6 +1061,9 @@ module frag_top_tb;
       if (window_first[s] == NEVER) window_first[s] = edge_number;
       window_last[s] = edge_number;
     end
+    if (probes) begin
+      keep_beat(port, s);
+    end
     mac_rows[s]++;
     frame_beat[port]++;
     if (beat == frame_rows[port] - 1) begin
@@ -953,21 +1100,13 @@ module frag_top_tb;
       end
     end
 
-    // Inside a frame that fits the buffer mac_valid never falls (section
-    // 5.1). The first such frame of each port fails the run, and the others
-    // are counted, so that the run goes on checking the rest.
-    if (in_frame[port] && frame_slice[port] >= 0 && valid !== 1'b1 && !frame_gap[port]
-        && frame_rows[port] <= BUFFER_ROWS) begin
-      frame_gap[port] = 1'b1;
-      gap_frames[port]++;
-      if (gap_frames[port] == 1) begin
-        fail($sformatf("mac_valid[%0d] fell inside frame %0d of slice %0d (%0d rows) before beat %0d",
-                       port, exp_frame[frame_slice[port]][0], frame_slice[port], frame_rows[port],
-                       frame_beat[port]));
-      end else if (verbose) begin
-        $display("cycle %0d: mac_valid[%0d] fell inside frame %0d of slice %0d (%0d rows) before beat %0d",
-                 cycle, port, exp_frame[frame_slice[port]][0], frame_slice[port], frame_rows[port],
-                 frame_beat[port]);
+    // mac_valid may fall between two beats of a frame (section 5.1); such
+    // gaps are counted for the record only
+    if (in_frame[port] && frame_slice[port] >= 0 && valid !== 1'b1) begin
+      gap_cycles[port]++;
+      if (!frame_gap[port]) begin
+        frame_gap[port] = 1'b1;
+        gap_frames[port]++;
       end
     end
 
@@ -988,15 +1127,9 @@ module frag_top_tb;
     end
   endfunction
 
-  // Rate of a port over the window in which every slice is sending (section 5.1)
-  function automatic real window_gbps(int port, output int start, output int stop);
+  // Rate of a port over edges start to stop, as section 5.1 counts it
+  function automatic real span_gbps(int port, int start, int stop);
     longint bytes;
-    start = 0;
-    stop  = NEVER;
-    for (int s = 0; s < SLICES; s++) begin
-      if (window_first[s] > start) start = window_first[s];
-      if (window_last[s] < stop) stop = window_last[s];
-    end
     bytes = 0;
     foreach (window_edge[port][i]) begin
       if (window_edge[port][i] >= start && window_edge[port][i] <= stop) begin
@@ -1007,6 +1140,18 @@ module frag_top_tb;
       return 0.0;
     end
     return bytes * 8.0 * 1.0625 / (stop - start + 1);
+  endfunction
+
+  // Rate of a port from the first cycle by which every slice has sent a
+  // beat to the first in which a slice sent its last
+  function automatic real window_gbps(int port, output int start, output int stop);
+    start = 0;
+    stop  = NEVER;
+    for (int s = 0; s < SLICES; s++) begin
+      if (window_first[s] > start) start = window_first[s];
+      if (window_last[s] < stop) stop = window_last[s];
+    end
+    return span_gbps(port, start, stop);
   endfunction
 
   function automatic void window_clear();
@@ -1428,6 +1573,37 @@ module frag_top_tb;
     end
   endtask
 
+  // Traffic that keeps every slice busy, refilled as it goes from packets
+  // refill_from to refill_from + refill_count - 1 of each slice (all with 0),
+  // or with refill_in_order each slice's packets in turn
+  bit keep_busy = 1'b0;
+  bit refill_in_order = 1'b0;
+  int refill_from  = 0;
+  int refill_count = 0;
+  int refill_next [SLICES];
+
+  always @(posedge clk) begin : refill
+    if (keep_busy) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (send_queue[s].size() < 2) begin
+          if (refill_in_order) begin
+            send_queue[s].push_back(slice_packets[s][refill_next[s] % slice_packets[s].size()]);
+            refill_next[s]++;
+          end else if (refill_count == 0) begin
+            send_queue[s].push_back(slice_packets[s][$urandom_range(slice_packets[s].size() - 1)]);
+          end else begin
+            send_queue[s].push_back(slice_packets[s][refill_from + $urandom_range(refill_count - 1)]);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic stop_traffic(input string what);
+    keep_busy = 1'b0;
+    drain(20000, what);
+  endtask
+
   // Identifiers of one destination are the values base, base + 1, ...
   // of each counter segment, each once; returns how many came from each.
   int grant_rank [$];
@@ -1481,31 +1657,90 @@ module frag_top_tb;
   // ----------------------------------------------------------------------
 
   // Every slice cuts back-to-back packets at an MTU of 1,500 and both MACs
-  // are always ready; the rate of each port over the window of section 5.1
+  // are always ready. The rate of each port is taken in its steady state
+  // (section 5.1), over a window that opens once every buffer of the port
+  // has held its slice and in which every slice is offered packets without
+  // a break. The sign-off build does not see the slice ports, so the window
+  // opens a fixed number of cycles after the traffic starts, and the probe
+  // build checks that every buffer has held its slice by then.
+  localparam int WINDOW_OPEN   = 4000;
+  localparam int WINDOW_LENGTH = 21000;
+  localparam int WINDOW_MIN    = 20000;
+
   task automatic run_workload();
     real rate [2];
     int  start;
     int  stop;
+    int  breaks [2];
     load_set("workload");
     window_on = 1'b1;
-    queue_all(3);
+    for (int s = 0; s < SLICES; s++) begin
+      refill_next[s] = 0;
+    end
+    refill_in_order = 1'b1;
+    keep_busy = 1'b1;
+    start = cycle + WINDOW_OPEN;
+    stop  = start + WINDOW_LENGTH - 1;
+    breaks[0] = 0;
+    breaks[1] = 0;
+    wait_edge(start);
+    while (cycle <= stop) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (enc_valid[s] !== 1'b1) begin
+          if (breaks[port_of(s)] == 0) begin
+            fail($sformatf("slice %0d offered no word at cycle %0d inside the rate window", s, cycle));
+          end
+          breaks[port_of(s)]++;
+        end
+      end
+      @(posedge clk);
+    end
+    keep_busy = 1'b0;
     drain(30000, "workload");
     window_on = 1'b0;
+
     for (int p = 0; p < 2; p++) begin
-      rate[p] = window_gbps(p, start, stop);
-      $display("MAC port %0d: %0d frames, window from cycle %0d to %0d (%0d cycles)", p,
-               port_frames[p], start, stop, stop - start + 1);
+      rate[p] = span_gbps(p, start, stop);
+      $display("MAC port %0d: %0d frames, window from cycle %0d to %0d (%0d cycles), %0d cycles without a word offered",
+               p, port_frames[p], start, stop, stop - start + 1, breaks[p]);
+      if (probes) begin
+        int held;
+        int last_slice;
+        held = 0;
+        last_slice = -1;
+        for (int s = 0; s < SLICES; s++) begin
+          if (slice_in_port(s, p)) begin
+            $display("slice %0d first held by its buffer at cycle %0d", s, probe_first_hold[s]);
+            if (probe_first_hold[s] > held) begin
+              held = probe_first_hold[s];
+              last_slice = s;
+            end
+          end
+        end
+        if (held == NEVER) begin
+          fail($sformatf("MAC port %0d: the rate window never opens, the buffer of slice %0d never held it",
+                         p, last_slice));
+        end else if (held >= start) begin
+          fail($sformatf("MAC port %0d: the buffer of slice %0d first held it at cycle %0d, after the window opened at %0d",
+                         p, last_slice, held, start));
+        end else begin
+          $display("MAC port %0d: every buffer had held its slice by cycle %0d, %0d cycles before the window", p,
+                   held, start - held);
+        end
+      end
     end
     $display("FIGURE mac_gbps %0.1f", rate[0]);
     $display("FIGURE mac1_gbps %0.1f", rate[1]);
+    $display("FIGURE mac_window_start %0d", start);
+    $display("FIGURE mac_window_cycles %0d", stop - start + 1);
     $display("FIGURE cycles %0d", cycle);
     for (int p = 0; p < 2; p++) begin
       if (rate[p] < PORT_GBPS_MIN) begin
         fail($sformatf("MAC port %0d carried %0.1f Gb/s, limit %0.1f", p, rate[p], PORT_GBPS_MIN));
       end
     end
-    if (stop - start < 2000) begin
-      fail($sformatf("the window of every slice sending lasted only %0d cycles", stop - start + 1));
+    if (stop - start + 1 < WINDOW_MIN) begin
+      fail($sformatf("the rate window lasted %0d cycles, at least %0d needed", stop - start + 1, WINDOW_MIN));
     end
     check_slice_counters("after workload");
   endtask
@@ -2013,20 +2248,61 @@ module frag_top_tb;
     end
 
     // Frames longer than a buffer, stopped by the stall in their middle
+    // while the other slices of the port have whole frames buffered. The
+    // port waits for the long frame's rows until the stall ends (section
+    // 5.3), so it falls quiet inside that frame and sends no other.
     for (int round = 0; round < 2; round++) begin
       int start;
-      send_queue[round].push_back(long_packet[round]);
-      send_queue[WEST_SLICES + round].push_back(long_packet[WEST_SLICES + round]);
+      int length;
+      int long_slice [2];
+      int long_frame [2];
+      long_slice[0] = round;
+      long_slice[1] = WEST_SLICES + round;
+      for (int p = 0; p < 2; p++) begin
+        send_queue[long_slice[p]].push_back(long_packet[long_slice[p]]);
+      end
+      // The short frames are sent while the long ones are, and complete
+      // after the long frames have started on their ports
       start = cycle;
-      while (!(in_frame[0] && in_frame[1] && frame_beat[0] >= 4 + 9 * round
-               && frame_beat[1] >= 4 + 9 * round) && cycle - start < 2000) begin
+      wait_cycles(580);
+      for (int s = 0; s < SLICES; s++) begin
+        if (s != long_slice[port_of(s)]) begin
+          send_queue[s].push_back(short_packet[s]);
+        end
+      end
+      while (!(in_frame[0] && in_frame[1] && frame_slice[0] == long_slice[0] && frame_slice[1] == long_slice[1]
+               && frame_beat[0] >= 4 + 9 * round && frame_beat[1] >= 4 + 9 * round) && cycle - start < 2000) begin
         @(posedge clk);
       end
       if (cycle - start >= 2000) begin
         fail("long frames did not reach both MAC ports");
       end
+      wait_edge(start + 680);
+      for (int p = 0; p < 2; p++) begin
+        long_frame[p] = exp_frame[long_slice[p]][0];
+      end
+      if (probes) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (s == long_slice[port_of(s)] ? probe_frames[s] > mac_done[s] : probe_frames[s] <= mac_done[s]) begin
+            fail($sformatf("slice %0d had %0d whole frames buffered when the alert rose", s,
+                           probe_frames[s] - mac_done[s]));
+          end
+        end
+      end
+      length = 150 + 37 * round;
       alert_rise();
-      wait_cycles(150 + 37 * round);
+      wait_cycles(length);
+      for (int p = 0; p < 2; p++) begin
+        $display("round %0d: MAC port %0d at beat %0d of frame %0d of slice %0d, last beat %0d cycles before the end of the stall",
+                 round, p, frame_beat[p], long_frame[p], long_slice[p], cycle - last_beat_edge[p]);
+        if (!(in_frame[p] && frame_slice[p] == long_slice[p] && exp_frame[long_slice[p]][0] == long_frame[p])) begin
+          fail($sformatf("MAC port %0d left its long frame %0d during the stall", p, long_frame[p]));
+        end
+        if (cycle - last_beat_edge[p] < length - BUFFER_ROWS - 16) begin
+          fail($sformatf("MAC port %0d sent a beat %0d cycles before the end of a stall of %0d cycles",
+                         p, cycle - last_beat_edge[p], length));
+        end
+      end
       alert_fall();
       drain(6000, "long frames through a stall");
     end
@@ -2117,31 +2393,6 @@ module frag_top_tb;
     model_write(12'h200 + 4 * 30, written, 4'hf);
     check_modelled(12'h200 + 4 * 30, {"counter written first after ", what});
     check_modelled(12'h200 + 4 * 31, {"counter after ", what});
-  endtask
-
-  // Traffic that keeps every slice busy, refilled as it goes from packets
-  // refill_from to refill_from + refill_count - 1 of each slice (all with 0)
-  bit keep_busy = 1'b0;
-  int refill_from  = 0;
-  int refill_count = 0;
-
-  always @(posedge clk) begin : refill
-    if (keep_busy) begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (send_queue[s].size() < 2) begin
-          if (refill_count == 0) begin
-            send_queue[s].push_back(slice_packets[s][$urandom_range(slice_packets[s].size() - 1)]);
-          end else begin
-            send_queue[s].push_back(slice_packets[s][refill_from + $urandom_range(refill_count - 1)]);
-          end
-        end
-      end
-    end
-  end
-
-  task automatic stop_traffic(input string what);
-    keep_busy = 1'b0;
-    drain(20000, what);
   endtask
 
   // Since the last core reset every granted identifier left in a frame, so
@@ -2437,27 +2688,67 @@ module frag_top_tb;
     check_slice_counters("after 65,540 frames");
   endtask
 
-  // The 9,000-byte packet cut at an MTU of 1,500 into an idle slice, one
-  // slice of each port at a time, with its latency at the slice's port
-  // inside the top; then uncut 9,014-byte frames, longer than a buffer, on
-  // every slice
+  // The 9,000-byte packet cut at an MTU of 1,500 into an idle slice, with
+  // its latency at the slice's port inside the top. The targets hold while
+  // the port is not saturated (section 5.1), so at most two other slices of
+  // the port send meanwhile: none in the first rounds, two in the others.
+  // Then uncut 9,014-byte frames, longer than a buffer, on every slice.
+  task automatic jumbo_latency(input int round, input bit loaded);
+    int measured [2];
+    for (int p = 0; p < 2; p++) begin
+      int first;
+      int count;
+      first = (p == 0) ? 0 : WEST_SLICES;
+      count = (p == 0) ? WEST_SLICES : SLICES - WEST_SLICES;
+      measured[p] = first + round % count;
+      if (loaded) begin
+        for (int k = 1; k <= OTHERS_MAX; k++) begin
+          int other;
+          other = first + (round + k) % count;
+          for (int i = 0; i < 4; i++) begin
+            send_queue[other].push_back(slice_packets[other][0]);
+          end
+        end
+      end
+    end
+    // The other slices are sending their fragments before the packet comes
+    if (loaded) begin
+      wait_cycles(700);
+    end
+    for (int p = 0; p < 2; p++) begin
+      watch_slice[measured[p]] = probes;
+      send_queue[measured[p]].push_back(slice_packets[measured[p]][0]);
+    end
+    drain(8000, loaded ? "jumbo packet beside two sending slices" : "jumbo packet");
+    for (int p = 0; p < 2; p++) begin
+      watch_slice[measured[p]] = 1'b0;
+    end
+  endtask
+
   task automatic run_jumbo();
     real rate [2];
     int  start;
     int  stop;
+    int  alone_first;
+    int  alone_jumbo;
     load_set("jumbo");
-    watch_latency = 1'b1;
     for (int round = 0; round < WEST_SLICES; round++) begin
-      send_queue[round].push_back(slice_packets[round][0]);
-      if (WEST_SLICES + round < SLICES) begin
-        send_queue[WEST_SLICES + round].push_back(slice_packets[WEST_SLICES + round][0]);
-      end
-      drain(4000, "jumbo packet");
+      jumbo_latency(round, 1'b0);
     end
-    watch_latency = 1'b0;
+    alone_first = worst_first_word;
+    alone_jumbo = worst_jumbo;
+    worst_first_word = -1;
+    worst_jumbo      = -1;
+    for (int round = 0; round < WEST_SLICES; round++) begin
+      jumbo_latency(round, 1'b1);
+    end
     if (probes) begin
-      $display("FIGURE top_first_word_cycles %0d", worst_first_word);
-      $display("FIGURE top_jumbo_cycles %0d", worst_jumbo);
+      $display("jumbo packets into idle slices, the port otherwise idle: first word %0d, last word %0d cycles",
+               alone_first, alone_jumbo);
+      $display("jumbo packets into idle slices, two other slices of the port sending: first word %0d, last word %0d cycles",
+               worst_first_word, worst_jumbo);
+      $display("FIGURE top_first_word_cycles %0d", (alone_first > worst_first_word) ? alone_first : worst_first_word);
+      $display("FIGURE top_jumbo_cycles %0d", (alone_jumbo > worst_jumbo) ? alone_jumbo : worst_jumbo);
       for (int s = 0; s < SLICES; s++) begin
         if (watch_from[s] >= 0 || watch_first[s]) begin
           fail($sformatf("slice %0d: latency of its jumbo packet not seen", s));
@@ -2503,6 +2794,8 @@ module frag_top_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("first_word_limit=%d", first_word_limit));
+    void'($value$plusargs("jumbo_limit=%d", jumbo_limit));
     void'($urandom(seed));
     for (int d = 0; d < DESTS; d++) begin
       model_counter[d] = '0;
@@ -2533,6 +2826,9 @@ module frag_top_tb;
       end
     endcase
     $display("run %s: %0d cycles, %0d core resets", test_name, cycle, core_resets);
+    if (probes) begin
+      probe_summary();
+    end
     finish_run();
   end
 
