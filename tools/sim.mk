@@ -38,3 +38,28 @@ alert-latency-selftest: build/xcheck/alert.f
 	grep -q 'ALERT LATENCY FAIL' build/xcheck/alert_bad.log
 
 .PHONY: alert-latency alert-latency-selftest
+
+PROBE_BUILD ?= build/probe
+
+$(PROBE_BUILD)/frag_top.f: designs/frag_top.json flow/checks/sim_filelist.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/checks/sim_filelist.py $< tb/frag_top_probe_pkg.sv tb/frag_top_tb.sv tb/frag_top_probe.sv > $@
+
+TOP_PROBE_RUNS = workload merge ids idwrite regs alert reset_core reset_axi reset_min mixed counters jumbo
+
+# the top bench's runs with the slices' ports inside the top probed
+top-probe: $(PROBE_BUILD)/frag_top.f
+	for run in $(TOP_PROBE_RUNS); do \
+	  $(POPPY) sim -f $< --top frag_top_tb --threads 1 --build-threads 2 +test=$$run +period_ns=0.941 \
+	    > $(PROBE_BUILD)/$$run.log 2>&1 || { tail -12 $(PROBE_BUILD)/$$run.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(PROBE_BUILD)/$$run.log || { tail -12 $(PROBE_BUILD)/$$run.log; exit 1; }; \
+	  echo "top-probe $$run: pass $$(grep -h '^FIGURE' $(PROBE_BUILD)/$$run.log | tr '\n' ' ')"; \
+	done
+
+# a jumbo limit below the design's 587 cycles must fail
+top-probe-selftest: $(PROBE_BUILD)/frag_top.f
+	! $(POPPY) sim -f $< --top frag_top_tb --threads 1 --build-threads 2 +test=jumbo +jumbo_limit=560 \
+	  +period_ns=0.941 > $(PROBE_BUILD)/jumbo_bad.log 2>&1
+	grep -q 'MISMATCH.*cycles from the last input word to the last output word, limit 560' $(PROBE_BUILD)/jumbo_bad.log
+
+.PHONY: top-probe top-probe-selftest
