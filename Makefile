@@ -65,7 +65,7 @@ function-frag_top:
 # Own checks seen failing on a bad input
 # ----------------------------------------------------------------------
 
-check-selftest: xcheck-selftest alert-latency-selftest frag_slice-equivalence-selftest \
+check-selftest: xcheck-selftest alert-latency-selftest top-probe-selftest frag_slice-equivalence-selftest \
                 frag_slice-scan-shift-selftest
 	! $(PYTHON) flow/checks/flat_summary.py tests/cases/checks/flat_summary_negative.txt
 	! $(PYTHON) flow/checks/ir_report.py --block tests/cases/checks/ir_top_vdda_high.json \
@@ -172,7 +172,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest xcheck alert-latency function frag_slice-place frag_slice-check \
+test: model-test check-selftest xcheck alert-latency top-probe function frag_slice-place frag_slice-check \
       frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
 
 ci: test
