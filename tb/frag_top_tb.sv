@@ -403,6 +403,7 @@ module frag_top_tb;
   int          probe_rows    [SLICES];
   int          probe_frames  [SLICES];
   int          probe_partial [SLICES];
+  int          probe_frame_words [SLICES];
   bit          probe_ready_last [SLICES];
   int          probe_ready_falls [SLICES];
   int          probe_low_edge    [SLICES];
@@ -449,6 +450,7 @@ module frag_top_tb;
       probe_rows[s]       = 0;
       probe_frames[s]     = 0;
       probe_partial[s]    = 0;
+      probe_frame_words[s] = 0;
       probe_ready_last[s] = 1'b0;
       probe_ready_falls[s] = 0;
       probe_low_edge[s]   = -NEVER;
@@ -517,6 +519,7 @@ module frag_top_tb;
       probe_rows[s]      = 0;
       probe_frames[s]    = 0;
       probe_partial[s]   = 0;
+      probe_frame_words[s] = 0;
       probe_low_edge[s]  = -NEVER;
       keep_from[s]       = -1;
       watch_from[s]      = -1;
@@ -807,6 +810,7 @@ module frag_top_tb;
 
     if (valid === 1'b1 && ready === 1'b1) begin
       probe_partial[s]++;
+      probe_frame_words[s] = (last === 1'b1) ? 0 : probe_frame_words[s] + 1;
       if (probe_partial[s] == 4 || last === 1'b1) begin
         probe_rows[s]++;
         probe_partial[s] = 0;
@@ -2780,6 +2784,49 @@ module frag_top_tb;
                        p, rate[p], SLICE_GBPS));
       end
     end
+
+    // A stall that stops an uncut frame near the 64-row boundary of its
+    // buffer (256 words), one slice of each port at a time with the port
+    // otherwise idle. An alert raised stop_word + 4 cycles after the last
+    // input word stops the frame after stop_word words, which the probe
+    // build prints.
+    for (int stop_word = 250; stop_word <= 266; stop_word++) begin
+      int sent [2];
+      int done [2];
+      int last_edge;
+      sent[0] = stop_word % WEST_SLICES;
+      sent[1] = WEST_SLICES + stop_word % (SLICES - WEST_SLICES);
+      done[0] = lane_done[sent[0]];
+      done[1] = lane_done[sent[1]];
+      for (int p = 0; p < 2; p++) begin
+        send_queue[sent[p]].push_back(slice_packets[sent[p]][1]);
+      end
+      while (lane_done[sent[0]] == done[0] || lane_done[sent[1]] == done[1]) begin
+        @(posedge clk);
+      end
+      last_edge = lane_last_edge[sent[0]];
+      if (lane_last_edge[sent[1]] != last_edge) begin
+        fail($sformatf("uncut frames of slices %0d and %0d taken at cycles %0d and %0d, not together",
+                       sent[0], sent[1], last_edge, lane_last_edge[sent[1]]));
+      end
+      wait_edge(last_edge + stop_word + 4);
+      alert_rise();
+      wait_cycles(15);
+      if (probes) begin
+        $display("stall at word %0d: slices %0d and %0d stopped after %0d and %0d words of their frames",
+                 stop_word, sent[0], sent[1], probe_frame_words[sent[0]], probe_frame_words[sent[1]]);
+        for (int p = 0; p < 2; p++) begin
+          if (probe_frame_words[sent[p]] != stop_word) begin
+            fail($sformatf("the stall stopped slice %0d after %0d words of its uncut frame, meant after %0d",
+                           sent[p], probe_frame_words[sent[p]], stop_word));
+          end
+        end
+      end
+      alert_fall();
+      drain(4000, $sformatf("uncut frames stalled before word %0d", stop_word));
+    end
+    stall_from = NEVER;
+    stall_to   = NEVER;
     check_slice_counters("after jumbo and long frames");
   endtask
 
