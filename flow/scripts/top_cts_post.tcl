@@ -13,8 +13,8 @@ set db    [ord::get_db]
 # A slice's registers are clocked its view's clock latency after its clk
 # pin (the view's figure at the sharpest edge). The tree builder balances
 # them against the top's registers only roughly, so each slice clock gets
-# buffers ahead of its pin while its registers come more than a buffer's
-# delay less 5 ps before the mean of the top's registers at SS, moved by
+# buffers ahead of its pin while its registers come more than half a
+# buffer's delay before the mean of the top's registers at SS, moved by
 # TOP_SLICE_CLOCK_SKEW_PS. A buffer that left a slice 15 ps late took its
 # scan outputs, which go straight to ports, below zero (run top_07).
 proc ::top_view_latency {lib_file} {
@@ -46,8 +46,12 @@ set view_latency [::top_view_latency [lindex [glob $::env(SLICE_VIEWS)/frag_slic
 set target       [expr {[::top_mean_register_arrival] - $view_latency + $::env(TOP_SLICE_CLOCK_SKEW_PS)}]
 set buffer       [$db findMaster BUFx4_ASAP7_75t_R]
 
-# A buffer ahead of a slice pin adds about 40 ps at SS
-set lead         35.0
+# A buffer ahead of a slice pin adds about 40 ps at SS, so one is added
+# while the pin is more than half of that early. At 35 ps, slices 6 and 7
+# stayed 33 ps early, 30 to 45 ps before the other six on the routed top,
+# and a stream input of slice 7 missed setup by 14.4 ps at sign-off
+# (revision 2).
+set lead         20.0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "frag_slice"} continue
