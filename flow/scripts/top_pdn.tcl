@@ -44,7 +44,11 @@ set m8_core [residue [expr {$spine_lo + $spine_rest / 2.0 - $mesh_step / 2.0}] $
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.6 -pitch 10.8 -offset 1.2
+# The spine's M5 pairs stand every 3.6 um. Every 10.8 um, the frame
+# buffers' logic between the SRAMs of a pair read 2.6% of drop on VDD at
+# sign-off (trial of revision 2), since its rails ran up to 5.4 um to a
+# strap of 0.12 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.6 -pitch 3.6 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_core
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_core
 

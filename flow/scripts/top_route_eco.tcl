@@ -5,10 +5,11 @@
 
 # Runs after detailed routing. The routed nets are extracted as the final
 # report will extract them. Hold buffers that a failing setup path cannot
-# carry are taken out, and a net still over its slew, capacitance or
-# fanout limit gets a repair. New buffers are legalized with every other
-# cell locked, only nets whose pins were added, removed or moved lose
-# their wires, and those nets are routed again.
+# carry are taken out, a net still over its slew, capacitance or fanout
+# limit gets a repair, and setup that still misses gets a timing repair.
+# New and resized cells are legalized with every other cell locked, only
+# nets whose pins were added, removed or moved lose their wires, and those
+# nets are routed again.
 
 set block [ord::get_db_block]
 
@@ -88,7 +89,16 @@ proc ::eco_misses {} {
 lassign [::eco_misses] slew_misses cap_misses fanout_misses
 utl::info FLW 170 "routed top: $slew_misses slew, $cap_misses capacitance and $fanout_misses fanout misses"
 
-if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0} {
+# Setup that still misses after the surplus hold buffers go, beyond them
+proc ::eco_worst_setup {} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
+set worst_setup  [::eco_worst_setup]
+utl::info FLW 174 [format "routed top: worst setup %.1f ps at SS" $worst_setup]
+
+if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $worst_setup < 0} {
 
   # ----------------------------------------------------------------------
   # Repair
@@ -112,11 +122,16 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0} {
   if {$slew_misses + $cap_misses + $fanout_misses > 0} {
     repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
   }
+  if {[::eco_worst_setup] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_cell_moves -skip_placing_again
+  }
 
-  # New cells are legalized around the old ones, which stay where they are
+  # New and resized cells are legalized around the others, which stay
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $cell_state [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $cell_state $name] && [lindex [dict get $cell_state $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

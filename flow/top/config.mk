@@ -77,7 +77,13 @@ export TOP_ROW_HALO_UM     = 1.08
 #   TOP_SRAM_CLEARANCE_UM  least distance from a pair to the keep-out
 #   TOP_SRAM_REACH_UM      depth of a buffer's region into the middle
 #                          channel along its pair
-export TOP_SRAM_EDGE_UM      = 3.0
+# The strip between an SRAM tier and its slice row holds the cells that
+# buffer the stream lanes into the slice pins. At 3 um it met no M8 strap
+# (the M8 gap is centred on the slice edge), its rails under the SRAMs were
+# fed from the pair's gap and its cells read drops of 3.7% on VDD and
+# 6.7% on VSS at sign-off; at 9.7 um it holds one M8 strap of each supply
+# (trials of revision 2).
+export TOP_SRAM_EDGE_UM      = 9.7
 export TOP_SRAM_MIDDLE_UM    = 27.0
 export TOP_SRAM_GAP_UM       = 36.0
 export TOP_SRAM_HALO_UM      = 1.08
@@ -180,6 +186,7 @@ export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_route_eco.tcl
 export TOP_ECO_HOLD_MARGIN_PS = $(HOLD_SLACK_MARGIN)
 export TOP_ECO_SLEW_MARGIN    = $(SLEW_MARGIN)
 export TOP_ECO_CAP_MARGIN     = $(CAP_MARGIN)
+export TOP_ECO_SETUP_MARGIN_PS = 5
 
 # Successive repairs pile slew buffers a few microns apart on the long
 # nets between ports and slice pins; a buffer that only drives the next
