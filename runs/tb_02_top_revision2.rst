@@ -217,3 +217,149 @@ Not run
 Gate-level runs, since no netlist of the top of revision 2 had been built.
 Mutant draws with other seeds. The slice-port checks in CI, since the probe
 build has no make target yet. The ``mixed`` run with seed 2.
+
+Second round: the revised section 5.1
+=====================================
+
+Sections 5.1 and 5.3 of the interface specification were revised after the
+first round. ``mac_valid`` may now fall between two beats of any frame, the
+workload's rate window is the steady state, the latency targets at the slice
+ports hold while the port is not saturated, and a port sending a frame longer
+than the buffer waits for its rows through a stall. The bench was changed to
+match (commits c432190 and 4ea1278) and run on the RTL of commit 98703e1, in
+which a due read keeps its cycle while its frame is complete and another
+buffer of the port holds its slice.
+
+Runs made
+---------
+
+The sign-off command ran the bench, coverage and mutants on the working tree
+at commit 4ea1278::
+
+   signoff run signoff/frag_top.toml --only lock,design,bench,coverage,mutants --out build/tb2/function -j 3
+
+The probe build ran the twelve runs in Verilator 5.046 and in the four-state
+simulator (``make top-probe``), and the sign-off build ran them in the
+four-state simulator too. ``reset_min`` also ran there from two random
+two-state starts of ``frag_top``. Private copies of the bench with one limit
+changed were run in the probe build of the four-state simulator, and two
+private copies of the RTL in its sign-off build.
+
+Changes to the bench
+--------------------
+
+- The gap rule is gone. The bench counts the cycles in which ``mac_valid``
+  falls inside a frame and the frames that hold them, and prints both.
+- The workload run offers every slice its packets in turn without a break
+  and takes the rate over a window of 21,000 cycles that opens 4,000 cycles
+  after the traffic starts. It fails below 400 Gb/s, below 20,000 cycles, or
+  if a slice offers no word at an edge of the window. The sign-off bench does
+  not see the slice ports, so the probe build checks that every buffer of
+  each port has held its slice before the window opens. The window's first
+  cycle and length are printed as ``mac_window_start`` and
+  ``mac_window_cycles``.
+- ``out_ready`` is judged in every cycle in which it is low, not only when it
+  falls. The slice's last word must have completed a row, two complete rows
+  must be held, and the buffer must be full (66 rows or 17 frames counted) or
+  a read must keep its cycle. A read may keep its cycle only with a whole
+  frame of the slice held and another slice of the port held at one of the
+  three edges before, and a beat of the slice must then leave its port behind
+  at most four beats of other slices. The first round allowed the fall one
+  word early, from 65 rows or 15 frames.
+- The jumbo run measures each slice's latencies twice, with its port
+  otherwise idle and with two other slices of the port sending four cut
+  packets each, and fails if more than two other slices send. A stall then
+  stops an uncut 9,014-byte frame after each of words 250 to 266, one slice
+  of each port at a time, and every frame must leave whole.
+- In the alert run the long frames are stalled while every other slice of
+  the port holds a whole 600-byte frame. The port must stay inside its long
+  frame until the stall ends and fall quiet within 80 cycles of its start.
+- ``+jumbo_limit`` and ``+first_word_limit`` change the latency limits, for
+  the failing case of ``make top-probe-selftest``.
+
+Results
+-------
+
+All twelve runs pass in both builds and both simulators, with the same
+figures, which the table below sets against the first round.
+
+==========================  =============================  ==============================
+Figure                      First round (9d2b811)          This round (98703e1)
+==========================  =============================  ==============================
+``mac_gbps``                403.4, over 5,051 cycles       448.9, over 21,000 cycles
+``mac1_gbps``               402.5, over 5,051 cycles       447.8, over 21,000 cycles
+Every buffer held           not checked                    by cycles 1,355 and 1,458
+``mac_long_gbps``           252.0, 252.0                   252.0, 252.0
+``top_first_word_cycles``   9                              9, also with two other slices
+                                                           of the port sending
+``top_jumbo_cycles``        587                            587, also with two other
+                                                           slices of the port sending
+Runs passing                1 of 12 (gap rule)             12 of 12
+Workload frames with gap    193 of 204, 194 of 204         840 of 1,048, 903 of 1,030
+Simulation, sign-off        3.4 s                          4.4 s
+==========================  =============================  ==============================
+
+Some lines of the workload run in the probe build::
+
+   MAC port 0: 1048 frames, window from cycle 4015 to 25014 (21000 cycles), 0 cycles without a word offered
+   MAC port 0: every buffer had held its slice by cycle 1355, 2660 cycles before the window
+   MAC port 1: every buffer had held its slice by cycle 1458, 2557 cycles before the window
+   FIGURE mac_gbps 448.9
+   FIGURE mac1_gbps 447.8
+   slice ports: out_ready low in 22037 cycles with 66 rows or more held, 0 with 17 frames or more
+   slice ports: out_ready low in 14337 cycles for a read that kept its cycle, other slice held up to 1 edges before
+
+The ports stayed inside their long frames (beat 75 of 94) through stalls of
+150 and 187 cycles and fell quiet 98 and 135 cycles before the stalls ended,
+and every stall of the sweep stopped its frame after the word aimed at. The
+verification document (section 2.6) lists the gaps of every run and the
+private copies in which each new check failed.
+
+Mutants
+-------
+
+The default draw caught 28 of 30 mutants over all modules and 20 of 20 in
+control logic, and 3 more were proved to change no output. Coverage reached
+99.8% of lines (1,111 of 1,113) and 99.4% of branches (466 of 469). The two
+survivors are those of the first round, and neither got a test.
+
+======  ===============================================================================
+Mutant  Why no run shows it
+======  ===============================================================================
+4       Bit 7 of the increment of one byte of slice 4's ``SLICE_FRAGMENTS`` inverted.
+        A private copy of the RTL with bit 7 of the third byte's increment inverted
+        failed the ``counters`` run (``ALERT_COUNT``, ``SLICE_PACKETS`` and
+        ``SLICE_DROPS`` read 0x00810004 for 0x00010004), and one with the fourth
+        byte's passed it, so the survivor is the fourth byte. It needs 2^24 frames of
+        one slice, about 67 million cycles, against 394,000 for the ``counters`` run
+10      The reset value of a slice's stall flag stuck at 0, the value that its reset
+        writes anyway, so no input can show it. The command's proof did not mark it
+        equivalent
+======  ===============================================================================
+
+Questions on the specification
+------------------------------
+
+- Section 5.1 opens the rate window once every buffer of the port has held
+  its slice, which is seen only inside the top. The bench opens it at a fixed
+  cycle and checks the condition in the probe build, which CI now runs.
+- Section 5.1 does not say how soon a buffer that holds its slice lets the
+  reads of the other buffers keep their cycles. The bench allows three edges,
+  from the design specification's registered flags, and saw one.
+- "16 frames" leaves open whether the staging register may then hold the last
+  row of a 17th frame. The bench follows the design specification (section
+  3.2), which says that it does.
+- "Sending" in the latency condition is not defined. The bench counts a slice
+  as sending from the cycle in which a packet is queued for it until its last
+  frame has left its MAC port.
+
+No disagreement between the RTL and the specification was found in this
+round.
+
+Not run
+-------
+
+Gate-level runs, mutant draws with other seeds, and a workload run started
+with the slices out of phase. The UDP checksum of zero at the top, which
+would reach the two slice lines that coverage misses, was not added to the
+cases.
