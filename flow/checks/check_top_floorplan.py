@@ -454,7 +454,7 @@ def check_srams(item, config, masters, components, cells, slices, keepout_zone, 
 
 
 def check_chains(item, components, connections, chains, longest):
-    """Trace each scan_in port through buffers and scan flops to a scan_out port."""
+    """Trace each scan_in port through buffers, inverters and scan flops to a scan_out port."""
     masters = {component["name"]: component["master"] for component in components}
     net_of = {}
     for net, terminals in connections.items():
@@ -478,7 +478,7 @@ def check_chains(item, components, connections, chains, longest):
                     found.append(("flop", inst))
                 elif master == "frag_slice" and pin.startswith("scan_in"):
                     found.append(("slice", inst))
-                elif re.match(r"(BUF|HB)", master) and pin == "A" and (inst, "Y") in net_of:
+                elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and (inst, "Y") in net_of:
                     frontier.append(net_of[(inst, "Y")])
         return found
 
