@@ -72,13 +72,6 @@ check-selftest: xcheck-selftest alert-latency-selftest top-probe-selftest frag_s
 	  --top tests/cases/checks/ir_top_vdda_high.json
 	! $(PYTHON) flow/checks/vt_share.py tests/cases/checks/vt_share_slvt_heavy.v
 	! $(PYTHON) flow/checks/keepout_wires.py --def tests/cases/checks/keepout_wire_cross.def
-	mkdir -p $(TOP_BUILD)
-	! $(PYTHON) flow/checks/check_top_floorplan.py --def tests/cases/checks/top_framebuf_bad.def \
-	  --config flow/top/config.mk --lef $(SLICE_VIEWS)/frag_slice.lef \
-	  --lef views/droop_temp_sensor/droop_temp_sensor.lef > $(TOP_BUILD)/check_framebuf_selftest.txt
-	for item in count orientation tracks pairs tier out_pins keepout halo; do \
-	  grep -q "FAIL srams/$$item" $(TOP_BUILD)/check_framebuf_selftest.txt || exit 1; \
-	done
 	mkdir -p $(HANDOFF_SELFTEST)
 	! $(PYTHON) flow/checks/lef_check.py --lef tests/cases/checks/lef_check_bad.lef \
 	  --def tests/cases/checks/lef_check_block.def --blocked M1 --grid-layers M8 M9 --open M8 M9 \
@@ -93,6 +86,20 @@ check-selftest: xcheck-selftest alert-latency-selftest top-probe-selftest frag_s
 	! $(PYTHON) flow/checks/liberty_check.py --lib tests/cases/checks/liberty_check_bad.lib \
 	  --datasheet setup=90 hold=25 delay=180
 	! $(PYTHON) flow/checks/report_figures.py drops frag_top=tests/cases/checks/ir_top_vdda_high.json
+
+# The top's floorplan check reads the slice abstract, which CI does not
+# build, so its failing case with misplaced frame-buffer SRAMs runs with
+# the top's own checks in make signoff.
+frag_top-floorplan-selftest: $(SLICE_VIEWS)/frag_slice.lef
+	mkdir -p $(TOP_BUILD)
+	! $(PYTHON) flow/checks/check_top_floorplan.py --def tests/cases/checks/top_framebuf_bad.def \
+	  --config flow/top/config.mk --lef $(SLICE_VIEWS)/frag_slice.lef \
+	  --lef views/droop_temp_sensor/droop_temp_sensor.lef > $(TOP_BUILD)/check_framebuf_selftest.txt
+	for item in count orientation tracks pairs tier out_pins keepout halo; do \
+	  grep -q "FAIL srams/$$item" $(TOP_BUILD)/check_framebuf_selftest.txt || exit 1; \
+	done
+
+.PHONY: frag_top-floorplan-selftest
 
 # ----------------------------------------------------------------------
 # Own checks on the signed-off levels
@@ -155,8 +162,9 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 # Each step runs even when an earlier one fails, and the target fails if
 # any did. The slice is signed off first, since the top's run needs it.
 SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
-                flat-timing ir-report xcheck alert-latency frag_slice-equivalence \
-                frag_slice-scan-shift frag_top-scan-shift keepout-wires vt-share handoff
+                flat-timing ir-report xcheck alert-latency top-probe frag_slice-equivalence \
+                frag_slice-scan-shift frag_top-scan-shift frag_top-check frag_top-check-selftest \
+                frag_top-floorplan-selftest keepout-wires vt-share handoff handoff-check reports
 
 signoff:
 	@failed=""; \
