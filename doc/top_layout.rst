@@ -30,9 +30,10 @@ revision 2 layout of run fp2 has not replaced it yet.
 
 The height is two slice rows and the spine. The spine holds two tiers of
 SRAM pairs, one tier along each slice row, with a middle channel between
-them. An SRAM is 46.8 um tall, and at least 3 um separate it from its
+them. An SRAM is 46.8 um tall, and at least 9.7 um separate it from its
 slice row, where the wires of the slice pins turn and the first repeaters
-of the stream lanes stand. The middle channel carries the rows of the
+of the stream lanes stand. That strip is deep enough to hold one M8 strap
+of each supply beside the gap centred on the slice edge (section 7.1). The middle channel carries the rows of the
 buffers to their merges and the wires along the spine, and it is at least
 27 um. The sensor upright with its keep-out takes 65 um and fits beside
 the tiers. The spine height is rounded up to a multiple of the 5 um step
@@ -47,11 +48,11 @@ Slice outline                          196.56 x 95.04   slice abstract
 SRAM outline                           33.25 x 46.8     SRAM abstract
 Sensor with keep-out                   50 x 65          sensor abstract, specification
 Two tiers of SRAMs                     93.6             2 x 46.8
-SRAM to slice row, least               3.0              2 x 3.0 in the spine
+SRAM to slice row, least               9.7              2 x 9.7 in the spine, section 7.1
 Middle channel, least                  27.0             run fp2, global route
-Spine height                           130.016          126.6 rounded up to 5, M6 grid
-Rows of slices plus spine              320.096          2 x 95.04 + 130.016
-Die height                             345.2            margins of 12.96 and 12.144
+Spine height                           140.0            140.0, a multiple of 5, M6 grid
+Rows of slices plus spine              330.08           2 x 95.04 + 140.0
+Die height                             345.2            margins of 7.968 and 7.152
 Channel between slices                 8.64             at most 12
 Row of four slices                     812.16           4 x 196.56 + 3 x 8.64
 Die width                              820.0            margins of 3.888 and 3.952
@@ -60,7 +61,12 @@ Die width                              820.0            margins of 3.888 and 3.9
 With a middle channel of 23.4 um (spine 125 um) global routing left four
 cells of one track over capacity at the ends of the pairs, where the rows
 of the buffers turn towards the merges. At 29.9 um it left none (run fp2).
-The die is 55.2 um taller than in revision 1 (289.98 um), and the slices
+With strips of 3 um between the tiers and the slice rows the rails under
+the SRAMs met no M8 strap, and cells there read 3.7% of VDD drop and 6.7%
+of VSS drop at sign-off. The strips were deepened to 9.7 um within the same
+die, which leaves a middle channel of 25.56 um, and the routed top has no
+detailed-route violation (run top_10). The die is 55.2 um taller than in
+revision 1 (289.98 um), and the slices
 are 6.56 um wider than the 190 um of the plan, so the die is 820 um wide.
 The channels stay at 8.64 um, wide enough for the clock and the few wires
 that pass between slices, since no slice pin lies within 35 um of either
@@ -86,21 +92,20 @@ come nearest their rows is taken. All figures are derived by
 1.3 Result
 ----------
 
-The outline of run fp2 is listed in the table below.
+The outline of run top_10 is listed in the table below.
 
 =========================  ====================================  ==================
 Item                       Value                                 Note
 =========================  ====================================  ==================
 Die                        820.0 x 345.2 um                      origin lower left
-South row                  y 12.96 to 108.0 um, MX               port edge north
-Spine                      y 108.0 to 238.016 um                 130.016 um
-North row                  y 238.016 to 333.056 um, R0           port edge south
+South row                  y 7.968 to 103.008 um, MX             port edge north
+Spine                      y 103.008 to 243.008 um               140.0 um
+North row                  y 243.008 to 338.048 um, R0           port edge south
 Columns                    x 3.888, 209.088, 414.288, 619.488    196.56 um each
-South tier of SRAMs        y 111.24 to 158.04 um                 3.24 um from row
-Middle channel             y 158.04 to 187.92 um                 29.88 um
-North tier of SRAMs        y 187.92 to 234.72 um                 3.296 um from row
-Spine rows                 y 109.08 to 236.936 um, 3,627 rows    73,577 um2
-Standard cells (placed)    12,159 um2, 16.5% of the rows         run fp2
+South tier of SRAMs        y 113.4 to 160.2 um                   10.392 um from row
+Middle channel             y 160.2 to 185.76 um                  25.56 um
+North tier of SRAMs        y 185.76 to 232.56 um                 10.448 um from row
+Spine rows                 y 104.088 to 241.928 um, 3,664 rows
 =========================  ====================================  ==================
 
 2 Slice rows
@@ -191,14 +196,20 @@ reaches into it.
 --------------------------------------
 
 Routing blockages on each of M1 to M7 cover the sensor and its keep-out in
-three rectangles, which leave one gap: the pin corridor, from x 397.900 to
-422.108 um (the span of the sensor's signal pins with 0.5 um on each side)
+three rectangles, which leave one gap: the pin corridor, from x 397.912 to
+422.096 um (the span of the sensor's signal pins with 0.5 um on each side)
 and from 0.3 um inside the sensor's pin edge (y 195.208 um) to the top of
-the keep-out (y 205.508 um). The corridor is closed on three sides, so no
-net can pass through it, and no cell can stand in it, so only the sensor's
-own nets enter it. M8 and M9 are free for the sensor's supply. East-west
-wires pass the sensor in the lanes above and below the keep-out, now
-32.5 um each, or over the slices on their open M6 bands.
+the keep-out (y 205.508 um). No cell can stand in it. Left open on every
+layer, the corridor let the detailed router turn 19 other nets back
+through it from the lane above (run top_09). Before global routing,
+``flow/scripts/top_corridor.tcl`` therefore closes it on M1 to M4, M6 and
+M7 and leaves on M5, the layer of the sensor pins, one slot of five tracks
+over each pin between walls. A net in a slot can only run straight along
+it, so no other net gains anything there, and the sensor's clock keeps its
+double spacing. The keep-out wire check passes on the routed top. M8 and
+M9 are free for the sensor's supply. East-west wires pass the sensor in the
+lanes above and below the keep-out, or over the slices on their open M6
+bands.
 
 5 Spine logic
 =============
@@ -290,7 +301,7 @@ Widths and pitches are in um; a pitch is that of one VDD and VSS pair.
 Layer   Width  Pitch      Nets     Where
 ======  =====  =========  =======  ===============================================
 M1, M2  0.018  0.54       VDD VSS  rails of the spine rows
-M5      0.12   10.8       VDD VSS  over the spine, to the rails by stacked vias
+M5      0.12   3.6        VDD VSS  over the spine, to the rails by stacked vias
 M5      0.216  3.072      VDD VSS  over each SRAM, crossing its M4 supply stripes
 M7      0.544  3.6        VDD VSS  over each slice, crossing its M6 supply pins
 M8      2.0    10.0       VDD VSS  over the die, outside the keep-out, offset 0.508
@@ -309,10 +320,27 @@ their pads at most four cuts tall, as the deck asks (run top_07).
 M8 and M9 are 2 um wide, the widest the layers allow, because sign-off
 reads M9 at 0.4 ohm a square: with 1.6 um straps and bumps at a 40 um pitch
 the drop reached 2.7% (run top_07). The gaps between M8 straps are centred
-on the spine's edges (y 108.0 and 238.016 um, both 3.0 modulo 5), so no
+on the spine's edges (y 103.008 and 243.008 um, both 3.0 modulo 5), so no
 strap comes within 1.5 um of them. At an offset of 2.0 um a strap crossed
 each edge, and its M5 to M8 via stacks stood beside the slice pins there,
 which left 61 detailed-route violations (run top_06).
+
+The spine's M5 straps end one row halo (1.08 um) short of the slice
+edges, where the rows end too. Ending at the edge, 0.15 um from the slice
+pins, their line ends left about 60 spacing and end-of-line violations
+that the router could not clear. With a strip of 3 um between a tier and
+its slice row the grid generator also left an M8 sliver 0.25 um tall
+there, with an M5 to M8 stack beside the slice pins.
+``flow/scripts/top_pdn_post.tcl`` cuts the strap ends back and removes any
+such sliver with its stack, and the routed top has no detailed-route
+violation (run top_10).
+
+The spine's M5 pairs stand every 3.6 um. Every 10.8 um, as in revision 1,
+the frame buffers' logic between the SRAMs of a pair read 2.6% of VDD drop
+at sign-off, since its rails ran up to 5.4 um to a strap of 0.12 um, and
+the cells in 3 um strips under the SRAMs read 3.7% on VDD and 6.7% on VSS,
+because no M8 strap crossed those strips. With the strips 9.7 um deep and
+the pairs every 3.6 um, sign-off's drop check passes (run top_10).
 
 7.2 SRAM grid
 -------------
@@ -487,9 +515,15 @@ gate, whose branch the tree balances against the rest) and the eight slice
 by the latency its view states (about 280 ps at SS), so the tree reaches its
 pin that much earlier. After the tree, a slice pin whose registers would
 come more than 35 ps before the mean of the top's registers gets a
-``BUFx4`` (about 40 ps) ahead of it. With a threshold of 20 ps, a slice
-left 15 ps late took its scan outputs, which go straight to south-edge
-ports, below zero (run top_07). The tree aims at
+``BUFx4`` (about 40 ps) ahead of it. In revision 1 the threshold was 35
+ps, because a slice left 15 ps late took its scan outputs, which go
+straight to south-edge ports, below zero (run top_07). In revision 2 that
+left slices 6 and 7 without a buffer, 30 to 45 ps before the other six on
+the routed top, and a stream input of slice 7 missed setup by 14.4 ps at
+sign-off. With half a buffer's delay (20 ps) as the threshold every slice
+takes one buffer and the slice outputs keep more than 60 ps (run top_10),
+since the hold buffers that had crowded them go in the routing stage
+(section 12). The tree aims at
 45 ps of slew at SS on register clock pins and 30 ps of skew. Clock gates
 may be copied towards their registers. In run fp2 the tree has 21,199
 sinks and 18 levels and reaches the registers 302 to 692 ps after ``clk``
@@ -518,7 +552,19 @@ nets into and over the slices are turned off: no limit asks for them, and at
 global route they added 18,599 buffers and left overflow (run top_06). Setup
 and hold are repaired on the global routes. Detailed routing with antenna
 repair, filler cells and the final report with extracted parasitics read for
-each corner follow. The GDS is the top's layout merged with the slice GDS;
+each corner follow.
+
+Hold is repaired on clock latencies that placement and global routing
+estimate 60 to 100 ps later than extraction gives. On the paths from the
+slices to the ports that left chains of up to ten hold buffers where two
+met hold, and setup missed by up to 24.5 ps on the routed top. A step after
+detailed routing (``flow/scripts/top_route_eco.tcl``) extracts the routed
+nets as the final report will, takes out the hold buffers that a failing
+setup path cannot carry while the fast corner's hold at that endpoint stays
+above 10 ps, repairs any slew, capacitance or fanout miss, and routes the
+touched nets again. On the trial layout it took out 81 buffers, and setup
+went from -24.5 ps to +1.2 ps with hold at +8.4 ps and no route violation
+(run top_10). The GDS is the top's layout merged with the slice GDS;
 the sensor is a black box without a layout.
 
 13 Routed timing
