@@ -13,10 +13,13 @@ document lists what the chip must provide around it and how the hand-off
 views are used. Ports, registers and behaviour are given in *mollendo-frag
 interface specification*; outline, grid and bumps in *frag_top layout*.
 
-Figures that depend on the layout name the run that made them. Runs
-top_09 (the routed top of revision 1), slice_09 and slice_10 (the same
-routed slice) and flat_02 are not the final databases of revision 2; the
-figures are measured again on the final runs before release.
+Figures that depend on the layout name the run that made them. The final
+layouts of revision 2 are run top_10 (the top) and run slice_10 (the
+slice), and run flat_03 times the two flat. The slice's whole sign-off run
+gives SIGNOFF PASS. The top's whole sign-off run had not written its report
+when these notes were written, so the top's sign-off figures below are
+those of sign-off's ``ir``, ``slack`` and ``electrical`` checks run alone on
+the same layout (the same DEF), each of which passed.
 
 1 Views
 =======
@@ -97,28 +100,50 @@ sign-off's own extraction, reads the budget files back into a timer, or
 compares the sensor's views with a layout of the sensor, which is not
 delivered. These files are listed as unchecked.
 
-The checks were run on the databases of runs top_09 and slice_09. Every
-check passed. The largest Liberty difference was 1.45 ps, on a
-clock-to-output arc of the top at SS. The top's ``axi_rst_n`` is bounded by
-``set_max_delay`` only and has no clock relation for the timer, while the
-view gives it a setup arc to ``clk`` (-307 ps at SS), so that arc is
-listed and not compared.
+The checks were run on the databases of runs top_10 and slice_10, with the
+views that ``make handoff`` wrote at commit eaac476. The results are listed
+in the table below.
+
+========================  ====================================================  ======
+Check                     Figure                                                Result
+========================  ====================================================  ======
+LEF, top                  820 x 345.2 um, 3,360 pins, 4,360 pin shapes          pass
+LEF, slice                196.56 x 95.04 um, 425 pins, 459 pin shapes           pass
+Liberty, slice            192 of 192 arcs, largest difference 0.47 ps (SS)      pass
+Liberty, top at TT, FF    188 of 192 arcs, largest difference 1.28 and 0.90 ps  pass
+Liberty, top at SS        188 of 192 arcs, largest difference 3.72 ps           fail
+Sensor Liberty            every table at each corner                            pass
+Flat timing               no negative slack in any mode and corner (flat_03)    pass
+========================  ====================================================  ======
+
+The Liberty check of the top at SS fails on one arc. The falling setup arc
+of ``mac_ready[0]`` reads -131.17 ps in the view and -127.45 ps in the timer,
+3.72 ps apart against a tolerance of 2 ps. This is an open item. The top's
+``axi_rst_n`` is bounded by ``set_max_delay`` only and has no clock relation
+for the timer, while the view gives it setup arcs to ``clk`` (-378.15 ps at
+SS), so its four arcs are listed and not compared.
+
+The README of the hand-off folder reads the whole sign-off report of each
+level. It was written before the top's whole run ended, so it lists the
+top's GDS, its netlist and its copies of the mode SDCs as unchecked, and
+``make handoff`` run again after that report exists reads it.
 
 2 Placement in the chip
 =======================
 
-The block is 820 by 289.98 um in run top_09; revision 2 widens the spine
-for the frame buffers. Streams enter on the north edge, the MAC outputs
-leave on the south edge and AXI4-Lite is on the west edge, all on M7 except
-the west edge on M6. ``clk`` enters at the middle of the north edge (x
-410.0 um in run top_09). The block routes its signals on M1 to M7 and
-carries its grid on M8 and M9.
+The block is 820 by 345.2 um (run top_10). Its slices stand in two rows,
+and the spine between them (y 103.008 to 243.008 um) holds the top's own
+logic, the sixteen frame-buffer SRAMs in two tiers and the sensor. Streams
+enter on the north edge, the MAC outputs leave on the south edge and
+AXI4-Lite is on the west edge, all on M7 except the west edge on M6.
+``clk`` enters at the middle of the north edge (x 410.0 um). The block
+routes its signals on M1 to M7 and carries its grid on M8 and M9.
 
-The sensor stands in the spine with a 10 um cell-free keep-out around it
-(x 385.004 to 435.004 um, y 112.476 to 177.476 um in run top_09). No signal
-may be routed below M8 over the sensor or its keep-out. The block's
-abstract blocks M1 to M7 over the whole die, so the chip cannot route there
-in any case.
+The sensor stands in the middle of the spine with a 10 um cell-free
+keep-out around it (x 385.004 to 435.004 um, y 140.508 to 205.508 um in run
+top_10). No signal may be routed below M8 over the sensor or its keep-out.
+The block's abstract blocks M1 to M7 over the whole die, so the chip cannot
+route there in any case.
 
 3 Supplies, bumps and routing over the block
 ============================================
@@ -128,15 +153,22 @@ alternate on a 30 um pitch with 16 um pads, centred on the die, and no pad
 comes within 2 um of the keep-out. ``VDDA`` (0.7 V), the sensor's own
 analog supply, needs two bumps of its own beside the sensor, kept off the
 core grid. The sensor shares ``VSS`` with the core in metal. The bumps of
-run top_09 are listed in the table below.
+run top_10 are listed in the table below, with their pad centres.
 
 ======  =====  ==========================================================
-Net     Bumps  Position
+Net     Bumps  Position (um)
 ======  =====  ==========================================================
-VDD     114    x = 410 + 30 (i + 0.5), y = 144.99 + 30 j um, i + j even
-VSS     114    the same grid, i + j odd
-VDDA    2      (387.0, 144.976) and (427.0, 144.976) um
+VDD     179    columns x 10, 35 to 785 every 30, and 810; rows y 20.508,
+               50.508 and 80.508 over the south slices, 103.633 to
+               242.383 every 23.125 over the spine, 265.508, 295.508 and
+               325.508 over the north slices; VDD and VSS alternate as
+               on a chessboard
+VSS     179    the other sites of the same grid
+VDDA    2      (387.0, 173.008) and (427.0, 173.008)
 ======  =====  ==========================================================
+
+The six sites of columns x 395 and 425 at rows y 149.883, 173.008 and
+196.133 would come within 2 um of the keep-out and hold no bump.
 
 Each bump lands on the M9 straps of its net under its pad, which are the
 block's pins of class ``BUMP``. The M8 and M9 straps are 2 um wide, one
@@ -158,19 +190,24 @@ their drops add: 0.5% inside a slice and 1.5% from the bumps to the slice
 pins and the top's cells. ``VDDA`` has no slice share, and the top holds it
 to 1.5% with the sensor drawing 0.5 mW. Sign-off takes the bumps as ideal
 sources, so the drop of the chip's package and bumps comes on top of these
-figures. The figures of ``make reports`` on runs top_09 and slice_09 are
-listed in the table below.
+figures. The top draws 473 mW from ``VDD`` in the workload, with each
+slice at the 39.8 mW of its own run and each of the sixteen SRAMs at 4 mW.
+The figures of sign-off's ``ir`` check are listed in the table below, for
+the top from the check run alone on the layout of run top_10 and for the
+slice from the whole run of run slice_10.
 
-======  ============  ============  ==========  ============
-Rail    Top (share)   Slice         Sum         Target
-======  ============  ============  ==========  ============
-VDD     1.47% (1.5%)  0.31% (0.5%)  1.78%       2%
-VSS     1.36% (1.5%)  0.26% (0.5%)  1.62%       2%
-VDDA    0.13% (1.5%)  none          0.13%       2%
-======  ============  ============  ==========  ============
+======  =============  =============  ==========  ============
+Rail    Top (share)    Slice (share)  Sum         Target
+======  =============  =============  ==========  ============
+VDD     1.381% (1.5%)  0.305% (0.5%)  1.686%      2%
+VSS     1.319% (1.5%)  0.262% (0.5%)  1.581%      2%
+VDDA    0.129% (1.5%)  none           0.129%      2%
+======  =============  =============  ==========  ============
 
-Revision 2 adds 64 mW of frame-buffer SRAMs in the spine, with a grid of
-their own, so the top's figures are measured again on its final run.
+The top's worst ``VDD`` drop lies at slice 1 and its worst ``VSS`` drop at
+slice 6, both at the slice pins. ``make reports`` writes the same shares
+(``ir_share.txt``) once the top's whole sign-off report exists. At the time
+of writing it had written the slice's shares only.
 
 5 Clocks and budgets
 ====================
@@ -198,17 +235,18 @@ Ports                       Input      Output      Clock
 ``scan_*`` in ``shift``     3,000 ps   3,000 ps    ``clk`` at 10 ns
 ==========================  =========  ==========  ==================================
 
-The clock latencies of run top_09 are listed in the table below. The
-insertion delay is the late arrival at the top's own flops, from the
-``clk`` pin.
+The clock latencies of run top_10 are listed in the table below. The mean
+arrival is the latency that the budget files state. The insertion delay is
+the arrival at the top's own flops from the ``clk`` pin, as ``make reports``
+gives it (``layout_frag_top.txt``).
 
 =======  ======  =====================  =======================
 Clock    Corner  Mean arrival (budget)  Insertion delay
 =======  ======  =====================  =======================
-clk      SS      459.6 ps               479.1 to 505.2 ps
-clk      FF      296.3 ps               303.4 to 329.2 ps
-axi_clk  SS      453.0 ps               479.1 to 488.2 ps
-axi_clk  FF      288.6 ps               303.5 to 312.7 ps
+clk      SS      521.9 ps               540.8 to 580.4 ps
+clk      FF      341.2 ps               345.9 to 385.6 ps
+axi_clk  SS      516.4 ps               549.6 to 560.6 ps
+axi_clk  FF      327.6 ps               347.7 to 355.8 ps
 =======  ======  =====================  =======================
 
 6 Resets
@@ -226,18 +264,39 @@ on both streams.
 ======
 
 Scan is full. ``scan_en`` high shifts every register on ``clk`` at up to
-100 MHz. ``scan_in`` and ``scan_out`` have 20 lanes for each slice (lanes
-20 s to 20 s + 19) and the top's own lanes after them, each chain at most
-350 flops long. Revision 2 gives the top 88 lanes of its own (interface
-specification, section 3). Run dft_03 shifted all 180 chains of revision 1
-(20 per slice and 20 of the top), 289 to 328 flops each, 58,218 scan
-flops in all.
+100 MHz. ``scan_in`` and ``scan_out`` have 248 lanes: 20 for each slice
+(lanes 20 s to 20 s + 19) and the top's own 88 chains on lanes 160 to 247
+(interface specification, section 2.2), each chain at most 350 flops long.
+The scan shift simulation of the routed netlists of runs top_10 and
+slice_10 shifted all 248 chains, 73,686 scan flops in all, and passed. The
+slices' 160 chains hold 327 or 328 flops each and the top's 88 chains 241
+or 242, 21,254 flops in all.
 
 8 Rate
 ======
 
-Each slice takes and gives 136 Gb/s. In revision 1 a MAC port carries one
-frame at a time at the rate of the slice that sends it, 135.6 Gb/s with four
-slices loaded (top bench ``workload``). Revision 2 buffers each slice's
-frames so that a port carries its four slices (interface specification,
-section 5.1).
+Each slice takes and gives 136 Gb/s. A frame buffer of 4 KB behind each
+slice keeps its frames until the merge of its MAC port takes them, so that
+a port carries its four slices (interface specification, section 5.1). The
+rates of the top bench on the RTL of run top_10 are listed in the table
+below. They come from the bench of the top's whole sign-off run and equal
+those of run tb_02.
+
+=============================================  ==================  ===============
+Traffic                                        Bench run           Port rate
+=============================================  ==================  ===============
+Four slices cutting packets at an MTU of       ``workload``        448.9 Gb/s
+1,500, steady state over 21,000 cycles                             (port 0),
+                                                                   447.8 Gb/s
+                                                                   (port 1)
+Uncut 9,014-byte frames, longer than the       ``jumbo``           252.0 Gb/s
+buffer                                                             on each port
+=============================================  ==================  ===============
+
+``mac_valid`` may fall between two beats of a frame, so the MACs must
+accept gaps inside a frame. In the workload run 840 of 1,048 frames of port
+0 and 903 of 1,030 of port 1 held such a gap (run tb_02). A frame longer
+than the buffer, possible at path MTUs above 4,096 bytes, leaves at the
+rate of its slice, since the port waits for rows that the slice has not yet
+sent. A port with three slices (``SLICES`` of 7 or 6) carries at most about
+400 Gb/s of 1,514-byte frames.
