@@ -22,7 +22,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/dft_top.mk
 
 LEVELS = frag_slice frag_top
