@@ -412,8 +412,9 @@ divider state. Each reset's minimum length is 8 core cycles.
 Scan is full, with chains of at most 350 flops. The first synthesis of a
 slice gave 6,651 registers, so a slice has 20 chains of at most 333 flops on
 ``scan_in[19:0]`` and ``scan_out[19:0]``, where the plan had 12. The top
-brings each slice's chains to its own ports and adds 20 chains of its own,
-since its 5,786 registers need at least 17.
+brings each slice's chains to its own ports and adds 88 chains of its own:
+with the frame buffers its 21,254 registers need at least 61, and 88 keep
+room for repair (chains of 241 or 242 flops in run top_10).
 ``scan_en`` holds every clock gate's test enable, so in ``shift`` every
 register shifts on ``clk`` at 100 MHz. Synthesis infers clock gates on
 register enables, and the RTL gates idle units through the clock gate wrapper.
@@ -435,11 +436,15 @@ and leaves a third of the M6 tracks, in bands, to the top.
 
 The slices lie in two rows, the north row in R0 with its port edge facing
 south and the south row mirrored (MX) with its port edge facing north, with
-plain channels of at most 12 um. A central spine holds the top logic and the
-sensor. The sensor is placed upright (R0), because a finished FinFET layout
-cannot be turned by a quarter turn, so its 50 by 65 um keep-out sets a spine
-of about 75 um. Streams enter on the north edge, MAC outputs leave on the
-south edge and AXI4-Lite is on the west edge.
+plain channels of at most 12 um. A central spine holds the top logic, the
+sixteen frame-buffer SRAMs and the sensor. The SRAMs stand in two tiers,
+each slice's pair next to its ``out_`` pins with the pin edges facing the
+buffer's logic between them, and a middle channel between the tiers holds
+the merges and the allocator. The sensor is placed upright (R0), because a
+finished FinFET layout cannot be turned by a quarter turn, with its 50 by
+65 um keep-out beside the tiers. The spine is 140 um and the die 820 by
+345.2 um (*frag_top layout*, section 1). Streams enter on the north edge,
+MAC outputs leave on the south edge and AXI4-Lite is on the west edge.
 
 6 Budgets
 =========
