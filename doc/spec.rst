@@ -24,19 +24,23 @@ budgets. The layout of each level is detailed in *frag_slice layout* and
 
 The table below gives the planned size, against which the sign-off
 configuration's ``cells`` values are set at twice the estimate (the size check
-then allows 1.5 times those values, 78,000 and 48,000 cells).
+then allows 1.5 times those values, 78,000 and 108,000 cells).
 
 ===================  ==============  ======================================
 Item                 Planned         Note
 ===================  ==============  ======================================
 ``frag_slice``       26,000 cells    plus four ``fakeram_256x128``
-``frag_top`` logic   16,000 cells    plus the sensor
+``frag_top``         36,000 cells    16,000 of its own logic and about
+                                     20,000 of frame buffers, plus sixteen
+                                     ``fakeram7_64x256`` and the sensor
 ``SLICES``           8               6 to 8 allowed, set after synthesis
-Subsystem            224,000 cells   32 SRAM macros
+Subsystem            244,000 cells   48 SRAM macros
 ===================  ==============  ======================================
 
 The first synthesis gave 18,366 cells in a slice and 18,103 in the top,
 165,000 in all, so ``SLICES`` stays at its largest value, 8 (run top_00).
+With the frame buffers of revision 2 the top synthesizes to 56,124 cells
+(run top_10).
 
 1.2 Names
 ---------
@@ -462,7 +466,8 @@ layout* section 5 and hold for every slice placement.
 
 The 2% drop budget is shared as 0.5% inside a slice and 1.5% from the bumps
 to the slice pins and the top's cells. ``VDDA`` has its own two bumps and is
-held to 1.5%. Each SRAM counts 4 mW and the sensor 0.5 mW.
+held to 1.5%. Each SRAM counts 4 mW, the sixteen frame-buffer SRAMs of the
+top included, and the sensor 0.5 mW.
 
 7 Verification
 ==============
