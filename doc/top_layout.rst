@@ -18,9 +18,8 @@ buffers in its section 5.1, and the slice abstract in *frag_slice layout*.
 
 .. image:: images/frag_top_placed.png
 
-The picture shows the placed top of run top_05 (revision 1, without the
-frame buffers), with the placement density of the spine in colour. The
-revision 2 layout of run fp2 has not replaced it yet.
+The picture shows the placed top of run top_10, with the placement density
+of the spine in colour.
 
 1 Outline
 =========
@@ -378,20 +377,22 @@ The grid is fed from a bump array only, with pads of 16 um and ``VDD`` and
 centred on the die, and one more column stands 10 um inside each die edge.
 Over each slice row the rows stand where they stood in revision 1 relative
 to the slices, from 22.5 um beyond the spine edge on a 30 um pitch. Over
-the spine five rows 29.17 um apart fill the span between, two over each
-tier of SRAMs and one over the middle channel. Sites whose pad would reach
-within 2 um of the keep-out are left out. Two ``VDDA`` bumps stand beside
-the sensor, west and east of it at its mid-height, on the ``VDDA`` M9
-straps of the keep-out. Each bump becomes block pins on the M9 straps of
+the spine seven rows 23.125 um apart fill the span between. Sites whose
+pad would reach within 2 um of the keep-out are left out, which are the
+six sites of columns x 395 and 425 at y 149.883, 173.008 and 196.133. Two
+``VDDA`` bumps stand beside the sensor, west and east of it at its
+mid-height, on the ``VDDA`` M9 straps of the keep-out. Each bump becomes block pins on the M9 straps of
 its net under its pad, and the grid generator's pins on the die edge are
-removed. The bumps of run fp2 are listed in the table below.
+removed. The bumps of run top_10 are listed in the table below, by the
+centres of their pads.
 
 ======  =====  ==========  =======================================================
 Net     Bumps  Pin shapes  Position
 ======  =====  ==========  =======================================================
-VDD     151    302         x 10, 35 to 785 every 30, 810; y 25.5, 55.5, 85.5,
-                           114.7, 143.8, 173.0, 202.2, 231.3, 260.5, 290.5, 320.5
-VSS     151    302         the same sites, the other colour of the chessboard
+VDD     179    358         x 10, 35 to 785 every 30, 810; y 20.508, 50.508,
+                           80.508, 103.633 to 242.383 every 23.125, 265.508,
+                           295.508, 325.508
+VSS     179    360         the same sites, the other colour of the chessboard
 VDDA    2      2           (387.0, 173.008) and (427.0, 173.008) um
 ======  =====  ==========  =======================================================
 
@@ -411,38 +412,43 @@ pins and the top's cells, and 1.5% for ``VDDA`` with the sensor drawing
 0.5 mW. Each SRAM counts 4 mW. Sign-off judges the top's share on the
 routed layout, each slice drawing the power of its own run (39.8 mW) and
 the top's cells that of the workload, fed at the bump pins. The figures of
-run top_09 (revision 1) are listed in the table below.
+sign-off's ``ir`` check on the layout of run top_10 are listed in the table
+below. They were taken by the check run alone, with ``slack`` and
+``electrical``, on the same DEF as the whole sign-off run of run top_10,
+whose report was not yet written.
 
 ======  ==========  ==========  ========  ========================  ======
 Net     Power (mW)  Drop (mV)   Drop (%)  Worst at                  Budget
 ======  ==========  ==========  ========  ========================  ======
-VDD     332         10.3        1.47      slice 1 (102.2, 59.9)     1.5%
-VSS     332         9.5         1.35      slice 7 (717.8, 60.3)     1.5%
+VDD     473         9.66        1.38      slice 1 (102.2, 55.4)     1.5%
+VSS     474         9.23        1.32      slice 6 (717.8, 290.2)    1.5%
 VDDA    0.5         0.90        0.13      the sensor                1.5%
 ======  ==========  ==========  ========  ========================  ======
 
-Revision 2 has not been routed or signed off. The flow's own drop analysis
+The worst drop of each supply lies at a slice, so no SRAM and no cell of
+the spine reads more. Revision 1 read 1.47% on ``VDD`` and 1.35%
+on ``VSS`` at 332 mW (run top_09). The trial layouts that read more than
+the share in the strips under the SRAMs and between the SRAMs of a pair
+are described in section 7.1.
+
+Before routing, the flow's own drop analysis (``flow/scripts/top_ir.tcl``)
 was run on the placed top of revision 1 (the flow of run top_09) and on
-that of run fp2, each slice
-at 39.8 mW, each SRAM at 4 mW and the top's cells at their default
-activity (351 and 455 mW in all). It reads M8 and M9 by the kit's
-extraction values and reports a block at a single point, so its figures
-are far below sign-off's and serve only to compare the two. The worst
-pins of the blocks are listed in the table below, in mV.
+that of run fp2, each slice at 39.8 mW, each SRAM at 4 mW and the top's
+cells at their default activity (351 and 455 mW in all). It reads M8 and M9
+by the kit's extraction values and reports a block at a single point, so
+its figures are far below sign-off's and serve only to compare layouts. The
+worst pins of the blocks are listed in the table below, in mV.
 
 =======  ======================  =========================================  ========================================
-Net      Revision 1, slices      Revision 2, slices                         Revision 2, SRAMs
+Net      Revision 1, slices      Revision 2 (fp2), slices                   Revision 2 (fp2), SRAMs
 =======  ======================  =========================================  ========================================
 VDD      2.53 (slice 1)          1.16 (slice 2)                             1.95 (slice 2, column 1 north)
 VSS      2.30 (slice 7)          1.13 (slice 5)                             2.16 (slice 3, column 1 south)
 =======  ======================  =========================================  ========================================
 
-By this estimate the worst SRAM of revision 2 reads less than the worst
-slice of revision 1 did, which sign-off read at 1.47%. Whether the SRAMs
-keep within the 1.5% share is for sign-off's ``ir`` check on the routed
-top. The same analysis places its worst standard cells on the rows next
-to the spine edges (16.6 mV in revision 1, 23.2 mV in revision 2), where
-sign-off found no such drop in run top_09, so those figures are left out.
+The same analysis places its worst standard cells on the rows next to the
+spine edges (16.6 mV in revision 1, 23.2 mV in run fp2), where sign-off
+found no such drop, so those figures are left out.
 
 9 Placed timing and global routes
 =================================
@@ -450,7 +456,10 @@ sign-off found no such drop in run top_09, so those figures are left out.
 Setup is timed at SS (0.63 V, 100 C) in the ``func`` mode with ideal clocks,
 the slices, the sensor and the SRAMs by their views (the SRAM's only view
 at all corners), and placement wire estimates on M6 and M7. The figures of
-run fp2 are listed in the table below.
+``flow/scripts/top_timing.tcl`` on the placed top of run fp2 are listed in
+the table below. That script was not run on the placed top of run top_10,
+whose last setup repair after placement ended at +70.5 ps on the same
+estimates.
 
 ====================================  ==========
 Paths                                 Slack (ps)
@@ -464,46 +473,50 @@ Worst hold                            +35.8
 ====================================  ==========
 
 After the clock tree and on global routes, with the repairs of each
-stage, the flow's figures of run fp2 are listed in the table below.
+stage, the flow's figures of run top_10 are listed in the table below.
 
 ==================  ==========  =========  ==========  =========
 Stage and corner    Setup WNS   Setup TNS  Hold WNS    Hold TNS
 ==================  ==========  =========  ==========  =========
-Clock tree, SS      +10.5 ps    0          +20.7 ps    0
-Clock tree, FF      +188.3 ps   0          +10.0 ps    0
-Global route, SS    -4.7 ps     -7.4 ps    +24.1 ps    0
-Global route, FF    +176.3 ps   0          +10.1 ps    0
+Clock tree, SS      +17.7 ps    0          +28.1 ps    0
+Clock tree, FF      +195.9 ps   0          +10.0 ps    0
+Global route, SS    +11.2 ps    0          +35.5 ps    0
+Global route, FF    +178.4 ps   0          +10.2 ps    0
 ==================  ==========  =========  ==========  =========
 
-The four endpoints below zero on global routes are stream inputs into the
-south-row slices 1 and 5 (-0.2 to -4.7 ps). Revision 1 stood at -68.0 ps
-at the same stage and routed to +16.9 ps (run top_09). Global routing uses
-14.5% of the tracks and leaves no edge over capacity outside the sensor's
-pin corridor, where the sensor's clock net, with its wide spacing, needs
-three tracks in 18 cells that have two. The repairs add 27,588 hold
-buffers in all (26,296 remain). About 22,000 of them stand on paths
-between registers inside the frame buffers and about 400 on the SRAM
-inputs, whose hold time is 50 ps. The standard cells grow from 12,159 um2
-placed to 14,133 um2 on global routes. The same floorplan with an earlier
-netlist of the same units read +12.8 ps on global routes (run fp2). The
-placed slack itself moves by some 20 ps with changes that should not
-matter (run top_05), so a figure within 20 ps of zero is neither a pass
-nor a miss.
+No endpoint misses setup on global routes. Run fp2 stood at -4.7 ps at the
+same stage, with four stream inputs into the south-row slices 1 and 5
+below zero, and revision 1 at -68.0 ps (run top_09). Global routing uses
+14.9% of the tracks and leaves one edge two tracks over capacity on M5,
+which detailed routing resolves with no violation (section 12). The
+repairs add 5,426 hold buffers after placement, 8,690 after the clock tree
+and 4,801 on global routes, and 18,758 hold buffers remain in the routed
+top, 11,859 of them with a frame buffer's instance name. The standard cells
+grow from 12,043 um2 after the placement repair to 12,963 um2 on global
+routes. The placed slack itself moves by some 20 ps with changes that
+should not matter (run top_05), so a figure within 20 ps of zero is
+neither a pass nor a miss.
 
 10 Scan
 =======
 
 The flops are swapped for scan flops after the floorplan and every clock
 gate's test enable is tied to ``scan_en``. After global placement the top's
-21,174 scan flops are cut into 88 vertical strips of equal count, west to
+21,254 scan flops are cut into 88 vertical strips of equal count, west to
 east, and each strip becomes one chain, north along its west half and back
 south along its east half, on the lanes ``scan_in`` and ``scan_out``
 160 to 247. A chain never ends on the first stage of a reset synchronizer.
 The slices' own lanes pass straight through to the slice pins. The pins of
 a chain lie over and under the middle of its strip, as far as the regions
 foretell the strips at the floorplan, with each unit's flops spread over
-its region and the others over the whole spine. Run fp2 has chains of 240 and 241 flops,
-which the floorplan check traces in the placed DEF.
+its region and the others over the whole spine.
+
+In run top_10 the top's chains hold 241 or 242 flops. The floorplan check
+traces all 88 in the placed DEF, through the buffers and inverters that
+repairs put on them. The scan shift simulation of the routed netlists of
+runs top_10 and slice_10 shifted all 248 chains of the block, the top's 88
+and the slices' 160 of 327 or 328 flops, 73,686 scan flops in all, and
+passed.
 
 11 Clock tree
 =============
@@ -520,15 +533,16 @@ ps, because a slice left 15 ps late took its scan outputs, which go
 straight to south-edge ports, below zero (run top_07). In revision 2 that
 left slices 6 and 7 without a buffer, 30 to 45 ps before the other six on
 the routed top, and a stream input of slice 7 missed setup by 14.4 ps at
-sign-off. With half a buffer's delay (20 ps) as the threshold every slice
-takes one buffer and the slice outputs keep more than 60 ps (run top_10),
-since the hold buffers that had crowded them go in the routing stage
-(section 12). The tree aims at
+sign-off. With half a buffer's delay (20 ps) as the threshold, slices 4
+and 5, 24 and 26 ps early on placement wires, take one buffer each in run
+top_10, and the other six lie within 20 ps of the aim. The slices' scan
+outputs keep +25.0 ps and their stream inputs +44.9 ps in the flow's final
+report of run top_10, since the hold buffers that had crowded them go in
+the routing stage (section 12). The tree aims at
 45 ps of slew at SS on register clock pins and 30 ps of skew. Clock gates
-may be copied towards their registers. In run fp2 the tree has 21,199
-sinks and 18 levels and reaches the registers 302 to 692 ps after ``clk``
-at SS on placement wires, and each slice pin takes one or two of the
-delay buffers.
+may be copied towards their registers. In run top_10 the tree has 21,279
+sinks, 2,669 buffers and 18 levels and reaches its sinks 296 to 594 ps
+after ``clk`` on placement wires.
 
 The constraints are then read again with the tree built, so that the port
 budgets count from the mean clock arrival, and setup at SS and hold at FF
@@ -562,32 +576,54 @@ detailed routing (``flow/scripts/top_route_eco.tcl``) extracts the routed
 nets as the final report will, takes out the hold buffers that a failing
 setup path cannot carry while the fast corner's hold at that endpoint stays
 above 10 ps, repairs any slew, capacitance or fanout miss, and routes the
-touched nets again. On the trial layout it took out 81 buffers, and setup
+touched nets again. On a trial layout it took out 81 buffers, and setup
 went from -24.5 ps to +1.2 ps with hold at +8.4 ps and no route violation
-(run top_10). The GDS is the top's layout merged with the slice GDS;
-the sensor is a black box without a layout.
+(run top_10). On the final layout of run top_10 no path missed setup after
+detailed routing, so the step took out no buffer, and it found no slew,
+capacitance or fanout miss. Detailed routing ends there with no violation
+and no antenna violation. The GDS is the top's layout merged with the
+slice GDS, and the sensor is a black box without a layout.
 
 13 Routed timing
 ================
 
-Revision 2 has not been routed. The flow's final figures of run top_09
-(revision 1) at each corner, on parasitics
+The flow's final figures of run top_10 at each corner, on parasitics
 extracted from the routed top and the slices and sensor by their views,
-are listed in the table below. Sign-off times the same layout at SS, TT and
-FF in both modes and finds no negative slack (run top_09).
+are listed in the table below.
 
 =======  ==========  =========  ==========  =========
 Corner   Setup WNS   Setup TNS  Hold WNS    Hold TNS
 =======  ==========  =========  ==========  =========
-SS       +16.9 ps    0          +23.2 ps    0
-FF       +211.0 ps   0          +9.4 ps     0
+SS       +16.2 ps    0          +34.2 ps    0
+FF       +203.4 ps   0          +7.4 ps     0
 =======  ==========  =========  ==========  =========
 
-The closest setup endpoints are the pass-through paths between the stream
-and scan ports and the slice pins, and the merges' ``mac_valid`` register
-and clock-gate enables behind ``mac_ready``. A register stage on
-``mac_ready`` with a one-beat skid buffer in ``frag_merge`` would take the
-latter off the port budget; that is an RTL change and was not made.
+Sign-off times the same layout with its own extraction at SS, TT and FF in
+both modes. Its ``slack`` check was run alone on the DEF of run top_10,
+and its figures are listed in the table below. The whole sign-off run of
+the same layout had not written its report when this was written.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup       Hold
+======  ======  ==========  ==========
+func    SS      +14.4 ps    +33.9 ps
+func    TT      +137.3 ps   +21.1 ps
+func    FF      +188.4 ps   +9.1 ps
+shift   SS      +822.1 ps   +33.9 ps
+shift   TT      +861.8 ps   +21.1 ps
+shift   FF      +881.3 ps   +9.1 ps
+======  ======  ==========  ==========
+
+The closest setup endpoint at SS is the scan input of a row register of
+frame buffer 7, fed from ``scan_in[247]``, which holds the functional
+budget of 425 ps in ``func`` (+16.2 ps in the flow, +14.4 ps at sign-off).
+Next come the scan outputs of slice 4 to their ports (+25.0 ps and more)
+and the stream inputs of slices 7 and 1 (+44.9 ps and more). The closest
+hold endpoints at FF are the AXI read address registers behind
+``s_axi_araddr`` (+7.4 ps in the flow) and the staging registers of the
+frame buffers (+9.1 ps at sign-off). The flat timing of runs top_10 and
+slice_10 reads +9.6 ps setup at SS and +7.7 ps hold at FF in ``func``
+(run flat_03).
 
 14 Flow and checks
 ==================
@@ -610,7 +646,7 @@ scan_swap.tcl           Scan flops and clock-gate test enables
 top_macros.tcl          Slices, SRAM pairs, sensor, keep-out and routing blockages
 top_rows.tcl            Spine rows, cut at the keep-out and the SRAM halos, and taps
 top_pdn.tcl             Core, slice, SRAM and sensor grids
-top_pdn_post.tcl        Sensor ground join and bump pins
+top_pdn_post.tcl        Sensor ground join, strap ends, M8 slivers, bump pins
 top_regions.tcl         Unit regions before global placement
 top_scan_stitch.tcl     The top's own scan chains, after global placement
 top_resize.tcl          Fresh buffering after global placement
@@ -618,7 +654,9 @@ top_repair.tcl          Cell list and wire estimates of the last setup repair
 top_cts_post.tcl        Slice clock balance, constraints read again, repair
 top_buffer_chains.tcl   Buffers that only drive the next one (sourced)
 top_grt_pre.tcl         Layer adjustments of global routing
+top_corridor.tcl        Sensor pin corridor closed but for M5 slots (sourced)
 top_grt_post.tcl        Buffer chains removed again and repair on global routes
+top_route_eco.tcl       Surplus hold buffers out, misses mended after routing
 top_stage_timing.tcl    Setup and hold at each corner after a stage
 top_final_pre.tcl       Resistance of M8 and M9 before extraction
 top_final_timing.tcl    Final timing with the parasitics read for each corner
@@ -637,12 +675,15 @@ no cells, routing up to M7, the units in their places, and the top's
 ``TOP_SCAN_CHAINS`` scan chains traced from port to port with at most 350
 flops each. For the frame buffers it asks for two SRAMs a slice, each
 upright (R0, MX, MY or R180) with its pins on the M4 tracks, the pin edges
-of a pair facing each other across the gap, each pair in the spine 3 to
-5.5 um from its own slice's row with its gap within 50 um of the slice's
+of a pair facing each other across the gap, each pair in the spine 9.7 to
+12.2 um from its own slice's row with its gap within 50 um of the slice's
 ``out_`` pins, every SRAM at least ``TOP_SRAM_CLEARANCE_UM`` from the
 keep-out, no cell within ``TOP_SRAM_HALO_UM`` of an SRAM and no SRAM over
 another block, and each buffer's cells in one placement group at its pair.
-It passes all 30 items on the placed DEF of run fp2. It is seen to fail on
+It passes all 30 items on the placed DEF of run top_10, with the chains
+traced through buffers and inverters. It is seen to fail on
 ``tests/cases/checks/top_floorplan_bad.def`` (run top_03), which has no
 chain either, and on ``tests/cases/checks/top_framebuf_bad.def``, a placed
-top with eight SRAM faults, which ``make check-selftest`` runs.
+top with eight SRAM faults. Both failing cases need the slice abstract, so
+``make signoff`` runs them (``frag_top-check-selftest`` and
+``frag_top-floorplan-selftest``) and CI does not.
