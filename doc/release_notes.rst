@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. release_notes.rst
-.. Release 1.0 notes of mollendo-frag, to be filled from final runs
+.. Release 1.0 notes of mollendo-frag, filled from the final runs
 .. ----------------------------------------------------------------------
 
 =====================================
@@ -11,9 +11,14 @@ Release 1.0 is the hard block ``frag_top`` of revision 2, with eight
 ``frag_slice`` blocks, sixteen frame-buffer SRAMs and the droop and
 temperature sensor inside it. **It is not signed off until both levels give
 SIGNOFF PASS in one whole sign-off run each** (``make signoff``), and the
-project's own checks and reports pass on the same databases. Until then
-these notes are a draft, and every figure marked *pending* is filled from
-the final runs named beside it.
+project's own checks and reports pass on the same databases.
+
+**Release 1.0 is not declared.** The slice's whole sign-off run (run
+slice_10) gives SIGNOFF PASS. The top's whole sign-off run on the layout of
+run top_10 had not written its report when these notes were written. One
+of the project's own checks fails, the hand-off Liberty check of the top at
+SS (section 4), and ``make signoff`` has not been run as one clean run from
+end to end. These notes give the figures of the final runs as they stand.
 
 1 Contents
 ==========
@@ -44,50 +49,73 @@ Check reports          ``checks/``: one report per hand-off check
 The repository commit, the runs of the final databases and the sign-off
 reports are recorded in the table below.
 
-=====================  ======================================  ==========
-Item                   Value                                   Source
-=====================  ======================================  ==========
-Repository commit      *pending*                               README.txt
-Top database           *pending* (run top_NN)                  runs/
-Slice database         *pending* (run slice_NN)                runs/
-Top sign-off           *pending* (SIGNOFF PASS required)       report.json
-Slice sign-off         *pending* (SIGNOFF PASS required)       report.json
-Flat timing            *pending* (run flat_NN)                 runs/
-=====================  ======================================  ==========
+=====================  ==============================================  ==========
+Item                   Value                                           Source
+=====================  ==============================================  ==========
+Repository commit      eaac476 (hand-off written)                      README.txt
+Top database           run top_10, built at commit 92f18e1             runs/
+Slice database         run slice_10                                    runs/
+Top sign-off           whole run pending, ir, slack, electrical pass   report.json
+Slice sign-off         SIGNOFF PASS, whole run, no check left out      report.json
+Flat timing            run flat_03, no negative slack                  runs/
+=====================  ==============================================  ==========
 
 2 Figures
 =========
 
 Each figure is read from the file or target named in its row, on the final
 databases. Figures that rest on the typical-only SRAM views are estimates.
-The figures are listed in the table below.
+The top's sign-off figures are those of sign-off's ``ir``, ``slack`` and
+``electrical`` checks run alone on the DEF of run top_10, since the whole
+run had not written its report. Two of the reports of ``make reports``
+(``ir_drop.txt`` and the top's rows of ``ir_share.txt``) read the top's
+whole sign-off report and failed for its absence when they were written,
+so the sign-off figures stand in their rows. The figures are listed in the
+table below.
 
-=============================================  ================  ==============================  ===========  =======
-Figure                                         Limit             Source                          Value        Run
-=============================================  ================  ==============================  ===========  =======
-Slice setup at SS, hold at FF                  >= 0              slice sign-off ``slack``        *pending*
-Top setup at SS, hold at FF                    >= 0              top sign-off ``slack``          *pending*
-Flat setup at SS, hold at FF, both modes       >= 0              ``flat/*_summary.txt``          *pending*
-Alert to stall at every slice's output         <= 4 cycles       ``reports/alert_latency.txt``   *pending*
-Static drop, VDD, VSS, VDDA, both levels       <= 2%             ``reports/ir_drop.txt``         *pending*
-Static drop, each level against its share      0.5%, 1.5%        ``reports/ir_share.txt``        *pending*
-SLVT share, each level                         <= 35%            ``reports/slvt_*.txt``          *pending*
-Utilization, each level                        none              ``reports/layout_*.txt``        *pending*
-Clock insertion delay and skew, each level     none              ``reports/layout_*.txt``        *pending*
-Scan chains, lengths and shift                 <= 350 flops      ``reports/scan.txt``            *pending*
-MAC port rate, four slices loaded, each port   >= 400 Gb/s       ``reports/mac_rate.txt``        *pending*
-LEF against the final DEF, both levels         match             ``checks/lef-*.txt``            *pending*
-Liberty against the timer, both levels         within 2 ps       ``checks/liberty-*.txt``        *pending*
-=============================================  ================  ==============================  ===========  =======
+=============================================  ================  ==============================  ===================================  ==========
+Figure                                         Limit             Source                          Value                                Run
+=============================================  ================  ==============================  ===================================  ==========
+Slice setup at SS, hold at FF                  >= 0              slice sign-off ``slack``        +18.3 ps, +9.9 ps                    slice_10
+Top setup at SS, hold at FF                    >= 0              top sign-off ``slack``          +14.4 ps, +9.1 ps                    top_10
+Flat setup at SS, hold at FF, ``func``         >= 0              ``flat/*_summary.txt``          +9.6 ps, +7.7 ps                     flat_03
+Flat setup at SS, hold at FF, ``shift``        >= 0              ``flat/*_summary.txt``          +822.2 ps, +7.0 ps                   flat_03
+Alert to stall at every slice's output         <= 4 cycles       ``reports/alert_latency.txt``   3 cycles at each of the 8 slices     top_10 RTL
+Static drop of the top, VDD, VSS, VDDA         1.5% each         top sign-off ``ir``             1.381%, 1.319%, 0.129%               top_10
+Static drop of the slice, VDD, VSS             0.5% each         ``reports/ir_share.txt``        0.305%, 0.262%                       slice_10
+Static drop of both levels, VDD, VSS           <= 2%             sum of the two rows above       1.686%, 1.581%                       both
+SLVT share, slice and top                      <= 35%            ``reports/slvt_*.txt``          3.7%, 7.7%                           both
+Utilization, slice and top                     none              ``reports/layout_*.txt``        54.5%, 66.9% (cells and macros)      both
+Clock insertion delay at SS, slice             none              ``reports/layout_*.txt``        282.0 to 311.8 ps (spread 29.7)      slice_10
+Clock insertion delay at SS, top (``clk``)     none              ``reports/layout_*.txt``        540.8 to 580.4 ps (spread 39.6)      top_10
+Scan chains, lengths and shift                 <= 350 flops      ``reports/scan.txt``            248 chains of 241 to 328 flops,      both
+                                                                                                 73,686 flops, shift passes
+MAC port rate, four slices loaded, each port   >= 400 Gb/s       ``reports/mac_rate.txt``        448.9 Gb/s, 447.8 Gb/s               top_10
+LEF against the final DEF, both levels         match             ``checks/lef-*.txt``            both match                           both
+Liberty against the timer, slice               within 2 ps       ``checks/liberty-*.txt``        0.47 ps at most                      slice_10
+Liberty against the timer, top                 within 2 ps       ``checks/liberty-*.txt``        1.28 ps (TT), 0.90 ps (FF),          top_10
+                                                                                                 **3.72 ps (SS), fails**
+=============================================  ================  ==============================  ===================================  ==========
+
+The alert latency is simulated on the RTL of the top, and the port rates
+come from the workload run of the top bench in the top's whole sign-off
+run, whose bench log was complete. The scan figures are those of the scan
+shift simulation of the routed netlists of both levels.
 
 3 Known limits
 ==============
 
 These limits of the subsystem stand in release 1.0.
 
+- ``mac_valid`` may fall between two beats of a frame, so the MACs must
+  accept gaps inside a frame (interface specification, section 5.1). In
+  the workload run 840 of 1,048 frames of port 0 and 903 of 1,030 of port
+  1 held such a gap (run tb_02).
 - A frame longer than its frame buffer (above 4 KB, possible at path MTUs
-  above 4,096 bytes) passes at the slice's rate, about 255 Gb/s for uncut
-  9,014-byte frames (interface specification, section 5.1).
+  above 4,096 bytes) passes at the slice's rate. The top bench measured
+  252.0 Gb/s on each port for uncut 9,014-byte frames (run tb_02).
+- A port with three slices (``SLICES`` of 7 or 6) carries at most about
+  400 Gb/s of 1,514-byte frames. The block is built with eight slices.
 - The SRAMs have typical views only. Their arcs carry a 10% derate, and
   figures through them are estimates.
 - The sensor's views are written from its data sheet. They are checked
@@ -101,17 +129,27 @@ These limits of the subsystem stand in release 1.0.
 4 Open items
 ============
 
-Each item names what closes it. Items of the pending list
-(``signoff/pending``) at release are copied here with their figures.
+Each item names what closes it. The pending list of sign-off
+(``signoff/pending``) holds no row at the time of writing.
 
-- Sign-off of both levels on the final databases of revision 2, each by one
-  whole run that gives SIGNOFF PASS.
-- The hand-off's files that no check covers: the parasitics (not compared
-  with the sign-off's own extraction), the budget files (not read back into
-  a timer) and the top's netlist where no sign-off report of the same
-  layout holds a passing equivalence check.
-- The slice views of run slice_09 were written from an SDC that still held
-  ``scan_en`` low, so they hold no ``scan_en`` arc. ``make handoff`` writes
-  them again from the final database with the current rule, which keeps the
-  scan arcs.
-- *pending*: the rows of ``signoff/pending`` at release.
+- The top's sign-off by its whole run on the layout of run top_10, which had
+  not written its report when these notes were written. SIGNOFF PASS in
+  that report closes it.
+- The hand-off Liberty check of the top at SS fails. The falling setup arc
+  of ``mac_ready[0]`` reads -131.17 ps in ``frag_top_ss.lib`` and
+  -127.45 ps in the timer on the routed database, 3.72 ps apart against a
+  tolerance of 2 ps (``checks/liberty-frag_top-ss.txt``). A view within
+  the tolerance, or a reason for the difference that the check can state,
+  closes it.
+- ``make signoff`` has not been run as one clean run from end to end, so
+  the figures above come from separate runs of its steps. One clean run of
+  ``make signoff`` at one commit closes it.
+- ``reports/ir_drop.txt`` and the top's rows of ``reports/ir_share.txt``
+  read the top's whole sign-off report, which did not exist when they were
+  written. ``make reports`` run again after that report exists closes it.
+- No check covers the hand-off's parasitics, which are not compared with
+  the sign-off's own extraction, its budget files, which are not read back
+  into a timer, or the top's netlist where no sign-off report of the same
+  layout holds a passing equivalence check. The README of the hand-off
+  also lists the top's GDS and its copies of the mode SDCs as unchecked
+  until it reads the top's whole sign-off report.
