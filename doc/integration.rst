@@ -152,23 +152,24 @@ The block is fed from a bump array above it only. ``VDD`` and ``VSS``
 alternate on a 30 um pitch with 16 um pads, centred on the die, and no pad
 comes within 2 um of the keep-out. ``VDDA`` (0.7 V), the sensor's own
 analog supply, needs two bumps of its own beside the sensor, kept off the
-core grid. The sensor shares ``VSS`` with the core in metal. The bumps of
-run top_10 are listed in the table below, with their pad centres.
+core grid. The sensor shares ``VSS`` with the core in metal.
+
+The pad centres of run top_10 form a grid of 28 columns and 13 rows. The
+columns stand at x 10, 35 to 785 every 30, and 810 um. Three rows stand
+over each slice row, at y 20.508, 50.508 and 80.508 um and at y 265.508,
+295.508 and 325.508 um, and seven rows over the spine, at y 103.633 to
+242.383 um every 23.125 um. The six sites of columns x 395 and 425 at rows
+y 149.883, 173.008 and 196.133 would come within 2 um of the keep-out and
+hold no bump. The bumps of run top_10 are listed in the table below.
 
 ======  =====  ==========================================================
 Net     Bumps  Position (um)
 ======  =====  ==========================================================
-VDD     179    columns x 10, 35 to 785 every 30, and 810; rows y 20.508,
-               50.508 and 80.508 over the south slices, 103.633 to
-               242.383 every 23.125 over the spine, 265.508, 295.508 and
-               325.508 over the north slices; VDD and VSS alternate as
+VDD     179    half the sites of the grid, alternating with ``VSS`` as
                on a chessboard
-VSS     179    the other sites of the same grid
+VSS     179    the other half
 VDDA    2      (387.0, 173.008) and (427.0, 173.008)
 ======  =====  ==========================================================
-
-The six sites of columns x 395 and 425 at rows y 149.883, 173.008 and
-196.133 would come within 2 um of the keep-out and hold no bump.
 
 Each bump lands on the M9 straps of its net under its pad, which are the
 block's pins of class ``BUMP``. The M8 and M9 straps are 2 um wide, one
@@ -194,7 +195,7 @@ figures. The top draws 473 mW from ``VDD`` in the workload, with each
 slice at the 39.8 mW of its own run and each of the sixteen SRAMs at 4 mW.
 The figures of sign-off's ``ir`` check are listed in the table below, for
 the top from the check run alone on the layout of run top_10 and for the
-slice from the whole run of run slice_10.
+slice from its whole run (run slice_10).
 
 ======  =============  =============  ==========  ============
 Rail    Top (share)    Slice (share)  Sum         Target
@@ -205,7 +206,7 @@ VDDA    0.129% (1.5%)  none           0.129%      2%
 ======  =============  =============  ==========  ============
 
 The top's worst ``VDD`` drop lies at slice 1 and its worst ``VSS`` drop at
-slice 6, both at the slice pins. ``make reports`` writes the same shares
+slice 6. ``make reports`` writes the same shares
 (``ir_share.txt``) once the top's whole sign-off report exists. At the time
 of writing it had written the slice's shares only.
 
@@ -264,8 +265,8 @@ on both streams.
 ======
 
 Scan is full. ``scan_en`` high shifts every register on ``clk`` at up to
-100 MHz. ``scan_in`` and ``scan_out`` have 248 lanes: 20 for each slice
-(lanes 20 s to 20 s + 19) and the top's own 88 chains on lanes 160 to 247
+100 MHz. ``scan_in`` and ``scan_out`` have 248 lanes, 20 for each slice
+(lanes 20 s to 20 s + 19) and the top's own 88 on lanes 160 to 247
 (interface specification, section 2.2), each chain at most 350 flops long.
 The scan shift simulation of the routed netlists of runs top_10 and
 slice_10 shifted all 248 chains, 73,686 scan flops in all, and passed. The
