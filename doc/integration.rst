@@ -15,11 +15,9 @@ interface specification*; outline, grid and bumps in *frag_top layout*.
 
 Figures that depend on the layout name the run that made them. The final
 layouts of revision 2 are run top_10 (the top) and run slice_10 (the
-slice), and run flat_03 times the two flat. The slice's whole sign-off run
-gives SIGNOFF PASS. The top's whole sign-off run had not written its report
-when these notes were written, so the top's sign-off figures below are
-those of sign-off's ``ir``, ``slack`` and ``electrical`` checks run alone on
-the same layout (the same DEF), each of which passed.
+slice), and run flat_03 times the two flat. The whole sign-off run of each
+level gives SIGNOFF PASS on these layouts, and the sign-off figures below
+are taken from those runs.
 
 1 Views
 =======
@@ -193,22 +191,23 @@ to 1.5% with the sensor drawing 0.5 mW. Sign-off takes the bumps as ideal
 sources, so the drop of the chip's package and bumps comes on top of these
 figures. The top draws 473 mW from ``VDD`` in the workload, with each
 slice at the 39.8 mW of its own run and each of the sixteen SRAMs at 4 mW.
-The figures of sign-off's ``ir`` check are listed in the table below, for
-the top from the check run alone on the layout of run top_10 and for the
-slice from its whole run (run slice_10).
+The figures of sign-off's ``ir`` check in the whole runs of runs top_10 and
+slice_10 are listed in the table below.
 
 ======  =============  =============  ==========  ============
 Rail    Top (share)    Slice (share)  Sum         Target
 ======  =============  =============  ==========  ============
-VDD     1.381% (1.5%)  0.305% (0.5%)  1.686%      2%
+VDD     1.381% (1.5%)  0.305% (0.5%)  1.685%      2%
 VSS     1.319% (1.5%)  0.262% (0.5%)  1.581%      2%
 VDDA    0.129% (1.5%)  none           0.129%      2%
 ======  =============  =============  ==========  ============
 
 The top's worst ``VDD`` drop lies at slice 1 and its worst ``VSS`` drop at
-slice 6. ``make reports`` writes the same shares
-(``ir_share.txt``) once the top's whole sign-off report exists. At the time
-of writing it had written the slice's shares only.
+slice 6. The scripts of ``make reports`` (``ir_share.txt`` and
+``ir_drop.txt``) read the two whole reports and give the same shares and
+sums, each passing. The copies of those two files in ``build/reports/``
+were written before the top's report existed and hold its absence until
+``make reports`` runs again.
 
 5 Clocks and budgets
 ====================

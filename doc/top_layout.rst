@@ -412,10 +412,8 @@ pins and the top's cells, and 1.5% for ``VDDA`` with the sensor drawing
 0.5 mW. Each SRAM counts 4 mW. Sign-off judges the top's share on the
 routed layout, each slice drawing the power of its own run (39.8 mW) and
 the top's cells that of the workload, fed at the bump pins. The figures of
-sign-off's ``ir`` check on the layout of run top_10 are listed in the table
-below. They were taken by the check run alone, with ``slack`` and
-``electrical``, on the same DEF as the whole sign-off run of run top_10,
-whose report was not yet written.
+sign-off's ``ir`` check in the whole sign-off run of run top_10, which
+gives SIGNOFF PASS, are listed in the table below.
 
 ======  ==========  ==========  ========  ========================  ======
 Net     Power (mW)  Drop (mV)   Drop (%)  Worst at                  Budget
@@ -599,9 +597,8 @@ FF       +203.4 ps   0          +7.4 ps     0
 =======  ==========  =========  ==========  =========
 
 Sign-off times the same layout with its own extraction at SS, TT and FF in
-both modes. Its ``slack`` check was run alone on the DEF of run top_10,
-and its figures are listed in the table below. The whole sign-off run of
-the same layout had not written its report when this was written.
+both modes. The figures of its ``slack`` check in the whole sign-off run
+of run top_10 are listed in the table below.
 
 ======  ======  ==========  ==========
 Mode    Corner  Setup       Hold
