@@ -69,7 +69,8 @@ The views are used as follows.
   ``read_spef -path`` for each slice instance (``tools/flat.mk``).
 - The mode SDCs are those the block was built and signed off with. Their
   port delays count from the mean clock arrival through the sign-off's SDC
-  helper, so a timer without that helper reads the budget files instead.
+  procedure ``at_mean_arrival``, so a timer without that procedure reads
+  the budget files instead.
 
 1.2 Checks
 ----------

@@ -121,7 +121,8 @@ These limits of the subsystem stand in release 1.0.
   against the data sheet's figures, not against a layout of the sensor,
   whose GDS the chip team merges.
 - The mode SDCs count port delays from the mean clock arrival through the
-  sign-off's SDC helper. A timer without it reads the budget files.
+  sign-off's SDC procedure ``at_mean_arrival``. A timer without it reads
+  the budget files.
 - The block's static drop takes the bumps as ideal sources. The chip's
   package and bump drop comes on top.
 
