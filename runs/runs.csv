@@ -22,3 +22,5 @@ top_08,frag_top,route,16.9,0.0,9.4,0,0,4592,5adc34b,trial layouts in a second bu
 flat_02,flat,signoff,11.0,0.0,9.9,,,,f663119,top_09 with slice_09 flat: func SS setup +11.0 (scan_in[152] to slice 7 input register); func FF hold +9.9; shift +782.8 / +4.1; all pass
 top_09,frag_top,signoff,10.2,0.0,10.1,0,0,4592,5adc34b,checks of top_07 again with --only on the fixed layout: structure crossings ir (VDD 1.47% VSS 1.35% VDDA 0.13%) drc slack clocks routing lvs pass; electrical open on one 216 um net (0.3219 ns against 0.32); keep-out wires 19 nets through the pin corridor; flow figures +16.9/+9.4 ps
 slice_10,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,76d20d2,whole sign-off of slice_09's database against the revised limits (die_area_um2 18681 of 18682): SIGNOFF PASS; figures unchanged
+top_10,frag_top,signoff,14.4,0.0,9.1,0,0,13621,92f18e1,revision 2 (frame buffers) routed and signed off: whole run SIGNOFF PASS with --record; trials 1 to 8 (corridor slots; strap ends; SRAM pin halo; surplus hold buffers taken out after routing; slice clock threshold; 9.7 um strips; spine M5 every 3.6 um); flow +16.2/+7.4 ps; drop 1.38% VDD 1.32% VSS 0.13% VDDA; 448.9 and 447.8 Gb/s
+flat_03,flat,signoff,9.6,0.0,7.7,,,,92f18e1,top_10 with slice_10 flat: func SS setup +9.6 (scan_in[247] to a frame-buffer row register); func FF hold +7.7; shift +822.2 / +7.0; all pass
