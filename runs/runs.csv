@@ -24,3 +24,4 @@ top_09,frag_top,signoff,10.2,0.0,10.1,0,0,4592,5adc34b,checks of top_07 again wi
 slice_10,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,76d20d2,whole sign-off of slice_09's database against the revised limits (die_area_um2 18681 of 18682): SIGNOFF PASS; figures unchanged
 top_10,frag_top,signoff,14.4,0.0,9.1,0,0,13621,92f18e1,revision 2 (frame buffers) routed and signed off: whole run SIGNOFF PASS with --record; trials 1 to 8 (corridor slots; strap ends; SRAM pin halo; surplus hold buffers taken out after routing; slice clock threshold; 9.7 um strips; spine M5 every 3.6 um); flow +16.2/+7.4 ps; drop 1.38% VDD 1.32% VSS 0.13% VDDA; 448.9 and 447.8 Gb/s
 flat_03,flat,signoff,9.6,0.0,7.7,,,,92f18e1,top_10 with slice_10 flat: func SS setup +9.6 (scan_in[247] to a frame-buffer row register); func FF hold +7.7; shift +822.2 / +7.0; all pass
+tb_02,frag_top,bench,,,,,,,c095eaf,RTL 98703e1; top bench of revision 2: twelve runs pass in both simulators and in the probe build; mac_gbps 448.9 mac1_gbps 447.8 over 21000 cycles; long frames 252; 9 and 587 cycles at the slice ports; mutants 28/30 all and 20/20 control; coverage 99.8% lines 99.4% branches
