@@ -81,6 +81,18 @@ Cells at synthesis           18,103               56,099
 Power                        331.8 mW             473.6 mW
 ===========================  ===================  =========================
 
+The closest paths of the whole run are listed in the table below, from its
+timing reports.
+
+=====  ======  =====  ========  ======================================================================
+Mode   Corner  Check  Slack     Path
+=====  ======  =====  ========  ======================================================================
+func   SS      setup  +14.4 ps  ``scan_in[247]`` to ``u_buffer[7].u_framebuf/row_data[37]`` (scan input)
+func   FF      hold   +9.1 ps   ``u_buffer[4].u_framebuf/assembly_data[503]`` to ``staging_data[376]``
+shift  SS      setup  +822 ps   ``rst_n`` to the core reset synchronizer (bounded to one core period)
+shift  FF      hold   +9.1 ps   the same path as in ``func``
+=====  ======  =====  ========  ======================================================================
+
 The DRC deck ran on 574 of the die's 2,870 windows and found markers in 14
 rules that stock blocks break too, which it does not judge. The frame-buffer
 SRAMs and the sensor are black boxes without a layout, taken as their LEF
