@@ -52,7 +52,7 @@ reports are recorded in the table below.
 =====================  ==============================================  ==========
 Item                   Value                                           Source
 =====================  ==============================================  ==========
-Repository commit      eaac476 (hand-off written)                      README.txt
+Repository commit      2ac62de (hand-off written)                      README.txt
 Top database           run top_10, built at commit 92f18e1             runs/
 Slice database         run slice_10                                    runs/
 Top sign-off           SIGNOFF PASS, whole run, no check left out      report.json
@@ -130,25 +130,23 @@ These limits of the subsystem stand in release 1.0.
 ============
 
 Each item names what closes it. The pending list of sign-off
-(``signoff/pending``) holds no row at the time of writing.
+(``signoff/pending``) holds the first item as an own check.
 
 - The hand-off Liberty check of the top at SS fails. The falling setup arc
   of ``mac_ready[0]`` reads -131.17 ps in ``frag_top_ss.lib`` and
   -127.45 ps in the timer on the routed database, 3.72 ps apart against a
-  tolerance of 2 ps (``checks/liberty-frag_top-ss.txt``). A view within
-  the tolerance, or a reason for the difference that the check can state,
+  tolerance of 2 ps (``checks/liberty-frag_top-ss.txt``). The other 187
+  compared arcs of that view agree within 2 ps. A view within the
+  tolerance, or a reason for the difference that the check can state,
   closes it.
 - ``make signoff`` has not been run as one clean run from end to end, so
-  the figures above come from separate runs of its steps. One clean run of
-  ``make signoff`` at one commit closes it.
-- ``reports/ir_drop.txt`` and the top's rows of ``reports/ir_share.txt``
-  were written before the top's whole sign-off report existed and hold its
-  absence. ``make reports`` run again closes it.
+  the figures above come from separate runs of its steps at the committed
+  scripts. The top's layout was built twice in clean folders and came out
+  identical. One clean run of ``make signoff`` at one commit closes it.
+- ``signoff run --release`` passed on the slice (SIGNOFF PASS, output in
+  ``build/signoff/frag_slice.release``, commit 2ac62de). The release run of
+  the top was started at the same commit and had not ended when these notes
+  were written; its verdict closes this item.
 - No check covers the hand-off's parasitics, which are not compared with
-  the sign-off's own extraction, its budget files, which are not read back
-  into a timer, or the top's netlist where no sign-off report of the same
-  layout holds a passing equivalence check. The README of the hand-off was
-  written before the top's whole sign-off report existed, so it also lists
-  the top's GDS, its netlist and its copies of the mode SDCs as unchecked.
-  ``make handoff`` run again reads that report, which holds passing
-  ``equiv``, ``drc`` and ``lvs`` checks of the same DEF.
+  the sign-off's own extraction, or its budget files, which are not read
+  back into a timer. They are marked unchecked in the hand-off's README.
