@@ -143,10 +143,10 @@ Each item names what closes it. The pending list of sign-off
   the figures above come from separate runs of its steps at the committed
   scripts. The top's layout was built twice in clean folders and came out
   identical. One clean run of ``make signoff`` at one commit closes it.
-- ``signoff run --release`` passed on the slice (SIGNOFF PASS, output in
-  ``build/signoff/frag_slice.release``, commit 2ac62de). The release run of
-  the top was started at the same commit and had not ended when these notes
-  were written; its verdict closes this item.
+- ``signoff run --release`` passed on both levels at commit 2ac62de
+  (SIGNOFF PASS, the slice with 29 checks and the top with 30, each with its
+  record compared). The release bars of the command are met; the two items
+  above keep release 1.0 from being declared.
 - No check covers the hand-off's parasitics, which are not compared with
   the sign-off's own extraction, or its budget files, which are not read
   back into a timer. They are marked unchecked in the hand-off's README.

@@ -72,9 +72,10 @@ share, both floorplan checks, flat timing, the hand-off LEF checks and the
 Liberty checks of the slice and the sensor). CI's `make test` passed on a
 fresh clone in 15.5 minutes at four threads.
 
+`signoff run --release` passes on both levels at commit 2ac62de.
+
 Open: the hand-off Liberty check of the top at SS (`signoff/pending`); the
-clean `make signoff` run and `signoff run --release` on each level, whose
-results are in `doc/release_notes.rst`; two mutant survivors that no bench
+clean `make signoff` run from a checkout (`doc/release_notes.rst`); two mutant survivors that no bench
 can reach or show (the fourth byte of a status counter needs 2^24 events,
 and one reset value equals the value its reset writes). Limits of the
 design, stated in the interface specification: frames longer than a buffer
