@@ -7,9 +7,16 @@
 # Every file comes from the final databases of both levels; the top's
 # abstract, Liberty and budgets are written one corner a session, with
 # the slice and sensor views that the top was built with.
+# The top's Liberty views are written one mode at a time as well: in the
+# function mode scan_en is held at 0 as its constraints say, and the
+# shift mode times the scan ports on the one clock. Written together
+# from the function constraints with scan_en free, the view gave scan_en
+# a setup arc of 2,410 ps against 412 ps from the timer (paths from
+# scan_en into the registers of the divided clock). The slice has one
+# clock, and its one view a corner agrees with its timer at every port.
 HANDOFF          ?= build/handoff
 HANDOFF_WORK     ?= build/handoff_work
-HANDOFF_SAMPLE   ?= 24
+HANDOFF_SAMPLE   ?= all
 HANDOFF_SELFTEST ?= build/handoff_selftest
 TOP_VIEW_DIR     ?= $(TOP_BUILD)/views
 SLICE_RESULTS    := $(frag_slice_RESULTS)
@@ -36,19 +43,27 @@ $(TOP_VIEW_DIR)/frag_top.lef: $(TOP_RESULTS)/6_final.odb flow/scripts/top_abstra
 	  $(LAYPNR) -exit -no_init flow/scripts/top_abstract.tcl > $(TOP_VIEW_DIR)/abstract.log 2>&1 \
 	  || (tail -20 $(TOP_VIEW_DIR)/abstract.log; false)
 
-$(TOP_VIEW_DIR)/frag_top_views.sdc: $(TOP_SDC)
+# Each mode's constraints without set_driving_cell, which the view would
+# count into every arc; case analysis stays
+$(TOP_VIEW_DIR)/frag_top_%_views.sdc: constraints/frag_top_%.sdc
 	mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_case_analysis $< > $@
+	grep -v -e set_driving_cell $< > $@
 
-$(TOP_VIEW_DIR)/frag_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/frag_top_views.sdc flow/scripts/timing_view.tcl
-	mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_ODB=$< \
-	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/frag_slice_$*.lib $(SENSOR_VIEWS)/droop_temp_sensor_$*.lib" \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEW_DIR)/frag_top_views.sdc VIEW_LIB=$@ \
-	  $(LAYPNR) -exit -no_init flow/scripts/timing_view.tcl > $(TOP_VIEW_DIR)/$*.log 2>&1 \
-	  || (tail -20 $(TOP_VIEW_DIR)/$*.log; false)
+# $(1) mode, $(2) corner
+define top_view
+$(TOP_VIEW_DIR)/frag_top_$(1)_$(2).lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc flow/scripts/timing_view.tcl
+	mkdir -p $$(@D)
+	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(call upper,$(2)) VIEW_ODB=$$< \
+	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/frag_slice_$(2).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(2).lib" \
+	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc VIEW_LIB=$$@ \
+	  $(LAYPNR) -exit -no_init flow/scripts/timing_view.tcl > $(TOP_VIEW_DIR)/$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(TOP_VIEW_DIR)/$(1)_$(2).log; false)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call top_view,$(mode),$(corner)))))
 
-frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/frag_top_$(corner).lib)
+TOP_VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),frag_top_$(mode)_$(corner).lib))
+
+frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(addprefix $(TOP_VIEW_DIR)/,$(TOP_VIEW_LIBS))
 
 .PHONY: frag_top-views
 
@@ -96,8 +111,8 @@ HANDOFF_COPIES := \
   frag_top.v:$(TOP_RESULTS)/6_final.v:$(TOP_RESULTS)/6_final.odb \
   frag_top.spef:$(TOP_RESULTS)/6_final.spef:$(TOP_RESULTS)/6_final.odb \
   $(foreach corner,$(CORNERS),frag_slice_$(corner).lib:$(SLICE_VIEWS)/frag_slice_$(corner).lib \
-                              frag_top_$(corner).lib:$(TOP_VIEW_DIR)/frag_top_$(corner).lib \
                               droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
+  $(foreach view,$(TOP_VIEW_LIBS),$(view):$(TOP_VIEW_DIR)/$(view)) \
   $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(design)_$(mode).sdc:constraints/$(design)_$(mode).sdc)) \
   $(foreach view,droop_temp_sensor.lef droop_temp_sensor_model.sv droop_temp_sensor_pkg.sv droop_temp_sensor_stub.sv,\
     $(view):$(SENSOR_VIEWS)/$(view))
@@ -133,7 +148,8 @@ HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :,
 # Each check leaves its report in $(HANDOFF)/checks and runs again at
 # every call, since it is short and its verdict goes into the README.
 HANDOFF_CHECKS := lef-frag_slice lef-frag_top flat \
-                  $(foreach design,frag_slice frag_top,$(foreach corner,$(CORNERS),liberty-$(design)-$(corner))) \
+                  $(foreach corner,$(CORNERS),liberty-frag_slice-$(corner)) \
+                  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),liberty-frag_top_$(mode)-$(corner))) \
                   $(foreach corner,$(CORNERS),liberty-droop_temp_sensor-$(corner))
 
 handoff_check_lef-frag_slice = $(PYTHON) flow/checks/lef_check.py --lef $(HANDOFF)/frag_slice.lef \
@@ -150,8 +166,10 @@ $(foreach corner,$(CORNERS),$(eval handoff_check_liberty-droop_temp_sensor-$(cor
   $(PYTHON) flow/checks/liberty_check.py --lib $(HANDOFF)/droop_temp_sensor_$(corner).lib \
     --datasheet setup=90 hold=25 delay=180))
 
-# $(1) design, $(2) corner, $(3) database, $(4) parasitics, $(5) SDC of
-# the view, $(6) views of the blocks inside
+# $(1) view's name before the corner, $(2) corner, $(3) database,
+# $(4) parasitics, $(5) SDC of the view, $(6) views of the blocks inside.
+# Every port is compared (HANDOFF_SAMPLE = all); a number takes that
+# many ports, evenly spread, for a quicker look.
 handoff_arcs = FLOW_HOME=$(FLOW_HOME) ARCS_CORNER=$(call upper,$(2)) ARCS_SAMPLE=$(HANDOFF_SAMPLE) \
   ARCS_ODB=$(strip $(3)) ARCS_SPEF=$(strip $(4)) ARCS_SDC=$(strip $(5)) ARCS_BLOCK_LIBS="$(strip $(6))" \
   ARCS_REPORT=$(HANDOFF_WORK)/checks/$(1)_$(2)_paths.txt \
@@ -162,13 +180,13 @@ handoff_arcs = FLOW_HOME=$(FLOW_HOME) ARCS_CORNER=$(call upper,$(2)) ARCS_SAMPLE
 $(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_slice-$(corner) = \
   $(call handoff_arcs,frag_slice,$(corner),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,\
     $(SLICE_VIEW_SDC),)))
-$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_top-$(corner) = \
-  $(call handoff_arcs,frag_top,$(corner),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
-    $(TOP_VIEW_DIR)/frag_top_views.sdc,$(SLICE_VIEWS)/frag_slice_$(corner).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib)))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_top_$(mode)-$(corner) = \
+  $(call handoff_arcs,frag_top_$(mode),$(corner),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+    $(TOP_VIEW_DIR)/frag_top_$(mode)_views.sdc,$(SLICE_VIEWS)/frag_slice_$(corner).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib))))
 
 # Every check runs even when one before it fails; the README then names
 # each file with the check that covers it, and the target fails after.
-handoff-check: $(HANDOFF_FILES) $(SLICE_VIEW_SDC) $(TOP_VIEW_DIR)/frag_top_views.sdc
+handoff-check: $(HANDOFF_FILES) $(SLICE_VIEW_SDC) $(foreach mode,$(MODES),$(TOP_VIEW_DIR)/frag_top_$(mode)_views.sdc)
 	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/checks; failed=""; \
 	$(foreach check,$(HANDOFF_CHECKS),\
 	  { $(handoff_check_$(check)); } > $(HANDOFF)/checks/$(check).txt 2>&1 || failed="$$failed $(check)"; \

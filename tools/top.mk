@@ -42,7 +42,12 @@ BUFFER_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, so repair must not bring it back; the
 # platform's own list is repeated because a setting replaces it.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# FAx1 has timing arcs from its CON output to its SN output. The timer
+# of this tool follows them, but its Liberty writer does not, and the
+# sign-off timer does not read them (STA-1212), so the top's hand-off
+# view of a port whose worst path runs through a full adder misses that
+# arc (mac_ready[0] at SS, 3.72 ps). The top therefore uses no FAx1.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -57,7 +62,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # leave margin for placement.
 define TOP_SYNTH_SCRIPT
 foreach file {$(KIT_LIBS) $(SENSOR_LIB) $(BUFFER_SRAM_LIB)} { read_liberty $$file }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG* FAx1_ASAP7*}
 unset_dont_use ICGx2_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
