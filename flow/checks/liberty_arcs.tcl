@@ -23,11 +23,12 @@ read_spef $::env(ARCS_SPEF)
 # Sample
 # ----------------------------------------------------------------------
 
-# Evenly spaced over the ports sorted by name, clock ports left out
+# Every port ("all"), or a number of them evenly spaced over the ports
+# sorted by name; clock ports are left out
 proc spread {names count} {
   set names [lsort -dictionary $names]
   set total [llength $names]
-  if {$total <= $count} {
+  if {$count eq "all" || $total <= $count} {
     return $names
   }
   set picked {}

@@ -22,9 +22,13 @@ FILES = [
     (r"(frag_top)\.lef$",
      "abstract of the routed top, M1 to M7 blocked, the M8 and M9 straps as ports of VDD, VSS and VDDA, "
      "the bump pins as ports of class BUMP (flow/scripts/top_abstract.tcl)", "lef"),
-    (r"(frag_slice|frag_top)_(ss|tt|ff)\.lib$",
+    (r"(frag_slice)_(ss|tt|ff)\.lib$",
      "Liberty view of the routed {0} at {1}, one session a corner, extracted parasitics, func SDC without "
-     "set_driving_cell and case analysis (flow/scripts/timing_view.tcl)", "liberty"),
+     "set_driving_cell and case analysis, so that one view serves both modes of its one clock "
+     "(flow/scripts/timing_view.tcl)", "liberty"),
+    (r"(frag_top)_(func|shift)_(ss|tt|ff)\.lib$",
+     "Liberty view of the routed {0} in the {2} mode at {1}, one session a mode and corner, extracted "
+     "parasitics, the mode's SDC without set_driving_cell (flow/scripts/timing_view.tcl)", "liberty"),
     (r"(frag_slice|frag_top)\.v$", "final netlist of the routed {0} (the flow's 6_final.v)", "netlist"),
     (r"(frag_slice|frag_top)\.spef$",
      "parasitics of the routed {0} from the flow's extraction (the flow's 6_final.spef), one set for every "
@@ -129,8 +133,15 @@ def main():
             checked = signoff_result(report, digest, ["drc", "lvs"])
             checked = f"{checked}{source}" if checked else "unchecked: no sign-off report holds this file"
         elif kind in ("lef", "liberty"):
-            made = text.format(design, groups[1].upper() if len(groups) > 1 else "")
-            check = f"lef-{design}" if kind == "lef" else f"liberty-{design}-{groups[1]}"
+            if kind == "lef":
+                made = text.format(design)
+                check = f"lef-{design}"
+            elif len(groups) == 3:
+                made = text.format(design, groups[2].upper(), groups[1])
+                check = f"liberty-{design}_{groups[1]}-{groups[2]}"
+            else:
+                made = text.format(design, groups[1].upper())
+                check = f"liberty-{design}-{groups[1]}"
             checked = check_result(folder, check)
         elif kind == "netlist":
             made = text.format(design)

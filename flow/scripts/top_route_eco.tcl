@@ -89,16 +89,25 @@ proc ::eco_misses {} {
 lassign [::eco_misses] slew_misses cap_misses fanout_misses
 utl::info FLW 170 "routed top: $slew_misses slew, $cap_misses capacitance and $fanout_misses fanout misses"
 
-# Setup that still misses after the surplus hold buffers go, beyond them
+# Worst setup slack at SS over every path group. find_timing_paths gives
+# the worst path of each group, first group first, and the first group can
+# be the reset inputs' bound with 800 ps to spare, so the least is taken.
 proc ::eco_worst_setup {} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1]
-  return [get_property [lindex $paths 0] slack]
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
+# Sign-off's extraction reads the long wires from the stream ports to the
+# slice pins as slower than this one does (trial 9: 152 ps of slew at a
+# slice pin against 124, and setup -2.0 ps against +3.4), so setup is
+# repaired up to a margin, not only where it misses here.
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
 set worst_setup  [::eco_worst_setup]
 utl::info FLW 174 [format "routed top: worst setup %.1f ps at SS" $worst_setup]
 
-if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $worst_setup < 0} {
+if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $worst_setup < $setup_margin} {
 
   # ----------------------------------------------------------------------
   # Repair
@@ -122,7 +131,7 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $wor
   if {$slew_misses + $cap_misses + $fanout_misses > 0} {
     repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
   }
-  if {[::eco_worst_setup] < 0} {
+  if {[::eco_worst_setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_cell_moves -skip_placing_again
   }
 

@@ -186,7 +186,7 @@ export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_route_eco.tcl
 export TOP_ECO_HOLD_MARGIN_PS = $(HOLD_SLACK_MARGIN)
 export TOP_ECO_SLEW_MARGIN    = $(SLEW_MARGIN)
 export TOP_ECO_CAP_MARGIN     = $(CAP_MARGIN)
-export TOP_ECO_SETUP_MARGIN_PS = 5
+export TOP_ECO_SETUP_MARGIN_PS = 10
 
 # Successive repairs pile slew buffers a few microns apart on the long
 # nets between ports and slice pins; a buffer that only drives the next
