@@ -10,7 +10,14 @@ FLAT_SLICE  ?= build/signoff/frag_slice
 FLAT_TOP    ?= build/signoff/frag_top
 FLAT_CASES  := func_SS func_FF shift_SS shift_FF
 
-$(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc
+# The sign-off runs' netlists and parasitics are inputs too, so that a new
+# run of either level times the levels flat again. They have no rule
+# here: a missing one stops the target rather than starting a sign-off.
+FLAT_INPUTS := $(foreach level,$(FLAT_SLICE) $(FLAT_TOP),$(level)/layout/final.v \
+                 $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
+
+$(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc \
+                             $(FLAT_INPUTS)
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) FLAT_REPORTS=$(FLAT_BUILD) \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
