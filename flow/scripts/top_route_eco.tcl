@@ -34,6 +34,23 @@ proc ::eco_extract {} {
 ::eco_extract
 
 # ----------------------------------------------------------------------
+# Constraints against the routed tree
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, which sign-off
+# measures on the final layout, so the constraints are read again here as
+# after the tree; scan_en stays free, as there.
+proc ::eco_func_constraints {} {
+  uplevel #0 {
+    set ::clock_tree_built 1
+    source $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
+::eco_func_constraints
+# ----------------------------------------------------------------------
 # Hold buffers that the setup cannot carry
 # ----------------------------------------------------------------------
 
@@ -101,13 +118,51 @@ proc ::eco_worst_setup {} {
 }
 # Sign-off's extraction reads the long wires from the stream ports to the
 # slice pins as slower than this one does (trial 9: 152 ps of slew at a
-# slice pin against 124, and setup -2.0 ps against +3.4), so setup is
-# repaired up to a margin, not only where it misses here.
+# slice pin against 124, and setup -2.0 ps against +3.4), and flat timing
+# reads them slower again, so setup is repaired up to a margin, not only
+# where it misses here.
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS)
 set worst_setup  [::eco_worst_setup]
 utl::info FLW 174 [format "routed top: worst setup %.1f ps at SS" $worst_setup]
 
-if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $worst_setup < $setup_margin} {
+# In the shift mode the AXI4-Lite outputs are timed on clk, against the
+# mean arrival of clk, while their registers sit behind the divider's gate
+# and are clocked some 80 ps before that mean at FF, so their hold is
+# tighter in shift than in func: +1.2 ps at s_axi_awready on the top alone
+# and -2.0 ps in flat timing, whose mean counts the slices' registers too
+# (trial 13). They are timed here as in shift: the divided clock goes,
+# since with both corners loaded it takes the slow corner's latency up to
+# its divider at the fast corner too (which hid these ends in trial 14),
+# and the divider's gate then passes clk at each corner's own delays. The
+# outputs' shift hold budget takes a pad (config.mk) for the flat mean:
+# they are held that much past the mean.
+# A general hold repair here resized 1,202 cells and added 554 buffers
+# for three ends (trial 12), so the ends that lack hold get buffers of
+# their own ahead of their port buffers. The function constraints are
+# then read again.
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+delete_generated_clock [get_clocks axi_clk]
+# A hold requirement outside is a negative minimum output delay.
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_ECO_SHIFT_HOLD_PAD_PS)}] -add_delay $axi_outputs
+set shift_hold {}
+foreach port $axi_outputs {
+  set paths [find_timing_paths -path_delay min -corner fast -to $port -group_path_count 1]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack < 2 * $hold_margin} {
+    utl::info FLW 176 [format "%s: shift-mode hold %.1f ps at FF" [get_full_name $port] $slack]
+  }
+  if {$slack < $hold_margin} {
+    lappend shift_hold [list [get_full_name $port] [expr {$hold_margin - $slack}]]
+  }
+}
+utl::info FLW 175 "[llength $shift_hold] AXI4-Lite outputs lack shift-mode hold (margin $hold_margin ps): [join [lmap entry $shift_hold {format {%s %.1f ps} {*}$entry}] {, }]"
+::eco_func_constraints
+
+if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses + [llength $shift_hold] > 0
+    || $worst_setup < $setup_margin} {
 
   # ----------------------------------------------------------------------
   # Repair
@@ -133,6 +188,22 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses > 0 || $wor
   }
   if {[::eco_worst_setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells -skip_cell_moves -skip_placing_again
+  }
+  # A BUFx2 gives about 15 ps at FF; as many go ahead of the port buffer
+  # as the lacking delay needs.
+  foreach entry $shift_hold {
+    lassign $entry name lacking
+    set net    [get_nets -of_objects [get_ports $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set load   [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    for {set count 0} {$count < int(ceil($lacking / 15.0))} {incr count} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+                    -buffer_name shift_hold -net_name shift_hold]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      set load [get_pins $buffer_name/A]
+    }
   }
 
   # New and resized cells are legalized around the others, which stay

@@ -186,7 +186,18 @@ export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_route_eco.tcl
 export TOP_ECO_HOLD_MARGIN_PS = $(HOLD_SLACK_MARGIN)
 export TOP_ECO_SLEW_MARGIN    = $(SLEW_MARGIN)
 export TOP_ECO_CAP_MARGIN     = $(CAP_MARGIN)
-export TOP_ECO_SETUP_MARGIN_PS = 10
+# Setup is repaired to 15 ps on the routed top: sign-off's extraction
+# read the stream-port-to-slice wires 5 to 8 ps slower than this one, and
+# flat timing, with the slices' own registers, 5 ps below sign-off (trial
+# 13: +12.5 ps here, +5.2 ps at sign-off, 0.0 ps flat).
+export TOP_ECO_SETUP_MARGIN_PS = 15
+# Pad of the AXI4-Lite outputs' shift-mode hold budget (top_route_eco.tcl).
+# At FF the flow's timer, with both corners loaded, read s_axi_awready at
+# +17.1 ps, where a timer with the fast corner alone read +1.2 ps and flat
+# timing, whose mean clock arrival counts the slices' registers too,
+# -2.0 ps (trials 13 and 16, the same routed ends); the pad and the 10 ps
+# hold margin cover that.
+export TOP_ECO_SHIFT_HOLD_PAD_PS = 25
 
 # Successive repairs pile slew buffers a few microns apart on the long
 # nets between ports and slice pins; a buffer that only drives the next
