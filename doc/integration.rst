@@ -14,10 +14,12 @@ views are used. Ports, registers and behaviour are given in *mollendo-frag
 interface specification*; outline, grid and bumps in *frag_top layout*.
 
 Figures that depend on the layout name the run that made them. The final
-layouts of revision 2 are run top_10 (the top) and run slice_10 (the
-slice), and run flat_03 times the two flat. The whole sign-off run of each
-level gives SIGNOFF PASS on these layouts, and the sign-off figures below
-are taken from those runs.
+layouts of revision 2 are run top_11 (the top) and run slice_10 (the
+slice), and run flat_04 times the two flat. Run top_11 has the floorplan,
+grid, bumps and pins of run top_10, the closure layout before it; it
+differs in its cells (no full adder at the top) and in the mending step
+after routing. The whole sign-off run of each level gives SIGNOFF PASS on
+these layouts, and the sign-off figures below are taken from those runs.
 
 1 Views
 =======
@@ -33,7 +35,7 @@ View              frag_top                                    frag_slice
 ================  ==========================================  ==========================================
 GDS               ``frag_top.gds`` (slices merged)            ``frag_slice.gds``
 LEF abstract      ``frag_top.lef``                            ``frag_slice.lef``, M6 bands open
-Liberty           ``frag_top_{ss,tt,ff}.lib``                 ``frag_slice_{ss,tt,ff}.lib``
+Liberty           ``frag_top_{func,shift}_{ss,tt,ff}.lib``    ``frag_slice_{ss,tt,ff}.lib``
 Netlist           ``frag_top.v``                              ``frag_slice.v``
 Parasitics        ``frag_top.spef``                           ``frag_slice.spef``
 Constraints       ``frag_top_{func,shift}.sdc``               ``frag_slice_{func,shift}.sdc``
@@ -57,12 +59,27 @@ The views are used as follows.
   of ``VDD``, ``VSS`` and ``VDDA``, the bump pins are ports of class
   ``BUMP``, and M8 and M9 are otherwise open (section 3).
 - The Liberty views time the block at SS, TT and FF. Each was written in a
-  session of its own from extracted parasitics and the ``func`` SDC without
-  ``set_driving_cell`` and without case analysis, so the scan arcs are in
-  the view. Setup and hold arcs include the block's own 5% derate. The
-  clock-to-output arcs carry none, since the chip's timer derates every
-  cell arc, the block's included. Arcs through the SRAMs rest on their
-  typical-only view with its 10% derate and are estimates.
+  session of its own, one corner and one mode at a time, from extracted
+  parasitics and the mode's SDC without ``set_driving_cell``. The top has
+  a view for each mode: ``frag_top_func_*.lib`` holds ``scan_en`` at 0, as
+  the function mode does, so ``scan_en`` has no arc there, and
+  ``frag_top_shift_*.lib`` times every port, the scan ports included, on
+  the one clock of the shift mode. A single view with ``scan_en`` free
+  would give it arcs into the registers of the divided AXI clock that no
+  arc to ``clk`` can hold (2,410 ps of setup against 412 ps in the timer).
+  The slice has one clock, so its one view a corner, written from the
+  ``func`` SDC without case analysis, holds the arcs of both modes. Setup
+  and hold arcs include the block's own 5% derate. The clock-to-output
+  arcs carry none, since the chip's timer derates every cell arc, the
+  block's included. Arcs through the SRAMs rest on their typical-only view
+  with its 10% derate and are estimates.
+- The top uses no full adder cell (``FAx1``). That cell's Liberty has arcs
+  from its ``CON`` output to its ``SN`` output; the layout's timer follows
+  them, but its Liberty writer does not, and the sign-off timer does not
+  read them. In run top_10, whose merges held 14 full adders, the view's
+  falling setup arc of ``mac_ready[0]`` at SS was 3.72 ps more optimistic
+  than the timer for that reason. The slice keeps its full adders: its
+  views agree with its timer at every port.
 - The budget files give the chip's logic its share of each path at the
   block's ports, in SDC that any timer reads (section 5).
 - The netlists and parasitics of both levels time the block flat, with
@@ -84,9 +101,9 @@ Check                   What is compared                                        
 LEF                     Size, pin names, directions, layers and positions of each       ``lef_check.py``
                         level's LEF against its final DEF; at the top also the grid
                         straps, the bumps and the open M8 and M9
-Liberty                 Setup and hold of 24 inputs and clock to output of 24 outputs   ``liberty_arcs.tcl``,
-                        of each level at each corner against the timer on the routed    ``liberty_check.py``
-                        database with its parasitics, within 2 ps
+Liberty                 Setup and hold of every input and clock to output of every      ``liberty_arcs.tcl``,
+                        output of each view (level, mode, corner) against the timer on  ``liberty_check.py``
+                        the routed database with its parasitics, within 2 ps
 Sensor Liberty          Every setup, hold and clock-to-output table against the data    ``liberty_check.py``
                         sheet (90, 25 and 180 ps)
 Flat timing             Worst slack of every mode and corner is not negative            ``flat_summary.py``
@@ -99,38 +116,45 @@ sign-off's own extraction, reads the budget files back into a timer, or
 compares the sensor's views with a layout of the sensor, which is not
 delivered. These files are listed as unchecked.
 
-The checks were run on the databases of runs top_10 and slice_10, with the
-views that ``make handoff`` wrote at commit eaac476. The results are listed
+The checks were run on the databases of runs top_11 and slice_10, with the
+views that ``make handoff`` wrote at commit f4a75a5. The results are listed
 in the table below.
 
-========================  ====================================================  ======
-Check                     Figure                                                Result
-========================  ====================================================  ======
-LEF, top                  820 x 345.2 um, 3,360 pins, 4,360 pin shapes          pass
-LEF, slice                196.56 x 95.04 um, 425 pins, 459 pin shapes           pass
-Liberty, slice            192 of 192 arcs, largest difference 0.47 ps (SS)      pass
-Liberty, top at TT, FF    188 of 192 arcs, largest difference 1.28 and 0.90 ps  pass
-Liberty, top at SS        188 of 192 arcs, largest difference 3.72 ps           fail
-Sensor Liberty            every table at each corner                            pass
-Flat timing               no negative slack in any mode and corner (flat_03)    pass
-========================  ====================================================  ======
+===========================  ==================================================  ======
+Check                        Figure                                              Result
+===========================  ==================================================  ======
+LEF, top                     820 x 345.2 um, 3,360 pins, 4,360 pin shapes        pass
+LEF, slice                   196.56 x 95.04 um, 425 pins, 459 pin shapes         pass
+Liberty, slice               1,688 of 1,688 paths a corner, largest difference   pass
+                             0.49 ps (SS)
+Liberty, top, both modes     13,380 (func) and 13,384 (shift) of 13,424 paths a  pass
+                             corner, largest difference 1.93 ps (SS), 1.32 ps
+                             (TT), 1.14 ps (FF)
+Sensor Liberty               every table at each corner                          pass
+Flat timing                  no negative slack in any mode and corner (flat_04)  pass
+===========================  ==================================================  ======
 
-The Liberty check of the top at SS fails on one arc. The falling setup arc
-of ``mac_ready[0]`` reads -131.17 ps in the view and -127.45 ps in the timer,
-3.72 ps apart against a tolerance of 2 ps. This is an open item. The top's
-``axi_rst_n`` is bounded by ``set_max_delay`` only and has no clock relation
-for the timer, while the view gives it setup arcs to ``clk`` (-378.15 ps at
-SS), so its four arcs are listed and not compared.
+The largest differences of the top's views are clock-to-output arcs of
+scan outputs and ``axi_phase``, where the view is up to 1.93 ps later than
+the timer. The paths that are not compared are of ``rst_n`` and
+``axi_rst_n``, which are bounded by ``set_max_delay`` only and have no clock
+relation for the timer while the view gives them setup arcs to ``clk``
+(they are listed and not compared), the hold of those two ports, and the
+unread address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which
+have neither an arc nor a path. In the function view ``scan_en`` is held
+and has no arc either.
 
-The README of the hand-off folder reads the whole sign-off report of each
-level. It was written before the top's whole run ended, so it lists the
-top's GDS, its netlist and its copies of the mode SDCs as unchecked, and
-``make handoff`` run again after that report exists reads it.
+Before run top_11 the Liberty check compared 24 inputs and 24 outputs a
+view. Over every port, the views of the closure layout (run top_10) missed
+in two places: the falling setup arc of ``mac_ready[0]`` at SS by 3.72 ps
+(a full adder's arc from ``CON`` to ``SN``, section 1.1) and the four arcs
+of ``scan_en`` at SS and FF by up to 1,998 ps (one view for both modes).
+Both causes are removed in run top_11.
 
 2 Placement in the chip
 =======================
 
-The block is 820 by 345.2 um (run top_10). Its slices stand in two rows,
+The block is 820 by 345.2 um (runs top_10 and top_11). Its slices stand in two rows,
 and the spine between them (y 103.008 to 243.008 um) holds the top's own
 logic, the sixteen frame-buffer SRAMs in two tiers and the sensor. Streams
 enter on the north edge, the MAC outputs leave on the south edge and
@@ -139,8 +163,8 @@ AXI4-Lite is on the west edge, all on M7 except the west edge on M6.
 routes its signals on M1 to M7 and carries its grid on M8 and M9.
 
 The sensor stands in the middle of the spine with a 10 um cell-free
-keep-out around it (x 385.004 to 435.004 um, y 140.508 to 205.508 um in run
-top_10). No signal may be routed below M8 over the sensor or its keep-out.
+keep-out around it (x 385.004 to 435.004 um, y 140.508 to 205.508 um in runs
+top_10 and top_11). No signal may be routed below M8 over the sensor or its keep-out.
 The block's abstract blocks M1 to M7 over the whole die, so the chip cannot
 route there in any case.
 
@@ -153,13 +177,13 @@ comes within 2 um of the keep-out. ``VDDA`` (0.7 V), the sensor's own
 analog supply, needs two bumps of its own beside the sensor, kept off the
 core grid. The sensor shares ``VSS`` with the core in metal.
 
-The pad centres of run top_10 form a grid of 28 columns and 13 rows. The
+The pad centres of runs top_10 and top_11 form a grid of 28 columns and 13 rows. The
 columns stand at x 10, 35 to 785 every 30, and 810 um. Three rows stand
 over each slice row, at y 20.508, 50.508 and 80.508 um and at y 265.508,
 295.508 and 325.508 um, and seven rows over the spine, at y 103.633 to
 242.383 um every 23.125 um. The six sites of columns x 395 and 425 at rows
 y 149.883, 173.008 and 196.133 would come within 2 um of the keep-out and
-hold no bump. The bumps of run top_10 are listed in the table below.
+hold no bump. The bumps of run top_11 are listed in the table below.
 
 ======  =====  ==========================================================
 Net     Bumps  Position (um)
@@ -236,7 +260,7 @@ Ports                       Input      Output      Clock
 ``scan_*`` in ``shift``     3,000 ps   3,000 ps    ``clk`` at 10 ns
 ==========================  =========  ==========  ==================================
 
-The clock latencies of run top_10 are listed in the table below. The mean
+The clock latencies of run top_11 are listed in the table below. The mean
 arrival is the latency that the budget files state. The insertion delay is
 the arrival at the top's own flops from the ``clk`` pin, as ``make reports``
 gives it (``layout_frag_top.txt``).
@@ -244,10 +268,10 @@ gives it (``layout_frag_top.txt``).
 =======  ======  =====================  =======================
 Clock    Corner  Mean arrival (budget)  Insertion delay
 =======  ======  =====================  =======================
-clk      SS      521.9 ps               540.8 to 580.4 ps
-clk      FF      341.2 ps               345.9 to 385.6 ps
-axi_clk  SS      516.4 ps               549.6 to 560.6 ps
-axi_clk  FF      327.6 ps               347.7 to 355.8 ps
+clk      SS      602.3 ps               594.7 to 673.8 ps
+clk      FF      361.4 ps               342.3 to 409.4 ps
+axi_clk  SS      582.8 ps               612.0 to 632.8 ps
+axi_clk  FF      331.9 ps               348.0 to 357.6 ps
 =======  ======  =====================  =======================
 
 6 Resets
@@ -268,7 +292,7 @@ Scan is full. ``scan_en`` high shifts every register on ``clk`` at up to
 100 MHz. ``scan_in`` and ``scan_out`` have 248 lanes, 20 for each slice
 (lanes 20 s to 20 s + 19) and the top's own 88 on lanes 160 to 247
 (interface specification, section 2.2), each chain at most 350 flops long.
-The scan shift simulation of the routed netlists of runs top_10 and
+The scan shift simulation of the routed netlists of runs top_11 and
 slice_10 shifted all 248 chains, 73,686 scan flops in all, and passed. The
 slices' 160 chains hold 327 or 328 flops each and the top's 88 chains 241
 or 242, 21,254 flops in all.
@@ -279,9 +303,9 @@ or 242, 21,254 flops in all.
 Each slice takes and gives 136 Gb/s. A frame buffer of 4 KB behind each
 slice keeps its frames until the merge of its MAC port takes them, so that
 a port carries its four slices (interface specification, section 5.1). The
-rates of the top bench on the RTL of run top_10 are listed in the table
-below. They come from the bench of the top's whole sign-off run and equal
-those of run tb_02.
+rates of the top bench on the RTL of revision 2 (commit 98703e1) are
+listed in the table below. They come from the bench of the top's whole
+sign-off run of run top_11 and equal those of run tb_02.
 
 =============================================  ==================  ===============
 Traffic                                        Bench run           Port rate

@@ -40,7 +40,7 @@ Subsystem            244,000 cells   48 SRAM macros
 The first synthesis gave 18,366 cells in a slice and 18,103 in the top,
 165,000 in all, so ``SLICES`` stays at its largest value, 8 (run top_00).
 With the frame buffers of revision 2 the top synthesizes to 56,124 cells
-(run top_10).
+(run top_10), and to 56,041 without full adder cells (run top_11).
 
 1.2 Names
 ---------
@@ -418,7 +418,7 @@ slice gave 6,651 registers, so a slice has 20 chains of at most 333 flops on
 ``scan_in[19:0]`` and ``scan_out[19:0]``, where the plan had 12. The top
 brings each slice's chains to its own ports and adds 88 chains of its own:
 with the frame buffers its 21,254 registers need at least 61, and 88 keep
-room for repair (chains of 241 or 242 flops in run top_10).
+room for repair (chains of 241 or 242 flops in runs top_10 and top_11).
 ``scan_en`` holds every clock gate's test enable, so in ``shift`` every
 register shifts on ``clk`` at 100 MHz. Synthesis infers clock gates on
 register enables, and the RTL gates idle units through the clock gate wrapper.

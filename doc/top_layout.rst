@@ -451,6 +451,11 @@ found no such drop, so those figures are left out.
 9 Placed timing and global routes
 =================================
 
+The figures of sections 9 to 11 are those of run top_10, the closure
+layout. Run top_11, the final layout, has the same floorplan, grid, pins
+and scripts up to routing, without full adders at the top; its own
+figures and the changes after routing are given in sections 12 and 13.
+
 Setup is timed at SS (0.63 V, 100 C) in the ``func`` mode with ideal clocks,
 the slices, the sensor and the SRAMs by their views (the SRAM's only view
 at all corners), and placement wire estimates on M6 and M7. The figures of
@@ -533,7 +538,9 @@ left slices 6 and 7 without a buffer, 30 to 45 ps before the other six on
 the routed top, and a stream input of slice 7 missed setup by 14.4 ps at
 sign-off. With half a buffer's delay (20 ps) as the threshold, slices 4
 and 5, 24 and 26 ps early on placement wires, take one buffer each in run
-top_10, and the other six lie within 20 ps of the aim. The slices' scan
+top_10, and the other six lie within 20 ps of the aim. In run top_11
+slices 0, 1, 4 and 5 take one buffer each, and all eight lie within 20 ps
+of the aim after it. The slices' scan
 outputs keep +25.0 ps and their stream inputs +44.9 ps in the flow's final
 report of run top_10, since the hold buffers that had crowded them go in
 the routing stage (section 12). The tree aims at
@@ -582,45 +589,73 @@ capacitance or fanout miss. Detailed routing ends there with no violation
 and no antenna violation. The GDS is the top's layout merged with the
 slice GDS, and the sensor is a black box without a layout.
 
+The step read the worst setup of the first path group, which is the reset
+inputs' bound with about 800 ps to spare, so in run top_10 its setup repair
+never ran. For run top_11 it takes the least slack over all groups and
+reads the constraints again against the routed tree, since the port
+budgets count from the mean clock arrival that sign-off measures on the
+final layout. It then repairs setup up to 15 ps: sign-off's extraction
+reads the long wires from the stream ports to the slice pins 5 to 8 ps
+slower than the flow's (152 ps of slew at a slice pin against 124 ps in
+trial 9 of run top_11), and flat timing, with the slices' own registers,
+about 5 ps slower again. In run top_11 it resized or added 6 cells for
+setup.
+
+The same step times the AXI4-Lite outputs as the shift mode does. Their
+registers sit behind the divider's clock gate and are clocked about 80 ps
+before the mean arrival of ``clk`` at FF, and in the shift mode their hold
+budget counts from that mean, so their hold is tighter there than in
+``func``. With the slow and the fast corner in one session, the flow's
+timer gives the divided clock the slow corner's latency up to the divider
+at the fast corner too, and read ``s_axi_awready`` at +17.1 ps where a
+timer with the fast corner alone read +1.2 ps and flat timing -2.0 ps.
+The step therefore times these outputs without the divided clock (the
+gate then passes ``clk`` at each corner's own delays), asks 25 ps of hold
+past the mean besides the 10 ps margin, and puts ``BUFx2`` cells ahead of
+the port buffer of each output that lacks it: seven outputs took one or
+two in run top_11 (run top_11, trials 13 to 17).
+
 13 Routed timing
 ================
 
-The flow's final figures of run top_10 at each corner, on parasitics
-extracted from the routed top and the slices and sensor by their views,
-are listed in the table below.
+The flow's final figures of runs top_10 and top_11 at each corner, on
+parasitics extracted from the routed top and the slices and sensor by
+their views, are listed in the table below.
 
-=======  ==========  =========  ==========  =========
-Corner   Setup WNS   Setup TNS  Hold WNS    Hold TNS
-=======  ==========  =========  ==========  =========
-SS       +16.2 ps    0          +34.2 ps    0
-FF       +203.4 ps   0          +7.4 ps     0
-=======  ==========  =========  ==========  =========
+=======  ===================  ===================  ===================  ===================
+Corner   Setup WNS, top_10    Hold WNS, top_10     Setup WNS, top_11    Hold WNS, top_11
+=======  ===================  ===================  ===================  ===================
+SS       +16.2 ps             +34.2 ps             +15.5 ps             +15.4 ps
+FF       +203.4 ps            +7.4 ps              +226.4 ps            +7.7 ps
+=======  ===================  ===================  ===================  ===================
 
-Sign-off times the same layout with its own extraction at SS, TT and FF in
-both modes. The figures of its ``slack`` check in the whole sign-off run
-of run top_10 are listed in the table below.
+Sign-off times the layout with its own extraction at SS, TT and FF in both
+modes. The figures of its ``slack`` check in the whole sign-off runs of
+runs top_10 and top_11 are listed in the table below.
 
-======  ======  ==========  ==========
-Mode    Corner  Setup       Hold
-======  ======  ==========  ==========
-func    SS      +14.4 ps    +33.9 ps
-func    TT      +137.3 ps   +21.1 ps
-func    FF      +188.4 ps   +9.1 ps
-shift   SS      +822.1 ps   +33.9 ps
-shift   TT      +861.8 ps   +21.1 ps
-shift   FF      +881.3 ps   +9.1 ps
-======  ======  ==========  ==========
+======  ======  ===============  ===============  ===============  ===============
+Mode    Corner  Setup, top_10    Hold, top_10     Setup, top_11    Hold, top_11
+======  ======  ===============  ===============  ===============  ===============
+func    SS      +14.4 ps         +33.9 ps         +9.7 ps          +19.5 ps
+func    TT      +137.3 ps        +21.1 ps         +147.7 ps        +18.9 ps
+func    FF      +188.4 ps        +9.1 ps          +217.8 ps        +9.6 ps
+shift   SS      +822.1 ps        +33.9 ps         +820.0 ps        +18.6 ps
+shift   TT      +861.8 ps        +21.1 ps         +860.2 ps        +19.0 ps
+shift   FF      +881.3 ps        +9.1 ps          +880.2 ps        +9.6 ps
+======  ======  ===============  ===============  ===============  ===============
 
-The closest setup endpoint at SS is the scan input of a row register of
-frame buffer 7, fed from ``scan_in[247]``, which holds the functional
-budget of 425 ps in ``func`` (+16.2 ps in the flow, +14.4 ps at sign-off).
-Next come the scan outputs of slice 4 to their ports (+25.0 ps and more)
-and the stream inputs of slices 7 and 1 (+44.9 ps and more). The closest
-hold endpoints at FF are the AXI read address registers behind
-``s_axi_araddr`` (+7.4 ps in the flow) and the staging registers of the
-frame buffers (+9.1 ps at sign-off). The flat timing of runs top_10 and
-slice_10 reads +9.6 ps setup at SS and +7.7 ps hold at FF in ``func``
-(run flat_03).
+In run top_11 the closest setup endpoints at SS are the stream inputs into
+the slices' ingress registers (``enc_data[1003]`` into slice 7, +9.7 ps,
+and ``enc_data[184]`` into slice 1, +10.1 ps), which the mending step after
+routing repaired to 15 ps on the flow's extraction. The closest hold
+endpoints at FF are the staging and assembly registers of the frame
+buffers (+9.6 ps), whose hold the flow repaired to its 10 ps margin. The
+clock tree of run top_11 reaches the top's flops 594.7 to 673.8 ps after
+``clk`` at SS, later and wider than in run top_10 (540.8 to 580.4 ps); it
+was built by the same settings on the netlist without full adders. The
+flat timing of runs top_11 and slice_10 reads +4.1 ps setup at SS and
++7.0 ps hold at FF in ``func``, and +820.0 ps and +5.0 ps in ``shift``
+(run flat_04).
 
 14 Flow and checks
 ==================
@@ -653,7 +688,8 @@ top_buffer_chains.tcl   Buffers that only drive the next one (sourced)
 top_grt_pre.tcl         Layer adjustments of global routing
 top_corridor.tcl        Sensor pin corridor closed but for M5 slots (sourced)
 top_grt_post.tcl        Buffer chains removed again and repair on global routes
-top_route_eco.tcl       Surplus hold buffers out, misses mended after routing
+top_route_eco.tcl       After routing: constraints read again, surplus hold buffers
+                        out, setup to 15 ps, AXI4-Lite outputs held in shift
 top_stage_timing.tcl    Setup and hold at each corner after a stage
 top_final_pre.tcl       Resistance of M8 and M9 before extraction
 top_final_timing.tcl    Final timing with the parasitics read for each corner
