@@ -22,16 +22,16 @@ frag_top,bench_mac_gbps,448.9
 frag_top,bench_mac_long_gbps,252
 frag_top,bench_mac_window_cycles,21000
 frag_top,bench_mac_window_start,4015
-frag_top,cell_area_um2,13621.1
+frag_top,cell_area_um2,13489.3
 frag_top,core_area_um2,112913
 frag_top,die_area_um2,283064
 frag_top,excepted_endpoints,8
 frag_top,exceptions,5
-frag_top,hold_slack_ns,0.00913
+frag_top,hold_slack_ns,0.009628
 frag_top,max_delays_ns,0.941
 frag_top,period_ns,0.941
-frag_top,power_mw,473.577
-frag_top,setup_slack_ns,0.014396
-frag_top,synth_cells,56099
+frag_top,power_mw,471.665
+frag_top,setup_slack_ns,0.009704
+frag_top,synth_cells,56016
 frag_top,timed_endpoints,126684
-frag_top,wire_length_um,1.77521e+06
+frag_top,wire_length_um,1.76459e+06
