@@ -214,9 +214,9 @@ their drops add: 0.5% inside a slice and 1.5% from the bumps to the slice
 pins and the top's cells. ``VDDA`` has no slice share, and the top holds it
 to 1.5% with the sensor drawing 0.5 mW. Sign-off takes the bumps as ideal
 sources, so the drop of the chip's package and bumps comes on top of these
-figures. The top draws 473 mW from ``VDD`` in the workload, with each
+figures. The top draws 471.7 mW from ``VDD`` in the workload, with each
 slice at the 39.8 mW of its own run and each of the sixteen SRAMs at 4 mW.
-The figures of sign-off's ``ir`` check in the whole runs of runs top_10 and
+The figures of sign-off's ``ir`` check in the whole runs of runs top_11 and
 slice_10 are listed in the table below.
 
 ======  =============  =============  ==========  ============
@@ -230,9 +230,7 @@ VDDA    0.129% (1.5%)  none           0.129%      2%
 The top's worst ``VDD`` drop lies at slice 1 and its worst ``VSS`` drop at
 slice 6. The scripts of ``make reports`` (``ir_share.txt`` and
 ``ir_drop.txt``) read the two whole reports and give the same shares and
-sums, each passing. The copies of those two files in ``build/reports/``
-were written before the top's report existed and hold its absence until
-``make reports`` runs again.
+sums, each passing.
 
 5 Clocks and budgets
 ====================

@@ -412,14 +412,15 @@ pins and the top's cells, and 1.5% for ``VDDA`` with the sensor drawing
 0.5 mW. Each SRAM counts 4 mW. Sign-off judges the top's share on the
 routed layout, each slice drawing the power of its own run (39.8 mW) and
 the top's cells that of the workload, fed at the bump pins. The figures of
-sign-off's ``ir`` check in the whole sign-off run of run top_10, which
-gives SIGNOFF PASS, are listed in the table below.
+sign-off's ``ir`` check in the whole sign-off run of run top_11, which
+gives SIGNOFF PASS, are listed in the table below; run top_10 read the
+same drops at 473 mW.
 
 ======  ==========  ==========  ========  ========================  ======
 Net     Power (mW)  Drop (mV)   Drop (%)  Worst at                  Budget
 ======  ==========  ==========  ========  ========================  ======
-VDD     473         9.66        1.38      slice 1 (102.2, 55.4)     1.5%
-VSS     474         9.23        1.32      slice 6 (717.8, 290.2)    1.5%
+VDD     471         9.66        1.38      slice 1 (102.2, 55.4)     1.5%
+VSS     472         9.23        1.32      slice 6 (717.8, 290.2)    1.5%
 VDDA    0.5         0.90        0.13      the sensor                1.5%
 ======  ==========  ==========  ========  ========================  ======
 

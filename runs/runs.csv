@@ -25,3 +25,7 @@ slice_10,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,76d20d2,whole sign-off of slic
 top_10,frag_top,signoff,14.4,0.0,9.1,0,0,13621,92f18e1,revision 2 (frame buffers) routed and signed off: whole run SIGNOFF PASS with --record; trials 1 to 8 (corridor slots; strap ends; SRAM pin halo; surplus hold buffers taken out after routing; slice clock threshold; 9.7 um strips; spine M5 every 3.6 um); flow +16.2/+7.4 ps; drop 1.38% VDD 1.32% VSS 0.13% VDDA; 448.9 and 447.8 Gb/s
 flat_03,flat,signoff,9.6,0.0,7.7,,,,92f18e1,top_10 with slice_10 flat: func SS setup +9.6 (scan_in[247] to a frame-buffer row register); func FF hold +7.7; shift +822.2 / +7.0; all pass
 tb_02,frag_top,bench,,,,,,,c095eaf,RTL 98703e1; top bench of revision 2: twelve runs pass in both simulators and in the probe build; mac_gbps 448.9 mac1_gbps 447.8 over 21000 cycles; long frames 252; 9 and 587 cycles at the slice ports; mutants 28/30 all and 20/20 control; coverage 99.8% lines 99.4% branches
+make_01,both,signoff,,,,,,,7cf0fb1,make signoff from a clean checkout: both layouts rebuilt equal to slice_10 and top_10 (DEF digests); slice SIGNOFF PASS with record compared; top run stopped during DRC after 20 checks passed because the top changed (top_11)
+top_11,frag_top,signoff,9.7,0.0,9.6,0,0,13489,f4a75a5,no FAx1 at the top and Liberty views per mode (Liberty check over every port passes: 1.93 ps at most); mending step takes the worst of all groups and repairs setup to 15 ps and holds the AXI4-Lite outputs in shift; trials 9 to 17; whole run SIGNOFF PASS with --record; flow +15.5/+7.7 ps; drop 1.38% VDD 1.32% VSS 0.13% VDDA; 471.7 mW
+flat_04,flat,signoff,4.1,0.0,5.0,,,,f4a75a5,top_11 with slice_10 flat: func SS setup +4.1 (enc_data[1003] into slice 7); func FF hold +7.0; shift +820.0 / +5.0; all pass
+reports_02,both,reports,,,,,,,ac4bab3,make reports on top_11 and slice_10: alert latency 3 cycles at all slices; drop 1.685% VDD 1.581% VSS 0.129% VDDA in all; SLVT 3.7% and 4.8%; 248 chains shift; 448.9 and 447.8 Gb/s

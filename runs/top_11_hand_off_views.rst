@@ -123,3 +123,42 @@ Trial 17 is run top_11. Its flow figures are +15.5 ps setup at SS and
 +7.7 ps hold at FF, with no route violation.
 
 Synthesis gives 56,041 cells without full adders (56,124 at top_10).
+
+Whole sign-off run
+==================
+
+The layout of trial 17 was built again in the flow's own folder from
+commit f4a75a5 (same DEF) and judged by a whole sign-off run at that
+commit with ``signoff run signoff/frag_top.toml -j 8 --record`` (68
+minutes, of which the DRC deck took most). It passed every check and
+wrote the top's figures to ``runs/signoff.csv``. Its last lines were::
+
+   PASS  slack        36 of 36 items passed, 320 s
+   PASS  ir           3 of 3 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 4081 s
+   figures: bench_mac_gbps=448.9 bench_mac1_gbps=447.8 ... synth_cells=56016 ... power_mw=471.66 period_ns=0.941 setup_slack_ns=0.009704 hold_slack_ns=0.009628 ...
+   SIGNOFF PASS frag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off figures are listed in the table below against run top_10.
+
+===========================  ===================  =========================
+Figure                       top_10               top_11
+===========================  ===================  =========================
+Verdict                      SIGNOFF PASS         SIGNOFF PASS, whole run
+Setup at SS                  +14.4 ps             +9.7 ps
+Hold at FF                   +9.1 ps              +9.6 ps
+Drop VDD, VSS, VDDA          1.38, 1.32, 0.13%    1.38, 1.32, 0.13%
+Power                        473.6 mW             471.7 mW
+Cells at synthesis           56,099               56,016 (sign-off's count)
+SLVT share                   7.7%                 4.8%
+Flat timing                  flat_03, passes      flat_04, passes
+Hand-off Liberty check       fails (3.72 ps, and  passes at every port of
+                             ``scan_en``)         every view (1.93 ps)
+===========================  ===================  =========================
+
+The closest setup endpoints at SS are the stream inputs into the slices'
+ingress registers (``enc_data[1003]`` into slice 7, +9.7 ps); the closest
+hold endpoints at FF are registers of the frame buffers (+9.6 ps). The
+clock tree, built by the same settings on the netlist without full adders,
+reaches the top's flops 594.7 to 673.8 ps after ``clk`` at SS, against
+540.8 to 580.4 ps in run top_10.
