@@ -1,0 +1,43 @@
+.. ----------------------------------------------------------------------
+.. make_02_clean_release.rst
+.. make signoff from a clean checkout of the release commit
+.. ----------------------------------------------------------------------
+
+================================================
+make_02: make signoff from a clean checkout
+================================================
+
+Commit ac4bab3 (the top of run top_11 with its sign-off record) was cloned
+into an empty folder and built with::
+
+   make signoff THREADS=8 TOP_THREADS=6
+
+First invocation
+================
+
+It started at 09:07:27 UTC and ended at 09:42:42 (35 minutes) with::
+
+   make signoff: failed: frag_top-signoff ir-report reports
+
+The top's whole sign-off run had passed 10 checks when the kernel's
+out-of-memory killer stopped its main process (18 GB resident), while a
+second whole run of the top (``signoff run --release`` in another folder)
+and CI's ``make test`` on a fresh clone shared the machine's 47 GB. The
+failure is of the machine's load, not of a check. The steps after it still
+ran: flat timing passed on the top's extraction, which that run had
+written before it stopped, and so did every own check and the hand-off
+with its checks; ``ir-report`` and ``reports`` failed for want of the
+top's sign-off report. Both layouts came out equal to those of runs
+slice_10 and top_11 (the digests of the DEFs without their header lines),
+and the slice's whole run gave SIGNOFF PASS with its record compared.
+
+Second invocation
+=================
+
+``make signoff`` was run again in the same folder from 09:49 UTC, beside
+the top's release run until that ended, and with a watch that would stop
+this run, not the release run, if the machine's free memory fell below
+3 GB. Make found every layout up to date and rebuilt nothing; every step of
+``SIGNOFF_STEPS`` runs again. The slice's whole run passed again (SIGNOFF
+PASS, 28 checks). The rest of this run is added to this record when it
+ends.

@@ -9,27 +9,29 @@ headers. The top (`frag_top`) gives every slice a frame buffer of two
 streams, allocates fragment identifiers, holds the AXI4-Lite registers on a
 divided clock and carries a droop and temperature sensor as a black box.
 
-![frag_top of run top_10: slices (olive) in two rows, the sixteen frame-buffer SRAMs (pink) in pairs with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_routed.png)
+![frag_top of run top_11: slices (olive) in two rows, the sixteen frame-buffer SRAMs (pink) in pairs with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_routed.png)
 
 ## Status
 
 Both levels give SIGNOFF PASS on whole sign-off runs: `frag_slice` in run
-slice_10 and `frag_top` in run top_10 (layout of commit 92f18e1, recorded in
-`runs/signoff.csv`). Flat timing across both levels passes in both modes
-(run flat_03). Every own check passes but one: the hand-off Liberty view of
-the top at SS has one setup arc 3.72 ps off the timer against a tolerance of
-2 ps, which stands in `signoff/pending`. **Release 1.0 is not signed off**:
-besides that row, `make signoff` has not been run as one clean rebuild from
-a checkout; the layouts here were built stage by stage from the committed
-scripts, and the top's layout was rebuilt once in a clean folder and came
-out identical. The RTL of revision 2 (frame buffers) is frozen at commit
-98703e1 and the slice's RTL at e4cf979; an RTL change after them needs a
-reason from a report, a review or a failing test.
+slice_10 and `frag_top` in run top_11 (recorded in `runs/signoff.csv`), and
+`signoff run --release` passes on the slice. Flat timing passes in both
+modes (run flat_04), and every own check passes, the hand-off Liberty
+check over every port of every view included. `make signoff` from a clean
+checkout of commit ac4bab3 rebuilt both layouts equal to the final runs;
+its first invocation lost the top's sign-off run to the machine's memory,
+and its second invocation and the top's `signoff run --release` are
+described in run make_02. **Release 1.0 is not declared** until both have
+passed. The RTL of revision 2 is frozen at commit 98703e1 and the slice's
+RTL at e4cf979; an RTL change after them needs a reason from a report, a
+review or a failing test.
 
 The figures below come from the runs named in the last column. Each run's
-record in `runs/` gives its commit; the layouts are those of commit
-92f18e1 (top) and of the slice's frozen RTL e4cf979. Figures that depend on
-the SRAMs' typical-only timing views (derated by 10%) are estimates.
+record in `runs/` gives its commit. The final layouts are run top_11 (the
+top, layout scripts of commit f4a75a5) and run slice_10 (the slice, built
+from its frozen RTL e4cf979); `make signoff` rebuilt both from a clean
+checkout and came out identical (run make_02). Figures that depend on the
+SRAMs' typical-only timing views (derated by 10%) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,19 +39,20 @@ the SRAMs' typical-only timing views (derated by 10%) are estimates.
 | Slice output rate, cut packets | >= 136 Gb/s | 136.0 | slice bench `workload` (slice_10) |
 | First-word latency, cutter idle | <= 11 cycles | 9 at the slice, 9 at the slice port inside the top | slice bench, top probe build (tb_02) |
 | 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top | slice bench, top probe build (tb_02) |
-| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 (port 0), 447.8 (port 1) | top bench `workload` (tb_02, top_10) |
+| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 (port 0), 447.8 (port 1) | top bench `workload` (tb_02, top_11) |
 | Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | `make alert-latency` (revision 2 RTL) |
 | Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps | slice_10 |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +14.4 / +9.1 ps | top_10 |
-| Flat setup at SS / hold at FF, both levels | >= 0 | +9.6 / +7.7 ps | flat_03 |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps | top_11 |
+| Flat setup at SS / hold at FF, both levels | >= 0 | +4.1 / +7.0 ps (func), +820.0 / +5.0 ps (shift) | flat_04 |
 | Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS | slice_10 |
-| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS | top_10 |
-| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | top_10, slice_10 |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% | top_10 |
-| SLVT share | <= 35% per level | 3.7% slice, 7.7% top | slice_10, top_10 |
-| Scan chains | <= 350 flops | slice 327 to 328; top's own 88 chains up to 242; 248 chains shift | `make frag_top-scan-shift` (top_10) |
+| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS | top_11 |
+| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | top_11, slice_10 |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% | top_11 |
+| SLVT share | <= 35% per level | 3.7% slice, 4.8% top | slice_10, top_11 |
+| Scan chains | <= 350 flops | slice 327 to 328; top's own 88 chains of 241 to 242; 248 chains shift | `make frag_top-scan-shift` (top_11) |
 | Slice outline | <= 18,682 um2 | 18,681 um2 (196.56 x 95.04 um) | slice_10 |
-| Top cells at synthesis | <= 72,000 | 56,124 | top_10 |
+| Top cells at synthesis | <= 72,000 | 56,016 (sign-off's count) | top_11 |
+| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top | `make handoff-check` (make_02) |
 
 A frame longer than a frame buffer (an uncut packet above 4 KB) passes at
 its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
@@ -61,26 +64,48 @@ its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
 Closed: revision 2 (a frame buffer of two SRAMs for every slice) is
 specified (interface specification, section 5.1), reviewed (design review
 R9 to R21), built and tested, and each MAC port carries 448.9 and 447.8
-Gb/s against 400; both levels pass whole sign-off runs with the locked
-limits, the top with no pending row of its own; flat timing passes; the
-sensor's pin corridor is closed to other nets and the keep-out wire check
-passes; static drop is within every share on every rail; the own checks
-pass (alert latency of 3 cycles at all eight slices, the scan shift through
-all 248 chains, the four-state check after reset, the equivalence proof and
+Gb/s against 400. Both levels pass whole sign-off runs with the locked
+limits; flat timing passes; the sensor's pin
+corridor is closed to other nets and the keep-out wire check passes;
+static drop is within every share on every rail; the own checks pass
+(alert latency of 3 cycles at all eight slices, the scan shift through all
+248 chains, the four-state check after reset, the equivalence proof and
 scan shift of the slice, the top bench with the slice ports probed, SLVT
 share, both floorplan checks, flat timing, the hand-off LEF checks and the
-Liberty checks of the slice and the sensor). CI's `make test` passed on a
-fresh clone in 15.5 minutes at four threads.
+Liberty checks of both levels over every port and of the sensor against
+its data sheet). `make handoff` writes every view from a clean checkout
+(GDS, LEF, Liberty per corner and, at the top, per mode, netlists, SPEF,
+SDC, budgets, sensor views, flat timing); `doc/integration.rst` and
+`doc/release_notes.rst` describe them. CI's `make test` passed on a fresh
+clone of commit 4b7c0f8 in 19 minutes at four threads, beside two sign-off
+runs.
 
-`signoff run --release` passes on both levels at commit 2ac62de.
+Open: the second invocation of the clean `make signoff` and the top's
+`signoff run --release` (run make_02).
 
-Open: the hand-off Liberty check of the top at SS (`signoff/pending`); the
-clean `make signoff` run from a checkout (`doc/release_notes.rst`); two mutant survivors that no bench
-can reach or show (the fourth byte of a status counter needs 2^24 events,
-and one reset value equals the value its reset writes). Limits of the
-design, stated in the interface specification: frames longer than a buffer
-pass at their slice's rate (252 Gb/s for uncut 9,014-byte frames), and a
-MAC must accept gaps between the beats of a frame.
+Weaknesses found and listed, none of which fails a check:
+
+- The sign-off timer reads no timing arc that starts at a cell's output
+  pin, and the kit's full adder (`FAx1`) has such arcs (from `CON` to
+  `SN`). The top uses no full adder (run top_11); the slice keeps its 506.
+  Its layout timer and flat timing, which read those arcs, pass, and its
+  Liberty views agree with the timer at every port.
+- The layout's timer, with the slow and the fast corner in one session,
+  gives the divided AXI clock the slow corner's latency up to its divider
+  at the fast corner too. The mending step after routing times the
+  AXI4-Lite outputs without that clock for this reason (run top_11).
+- Flat timing counts the slices' own registers in the mean clock arrival
+  from which the port budgets count, and that mean lies a few picoseconds
+  after the top's own; the AXI4-Lite outputs and the stream inputs into
+  the slices are the closest ends there (+5.0 ps hold in shift at FF, +4.1
+  ps setup at SS, run flat_04).
+- Two mutant survivors that no bench can reach or show: the fourth byte of
+  a status counter needs 2^24 events, and one reset value equals the value
+  its reset writes.
+
+Limits of the design, stated in the interface specification: frames longer
+than a buffer pass at their slice's rate (252 Gb/s for uncut 9,014-byte
+frames), and a MAC must accept gaps between the beats of a frame.
 
 ## Repository
 
