@@ -34,10 +34,22 @@ and the slice's whole run gave SIGNOFF PASS with its record compared.
 Second invocation
 =================
 
-``make signoff`` was run again in the same folder from 09:49 UTC, beside
+``make signoff`` was run again in the same folder from 09:45 UTC, beside
 the top's release run until that ended, and with a watch that would stop
 this run, not the release run, if the machine's free memory fell below
 3 GB. Make found every layout up to date and rebuilt nothing; every step of
 ``SIGNOFF_STEPS`` runs again. The slice's whole run passed again (SIGNOFF
 PASS, 28 checks). The rest of this run is added to this record when it
 ends.
+
+Release runs
+============
+
+``signoff run --release`` was run on each level in the repository's own
+build folder, at commit 4b7c0f8, which differs from ac4bab3 in documents
+and run records only: the slice ended at 09:22:37 UTC with SIGNOFF PASS
+(29 checks, its record compared), and the top at 10:39:29 UTC with SIGNOFF
+PASS (30 checks, its record compared)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS frag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
