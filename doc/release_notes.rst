@@ -15,10 +15,14 @@ a clean checkout from end to end with every step passing, the project's
 own checks and reports pass on the same databases, and ``signoff run
 --release`` passes on each level.
 
-**Release 1.0 is not declared yet.** Both levels give SIGNOFF PASS in one
-whole sign-off run each (runs slice_10 and top_11), the own checks and
-reports pass, and ``signoff run --release`` passes on the slice. The clean
-``make signoff`` and the top's release run are recorded in run make_02.
+**Release 1.0 is signed off at commit ac4bab3.** Both levels give SIGNOFF
+PASS in one whole sign-off run each (runs slice_10 and top_11, no check
+left out); ``make signoff`` from a clean checkout of that commit passed
+every step (run make_02, on its second invocation, after the first lost
+the top's run to the machine's memory); the own checks and reports pass on
+the same databases; and ``signoff run --release`` passes on both levels, at
+commit 4b7c0f8, which differs from ac4bab3 in documents and run records
+only.
 
 1 Contents
 ==========
@@ -136,10 +140,7 @@ These limits of the subsystem stand in release 1.0.
 4 Open items
 ============
 
-- The second invocation of the clean ``make signoff`` and the top's
-  ``signoff run --release`` (run make_02).
-
-These gaps stand as well:
+No item is open against the targets or the sign-off. These gaps stand:
 
 - No check covers the hand-off's parasitics, which are not compared with
   the sign-off's own extraction, or its budget files, which are not read
@@ -150,4 +151,3 @@ These gaps stand as well:
 - The closest ends of the final layouts: the stream inputs into the slices
   (+9.7 ps setup at the top's sign-off, +4.1 ps flat) and the AXI4-Lite
   outputs in shift at FF (+5.0 ps flat).
-

@@ -38,9 +38,25 @@ Second invocation
 the top's release run until that ended, and with a watch that would stop
 this run, not the release run, if the machine's free memory fell below
 3 GB. Make found every layout up to date and rebuilt nothing; every step of
-``SIGNOFF_STEPS`` runs again. The slice's whole run passed again (SIGNOFF
-PASS, 28 checks). The rest of this run is added to this record when it
-ends.
+``SIGNOFF_STEPS`` runs again. It ended at 11:10:00 UTC (85 minutes) with::
+
+   SIGNOFF PASS frag_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS frag_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS
+   handoff-check: every check passed
+   reports: written to build/reports
+   make signoff: every step passed
+
+The slice's and the top's whole runs gave SIGNOFF PASS (28 and 29 checks,
+each with its record compared against ``runs/signoff.csv``; the ``lock``
+check is not applicable in a clone with no locked limits beside it, and
+passes in the release runs below), and flat
+timing, the drop report, the four-state check, the alert latency, the top
+bench with the slice ports probed, the slice's equivalence proof, the scan
+shift of both levels, the top's floorplan check and its failing cases, the
+keep-out wire check, the SLVT share, the hand-off with its checks and the
+reports all passed, with the figures of runs top_11, flat_04 and
+reports_02.
 
 Release runs
 ============

@@ -15,16 +15,16 @@ divided clock and carries a droop and temperature sensor as a black box.
 
 Both levels give SIGNOFF PASS on whole sign-off runs: `frag_slice` in run
 slice_10 and `frag_top` in run top_11 (recorded in `runs/signoff.csv`), and
-`signoff run --release` passes on the slice. Flat timing passes in both
-modes (run flat_04), and every own check passes, the hand-off Liberty
-check over every port of every view included. `make signoff` from a clean
-checkout of commit ac4bab3 rebuilt both layouts equal to the final runs;
-its first invocation lost the top's sign-off run to the machine's memory,
-and its second invocation and the top's `signoff run --release` are
-described in run make_02. **Release 1.0 is not declared** until both have
-passed. The RTL of revision 2 is frozen at commit 98703e1 and the slice's
-RTL at e4cf979; an RTL change after them needs a reason from a report, a
-review or a failing test.
+`signoff run --release` passes on both levels. `make signoff` ran from a
+clean checkout of commit ac4bab3 and every step passed on its second
+invocation, after its first lost the top's sign-off run to the machine's
+memory (run make_02); both layouts came out equal to the final runs. Flat
+timing passes in both modes (run flat_04), and every own check passes,
+the hand-off Liberty check over every port of every view included.
+**Release 1.0 is signed off at commit ac4bab3**; the commits after it hold
+documents and run records only. The RTL of revision 2 is frozen at commit
+98703e1 and the slice's RTL at e4cf979; an RTL change after them needs a
+reason from a report, a review or a failing test.
 
 The figures below come from the runs named in the last column. Each run's
 record in `runs/` gives its commit. The final layouts are run top_11 (the
@@ -65,7 +65,7 @@ Closed: revision 2 (a frame buffer of two SRAMs for every slice) is
 specified (interface specification, section 5.1), reviewed (design review
 R9 to R21), built and tested, and each MAC port carries 448.9 and 447.8
 Gb/s against 400. Both levels pass whole sign-off runs with the locked
-limits; flat timing passes; the sensor's pin
+limits and `signoff run --release`; flat timing passes; the sensor's pin
 corridor is closed to other nets and the keep-out wire check passes;
 static drop is within every share on every rail; the own checks pass
 (alert latency of 3 cycles at all eight slices, the scan shift through all
@@ -80,8 +80,7 @@ SDC, budgets, sensor views, flat timing); `doc/integration.rst` and
 clone of commit 4b7c0f8 in 19 minutes at four threads, beside two sign-off
 runs.
 
-Open: the second invocation of the clean `make signoff` and the top's
-`signoff run --release` (run make_02).
+Open against the targets: nothing.
 
 Weaknesses found and listed, none of which fails a check:
 
