@@ -83,3 +83,11 @@ min    = 400.0
 [[goal]]
 figure = "bench_mac1_gbps"          # MAC port 1, the same
 min    = 400.0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 820.0 x 345.2 um: four slices and three channels wide, two slice rows and the spine high
+max    = 283064.0
