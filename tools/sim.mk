@@ -63,3 +63,32 @@ top-probe-selftest: $(PROBE_BUILD)/frag_top.f
 	grep -q 'MISMATCH.*cycles from the last input word to the last output word, limit 560' $(PROBE_BUILD)/jumbo_bad.log
 
 .PHONY: top-probe top-probe-selftest
+
+# ----------------------------------------------------------------------
+# Status counters from a testbench preload
+# ----------------------------------------------------------------------
+
+PRELOAD_BUILD ?= build/preload
+
+$(PRELOAD_BUILD)/frag_top.f: designs/frag_top.json flow/checks/sim_filelist.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/checks/sim_filelist.py $< tb/frag_top_preload_tb.sv > $@
+
+# every status counter carried into each of its bytes from a preload
+top-preload: $(PRELOAD_BUILD)/frag_top.f
+	$(POPPY) sim -f $< --top frag_top_preload_tb --threads 1 --build-threads 2 +test=preload +period_ns=0.941 \
+	  > $(PRELOAD_BUILD)/preload.log 2>&1 || { tail -12 $(PRELOAD_BUILD)/preload.log; exit 1; }
+	grep -q '^BENCH PASS' $(PRELOAD_BUILD)/preload.log
+	grep '^preload:' $(PRELOAD_BUILD)/preload.log
+
+# bit 7 of every counter's fourth-byte increment inverted must fail
+top-preload-selftest: $(PRELOAD_BUILD)/frag_top.f tests/cases/checks/preload_counter_bit7.sed
+	mkdir -p $(PRELOAD_BUILD)/bit7
+	sed -f tests/cases/checks/preload_counter_bit7.sed rtl/top/frag_event_counter.sv > $(PRELOAD_BUILD)/bit7/frag_event_counter.sv
+	! cmp -s rtl/top/frag_event_counter.sv $(PRELOAD_BUILD)/bit7/frag_event_counter.sv
+	sed 's#^rtl/top/frag_event_counter.sv$$#$(PRELOAD_BUILD)/bit7/frag_event_counter.sv#' $< > $(PRELOAD_BUILD)/bit7/frag_top.f
+	! $(POPPY) sim -f $(PRELOAD_BUILD)/bit7/frag_top.f --top frag_top_preload_tb --threads 1 --build-threads 2 \
+	  +test=preload +period_ns=0.941 > $(PRELOAD_BUILD)/bit7/preload.log 2>&1
+	grep -q 'SLICE_FRAGMENTS of slice 4 reads 80000000' $(PRELOAD_BUILD)/bit7/preload.log
+
+.PHONY: top-preload top-preload-selftest
