@@ -21,6 +21,7 @@ TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
 include tools/top.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/slice_arcs.mk
 include tools/handoff.mk
 include tools/equivalence.mk
 include tools/dft_top.mk
@@ -66,7 +67,10 @@ function-frag_top:
 # ----------------------------------------------------------------------
 
 check-selftest: xcheck-selftest alert-latency-selftest top-probe-selftest frag_slice-equivalence-selftest \
-                frag_slice-scan-shift-selftest
+                frag_slice-scan-shift-selftest top-preload-selftest
+	mkdir -p $(PROOF_BUILD)
+	! $(YOSYS) -q -l $(PROOF_BUILD)/stall_held_reset_one.log -p 'tcl tests/proofs/stall_held_reset.tcl 1'
+	grep -q 'model found: FAIL' $(PROOF_BUILD)/stall_held_reset_one.log
 	! $(PYTHON) flow/checks/flat_summary.py tests/cases/checks/flat_summary_negative.txt
 	! $(PYTHON) flow/checks/ir_report.py --block tests/cases/checks/ir_top_vdda_high.json \
 	  --top tests/cases/checks/ir_top_vdda_high.json
@@ -100,6 +104,21 @@ frag_top-floorplan-selftest: $(SLICE_VIEWS)/frag_slice.lef
 	done
 
 .PHONY: frag_top-floorplan-selftest
+
+# ----------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------
+
+YOSYS       ?= yosys
+PROOF_BUILD ?= build/proofs
+
+# the egress stall flag's reset value stuck at 0 changes no output
+proof-stall-held:
+	mkdir -p $(PROOF_BUILD)
+	$(YOSYS) -q -l $(PROOF_BUILD)/stall_held_reset.log -p 'tcl tests/proofs/stall_held_reset.tcl 0'
+	grep 'stall_held_reset:' $(PROOF_BUILD)/stall_held_reset.log
+
+.PHONY: proof-stall-held
 
 # ----------------------------------------------------------------------
 # Own checks on the signed-off levels
@@ -162,7 +181,7 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 # Each step runs even when an earlier one fails, and the target fails if
 # any did. The slice is signed off first, since the top's run needs it.
 SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
-                flat-timing ir-report xcheck alert-latency top-probe frag_slice-equivalence \
+                flat-timing frag_slice-adder-timing frag_slice-adder-timing-selftest ir-report xcheck alert-latency top-probe frag_slice-equivalence \
                 frag_slice-scan-shift frag_top-scan-shift frag_top-check frag_top-check-selftest \
                 frag_top-floorplan-selftest keepout-wires vt-share handoff handoff-check reports
 
@@ -180,7 +199,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest xcheck alert-latency top-probe function frag_slice-place frag_slice-check \
+test: model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held function frag_slice-place frag_slice-check \
       frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
 
 ci: test

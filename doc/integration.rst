@@ -74,9 +74,9 @@ The views are used as follows.
   block's included. Arcs through the SRAMs rest on their typical-only view
   with its 10% derate and are estimates.
 - The top uses no full adder cell (``FAx1``). That cell's Liberty has arcs
-  from its ``CON`` output to its ``SN`` output; the layout's timer follows
-  them, but its Liberty writer does not, and the sign-off timer does not
-  read them. In run top_10, whose merges held 14 full adders, the view's
+  from its ``CON`` output to its ``SN`` output; the layout's timer and the
+  sign-off timer follow them (run slice_11), but the layout tool's Liberty
+  writer does not. In run top_10, whose merges held 14 full adders, the view's
   falling setup arc of ``mac_ready[0]`` at SS was 3.72 ps more optimistic
   than the timer for that reason. The slice keeps its full adders: its
   views agree with its timer at every port.

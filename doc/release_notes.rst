@@ -130,10 +130,12 @@ These limits of the subsystem stand in release 1.0.
   ``scan_en`` is held at 0 and has no arc; ``frag_top_shift_*.lib`` times
   the scan ports. A single view with ``scan_en`` free gave it arcs into the
   divided clock's registers that no arc to ``clk`` can hold (run top_11).
-- The sign-off timer reads no timing arc that starts at a cell's output
-  pin. The kit's full adder has such arcs, so the top uses none; the
-  slice's 506 full adders are timed with them by its layout timer and by
-  flat timing, and its views agree with its timer at every port.
+- The kit's full adder has timing arcs from one output to another, which
+  the layout tool's Liberty writer leaves out of a view, so the top uses
+  none. The slice's 506 full adders are timed with those arcs by the
+  sign-off timer (run slice_11 compares it with a timer that follows
+  them), by the layout timer and by flat timing, and the slice's views
+  agree with its timer at every port.
 - The top's ``axi_rst_n`` and ``rst_n`` are bounded by ``set_max_delay``
   only; their view arcs are listed by the Liberty check and not compared.
 

@@ -249,8 +249,8 @@ cycle-by-cycle history in the enable run. The same build with the model's
 latch written as a nonblocking assignment agreed with the four-state
 simulator, so the difference was an ordering effect at the gated clocks of
 that build. The current RTL gives the same figures in all three builds.
-Gate-level runs were not made, because no netlist had been built when these
-results were taken.
+The netlists of the slice are simulated by the sign-off command's gate-level
+check and by the scan shift simulation, as section 2.8 describes.
 
 2 Top testbench
 ===============
@@ -669,17 +669,143 @@ The sign-off command's coverage reached 99.8% of lines (1,111 of 1,113) and
 UDP checksum of zero, which no top set holds, one branch of the aligner and
 one of the planner. The benches caught 28 of the 30 mutants drawn over all
 modules and 20 of the 20 in control logic, and 3 more were proved to change
-no output. The two survivors are the ones of the first round. One
-inverts bit 7 of the increment of the fourth byte of slice 4's
+no output. The two survivors are the ones of the first round, and both are
+now answered outside the command's draw.
+
+Mutant 4 inverts bit 7 of the increment of the fourth byte of slice 4's
 ``SLICE_FRAGMENTS``, which only 2^24 frames reach (about 67 million cycles).
 A private copy of the RTL with bit 7 of the third byte's increment inverted
 failed the ``counters`` run, and one with the fourth byte's passed it. The
-other sticks the reset value of a slice's stall flag at 0, the value that its
-reset writes anyway.
+PRELOAD bench of section 2.7 carries every status counter into each of its
+bytes in 6,267 cycles and fails on this fault. It cannot take part in the
+command's mutant check, which simulates each mutant in a flattened netlist
+whose counter registers have no names, so a bench that writes them does not
+build there. Mutant 4 therefore remains a survivor of the draw.
+
+Mutant 10 sticks the reset value of slice 4's stall flag (``stall_held`` in
+``frag_egress``) at 0, the value that its reset writes anyway. The command's
+proof on the whole top stayed undecided, while it proved mutant 104, which
+removes the reset of the same register in slice 1. ``make proof-stall-held``
+repeats the proof on ``frag_egress`` alone with
+``tests/proofs/stall_held_reset.tcl`` in Yosys. In a copy of the module, the
+script forces the multiplexer input ahead of ``stall_held`` that is taken
+while ``rst_n`` is low to a given value. It then compares the copy with the
+RTL in two steps. The outputs of both must agree for 8 cycles from a start of
+zeros, and every named signal of the copy, registers and outputs included,
+must equal its counterpart in every cycle, which is shown by induction. With
+the value 0 both steps pass and all 679 signal bits are proved equal in 8 s,
+so the mutant changes no output from any common start, the start of zeros
+included. With the value 1 the first step fails, which is the failing case
+of ``make check-selftest``: a word pushed in the first cycle after a reset is
+offered one cycle later by the copy than by the RTL.
 
 The bench of revision 1 found one fault in the RTL, which commit 327a2cb
 fixed: when the core reset started to act at an edge that was not an AXI
 edge, the AXI registers took the reset one edge late, and a transfer made in
 the next cycle was accepted and lost (section 5.4).
 
-Gate-level runs of this bench were not made in this round.
+The runs of this bench on the top's netlists are described in section 2.8.
+
+2.7 Counter preload bench
+-------------------------
+
+``tb/frag_top_preload_tb.sv`` checks the byte carries of the 25 status
+counters, ``ALERT_COUNT`` and each slice's ``SLICE_PACKETS``,
+``SLICE_FRAGMENTS`` and ``SLICE_DROPS``. The top bench carries them into the
+third byte only. Each step starts with a PRELOAD, in which the bench writes
+``count`` and ``byte_full`` of every counter inside ``dut`` between two
+edges, with each ``byte_full`` flag set exactly when its byte reads 0xFF.
+The events then come through the ports: three rises of the sensor's alert,
+and for each slice two 20-byte frames and three dropped one-word packets of
+the ``counters`` set. ``ALERT_COUNT`` thus gains 3, ``SLICE_PACKETS`` 5,
+``SLICE_FRAGMENTS`` 2 and ``SLICE_DROPS`` 3 in every step. Every counter is
+read through AXI4-Lite after the PRELOAD and again after the events, and each
+read must equal the value that the bench expects.
+
+A whole PRELOAD sets the bytes under byte k to 0xFF..0xFE, so that the
+second event carries into byte k, and fills the bytes above it with a value
+that differs from counter to counter. The four steps below run for k = 1, 2
+and 3 in turn.
+
+====  ===========================================  ================================================
+Step  PRELOAD                                      Byte k
+====  ===========================================  ================================================
+1     Whole, byte k at 0x54                        Steps to 0x55
+2     Whole, byte k at 0xA9                        Steps to 0xAA
+3     Whole, byte k at 0xFE                        Steps to 0xFF, and the design sets its flag
+4     The bytes under k and their flags only       Carries out of 0xFF with the flag that the
+                                                   design set, and wraps to 0 for k = 3
+====  ===========================================  ================================================
+
+Every bit of each byte's increment is therefore seen at 0 and at 1, and
+every ``byte_full`` flag is set by the design itself before a carry uses it.
+The bench writes registers inside the design, so it runs on the RTL only,
+and it is not one of the sign-off command's benches (section 2.6). ``make
+top-preload`` runs it in the four-state simulator with ``+period_ns=0.941``,
+and ``make top-preload-selftest`` runs it on a copy of the RTL in which every
+counter inverts bit 7 of its fourth byte's increment
+(``tests/cases/checks/preload_counter_bit7.sed``), where it must fail.
+
+On the RTL of release 1.0 the bench passes in the four-state simulator and
+in a Verilator build with the sign-off command's options. It takes 6,267
+cycles and 192 frames, in 0.05 s of simulation in Verilator. It was seen
+failing on the private copies of the RTL listed below, each built the same
+way in Verilator. The first copy and the selftest copy also failed in the
+four-state simulator.
+
+=========================================================  ===========================================
+Change in the counter                                      First mismatch
+=========================================================  ===========================================
+Bit 7 of the fourth byte's increment inverted, slice 4's   ``SLICE_FRAGMENTS`` of slice 4 reads
+``SLICE_FRAGMENTS`` only (mutant 4)                        0x80000000 for 0x00000000 (its filler is
+                                                           0xFF), then 0xD5000000 for 0x55000000
+The same, ``ALERT_COUNT`` only                             0x92000001 for 0x12000001
+The same, slice 7's ``SLICE_PACKETS`` only                 0x09000003 for 0x89000003
+The same, slice 0's ``SLICE_DROPS`` only                   0xC5000001 for 0x45000001
+The same, every counter (the selftest)                     Slice 4's ``SLICE_FRAGMENTS`` as above, then
+                                                           ``ALERT_COUNT`` 0x92000001 for 0x12000001
+Bit 0 of the second byte's increment inverted, every       ``ALERT_COUNT`` reads 0x11115401 for
+counter                                                    0x11115501
+Bit 3 of the third byte's increment stuck at 1, every      ``ALERT_COUNT`` reads 0x111A0001 for
+counter                                                    0x11120001
+Third byte's flag set from 0xFD instead of 0xFE, every     ``ALERT_COUNT`` reads 0x11000001 for
+counter                                                    0x12000001
+=========================================================  ===========================================
+
+2.8 Runs on netlists
+--------------------
+
+Two simulations run on the netlists of both levels. The sign-off command's
+gate-level check runs every run of the level's own bench (sections 1.3 and
+2.3) on the synthesized netlist and on the final netlist, each from three
+random start states and from all ones, which also fill the memories. Cells
+are taken from their Liberty functions without delays, the SRAMs and the
+sensor from the models that the sign-off configuration names, and
+``scan_en`` is held at 0. The top's netlists hold the slices as macros
+without a model, so the slices run from their RTL there, and their own
+netlists are simulated at the slice level. The scan shift simulation runs in
+the four-state simulator with the platform's cell models and no timing. It
+shifts a pseudo-random stream through every chain from unknown flop values,
+and checks each chain's length and polarity and the total of scan flops
+(runs dft_02 and dft_03).
+
+The results below are those of the release runs of run make_02 for the
+gate-level check, and of run reports_02 for the scan shift.
+
+==============================  ===============================================  ==============================
+Simulation                      Netlists                                         Result
+==============================  ===============================================  ==============================
+Gate-level check, slice         Synthesized and final netlists of the slice,     24 of 24 pass (96 runs),
+                                twelve runs on each                              804 s
+Gate-level check, top           Synthesized and final netlists of the top,       24 of 24 pass (96 runs),
+                                twelve runs on each                              1,544 s
+``make frag_slice-scan-shift``  Placed netlist of the slice, 20 chains           6,554 scan flops, pass
+``make frag_top-scan-shift``    Routed netlists of the top and of its slices,    73,686 scan flops, pass
+                                248 chains
+==============================  ===============================================  ==============================
+
+No gate-level simulation with delays is made, so setup and hold rest on the
+timing sign-off alone. No test pattern with a capture cycle (``scan_en``
+low between two shifts) is simulated. The top's functional runs are not made
+with the slices' netlists in place, and the probe build and the PRELOAD
+bench run on the RTL only.

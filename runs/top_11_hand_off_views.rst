@@ -22,7 +22,8 @@ SS                                                                   (``FAx1``) 
                                                                      Liberty writer does not, and takes the next path
                                                                      (``u_buffer[3].u_framebuf/slice_ready``, -131.17
                                                                      ps). The sign-off timer does not read arcs that
-                                                                     start at an output pin (STA-1212) either.
+                                                                     start at an output pin (STA-1212) either; run
+                                                                     slice_11 shows that it does read them.
 ``scan_en`` setup and hold,      setup 2,409.92 ps against 412.19    The view was written from the function SDC with
 rise and fall, SS and FF         ps (SS); hold 317.17 against        its case analysis taken out, so that the scan
                                  216.27 ps                           arcs stayed in the view. ``scan_en`` then reaches

@@ -84,11 +84,13 @@ Open against the targets: nothing.
 
 Weaknesses found and listed, none of which fails a check:
 
-- The sign-off timer reads no timing arc that starts at a cell's output
-  pin, and the kit's full adder (`FAx1`) has such arcs (from `CON` to
-  `SN`). The top uses no full adder (run top_11); the slice keeps its 506.
-  Its layout timer and flat timing, which read those arcs, pass, and its
-  Liberty views agree with the timer at every port.
+- The kit's full adder (`FAx1`) has timing arcs from its `CON` output to
+  its `SN` output. The layout tool's Liberty writer leaves them out of a
+  block's view, so the top uses no full adder (run top_11). The sign-off
+  timer warns of those arcs when it reads the library and times them: its
+  slack on the slice agrees with a timer that follows them, not with one
+  that drops them (run slice_11). The slice keeps its 506 full adders, and
+  a second timer with those arcs checks it in `make signoff`.
 - The layout's timer, with the slow and the fast corner in one session,
   gives the divided AXI clock the slow corner's latency up to its divider
   at the fast corner too. The mending step after routing times the
