@@ -13,10 +13,14 @@ FLAT_CASES  := func_SS func_FF shift_SS shift_FF
 # The sign-off runs' netlists and parasitics are inputs too, so that a new
 # run of either level times the levels flat again. They have no rule
 # here: a missing one stops the target rather than starting a sign-off.
+# The rule names its targets, so that a missing input stops it even where
+# an older summary is left; a plain pattern rule would not apply then, and
+# the old summary would be read as it is.
 FLAT_INPUTS := $(foreach level,$(FLAT_SLICE) $(FLAT_TOP),$(level)/layout/final.v \
                  $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
+FLAT_SUMMARIES := $(foreach case,$(FLAT_CASES),$(FLAT_BUILD)/$(case)_summary.txt)
 
-$(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc \
+$(FLAT_SUMMARIES): $(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc \
                              $(FLAT_INPUTS)
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) FLAT_REPORTS=$(FLAT_BUILD) \
@@ -27,7 +31,7 @@ $(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_f
 	  || (tail -20 $(FLAT_BUILD)/$*.log; false)
 
 # every case must have non-negative slack
-flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_BUILD)/$(case)_summary.txt)
+flat-timing: $(FLAT_SUMMARIES)
 	$(PYTHON) flow/checks/flat_summary.py $^
 
 .PHONY: flat-timing

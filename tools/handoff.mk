@@ -19,6 +19,8 @@ HANDOFF_WORK     ?= build/handoff_work
 HANDOFF_SAMPLE   ?= all
 HANDOFF_SELFTEST ?= build/handoff_selftest
 TOP_VIEW_DIR     ?= $(TOP_BUILD)/views
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
 SLICE_RESULTS    := $(frag_slice_RESULTS)
 SLICE_FINAL      := $(frag_slice_FINAL)
 SLICE_VIEW_SDC   := $(frag_slice_BUILD)/views/frag_slice_views.sdc
@@ -37,7 +39,7 @@ TOP_SIGNOFF_REPORT   ?= build/signoff/frag_top/report.json
 # Top views
 # ----------------------------------------------------------------------
 
-$(TOP_VIEW_DIR)/frag_top.lef: $(TOP_RESULTS)/6_final.odb flow/scripts/top_abstract.tcl
+$(TOP_VIEW_DIR)/frag_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/scripts/top_abstract.tcl
 	mkdir -p $(@D)
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ \
 	  $(LAYPNR) -exit -no_init flow/scripts/top_abstract.tcl > $(TOP_VIEW_DIR)/abstract.log 2>&1 \
@@ -51,11 +53,11 @@ $(TOP_VIEW_DIR)/frag_top_%_views.sdc: constraints/frag_top_%.sdc
 
 # $(1) mode, $(2) corner
 define top_view
-$(TOP_VIEW_DIR)/frag_top_$(1)_$(2).lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc flow/scripts/timing_view.tcl
+$(TOP_VIEW_DIR)/frag_top_$(1)_$(2).lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc flow/scripts/timing_view.tcl
 	mkdir -p $$(@D)
 	FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(call upper,$(2)) VIEW_ODB=$$< \
 	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/frag_slice_$(2).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(2).lib" \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc VIEW_LIB=$$@ \
+	  VIEW_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEW_DIR)/frag_top_$(1)_views.sdc VIEW_LIB=$$@ \
 	  $(LAYPNR) -exit -no_init flow/scripts/timing_view.tcl > $(TOP_VIEW_DIR)/$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(TOP_VIEW_DIR)/$(1)_$(2).log; false)
 endef
@@ -89,7 +91,7 @@ $(HANDOFF)/$(1)_budgets_%.sdc: $(2) flow/scripts/handoff_budgets.tcl flow/script
 endef
 
 $(eval $(call level_budgets,frag_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,))
-$(eval $(call level_budgets,frag_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+$(eval $(call level_budgets,frag_top,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.spef,\
   $(SLICE_VIEWS)/frag_slice_CORNER.lib $(SENSOR_VIEWS)/droop_temp_sensor_CORNER.lib))
 
 HANDOFF_BUDGETS := $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(foreach corner,$(BUDGET_CORNERS),\
@@ -106,10 +108,10 @@ HANDOFF_COPIES := \
   frag_slice.lef:$(SLICE_VIEWS)/frag_slice.lef \
   frag_slice.v:$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.odb \
   frag_slice.spef:$(SLICE_RESULTS)/6_final.spef:$(SLICE_RESULTS)/6_final.odb \
-  frag_top.gds:$(TOP_FINAL)/frag_top.gds \
+  frag_top.gds:$(HANDOFF_TOP_FINAL)/frag_top.gds \
   frag_top.lef:$(TOP_VIEW_DIR)/frag_top.lef \
-  frag_top.v:$(TOP_RESULTS)/6_final.v:$(TOP_RESULTS)/6_final.odb \
-  frag_top.spef:$(TOP_RESULTS)/6_final.spef:$(TOP_RESULTS)/6_final.odb \
+  frag_top.v:$(HANDOFF_TOP_RESULTS)/6_final.v:$(HANDOFF_TOP_RESULTS)/6_final.odb \
+  frag_top.spef:$(HANDOFF_TOP_RESULTS)/6_final.spef:$(HANDOFF_TOP_RESULTS)/6_final.odb \
   $(foreach corner,$(CORNERS),frag_slice_$(corner).lib:$(SLICE_VIEWS)/frag_slice_$(corner).lib \
                               droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
   $(foreach view,$(TOP_VIEW_LIBS),$(view):$(TOP_VIEW_DIR)/$(view)) \
@@ -156,7 +158,7 @@ handoff_check_lef-frag_slice = $(PYTHON) flow/checks/lef_check.py --lef $(HANDOF
   --def $(SLICE_FINAL)/frag_slice.def --blocked M1 M2 M3 M4 M5
 
 handoff_check_lef-frag_top = $(PYTHON) flow/checks/lef_check.py --lef $(HANDOFF)/frag_top.lef \
-  --def $(TOP_FINAL)/frag_top.def --blocked M1 M2 M3 M4 M5 M6 M7 --grid-layers M8 M9 --open M8 M9
+  --def $(HANDOFF_TOP_FINAL)/frag_top.def --blocked M1 M2 M3 M4 M5 M6 M7 --grid-layers M8 M9 --open M8 M9
 
 handoff_check_flat = $(PYTHON) flow/checks/flat_summary.py $(foreach case,$(FLAT_CASES),$(HANDOFF)/flat/$(case)_summary.txt)
 
@@ -181,7 +183,7 @@ $(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_slice-$(corner) = 
   $(call handoff_arcs,frag_slice,$(corner),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,\
     $(SLICE_VIEW_SDC),)))
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval handoff_check_liberty-frag_top_$(mode)-$(corner) = \
-  $(call handoff_arcs,frag_top_$(mode),$(corner),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
+  $(call handoff_arcs,frag_top_$(mode),$(corner),$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.spef,\
     $(TOP_VIEW_DIR)/frag_top_$(mode)_views.sdc,$(SLICE_VIEWS)/frag_slice_$(corner).lib $(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib))))
 
 # Every check runs even when one before it fails; the README then names
@@ -193,7 +195,7 @@ handoff-check: $(HANDOFF_FILES) $(SLICE_VIEW_SDC) $(foreach mode,$(MODES),$(TOP_
 	  tail -1 $(HANDOFF)/checks/$(check).txt | sed 's/^/$(check): /';) \
 	$(PYTHON) flow/scripts/handoff_readme.py --handoff $(HANDOFF) \
 	  --signoff frag_slice=$(SLICE_SIGNOFF_REPORT) --signoff frag_top=$(TOP_SIGNOFF_REPORT) \
-	  --layout frag_slice=$(SLICE_FINAL)/frag_slice.def --layout frag_top=$(TOP_FINAL)/frag_top.def \
+	  --layout frag_slice=$(SLICE_FINAL)/frag_slice.def --layout frag_top=$(HANDOFF_TOP_FINAL)/frag_top.def \
 	  || failed="$$failed readme"; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every check passed"

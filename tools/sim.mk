@@ -5,37 +5,41 @@
 
 POPPY ?= poppy
 
-build/xcheck/frag_top.f: designs/frag_top.json flow/checks/sim_filelist.py
+XCHECK_BUILD  ?= build/xcheck
+XCHECK_DESIGN ?= designs/frag_top.json
+XCHECK_BENCH  ?= tb
+
+$(XCHECK_BUILD)/frag_top.f: $(XCHECK_DESIGN) flow/checks/sim_filelist.py
 	mkdir -p $(@D)
-	$(PYTHON) flow/checks/sim_filelist.py $< tb/frag_top_xcheck_tb.sv > $@
+	$(PYTHON) flow/checks/sim_filelist.py $< $(XCHECK_BENCH)/frag_top_xcheck_tb.sv > $@
 
 # no control output unknown after the minimum-length reset
-xcheck: build/xcheck/frag_top.f
-	$(POPPY) sim -f $< --top frag_top_xcheck_tb +reset_cycles=8 > build/xcheck/xcheck.log 2>&1 \
-	  || (tail -5 build/xcheck/xcheck.log; false)
-	grep -E '^xcheck:|XCHECK' build/xcheck/xcheck.log
+xcheck: $(XCHECK_BUILD)/frag_top.f
+	$(POPPY) sim -f $< --top frag_top_xcheck_tb +reset_cycles=8 > $(XCHECK_BUILD)/xcheck.log 2>&1 \
+	  || (tail -5 $(XCHECK_BUILD)/xcheck.log; false)
+	grep -E '^xcheck:|XCHECK' $(XCHECK_BUILD)/xcheck.log
 
 # the same check without any reset must fail
-xcheck-selftest: build/xcheck/frag_top.f
-	! $(POPPY) sim -f $< --top frag_top_xcheck_tb +reset_cycles=0 > build/xcheck/xcheck_bad.log 2>&1
-	grep -q 'XCHECK FAIL' build/xcheck/xcheck_bad.log
+xcheck-selftest: $(XCHECK_BUILD)/frag_top.f
+	! $(POPPY) sim -f $< --top frag_top_xcheck_tb +reset_cycles=0 > $(XCHECK_BUILD)/xcheck_bad.log 2>&1
+	grep -q 'XCHECK FAIL' $(XCHECK_BUILD)/xcheck_bad.log
 
 .PHONY: xcheck xcheck-selftest
 
-build/xcheck/alert.f: designs/frag_top.json flow/checks/sim_filelist.py
+$(XCHECK_BUILD)/alert.f: $(XCHECK_DESIGN) flow/checks/sim_filelist.py
 	mkdir -p $(@D)
-	$(PYTHON) flow/checks/sim_filelist.py $< tb/frag_top_alert_tb.sv > $@
+	$(PYTHON) flow/checks/sim_filelist.py $< $(XCHECK_BENCH)/frag_top_alert_tb.sv > $@
 
 # alert to stall at every slice's out_valid, at most four cycles
-alert-latency: build/xcheck/alert.f
-	$(POPPY) sim -f $< --top frag_top_alert_tb +limit=4 > build/xcheck/alert.log 2>&1 \
-	  || (tail -12 build/xcheck/alert.log; false)
-	grep -E '^alert_latency:|ALERT LATENCY' build/xcheck/alert.log
+alert-latency: $(XCHECK_BUILD)/alert.f
+	$(POPPY) sim -f $< --top frag_top_alert_tb +limit=4 > $(XCHECK_BUILD)/alert.log 2>&1 \
+	  || (tail -12 $(XCHECK_BUILD)/alert.log; false)
+	grep -E '^alert_latency:|ALERT LATENCY' $(XCHECK_BUILD)/alert.log
 
 # a limit below the design's three cycles must fail
-alert-latency-selftest: build/xcheck/alert.f
-	! $(POPPY) sim -f $< --top frag_top_alert_tb +limit=2 > build/xcheck/alert_bad.log 2>&1
-	grep -q 'ALERT LATENCY FAIL' build/xcheck/alert_bad.log
+alert-latency-selftest: $(XCHECK_BUILD)/alert.f
+	! $(POPPY) sim -f $< --top frag_top_alert_tb +limit=2 > $(XCHECK_BUILD)/alert_bad.log 2>&1
+	grep -q 'ALERT LATENCY FAIL' $(XCHECK_BUILD)/alert_bad.log
 
 .PHONY: alert-latency alert-latency-selftest
 
