@@ -19,12 +19,20 @@ include tools/flow.mk
 # needs no slice view
 TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
 include tools/top.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/slice_arcs.mk
 include tools/handoff.mk
 include tools/equivalence.mk
 include tools/dft_top.mk
+include tools/eco_checks.mk
+
+# The hand-off holds the ECO's views too; the ECO's own pass through the
+# release's hand-off targets does not recurse.
+ifndef ECO_HANDOFF_PASS
+handoff: frag_top-eco-handoff
+endif
 
 LEVELS = frag_slice frag_top
 
@@ -126,17 +134,21 @@ proof-stall-held:
 
 # static drop of every rail, both levels added, against the 2% target
 ir-report:
-	$(PYTHON) flow/checks/ir_report.py --block build/signoff/frag_slice/report.json \
-	  --top build/signoff/frag_top/report.json
+	$(PYTHON) flow/checks/ir_report.py --block $(SLICE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)
 
 # no other signal wire below M8 over the sensor and its keep-out
+KEEPOUT_DEF ?= $(TOP_FINAL)/frag_top.def
+
 keepout-wires:
-	$(PYTHON) flow/checks/keepout_wires.py --def $(TOP_FINAL)/frag_top.def
+	$(PYTHON) flow/checks/keepout_wires.py --def $(KEEPOUT_DEF)
 
 # SLVT share of each level's final netlist
+VT_SLICE_NETLIST ?= build/slice_flow/orfs/results/asap7/frag_slice/base/6_final.v
+VT_TOP_NETLIST   ?= $(TOP_RESULTS)/6_final.v
+
 vt-share:
-	$(PYTHON) flow/checks/vt_share.py build/slice_flow/orfs/results/asap7/frag_slice/base/6_final.v
-	$(PYTHON) flow/checks/vt_share.py $(TOP_RESULTS)/6_final.v
+	$(PYTHON) flow/checks/vt_share.py $(VT_SLICE_NETLIST)
+	$(PYTHON) flow/checks/vt_share.py $(VT_TOP_NETLIST)
 
 .PHONY: ir-report keepout-wires vt-share
 
@@ -180,10 +192,11 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 
 # Each step runs even when an earlier one fails, and the target fails if
 # any did. The slice is signed off first, since the top's run needs it.
-SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff \
+SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff frag_top-eco-signoff \
                 flat-timing frag_slice-adder-timing frag_slice-adder-timing-selftest ir-report xcheck alert-latency top-probe frag_slice-equivalence \
                 frag_slice-scan-shift frag_top-scan-shift frag_top-check frag_top-check-selftest \
-                frag_top-floorplan-selftest keepout-wires vt-share handoff handoff-check reports
+                frag_top-floorplan-selftest keepout-wires vt-share handoff handoff-check reports \
+                frag_top-eco-checks
 
 signoff:
 	@failed=""; \

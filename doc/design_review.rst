@@ -13,7 +13,8 @@ case, its severity, the fix or the reason for none, and the test or run that
 covers it. Rows R1 to R7 come from the first review of the plan, rows S1 to S5
 from a second review, and row R8 from the four-state analysis of the reset
 scheme. Section 2 holds the review of revision 2, which adds a frame buffer
-for every slice to the top.
+for every slice to the top, and section 3 the review of ECO 1, which adds
+the MAC port counters of release 1.1.
 
 1 Findings
 ==========
@@ -287,3 +288,109 @@ and the chain count.
      - Minor
      - Section 5.3 states it.
      - A statement only
+
+3 ECO 1
+=======
+
+The plan of ECO 1 (*ECO 1: MAC port counters*) was reviewed, before its
+patch was written, by a reviewer who had no part in it and who read only the
+requirements, the design specification, the interface specification and
+the plan. The findings are listed in the table below. The cases that held
+were the count of 144 registers, the read rule (events up to the cycle of
+the address transfer), the read paths' budgets, the flush of the event
+registers by a reset of minimum length, the address decode, and the effect
+on drop and SLVT share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The OR at the D pins of ``s_axi_rdata`` equals the patched RTL only if
+       those pins carry ``read_value``. With a hold multiplexer at D, a
+       held read of ``MAC_WAITS`` would change while ``rvalid`` is high.
+     - Serious
+     - The database was read: the read data registers hold through clock
+       gates enabled by ``ar_full``, have no reset, and take the read
+       multiplexer's output at D. The plan says so (section 3).
+     - Equivalence of the ECO's netlist with the patched RTL
+   * - E2
+     - The status counters' paths into ``s_axi_rdata`` start on ``clk`` and
+       have one core period, not two; the OR adds a gate delay to all 32.
+     - Serious
+     - Their least setup slack at SS in run top_11 is 89.2 ps, against an OR2
+       of 20 to 30 ps (plan, section 9).
+     - Setup of the ECO's sign-off run
+   * - E3
+     - Joining the core reset at its synchronizer's output puts about 140
+       loads on the root of its buffer tree, and a ``mac_ready`` load ahead of
+       its port buffer puts a stub on the port's path.
+     - Moderate
+     - New loads on a buffer tree move to its nearest net of the same
+       polarity, and ports are joined inside their port buffers. The copied
+       reset inverter drives the new registers alone.
+     - Run eco_01 (10 loads moved onto nearer tree nets)
+   * - E4
+     - Taking out every filler renames them; the frozen check would count
+       thousands of removed cells. The bound on added cells leaves out the
+       repair's buffers, and locking does not stop repair from changing a
+       start cell.
+     - Moderate
+     - Fillers are listed as an exception in the frozen table. Start cells
+       are dont-touch during every repair. The bounds come from the plan
+       with the repair of run eco_01 (plan, section 8).
+     - Frozen check and goals of the ECO's sign-off run
+   * - E5
+     - The plan put the fillers back before the repair and signed off
+       repair buffers without routed wires.
+     - Moderate
+     - The order is route, extract, repair, route again, extract, fill
+       (plan, section 7).
+     - Run eco_01
+   * - E6
+     - The bench plan tests each reset alone only, misses reads with events
+       in the cycles around the sampling edge and a byte carry there, never
+       lowers ``mac_ready`` in the workload, and a wrap preload of the count
+       alone would step to 0xFFFFFF00.
+     - Moderate
+     - The bench runs of release 1.1 cover both resets alone and together
+       at minimum length, in every cycle of a read's transfer, reads with
+       events at a-2 to a+1 and a carry at the sampling edge, backpressure
+       in frames, and a preload of count and carry flags together.
+     - Top bench runs of release 1.1 (*mollendo-frag verification*, section 3)
+   * - E7
+     - New sinks on clock leaves with locked drivers have no remedy for slew
+       or hold, and rerouting a leaf moves its existing sinks' arrival.
+     - Minor
+     - At most four new sinks a leaf. Slew, skew and hold of the result are
+       judged by the sign-off run; the leaves keep their routing rule.
+     - Clock checks of the ECO's sign-off run
+   * - E8
+     - 72 registers on one chain make it 314 long and its polarity follows
+       the count.
+     - Minor
+     - At most 24 new registers a chain (eight chains, 244 to 266); the scan
+       shift simulation reads chains and polarity from the netlist.
+     - Scan shift simulation on the ECO's netlist
+   * - E9
+     - Placing the event registers at the mean of their pins pulls them west.
+     - Minor
+     - The event registers and their gates are placed by rule beside their
+       port's buffers; the mean is used only inside the registers region.
+     - Run eco_01
+   * - E10
+     - The interface text names "the cycle with arvalid and arready high"
+       (two core cycles), states internal timing, gives a reset value
+       without its reset, says "cycles held back" without the valid beat,
+       and the plan gave word addresses.
+     - Minor
+     - Section 5.6 and the register table were rewritten: the core cycle that
+       ends at the accepting ``axi_clk`` edge, only the read rule, cleared by
+       ``rst_n`` only, core cycles with ``mac_valid`` high; byte addresses.
+     - Top bench runs of release 1.1
+

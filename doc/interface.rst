@@ -519,6 +519,27 @@ only in the cycle in which ``axi_phase`` is high, so exactly once. Status
 that the core side makes is held in core registers that the AXI side reads,
 so no core event can be missed by the slower clock.
 
+5.6 MAC port counters
+---------------------
+
+From release 1.1 each MAC port has two 32-bit counters, read in the
+registers of section 6. ``MAC_FRAMES`` of port p counts the core cycles in
+which ``mac_valid[p]``, ``mac_ready[p]`` and ``mac_last[p]`` are all high,
+which is one for each frame that the MAC takes. ``MAC_WAITS`` of port p
+counts the core cycles in which ``mac_valid[p]`` is high and ``mac_ready[p]``
+is low. Cycles in which the top itself has no beat for the MAC
+(``mac_valid[p]`` low) are not counted. Both counters wrap at 2^32.
+
+A read of either counter returns the count of every event in the core
+cycles up to and including the one that ends at the ``axi_clk`` edge at
+which the read's address is accepted, and of none after it.
+
+``rst_n`` clears both counters of both ports, as it clears the status
+counters. ``axi_rst_n`` alone leaves them as they are. A frame that a core
+reset cuts off has no beat with ``mac_last`` and is not counted, and every
+count is 0 after the reset in any case. While ``rst_n`` acts ``mac_valid`` is
+low, so no wait is counted.
+
 6 Registers
 ===========
 
@@ -533,7 +554,7 @@ edge return the value before the write.
 ====================  =======  ======  ===========  =============================================
 Name                  Offset   Access  Reset        Fields
 ====================  =======  ======  ===========  =============================================
-``VERSION``           0x000    RO      0x46520100   Design code and version
+``VERSION``           0x000    RO      0x46520101   Design code and version (0x46520100 in release 1.0)
 ``CONFIG``            0x004    RW      see below    7:0 slice enable (1 per slice, reset ones for
                                                     existing slices), 8 sensor enable (reset 1),
                                                     15:12 droop trim (reset 8)
@@ -541,6 +562,12 @@ Name                  Offset   Access  Reset        Fields
                                                     2 temp_valid_seen (W1C)
 ``SENSOR``            0x00C    RO      0            5:0 droop code, 25:16 last valid temperature code
 ``ALERT_COUNT``       0x010    RO      0            Rising edges of the registered alert
+``MAC_FRAMES``        0x020    RO      0            Port p at 0x020 + 8 p: frames taken by the MAC
+                                                    (section 5.6), from release 1.1. Cleared by
+                                                    ``rst_n`` only
+``MAC_WAITS``         0x024    RO      0            Port p at 0x024 + 8 p: core cycles with a beat
+                                                    held back by the MAC (section 5.6), from
+                                                    release 1.1. Cleared by ``rst_n`` only
 ``SLICE_PACKETS``     0x100    RO      0            Slice s at 0x100 + 16 s: packets accepted
 ``SLICE_FRAGMENTS``   0x104    RO      0            Slice s at 0x104 + 16 s: frames sent
 ``SLICE_DROPS``       0x108    RO      0            Slice s at 0x108 + 16 s: packets dropped

@@ -809,3 +809,261 @@ timing sign-off alone. No test pattern with a capture cycle (``scan_en``
 low between two shifts) is simulated. The top's functional runs are not made
 with the slices' netlists in place, and the probe build and the PRELOAD
 bench run on the RTL only.
+
+3 Release 1.1 bench additions
+=============================
+
+Release 1.1 adds a frame counter and a wait counter for each MAC port and
+raises ``VERSION`` to 0x46520101 (*mollendo-frag interface specification*,
+sections 5.6 and 6). The top bench of release 1.0 stays as it is in
+``tb/``. The bench of release 1.1 is a copy of ``tb/`` with ``eco/tb.patch``
+applied (*ECO 1: MAC port counters*, section 2), which changes
+``frag_top_tb.sv`` and adds ``frag_top_mac_preload_tb.sv``. The additions
+were written from sections 5.4 to 5.6 and 6 of the specification, without
+the ECO's RTL. The twelve runs keep their plusargs, so the ECO's sign-off
+configuration names the same runs as the release.
+
+3.1 Counts at the ports
+-----------------------
+
+The bench counts the events of section 5.6 from the values that it samples
+at each edge, which are those of the cycle that ends there. ``MAC_FRAMES``
+of port p steps where ``mac_valid[p]``, ``mac_ready[p]`` and ``mac_last[p]``
+are all high, and ``MAC_WAITS`` where ``mac_valid[p]`` is high and
+``mac_ready[p]`` is low. The counts are 0 at every edge at which the core
+reset acts, and an AXI reset leaves them as they are. The bench keeps the
+counts of the last 1,024 edges, so that each read is compared with the count
+at the edge that took its address, which holds that edge's events and none
+after it. The rules below are added to those of section 2.2.
+
+====================  =====================================================================
+Item                  Rule checked
+====================  =====================================================================
+``VERSION``           Reads 0x46520101.
+MAC counters          Every read of ``MAC_FRAMES`` or ``MAC_WAITS`` in any run equals the
+                      bench's count at the edge that took the read's address.
+Frame count           In the workload run both MACs are always ready, so ``MAC_WAITS`` is
+                      0, and ``MAC_FRAMES`` equals the frames that the stream monitor
+                      checked on the port.
+Backpressure          In the backpressure phase of the merge run each port holds back at
+                      least 20 first beats, 20 beats inside frames and 20 last beats, and
+                      has at least 20 cycles with ``mac_ready`` low and no beat offered,
+                      which count no wait.
+Idle ports            ``mac_ready`` held low for 64 cycles on ports with nothing to send
+                      counts no wait.
+Placed events         An event that a planned read places near its address edge
+                      (section 3.3) is seen at that edge and alone among the edges from
+                      two before to one after, and a placed byte carry falls on its edge.
+Resets                A read cut off by a reset returns nothing, and the AXI checks of
+                      section 2.2 fail on any read data that follows it. A read in the
+                      first cycle after a reset ends is taken normally.
+====================  =====================================================================
+
+3.2 Runs
+--------
+
+The sign-off command allows twelve runs, so the new steps are added to the
+runs that already make the conditions they need. The table below lists the
+additions, and the ``ids``, ``idwrite``, ``alert`` and ``jumbo`` runs are
+unchanged.
+
+===============================  ===========================================================
+Plusargs                         Additions
+===============================  ===========================================================
+``+test=workload``               All four counters read 1,000, 6,000, 11,000 and 16,000
+                                 cycles into the rate window and after the drain,
+                                 ``VERSION`` at the end
+``+test=merge``                  All four read every 200 cycles of the backpressure phase
+                                 (MAC ready 70%, input gaps 30%) and after it, 64 cycles of
+                                 ``mac_ready`` low on idle ports, then the planned reads of
+                                 section 3.3
+``+test=regs``                   The address sweep reads the four counters at 0 after reset
+                                 and after the writes everywhere, which they ignore
+``+test=reset_core``             All four read after each of the six core resets
+``+test=reset_axi``              All four read after each of the five AXI resets
+``+test=reset_min``              21 resets of 8 cycles around MAC counter reads
+                                 (section 3.3), each followed by a MAC counter read in the
+                                 first cycle after it ends, and all four at the end
+``+test=mixed +seed=1``          A MAC counter among the random register reads, all four at
+                                 the end
+``+test=counters``               All four read after 65,540 frames from every slice, which
+                                 carry each ``MAC_FRAMES`` into its third byte (262,160)
+===============================  ===========================================================
+
+3.3 Reads while the counters step
+---------------------------------
+
+A planned read is set up at an AXI edge E. Its address is driven so that it
+is taken at edge a = E + 6, and ``mac_ready`` of the port is set for the
+edges a - 3 to a + 2 ahead of its random drive. The bench then checks from
+its own counts that each event landed where it was placed, and tries a step
+again up to four times if it did not. The steps below run in the merge run
+on both ports.
+
+===============================================  ===============================================
+Step                                             Placement
+===============================================  ===============================================
+A frame ends at a - 2, a - 1, a or a + 1         The buffers hold one-row frames behind a low
+                                                 ``mac_ready``, so a last beat waits at the
+                                                 port. ``mac_ready`` is high at the one edge
+                                                 only, and both ``MAC_FRAMES`` (one event) and
+                                                 ``MAC_WAITS`` (an event at nearly every other
+                                                 edge) are read
+``MAC_FRAMES`` carries at a                      Frames are let through one at a time until
+                                                 the count's first byte reads 0xFF, and the
+                                                 next one ends at a, so the read must return
+                                                 the carry into the second byte
+A beat is held back at a - 2, a - 1, a or a + 1  Frames of six rows or more wait, and
+                                                 ``mac_ready`` is low at a - 3 and at the one
+                                                 edge and high at the others
+``MAC_WAITS`` carries at a - 1, a or a + 1       ``mac_ready`` is held low, so the count steps
+                                                 at every edge and the edge of its carry into
+                                                 the second byte is known ahead. One beat is
+                                                 let through where the carry would miss the
+                                                 AXI edges
+===============================================  ===============================================
+
+In the ``reset_min`` run MAC ready is 60% and the traffic goes on. Each of
+the three kinds of reset (core, AXI, both) starts to act at each edge from
+a - 1 to a + 5 of a MAC counter read whose ``rready`` rises one AXI cycle
+late, so that its data is taken at a + 4 at the earliest. The bench expects
+the read to be cut off by every reset that starts to act by a + 4, and the
+read at a + 5 to return its count. After each reset a MAC counter read is
+made in the first cycle after the reset ends. That read returns the events
+since a core reset, or the kept count with the events after an AXI reset.
+
+3.4 MAC counter preload bench
+-----------------------------
+
+``tb/frag_top_mac_preload_tb.sv`` carries the four MAC counters into their
+third and fourth bytes and through the wrap at 2^32, which the top bench
+cannot reach in a short run. Each step starts with a testbench preload, in
+which the bench writes ``count`` and ``byte_full`` of each counter of
+``u_mac_stats`` between two edges, with each ``byte_full`` flag set exactly
+where its byte reads 0xFF. A module that the file binds into
+``frag_mac_stats`` makes the preload, and only after both ports have had no
+event for six edges. The events then come through the ports as one-row
+frames of the ``counters`` set, with ``mac_ready`` driven as in section 3.3,
+and the reads are checked as in section 3.1 with the bench's counts starting
+from the preloaded values.
+
+In steps 1 to 5 each ``MAC_FRAMES`` is preloaded 6 events below its carry
+and each ``MAC_WAITS`` 250 events below it. The bytes from the one that takes
+the carry upwards hold a value that differs from counter to counter. Each
+counter then gets a read of its own, placed so that its carry falls at the
+edge given in the table below.
+
+====  ======================================================  ============================
+Step  Testbench preload                                       Carry of every counter
+====  ======================================================  ============================
+1     Below a carry into byte 2                               At a
+2     Below a carry into byte 3                               At a
+3     2^32 - 6 (frames) and 2^32 - 250 (waits)                Wrap at a - 1
+4     As step 3                                               Wrap at a
+5     As step 3                                               Wrap at a + 1
+6     2^32 - 1 - c for counter c, then a core reset of 8      Every count 0 after the
+      cycles                                                  reset, 1 after its first event
+7     As step 6, with an AXI reset                            Kept, then wraps on events
+8     As step 6, with both resets                             As step 6
+====  ======================================================  ============================
+
+A MAC counter read follows each reset in the first cycle after it ends. A
+core reset must clear the flags with the count, or the first event after it
+would carry into every byte. The bench is an ``[[extra_bench]]`` of the ECO's sign-off configuration with the
+plusargs ``+test=mac_preload``, so it takes part in the coverage and mutant
+checks but not in the gate-level check or at a release. The mutant check
+simulates a flattened netlist with no ``frag_mac_stats`` instance, so the
+preload module is not bound there. The bench then says so in its log, counts
+from 0, carries each ``MAC_WAITS`` into its second byte at a read, and makes
+steps 6 to 8 without the preload.
+
+3.5 Results
+-----------
+
+The runs were made on the patched RTL and bench of ECO 1 in Verilator 5.046
+through the sign-off command's bench, coverage and mutant checks
+(``--only design,bench,coverage,mutants``), with the ECO's configuration and
+the ``[[extra_bench]]`` entry of section 3.4. All twelve runs of the top
+bench pass, and so does the preload bench in both of its builds. The twelve
+runs take 5.8 s of simulation together, against 40 s allowed, most of it in
+the ``counters`` run. The results are listed below.
+
+===============================  =======  ======  ===============================================
+Run                              Cycles   Result  MAC counter figures
+===============================  =======  ======  ===============================================
+``+test=workload``               28,392   pass    ``MAC_FRAMES`` 1,048 and 1,030, ``MAC_WAITS`` 0
+``+test=merge``                  12,212   pass    Held back 34 and 32 first beats, 93 and 80
+                                                  inside frames, 40 and 40 last beats, 269 and
+                                                  249 cycles of ready low with no beat, 32 planned
+                                                  reads all placed at the first try
+``+test=ids``                    2,060    pass
+``+test=idwrite``                3,486    pass
+``+test=regs``                   31,722   pass
+``+test=alert``                  6,844    pass
+``+test=reset_core``             4,021    pass
+``+test=reset_axi``              3,036    pass
+``+test=reset_min ...``          6,968    pass    18 of 21 reads cut off by a reset, as expected
+``+test=mixed +seed=1``          7,056    pass
+``+test=counters``               393,874  pass    ``MAC_FRAMES`` 262,160 on each port
+``+test=jumbo``                  41,470   pass
+``+test=mac_preload``            4,910    pass    103 reads, 10 frame and 10 wait carries at a
+                                                  read (coverage check), 1,426 cycles without
+                                                  the preload (mutant check)
+===============================  =======  ======  ===============================================
+
+The coverage check reached 99.8% of lines (1,125 of 1,127) and 99.4% of
+branches (474 of 477) on the patched RTL. The points not reached are the
+three of release 1.0 in the slice, so every line and branch of
+``frag_mac_stats`` and of the changed lines of ``frag_regs`` is reached. The
+benches caught 28 of the 30 mutants drawn over all modules and 20 of the 20
+in control logic, and 3 more were proved to change no output. The one
+mutant drawn in ``frag_mac_stats`` (mutant 13, bit 1 of ``frame_event``
+inverted) was caught. The two survivors are the ones of release 1.0
+(section 2.6).
+
+The new checks were seen failing on private copies of the patched RTL, each
+with one change. The table below lists the changes, the runs that failed and
+the first mismatch.
+
+====================================================  ======================  ==========================================
+Change                                                Runs failed             First mismatch
+====================================================  ======================  ==========================================
+``mac_last`` inverted in the frame event              workload, merge,        ``MAC_FRAMES`` of port 0 reads 0x00000DBD
+                                                      reset_axi, reset_min,   for 0x000000A8 in the workload
+                                                      mixed, mac_preload
+Frames counted as beats (no ``mac_last``)             workload, merge,        0x00000E65 for 0x000000A8
+                                                      reset_core, reset_axi,
+                                                      reset_min, mixed
+Waits counted without ``mac_valid``                   merge, reset_core,      ``MAC_WAITS`` of port 0 reads 0x00000298
+                                                      reset_axi, reset_min,   for 0x00000268 under backpressure
+                                                      mixed, mac_preload
+Events one cycle later (a second event register)      merge, reset_core,      ``MAC_WAITS`` of port 1 reads 0x00000269
+                                                      reset_axi, reset_min,   for 0x0000026A under backpressure
+                                                      mixed, mac_preload
+Events one cycle earlier (no event register)          merge, reset_core,      ``MAC_WAITS`` of port 0 reads 0x000002B9
+                                                      reset_axi, reset_min,   for 0x000002B8 under backpressure
+                                                      mixed, mac_preload
+Counters cleared by the AXI reset                     reset_axi, reset_min,   ``MAC_FRAMES`` of port 1 reads 0 for 3
+                                                      mac_preload             first after an AXI reset
+``MAC_FRAMES`` and ``MAC_WAITS`` swapped              workload, merge,        ``MAC_FRAMES`` of port 0 reads 0 for
+                                                      reset_core, reset_axi,  0x000000A8 in the workload
+                                                      reset_min, mixed,
+                                                      mac_preload
+Ports swapped                                         workload, merge,        0x000000A2 for 0x000000A8 in the workload
+                                                      reset_core, reset_axi,
+                                                      reset_min, mixed,
+                                                      mac_preload
+``VERSION`` of release 1.0                            workload, regs, mixed   ``VERSION`` reads 0x46520100 for
+                                                                              0x46520101
+Fourth byte held at 0xFF (no wrap), every counter     mac_preload             ``MAC_FRAMES`` of port 0 reads 0xFF000000
+                                                                              for 0 across the wrap
+====================================================  ======================  ==========================================
+
+The last change is seen by the preload bench alone, since the top bench's
+counts stay far below 2^24. The faulty copies were built with the sign-off
+command's Verilator options and run with the same plusargs, outside the
+command.
+
+The new steps were not run in the four-state simulator, nor on the ECO's
+netlists. The sign-off command's gate-level check runs the twelve runs of the
+top bench there, and the preload bench runs on the RTL only.

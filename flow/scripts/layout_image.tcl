@@ -32,6 +32,7 @@ set masters {
   droop_temp_sensor  M2
 }
 set units {
+  u_mac_stats        M9
   u_regs             M3
   u_idalloc          M1
   u_alert            M5
@@ -60,7 +61,10 @@ foreach inst [$block getInsts] {
     dict incr drawn $layer
     continue
   }
-  if {![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
+  # the MAC port counters of ECO 1 inside the register block
+  if {[string match u_regs/u_mac_stats* [$inst getName]]} {
+    set unit u_mac_stats
+  } elseif {![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
     continue
   }
   foreach {pattern name} $units {

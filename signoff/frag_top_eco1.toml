@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------
+# frag_top_eco1.toml
+# Sign-off configuration of ECO 1 on the top
+# ----------------------------------------------------------------------
+
+include  = "signoff/frag_top.limits.toml"
+design   = "designs/frag_top_eco1.json"
+patience = 3
+
+# The ECO's build folder; the start is the release's final layout.
+[vars]
+eco   = "build/eco1"
+start = "build/top_flow/final/frag_top.def"
+
+[files]
+synth = "$eco/synth/frag_top.v"
+def   = "$eco/final/frag_top.def"
+gds   = "$eco/final/frag_top.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frag_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frag_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros and hardened blocks
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["views/fakeram7_64x256/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "frag_slice"
+lef   = "build/views/frag_slice/frag_slice.lef"
+gds   = "build/slice_flow/final/frag_slice.gds"
+lib   = { slow = "build/views/frag_slice/frag_slice_ss.lib", typical = "build/views/frag_slice/frag_slice_tt.lib", fast = "build/views/frag_slice/frag_slice_ff.lib" }
+
+[[macro]]
+name  = "droop_temp_sensor"
+lef   = "views/droop_temp_sensor/droop_temp_sensor.lef"
+lib   = { slow = "views/droop_temp_sensor/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor/droop_temp_sensor_ff.lib" }
+model = ["views/droop_temp_sensor/droop_temp_sensor_pkg.sv", "views/droop_temp_sensor/droop_temp_sensor_model.sv"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI4-Lite response is OKAY (interface specification, register access)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word-aligned byte addresses, so the two low address bits select nothing"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized on clk by two flops and used synchronously"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizers' first stages are scan flops fed by their chains, and the tester holds both resets inactive while it shifts"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Ports, pins, outline and every start cell's place are kept.
+[frozen]
+start = "$start"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Bounds from the plan (ECO 1 document, sections 3 and 4): 722 cells of
+# the new unit and its input cones, 36 gates on the read path, two tie
+# cells, and room for the repair's buffers.
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+
+# ----------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------
+
+# The counters' wrap from a testbench preload, bound into the new unit;
+# it counts for coverage and mutants only, as an extra bench does
+[[extra_bench]]
+top      = "frag_top_mac_preload_tb"
+files    = ["build/eco1/tb/frag_top_mac_preload_tb.sv"]
+plusargs = ["+test=mac_preload"]
