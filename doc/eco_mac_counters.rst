@@ -171,8 +171,14 @@ flow then extracts and times the result once more.
   and of the netlist with the patched RTL, in the sign-off command.
 - A sign-off configuration of its own with the locked limits of the top, a
   frozen table (start: the release's database; kept: ports, pins, pin
-  order, outline and placement) and the ECO's targets as goals: cells added
-  and nets routed again bounded from this plan, and no cell moved.
+  order, outline and placement) and the ECO's targets as goals. No start
+  cell may move or go. At most 1,000 cells may be added: 758 of the new
+  unit, its input cones, the read path and a tie cell, and at most 242
+  buffers of repair (repair added 129 in run eco_01). At most 1,500 nets
+  may be routed again: the nets of the new cells, about 120 start nets
+  whose pins change (section 3, the AXI4-Lite output buffers' nets and the
+  chain joints), and the neighbours that the detailed router moves (about
+  290 in run eco_01).
 - The project's own checks on the ECO's layout: flat timing with the slice
   of run slice_10 in both modes, scan shift through every chain, the
   four-state check, alert latency, keep-out wires, IR drop per rail,

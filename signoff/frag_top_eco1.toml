@@ -109,12 +109,13 @@ workload = "test=workload"
 start = "$start"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Bounds from the plan (ECO 1 document, sections 3 and 4): 722 cells of
-# the new unit and its input cones, 36 gates on the read path, two tie
-# cells, and room for the repair's buffers.
+# Bounds from the plan (ECO 1 document, section 8): 758 cells of the new
+# unit, its input cones, the read path and a tie cell, and at most 242
+# buffers of repair; the nets of those cells, about 120 start nets whose
+# pins change, and the neighbours that the detailed router moves.
 [[goal]]
 figure = "cells_added"
-max    = 900
+max    = 1000
 
 [[goal]]
 figure = "cells_moved"
@@ -126,7 +127,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 1500
 
 
 # ----------------------------------------------------------------------
