@@ -31,3 +31,4 @@ flat_04,flat,signoff,4.1,0.0,5.0,,,,f4a75a5,top_11 with slice_10 flat: func SS s
 reports_02,both,reports,,,,,,,ac4bab3,make reports on top_11 and slice_10: alert latency 3 cycles at all slices; drop 1.685% VDD 1.581% VSS 0.129% VDDA in all; SLVT 3.7% and 4.8%; 248 chains shift; 448.9 and 447.8 Gb/s
 make_02,both,signoff,9.7,0.0,9.6,0,0,,ac4bab3,make signoff from a clean checkout: both layouts rebuilt equal to slice_10 and top_11; first invocation lost the top's sign-off run to the out-of-memory killer beside a second whole run and CI; second invocation in the same folder (1 h 25 min) passed every step: both levels SIGNOFF PASS with records compared, flat, own checks, hand-off checks, reports; signoff run --release PASS on both levels at 4b7c0f8
 slice_11,frag_slice,signoff,12.3,0.0,9.9,,,,HEAD,second timer with the full adder CON to SN arcs on the sign-off netlist and parasitics of slice_10: func +12.3 / +9.9 ps (sign-off +18.3 / +9.9); shift +5818.9 / +9.9; closest CON-SN path +50.9 ps at u_csum.header_total[18]; the sign-off timer follows the arcs (its slack matches the timer with them)
+top_12,frag_top,signoff,9.7,0.0,9.6,0,0,13489,1d84245,outline joins the locked limits as a goal (die_area_um2 at most 283064): layout of top_11 rebuilt identical; whole run with --record SIGNOFF PASS (29 checks, goals 3 of 3); figures equal to top_11
