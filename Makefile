@@ -36,7 +36,7 @@ endif
 
 LEVELS = frag_slice frag_top
 
-.PHONY: all ci test model-test cases function function-frag_slice function-frag_top \
+.PHONY: all ci test model-test cases function function-frag_slice function-frag_top function-frag_top_eco1 \
         check-selftest clean
 
 all: frag_slice-place frag_top-place
@@ -57,7 +57,7 @@ cases:
 # Function: lock, design, bench and mutants at each level
 # ----------------------------------------------------------------------
 
-function: function-frag_slice function-frag_top
+function: function-frag_slice function-frag_top function-frag_top_eco1
 
 # coverage and mutants run with the bench from the first landing on
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
@@ -69,6 +69,11 @@ function-frag_slice:
 function-frag_top:
 	$(SIGNOFF) run signoff/frag_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/frag_top.function
+
+# ECO 1 on its patched RTL and bench
+function-frag_top_eco1: frag_top-eco-sources
+	$(SIGNOFF) run signoff/frag_top_eco1.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/frag_top_eco1.function
 
 # ----------------------------------------------------------------------
 # Own checks seen failing on a bad input
