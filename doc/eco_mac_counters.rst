@@ -141,9 +141,10 @@ port registers, clock slew) and by hold at FF.
 Each new register is replaced by its scan twin (``SDFH``), as in the
 release's scan insertion, with its scan enable on the nearest net of the
 ``scan_en`` buffer tree, and each new clock gate's test enable goes there
-too. The new registers are spliced into the end of the existing chains
-that end nearest to them: the last register of a chain feeds the first new
-one, and the last new one feeds the net to the chain's ``scan_out`` buffer.
+too. The new registers are spliced into the existing chains that end
+nearest to them, just ahead of each chain's last register, so that every
+chain still starts and ends on a register of the release: a chain's last
+register drives its ``scan_out`` port and is held to the port skew limit.
 The top's chains hold 241 or 242 flip-flops (run top_11). Each new
 register goes to the nearest chain end that has room for it, with at most
 24 new registers a chain, so eight chains take them (six at the west end
@@ -172,9 +173,9 @@ flow then extracts and times the result once more.
 - A sign-off configuration of its own with the locked limits of the top, a
   frozen table (start: the release's database; kept: ports, pins, pin
   order, outline and placement) and the ECO's targets as goals. No start
-  cell may move or go. At most 1,000 cells may be added: 758 of the new
-  unit, its input cones, the read path and a tie cell, and at most 242
-  buffers of repair (repair added 129 in run eco_01). At most 1,500 nets
+  cell may move or go. At most 1,000 cells may be added: 757 of the new
+  unit, its input cones and the read path, and at most 243 buffers of
+  repair (repair added 130 in run eco_01). At most 1,500 nets
   may be routed again: the nets of the new cells, about 120 start nets
   whose pins change (section 3, the AXI4-Lite output buffers' nets and the
   chain joints), and the neighbours that the detailed router moves (about

@@ -109,9 +109,9 @@ workload = "test=workload"
 start = "$start"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Bounds from the plan (ECO 1 document, section 8): 758 cells of the new
-# unit, its input cones, the read path and a tie cell, and at most 242
-# buffers of repair; the nets of those cells, about 120 start nets whose
+# Bounds from the plan (ECO 1 document, section 8): 757 cells of the new
+# unit, its input cones and the read path, and at most 243 buffers of
+# repair; the nets of those cells, about 120 start nets whose
 # pins change, and the neighbours that the detailed router moves.
 [[goal]]
 figure = "cells_added"

@@ -664,7 +664,24 @@ foreach enable $gate_enables {
 utl::info FLW 313 "ECO: [llength $gate_enables] scan enables on [dict size $taken] nets of the scan_en tree"
 
 # Chains: each ends at a buffer to its scan_out port; the new registers
-# are spliced in ahead of that buffer, on the chains that end nearest.
+# are spliced in ahead of the last register of the chains that end
+# nearest. A chain's last register drives a port, so the port skew limit
+# holds it to the mean clock arrival, and the new gated registers come
+# 70 ps after that mean (a trial of this ECO that ended six chains on
+# them failed the limit by 25 ps); the chains keep their start registers
+# at both ends.
+proc last_register {net} {
+  for {set guard 0} {$guard < 100} {incr guard} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 330 "ECO: no register ends the chain at [$net getName]"
+}
 proc chain_length {net} {
   set length 0
   for {set guard 0} {$guard < 2000} {incr guard} {
@@ -759,7 +776,7 @@ foreach tail $tails {
     set remaining [lsearch -all -inline -not -exact $remaining $pick]
     set here [centre $pick]
   }
-  set input [$buffer findITerm A]
+  set input [[last_register [[$buffer findITerm A] getNet]] findITerm SI]
   set previous [$input getNet]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
