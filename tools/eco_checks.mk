@@ -47,8 +47,13 @@ eco_check_ir-report           = TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json
 eco_check_keepout-wires       = KEEPOUT_DEF=$(ECO_FINAL)/frag_top.def
 eco_check_vt-share            = VT_TOP_NETLIST=$(ECO_FINAL_NETLIST)
 
+# The sub-makes hold the ECO's layout files old (-o), so a target built
+# from them would not be made again after the layout changes: the scan
+# shift's and the hand-off's outputs are removed first and made anew.
+
 # Every check runs even when one before it fails; the target fails after.
 frag_top-eco-checks:
+	@rm -rf $(ECO_BUILD)/dft
 	@failed=""; \
 	$(foreach step,$(ECO_CHECK_STEPS),\
 	  echo "frag_top-eco-checks: $(step)"; \
@@ -119,6 +124,7 @@ ECO_HANDOFF_VARS = ECO_HANDOFF_PASS=1 HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_
                    TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json $(eco_check_flat-timing)
 
 frag_top-eco-handoff:
+	rm -rf $(ECO_HANDOFF) $(ECO_CHECKS)/views $(ECO_CHECKS)/handoff_work
 	$(ECO_MAKE) handoff $(ECO_HANDOFF_VARS)
 
 .PHONY: frag_top-eco-handoff
