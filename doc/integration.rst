@@ -323,3 +323,45 @@ than the buffer, possible at path MTUs above 4,096 bytes, leaves at the
 rate of its slice, since the port waits for rows that the slice has not yet
 sent. A port with three slices (``SLICES`` of 7 or 6) carries at most about
 400 Gb/s of 1,514-byte frames.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the MAC port counters of ECO 1 to the top (*mollendo-frag
+interface specification*, sections 5.6 and 6). Ports, pins, outline, grid
+and bumps are those of release 1.0, so the block drops into the same place
+in the chip. Its views are written by ``make handoff`` into
+``build/eco1/handoff/``; the slice's views are release 1.0's. The registers
+that release 1.1 adds or changes are listed in the table below.
+
+====================  =======  ======  ===========  ==================================================
+Name                  Offset   Access  Reset        Function
+====================  =======  ======  ===========  ==================================================
+``VERSION``           0x000    RO      0x46520101   Design code and version (0x46520100 in release 1.0)
+``MAC_FRAMES``        0x020    RO      0            Port 0: cycles with ``mac_valid``, ``mac_ready``
+                                                    and ``mac_last`` high
+``MAC_WAITS``         0x024    RO      0            Port 0: cycles with ``mac_valid`` high and
+                                                    ``mac_ready`` low
+``MAC_FRAMES``        0x028    RO      0            Port 1, as port 0
+``MAC_WAITS``         0x02C    RO      0            Port 1, as port 0
+====================  =======  ======  ===========  ==================================================
+
+The counters wrap at 2^32 and are cleared by ``rst_n`` only. Software that
+must know the release reads ``VERSION`` first: in release 1.0 the four new
+offsets read 0.
+
+The figures of release 1.1 that differ from release 1.0's are listed in
+the table below (run eco_01 and flat timing run flat_05; the mean clock arrival is that
+of the sign-off run's clock check). Drop, power, the
+grid, the pins and the views' kinds are those of release 1.0.
+
+===============================  ==================  ==================
+Figure                           Release 1.0         Release 1.1
+===============================  ==================  ==================
+Setup at SS, sign-off            +9.7 ps             +9.1 ps
+Hold at FF, sign-off             +9.6 ps             +5.8 ps
+Flat setup / hold, func          +4.1 / +7.0 ps      +2.4 / +5.7 ps
+Flat setup / hold, shift         +820.0 / +5.0 ps    +820.0 / +5.3 ps
+Mean clock arrival of clk, SS    608.7 ps            609.3 ps
+Longest scan chain of the top    242                 266
+===============================  ==================  ==================

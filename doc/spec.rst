@@ -385,6 +385,18 @@ cycles against the limit of four. The wire from the alert register to the
 farthest slice must fit one period, and the spare cycle is kept for a repeater
 stage if it does not.
 
+3.7 MAC port counters
+---------------------
+
+Release 1.1 adds ``frag_mac_stats`` to the register block as ECO 1 on the
+routed top (*ECO 1: MAC port counters*). Each MAC port's ``mac_valid``,
+``mac_ready`` and ``mac_last`` are registered next to the port's buffers,
+and four counters of the status counters' kind count frames and waits
+(*mollendo-frag interface specification*, section 5.6). The unit's read
+multiplexer returns 0 outside byte addresses 0x020 to 0x02C, and its value
+is ORed into the read data of the register block. It holds 144 registers,
+all on ``clk``, with its counters' bytes behind clock gates.
+
 4 Clocks, resets and test
 =========================
 

@@ -35,3 +35,23 @@ frag_top,setup_slack_ns,0.009704
 frag_top,synth_cells,56016
 frag_top,timed_endpoints,126684
 frag_top,wire_length_um,1.76459e+06
+frag_top_eco1,bench_cycles,28096
+frag_top_eco1,bench_mac1_gbps,447.8
+frag_top_eco1,bench_mac1_long_gbps,252
+frag_top_eco1,bench_mac_gbps,448.9
+frag_top_eco1,bench_mac_long_gbps,252
+frag_top_eco1,bench_mac_window_cycles,21000
+frag_top_eco1,bench_mac_window_start,4015
+frag_top_eco1,cell_area_um2,13607.6
+frag_top_eco1,core_area_um2,112913
+frag_top_eco1,die_area_um2,283064
+frag_top_eco1,excepted_endpoints,8
+frag_top_eco1,exceptions,5
+frag_top_eco1,hold_slack_ns,0.005815
+frag_top_eco1,max_delays_ns,0.941
+frag_top_eco1,period_ns,0.941
+frag_top_eco1,power_mw,471.739
+frag_top_eco1,setup_slack_ns,0.009069
+frag_top_eco1,synth_cells,56770
+frag_top_eco1,timed_endpoints,127443
+frag_top_eco1,wire_length_um,1.77915e+06

@@ -9,50 +9,65 @@ headers. The top (`frag_top`) gives every slice a frame buffer of two
 streams, allocates fragment identifiers, holds the AXI4-Lite registers on a
 divided clock and carries a droop and temperature sensor as a black box.
 
-![frag_top of run top_11: slices (olive) in two rows, the sixteen frame-buffer SRAMs (pink) in pairs with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_routed.png)
+![frag_top of run top_11 (release 1.1 adds 876 cells in the registers region and beside the MAC ports): slices (olive) in two rows, the sixteen frame-buffer SRAMs (pink) in pairs with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_routed.png)
 
 ## Status
 
-Both levels give SIGNOFF PASS on whole sign-off runs: `frag_slice` in run
-slice_10 and `frag_top` in run top_11 (recorded in `runs/signoff.csv`), and
-`signoff run --release` passes on both levels. `make signoff` ran from a
-clean checkout of commit ac4bab3 and every step passed on its second
-invocation, after its first lost the top's sign-off run to the machine's
-memory (run make_02); both layouts came out equal to the final runs. Flat
-timing passes in both modes (run flat_04), and every own check passes,
-the hand-off Liberty check over every port of every view included.
-**Release 1.0 is signed off at commit ac4bab3**; the commits after it hold
-documents and run records only. The RTL of revision 2 is frozen at commit
-98703e1 and the slice's RTL at e4cf979; an RTL change after them needs a
-reason from a report, a review or a failing test.
+**Release 1.1** adds a frame counter and a wait counter for each MAC port
+and `VERSION` 0x46520101 (interface specification, sections 5.6 and 6) as
+ECO 1, a scripted stage on the routed database of release 1.0
+(`doc/eco_mac_counters.rst`, run eco_01): 876 cells added, none of the
+release's cells moved, resized or removed, ports, pins and outline kept.
+The ECO's sign-off configuration (`signoff/frag_top_eco1.toml`, the top's
+locked limits, a frozen table and the ECO's goals) gives SIGNOFF PASS on a
+whole run with `--record` (run eco_01, 30 checks) and `signoff run
+--release` passes on it; release 1.0's configurations pass on their own
+databases; every own check passes on the ECO's layout (`make
+frag_top-eco-checks`) and `make handoff` writes and checks its views.
+**Release 1.1 is signed off on the layout of commit 602bd92**; the commits
+after it hold documents, run records and the hand-off's make fix.
+`make signoff` now builds and signs off release 1.1 after release 1.0, but
+it has not run from a clean checkout since ECO 1 was added.
 
-The figures below come from the runs named in the last column. Each run's
-record in `runs/` gives its commit. The final layouts are run top_11 (the
-top, layout scripts of commit f4a75a5) and run slice_10 (the slice, built
-from its frozen RTL e4cf979); `make signoff` rebuilt both from a clean
-checkout and came out identical (run make_02). Figures that depend on the
-SRAMs' typical-only timing views (derated by 10%) are estimates.
+**Release 1.0 is signed off at commit ac4bab3**: both levels gave SIGNOFF
+PASS on whole sign-off runs (slice_10 and top_11), `signoff run --release`
+passed on both, and `make signoff` from a clean checkout passed every step
+(run make_02). Its configurations still pass on their own databases: the
+top in run top_12, with its outline now a locked goal, and the slice in a
+whole run of this session (29 checks, record compared). The RTL of release
+1.0 is frozen and locked; release 1.1's RTL and bench changes are patches
+in `eco/` that the build applies to copies.
 
-| Target | Limit | Measured | Run |
+The figures below come from the runs named in the last columns; each run's
+record in `runs/` gives its commit. The final layouts are run slice_10 (the
+slice, both releases), run top_11 (the top of release 1.0, signed off again
+in run top_12) and run eco_01 (the top of release 1.1). Figures that depend
+on the SRAMs' typical-only timing views (derated by 10%) are estimates.
+
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Slice input rate, uncut packets | >= 136 Gb/s | 136.0 | slice bench `workload` (slice_10) |
-| Slice output rate, cut packets | >= 136 Gb/s | 136.0 | slice bench `workload` (slice_10) |
-| First-word latency, cutter idle | <= 11 cycles | 9 at the slice, 9 at the slice port inside the top | slice bench, top probe build (tb_02) |
-| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top | slice bench, top probe build (tb_02) |
-| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 (port 0), 447.8 (port 1) | top bench `workload` (tb_02, top_11) |
-| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | `make alert-latency` (revision 2 RTL) |
-| Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps | slice_10 |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps | top_11 |
-| Flat setup at SS / hold at FF, both levels | >= 0 | +4.1 / +7.0 ps (func), +820.0 / +5.0 ps (shift) | flat_04 |
-| Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS | slice_10 |
-| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS | top_11 |
-| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | top_11, slice_10 |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% | top_11 |
-| SLVT share | <= 35% per level | 3.7% slice, 4.8% top | slice_10, top_11 |
-| Scan chains | <= 350 flops | slice 327 to 328; top's own 88 chains of 241 to 242; 248 chains shift | `make frag_top-scan-shift` (top_11) |
-| Slice outline | <= 18,682 um2 | 18,681 um2 (196.56 x 95.04 um) | slice_10 |
-| Top cells at synthesis | <= 72,000 | 56,016 (sign-off's count) | top_11 |
-| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top | `make handoff-check` (make_02) |
+| Slice input and output rate | >= 136 Gb/s | 136.0 and 136.0 (slice bench, slice_10) | unchanged |
+| First-word latency, cutter idle | <= 11 cycles | 9 at the slice and inside the top (tb_02) | unchanged |
+| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top (tb_02) | unchanged |
+| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (top bench, eco_01) |
+| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) |
+| Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps (slice_10) | unchanged |
+| Slice, second timer with the full adder's arcs | >= 0 | +12.3 / +9.9 ps (slice_11) | unchanged |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (eco_01) |
+| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (flat_05) |
+| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (flat_05) |
+| Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS (slice_10) | unchanged |
+| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (eco_01) |
+| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (eco_01) |
+| SLVT share | <= 35% per level | 3.7% slice, 4.8% top | 3.7% slice, 4.8% top |
+| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift |
+| Slice outline | <= 18,682 um2 | 18,681 um2 (slice_10) | unchanged |
+| Top outline | <= 283,064 um2 | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (eco_01) |
+| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (eco_01) |
+| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (eco_01) |
+| ECO: nets routed again | <= 1,500 | | 1,231 (eco_01) |
+| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (`make frag_top-eco-handoff`) |
 
 A frame longer than a frame buffer (an uncut packet above 4 KB) passes at
 its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
@@ -61,48 +76,65 @@ its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
 
 ## Closed and open
 
-Closed: revision 2 (a frame buffer of two SRAMs for every slice) is
-specified (interface specification, section 5.1), reviewed (design review
-R9 to R21), built and tested, and each MAC port carries 448.9 and 447.8
-Gb/s against 400. Both levels pass whole sign-off runs with the locked
-limits and `signoff run --release`; flat timing passes; the sensor's pin
-corridor is closed to other nets and the keep-out wire check passes;
+Closed: revision 2 (a frame buffer of two SRAMs for every slice) and ECO 1
+(the MAC port counters) are specified (interface specification, sections
+5.1, 5.6 and 6), reviewed (design review, sections 2 and 3), built and
+tested, and each MAC port carries 448.9 and 447.8 Gb/s against 400. Release
+1.0 passes whole sign-off runs with the locked limits, the top's outline
+among them, and `signoff run --release`; flat timing passes; the sensor's
+pin corridor is closed to other nets and the keep-out wire check passes;
 static drop is within every share on every rail; the own checks pass
 (alert latency of 3 cycles at all eight slices, the scan shift through all
 248 chains, the four-state check after reset, the equivalence proof and
-scan shift of the slice, the top bench with the slice ports probed, SLVT
-share, both floorplan checks, flat timing, the hand-off LEF checks and the
-Liberty checks of both levels over every port and of the sensor against
-its data sheet). `make handoff` writes every view from a clean checkout
+scan shift of the slice, the top bench with the slice ports probed, the
+status counters' preload bench, the proof of the stall flag's reset value,
+the slice's second timer with the full adder's arcs, SLVT share, both
+floorplan checks, flat timing, the hand-off LEF checks and the Liberty
+checks of both levels over every port and of the sensor against its data
+sheet). On release 1.1's layout the same own checks pass (`make
+frag_top-eco-checks`). `make handoff` writes the views of both releases
 (GDS, LEF, Liberty per corner and, at the top, per mode, netlists, SPEF,
-SDC, budgets, sensor views, flat timing); `doc/integration.rst` and
-`doc/release_notes.rst` describe them. CI's `make test` passed on a fresh
-clone of commit 4b7c0f8 in 19 minutes at four threads, beside two sign-off
-runs.
+SDC, budgets, sensor views, flat timing); `doc/integration.rst`,
+`doc/release_notes.rst` and `doc/release_1_1_notes.rst` describe them. CI's
+`make test` passed on a fresh clone of commit 602bd92 in 25 minutes at
+four threads, beside a whole sign-off run.
 
 Open against the targets: nothing.
 
+The full adder's arcs are not an open item: the sign-off timer warns of the
+kit's `FAx1` arcs from `CON` to `SN` when it reads the library and times
+them, since its slack on the slice equals that of a timer that follows
+them and not that of one that drops them (run slice_11). An earlier record
+(run top_11) had read the warning as a dropped arc; the documents are
+corrected, and the second timer stays in `make signoff`.
+
 Weaknesses found and listed, none of which fails a check:
 
-- The kit's full adder (`FAx1`) has timing arcs from its `CON` output to
-  its `SN` output. The layout tool's Liberty writer leaves them out of a
-  block's view, so the top uses no full adder (run top_11). The sign-off
-  timer warns of those arcs when it reads the library and times them: its
-  slack on the slice agrees with a timer that follows them, not with one
-  that drops them (run slice_11). The slice keeps its 506 full adders, and
-  a second timer with those arcs checks it in `make signoff`.
+- The layout tool's Liberty writer leaves the full adder's output-to-output
+  arcs out of a block's view, so the top uses no full adder (run top_11).
+  The slice keeps its 506, and its views agree with its timer at every
+  port.
 - The layout's timer, with the slow and the fast corner in one session,
   gives the divided AXI clock the slow corner's latency up to its divider
   at the fast corner too. The mending step after routing times the
   AXI4-Lite outputs without that clock for this reason (run top_11).
-- Flat timing counts the slices' own registers in the mean clock arrival
-  from which the port budgets count, and that mean lies a few picoseconds
-  after the top's own; the AXI4-Lite outputs and the stream inputs into
-  the slices are the closest ends there (+5.0 ps hold in shift at FF, +4.1
-  ps setup at SS, run flat_04).
-- Two mutant survivors that no bench can reach or show: the fourth byte of
-  a status counter needs 2^24 events, and one reset value equals the value
-  its reset writes.
+- The port budgets count from the mean clock arrival. The new registers of
+  ECO 1 sit behind clock gates, about 70 ps after that mean, and moved it
+  1.6 ps later, so the stream inputs into the slices, already the closest
+  ends, have +2.4 ps of flat setup in release 1.1 against +4.1 ps in
+  release 1.0 (runs flat_04 and flat_05). A trial that clocked the gates
+  one level above their leaves, to keep the mean, lost hold (run eco_01).
+- Hold at FF fell from +9.6 to +5.8 ps at the top's sign-off: the worst end
+  is a scan path into a register of the east merge that shares its clock
+  leaf with port 1's new event registers, whose rerouted leaf now reaches
+  it later (run eco_01).
+- Two mutant survivors of the sign-off command's draw: the fourth byte of a
+  status counter needs 2^24 events, which the preload bench reaches but the
+  command's mutant build cannot run, and the stall flag's reset value,
+  which a proof on the egress unit shows to change no output.
+- `make signoff` builds and signs off release 1.1 after release 1.0, but it
+  has not yet run from a clean checkout since ECO 1 was added; each of its
+  steps for release 1.1 was run on its own in this work (run eco_01).
 
 Limits of the design, stated in the interface specification: frames longer
 than a buffer pass at their slice's rate (252 Gb/s for uncut 9,014-byte
@@ -131,6 +163,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: model self-checks, own checks and their failing cases, function checks of both levels with coverage and mutants, the top bench with the slice ports probed, the slice flow through placement with its floorplan check, equivalence proof and scan shift, and the early sign-off of both levels |
-| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of each, flat timing, the IR report, the own checks, the hand-off views with their checks and the reports |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics, SDC and port budgets of both levels, the sensor views and the flat timing report in `build/handoff/` |
+| `make signoff` | Rebuilds both levels to GDS and ECO 1 on release 1.0's top, runs the whole sign-off of each, flat timing, the IR report, the own checks, the hand-off views with their checks and the reports, and the own checks on ECO 1's layout |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics, SDC and port budgets of both levels, the sensor views and the flat timing report in `build/handoff/` (release 1.0) and `build/eco1/handoff/` (release 1.1) |
+| `make frag_top-eco-final`, `make frag_top-eco-checks` | ECO 1 on the routed release top, and the own checks on its layout |
 | `make frag_slice-final`, `make frag_top-final` | Flow of one level to its final database and GDS |
