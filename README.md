@@ -145,6 +145,7 @@ frames), and a MAC must accept gaps between the beats of a frame.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the slice, the top and the SRAM, clock gate and synchronizer wrappers |
+| `eco/` | Patches of ECO 1 (release 1.1) to the frozen RTL and bench, which the build applies to copies |
 | `tb/`, `model/`, `tests/` | Testbenches, Python reference model, generated cases, inputs of the own checks |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Layout settings and scripts (floorplan, pins, grid, scan, clock, routing, checks, views) |
