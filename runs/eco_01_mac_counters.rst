@@ -63,8 +63,8 @@ Trial  Result                                        Change that followed
        site; a hold buffer of a dont-use cell broke  cell moves
        the slew limit at four pins
 3      The mending step's setup repair to 15 ps      Start cells locked through the mending step,
-       sized and then legalization moved 19 start    and its setup margin lowered to 10 ps, below
-       cells although they were dont-touch           the start's own least slack in the session
+       and its legalization moved 19 start cells     and its setup margin lowered to 10 ps, below
+       by a few sites although they were dont-touch  the start's own least slack in the session
 4      The event register of port 1's waits, on its  Event registers on the leaf of a start register
        nearest leaf, lacked 24 ps of hold and then   that samples ``mac_ready`` of their port
        1 ps of setup once buffered
