@@ -144,3 +144,13 @@ scan flops), the four-state check, alert latency of 3 cycles at every
 slice, the keep-out wires, static drop of both levels (1.685% VDD, 1.581%
 VSS, 0.129% VDDA), SLVT share (4.8% at the top) and the floorplan items
 that a final DEF can show, which read as on release 1.0's final DEF.
+
+``signoff run signoff/frag_top_eco1.toml -j 6 --release`` then judged the
+same layout against the release bars and the record, at commit 602bd92:
+
+::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS frag_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+

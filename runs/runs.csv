@@ -33,4 +33,4 @@ make_02,both,signoff,9.7,0.0,9.6,0,0,,ac4bab3,make signoff from a clean checkout
 slice_11,frag_slice,signoff,12.3,0.0,9.9,,,,HEAD,second timer with the full adder CON to SN arcs on the sign-off netlist and parasitics of slice_10: func +12.3 / +9.9 ps (sign-off +18.3 / +9.9); shift +5818.9 / +9.9; closest CON-SN path +50.9 ps at u_csum.header_total[18]; the sign-off timer follows the arcs (its slack matches the timer with them)
 top_12,frag_top,signoff,9.7,0.0,9.6,0,0,13489,1d84245,outline joins the locked limits as a goal (die_area_um2 at most 283064): layout of top_11 rebuilt identical; whole run with --record SIGNOFF PASS (29 checks, goals 3 of 3); figures equal to top_11
 flat_05,flat,signoff,2.4,0.0,5.3,,,,602bd92,eco_01 with slice_10 flat: func SS setup +2.4 (enc_data[1003] into slice 7; mean clock arrival 1.6 ps later); func FF hold +5.7; shift +820.0 / +5.3; all pass
-eco_01,frag_top,signoff,9.1,0.0,5.8,0,0,13608,602bd92,ECO 1 MAC port counters on the routed top of top_11: 876 cells added (757 planned and 119 repair buffers) and 1231 nets routed again; no start cell moved; chains 244 to 266; trials 1 to 8 (repair on extracted wires, hold at new pins only, start cells locked through the mending step, event registers on a mac_ready register leaf, splice ahead of each chain's last register after a port-skew fail); whole run with --record SIGNOFF PASS (30 checks); drop 1.38% VDD 1.32% VSS 0.13% VDDA; 471.7 mW
+eco_01,frag_top,signoff,9.1,0.0,5.8,0,0,13608,602bd92,ECO 1 MAC port counters on the routed top of top_11: 876 cells added (757 planned and 119 repair buffers) and 1231 nets routed again; no start cell moved; chains 244 to 266; trials 1 to 8 (repair on extracted wires, hold at new pins only, start cells locked through the mending step, event registers on a mac_ready register leaf, splice ahead of each chain's last register after a port-skew fail); whole run with --record SIGNOFF PASS (30 checks), signoff run --release PASS (31 checks, record compared); drop 1.38% VDD 1.32% VSS 0.13% VDDA; 471.7 mW
