@@ -34,3 +34,4 @@ slice_11,frag_slice,signoff,12.3,0.0,9.9,,,,HEAD,second timer with the full adde
 top_12,frag_top,signoff,9.7,0.0,9.6,0,0,13489,1d84245,outline joins the locked limits as a goal (die_area_um2 at most 283064): layout of top_11 rebuilt identical; whole run with --record SIGNOFF PASS (29 checks, goals 3 of 3); figures equal to top_11
 flat_05,flat,signoff,2.4,0.0,5.3,,,,602bd92,eco_01 with slice_10 flat: func SS setup +2.4 (enc_data[1003] into slice 7; mean clock arrival 1.6 ps later); func FF hold +5.7; shift +820.0 / +5.3; all pass
 eco_01,frag_top,signoff,9.1,0.0,5.8,0,0,13608,602bd92,ECO 1 MAC port counters on the routed top of top_11: 876 cells added (757 planned and 119 repair buffers) and 1231 nets routed again; no start cell moved; chains 244 to 266; trials 1 to 8 (repair on extracted wires, hold at new pins only, start cells locked through the mending step, event registers on a mac_ready register leaf, splice ahead of each chain's last register after a port-skew fail); whole run with --record SIGNOFF PASS (30 checks), signoff run --release PASS (31 checks, record compared); drop 1.38% VDD 1.32% VSS 0.13% VDDA; 471.7 mW
+slice_12,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,53ae51a,whole run of release 1.0's slice configuration on the layout of slice_10 again: SIGNOFF PASS (29 checks, record compared 18 of 18)
