@@ -34,7 +34,7 @@ PASS on whole sign-off runs (slice_10 and top_11), `signoff run --release`
 passed on both, and `make signoff` from a clean checkout passed every step
 (run make_02). Its configurations still pass on their own databases: the
 top in run top_12, with its outline now a locked goal, and the slice in a
-whole run at commit 53ae51a (29 checks, record compared). The RTL of release
+whole run at commit 53ae51a (run slice_12: 29 checks, record compared). The RTL of release
 1.0 is frozen and locked; release 1.1's RTL and bench changes are patches
 in `eco/` that the build applies to copies.
 
