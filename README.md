@@ -96,8 +96,8 @@ frag_top-eco-checks`). `make handoff` writes the views of both releases
 (GDS, LEF, Liberty per corner and, at the top, per mode, netlists, SPEF,
 SDC, budgets, sensor views, flat timing); `doc/integration.rst`,
 `doc/release_notes.rst` and `doc/release_1_1_notes.rst` describe them. CI's
-`make test` passed on a fresh clone of commit 602bd92 in 25 minutes at
-four threads, beside a whole sign-off run.
+`make test` passed on a fresh clone of commit 0c98c20 in 19 minutes at
+eight threads, as CI runs it.
 
 Open against the targets: nothing.
 
