@@ -42,11 +42,13 @@ BUFFER_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # DFFHQx4 has no scan twin, so repair must not bring it back; the
 # platform's own list is repeated because a setting replaces it.
-# FAx1 has timing arcs from its CON output to its SN output. The timer
-# of this tool follows them, but its Liberty writer does not, and the
-# sign-off timer does not read them (STA-1212), so the top's hand-off
-# view of a port whose worst path runs through a full adder misses that
-# arc (mac_ready[0] at SS, 3.72 ps). The top therefore uses no FAx1.
+# FAx1 has timing arcs from its CON output to its SN output. This
+# tool's timer follows them, and so does the sign-off timer (its
+# STA-1212 is a warning at library read; run slice_11), but this tool's
+# Liberty writer leaves output-to-output arcs out of a block's view, so
+# the top's hand-off view of a port whose worst path runs through a full
+# adder misses that arc (mac_ready[0] at SS, 3.72 ps, run top_11). The
+# top therefore uses no FAx1.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*
 
 # ----------------------------------------------------------------------
