@@ -214,6 +214,36 @@ signoff:
 .PHONY: signoff
 
 # ----------------------------------------------------------------------
+# Picture of ECO 1
+# ----------------------------------------------------------------------
+
+ECO_IMAGE_DEF   ?= build/eco1/final/frag_top.def
+ECO_IMAGE_START ?= build/top_flow/final/frag_top.def
+ECO_IMAGE_FILE  := doc/images/frag_top_eco1.png
+ECO_IMAGE_BUILD := build/eco_image
+ECO_IMAGE_LEFS   = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                   $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
+
+# The DEFs are read, never made: as prerequisites they would let the
+# layout targets rebuild the release, whose placement deletes its database.
+frag_top-eco-image: flow/scripts/eco_image.py
+	$(PYTHON) flow/scripts/eco_image.py --def $(ECO_IMAGE_DEF) --start $(ECO_IMAGE_START) \
+	  --lef $(ECO_IMAGE_LEFS) --out $(ECO_IMAGE_FILE) --width 1600
+
+# the release against itself adds nothing, and a missing DEF can't be read
+frag_top-eco-image-selftest: flow/scripts/eco_image.py
+	mkdir -p $(ECO_IMAGE_BUILD)
+	! $(PYTHON) flow/scripts/eco_image.py --def $(ECO_IMAGE_START) --start $(ECO_IMAGE_START) \
+	  --lef $(ECO_IMAGE_LEFS) --out $(ECO_IMAGE_BUILD)/unchanged.png > $(ECO_IMAGE_BUILD)/unchanged.txt
+	grep -q 'FAIL no added cells' $(ECO_IMAGE_BUILD)/unchanged.txt
+	! $(PYTHON) flow/scripts/eco_image.py --def $(ECO_IMAGE_BUILD)/missing.def --start $(ECO_IMAGE_START) \
+	  --lef $(ECO_IMAGE_LEFS) --out $(ECO_IMAGE_BUILD)/missing.png > $(ECO_IMAGE_BUILD)/missing.txt
+	grep -q 'FAIL no DEF' $(ECO_IMAGE_BUILD)/missing.txt
+
+.PHONY: frag_top-eco-image frag_top-eco-image-selftest
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
