@@ -34,6 +34,19 @@ port buffers, setup on the new paths, hold at the             the new nets
 new registers' D and SI pins
 =====================================================  =====  ==================================
 
+.. image:: ../doc/images/frag_top_eco1.png
+
+The picture shows the final layout of run eco_01, drawn from its final DEF
+and release 1.0's (``make frag_top-eco-image``, generator
+``flow/scripts/eco_image.py``). Each red square marks one of the 876 cells
+that the ECO added, as a 5 um marker: 722 of the unit and its input cones,
+the 35 gates of the read path and the 119 buffers of repair. The release's
+cells are dark grey, the slices, SRAMs and sensor lighter grey, and fill,
+decap and tap cells are left out. Most added cells stand in the registers
+region at the west end; the rest lie along the south edge of the spine,
+beside the MAC port buffers. The script finds no start cell moved or
+removed.
+
 The 144 registers joined eight chains, each just ahead of the chain's last
 register: six at the west end take 20 to 24 each (261 to 266 in all), and
 the two chains that end beside the MAC ports take the two event registers
