@@ -14,7 +14,8 @@ covers it. Rows R1 to R7 come from the first review of the plan, rows S1 to S5
 from a second review, and row R8 from the four-state analysis of the reset
 scheme. Section 2 holds the review of revision 2, which adds a frame buffer
 for every slice to the top, and section 3 the review of ECO 1, which adds
-the MAC port counters of release 1.1.
+the MAC port counters of release 1.1, and section 4 the review of the
+derivative with 16 KB frame buffers.
 
 1 Findings
 ==========
@@ -394,3 +395,96 @@ on drop and SLVT share.
        ``rst_n`` only, core cycles with ``mac_valid`` high; byte addresses.
      - Top bench runs of release 1.1
 
+
+4 Derivative with 16 KB frame buffers
+=====================================
+
+The plan of the derivative (*mollendo-frag derivative with 16 KB frame
+buffers*) was reviewed by a reviewer who had no part in it and who read
+the requirements, the derivative's locked limits, the design
+specification, the interface specification and the plan. The reviewer ran
+the derivative's patched RTL in release 1.1's top bench to work cases
+through it. The findings are listed in the table below. The cases that
+held were the largest frame of 9,248 bytes, sixteen 64-byte frames, the
+memory figures, the outline arithmetic, the cell, flop and spare-cell
+counts, the register stage under backpressure and reset, and each reset
+at 8 cycles from a random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - Slices 1, 3, 5 and 7 disabled (``CONFIG`` enable 0x55). The register
+       stage ignores the enable, so ``enc_ready`` of a south-row slice is high
+       between packets, the top takes two words of a packet, and the slice
+       then refuses it until it is enabled again.
+     - Serious
+     - The stage applies the slice's enable: no first word while it is low,
+       a started packet to its end. The slice behind a stage is always
+       enabled (plan, section 6).
+     - Release bench run ``regs`` (enable per slice) on the derivative, and
+       the derivative's bench case of a disable in the cycle after the stage
+       took a first word
+   * - J2
+     - The south row's ``scan_in`` lanes (+47.2 ps placed, slice 5) and the
+       north row's ``scan_out`` lanes cross the taller spine too, with the
+       stream budgets in ``func``, and the plan left them to the routed top.
+     - Serious
+     - The unit regions leave a slot over the scan pins of every column for
+       the lanes' repeaters (plan, section 6). Registers on the lanes remain
+       the fallback.
+     - Runs jumbo_02 and the derivative's sign-off ``slack`` check
+   * - J3
+     - Four slices of uncut 9,014-byte frames. The plan's 536 Gb/s assumes
+       that the read keeps every cycle; a slice is held while its buffer is
+       read, and the port carries 452.5 Gb/s over 40,000 cycles.
+     - Moderate
+     - Section 2 gives the bound of any single-port schedule (479 Gb/s) and
+       the measured rate; the goal of 400 Gb/s stands.
+     - Derivative bench figures ``mac_long_gbps`` and ``mac1_long_gbps``
+   * - J4
+     - The release bench's workload window opens at a fixed cycle, before the
+       16 KB buffers of slices 2 and 5 first hold their slices, so the run
+       fails; its long-frame window is 1,012 cycles, not the 20,000 of the
+       interface specification.
+     - Moderate
+     - The derivative's bench opens each window once every buffer has held
+       its slice and measures uncut frames over at least 20,000 cycles.
+     - Derivative bench runs ``workload`` and ``jumbo``
+   * - J5
+     - Release bench runs ``alert`` (out_ready with the port blocked for 700
+       cycles) and ``merge`` (backpressure cases counted) expect 64-row
+       buffers.
+     - Moderate
+     - The derivative's bench scales those expectations to 256 rows.
+     - Derivative bench runs ``alert`` and ``merge``
+   * - J6
+     - The bench times latency and the stall from the top port, so the stage's
+       cycle shows: first word 10 cycles (limit 11), 9,000-byte packet 588
+       (limit 590), and the stall check of run ``jumbo`` fails on the south row.
+     - Moderate
+     - The bench times them from the slice port, where the targets stand; the
+       plan's sentence is corrected (section 6).
+     - Derivative bench run ``jumbo``
+   * - J7
+     - Spare flops with their clock pins tied low leave 32 unclocked register
+       pins, which sign-off's constraint check fails.
+     - Moderate
+     - The spare flops take the core clock; only data, scan input and scan
+       enable are tied low (plan, section 10).
+     - Sign-off ``constrained`` check of the derivative
+   * - J8
+     - On the release's grids a 215 um spine gives a middle channel of
+       25.08 um, below the least of 27 um, unless the M8 gaps leave the spine
+       edges.
+     - Minor
+     - The geometry script's placement of the rows gives 27.24 um, with the
+       spine's edges 0.51 um from the M8 gaps' centres, inside the 3 um gaps
+       (plan, section 4).
+     - Floorplan check and sign-off ``drc`` of the derivative

@@ -61,7 +61,8 @@ Four slices cutting packets at an MTU of 1,500     at least 400 Gb/s on each por
 (frames of at most 1,514 bytes)                    ``mac_gbps`` and ``mac1_gbps``)
 Four slices of uncut 9,014-byte frames             at least 400 Gb/s on each port (figures
 (path MTU of 9,000 or more)                        ``mac_long_gbps`` and ``mac1_long_gbps``),
-                                                   about 530 Gb/s from the schedule (section 2)
+                                                   at most 479 Gb/s (section 2), with gaps
+                                                   inside frames
 One frame ready, its slice idle                    one beat in every cycle
 One frame ready, its slice sending                 one cycle lost for each row that the slice
                                                    completes, unless another buffer of the port
@@ -94,29 +95,30 @@ passes through a frame buffer.
 
 A buffer's SRAMs are single-port, so a row is either written or read in a
 cycle. A slice completes a row every four cycles at most (four 128-bit
-words). A uncut 9,014-byte frame is 564 words or 141 rows, of which the
+words). An uncut 9,014-byte frame is 564 words or 141 rows, of which the
 last holds 54 bytes, and it takes its slice 564 cycles.
 
 A frame is read only once it is complete, so while a buffer is read its
 slice writes the next frame. The write takes the read's cycle when the
 staging register is occupied and the row register completes another row,
 unless the frame being read is complete and another buffer of the port
-holds its slice. The four slices of a port offer 4 x 136 = 544 Gb/s of
-uncut frames, more than the port's 512 bits at 1.0625 GHz less the
-cycles between frames, so in steady state the port is saturated: at least
-one other buffer holds its slice, and the buffer that is read keeps every
-cycle. A frame then leaves in 141 beats. The merge hands its grant on at
-the frame's last readable row, so the next frame's first beat follows
-within the two cycles of the merge's grant and the buffer's read register.
-The rate is then at least
+holds its slice. While a buffer is read for 141 + y cycles, of which y are
+given to writes, its slice can pass at most 4y + 8 words (y rows written
+and the two rows of its row and staging registers), so it is held for the
+rest. Each slice must pass 564 words for every four frames that the port
+sends, which needs at least 697 - 3y cycles, and the port's four reads
+take at least 564 plus the sum of the y. Together these give at least
+640 cycles for four frames, so no schedule of the single-port SRAMs
+carries more than
 
-   9,014 x 8 bit / (141 + 2) cycles x 1.0625 GHz = 536 Gb/s
+   4 x 9,014 x 8 bit / 640 cycles x 1.0625 GHz = 479 Gb/s
 
-against the goal of 400 Gb/s. With fewer frames ready the port is not
-saturated, a read gives one cycle in four to its slice's writes and a
-frame takes 188 cycles (408 Gb/s), still above the goal. The slice that is
-held while its buffer is read loses no frame: its ready is low only in the
-cycles in which the row cannot be written.
+of uncut 9,014-byte frames on a port. The derivative's RTL with the
+release's slices, in a 40,000-cycle window opened after every buffer had
+held its slice, carries 452.5 Gb/s on each port (about 169 cycles a frame,
+with gaps inside 296 of 300 frames), against the goal of 400 Gb/s. The
+same holding keeps release 1.x's ports at 448.9 and 447.8 Gb/s of
+1,514-byte frames (run eco_01).
 
 The record count stays at 16. Sixteen 64-byte frames take 16 rows, so for
 short frames the record count, not the rows, limits a buffer, as in
@@ -160,7 +162,13 @@ Die width                              820.0            as release 1.x
 Die area                               344,564 um2      820.0 x 420.2
 =====================================  ===============  ======================================
 
-The die is 75 um taller than release 1.x's (345.2 um). The sensor with
+The die is 75 um taller than release 1.x's (345.2 um). On the grids of
+the rows, the slices and the SRAM pins the geometry script puts the
+south row at y 8.48 um and the north row at 318.528 um (spine 215.008 um),
+the tiers 9.88 and 9.888 um from their rows and a middle channel of
+27.24 um. The spine's edges lie 0.51 um from the centres of the gaps
+between M8 straps, inside the 3 um gaps, where release 1.x has them
+centred. The sensor with
 its keep-out (50 x 65 um) stays in the middle of the spine, between the
 pairs of columns 1 and 2. All positions are derived by the release's
 geometry script from the die and the masters, so the derivative gives only
@@ -246,17 +254,28 @@ patch:
   of the lane from a clock-to-output of about 50 ps against the slice's
   input budget of 600 ps. ``enc_ready`` of a south-row slice comes from the
   stage's register, and the slice's ``in_ready`` ends at the stage.
+- The slice behind a stage is always enabled, and the stage applies the
+  slice's enable bit instead: it takes no first word while the bit is low
+  and takes a started packet through its last word, so the enable acts at
+  the top port as the interface specification (section 4.5) states.
 - The latency targets are measured at the slice port (section 1.4) and do
   not change. At the top ports a south-row slice's words arrive one cycle
-  later than a north-row slice's, which no target or bench figure counts.
+  later than a north-row slice's, so the bench times the latencies and the
+  stall from the slice port, where the targets stand.
 - Cost: 2 x 197 flops for each of the four slices, 1,588 registers and
   4,833 cells in all at synthesis (62,379 cells against 57,546 without).
 
-The slices' ``scan_in`` lanes cross the spine in the same way, and in
-``func`` their budgets are those of the stream inputs: the worst, into
-slice 5, read +47.2 ps at the same stage. They are left without a stage,
-since a register there would join the top's own chains; the routed top
-shows whether they need the floorplan's attention.
+The slices' scan lanes cross the spine in the same way: the south row's
+``scan_in`` and the north row's ``scan_out``, whose budgets in ``func`` are
+those of the streams (the worst, into slice 5, read +47.2 ps at the same
+stage). Registers on them would lengthen the slices' chains and need
+flops kept out of the top's own chains, so the floorplan serves them
+first. The scan pins of every slice lie within 18.3 um of each other
+(x 37.3 to 55.6 um in the slice), and the unit regions, fenced from edge
+to edge of the spine, kept every repeater off the lanes over the
+registers and merge regions. Each region leaves a slot over the scan pins
+of every column (2 um wider on each side), in which the lanes are
+buffered (run jumbo_02).
 
 7 Clock tree
 ============
@@ -306,9 +325,10 @@ ends on a reset synchronizer's first stage.
 As a new base, the derivative carries spare cells for later changes in
 metal. A group holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one
 ``AO22x1``, one ``OAI21x1``, one ``BUFx4`` and two ``SDFHx1`` (RVT), with
-every input tied low through one ``TIELOx1`` of the group, and no output
-connected. The scan flops take a later change that needs a register in a
-chain. The groups stand outside the scan chains and are named
+every data input tied low through one ``TIELOx1`` of the group, the flops'
+clocks on the core clock so that no register pin is left unclocked, and no
+output connected. The scan flops take a later change that needs a register
+in a chain. The groups stand outside the scan chains and are named
 ``spare_<region>_<k>_<cell>``, so that a query finds them.
 
 Sixteen groups (192 cells) are spread over the top's logic: one in the
