@@ -33,6 +33,11 @@ M4_TRACKS = (0.012, 0.048)
 def read_config(path):
     settings = {}
     for line in open(path):
+        # A derivative's settings include the release's from beside them
+        included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included[1])))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match[1]] = match[2]
@@ -485,6 +490,7 @@ def check_chains(item, components, connections, chains, longest):
     lengths = []
     faults = []
     chained = 0
+    spares_chained = 0
     for inst, pin in sorted(net_of, key=lambda terminal: terminal[1]):
         if inst != "PIN" or not pin.startswith("scan_in"):
             continue
@@ -493,6 +499,7 @@ def check_chains(item, components, connections, chains, longest):
             continue
         length = 0
         last = None
+        chain_spares = []
         while True:
             if len(found) != 1:
                 faults.append(f"{pin} forks or ends after {length} flops ({len(found)} ways on)")
@@ -505,18 +512,26 @@ def check_chains(item, components, connections, chains, longest):
                 break
             length += 1
             last = name
+            if name.startswith("spare_"):
+                chain_spares.append(name)
             if (name, "QN") not in net_of or length > 10 * longest:
                 faults.append(f"{pin} stops at {name}")
                 break
             found = next_terminals(net_of[(name, "QN")])
         lengths.append(length)
         chained += length
+        spares_chained += len(chain_spares)
         if last and re.search(r"u_sync\W*\.?stage1", last):
             faults.append(f"{pin} ends on the synchronizer stage {last}")
-    flops = sum(1 for master in masters.values() if master.startswith("SDF"))
-    item("scan/chains", len(lengths) == chains and chained == flops and not faults,
-         f"{len(lengths)} chains of the top, {chained} of {flops} scan flops chained, wanted {chains} chains"
+    # Spare flops stand outside the chains, so that a change in metal can
+    # take them; a design without spares has none.
+    spares = sum(1 for name, master in masters.items() if master.startswith("SDF") and name.startswith("spare_"))
+    flops = sum(1 for master in masters.values() if master.startswith("SDF")) - spares
+    item("scan/chains", len(lengths) == chains and chained - spares_chained == flops and not faults,
+         f"{len(lengths)} chains of the top, {chained - spares_chained} of {flops} scan flops chained, wanted {chains} chains"
          + (f"; {faults[0]}" if faults else ""))
+    item("scan/spares", spares_chained == 0,
+         f"{spares} spare scan flops, {spares_chained} of them in a chain, none allowed")
     item("scan/length", lengths and max(lengths) <= longest,
          f"longest chain {max(lengths, default=0)} flops, limit {longest}")
 

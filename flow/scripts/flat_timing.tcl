@@ -23,6 +23,13 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty views/droop_temp_sensor/droop_temp_sensor_[string tolower $corner].lib
 
+# Further views, such as the top's frame-buffer SRAMs
+if {[info exists ::env(FLAT_LIBS)]} {
+  foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # ----------------------------------------------------------------------
 # Both netlists and their parasitics
 # ----------------------------------------------------------------------
@@ -45,7 +52,11 @@ puts "flat: [llength $slices] slices annotated from $::env(FLAT_SLICE_SPEF)"
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc constraints/frag_top_${mode}.sdc
+set sdc_prefix constraints/frag_top
+if {[info exists ::env(FLAT_SDC_PREFIX)]} {
+  set sdc_prefix $::env(FLAT_SDC_PREFIX)
+}
+read_sdc ${sdc_prefix}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
