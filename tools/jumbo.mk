@@ -100,6 +100,10 @@ JUMBO_STAGES = place def timing route-estimate check cts grt route fill report g
 $(addprefix frag_top_jumbo-,$(JUMBO_STAGES)): frag_top_jumbo-%: $(JUMBO_RTL)/.patched $(JUMBO_FLOW)/scripts.stamp
 	$(MAKE) $(JUMBO_TOP_ARGS) frag_top-$*
 
+# The slice is release 1.0's: its views and layout come from its own flow
+frag_top_jumbo-place: frag_slice-views
+frag_top_jumbo-gds frag_top_jumbo-final: $(SLICE_GDS)
+
 # The floorplan check's failing case for the spare flops
 frag_top_jumbo-check-selftest: $(SLICE_VIEWS)/frag_slice.lef
 	mkdir -p $(JUMBO_FLOW)
@@ -120,9 +124,63 @@ frag_top_jumbo-image: flow/scripts/layout_image.tcl
 	  $(OPENROAD) -exit -no_init flow/scripts/layout_image.tcl > $(JUMBO_FLOW)/image/image.log 2>&1 \
 	  || (tail -20 $(JUMBO_FLOW)/image/image.log; false)
 
-# whole sign-off run of the derivative
+# whole sign-off run of the derivative, and its own checks after it
 frag_top_jumbo-signoff: frag_top_jumbo-final frag_top_jumbo-sources
 	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(TOP_THREADS)
 
+frag_top_jumbo-all:
+	$(MAKE) --no-print-directory frag_top_jumbo-signoff; status=$$?; \
+	$(MAKE) --no-print-directory frag_top_jumbo-checks || status=1; \
+	exit $$status
+
 .PHONY: $(addprefix frag_top_jumbo-,$(JUMBO_STAGES)) frag_top_jumbo-check-selftest frag_top_jumbo-image \
-        frag_top_jumbo-signoff
+        frag_top_jumbo-signoff frag_top_jumbo-all
+
+# ----------------------------------------------------------------------
+# Own checks on the derivative's layout
+# ----------------------------------------------------------------------
+
+# Each is the release's own target in a sub-make with the derivative's
+# inputs and build folders. The sub-makes hold every layout file old
+# (-o), so that no check starts a layout run: the top's placement rule
+# begins by deleting its work folder.
+JUMBO_SIGNOFF := build/signoff/frag_top_jumbo
+JUMBO_NETLIST := $(JUMBO_RESULTS)/6_final.v
+JUMBO_KEEP = $(ECO_KEEP) \
+             $(addprefix $(JUMBO_RESULTS)/,3_place.odb 3_6_place_repair_timing.odb 6_final.odb 6_final.v 6_final.gds) \
+             $(JUMBO_FINAL)/frag_top.def $(JUMBO_FINAL)/frag_top.gds $(JUMBO_FLOW)/synth/frag_top.v \
+             $(JUMBO_RTL)/.patched $(JUMBO_TB)/.patched
+JUMBO_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(JUMBO_KEEP))
+
+JUMBO_CHECK_STEPS = flat-timing frag_top-scan-shift xcheck alert-latency ir-report keepout-wires vt-share
+
+jumbo_check_flat-timing         = FLAT_TOP=$(JUMBO_SIGNOFF) FLAT_BUILD=$(JUMBO_FLOW)/flat \
+                                  FLAT_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(JUMBO_SRAM).lib \
+                                  FLAT_SDC_PREFIX=constraints/frag_top_jumbo
+jumbo_check_frag_top-scan-shift = TOP_SCAN_NETLIST=$(JUMBO_NETLIST) TOP_SCAN=$(JUMBO_FLOW)/dft \
+                                  TOP_SCAN_MODELS='views/fakeram_256x128/fakeram_256x128.v views/$(JUMBO_SRAM)/$(JUMBO_SRAM).v \
+                                  views/droop_temp_sensor/droop_temp_sensor_stub.sv'
+jumbo_check_xcheck              = XCHECK_DESIGN=designs/frag_top_jumbo.json XCHECK_BENCH=$(JUMBO_TB) \
+                                  XCHECK_BUILD=$(JUMBO_FLOW)/xcheck
+jumbo_check_alert-latency       = $(jumbo_check_xcheck)
+jumbo_check_ir-report           = TOP_SIGNOFF_REPORT=$(JUMBO_SIGNOFF)/report.json
+jumbo_check_keepout-wires       = KEEPOUT_DEF=$(JUMBO_FINAL)/frag_top.def
+jumbo_check_vt-share            = VT_TOP_NETLIST=$(JUMBO_NETLIST)
+
+# Every check runs even when one before it fails; the target fails after.
+# The floorplan check reads the placed DEF, as for the release.
+frag_top_jumbo-checks:
+	@rm -rf $(JUMBO_FLOW)/dft $(JUMBO_FLOW)/flat
+	@failed=""; \
+	$(foreach step,$(JUMBO_CHECK_STEPS),\
+	  echo "frag_top_jumbo-checks: $(step)"; \
+	  $(JUMBO_MAKE) $(step) $(jumbo_check_$(step)) || failed="$$failed $(step)";) \
+	echo "frag_top_jumbo-checks: floorplan"; \
+	$(PYTHON) flow/checks/check_top_floorplan.py --def $(JUMBO_FLOW)/placed/frag_top.def --config flow/jumbo/config.mk \
+	  --lef $(SLICE_VIEWS)/frag_slice.lef --lef views/droop_temp_sensor/droop_temp_sensor.lef \
+	  > $(JUMBO_FLOW)/floorplan.txt || failed="$$failed floorplan"; \
+	tail -1 $(JUMBO_FLOW)/floorplan.txt; \
+	if [ -n "$$failed" ]; then echo "frag_top_jumbo-checks: failed:$$failed"; exit 1; fi; \
+	echo "frag_top_jumbo-checks: every check passed"
+
+.PHONY: frag_top_jumbo-checks
