@@ -20,6 +20,7 @@ include tools/flow.mk
 TOP_EARLY_INPUT = build/top_flow/synth/frag_top.v
 include tools/top.mk
 include tools/eco.mk
+include tools/jumbo.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/slice_arcs.mk
@@ -37,6 +38,7 @@ endif
 LEVELS = frag_slice frag_top
 
 .PHONY: all ci test model-test cases function function-frag_slice function-frag_top function-frag_top_eco1 \
+        function-frag_top_jumbo \
         check-selftest clean
 
 all: frag_slice-place frag_top-place
@@ -74,6 +76,11 @@ function-frag_top:
 function-frag_top_eco1: frag_top-eco-sources
 	$(SIGNOFF) run signoff/frag_top_eco1.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/frag_top_eco1.function
+
+# The 16 KB buffer derivative on its patched RTL and bench
+function-frag_top_jumbo: frag_top_jumbo-sources
+	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/frag_top_jumbo.function
 
 # ----------------------------------------------------------------------
 # Own checks seen failing on a bad input

@@ -365,3 +365,56 @@ Flat setup / hold, shift         +820.0 / +5.0 ps    +820.0 / +5.3 ps
 Mean clock arrival of clk, SS    608.7 ps            609.3 ps
 Longest scan chain of the top    242                 266
 ===============================  ==================  ==================
+
+10 Derivative with 16 KB frame buffers
+======================================
+
+The derivative that leads to release 2.0 (*mollendo-frag derivative with
+16 KB frame buffers*) keeps every port, clock, mode and budget of release
+1.1. Its outline is 820.0 x 420.2 um, 75 um taller than release 1.x's, with
+the same pin edges. Its views are not yet handed off.
+
+10.1 Spare cells
+----------------
+
+The derivative carries 16 groups of spare cells for later changes in
+metal, outside the scan chains. Each group holds two ``NAND2x1``, two
+``NOR2x1``, two ``INVx2``, one ``AO22x1``, one ``OAI21x1``, one ``BUFx4``
+and two ``SDFHx1`` of the RVT flavour, and one ``TIELOx1`` that ties every
+data input low. The flops' clock pins are on the core clock. No output is
+connected. A group's cells stand side by side on one row, FIRM, from the
+point given in the table below (the first cell's origin, in um), and are
+named ``spare_<region>_<k>_<cell>_<n>``, with the tie cell
+``spare_<region>_<k>_tielo`` and the tie net ``spare_<region>_<k>_tie``. The
+points are those of the first full pass of the derivative (run jumbo_03).
+
+=======================  ===================  =================================
+Group                    Origin (um)          Region
+=======================  ===================  =================================
+``spare_registers_0``    (15.984, 160.110)    registers, west end
+``spare_registers_1``    (15.984, 261.630)    registers, west end
+``spare_allocator_0``    (372.492, 160.110)   allocator, beside the keep-out
+``spare_allocator_1``    (372.492, 261.630)   allocator, beside the keep-out
+``spare_merge_west_0``   (221.130, 160.110)   west merge
+``spare_merge_west_1``   (221.130, 261.630)   west merge
+``spare_merge_east_0``   (631.530, 160.110)   east merge
+``spare_merge_east_1``   (631.530, 261.630)   east merge
+``spare_buffer_0_0``     (144.936, 265.950)   frame buffer of slice 0
+``spare_buffer_1_0``     (144.936, 155.790)   frame buffer of slice 1
+``spare_buffer_2_0``     (310.662, 265.950)   frame buffer of slice 2
+``spare_buffer_3_0``     (310.662, 155.790)   frame buffer of slice 3
+``spare_buffer_4_0``     (555.336, 265.950)   frame buffer of slice 4
+``spare_buffer_5_0``     (555.336, 155.790)   frame buffer of slice 5
+``spare_buffer_6_0``     (760.536, 265.950)   frame buffer of slice 6
+``spare_buffer_7_0``     (760.536, 155.790)   frame buffer of slice 7
+=======================  ===================  =================================
+
+10.2 Stream stages
+------------------
+
+The streams of the south-row slices (1, 3, 5 and 7) pass a register stage
+in the top, so a word that the top takes on ``enc_`` reaches such a slice
+one cycle later than a north-row slice's word. The stage takes over the
+slice's enable, so ``enc_ready`` behaves at the top port as the interface
+specification (section 4.5) states. The chip's encapsulation stage sees no
+other difference.

@@ -12,9 +12,14 @@ MODELS = [
     "views/droop_temp_sensor/droop_temp_sensor_pkg.sv",
     "views/droop_temp_sensor/droop_temp_sensor_model.sv",
     "views/fakeram_256x128/fakeram_256x128.v",
-    "views/fakeram7_64x256/fakeram7_64x256.v",
     "tb/cells/ICGx2_ASAP7_75t_R.sv",
 ]
+
+# The frame-buffer SRAM's model follows the design's list of macros
+SRAM_MODELS = {
+    "fakeram7_64x256": "views/fakeram7_64x256/fakeram7_64x256.v",
+    "fakeram7_256x256": "views/fakeram7_256x256/fakeram7_256x256.v",
+}
 
 
 def main():
@@ -28,7 +33,11 @@ def main():
 
     # the sensor's ports-only stub gives way to its model
     sources = [path for path in design["files"] if not path.endswith("_stub.sv")]
-    for path in MODELS + sources + arguments.bench:
+    models = list(MODELS)
+    for macro in design.get("macros", []):
+        if macro in SRAM_MODELS:
+            models.insert(3, SRAM_MODELS[macro])
+    for path in models + sources + arguments.bench:
         print(path)
 
 

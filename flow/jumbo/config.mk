@@ -38,3 +38,10 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/jumbo/place_post.tcl
 # The core reset's nets stay out of the repairs of timing-driven global
 # placement and are buffered afresh after it (place_pre.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/jumbo/place_pre.tcl
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# The release's fixes, and the spine straps cut back from the keep-out
+export POST_PDN_TCL = $(REPO_ROOT)/flow/jumbo/pdn_post.tcl
