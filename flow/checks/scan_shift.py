@@ -48,7 +48,13 @@ def port_width(text, direction, name):
     return int(match.group(1)) + 1
 
 
-# Scan flops below a module, hardened blocks counted once an instance
+# Scan flops below a module, hardened blocks counted once an instance.
+# Spare flops (instances named spare_*) stand outside the chains by
+# design and are counted apart; one that a chain held would then show as
+# a flop too many.
+SPARE_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:R|L|SL))\s+(spare_\w+)\s*\(", re.MULTILINE)
+
+
 def scan_flops(modules, name):
     total = 0
     for cell in INSTANCE.findall(modules[name]):
@@ -56,7 +62,7 @@ def scan_flops(modules, name):
             total += 1
         elif cell in modules:
             total += scan_flops(modules, cell)
-    return total
+    return total - len(SPARE_FLOP.findall(modules[name]))
 
 
 def prepare(arguments):
@@ -75,6 +81,9 @@ def prepare(arguments):
     flops = scan_flops(modules, arguments.top)
     if flops == 0:
         fail(f"no scan flops below {arguments.top}")
+    spares = len(SPARE_FLOP.findall(modules[arguments.top]))
+    if spares:
+        print(f"scan_shift: {spares} spare scan flops outside the chains")
 
     # run-time copies of the cell models under the other flavours
     models = sorted(
