@@ -183,4 +183,17 @@ frag_top_jumbo-checks:
 	if [ -n "$$failed" ]; then echo "frag_top_jumbo-checks: failed:$$failed"; exit 1; fi; \
 	echo "frag_top_jumbo-checks: every check passed"
 
-.PHONY: frag_top_jumbo-checks
+# The scan shift with a chained flop named as a spare must fail: the
+# spares are counted apart, so the chains then hold one flop too many.
+JUMBO_SCAN_SELFTEST := $(JUMBO_FLOW)/dft_selftest
+
+frag_top_jumbo-scan-shift-selftest: TOP_SCAN_MODELS = views/fakeram_256x128/fakeram_256x128.v \
+  views/$(JUMBO_SRAM)/$(JUMBO_SRAM).v views/droop_temp_sensor/droop_temp_sensor_stub.sv
+frag_top_jumbo-scan-shift-selftest: tests/cases/checks/scan_shift_spare_chained.sed
+	mkdir -p $(JUMBO_SCAN_SELFTEST)
+	sed -f $< $(JUMBO_NETLIST) > $(JUMBO_SCAN_SELFTEST)/frag_top.v
+	! cmp -s $(JUMBO_NETLIST) $(JUMBO_SCAN_SELFTEST)/frag_top.v
+	! { $(call top_scan_run,$(JUMBO_SCAN_SELFTEST)/frag_top.v,$(JUMBO_SCAN_SELFTEST)); }
+	grep -q 'scan_shift: total .* scan flops FAIL' $(JUMBO_SCAN_SELFTEST)/sim.log
+
+.PHONY: frag_top_jumbo-checks frag_top_jumbo-scan-shift-selftest
