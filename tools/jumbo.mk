@@ -101,7 +101,7 @@ $(addprefix frag_top_jumbo-,$(JUMBO_STAGES)): frag_top_jumbo-%: $(JUMBO_RTL)/.pa
 	$(MAKE) $(JUMBO_TOP_ARGS) frag_top-$*
 
 # The slice is release 1.0's: its views and layout come from its own flow
-frag_top_jumbo-place: frag_slice-views
+$(addprefix frag_top_jumbo-,$(JUMBO_STAGES)): frag_slice-views
 frag_top_jumbo-gds frag_top_jumbo-final: $(SLICE_GDS)
 
 # The floorplan check's failing case for the spare flops
