@@ -11,7 +11,9 @@ source [file join [file dirname [info script]] .. scripts top_pdn_post.tcl]
 # 7 nm into the keep-out, where the sensor's pin corridor runs, and the
 # router left a short and a spacing fault there (trial route of run
 # jumbo_03). Strap ends within half a micron of either keep-out edge are
-# cut back to that distance, and the rail vias in the cut part go.
+# cut back to that distance, and the via stacks down to the rails in the
+# cut part go with their metal pieces, which sign-off otherwise finds cut
+# off from the grid.
 set margin [dbu 0.5]
 set near   [dbu 0.1]
 lassign [lmap value $keepout_box {dbu $value}] keep_x0 keep_y0 keep_x1 keep_y1
@@ -44,7 +46,13 @@ foreach name {VDD VSS} {
         continue
       }
       foreach other $boxes {
-        if {[dict exists $gone $other] || ![$other isVia]} {
+        if {[dict exists $gone $other] || $other eq $box} {
+          continue
+        }
+        if {![$other isVia] && [[$other getTechLayer] getName] ni {M1 M2 M3 M4}} {
+          continue
+        }
+        if {![$other isVia] && [$other getDX] > [expr {2 * ($x1 - $x0)}]} {
           continue
         }
         if {[$other xMin] < $x0 - $near || [$other xMax] > $x1 + $near} {
