@@ -35,3 +35,6 @@ top_12,frag_top,signoff,9.7,0.0,9.6,0,0,13489,1d84245,outline joins the locked l
 flat_05,flat,signoff,2.4,0.0,5.3,,,,602bd92,eco_01 with slice_10 flat: func SS setup +2.4 (enc_data[1003] into slice 7; mean clock arrival 1.6 ps later); func FF hold +5.7; shift +820.0 / +5.3; all pass
 eco_01,frag_top,signoff,9.1,0.0,5.8,0,0,13608,602bd92,ECO 1 MAC port counters on the routed top of top_11: 876 cells added (757 planned and 119 repair buffers) and 1231 nets routed again; no start cell moved; chains 244 to 266; trials 1 to 8 (repair on extracted wires, hold at new pins only, start cells locked through the mending step, event registers on a mac_ready register leaf, splice ahead of each chain's last register after a port-skew fail); whole run with --record SIGNOFF PASS (30 checks), signoff run --release PASS (31 checks, record compared); drop 1.38% VDD 1.32% VSS 0.13% VDDA; 471.7 mW
 slice_12,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,53ae51a,whole run of release 1.0's slice configuration on the layout of slice_10 again: SIGNOFF PASS (29 checks, record compared 18 of 18)
+make_03,both,signoff,9.1,0.0,5.8,0,0,13608,89cf7d7,make signoff from a clean clone with the lock beside: 3 h 18 min; every step passed; SIGNOFF PASS slice (29) release 1.0 top (30) ECO 1 (31); DEFs and netlists equal to slice_10 top_11 eco_01 by digest; figures are release 1.1's; process tree peak 30.5 GB
+jumbo_01,frag_top_jumbo,placement,52.1,0.0,56.9,,,,61eaf8c,derivative first placement: core reset chained across the taller spine by global placement's repairs (-293.3 placed) fixed by keeping its 25 nets out of them; south stream lanes 38.0 to 74.5 placed against 75.9 to 83.7 in release 1.0; figures of the final RTL with the stream stage
+jumbo_02,frag_top_jumbo,global_route,11.7,0.0,10.3,2,,,61eaf8c,stream stage on the south row; scan lanes through fenced regions -6.9 on global routes; regions opened -28.8 (north scan outputs); scan lane slots +11.7 setup SS +10.3 hold FF; 2 edges over capacity
