@@ -25,9 +25,11 @@ whole run with `--record` (run eco_01, 30 checks) and `signoff run
 databases; every own check passes on the ECO's layout (`make
 frag_top-eco-checks`) and `make handoff` writes and checks its views.
 **Release 1.1 is signed off on the layout of commit 602bd92**; the commits
-after it hold documents, run records and the hand-off's make fix.
-`make signoff` now builds and signs off release 1.1 after release 1.0, but
-it has not run from a clean checkout since ECO 1 was added.
+after it hold documents, run records and the hand-off's make fix. `make
+signoff` from a clean checkout of commit 89cf7d7 rebuilt both releases and
+passed every step, with SIGNOFF PASS for the slice, release 1.0's top and
+ECO 1, layouts equal to runs slice_10, top_11 and eco_01 by digest, and
+every figure of release 1.1 below (run make_03).
 
 **Release 1.0 is signed off at commit ac4bab3**: both levels gave SIGNOFF
 PASS on whole sign-off runs (slice_10 and top_11), `signoff run --release`
@@ -49,25 +51,25 @@ on the SRAMs' typical-only timing views (derated by 10%) are estimates.
 | Slice input and output rate | >= 136 Gb/s | 136.0 and 136.0 (slice bench, slice_10) | unchanged |
 | First-word latency, cutter idle | <= 11 cycles | 9 at the slice and inside the top (tb_02) | unchanged |
 | 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top (tb_02) | unchanged |
-| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (top bench, eco_01) |
+| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (top bench, make_03) |
 | Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) |
 | Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps (slice_10) | unchanged |
 | Slice, second timer with the full adder's arcs | >= 0 | +12.3 / +9.9 ps (slice_11) | unchanged |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (eco_01) |
-| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (flat_05) |
-| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (flat_05) |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (make_03) |
+| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (make_03) |
+| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (make_03) |
 | Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS (slice_10) | unchanged |
-| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (eco_01) |
-| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (eco_01) |
+| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (make_03) |
+| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS (make_03) |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (make_03) |
 | SLVT share | <= 35% per level | 3.7% slice, 4.8% top | 3.7% slice, 4.8% top |
-| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift |
+| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift (make_03) |
 | Slice outline | <= 18,682 um2 | 18,681 um2 (slice_10) | unchanged |
-| Top outline | <= 283,064 um2 | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (eco_01) |
-| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (eco_01) |
-| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (eco_01) |
-| ECO: nets routed again | <= 1,500 | | 1,231 (eco_01) |
-| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (`make frag_top-eco-handoff`) |
+| Top outline | <= 283,064 um2 | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (make_03) |
+| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (make_03) |
+| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (make_03) |
+| ECO: nets routed again | <= 1,500 | | 1,231 (make_03) |
+| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (make_03) |
 
 A frame longer than a frame buffer (an uncut packet above 4 KB) passes at
 its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
@@ -132,9 +134,13 @@ Weaknesses found and listed, none of which fails a check:
   status counter needs 2^24 events, which the preload bench reaches but the
   command's mutant build cannot run, and the stall flag's reset value,
   which a proof on the egress unit shows to change no output.
-- `make signoff` builds and signs off release 1.1 after release 1.0, but it
-  has not yet run from a clean checkout since ECO 1 was added; each of its
-  steps for release 1.1 was run on its own in this work (run eco_01).
+- Flat timing of release 1.x reads no Liberty view of the frame-buffer
+  SRAM, so paths into and out of the top's SRAMs are timed by the top's
+  sign-off alone and not flat; the derivative's flat timing reads that
+  view.
+- `make signoff` of run make_03 did not have the machine to itself: the
+  derivative's runs shared it, at the lowest priority for the kernel's
+  out-of-memory killer, which stopped two of them and none of make_03's.
 
 Limits of the design, stated in the interface specification: frames longer
 than a buffer pass at their slice's rate (252 Gb/s for uncut 9,014-byte
