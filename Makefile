@@ -59,7 +59,7 @@ cases:
 # Function: lock, design, bench and mutants at each level
 # ----------------------------------------------------------------------
 
-function: function-frag_slice function-frag_top function-frag_top_eco1
+function: function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo
 
 # coverage and mutants run with the bench from the first landing on
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
