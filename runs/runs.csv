@@ -38,3 +38,5 @@ slice_12,frag_slice,signoff,18.3,0.0,9.9,0,0,4236,53ae51a,whole run of release 1
 make_03,both,signoff,9.1,0.0,5.8,0,0,13608,89cf7d7,make signoff from a clean clone with the lock beside: 3 h 18 min; every step passed; SIGNOFF PASS slice (29) release 1.0 top (30) ECO 1 (31); DEFs and netlists equal to slice_10 top_11 eco_01 by digest; figures are release 1.1's; process tree peak 30.5 GB
 jumbo_01,frag_top_jumbo,placement,52.1,0.0,56.9,,,,61eaf8c,derivative first placement: core reset chained across the taller spine by global placement's repairs (-293.3 placed) fixed by keeping its 25 nets out of them; south stream lanes 38.0 to 74.5 placed against 75.9 to 83.7 in release 1.0; figures of the final RTL with the stream stage
 jumbo_02,frag_top_jumbo,global_route,11.7,0.0,10.3,2,,,61eaf8c,stream stage on the south row; scan lanes through fenced regions -6.9 on global routes; regions opened -28.8 (north scan outputs); scan lane slots +11.7 setup SS +10.3 hold FF; 2 edges over capacity
+jumbo_03,frag_top_jumbo,signoff,21.1,0.0,1.9,2,0,15384,6abc68d,first full pass of the derivative: pass 1 left a short and a spacing fault at the keep-out's north edge (strap ends) and then cut-off grid pieces; pass 2 kept; whole run SIGNOFF FAIL 22 passed, failed bench coverage mutants gatesim power ir goals (release 1.1's bench) and record; flat +8.1 setup, hold -6.4 func / -6.7 shift at FF; own checks pass
+jumbo_04,frag_top_jumbo,function,,,,,,,9371594,derivative bench (jumbo/tb.patch): bench 15/15, lines 99.8%, branches 99.4%, mutants 90.0% (survivor new to the draw: frag_merge.sv line 47); mac 448.9 and 447.1, long frames 452.5 and 452.5 Gb/s; on the jumbo_03 layout bench, gate-level and power pass

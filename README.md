@@ -76,6 +76,46 @@ its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
 (design review R11), and `mac_valid` may fall between the beats of a frame
 (interface specification, section 5.1).
 
+## Release 2.0: 16 KB frame buffers
+
+The derivative that leads to release 2.0 gives every slice a frame buffer
+of 16 KB (two `fakeram7_256x256`), so that every frame a slice can send
+fits whole and a port carries uncut 9,014-byte frames at line rate
+(`doc/jumbo_plan.rst`, reviewed in the design review, section 4). Its RTL
+is release 1.1's with `jumbo/rtl.patch`, its bench release 1.1's with
+`jumbo/tb.patch`, and its layout the release's scripts with the settings
+and scripts of `flow/jumbo` (runs jumbo_01 to jumbo_03). `make
+frag_top_jumbo-all` builds it from a clean checkout through its whole
+sign-off run and its own checks.
+
+**The derivative's RTL is frozen at commit 345f2c3** (`jumbo/rtl.patch`:
+256-row buffers, frames offered only when whole, `VERSION` 0x46520200, a
+register stage with the slice enable on the south row's streams). Its
+outline, as the plan derives it, is **820.0 x 420.2 um (344,564 um2)**:
+two slice rows and a 215 um spine of two tiers of 84 um SRAMs.
+
+The derivative has been laid out through routing and GDS (run jumbo_03:
+setup +21.1 ps at SS, hold +1.9 ps at FF at sign-off, DRC 0, LVS, grid,
+clocks and routing passing, 62,316 cells) and judged by a whole sign-off
+run, which failed only where it ran release 1.1's bench and on the missing
+record. Closed and open for release 2.0, from runs jumbo_01 to jumbo_04:
+
+| Item | Result | Run |
+|---|---|---|
+| Plan and its review (J1 to J8) | in, every finding fixed | design review, section 4 |
+| Bench of the derivative (`jumbo/tb.patch`) | 15 of 15 runs, lines 99.8%, branches 99.4%, mutants 90.0% (three survivors, one new to this draw and open) | jumbo_04 |
+| MAC rate, uncut 9,014-byte frames | 452.5 and 452.5 Gb/s (goal 400) | jumbo_04 |
+| MAC rate, frames cut at MTU 1,500 | 448.9 and 447.1 Gb/s (goal 400) | jumbo_04 |
+| Layout checks of the whole run | 22 pass: slack, DRC, LVS, grid, clocks, routing, equivalence and the rest | jumbo_03 |
+| Gate-level runs, power, drop | 24 of 24 gate-level runs; 482.1 mW; top drop 1.475% VDD (share 1.5%, its closest margin), 1.25% VSS, 0.13% VDDA; both levels 1.78% and 1.51% against 2% | jumbo_04 |
+| Sign-off record | open: no whole run with `--record` yet | |
+| Flat timing with slice_10 | setup +8.1 ps and +822.5 ps pass; hold at FF -6.4 ps (func) and -6.7 ps (shift) at the stream stage of slice 7 and two scan inputs of buffer 7: open | jumbo_03 |
+| Own checks | scan shift of 248 chains (75,742 flops, 32 spare flops outside), four-state check, alert 3 cycles at every slice, keep-out wires, SLVT 6.0%, floorplan 31 of 31: pass | jumbo_03 |
+| Spare cells | 16 groups of 12 cells, outside the chains | integration notes, section 10 |
+| Hand-off views | not yet made | |
+
+Every open item stands in `signoff/pending`.
+
 ## Closed and open
 
 Closed: revision 2 (a frame buffer of two SRAMs for every slice) and ECO 1
@@ -152,6 +192,7 @@ frames), and a MAC must accept gaps between the beats of a frame.
 |---|---|
 | `rtl/` | SystemVerilog of the slice, the top and the SRAM, clock gate and synchronizer wrappers |
 | `eco/` | Patches of ECO 1 (release 1.1) to the frozen RTL and bench, which the build applies to copies |
+| `jumbo/` | Patches of the 16 KB frame-buffer derivative (release 2.0) to release 1.1's RTL and bench, applied to copies |
 | `tb/`, `model/`, `tests/` | Testbenches, Python reference model, generated cases, inputs of the own checks |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Layout settings and scripts (floorplan, pins, grid, scan, clock, routing, checks, views) |
@@ -173,4 +214,5 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | Rebuilds both levels to GDS and ECO 1 on release 1.0's top, runs the whole sign-off of each, flat timing, the IR report, the own checks, the hand-off views with their checks and the reports, and the own checks on ECO 1's layout |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics, SDC and port budgets of both levels, the sensor views and the flat timing report in `build/handoff/` (release 1.0) and `build/eco1/handoff/` (release 1.1) |
 | `make frag_top-eco-final`, `make frag_top-eco-checks` | ECO 1 on the routed release top, and the own checks on its layout |
+| `make frag_top_jumbo-all` | The 16 KB derivative from RTL to GDS in `build/jumbo_flow`, its whole sign-off run and its own checks (`make function-frag_top_jumbo` for its function checks alone) |
 | `make frag_slice-final`, `make frag_top-final` | Flow of one level to its final database and GDS |
