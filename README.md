@@ -85,8 +85,10 @@ fits whole and a port carries uncut 9,014-byte frames at line rate
 is release 1.1's with `jumbo/rtl.patch`, its bench release 1.1's with
 `jumbo/tb.patch`, and its layout the release's scripts with the settings
 and scripts of `flow/jumbo` (runs jumbo_01 to jumbo_03). `make
-frag_top_jumbo-all` builds it from a clean checkout through its whole
-sign-off run and its own checks.
+frag_top_jumbo-all` is the target that builds it from a clean checkout
+through its whole sign-off run and its own checks; this pass ran its
+stages one at a time, and the target has not yet run from a clean
+checkout.
 
 **The derivative's RTL is frozen at commit 345f2c3** (`jumbo/rtl.patch`:
 256-row buffers, frames offered only when whole, `VERSION` 0x46520200, a
@@ -102,7 +104,7 @@ record. Closed and open for release 2.0, from runs jumbo_01 to jumbo_04:
 
 | Item | Result | Run |
 |---|---|---|
-| Plan and its review (J1 to J8) | in, every finding fixed | design review, section 4 |
+| Plan and its review (J1 to J8) | in, every finding fixed; J1's case of a disable in the cycle after the stage took a first word has no bench run yet: open | design review, section 4 |
 | Bench of the derivative (`jumbo/tb.patch`) | 15 of 15 runs, lines 99.8%, branches 99.4%, mutants 90.0% (three survivors, one new to this draw and open) | jumbo_04 |
 | MAC rate, uncut 9,014-byte frames | 452.5 and 452.5 Gb/s (goal 400) | jumbo_04 |
 | MAC rate, frames cut at MTU 1,500 | 448.9 and 447.1 Gb/s (goal 400) | jumbo_04 |
