@@ -140,8 +140,11 @@ frag_top-eco-checks`). `make handoff` writes the views of both releases
 (GDS, LEF, Liberty per corner and, at the top, per mode, netlists, SPEF,
 SDC, budgets, sensor views, flat timing); `doc/integration.rst`,
 `doc/release_notes.rst` and `doc/release_1_1_notes.rst` describe them. CI's
-`make test` passed on a fresh clone of commit 0c98c20 in 19 minutes at
-eight threads, as CI runs it.
+`make test` passed on a fresh clone of commit 9371594 in 28 minutes at
+eight threads, as CI runs it, with the derivative's function checks. On
+commit 65f876c a first attempt failed inside the sign-off command's mutant
+run of ECO 1 ("Text file busy" when it started a bench script it had just
+written) and the second passed in 18 minutes.
 
 Open against the targets: nothing.
 
