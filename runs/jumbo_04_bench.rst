@@ -73,3 +73,22 @@ plan expected release 1.1's 1.38% and 1.32%. With the slice's own drop the
 project's IR report gives 1.779% on ``VDD``, 1.514% on ``VSS`` and 0.129%
 on ``VDDA``, against 2%, and passes. The ``VDD`` share has 0.025% left, the
 derivative's closest margin at sign-off.
+
+2 Failing cases
+===============
+
+The bench's new checks were seen failing on bad inputs. On release 1.1's
+RTL the gap check fires (167 gap cycles in a 141-beat frame), the long
+frames start before their slice has sent them, the long-frame rate comes
+out at 251.9 Gb/s against 400, and the stall and alert sections fail. On
+deliberately broken copies (``mac_last`` stuck high, the AXI reset also
+resetting the core), the cut-off and reset checks fire. Those inputs were
+built in a scratch folder and are not kept in ``tests/cases`` with a make
+target, so they cannot be run again from the repository; that is listed.
+
+Weak points of the bench: the bound on gaps inside a frame is loose (the
+derivative stays at least one cycle below it); the bench's own long
+packets carry no inner checksum; and after a core reset the odd slices
+take their first word a cycle earlier than the even ones, which the bench
+allows up to 8 cycles, since the specification says only that the access
+is accepted normally.
