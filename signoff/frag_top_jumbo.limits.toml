@@ -91,3 +91,11 @@ min    = 400.0
 [[goal]]
 figure = "bench_mac1_long_gbps"     # MAC port 1, the same
 min    = 400.0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 820.0 x 420.2 um: four slices and three channels wide, two slice rows and a spine of two tiers of 84 um SRAMs high
+max    = 344564.0
