@@ -296,8 +296,12 @@ The release's grid scripts are kept: the M1 and M2 rails, M5 straps over
 the spine and over each SRAM, M7 straps over each slice, and M8 and M9
 meshes of 2 um straps on a 10 um pitch, fed from a chessboard of bumps on
 a 30 um pitch. The bump rows over the spine are spread evenly between the
-rows over the slices, so the taller spine takes three more rows of about
-27 bumps. The grid rule that the cells in the strip between a tier and its
+rows over the slices, no further apart than release 1.1's 23.125 um, so
+the taller spine takes eleven rows 21.7 um apart where release 1.1 has
+seven. Spread at the bump pitch alone, nine rows 26 um apart put the first
+row 3.5 um beyond the spine edge where release 1.1's stands 0.6 um, and
+slice 1 then read 1.475% of drop on ``VDD`` with the slices' power alone,
+against 1.37% with eleven rows (run jumbo_05). The grid rule that the cells in the strip between a tier and its
 slice row meet an M8 strap holds, since the strip stays 9.7 um deep and
 the M8 gaps stay centred on the spine's edges (215 is a multiple of 5).
 Each SRAM's M5 straps cross its M4 stripes over its full height, and the

@@ -155,8 +155,9 @@ utl::info FLW 113 "$slivers M8 slivers removed with their stacks"
 # Over each slice row the rows stand where they stood in revision 1
 # relative to the slices (from three quarters of a pitch beyond the
 # spine edge); over the spine an odd number of rows at most a pitch
-# apart fills the span between, which puts two rows over each tier of
-# SRAMs and one over the middle channel. Each bump becomes pins on the M9
+# apart (or TOP_SPINE_BUMP_ROW_UM apart, where set) fills the span
+# between, which puts two rows over each tier of SRAMs and one over the
+# middle channel. Each bump becomes pins on the M9
 # straps of its net that its pad covers by half their width or more,
 # clipped to the pad; the grid generator's pins on the die edge are
 # removed, so the bumps are the only feed.
@@ -172,7 +173,11 @@ for {set k 0} {$spine_hi + $first + $k * $pitch + $pad / 2 <= $die_h} {incr k} {
   lappend bump_rows [list [expr {$spine_lo - $first - $k * $pitch}] [expr {$k % 2}]]
 }
 set span  [expr {$spine_h + 2 * $first}]
-set steps [expr {2 * int(ceil($span / $pitch / 2.0 - 1e-6))}]
+set row_limit $pitch
+if {[info exists ::env(TOP_SPINE_BUMP_ROW_UM)]} {
+  set row_limit $::env(TOP_SPINE_BUMP_ROW_UM)
+}
+set steps [expr {2 * int(ceil($span / $row_limit / 2.0 - 1e-6))}]
 for {set step 1} {$step < $steps} {incr step} {
   lappend bump_rows [list [expr {$spine_lo - $first + $step * $span / $steps}] [expr {$step % 2}]]
 }

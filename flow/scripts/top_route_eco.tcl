@@ -161,7 +161,32 @@ foreach port $axi_outputs {
 utl::info FLW 175 "[llength $shift_hold] AXI4-Lite outputs lack shift-mode hold (margin $hold_margin ps): [join [lmap entry $shift_hold {format {%s %.1f ps} {*}$entry}] {, }]"
 ::eco_func_constraints
 
-if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses + [llength $shift_hold] > 0
+# Where TOP_ECO_INPUT_HOLD_PAD_PS is set, the core clock's inputs are held
+# that much past the mean as well, for a flat mean that counts registers
+# clocked earlier than the top's own. An end that lacks hold gets buffers
+# ahead of its register pin, as far as its setup slack at SS carries them.
+set input_hold {}
+if {[info exists ::env(TOP_ECO_INPUT_HOLD_PAD_PS)]} {
+  set core_inputs [get_ports {enc_valid* enc_data* enc_desc* enc_bytes* enc_last* mac_ready* scan_in*}]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_ECO_INPUT_HOLD_PAD_PS)}] $core_inputs
+  set short 0
+  foreach path [find_timing_paths -path_delay min -corner fast -from $core_inputs -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin     [get_property $path endpoint]
+    set lacking [expr {$hold_margin - [get_property $path slack]}]
+    set setup   [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0] slack]
+    set room    [expr {$setup - $setup_margin - 20.0}]
+    if {$room < 15.0} {
+      incr short
+      continue
+    }
+    lappend input_hold [list [get_full_name $pin] [expr {min($lacking, $room)}]]
+  }
+  utl::info FLW 177 "[llength $input_hold] register pins behind core inputs lack hold (pad $::env(TOP_ECO_INPUT_HOLD_PAD_PS) ps, margin $hold_margin ps), $short more without setup slack for a buffer"
+  ::eco_func_constraints
+}
+
+if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses + [llength $shift_hold] + [llength $input_hold] > 0
     || $worst_setup < $setup_margin} {
 
   # ----------------------------------------------------------------------
@@ -199,6 +224,18 @@ if {[llength $surplus] + $slew_misses + $cap_misses + $fanout_misses + [llength 
     for {set count 0} {$count < int(ceil($lacking / 15.0))} {incr count} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
                     -buffer_name shift_hold -net_name shift_hold]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      set load [get_pins $buffer_name/A]
+    }
+  }
+  foreach entry $input_hold {
+    lassign $entry name lacking
+    set load [get_pins $name]
+    for {set count 0} {$count < int(ceil($lacking / 15.0))} {incr count} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+                    -buffer_name input_hold -net_name input_hold]
       if {[catch {$buffer getName} buffer_name]} {
         set buffer_name [get_full_name $buffer]
       }
