@@ -21,6 +21,7 @@ HANDOFF_SELFTEST ?= build/handoff_selftest
 TOP_VIEW_DIR     ?= $(TOP_BUILD)/views
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
+HANDOFF_TOP_SDC_PREFIX ?= constraints/frag_top
 SLICE_RESULTS    := $(frag_slice_RESULTS)
 SLICE_FINAL      := $(frag_slice_FINAL)
 SLICE_VIEW_SDC   := $(frag_slice_BUILD)/views/frag_slice_views.sdc
@@ -30,6 +31,10 @@ BUDGET_CORNERS   := ss ff
 MODES            := func shift
 
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Mode constraints of each level, as PREFIX_func.sdc and PREFIX_shift.sdc
+handoff_sdc_frag_slice = constraints/frag_slice
+handoff_sdc_frag_top   = $(HANDOFF_TOP_SDC_PREFIX)
 
 # Sign-off reports whose inputs and checks the README names
 SLICE_SIGNOFF_REPORT ?= build/signoff/frag_slice/report.json
@@ -47,7 +52,7 @@ $(TOP_VIEW_DIR)/frag_top.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/scripts/to
 
 # Each mode's constraints without set_driving_cell, which the view would
 # count into every arc; case analysis stays
-$(TOP_VIEW_DIR)/frag_top_%_views.sdc: constraints/frag_top_%.sdc
+$(TOP_VIEW_DIR)/frag_top_%_views.sdc: $(HANDOFF_TOP_SDC_PREFIX)_%.sdc
 	mkdir -p $(@D)
 	grep -v -e set_driving_cell $< > $@
 
@@ -77,16 +82,16 @@ frag_top-views: $(TOP_VIEW_DIR)/frag_top.lef $(addprefix $(TOP_VIEW_DIR)/,$(TOP_
 # blocks inside, with CORNER in place of the corner's name
 define level_budgets
 $(HANDOFF)/$(1)_budgets_%.sdc: $(2) flow/scripts/handoff_budgets.tcl flow/scripts/handoff_budgets.py \
-                               constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+                               $(handoff_sdc_$(1))_func.sdc $(handoff_sdc_$(1))_shift.sdc
 	mkdir -p $$(@D) $(HANDOFF_WORK)/budgets
 	mode=$$$$(echo $$* | cut -d_ -f1); corner=$$$$(echo $$* | cut -d_ -f2); \
 	FLOW_HOME=$(FLOW_HOME) BUDGET_CORNER=$$$$(echo $$$$corner | tr a-z A-Z) BUDGET_ODB=$(2) BUDGET_SPEF=$(3) \
-	  BUDGET_BLOCK_LIBS="$$$$(echo '$(4)' | sed "s/CORNER/$$$$corner/g")" BUDGET_SDC=constraints/$(1)_$$$$mode.sdc \
+	  BUDGET_BLOCK_LIBS="$$$$(echo '$(4)' | sed "s/CORNER/$$$$corner/g")" BUDGET_SDC=$(handoff_sdc_$(1))_$$$$mode.sdc \
 	  BUDGET_CONSTRAINTS=$(HANDOFF_WORK)/budgets/$(1)_$$*.sdc BUDGET_CLOCKS=$(HANDOFF_WORK)/budgets/$(1)_$$*_clocks.txt \
 	  $(LAYPNR) -exit -no_init flow/scripts/handoff_budgets.tcl > $(HANDOFF_WORK)/budgets/$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/budgets/$(1)_$$*.log; exit 1; }; \
 	$(PYTHON) flow/scripts/handoff_budgets.py --design $(1) --mode $$$$mode --corner $$$$(echo $$$$corner | tr a-z A-Z) \
-	  --source constraints/$(1)_$$$$mode.sdc --constraints $(HANDOFF_WORK)/budgets/$(1)_$$*.sdc \
+	  --source $(handoff_sdc_$(1))_$$$$mode.sdc --constraints $(HANDOFF_WORK)/budgets/$(1)_$$*.sdc \
 	  --clocks $(HANDOFF_WORK)/budgets/$(1)_$$*_clocks.txt --output $$@
 endef
 
@@ -115,7 +120,7 @@ HANDOFF_COPIES := \
   $(foreach corner,$(CORNERS),frag_slice_$(corner).lib:$(SLICE_VIEWS)/frag_slice_$(corner).lib \
                               droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
   $(foreach view,$(TOP_VIEW_LIBS),$(view):$(TOP_VIEW_DIR)/$(view)) \
-  $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(design)_$(mode).sdc:constraints/$(design)_$(mode).sdc)) \
+  $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(design)_$(mode).sdc:$(handoff_sdc_$(design))_$(mode).sdc)) \
   $(foreach view,droop_temp_sensor.lef droop_temp_sensor_model.sv droop_temp_sensor_pkg.sv droop_temp_sensor_stub.sv,\
     $(view):$(SENSOR_VIEWS)/$(view))
 

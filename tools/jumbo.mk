@@ -128,13 +128,17 @@ frag_top_jumbo-image: flow/scripts/layout_image.tcl
 frag_top_jumbo-signoff: frag_top_jumbo-final frag_top_jumbo-sources
 	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(TOP_THREADS)
 
+# The same with the release bars: no open item, figures as recorded
+frag_top_jumbo-release: frag_top_jumbo-final frag_top_jumbo-sources
+	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(TOP_THREADS) --release
+
 frag_top_jumbo-all:
 	$(MAKE) --no-print-directory frag_top_jumbo-signoff; status=$$?; \
 	$(MAKE) --no-print-directory frag_top_jumbo-checks || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix frag_top_jumbo-,$(JUMBO_STAGES)) frag_top_jumbo-check-selftest frag_top_jumbo-image \
-        frag_top_jumbo-signoff frag_top_jumbo-all
+        frag_top_jumbo-signoff frag_top_jumbo-release frag_top_jumbo-all
 
 # ----------------------------------------------------------------------
 # Own checks on the derivative's layout
