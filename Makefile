@@ -28,6 +28,7 @@ include tools/handoff.mk
 include tools/equivalence.mk
 include tools/dft_top.mk
 include tools/eco_checks.mk
+include tools/jumbo_handoff.mk
 
 # The hand-off holds the ECO's views too; the ECO's own pass through the
 # release's hand-off targets does not recurse.
@@ -199,26 +200,71 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 .PHONY: reports
 
 # ----------------------------------------------------------------------
-# Sign-off of every level from a clean checkout
+# Sign-off of release 2.0 from a clean checkout
 # ----------------------------------------------------------------------
 
-# Each step runs even when an earlier one fails, and the target fails if
-# any did. The slice is signed off first, since the top's run needs it.
-SIGNOFF_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff frag_top-eco-signoff \
+# The slice's views come first. The slice's whole sign-off run and its
+# own checks then run beside the derivative's layout and its whole run
+# with the release bars, and the derivative's flat timing, own checks,
+# failing bench cases and hand-off follow. Each step runs even when an
+# earlier one fails, and the target fails after, naming each failed step.
+SIGNOFF_LOG         := build/make_signoff
+SIGNOFF_SLICE_STEPS  = frag_slice-signoff frag_slice-adder-timing frag_slice-adder-timing-selftest \
+                       frag_slice-equivalence frag_slice-scan-shift
+SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-release
+SIGNOFF_AFTER_STEPS  = frag_top_jumbo-checks frag_top_jumbo-check-selftest frag_top_jumbo-scan-shift-selftest \
+                       frag_top_jumbo-bench-cases frag_top_jumbo-handoff
+
+define run_steps
+@for step in $(1); do \
+  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOG)/failed.txt; \
+done
+endef
+
+signoff-slice-steps:
+	$(call run_steps,$(SIGNOFF_SLICE_STEPS))
+
+signoff-jumbo-steps:
+	$(call run_steps,$(SIGNOFF_JUMBO_STEPS))
+
+signoff-after-steps:
+	$(call run_steps,$(SIGNOFF_AFTER_STEPS))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG)
+	@mkdir -p $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory frag_slice-views || echo frag_slice-views >> $(SIGNOFF_LOG)/failed.txt
+	@$(MAKE) --no-print-directory -j 2 signoff-slice-steps signoff-jumbo-steps
+	@$(MAKE) --no-print-directory signoff-after-steps
+	@if [ -s $(SIGNOFF_LOG)/failed.txt ]; then \
+	  echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed.txt)"; exit 1; \
+	fi
+	@echo "make signoff: every step passed"
+
+.PHONY: signoff signoff-slice-steps signoff-jumbo-steps signoff-after-steps
+
+# ----------------------------------------------------------------------
+# Releases 1.0 and 1.1 from a clean checkout
+# ----------------------------------------------------------------------
+
+# The slice is signed off first, since the top's run needs it, then
+# release 1.0's top and ECO 1 (release 1.1), with the own checks and the
+# hand-off of both. Each step runs even when an earlier one fails.
+SIGNOFF_RELEASE_1_STEPS = frag_slice-signoff frag_slice-views frag_top-signoff frag_top-eco-signoff \
                 flat-timing frag_slice-adder-timing frag_slice-adder-timing-selftest ir-report xcheck alert-latency top-probe frag_slice-equivalence \
                 frag_slice-scan-shift frag_top-scan-shift frag_top-check frag_top-check-selftest \
                 frag_top-floorplan-selftest keepout-wires vt-share handoff handoff-check reports \
                 frag_top-eco-checks
 
-signoff:
+signoff-release-1:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_RELEASE_1_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release-1: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-release-1: every step passed"
 
-.PHONY: signoff
+.PHONY: signoff-release-1
 
 # ----------------------------------------------------------------------
 # Picture of ECO 1
@@ -254,8 +300,20 @@ frag_top-eco-image-selftest: flow/scripts/eco_image.py
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held function frag_slice-place frag_slice-check \
-      frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
+# The four levels' function checks run side by side, beside the other
+# steps in order, at CI_THREADS each (15 threads in all at the default).
+CI_THREADS ?= 3
+CI_STEPS    = model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held frag_slice-place \
+              frag_slice-check frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
+
+test:
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
+	  function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo test-steps
+
+test-steps:
+	$(MAKE) --no-print-directory -j 1 $(CI_STEPS)
+
+.PHONY: test-steps
 
 ci: test
 
