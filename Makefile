@@ -29,6 +29,7 @@ include tools/equivalence.mk
 include tools/dft_top.mk
 include tools/eco_checks.mk
 include tools/jumbo_handoff.mk
+include tools/bench_cases.mk
 
 # The hand-off holds the ECO's views too; the ECO's own pass through the
 # release's hand-off targets does not recurse.
