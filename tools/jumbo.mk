@@ -132,8 +132,9 @@ frag_top_jumbo-signoff: frag_top_jumbo-final frag_top_jumbo-sources
 frag_top_jumbo-release: frag_top_jumbo-final frag_top_jumbo-sources
 	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(TOP_THREADS) --release
 
+# The floorplan check among the own checks reads the placed DEF.
 frag_top_jumbo-all:
-	$(MAKE) --no-print-directory frag_top_jumbo-signoff; status=$$?; \
+	$(MAKE) --no-print-directory frag_top_jumbo-def frag_top_jumbo-signoff; status=$$?; \
 	$(MAKE) --no-print-directory frag_top_jumbo-checks || status=1; \
 	exit $$status
 
