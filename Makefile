@@ -212,7 +212,7 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 SIGNOFF_LOG         := build/make_signoff
 SIGNOFF_SLICE_STEPS  = frag_slice-signoff frag_slice-adder-timing frag_slice-adder-timing-selftest \
                        frag_slice-equivalence frag_slice-scan-shift
-SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-release
+SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-def frag_top_jumbo-release
 SIGNOFF_AFTER_STEPS  = frag_top_jumbo-checks frag_top_jumbo-check-selftest frag_top_jumbo-scan-shift-selftest \
                        frag_top_jumbo-bench-cases frag_top_jumbo-handoff
 
