@@ -366,15 +366,61 @@ Mean clock arrival of clk, SS    608.7 ps            609.3 ps
 Longest scan chain of the top    242                 266
 ===============================  ==================  ==================
 
-10 Derivative with 16 KB frame buffers
-======================================
+10 Release 2.0: 16 KB frame buffers
+===================================
 
-The derivative that leads to release 2.0 (*mollendo-frag derivative with
-16 KB frame buffers*) keeps every port, clock, mode and budget of release
-1.1. Its outline is 820.0 x 420.2 um, 75 um taller than release 1.x's, with
-the same pin edges. Its views are not yet handed off.
+Release 2.0 (*mollendo-frag derivative with 16 KB frame buffers*) gives
+every slice a frame buffer of 16 KB, so that every frame a slice can send
+is held whole and a port carries uncut 9,014-byte frames at line rate. It
+keeps every port, clock, mode and budget of release 1.1, and its registers
+are release 1.1's with ``VERSION`` at 0x46520200. A frame is offered to the
+merge only once it is whole in its buffer. The slice is release 1.0's.
+``make frag_top_jumbo-handoff`` writes the views of release 2.0 into
+``build/handoff_jumbo/``, with the same kinds of files and checks as
+release 1.x's, and ``make signoff`` builds and signs off release 2.0.
 
-10.1 Spare cells
+10.1 Placement and pins
+-----------------------
+
+The block is 820.0 by 420.2 um (344,564 um2), 75 um taller than release
+1.x's. Its slices stand in two rows as before, and the spine between them
+(y 103.52 to 318.52 um) holds the top's own logic, the frame-buffer SRAMs
+in two tiers and the sensor. The sensor's keep-out is x 385.004 to 435.004
+um and y 178.524 to 243.524 um. The pins keep their names, layers, edges
+and x positions. ``clk`` enters at the middle of the north edge (x 410.0
+um), and the west edge's AXI4-Lite pins span y 105.5 to 316.5 um, where
+they spanned y 105.0 to 241.0 um in release 1.x.
+
+10.2 Memories
+-------------
+
+Each frame buffer holds two ``fakeram7_256x256`` (256 words of 256 bits),
+sixteen in all. The buffers of the south-row slices (1, 3, 5 and 7) stand
+in the south tier at y 113.4 um and those of the north row in the north
+tier at y 224.64 um, each pair beside its slice's pins. The SRAMs have a
+typical-only timing view, derated by 10% each way in the constraints, so
+every figure that rests on their timing is an estimate.
+
+10.3 Supplies and bumps
+-----------------------
+
+The bump array follows section 3 with the taller spine. Three rows stand
+over each slice row (y 21.020, 51.020 and 81.020 um, and y 341.028, 371.028
+and 401.028 um), and eleven rows stand over the spine at y 102.687 to
+319.361 um, 21.667 um apart, no further apart than release 1.x's spine
+rows. The columns are release 1.x's. The bumps are listed in the table
+below.
+
+======  =====  ==========================================================
+Net     Bumps  Position (um)
+======  =====  ==========================================================
+VDD     235    half the sites of the grid, alternating with ``VSS`` as
+               on a chessboard
+VSS     235    the other half
+VDDA    2      (387.0, 211.024) and (427.0, 211.024)
+======  =====  ==========================================================
+
+10.4 Spare cells
 ----------------
 
 The derivative carries 16 groups of spare cells for later changes in
@@ -386,7 +432,8 @@ connected. A group's cells stand side by side on one row, FIRM, from the
 point given in the table below (the first cell's origin, in um), and are
 named ``spare_<region>_<k>_<cell>_<n>``, with the tie cell
 ``spare_<region>_<k>_tielo`` and the tie net ``spare_<region>_<k>_tie``. The
-points are those of the first full pass of the derivative (run jumbo_03).
+points are those of release 2.0's layout (run jumbo_06), the same as in
+the first full pass (run jumbo_03).
 
 =======================  ===================  =================================
 Group                    Origin (um)          Region
@@ -409,12 +456,18 @@ Group                    Origin (um)          Region
 ``spare_buffer_7_0``     (760.536, 155.790)   frame buffer of slice 7
 =======================  ===================  =================================
 
-10.2 Stream stages
+10.5 Stream stages
 ------------------
 
-The streams of the south-row slices (1, 3, 5 and 7) pass a register stage
-in the top, so a word that the top takes on ``enc_`` reaches such a slice
-one cycle later than a north-row slice's word. The stage takes over the
-slice's enable, so ``enc_ready`` behaves at the top port as the interface
-specification (section 4.5) states. The chip's encapsulation stage sees no
-other difference.
+The streams of the south-row slices (1, 3, 5 and 7) pass a two-entry
+register stage in the top (``u_stream[k]``), so a word that the top takes
+on ``enc_`` reaches such a slice one cycle later than a north-row slice's
+word, and its fragments leave one cycle later counted from the top port.
+The latency targets are held at the slice port and do not change. The
+stage passes a word every cycle, and the south-row slices' ``enc_ready``
+comes from the stage's register. It is low while ``rst_n`` acts and high
+from the first cycle after it. The stage takes over the slice's enable:
+it takes no first word while the slice's bit is low and takes a started
+packet through its last word, so ``enc_ready`` behaves at the top port as
+the interface specification (section 4.5) states. The chip's
+encapsulation stage sees no other difference.

@@ -40,4 +40,6 @@ jumbo_01,frag_top_jumbo,placement,52.1,0.0,56.9,,,,61eaf8c,derivative first plac
 jumbo_02,frag_top_jumbo,global_route,11.7,0.0,10.3,2,,,61eaf8c,stream stage on the south row; scan lanes through fenced regions -6.9 on global routes; regions opened -28.8 (north scan outputs); scan lane slots +11.7 setup SS +10.3 hold FF; 2 edges over capacity
 jumbo_03,frag_top_jumbo,signoff,21.1,0.0,1.9,2,0,15384,6abc68d,first full pass of the derivative: pass 1 left a short and a spacing fault at the keep-out's north edge (strap ends) and then cut-off grid pieces; pass 2 kept; whole run SIGNOFF FAIL 22 passed, failed bench coverage mutants gatesim power ir goals (release 1.1's bench) and record; flat +8.1 setup, hold -6.4 func / -6.7 shift at FF; own checks pass
 jumbo_04,frag_top_jumbo,function,,,,,,,9371594,derivative bench (jumbo/tb.patch): bench 15/15, lines 99.8%, branches 99.4%, mutants 90.0% (survivor new to the draw: frag_merge.sv line 47); mac 448.9 and 447.1, long frames 452.5 and 452.5 Gb/s; on the jumbo_03 layout bench, gate-level and power pass
-jumbo_05,frag_top_jumbo,route,24.6,0.0,3.7,0,0,,418e7a0,VDD drop at slice 1 traced to the spine bump rows (nine 26.0 um apart; slices-only drop 1.47% against release 1.1 1.38%; eleven rows 1.37% by the sign-off drop script run by hand); input hold padded 15 ps at the clock tree (1222 buffers) lost by routing: flow final inputs +3.7 at FF; not signed off
+jumbo_05,frag_top_jumbo,route,25.1,0.0,3.7,0,0,,418e7a0,VDD drop at slice 1 traced to the spine bump rows (nine 26.0 um apart; slices-only drop 1.47% against release 1.1 1.38%; eleven rows 1.37% by the sign-off drop script run by hand); input hold padded 15 ps at the clock tree (1222 buffers) lost by routing: flow final inputs +3.7 at FF; not signed off
+jumbo_06,frag_top_jumbo,signoff,19.1,0.0,7.1,0,0,15397,2e84a7d,closure layout: eleven spine bump rows and routed input hold repair (184 buffers); whole run --record 29 passed and record failed only on the stale pending row (figures written); top drop VDD 1.375% VSS 1.25% VDDA 0.13%; flat +8.3 setup +7.1 hold both modes; own checks pass; release 1.0 top and ECO 1 rebuilt equal by digest
+jumbo_07,frag_top_jumbo,function,,,,,,,ab89e99,derivative bench closure: merge run kills the frag_merge.sv line 47 mutant; J1 case in regs; failing cases in tests/cases/bench_jumbo with frag_top_jumbo-bench-cases; bench 15/15 mutants 93.3% all 95.0% control; rates unchanged

@@ -55,3 +55,23 @@ frag_top_eco1,setup_slack_ns,0.009069
 frag_top_eco1,synth_cells,56770
 frag_top_eco1,timed_endpoints,127443
 frag_top_eco1,wire_length_um,1.77915e+06
+frag_top_jumbo,bench_cycles,32677
+frag_top_jumbo,bench_mac1_gbps,447.1
+frag_top_jumbo,bench_mac1_long_gbps,452.5
+frag_top_jumbo,bench_mac_gbps,448.9
+frag_top_jumbo,bench_mac_long_gbps,452.5
+frag_top_jumbo,bench_mac_window_cycles,21000
+frag_top_jumbo,bench_mac_window_start,8015
+frag_top_jumbo,cell_area_um2,15397.3
+frag_top_jumbo,core_area_um2,174240
+frag_top_jumbo,die_area_um2,344564
+frag_top_jumbo,excepted_endpoints,8
+frag_top_jumbo,exceptions,5
+frag_top_jumbo,hold_slack_ns,0.007142
+frag_top_jumbo,max_delays_ns,0.941
+frag_top_jumbo,period_ns,0.941
+frag_top_jumbo,power_mw,482.164
+frag_top_jumbo,setup_slack_ns,0.01906
+frag_top_jumbo,synth_cells,62316
+frag_top_jumbo,timed_endpoints,137665
+frag_top_jumbo,wire_length_um,2.10793e+06
