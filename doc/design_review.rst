@@ -428,9 +428,9 @@ at 8 cycles from a random state.
      - The stage applies the slice's enable: no first word while it is low,
        a started packet to its end. The slice behind a stage is always
        enabled (plan, section 6).
-     - Release bench run ``regs`` (enable per slice) on the derivative; a
-       disable in the cycle after the stage took a first word has no run of
-       its own yet (listed)
+     - Bench run ``regs`` (enable per slice), with the enables of the south
+       row cleared in the cycle after the stage took a first word, failing
+       on a stage that ignores the enable (run jumbo_07)
    * - J2
      - The south row's ``scan_in`` lanes (+47.2 ps placed, slice 5) and the
        north row's ``scan_out`` lanes cross the taller spine too, with the

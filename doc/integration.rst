@@ -420,6 +420,21 @@ VSS     235    the other half
 VDDA    2      (387.0, 211.024) and (427.0, 211.024)
 ======  =====  ==========================================================
 
+The drop shares of section 4 hold. The top draws 482.2 mW from ``VDD`` in
+the workload. The figures of sign-off's ``ir`` check in the whole runs of
+runs jumbo_06 and slice_10 are listed in the table below.
+
+======  ==============  =============  ==========  ============
+Rail    Top (share)     Slice (share)  Sum         Target
+======  ==============  =============  ==========  ============
+VDD     1.375% (1.5%)   0.305% (0.5%)  1.680%      2%
+VSS     1.251% (1.5%)   0.262% (0.5%)  1.513%      2%
+VDDA    0.129% (1.5%)   none           0.129%      2%
+======  ==============  =============  ==========  ============
+
+The top's worst ``VDD`` drop lies at slice 1 and its worst ``VSS`` drop at
+slice 7.
+
 10.4 Spare cells
 ----------------
 

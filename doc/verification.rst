@@ -1067,3 +1067,67 @@ command.
 The new steps were not run in the four-state simulator, nor on the ECO's
 netlists. The sign-off command's gate-level check runs the twelve runs of the
 top bench there, and the preload bench runs on the RTL only.
+
+4 Release 2.0 bench additions
+=============================
+
+The bench of release 2.0 is release 1.1's with ``jumbo/tb.patch`` applied
+on top of ``eco/tb.patch``. It was written from the interface
+specification and the derivative's plan (section 1) without the
+derivative's RTL, and it keeps the twelve runs and their names. The
+additions are listed in the table below.
+
+===============================  ===========================================================
+Plusargs                         Additions
+===============================  ===========================================================
+``+test=workload``               Rate window opened once every buffer of the port has held
+                                 its slice (specification, section 5.1), at least 20,000
+                                 cycles long; ``VERSION`` reads 0x46520200
+``+test=jumbo``                  Uncut 9,014-byte frames on both ports with every slice
+                                 loaded, refilled without a break, each frame checked whole
+                                 and without a gap above its beats and waits; frames of the
+                                 longest length a slice can send (9,248 bytes) on every slice
+``+test=merge``                  Frames of 2 to 4 words ready at every buffer of a port in
+                                 the same cycle, after a frame from each slice in turn, the
+                                 south row's packets offered one cycle ahead for the stage
+``+test=regs``                   The enable bits of slices 1, 3, 5 and 7 cleared at the same
+                                 edge in twelve trials, a 132-word packet offered one cycle
+                                 later in each: a started packet is taken to its last word,
+                                 no first word is taken while the bit is low, and at least
+                                 two trials take the first word before the first refusal
+``+test=reset_core``,            Each reset alone, at 8 cycles, in the middle of frames over
+``+test=reset_axi``              4 KB in a slice, in its buffer and on the MAC port, with a
+                                 stream word and an AXI access in the first cycle after it
+``+test=alert``                  The stall timed at the slice port through the probes of the
+                                 slices' ``in_`` ports; expectations that follow the buffer's
+                                 size scaled to 256 rows
+===============================  ===========================================================
+
+The copies on which the additions were seen failing are kept in
+``tests/cases/bench_jumbo`` as patches of the derivative's RTL, and ``make
+frag_top_jumbo-bench-cases`` runs each in the runs that must catch it, in
+the project's four-state simulator, beside the unbroken copy, which must
+pass those runs. The cases are listed in the table below.
+
+==========================  ==================================================  ============
+Case                        Fault                                               Runs
+==========================  ==================================================  ============
+``release_1_1``             Release 1.1's RTL with 4 KB buffers                 jumbo, alert
+``mac_last_high``           ``mac_last`` of both merges stuck high              reset_core
+``axi_reset_core``          The AXI reset also resets the core                  reset_axi
+``store_reset_lost``        The merges' beat store keeps its pointers through   reset_core
+                            a reset
+``reset_sync_late``         Both reset synchronizers release ten cycles late    reset_core
+``merge_draw``              Bit 1 of ``~offered + 1`` in the east merge's       merge
+                            choice stuck at 1 (a mutant of the sign-off draw)
+``stage_enable_ignored``    The stream stage ignores the slice's enable         regs
+``stage_packet_cut``        The stream stage stops a started packet when the    regs
+                            enable falls
+==========================  ==================================================  ============
+
+The function checks on this bench gave 15 of 15 runs, 99.8% of lines and
+99.4% of branches, and 93.3% and 95.0% of the two mutant draws (run
+jumbo_07). The third survivor, ``expect_first`` of slice 7's ingress held
+at 1, changes only when a south-row slice lowers ``in_ready`` inside a
+packet, which the specification (section 4.1) leaves free, and has no
+run that fails on it.
