@@ -216,9 +216,11 @@ SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-def frag_top_jumbo-release
 SIGNOFF_AFTER_STEPS  = frag_top_jumbo-checks frag_top_jumbo-check-selftest frag_top_jumbo-scan-shift-selftest \
                        frag_top_jumbo-bench-cases frag_top_jumbo-handoff
 
+# Each step's make runs one job at a time: the layout flow's own make
+# breaks under a parallel job server.
 define run_steps
 @for step in $(1); do \
-  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOG)/failed.txt; \
+  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> $(SIGNOFF_LOG)/failed.txt; \
 done
 endef
 
