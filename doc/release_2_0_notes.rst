@@ -19,7 +19,16 @@ when its sign-off configuration gives SIGNOFF PASS on a whole run with
 pass on the same layout, its views are written and checked, and ``make
 signoff`` has passed from a clean checkout.
 
-RELEASE_STATUS
+**Release 2.0 is signed off at commit a04278a.** ``make signoff`` from a
+clean checkout of that commit passed every step (run make_04): SIGNOFF
+PASS for the slice (29 checks) and for the derivative's top with the
+release bars (30 checks, its record compared), flat timing, the IR report,
+the own checks, the bench's failing cases and the hand-off with its
+checks. The record was written by the whole run of run jumbo_06 on the
+same layout, equal by digest. The hand-off is the folder that ``make
+frag_top_jumbo-handoff`` writes, ``build/handoff_jumbo/``, with the same
+kinds of files as release 1.x's and a ``README.txt`` that lists every
+file with its sha256 and the check that covers it.
 
 1 Changes from release 1.1
 ==========================

@@ -43,3 +43,4 @@ jumbo_04,frag_top_jumbo,function,,,,,,,9371594,derivative bench (jumbo/tb.patch)
 jumbo_05,frag_top_jumbo,route,25.1,0.0,3.7,0,0,,418e7a0,VDD drop at slice 1 traced to the spine bump rows (nine 26.0 um apart; slices-only drop 1.47% against release 1.1 1.38%; eleven rows 1.37% by the sign-off drop script run by hand); input hold padded 15 ps at the clock tree (1222 buffers) lost by routing: flow final inputs +3.7 at FF; not signed off
 jumbo_06,frag_top_jumbo,signoff,19.1,0.0,7.1,0,0,15397,2e84a7d,closure layout: eleven spine bump rows and routed input hold repair (184 buffers); whole run --record 29 passed and record failed only on the stale pending row (figures written); top drop VDD 1.375% VSS 1.25% VDDA 0.13%; flat +8.3 setup +7.1 hold both modes; own checks pass; release 1.0 top and ECO 1 rebuilt equal by digest
 jumbo_07,frag_top_jumbo,function,,,,,,,ab89e99,derivative bench closure: merge run kills the frag_merge.sv line 47 mutant; J1 case in regs; failing cases in tests/cases/bench_jumbo with frag_top_jumbo-bench-cases; bench 15/15 mutants 93.3% all 95.0% control; rates unchanged
+make_04,frag_top_jumbo,signoff,19.1,0.0,7.1,0,0,15397,a04278a,make signoff of release 2.0 from a clean clone with the lock beside: 1 h 58 min alone in memory (peak 30.1 GB); SIGNOFF PASS slice (29) and derivative with the release bars (30; record 22 of 22 compared); own checks bench cases and hand-off pass; slice and derivative DEFs and netlists equal to slice_10 and jumbo_06 by digest; first attempt at a31c313 stopped by the layout flow under a parallel job server

@@ -4,192 +4,161 @@ mollendo-frag is the IP fragmentation subsystem at the tunnel egress of a
 2x400GbE DPU, in ASAP7 at 1.0625 GHz. Eight hardened slices (`frag_slice`,
 four 256x128 SRAMs each) store each packet, fill in its inner TCP or UDP
 checksum and cut it into fragments with rewritten outer IPv4 or IPv6
-headers. The top (`frag_top`) gives every slice a frame buffer of two
-64x256 SRAMs, merges four frame buffers onto each of two 512-bit MAC
-streams, allocates fragment identifiers, holds the AXI4-Lite registers on a
-divided clock and carries a droop and temperature sensor as a black box.
+headers. The top (`frag_top`) gives every slice a frame buffer, merges four
+frame buffers onto each of two 512-bit MAC streams, allocates fragment
+identifiers, holds the AXI4-Lite registers on a divided clock and carries a
+droop and temperature sensor as a black box. In release 2.0 each frame
+buffer holds 16 KB (two `fakeram7_256x256`), so that a port carries uncut
+9,014-byte frames at line rate; releases 1.0 and 1.1 have 4 KB buffers.
 
-![frag_top of run top_11 (release 1.1 adds 876 cells in the registers region and beside the MAC ports): slices (olive) in two rows, the sixteen frame-buffer SRAMs (pink) in pairs with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_routed.png)
+![frag_top of release 2.0 (run jumbo_06): slices (olive) in two rows, the sixteen 256x256 frame-buffer SRAMs (pink) in two tiers with their buffers' logic (purple) in the spine, the registers (green) at the west end, the allocator (blue) beside the sensor (red) and its hatched keep-out, and the two merges (teal)](doc/images/frag_top_jumbo_routed.png)
 
 ## Status
 
-**Release 1.1** adds a frame counter and a wait counter for each MAC port
-and `VERSION` 0x46520101 (interface specification, sections 5.6 and 6) as
-ECO 1, a scripted stage on the routed database of release 1.0
-(`doc/eco_mac_counters.rst`, run eco_01): 876 cells added, none of the
-release's cells moved, resized or removed, ports, pins and outline kept.
-The ECO's sign-off configuration (`signoff/frag_top_eco1.toml`, the top's
-locked limits, a frozen table and the ECO's goals) gives SIGNOFF PASS on a
-whole run with `--record` (run eco_01, 30 checks) and `signoff run
---release` passes on it; release 1.0's configurations pass on their own
-databases; every own check passes on the ECO's layout (`make
-frag_top-eco-checks`) and `make handoff` writes and checks its views.
-**Release 1.1 is signed off on the layout of commit 602bd92**; the commits
-after it hold documents, run records and the hand-off's make fix. `make
-signoff` from a clean checkout of commit 89cf7d7 rebuilt both releases and
-passed every step, with SIGNOFF PASS for the slice, release 1.0's top and
-ECO 1, layouts equal to runs slice_10, top_11 and eco_01 by digest, and
-every figure of release 1.1 below (run make_03).
+**Release 2.0** gives every slice a frame buffer of 16 KB, so that every
+frame a slice can send is held whole and each MAC port carries uncut
+9,014-byte frames at 452.5 Gb/s. It is release 1.1 with the derivative's
+RTL patch (`jumbo/rtl.patch`, frozen at commit 345f2c3: 256-row buffers,
+frames offered only when whole, `VERSION` 0x46520200, a register stage on
+the south row's streams), its bench patch (`jumbo/tb.patch`) and its
+layout settings and scripts (`flow/jumbo`), in an outline of 820.0 x 420.2
+um (344,564 um2). Its plan and review are in `doc/jumbo_plan.rst` and the
+design review, section 4.
 
-**Release 1.0 is signed off at commit ac4bab3**: both levels gave SIGNOFF
-PASS on whole sign-off runs (slice_10 and top_11), `signoff run --release`
-passed on both, and `make signoff` from a clean checkout passed every step
-(run make_02). Its configurations still pass on their own databases: the
-top in run top_12, with its outline now a locked goal, and the slice in a
-whole run at commit 53ae51a (run slice_12: 29 checks, record compared). The RTL of release
-1.0 is frozen and locked; release 1.1's RTL and bench changes are patches
-in `eco/` that the build applies to copies.
+**Release 2.0 is signed off at commit a04278a.** `make signoff` from a
+clean checkout of that commit rebuilt the slice and the derivative's top
+and passed every step in 1 h 58 min (run make_04): SIGNOFF PASS for the
+slice (29 checks) and for the derivative's top with the release bars (30
+checks, its record compared and its goals met, the outline among them),
+flat timing in both modes, the IR report of both levels, every own check,
+the bench's failing cases and the hand-off with its checks. Its layouts
+equal those of runs slice_10 and jumbo_06 by digest. The record was
+written by the whole run of run jumbo_06 on the same layout, which passed
+29 checks and failed only on a stale row of the pending list that held
+the record open. The commits after a04278a hold documents and run records
+only.
 
-The figures below come from the runs named in the last columns; each run's
-record in `runs/` gives its commit. The final layouts are run slice_10 (the
-slice, both releases), run top_11 (the top of release 1.0, signed off again
-in run top_12) and run eco_01 (the top of release 1.1). Figures that depend
-on the SRAMs' typical-only timing views (derated by 10%) are estimates.
+**Release 1.1** (ECO 1, `doc/eco_mac_counters.rst`) is signed off on the
+layout of commit 602bd92 (run eco_01), and **release 1.0** at commit
+ac4bab3 (runs slice_10, top_11 and top_12). `make signoff` of commit
+89cf7d7, whose steps are now those of `make signoff-release-1`, rebuilt
+both from a clean checkout and passed every step (run make_03). Release 1.0's top and ECO 1 rebuilt with this release's
+scripts came out equal by digest to runs top_11 and eco_01 (run jumbo_06,
+section 5). The RTL of release 1.0 is frozen and locked; the RTL and bench
+changes of releases 1.1 and 2.0 are patches in `eco/` and `jumbo/` that
+the build applies to copies.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Slice input and output rate | >= 136 Gb/s | 136.0 and 136.0 (slice bench, slice_10) | unchanged |
-| First-word latency, cutter idle | <= 11 cycles | 9 at the slice and inside the top (tb_02) | unchanged |
-| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top (tb_02) | unchanged |
-| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (top bench, make_03) |
-| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) |
-| Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps (slice_10) | unchanged |
-| Slice, second timer with the full adder's arcs | >= 0 | +12.3 / +9.9 ps (slice_11) | unchanged |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (make_03) |
-| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (make_03) |
-| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (make_03) |
-| Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS (slice_10) | unchanged |
-| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (make_03) |
-| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS (make_03) |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (make_03) |
-| SLVT share | <= 35% per level | 3.7% slice, 4.8% top | 3.7% slice, 4.8% top |
-| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift (make_03) |
-| Slice outline | <= 18,682 um2 | 18,681 um2 (slice_10) | unchanged |
-| Top outline | <= 283,064 um2 | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (make_03) |
-| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (make_03) |
-| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (make_03) |
-| ECO: nets routed again | <= 1,500 | | 1,231 (make_03) |
-| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (make_03) |
+The figures below come from the runs named with them; each run's record
+in `runs/` gives its commit. Release 2.0's figures are those of run
+jumbo_06, which run make_04 reproduced at commit a04278a. Figures that depend on the SRAMs'
+typical-only timing views (derated by 10%) are estimates.
 
-A frame longer than a frame buffer (an uncut packet above 4 KB) passes at
-its slice's rate, so a port of uncut 9,014-byte frames carries 252 Gb/s
-(design review R11), and `mac_valid` may fall between the beats of a frame
-(interface specification, section 5.1).
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
+|---|---|---|---|---|
+| Slice input and output rate | >= 136 Gb/s | 136.0 and 136.0 (slice bench, slice_10) | unchanged | unchanged (release 1.0's slice) |
+| First-word latency, cutter idle | <= 11 cycles | 9 at the slice and inside the top (tb_02) | unchanged | unchanged (release 1.0's slice) |
+| 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top (tb_02) | unchanged | unchanged (release 1.0's slice) |
+| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (make_03) | 448.9 and 447.1 (jumbo_06) |
+| MAC port rate, uncut 9,014-byte frames | >= 400 Gb/s per port (release 2.0) | 252.0 (tb_02) | 252.0 | 452.5 and 452.5 (jumbo_06) |
+| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) | 3 at all eight (jumbo_06) |
+| Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps (slice_10) | unchanged | unchanged |
+| Slice, second timer with the full adder's arcs | >= 0 | +12.3 / +9.9 ps (slice_11) | unchanged | unchanged |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (make_03) | +19.1 / +7.1 ps (jumbo_06) |
+| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (make_03) | +8.3 / +7.1 ps (jumbo_06) |
+| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (make_03) | +822.5 / +7.1 ps (jumbo_06) |
+| Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS (slice_10) | unchanged | unchanged |
+| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (make_03) | 1.375% VDD, 1.25% VSS (jumbo_06) |
+| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS (make_03) | 1.68% VDD, 1.51% VSS (jumbo_06) |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (make_03) | 0.13% (jumbo_06) |
+| SLVT share | <= 35% per level | 3.7% slice, 4.8% top | 3.7% slice, 4.8% top | 3.7% slice, 6.0% top |
+| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift (make_03) | top's chains at most 265; 248 chains of 75,742 flops shift (jumbo_06) |
+| Slice outline | <= 18,682 um2 | 18,681 um2 (slice_10) | unchanged | unchanged |
+| Top outline | <= 283,064 um2 (1.x), <= 344,564 um2 (2.0) | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (make_03) | 344,564 um2, 820.0 x 420.2 um (jumbo_06) |
+| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (make_03) | 62,316 (jumbo_06) |
+| Spare cells | | | | 192 in 16 groups, outside the chains (integration notes, section 10.4) |
+| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (make_03) | |
+| ECO: nets routed again | <= 1,500 | | 1,231 (make_03) | |
+| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (make_03) | every port of every top view: 1.69 ps (jumbo_06) |
 
-## Release 2.0: 16 KB frame buffers
+In releases 1.0 and 1.1 a frame longer than a frame buffer (an uncut
+packet above 4 KB) passes at its slice's rate (design review R11); release
+2.0 holds every frame a slice can send. In every release `mac_valid` may
+fall between the beats of a frame (interface specification, section 5.1).
 
-The derivative that leads to release 2.0 gives every slice a frame buffer
-of 16 KB (two `fakeram7_256x256`), so that every frame a slice can send
-fits whole and a port carries uncut 9,014-byte frames at line rate
-(`doc/jumbo_plan.rst`, reviewed in the design review, section 4). Its RTL
-is release 1.1's with `jumbo/rtl.patch`, its bench release 1.1's with
-`jumbo/tb.patch`, and its layout the release's scripts with the settings
-and scripts of `flow/jumbo` (runs jumbo_01 to jumbo_03). `make
-frag_top_jumbo-all` is the target that builds it from a clean checkout
-through its whole sign-off run and its own checks; this pass ran its
-stages one at a time, and the target has not yet run from a clean
-checkout.
+## Release 2.0: what was closed
 
-**The derivative's RTL is frozen at commit 345f2c3** (`jumbo/rtl.patch`:
-256-row buffers, frames offered only when whole, `VERSION` 0x46520200, a
-register stage with the slice enable on the south row's streams). Its
-outline, as the plan derives it, is **820.0 x 420.2 um (344,564 um2)**:
-two slice rows and a 215 um spine of two tiers of 84 um SRAMs.
+The derivative's first full pass (runs jumbo_01 to jumbo_04) left the
+items below open; each was closed at its cause.
 
-The derivative has been laid out through routing and GDS (run jumbo_03:
-setup +21.1 ps at SS, hold +1.9 ps at FF at sign-off, DRC 0, LVS, grid,
-clocks and routing passing, 62,316 cells) and judged by a whole sign-off
-run, which failed only where it ran release 1.1's bench and on the missing
-record. Closed and open for release 2.0, from runs jumbo_01 to jumbo_04:
+| Item | Cause and fix | Before | After | Run |
+|---|---|---|---|---|
+| Flat hold at FF at the stream stage of slice 7 and buffer 7's scan inputs | flat timing counts the input budgets from a mean clock arrival 8.4 ps earlier than sign-off's; the routed top's repair now holds the core inputs 10 ps past the mean (184 buffers) | -6.4 ps func, -6.7 ps shift | +17.4 ps and +20.1 ps at those ends; worst flat hold +7.1 ps | jumbo_06 |
+| Thin hold margins at sign-off | the same ends | +1.9 ps func, +0.4 ps shift | +7.1 ps in both modes | jumbo_06 |
+| Top's VDD drop at slice 1 | the taller spine's bump rows stood 26 um apart, the first 3.5 um beyond the spine edge; they now stand no further apart than release 1.1's (eleven rows, 235 bumps a net); the plan is corrected | 1.475% (share 1.5%) | 1.375% | jumbo_05, jumbo_06 |
+| Mutant survivor at `frag_merge.sv` line 47 | a merge run with every buffer of a port ready in the same cycle | survived | caught | jumbo_07 |
+| Review finding J1 | a regs run that clears the south row's enables in the cycle after the stage took a first word, failing on a stage that ignores the enable | no run | passes, case kept | jumbo_07 |
+| Failing bench cases | kept in `tests/cases/bench_jumbo` with `make frag_top_jumbo-bench-cases` | scratch only | nine cases, each caught | jumbo_07 |
+| Sign-off record | whole run with `--record` | none | 20 figures in `runs/signoff.csv` | jumbo_06 |
+| Hand-off views | `make frag_top_jumbo-handoff` (`build/handoff_jumbo/`) | none | written, every check passing | jumbo_06 |
+| Release bars and a clean checkout | `make signoff` builds release 2.0 and runs the derivative's whole sign-off run with `--release` | not run | every step passed in 1 h 58 min, layouts equal by digest | make_04 |
 
-| Item | Result | Run |
-|---|---|---|
-| Plan and its review (J1 to J8) | in, every finding fixed; J1's case of a disable in the cycle after the stage took a first word has no bench run yet: open | design review, section 4 |
-| Bench of the derivative (`jumbo/tb.patch`) | 15 of 15 runs, lines 99.8%, branches 99.4%, mutants 90.0% (three survivors, one new to this draw and open) | jumbo_04 |
-| MAC rate, uncut 9,014-byte frames | 452.5 and 452.5 Gb/s (goal 400) | jumbo_04 |
-| MAC rate, frames cut at MTU 1,500 | 448.9 and 447.1 Gb/s (goal 400) | jumbo_04 |
-| Layout checks of the whole run | 22 pass: slack, DRC, LVS, grid, clocks, routing, equivalence and the rest | jumbo_03 |
-| Gate-level runs, power, drop | 24 of 24 gate-level runs; 482.1 mW; top drop 1.475% VDD (share 1.5%, its closest margin), 1.25% VSS, 0.13% VDDA; both levels 1.78% and 1.51% against 2% | jumbo_04 |
-| Sign-off record | open: no whole run with `--record` yet | |
-| Flat timing with slice_10 | setup +8.1 ps and +822.5 ps pass; hold at FF -6.4 ps (func) and -6.7 ps (shift) at the stream stage of slice 7 and two scan inputs of buffer 7: open | jumbo_03 |
-| Own checks | scan shift of 248 chains (75,742 flops, 32 spare flops outside), four-state check, alert 3 cycles at every slice, keep-out wires, SLVT 6.0%, floorplan 31 of 31: pass | jumbo_03 |
-| Spare cells | 16 groups of 12 cells, outside the chains | integration notes, section 10 |
-| Hand-off views | not yet made | |
-
-Every open item stands in `signoff/pending`.
+A later revision of the bench patch from the first round, which moved the
+bench's generated long packets to fixed places in its tables, was left out:
+it fixes no fault, and the committed revision passes the function checks.
 
 ## Closed and open
 
-Closed: revision 2 (a frame buffer of two SRAMs for every slice) and ECO 1
-(the MAC port counters) are specified (interface specification, sections
-5.1, 5.6 and 6), reviewed (design review, sections 2 and 3), built and
-tested, and each MAC port carries 448.9 and 447.8 Gb/s against 400. Release
-1.0 passes whole sign-off runs with the locked limits, the top's outline
-among them, and `signoff run --release`; flat timing passes; the sensor's
-pin corridor is closed to other nets and the keep-out wire check passes;
-static drop is within every share on every rail; the own checks pass
-(alert latency of 3 cycles at all eight slices, the scan shift through all
-248 chains, the four-state check after reset, the equivalence proof and
-scan shift of the slice, the top bench with the slice ports probed, the
-status counters' preload bench, the proof of the stall flag's reset value,
-the slice's second timer with the full adder's arcs, SLVT share, both
-floorplan checks, flat timing, the hand-off LEF checks and the Liberty
-checks of both levels over every port and of the sensor against its data
-sheet). On release 1.1's layout the same own checks pass (`make
-frag_top-eco-checks`). `make handoff` writes the views of both releases
-(GDS, LEF, Liberty per corner and, at the top, per mode, netlists, SPEF,
-SDC, budgets, sensor views, flat timing); `doc/integration.rst`,
-`doc/release_notes.rst` and `doc/release_1_1_notes.rst` describe them. CI's
-`make test` passed on a fresh clone of commit 9371594 in 28 minutes at
-eight threads, as CI runs it, with the derivative's function checks. On
-commit 65f876c a first attempt failed inside the sign-off command's mutant
-run of ECO 1 ("Text file busy" when it started a bench script it had just
-written) and the second passed in 18 minutes.
+Closed: releases 1.0 and 1.1 as stated above, and release 2.0's items of
+the table above. `signoff/pending` holds no row. `doc/integration.rst`
+(section 10) and `doc/release_2_0_notes.rst` describe release 2.0's views
+and figures, `doc/release_notes.rst` and `doc/release_1_1_notes.rst` those
+of releases 1.0 and 1.1. CI's `make test` runs the function checks of the
+four configurations side by side at three threads each beside the other
+steps, 15 threads in all; it passed on a fresh clone of commit ab89e99 in
+19 minutes 40 s, while a whole sign-off run shared the machine (28 minutes
+before, at eight threads with the function checks one after another).
 
 Open against the targets: nothing.
 
 The full adder's arcs are not an open item: the sign-off timer warns of the
 kit's `FAx1` arcs from `CON` to `SN` when it reads the library and times
 them, since its slack on the slice equals that of a timer that follows
-them and not that of one that drops them (run slice_11). An earlier record
-(run top_11) had read the warning as a dropped arc; the documents are
-corrected, and the second timer stays in `make signoff`.
+them and not that of one that drops them (run slice_11).
 
 Weaknesses found and listed, none of which fails a check:
 
+- `mac_valid` falls inside frames on both ports in every release, as the
+  interface specification (section 5.1) allows. In release 2.0's workload
+  run it fell inside 962 of 1,229 frames of port 0 (5,223 cycles) and 1,023
+  of 1,199 of port 1 (5,315 cycles), and in the run of uncut frames inside
+  446 of 790 frames on each port (run jumbo_06).
+- Three mutants of the sign-off command's draw survive on release 2.0: the
+  fourth byte of a status counter (2^24 events, reached by the preload bench
+  but not by the command's mutant build) and the stall flag's reset value
+  (proved to change no output), as in release 1.x, and `expect_first` of
+  slice 7's ingress held at 1, which in release 2.0, with the south row's
+  slice enable applied at the stream stage, only lowers `in_ready` inside
+  a packet while the slice's records are full, where the interface
+  specification (section 4.1) leaves `in_ready` free (run jumbo_07).
+- The merge run's count of first-beat waits (at least 20) depends on the
+  random stream, and one simulator saw 18 on an earlier revision of the
+  bench: its margin is thin (run jumbo_07).
 - The layout tool's Liberty writer leaves the full adder's output-to-output
   arcs out of a block's view, so the top uses no full adder (run top_11).
-  The slice keeps its 506, and its views agree with its timer at every
-  port.
 - The layout's timer, with the slow and the fast corner in one session,
   gives the divided AXI clock the slow corner's latency up to its divider
   at the fast corner too. The mending step after routing times the
   AXI4-Lite outputs without that clock for this reason (run top_11).
-- The port budgets count from the mean clock arrival. The new registers of
-  ECO 1 sit behind clock gates, about 70 ps after that mean, and moved it
-  1.6 ps later, so the stream inputs into the slices, already the closest
-  ends, have +2.4 ps of flat setup in release 1.1 against +4.1 ps in
-  release 1.0 (runs flat_04 and flat_05). A trial that clocked the gates
-  one level above their leaves, to keep the mean, lost hold (run eco_01).
-- Hold at FF fell from +9.6 to +5.8 ps at the top's sign-off: the worst end
-  is a scan path into a register of the east merge that shares its clock
-  leaf with port 1's new event registers, whose rerouted leaf now reaches
-  it later (run eco_01).
-- Two mutant survivors of the sign-off command's draw: the fourth byte of a
-  status counter needs 2^24 events, which the preload bench reaches but the
-  command's mutant build cannot run, and the stall flag's reset value,
-  which a proof on the egress unit shows to change no output.
+- The port budgets count from the mean clock arrival of the top's
+  registers, while flat timing counts them from the mean of both levels'
+  registers, 8.4 ps earlier in release 2.0; the derivative's inputs are
+  therefore held 10 ps past the mean (run jumbo_06). In release 1.1 the
+  stream inputs into the slices keep +2.4 ps of flat setup (run flat_05).
 - Flat timing of release 1.x reads no Liberty view of the frame-buffer
-  SRAM, so paths into and out of the top's SRAMs are timed by the top's
-  sign-off alone and not flat; the derivative's flat timing reads that
-  view.
-- `make signoff` of run make_03 did not have the machine to itself: the
-  derivative's runs shared it, at the lowest priority for the kernel's
-  out-of-memory killer, which stopped two of them and none of make_03's.
-
-Limits of the design, stated in the interface specification: frames longer
-than a buffer pass at their slice's rate (252 Gb/s for uncut 9,014-byte
-frames), and a MAC must accept gaps between the beats of a frame.
+  SRAM, so paths into and out of its SRAMs are timed by the top's sign-off
+  alone; release 2.0's flat timing reads that view.
+- The frame-buffer SRAMs have typical-only timing views, so every timing
+  figure through them is an estimate.
 
 ## Repository
 
@@ -215,9 +184,11 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: model self-checks, own checks and their failing cases, function checks of both levels with coverage and mutants, the top bench with the slice ports probed, the slice flow through placement with its floorplan check, equivalence proof and scan shift, and the early sign-off of both levels |
-| `make signoff` | Rebuilds both levels to GDS and ECO 1 on release 1.0's top, runs the whole sign-off of each, flat timing, the IR report, the own checks, the hand-off views with their checks and the reports, and the own checks on ECO 1's layout |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics, SDC and port budgets of both levels, the sensor views and the flat timing report in `build/handoff/` (release 1.0) and `build/eco1/handoff/` (release 1.1) |
+| `make test` | The test command that CI runs: model self-checks, own checks and their failing cases, the function checks (bench, coverage, mutants) of the slice, release 1.0's top, ECO 1 and release 2.0's top side by side at three threads each, the top bench with the slice ports probed, the slice flow through placement with its floorplan check, equivalence proof and scan shift, and the early sign-off of both levels |
+| `make signoff` | Release 2.0 from a clean checkout: the slice to GDS and its whole sign-off run and own checks, beside the derivative's top to GDS and its whole sign-off run with the release bars; then flat timing, the IR report, the own checks, the failing bench cases and the hand-off with its checks. The README's runs used `THREADS=8 TOP_THREADS=6` |
+| `make signoff-release-1` | Releases 1.0 and 1.1 from a clean checkout, as run make_03 ran them: both levels, ECO 1, their sign-off runs, own checks, hand-off and reports |
+| `make frag_top_jumbo-handoff` | Release 2.0's GDS, LEF, Liberty per mode and corner, netlist, parasitics, SDC and budgets, with the slice and sensor views and flat timing, in `build/handoff_jumbo/`, and their checks |
+| `make handoff` | The same for release 1.0 (`build/handoff/`) and release 1.1 (`build/eco1/handoff/`) |
+| `make frag_top_jumbo-all` | The derivative from RTL to GDS in `build/jumbo_flow`, its whole sign-off run and its own checks (`make function-frag_top_jumbo` for its function checks alone, `make frag_top_jumbo-bench-cases` for the bench's failing cases) |
 | `make frag_top-eco-final`, `make frag_top-eco-checks` | ECO 1 on the routed release top, and the own checks on its layout |
-| `make frag_top_jumbo-all` | The 16 KB derivative from RTL to GDS in `build/jumbo_flow`, its whole sign-off run and its own checks (`make function-frag_top_jumbo` for its function checks alone) |
 | `make frag_slice-final`, `make frag_top-final` | Flow of one level to its final database and GDS |
