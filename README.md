@@ -114,9 +114,10 @@ the table above. `signoff/pending` holds no row. `doc/integration.rst`
 and figures, `doc/release_notes.rst` and `doc/release_1_1_notes.rst` those
 of releases 1.0 and 1.1. CI's `make test` runs the function checks of the
 four configurations side by side at three threads each beside the other
-steps, 15 threads in all; it passed on a fresh clone of commit ab89e99 in
-19 minutes 40 s, while a whole sign-off run shared the machine (28 minutes
-before, at eight threads with the function checks one after another).
+steps, 15 threads in all; it passed on a fresh clone of commit 6e58084 in
+17 minutes 9 s with the machine to itself, and on commit ab89e99 in 19
+minutes 40 s while a whole sign-off run shared it (28 minutes before, at
+eight threads with the function checks one after another).
 
 Open against the targets: nothing.
 
