@@ -488,3 +488,99 @@ at 8 cycles from a random state.
        spine's edges 0.51 um from the M8 gaps' centres, inside the 3 um gaps
        (plan, section 4).
      - Floorplan check and sign-off ``drc`` of the derivative
+
+5 ECO 2: continuous frames
+==========================
+
+The plan of ECO 2 (*mollendo-frag ECO 2: continuous frames*) was reviewed
+by a reviewer who had no part in it and who read the requirements, the
+design and interface specifications, the derivative's plan, release 2.0's
+RTL and routed netlist, and the ECO's RTL patch. The reviewer checked every
+gate function and polarity of the plan against the routed netlist and the
+cells' Liberty functions, and made the plan's connections in a copy of
+release 2.0's database to time them on estimated wires. The findings are
+listed in the table below. The cases that held were the RTL patch against
+the specification (a set and a clear in mid-frame, each reset alone, the
+byte strobe, the read-back, a read and a write of ``CONFIG`` at one edge),
+the ready and the read choice taking the same flag in every cycle, the
+merge's credit loop through backpressure and grant hand-over with the bit
+set (traced, not simulated), and every net, cell and pin that the plan
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The bit's register drives the eight buffers through four spare
+       ``BUFx4`` along 750 um of the spine: setup at SS misses by 364 ps at
+       buffer 7's ready register, and buffers 4 to 7 miss by 163 to 373 ps.
+       A multicycle exception is no cure, since the ready register and
+       ``others_seen`` must take the same value at one edge.
+     - Serious
+     - A register of the bit for each port, in spare flops at the merges'
+       groups, drives that port's buffers through its own group's
+       ``BUFx4``; the spine trunk to them has repeaters at most 230 um
+       apart. The bit acts one cycle later (interface specification,
+       section 5.7; plan, sections 1 and 4).
+     - Timing of the ECO's layout at SS, least slack at the buffers' ready
+       registers 67.1 ps (run eco_02)
+   * - C2
+     - ORing the read-back at the read data registers' D inputs puts the
+       detour to the registers' spare groups on the read multiplexer's late
+       AND term (168 and 175 ps of slack): setup misses by 145 and 198 ps,
+       and two pins break the 320 ps slew limit.
+     - Serious
+     - The spare gate takes over the inverter that drives each AO21's
+       single term B, whose paths had 236 and 352 ps; no extra inverter is
+       needed (plan, section 3).
+     - Timing of the ECO's layout, ``s_axi_rdata[9]`` +47.0 ps and
+       ``s_axi_rdata[0]`` +107.1 ps at SS (run eco_02)
+   * - C3
+     - The byte-1 write enable and its complement each carry about 115 um
+       more wire to the registers' group, which slows the sensor enable and
+       trim registers' paths (to -22.7 ps on estimated wires).
+     - Moderate
+     - None needed on the routed layout: with the routes and extraction of
+       the ECO, ``sensor_trim`` and ``sensor_enable`` keep 107 to 132 ps and
+       no pin is over the slew limit.
+     - Timing and slew of the ECO's layout (run eco_02)
+   * - C4
+     - The plan said each spare input has a tie cell of its own. In the
+       netlist several inputs of a group share the group's tie net, which
+       keeps loads after the ECO.
+     - Minor
+     - The ECO keeps a tie net that still has loads and routes it again;
+       only a net left without a load goes (plan, section 4).
+     - Sign-off ``structure`` and ``lvs`` of the ECO
+   * - C5
+     - The count of spare cells used in the registers' groups was wrong.
+     - Minor
+     - Corrected: 30 spare cells in all (plan, section 3).
+     - None
+   * - C6
+     - The expected rate at an MTU of 1,500 was scaled by the ratio of the
+       uncut case, and the uncut estimate is only 4% above the target.
+     - Minor
+     - Each case is scaled by release 2.0's own ratio for that traffic, and
+       the bench measures both rates before the layout is signed off
+       (plan, section 2).
+     - Bench runs ``continuous`` and ``continuous_long``
+   * - C7
+     - The register table gave ``VERSION``'s reset as release 1.1's value.
+     - Minor
+     - The table gives each release's value (interface specification,
+       section 6).
+     - Bench run ``regs``
+   * - C8
+     - The build applies the ECO's bench patch only where it exists, so a
+       checkout without it would run release 2.0's bench with no run of the
+       bit.
+     - Minor
+     - The build fails without the patch.
+     - ``make frag_top_continuous-sources``

@@ -410,7 +410,8 @@ only within each slice.
 Each 512-bit beat carries one row. ``mac_keep`` has one bit per byte and is
 all ones except on the beat with ``mac_last``, where it covers exactly the
 valid bytes of the frame. Bytes not covered by ``mac_keep`` are zero.
-``mac_valid`` may fall between two beats of a frame. The read of a frame
+``mac_valid`` may fall between two beats of a frame, unless ``CONFIG`` bit 9
+is set in release 2.1 (section 5.7). The read of a frame
 gives up one cycle for each row that its slice completes while it is read
 (one in four for long frames), and a frame longer than the buffer waits for
 rows that its slice has not yet sent. The MACs must therefore accept a gap
@@ -540,6 +541,48 @@ reset cuts off has no beat with ``mac_last`` and is not counted, and every
 count is 0 after the reset in any case. While ``rst_n`` acts ``mac_valid`` is
 low, so no wait is counted.
 
+5.7 Continuous frames (release 2.1)
+-----------------------------------
+
+Release 2.1 adds ``CONFIG`` bit 9, ``continuous``, for MACs whose transmit
+side cannot pause inside a frame. It is read and written as the other fields
+of ``CONFIG``, in byte 1 (``s_axi_wstrb[1]``), and a read returns the value
+last written. Only ``rst_n`` clears it (to 0); ``axi_rst_n`` alone leaves it
+as it is, as it leaves the rest of ``CONFIG``. Releases before 2.1 read it as
+0 and ignore a write to it.
+
+With the bit clear the top behaves exactly as release 2.0. With it set, every
+frame buffer acts as if another buffer of its port were always holding its
+slice: a read that is due always keeps its cycle, so a row of the slice is
+written only in cycles in which its buffer is not read, and the buffer's
+``out_ready`` falls while the row and staging registers are both occupied
+and the buffer is read. A frame is read only once it is whole in its buffer,
+so ``mac_valid`` of a port stays high from the first beat of a frame to its
+last, and is held with the beat while ``mac_ready`` is low, as section 1.1
+requires. Gaps between frames remain. The bit changes no data, no order of
+frames and no frame boundary.
+
+A write to ``CONFIG`` acts at one core edge (section 5.5), at which the bit
+takes its new value and reads back. The frame buffers take it one edge
+later, and from the third core cycle after the write's edge every due read
+keeps its cycle (set), or gives its cycle to a waiting row again as in
+release 2.0 (clear). A frame whose read is in progress at that point keeps
+every beat and its order; only the cycles without a beat change: after a set,
+the gaps that its earlier rows took stay, and no later gap comes; after a
+clear, gaps may come from that point on. ``mac_valid`` follows the read by the
+fixed latency of the buffer's read row register and the port's output stage.
+
+The rate cost: while a buffer is read, its slice passes at most the two rows
+of its row and staging registers, and is then held. A port whose four slices
+each send uncut 9,014-byte frames (141 rows, 564 words) needs at least
+141 + (564 - 8) = 697 cycles for four frames, which bounds it at
+4 x 9,014 x 8 bit / 697 cycles x 1.0625 GHz = 440 Gb/s (release 2.0: 479 Gb/s
+with gaps, section 2 of the derivative's plan). At an MTU of 1,500 (frames of
+at most 1,514 bytes, 24 rows, 95 words) the bound is 24 + 87 = 111 cycles for
+four frames, 464 Gb/s. The ECO plan (ECO 2, continuous frames) gives the
+measured rates. The target with the bit set is at least 400 Gb/s on each port
+in both cases.
+
 6 Registers
 ===========
 
@@ -554,10 +597,13 @@ edge return the value before the write.
 ====================  =======  ======  ===========  =============================================
 Name                  Offset   Access  Reset        Fields
 ====================  =======  ======  ===========  =============================================
-``VERSION``           0x000    RO      0x46520101   Design code and version (0x46520100 in release 1.0)
+``VERSION``           0x000    RO      see below    Design code and version: 0x46520100 in release
+                                                    1.0, 0x46520101 in release 1.1, 0x46520200 in
+                                                    release 2.0, 0x46520201 in release 2.1
 ``CONFIG``            0x004    RW      see below    7:0 slice enable (1 per slice, reset ones for
                                                     existing slices), 8 sensor enable (reset 1),
-                                                    15:12 droop trim (reset 8)
+                                                    9 continuous frames (from release 2.1, reset 0,
+                                                    section 5.7), 15:12 droop trim (reset 8)
 ``STATUS``            0x008    RO/W1C  0            0 alert (live, RO), 1 alert_seen (W1C),
                                                     2 temp_valid_seen (W1C)
 ``SENSOR``            0x00C    RO      0            5:0 droop code, 25:16 last valid temperature code
