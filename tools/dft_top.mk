@@ -34,7 +34,7 @@ TOP_SCAN_INPUTS    := $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) tb/scan_shift_tb
 # nothing of it lies on a chain.
 define top_scan_run
 $(PYTHON) $(TOP_SCAN_CHECK) prepare --top frag_top --netlist $(1) $(SLICE_SCAN_NETLIST) --cells $(TOP_SCAN_CELLS) \
-  --bench tb/scan_shift_tb.sv --models $(TOP_SCAN_MODELS) --out $(2) \
+  --bench tb/scan_shift_tb.sv --models $(TOP_SCAN_MODELS) --out $(2) $(if $(TOP_SCAN_TAKEN),--taken $(TOP_SCAN_TAKEN)) \
 && { $(POPPY) sim -f $(2)/files.f --top scan_shift_tb -nospecify +define+SCAN_TOP=frag_top \
        -GCHAINS=$$(cat $(2)/chains.txt) -GSCAN_FLOPS=$$(cat $(2)/scan_flops.txt) \
        --seed 1 --threads $(TOP_SCAN_THREADS) > $(2)/sim.log 2>&1; status=$$?; \
