@@ -30,6 +30,7 @@ include tools/dft_top.mk
 include tools/eco_checks.mk
 include tools/jumbo_handoff.mk
 include tools/bench_cases.mk
+include tools/continuous.mk
 
 # The hand-off holds the ECO's views too; the ECO's own pass through the
 # release's hand-off targets does not recurse.
@@ -201,20 +202,26 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 .PHONY: reports
 
 # ----------------------------------------------------------------------
-# Sign-off of release 2.0 from a clean checkout
+# Sign-off of releases 2.0 and 2.1 from a clean checkout
 # ----------------------------------------------------------------------
 
 # The slice's views come first. The slice's whole sign-off run and its
-# own checks then run beside the derivative's layout and its whole run
-# with the release bars, and the derivative's flat timing, own checks,
-# failing bench cases and hand-off follow. Each step runs even when an
-# earlier one fails, and the target fails after, naming each failed step.
+# own checks then run beside the derivative's layout, its whole run with
+# the release bars and the ECO's layout (release 2.1). The ECO's whole run
+# with the release bars follows, beside release 2.0's flat timing, own
+# checks, failing bench cases and hand-off, and the ECO's own checks,
+# failing bench cases, picture check and hand-off come last. Each step
+# runs even when an earlier one fails, and the target fails after,
+# naming each failed step.
 SIGNOFF_LOG         := build/make_signoff
 SIGNOFF_SLICE_STEPS  = frag_slice-signoff frag_slice-adder-timing frag_slice-adder-timing-selftest \
                        frag_slice-equivalence frag_slice-scan-shift
-SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-def frag_top_jumbo-release
+SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-def frag_top_jumbo-release frag_top_continuous-final
 SIGNOFF_AFTER_STEPS  = frag_top_jumbo-checks frag_top_jumbo-check-selftest frag_top_jumbo-scan-shift-selftest \
                        frag_top_jumbo-bench-cases frag_top_jumbo-handoff
+SIGNOFF_CONT_STEPS   = frag_top_continuous-release
+SIGNOFF_LAST_STEPS   = frag_top_continuous-checks frag_top_continuous-check-selftest \
+                       frag_top_continuous-bench-cases frag_top_continuous-image-selftest frag_top_continuous-handoff
 
 # Each step's make runs one job at a time: the layout flow's own make
 # breaks under a parallel job server.
@@ -233,18 +240,25 @@ signoff-jumbo-steps:
 signoff-after-steps:
 	$(call run_steps,$(SIGNOFF_AFTER_STEPS))
 
+signoff-continuous-steps:
+	$(call run_steps,$(SIGNOFF_CONT_STEPS))
+
+signoff-last-steps:
+	$(call run_steps,$(SIGNOFF_LAST_STEPS))
+
 signoff:
 	@rm -rf $(SIGNOFF_LOG)
 	@mkdir -p $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory frag_slice-views || echo frag_slice-views >> $(SIGNOFF_LOG)/failed.txt
 	@$(MAKE) --no-print-directory -j 2 signoff-slice-steps signoff-jumbo-steps
-	@$(MAKE) --no-print-directory signoff-after-steps
+	@$(MAKE) --no-print-directory -j 2 signoff-continuous-steps signoff-after-steps
+	@$(MAKE) --no-print-directory signoff-last-steps
 	@if [ -s $(SIGNOFF_LOG)/failed.txt ]; then \
 	  echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed.txt)"; exit 1; \
 	fi
 	@echo "make signoff: every step passed"
 
-.PHONY: signoff signoff-slice-steps signoff-jumbo-steps signoff-after-steps
+.PHONY: signoff signoff-slice-steps signoff-jumbo-steps signoff-after-steps signoff-continuous-steps signoff-last-steps
 
 # ----------------------------------------------------------------------
 # Releases 1.0 and 1.1 from a clean checkout

@@ -486,3 +486,69 @@ it takes no first word while the slice's bit is low and takes a started
 packet through its last word, so ``enc_ready`` behaves at the top port as
 the interface specification (section 4.5) states. The chip's
 encapsulation stage sees no other difference.
+
+10.6 Continuous frames (release 2.1)
+------------------------------------
+
+Release 2.1 adds ``CONFIG`` bit 9, ``continuous`` (interface
+specification, section 5.7), by a change in metal on release 2.0's layout
+(*mollendo-frag ECO 2: continuous frames*). Software that drives a MAC
+whose transmit side cannot pause inside a frame sets the bit once after
+the core reset, before traffic, and reads it back. Release 2.1 reads
+``VERSION`` as 0x46520201, so software can tell it from release 2.0,
+which reads bit 9 as 0. With the bit clear the top is release 2.0. With
+it set, ``mac_valid`` stays high inside every frame, and a port carries
+less (ECO plan, section 2).
+
+The ECO uses 30 spare cells and adds, removes, moves and resizes none.
+The used cells are listed in the table below, with each cell's origin in
+um, from the ECO's layout (run eco_02).
+
+==================================  ==================  =====================================
+Cell                                Origin (um)         Function
+==================================  ==================  =====================================
+``spare_registers_0_SDFHx1_10``     (19.170, 160.110)   register ``continuous``
+``spare_registers_0_AO22x1_7``      (17.874, 160.110)   its next state, multiplexer
+``spare_registers_0_NOR2x1_3``      (16.794, 160.110)   its next state, core reset
+``spare_registers_0_OAI21x1_8``     (18.360, 160.110)   read-back of ``CONFIG`` bit 9
+``spare_registers_0_BUFx4_9``       (18.792, 160.110)   spine repeater
+``spare_registers_1_NAND2x1_1``     (16.146, 261.630)   ``VERSION`` bit 0
+``spare_buffer_1_0_BUFx4_9``        (147.744, 155.790)  spine repeater
+``spare_merge_west_0_INVx2_5``      (222.588, 160.110)  port 0 register's input
+``spare_merge_west_0_SDFHx1_10``    (224.316, 160.110)  port 0 register
+``spare_merge_west_0_BUFx4_9``      (223.938, 160.110)  port 0 repeater to buffers 0 to 3
+``spare_allocator_0_BUFx4_9``       (375.300, 160.110)  spine repeater
+``spare_merge_east_0_INVx2_5``      (632.988, 160.110)  port 1 register's input
+``spare_merge_east_0_SDFHx1_10``    (634.716, 160.110)  port 1 register
+``spare_merge_east_0_BUFx4_9``      (634.338, 160.110)  port 1 repeater to buffers 4 to 7
+``spare_buffer_k_0_INVx2_5``        see below           buffer k's flag, inverted again
+``spare_buffer_k_0_NAND2x1_1``      see below           buffer k's flag ORed with the bit
+==================================  ==================  =====================================
+
+In each buffer group the ``NAND2x1_1`` stands at the group's second site
+after the tie cell and the ``INVx2_5`` 1.296 um east of it: at x 145.098
+(buffers 0 and 1), 310.824 (2 and 3), 555.498 (4 and 5) and 760.698 (6 and
+7), y 265.950 for even buffers and 155.790 for odd ones.
+
+The spare cells left are listed in the table below. Each group had two
+``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1``, one
+``OAI21x1``, one ``BUFx4`` and two ``SDFHx1``, with its tie cell.
+
+==================================  ============  ==========================================
+Groups                              Cells left    Used
+==================================  ============  ==========================================
+``spare_registers_0``               6             SDFHx1, AO22x1, NOR2x1, OAI21x1, BUFx4
+``spare_registers_1``               10            one NAND2x1
+``spare_merge_west_0``,             8 each        one SDFHx1, one INVx2, BUFx4
+``spare_merge_east_0``
+``spare_allocator_0``               10            BUFx4
+``spare_buffer_1_0``                8             one INVx2, one NAND2x1, BUFx4
+other ``spare_buffer_k_0``          9 each        one INVx2, one NAND2x1
+``spare_allocator_1``,              11 each       none
+``spare_merge_west_1``,
+``spare_merge_east_1``
+==================================  ============  ==========================================
+
+The three used flops are in the scan chains (one flop more in each of
+three chains), and their clock pins are where release 2.0 put them, on
+the core clock tree. Every other spare flop stays outside the chains.

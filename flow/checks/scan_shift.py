@@ -55,14 +55,20 @@ def port_width(text, direction, name):
 SPARE_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:R|L|SL))\s+(spare_\w+)\s*\(", re.MULTILINE)
 
 
-def scan_flops(modules, name):
+def scan_flops(modules, name, taken=()):
     total = 0
     for cell in INSTANCE.findall(modules[name]):
         if SCAN_FLOP.match(cell):
             total += 1
         elif cell in modules:
             total += scan_flops(modules, cell)
-    return total - len(SPARE_FLOP.findall(modules[name]))
+    return total - len(spare_flops(modules[name], taken))
+
+
+# A spare flop that a change in metal has taken into the logic (--taken)
+# is a chain flop like any other.
+def spare_flops(text, taken=()):
+    return [name for master, name in SPARE_FLOP.findall(text) if name not in taken]
 
 
 def prepare(arguments):
@@ -78,12 +84,18 @@ def prepare(arguments):
     chains = port_width(modules[arguments.top], "input", "scan_in")
     if port_width(modules[arguments.top], "output", "scan_out") != chains:
         fail("scan_in and scan_out differ in width")
-    flops = scan_flops(modules, arguments.top)
+    missing = [name for name in arguments.taken
+               if name not in [found for master, found in SPARE_FLOP.findall(modules[arguments.top])]]
+    if missing:
+        fail(f"no spare flop {missing[0]} in {arguments.top}")
+    flops = scan_flops(modules, arguments.top, arguments.taken)
     if flops == 0:
         fail(f"no scan flops below {arguments.top}")
-    spares = len(SPARE_FLOP.findall(modules[arguments.top]))
+    spares = len(spare_flops(modules[arguments.top], arguments.taken))
     if spares:
         print(f"scan_shift: {spares} spare scan flops outside the chains")
+    if arguments.taken:
+        print(f"scan_shift: {len(arguments.taken)} spare scan flops taken into the logic and chained")
 
     # run-time copies of the cell models under the other flavours
     models = sorted(
@@ -274,6 +286,7 @@ def main():
     inputs.add_argument("--bench", required=True)
     inputs.add_argument("--models", nargs="*", default=[], help="macro models")
     inputs.add_argument("--out", required=True)
+    inputs.add_argument("--taken", nargs="*", default=[], help="spare flops that a change in metal chained")
 
     result = commands.add_parser("verdict", help="check the simulation log")
     result.add_argument("--log", required=True)
