@@ -555,8 +555,9 @@ names.
        netlist several inputs of a group share the group's tie net, which
        keeps loads after the ECO.
      - Minor
-     - The ECO keeps a tie net that still has loads and routes it again;
-       only a net left without a load goes (plan, section 4).
+     - The ECO keeps every tie net, routes again one that still has loads,
+       and leaves a tie cell without a load on its own net (plan,
+       section 4).
      - Sign-off ``structure`` and ``lvs`` of the ECO
    * - C5
      - The count of spare cells used in the registers' groups was wrong.
@@ -584,3 +585,32 @@ names.
      - Minor
      - The build fails without the patch.
      - ``make frag_top_continuous-sources``
+
+The bench found one more fault after the review, listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C9
+     - With the bit set and ``mac_ready`` low in bursts, a frame that
+       follows another frame of the same buffer, with no other buffer of
+       the port ready, has one cycle with ``mac_valid`` low after its first
+       beat: the merge's credit in the cycle between the two frames goes to
+       no buffer but reserves an output slot for two cycles.
+     - Serious
+     - None in metal. The RTL fix (with the bit set, a credit that no
+       buffer takes reserves no slot) passes the bench, but three attempts
+       to make it with spare gates failed: gated by the OR of the next
+       grants, setup at the east merge's count missed by 56 ps, and by 40
+       to 72 ps with one inverter fewer; gated by the hand-over, 150 ps
+       earlier, timing was met but the synthesized count takes the credit's
+       terms apart, so equivalence failed on three count registers. The
+       case stays open (plan, section 1; ``signoff/pending``).
+     - Bench backpressure phase of run ``merge``; run eco_02

@@ -37,6 +37,20 @@ the D input of ``others_seen`` alone would make reads keep their cycles
 while the ready still expects the write, and the row register would then
 take a word while both of its registers hold rows, which loses a row.
 
+Each merge gives its port's buffers one read credit a cycle, and each
+credit reserves a slot of the port's output stage until its beat leaves,
+or for two cycles when no row came. When a frame ends and no other buffer
+of the port has a frame ready, the grant leaves the buffer for one cycle
+even if the buffer holds its next frame, and the credit of that cycle
+goes to no buffer. With ``mac_ready`` low in bursts, that wasted slot can
+delay the second row of the buffer's next frame by a cycle behind its
+first, which leaves one cycle without ``mac_valid`` inside that frame
+(found by the bench's backpressure phase). The ECO does not remove this
+case: the change that does (a credit that no buffer takes reserves no
+slot) alters the reservation count's arithmetic, which the synthesized
+merge computes from the credit's terms apart, so no cut and join of nets
+with spare gates makes it (section 7).
+
 The bit is a new register in ``frag_regs`` in the core domain, written with
 the sensor enable (``CONFIG`` byte 1, the same write enable), reset to 0 by
 the core reset only, and read back at bit 9. The table below lists the RTL
@@ -185,14 +199,15 @@ the wire to the buffer's group. In release 2.0 the ready registers had 67
 to 107 ps of setup slack at SS over all their paths, and the paths through
 the ``others_holding`` gates 307 to 427 ps.
 
-A spare input leaves the tie net that held it low. Where that net drove
-that input alone (the flow split the shared tie net of each group for
-some inputs), the net and its wire go; where it still has loads, it stays
-and is routed again. The outputs are connected to new nets. The nets
+A spare input leaves the tie net that held it low, which is routed again.
+Where that net drove that input alone (the flow split the shared tie net
+of each group for some inputs), it keeps its tie cell and loses its wire,
+so that the tie cell stays connected: sign-off counts a cell with no
+connection at all as removed. The outputs are connected to new nets. The nets
 touched are the registers' D and ``QN`` nets, ``t_n``, the repeater nets,
 the eight flags and the eight buffer nets, the read-back terms and the
 nets that gain a load (the write enables, the data, the reset and the
-decodes), the split scan nets and the tie nets: 65 in the final run. Those
+decodes), the split scan nets and the tie nets: 82 in the final run. Those
 lose their wires and are routed again by incremental global and detailed
 routing, which may also move neighbouring wires. The bound on rerouted
 nets in the ECO's sign-off configuration is 400.

@@ -94,7 +94,7 @@ diff -ruN a/rtl/top/frag_regs.sv b/rtl/top/frag_regs.sv
          ADDR_ALERT_COUNT: read_value = alert_count;
 diff -ruN a/rtl/top/frag_top.sv b/rtl/top/frag_top.sv
 --- a/rtl/top/frag_top.sv	2026-12-27 06:25:35.780960088 +0000
-+++ b/rtl/top/frag_top.sv	2026-12-27 06:35:35.565112088 +0000
++++ b/rtl/top/frag_top.sv	2026-12-27 08:22:32.555300200 +0000
 @@ -90,6 +90,8 @@
    logic [SLICES-1:0]     id_grant;
    logic [31:0]           id_value;

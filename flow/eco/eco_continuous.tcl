@@ -78,7 +78,10 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
-# A spare input leaves its own tie net, whose wire goes with it.
+# A spare input leaves the tie net that held it low. The net loses its
+# wire; a tie cell left with no load keeps its net, so that no cell ends
+# up with no connection at all, which sign-off counts as removed (a first
+# run destroyed 17 such nets).
 proc join_input {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
@@ -87,20 +90,7 @@ proc join_input {inst pin net} {
     if {[$old getWire] ne "NULL"} {
       odb::dbWire_destroy [$old getWire]
     }
-    set loads 0
-    foreach other [$old getITerms] {
-      if {[$other isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach other [$old getITerms] {
-        $other disconnect
-      }
-      odb::dbNet_destroy $old
-    } else {
-      touch $old
-    }
+    touch $old
   }
   $iterm connect $net
   touch $net
