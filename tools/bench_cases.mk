@@ -113,3 +113,50 @@ frag_top_jumbo-bench-cases: frag_top_jumbo-sources
 	@echo "frag_top_jumbo-bench-cases: every case caught, the design passed every run"
 
 .PHONY: frag_top_jumbo-bench-cases
+
+# ----------------------------------------------------------------------
+# Continuous frames on release 2.0's RTL
+# ----------------------------------------------------------------------
+
+# Release 2.1's bench in run counters, whose last phase is the MTU 1,500
+# workload with CONFIG bit 9 set, on release 2.0's patched RTL, which
+# reads the bit as 0 and keeps its gaps inside frames: the run must fail
+# with the gap message. On release 2.1's RTL it must pass, so that the
+# failure is the missing bit's. CONT_TB is set in continuous.mk, which the
+# Makefile includes after this file.
+BENCH_CONT_BUILD ?= build/bench_continuous
+BENCH_CONT_CASES := design release_2_0
+BENCH_CONT_RUN   := counters
+BENCH_CONT_GAP   := MAC port [01] frame [0-9]+ of [0-9]+ beats: mac_valid low in [0-9]+ cycles inside it with continuous frames set
+
+bench_cont_design_file      = designs/frag_top_continuous.json
+bench_cont_release_2_0_file = designs/frag_top_jumbo.json
+
+frag_top_continuous-bench-case: frag_top_jumbo-sources frag_top_continuous-sources
+	rm -rf $(BENCH_CONT_BUILD)
+	$(foreach case,$(BENCH_CONT_CASES),\
+	  mkdir -p $(BENCH_CONT_BUILD)/$(case); \
+	  $(PYTHON) flow/checks/sim_filelist.py $(bench_cont_$(case)_file) \
+	    $(CONT_TB)/frag_top_probe_pkg.sv $(CONT_TB)/frag_top_tb.sv > $(BENCH_CONT_BUILD)/$(case)/bench.f;)
+	@failed=""; \
+	for case in $(BENCH_CONT_CASES); do \
+	  log=$(BENCH_CONT_BUILD)/$$case/$(BENCH_CONT_RUN).log; \
+	  timeout $(BENCH_CASES_TIMEOUT) $(POPPY) sim -f $(BENCH_CONT_BUILD)/$$case/bench.f --top frag_top_tb \
+	    --threads 1 --build-threads 1 +test=$(BENCH_CONT_RUN) +period_ns=0.941 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$case = design ]; then \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then verdict=passed; else verdict="FAILED on the design"; fi; \
+	  elif [ $$status -ne 0 ] && [ $$status -ne 124 ] && ! grep -q '^BENCH PASS' $$log \
+	       && grep -Eq '$(BENCH_CONT_GAP)' $$log; then \
+	    verdict=caught; \
+	  else \
+	    verdict=MISSED; \
+	  fi; \
+	  printf '%-22s %-12s %s\n' $$case $(BENCH_CONT_RUN) "$$verdict" | tee -a $(BENCH_CONT_BUILD)/summary.txt; \
+	  grep -E '^MISMATCH|^FIGURE cont_|^BENCH' $$log | head -4; \
+	  case "$$verdict" in passed|caught) ;; *) failed="$$failed $$case";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "frag_top_continuous-bench-case: failed:$$failed"; exit 1; fi; \
+	echo "frag_top_continuous-bench-case: release 2.0's RTL caught, release 2.1's RTL passed"
+
+.PHONY: frag_top_continuous-bench-case
