@@ -41,7 +41,7 @@ endif
 LEVELS = frag_slice frag_top
 
 .PHONY: all ci test model-test cases function function-frag_slice function-frag_top function-frag_top_eco1 \
-        function-frag_top_jumbo \
+        function-frag_top_jumbo function-frag_top_continuous \
         check-selftest clean
 
 all: frag_slice-place frag_top-place
@@ -62,7 +62,8 @@ cases:
 # Function: lock, design, bench and mutants at each level
 # ----------------------------------------------------------------------
 
-function: function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo
+function: function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo \
+          function-frag_top_continuous
 
 # coverage and mutants run with the bench from the first landing on
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
@@ -84,6 +85,11 @@ function-frag_top_eco1: frag_top-eco-sources
 function-frag_top_jumbo: frag_top_jumbo-sources
 	$(SIGNOFF) run signoff/frag_top_jumbo.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/frag_top_jumbo.function
+
+# Release 2.1 (ECO 2) on its patched RTL and bench
+function-frag_top_continuous: frag_top_continuous-sources
+	$(SIGNOFF) run signoff/frag_top_continuous.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/frag_top_continuous.function
 
 # ----------------------------------------------------------------------
 # Own checks seen failing on a bad input
@@ -221,7 +227,7 @@ SIGNOFF_AFTER_STEPS  = frag_top_jumbo-checks frag_top_jumbo-check-selftest frag_
                        frag_top_jumbo-bench-cases frag_top_jumbo-handoff
 SIGNOFF_CONT_STEPS   = frag_top_continuous-release
 SIGNOFF_LAST_STEPS   = frag_top_continuous-checks frag_top_continuous-check-selftest \
-                       frag_top_continuous-bench-cases frag_top_continuous-image-selftest frag_top_continuous-handoff
+                       frag_top_continuous-bench-case frag_top_continuous-image-selftest frag_top_continuous-handoff
 
 # Each step's make runs one job at a time: the layout flow's own make
 # breaks under a parallel job server.
@@ -317,15 +323,17 @@ frag_top-eco-image-selftest: flow/scripts/eco_image.py
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The four levels' function checks run side by side, beside the other
-# steps in order, at CI_THREADS each (15 threads in all at the default).
+# The five configurations' function checks run side by side, beside the
+# other steps in order, at CI_THREADS each (15 threads in all at the
+# default, the steps' own thread among them).
 CI_THREADS ?= 3
 CI_STEPS    = model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held frag_slice-place \
               frag_slice-check frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
 
 test:
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
-	  function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo test-steps
+	$(MAKE) --no-print-directory -j 6 --output-sync=recurse THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
+	  function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo \
+	  function-frag_top_continuous test-steps
 
 test-steps:
 	$(MAKE) --no-print-directory -j 1 $(CI_STEPS)

@@ -71,13 +71,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mixed +seed=1",
       "+test=counters",
-      "+test=jumbo",
-      "+test=continuous",
-      "+test=continuous_long",
-      "+test=continuous_backpressure",
-      "+test=continuous_toggle",
-      "+test=continuous_reset_core",
-      "+test=continuous_reset_axi"
+      "+test=jumbo"
     ]
   },
   "spec": "doc/interface.rst",

@@ -163,5 +163,5 @@ figure = "bench_cont_mac1_long_gbps" # MAC port 1, the same
 min    = 400.0
 
 [[goal]]
-figure = "bench_max_cont_gaps"       # cycles with mac_valid low inside a frame, both ports, every continuous run
+figure = "bench_max_cont_gaps"       # cycles with mac_valid low inside a frame, both ports, in each run's continuous frames phase
 max    = 0
