@@ -99,7 +99,11 @@ MTU 1,500 (1,514 bytes)     464 Gb/s          about 420 Gb/s    448.9 Gb/s
 ==========================  ================  ================  ==============
 
 Both lie above the target of 400 Gb/s, the uncut case by about 4%. The
-bench measures them (section 7).
+bench measured 451.7 and 451.3 Gb/s at an MTU of 1,500 and 437.8 Gb/s on
+each port for uncut frames (run eco_02). The uncut rate lies near its
+bound because most of a slice's frame passes while other buffers are read;
+at an MTU of 1,500 the rate is set by the slices, as in release 2.0, and
+holding a slice during its own buffer's reads costs nothing measurable.
 
 3 Gates
 =======
@@ -239,14 +243,16 @@ same clock leaf.
 7 Tests and sign-off
 ====================
 
-The bench patch (``eco/continuous/tb.patch``) adds runs with the bit set:
-the workload at an MTU of 1,500, uncut 9,014-byte frames, MAC backpressure
-inside frames, a set and a clear in mid-traffic, each reset alone in
-mid-traffic with an access in the first cycle after it, and the read-back
-and ``VERSION`` in the register run. Each counts the cycles with
-``mac_valid`` low inside a frame on each port, which must be 0, and the
-rate runs give the rates as figures. A failing case runs the same check on
-release 2.0's RTL, where the bit reads 0 and the gaps remain.
+The bench patch (``eco/continuous/tb.patch``) keeps release 2.0's twelve
+runs and ends six of them with a phase with the bit set: the workload at an
+MTU of 1,500, uncut 9,014-byte frames, MAC backpressure inside frames, a
+set and a clear in mid-traffic, and each reset alone in mid-traffic with an
+access in the first cycle after it; the register run checks the read-back
+and ``VERSION`` (*mollendo-frag verification*, section 5). Each phase
+counts the cycles with ``mac_valid`` low inside a frame on each port, which
+must be 0, and the rate phases give the rates as figures. A failing case
+runs the rate phase on release 2.0's RTL, where the bit reads 0 and the
+gaps remain.
 
 The ECO's sign-off configuration (``signoff/frag_top_continuous.toml``)
 includes the locked limits of the 16 KB buffer top, and its ``[frozen]``
@@ -256,3 +262,19 @@ no cell added, removed, moved or resized, at most 400 nets rerouted, the
 rates of section 2 at least 400 Gb/s on each port, and no gap inside a
 frame. Equivalence checking compares the ECO's netlist with the patched
 RTL resynthesized. Every own check of release 2.0 runs on the ECO's layout.
+
+The case of section 1 (a frame that follows another frame of the same
+buffer under backpressure) fails the goal on gaps: the backpressure phase
+reports its gaps rather than failing the run, so that the coverage and
+mutant checks still run, and the goal stays in ``signoff/pending``. Three
+attempts to make the merge's change in metal failed. The first gated the
+credit of the reservation count with the OR of the next grants from the
+merge's second spare group, and missed setup at the east merge's count by
+56 ps, since the grants arrive late and the group stands 50 um from the
+merge's logic; the second saved an inverter on that path and missed by 40
+to 72 ps. The third gated it with the hand-over, 150 ps earlier, and met
+timing, but the synthesized count takes the credit apart into its terms
+(the free slot and the leaving beat), so equivalence failed on three
+registers of the count: no cut and join of nets with spare gates changes
+that arithmetic. Release 2.1 therefore cannot pass its release bars while
+the case stands.

@@ -1131,3 +1131,70 @@ jumbo_07). The third survivor, ``expect_first`` of slice 7's ingress held
 at 1, changes only when a south-row slice lowers ``in_ready`` inside a
 packet, which the specification (section 4.1) leaves free, and has no
 run that fails on it.
+
+5 Release 2.1 bench additions
+=============================
+
+Release 2.1's bench is release 2.0's with ``eco/continuous/tb.patch``. It
+keeps release 2.0's twelve runs, and six of them end with a phase in which
+``CONFIG`` bit 9 (continuous frames, interface specification section 5.7)
+is set, each after the run's own checks and figures, which are unchanged.
+Every phase but the one in ``jumbo`` starts with a core reset of 8 cycles.
+The phases are listed in the table below.
+
+==============  ================================================================================
+Run             Phase with the bit set
+==============  ================================================================================
+``counters``    Workload at an MTU of 1,500 with the workload run's rate window: figures
+                ``cont_mac_gbps`` and ``cont_mac1_gbps``
+``jumbo``       Uncut 9,014-byte frames: figures ``cont_mac_long_gbps`` and
+                ``cont_mac1_long_gbps``
+``merge``       ``mac_ready`` low in bursts and at random inside frames of 64 to 9,248 bytes,
+                then one buffer of each port sending frames of 2 to 4 rows back to back behind
+                a blocked port, released under random backpressure
+``mixed``       The bit set and cleared by AXI writes in mid-traffic (byte-1 and whole-word
+                writes), with gaps required of one slice's frames while it is clear
+``reset_core``  A core reset of 8 cycles inside frames on both ports, an access in the first
+                cycle after it, the bit read back as 0 and gaps required again
+``reset_axi``   Two AXI resets of 8 cycles inside frames, an access in the first cycle after
+                each, the bit still 1 and frames still without gaps; the second drops a clear
+                whose data never came
+==============  ================================================================================
+
+``regs`` also reads ``VERSION`` as 0x46520201 and writes ``CONFIG`` bit 9
+with every byte strobe, bits 10 and 11 reading 0. Every write of the bit
+is read back at once. In each phase the bench counts, for each port, the
+cycles in which ``mac_valid`` is low after a frame's first beat and before
+its last, from 12 edges after a set's write response to 2 edges after a
+clear, and prints the count as figure ``cont_gaps``; any such cycle fails
+the run, except in ``merge``. There the one case that release 2.1 leaves
+open (design review C9) gives 15 such cycles, one in each of 15 frames
+that follow a frame of the same buffer, so the run prints each as a
+``GAP`` line and the sign-off goal on ``cont_gaps`` fails on it instead,
+which keeps the coverage and mutant checks running on the bench. Every
+other check of ``merge`` still fails the run.
+
+The bench passes every run on release 2.1's RTL in the four-state
+simulator, and its figures of release 2.0 equal release 2.0's bench on
+release 2.0's RTL (448.9 and 447.1 Gb/s at an MTU of 1,500, 452.5 Gb/s for
+uncut frames). The new phases lengthen ``merge`` from 13,586 to 36,248
+cycles, ``mixed`` from 8,018 to 35,606 and ``counters`` from 393,874 to
+426,380. An RTL revision of the merge that reserves no output slot for a
+credit that no buffer takes passed ``merge`` with no gap in the simulator
+for eight seeds, and is not in release 2.1 (ECO plan, section 1).
+
+The failing case ``release_2_0`` in ``tests/cases/bench_continuous`` runs
+``counters`` on release 2.0's RTL, where the bit reads 0, and must fail with
+the gap message; ``make frag_top_continuous-bench-case`` runs it beside the
+unbroken copy, which must pass. It gives ``000081ff`` for ``000083ff`` at
+the read-back and 7 gap cycles in 24-beat frames. Twelve mutants written by
+hand in the patch's lines (write, reset and read-back of the bit,
+``VERSION``, each buffer's flag, one port only, the bit stuck at 1) were
+run on an RTL revision that still held the merge change above: the eleven
+in lines that release 2.1 keeps were each caught.
+
+The sign-off command's function checks on this bench, in the whole run of
+run eco_02, gave 15 of 15 bench items, 99.8% of lines and 99.4% of
+branches, and 93.3% and 95.0% of the two mutant draws; the survivors are
+release 2.0's three (section 4). The bench's figure ``cont_gaps`` there is
+20 in run ``merge`` and 0 in the other five phases.
