@@ -571,7 +571,7 @@ names.
      - Each case is scaled by release 2.0's own ratio for that traffic, and
        the bench measures both rates before the layout is signed off
        (plan, section 2).
-     - Bench runs ``continuous`` and ``continuous_long``
+     - Continuous-frame phases of bench runs ``counters`` and ``jumbo``
    * - C7
      - The register table gave ``VERSION``'s reset as release 1.1's value.
      - Minor
