@@ -102,9 +102,16 @@ Coverage, lines / branches          99.8 / 99.4%            99.8 / 99.4%
 Mutants, all / control              93.3 / 95.0%            93.3 / 95.0%
 ==================================  ======================  ======================
 
-The changed nets hold 4,276 um of wire, 2,074 um of it on M6 and 880 um on
-M7 (``make frag_top_continuous-image``, which draws them with the 30 used
-spare cells in ``doc/images/frag_top_continuous_eco.png``).
+The 30 spare cells used and their places are listed in the integration
+notes, section 10.6. The ECO made 28 nets and changed the pins of 24 (the
+eight buffers' flags cut from the merges' inverters, the read data's two
+single terms taken from their inverters, the three scan links split, and
+the nets that gained a load: write enable and its complement, write data,
+reset, the two address decodes and the merges' flags); 82 nets were routed
+again, the 52 changed ones and 30 tie nets that lost a spare input; no
+other net moved. The changed nets hold 4,276 um of wire, 2,074 um of it on M6
+and 880 um on M7 (``make frag_top_continuous-image``, which draws them with
+the 30 used spare cells in ``doc/images/frag_top_continuous_eco.png``).
 
 3 Own checks and hand-off
 =========================
