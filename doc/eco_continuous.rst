@@ -277,4 +277,7 @@ timing, but the synthesized count takes the credit apart into its terms
 (the free slot and the leaving beat), so equivalence failed on three
 registers of the count: no cut and join of nets with spare gates changes
 that arithmetic. Release 2.1 therefore cannot pass its release bars while
-the case stands.
+the case stands. The way left is to make the merge's change as ECO 1 was
+made, with the reservation count's and the credit register's new logic in
+added cells beside each merge, which would be a miss of the metal-only
+target; it was not tried.

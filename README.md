@@ -39,7 +39,9 @@ backpressure phase (design review C9, `signoff/pending`). The merge's
 credit in the cycle between the two frames goes to no buffer but holds an
 output slot for two cycles; the RTL change that removes it alters the
 reservation count's arithmetic, and three attempts to make it with spare
-gates failed (timing twice, equivalence once). Every other target of the
+gates failed (timing twice, equivalence once); making it with added cells,
+as ECO 1 was made, which would miss the metal-only target instead, was not
+tried. Every other target of the
 ECO is met, release 2.0's figures hold with the bit clear, and every own
 check passes on its layout. The release bars refuse the open item, so
 neither `signoff run --release` nor `make signoff`, which now builds
