@@ -22,6 +22,8 @@ the frozen table among them with base layers and the clock tree, and the
 goals check is open on one item, the gaps of design review C9 below. The
 release bars refuse an open item, so ``signoff run --release`` and ``make
 signoff``, which runs it, cannot pass while it stands; neither was run.
+Release 2.0's configuration passes again on release 2.0's database with
+the release bars (SIGNOFF PASS, 30 checks, run eco_02).
 
 The hand-off is the folder that ``make frag_top_continuous-handoff``
 writes, ``build/handoff_continuous/``, with the same kinds of files and

@@ -132,7 +132,19 @@ hand-off on them: both LEF abstracts, flat timing, and every Liberty view
 against the timer (13,380 arcs of the top's function view compared,
 largest difference 1.69 ps at SS against a tolerance of 2 ps).
 
-4 What was not run
+4 Release 2.0 on its own database
+=================================
+
+With the ECO's changes in the project (its own checks' new option among
+them, whose default leaves release 2.0's checks as they were), release
+2.0's configuration was run again on its own database, the same layout as
+run jumbo_06 by digest, with the release bars (``signoff run
+signoff/frag_top_jumbo.toml -j 8 --release``, 78 minutes)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS frag_top_jumbo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+5 What was not run
 ==================
 
 ``signoff run --release`` and a clean ``make signoff`` with release 2.1's

@@ -57,6 +57,10 @@ layout settings and scripts (`flow/jumbo`), in an outline of 820.0 x 420.2
 um (344,564 um2). Its plan and review are in `doc/jumbo_plan.rst` and the
 design review, section 4.
 
+Release 2.0's configuration still passes on its own database with the
+release bars after release 2.1's changes: SIGNOFF PASS, 30 checks, its
+record compared (run eco_02, section 4).
+
 **Release 2.0 is signed off at commit a04278a.** `make signoff` from a
 clean checkout of that commit rebuilt the slice and the derivative's top
 and passed every step in 1 h 58 min (run make_04): SIGNOFF PASS for the
