@@ -168,12 +168,11 @@ items but one. `doc/integration.rst` (sections 10 and 10.6),
 releases 2.0 and 2.1, `doc/release_notes.rst` and
 `doc/release_1_1_notes.rst` releases 1.0 and 1.1. CI's `make test` runs the
 function checks of the five configurations side by side at three threads
-each beside the other steps; it passed on a fresh clone of commit d5736e8
-in 29 minutes 26 s at a lower priority while release 2.1's whole sign-off
-run shared the machine. With four configurations and the machine to
-itself it took 17 minutes 9 s (commit 6e58084); the fifth's mutant check,
-the longest step, took 29 minutes here and about 13 alone for release
-2.0's.
+each beside the other steps; it passed on a fresh clone of commit f9227f2
+in 18 minutes 26 s with the machine to itself, and on commit d5736e8 in 29
+minutes 26 s at a lower priority while release 2.1's whole sign-off run
+shared the machine (17 minutes 9 s with four configurations, commit
+6e58084).
 
 Open against the targets: release 2.1's gaps under backpressure (C9, one
 row in `signoff/pending`), and with it release 2.1's release bars and a
