@@ -116,14 +116,21 @@ plusargs = ["+test=mac_preload"]
 # ----------------------------------------------------------------------
 
 # Spare cells of release 2.0 are connected and nets cut and joined; no
-# cell is added, removed, moved or resized. The new register is a spare
-# flop already on the clock tree.
+# start cell is removed, moved or resized. The new register is a spare
+# flop already on the clock tree. The merges' count (design review C9) is
+# made with added cells beside each merge, a miss of the metal-only
+# target that the goal on added cells shows (ECO plan, section 8); the
+# base layers differ there alone, by those cells and the filler and decap
+# cells of the rows round them.
 [frozen]
-start = "$start"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+start  = "$start"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["eco_c9_*", "FILLER_388_*", "FILLER_389_*", "FILLER_390_*", "FILLER_391_*", "FILLER_392_*",
+          "FILLER_525_*", "FILLER_526_*", "FILLER_528_*"]
+reason = "the merges' count of design review C9, made with 25 added cells in two windows of filler rows beside the merges (ECO plan, section 8)"
 
 [[goal]]
-figure = "cells_added"
+figure = "cells_added"               # the metal-only target; missed by the C9 count (signoff/pending)
 max    = 0
 
 [[goal]]

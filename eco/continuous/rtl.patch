@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/frag_framebuf.sv b/rtl/top/frag_framebuf.sv
---- a/rtl/top/frag_framebuf.sv	2026-12-27 06:25:35.780564489 +0000
-+++ b/rtl/top/frag_framebuf.sv	2026-12-27 06:25:35.931284671 +0000
+--- a/rtl/top/frag_framebuf.sv
++++ b/rtl/top/frag_framebuf.sv
 @@ -16,6 +16,7 @@
    output logic         frame_ready,
    input  logic         read_allowed_next,
@@ -47,9 +47,54 @@ diff -ruN a/rtl/top/frag_framebuf.sv b/rtl/top/frag_framebuf.sv
    assign hold_next         = hold_room | (read_allowed_next & hold_keep);
  
    // A separate flag tells the merge, so the ready register drives only
+diff -ruN a/rtl/top/frag_merge.sv b/rtl/top/frag_merge.sv
+--- a/rtl/top/frag_merge.sv
++++ b/rtl/top/frag_merge.sv
+@@ -13,6 +13,7 @@
+   output logic [INPUTS-1:0]     read_allowed_next,
+   input  logic [INPUTS-1:0]     holding,
+   output logic [INPUTS-1:0]     others_holding,
++  input  logic                  continuous,
+   input  logic [INPUTS-1:0]     last_readable,
+   input  logic [INPUTS-1:0]     row_valid,
+   input  logic [512*INPUTS-1:0] row_data,
+@@ -153,6 +154,7 @@
+   logic       pop;
+   logic       unused;
+   logic       credit_free;
++  logic       credit_given;
+ 
+   // A credit reserves a slot of the output stage for one row read. The
+   // slot is freed when its beat leaves, or two cycles after the credit
+@@ -165,6 +167,12 @@
+   assign credit_free   = (reserved - 3'(unused)) < 3'(SLOTS);
+   assign credit_next   = credit_free | pop;
+ 
++  // With continuous frames the credit of a hand-over with no buffer to
++  // follow, which no buffer takes, reserves no slot. Otherwise its slot
++  // stays reserved for two cycles, and under backpressure the next frame
++  // of the same buffer then waits a cycle between its first two rows.
++  assign credit_given  = credit_next & ~(continuous & handover & (following == '0));
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       credit        <= 1'b0;
+@@ -172,10 +180,10 @@
+       credit_late   <= 1'b0;
+       reserved      <= '0;
+     end else begin
+-      credit        <= credit_next;
++      credit        <= credit_given;
+       credit_middle <= credit;
+       credit_late   <= credit_middle;
+-      reserved      <= reserved_left + 3'(credit_next);
++      reserved      <= reserved_left + 3'(credit_given);
+     end
+   end
+ 
 diff -ruN a/rtl/top/frag_regs.sv b/rtl/top/frag_regs.sv
---- a/rtl/top/frag_regs.sv	2026-12-27 06:25:35.780726039 +0000
-+++ b/rtl/top/frag_regs.sv	2026-12-27 06:25:35.930363488 +0000
+--- a/rtl/top/frag_regs.sv
++++ b/rtl/top/frag_regs.sv
 @@ -31,6 +31,7 @@
    output logic [1:0]          s_axi_rresp,
  
@@ -93,8 +138,8 @@ diff -ruN a/rtl/top/frag_regs.sv b/rtl/top/frag_regs.sv
          ADDR_SENSOR:      read_value = {6'd0, temp_code, 10'd0, droop_code};
          ADDR_ALERT_COUNT: read_value = alert_count;
 diff -ruN a/rtl/top/frag_top.sv b/rtl/top/frag_top.sv
---- a/rtl/top/frag_top.sv	2026-12-27 06:25:35.780960088 +0000
-+++ b/rtl/top/frag_top.sv	2026-12-27 08:22:32.555300200 +0000
+--- a/rtl/top/frag_top.sv
++++ b/rtl/top/frag_top.sv
 @@ -90,6 +90,8 @@
    logic [SLICES-1:0]     id_grant;
    logic [31:0]           id_value;
@@ -125,7 +170,23 @@ diff -ruN a/rtl/top/frag_top.sv b/rtl/top/frag_top.sv
        .holding           (holding[s]),
        .last_readable     (last_readable[s]),
        .row_valid         (row_valid[s]),
-@@ -340,6 +349,7 @@
+@@ -213,6 +222,7 @@
+   ) u_merge_west (
+     .clk               (clk),
+     .rst_n             (core_rst_n),
++    .continuous        (continuous_port[0]),
+     .frame_ready       (frame_ready[WEST-1:0]),
+     .read_allowed_next (read_allowed_next[WEST-1:0]),
+     .holding           (holding[WEST-1:0]),
+@@ -234,6 +244,7 @@
+   ) u_merge_east (
+     .clk               (clk),
+     .rst_n             (core_rst_n),
++    .continuous        (continuous_port[1]),
+     .frame_ready       (frame_ready[SLICES-1:WEST]),
+     .read_allowed_next (read_allowed_next[SLICES-1:WEST]),
+     .holding           (holding[SLICES-1:WEST]),
+@@ -340,6 +351,7 @@
      .s_axi_rdata          (s_axi_rdata),
      .s_axi_rresp          (s_axi_rresp),
      .cfg_enable           (cfg_enable),
