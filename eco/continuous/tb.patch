@@ -110,9 +110,9 @@ diff -ruN a/tb/frag_top_tb.sv b/tb/frag_top_tb.sv
 +  // beat to its last (section 5.7); checked at the last beat, or when a
 +  // core reset cuts the frame off
 +  // Under MAC backpressure (run merge) a gap is counted and reported, not
-+  // failed: release 2.1 keeps one such case open (design review C9), and
-+  // the sign-off goal on cont_gaps fails on it, while every other run and
-+  // the coverage and mutant checks still run on this bench.
++  // failed: the sign-off goal on cont_gaps fails on it, while every other
++  // run and the coverage and mutant checks still run on this bench (a way
++  // taken while design review C9 stood open).
 +  bit cont_report_only = 1'b0;
 +
 +  function automatic void cont_check(int port, int f);
