@@ -35,7 +35,7 @@ frag_top,setup_slack_ns,0.009704
 frag_top,synth_cells,56016
 frag_top,timed_endpoints,126684
 frag_top,wire_length_um,1.76459e+06
-frag_top_continuous,bench_cont_gaps,20
+frag_top_continuous,bench_cont_gaps,0
 frag_top_continuous,bench_cont_mac1_gbps,451.3
 frag_top_continuous,bench_cont_mac1_long_gbps,437.8
 frag_top_continuous,bench_cont_mac_gbps,451.7
@@ -47,7 +47,7 @@ frag_top_continuous,bench_mac_gbps,448.9
 frag_top_continuous,bench_mac_long_gbps,452.5
 frag_top_continuous,bench_mac_window_cycles,21000
 frag_top_continuous,bench_mac_window_start,8015
-frag_top_continuous,cell_area_um2,15397.3
+frag_top_continuous,cell_area_um2,15399.8
 frag_top_continuous,core_area_um2,174240
 frag_top_continuous,die_area_um2,344564
 frag_top_continuous,excepted_endpoints,8
@@ -55,11 +55,11 @@ frag_top_continuous,exceptions,5
 frag_top_continuous,hold_slack_ns,0.007142
 frag_top_continuous,max_delays_ns,0.941
 frag_top_continuous,period_ns,0.941
-frag_top_continuous,power_mw,482.166
-frag_top_continuous,setup_slack_ns,0.021091
-frag_top_continuous,synth_cells,62348
+frag_top_continuous,power_mw,482.169
+frag_top_continuous,setup_slack_ns,0.019269
+frag_top_continuous,synth_cells,62388
 frag_top_continuous,timed_endpoints,137680
-frag_top_continuous,wire_length_um,2.11071e+06
+frag_top_continuous,wire_length_um,2.11103e+06
 frag_top_eco1,bench_cycles,28096
 frag_top_eco1,bench_mac1_gbps,447.8
 frag_top_eco1,bench_mac1_long_gbps,252
