@@ -605,12 +605,16 @@ below.
        beat: the merge's credit in the cycle between the two frames goes to
        no buffer but reserves an output slot for two cycles.
      - Serious
-     - None in metal. The RTL fix (with the bit set, a credit that no
-       buffer takes reserves no slot) passes the bench, but three attempts
-       to make it with spare gates failed: gated by the OR of the next
-       grants, setup at the east merge's count missed by 56 ps, and by 40
-       to 72 ps with one inverter fewer; gated by the hand-over, 150 ps
+     - Fixed, with added cells. The RTL fix (with the bit set, a credit
+       that no buffer takes reserves no slot) passes the bench, but four
+       attempts to make it with spare gates failed: gated by the OR of the
+       next grants, setup at the east merge's count missed by 56 ps, and by
+       40 to 72 ps with one inverter fewer; gated by the hand-over, 150 ps
        earlier, timing was met but the synthesized count takes the credit's
-       terms apart, so equivalence failed on three count registers. The
-       case stays open (plan, section 1; ``signoff/pending``).
-     - Bench backpressure phase of run ``merge``; run eco_02
+       terms apart, so equivalence failed on three count registers; the
+       count's next state rebuilt from 17 spare gates a merge missed setup
+       by 490 ps. The count and the credit are made with 25 added cells
+       beside the merges (plan, section 8), a miss of the metal-only target
+       that stays in ``signoff/pending``.
+     - Bench backpressure phase of run ``merge`` (0 gaps); runs eco_02
+       (open) and eco_03

@@ -3,9 +3,9 @@
 .. Plan of ECO 2: continuous frames on the MAC ports
 .. ----------------------------------------------------------------------
 
-=====================================
+======================================
 ECO 2: continuous frames (release 2.1)
-=====================================
+======================================
 
 Release 2.1 adds ``CONFIG`` bit 9, ``continuous``, to the 16 KB buffer top
 of release 2.0 (*mollendo-frag interface specification*, sections 5.7 and
@@ -15,7 +15,11 @@ first beat of a frame to its last. Release 2.0 is signed off, so the
 change is made in metal only on its routed database (run jumbo_06, which
 ``make`` rebuilds exactly), with the spare cells that release 2.0 placed
 for it (*mollendo-frag integration notes*, section 10.4). No cell is
-added, removed, moved or resized, and no base layer changes.
+removed, moved or resized. One part could not be made in metal: the
+merges' reservation count of design review C9, which is made with 25
+added cells beside the merges, a miss of the metal-only target (section
+8). Every other cell and the base layers outside two windows of filler
+rows are release 2.0's.
 
 1 Function
 ==========
@@ -264,20 +268,82 @@ frame. Equivalence checking compares the ECO's netlist with the patched
 RTL resynthesized. Every own check of release 2.0 runs on the ECO's layout.
 
 The case of section 1 (a frame that follows another frame of the same
-buffer under backpressure) fails the goal on gaps: the backpressure phase
-reports its gaps rather than failing the run, so that the coverage and
-mutant checks still run, and the goal stays in ``signoff/pending``. Three
-attempts to make the merge's change in metal failed. The first gated the
-credit of the reservation count with the OR of the next grants from the
-merge's second spare group, and missed setup at the east merge's count by
-56 ps, since the grants arrive late and the group stands 50 um from the
-merge's logic; the second saved an inverter on that path and missed by 40
-to 72 ps. The third gated it with the hand-over, 150 ps earlier, and met
-timing, but the synthesized count takes the credit apart into its terms
-(the free slot and the leaving beat), so equivalence failed on three
-registers of the count: no cut and join of nets with spare gates changes
-that arithmetic. Release 2.1 therefore cannot pass its release bars while
-the case stands. The way left is to make the merge's change as ECO 1 was
-made, with the reservation count's and the credit register's new logic in
-added cells beside each merge, which would be a miss of the metal-only
-target; it was not tried.
+buffer under backpressure) is design review C9. Its fix could not be made
+with spare gates; section 8 gives the four attempts and the change with
+added cells. The goal on added cells (at most 0, the metal-only target)
+therefore fails and stays in ``signoff/pending``, and the ``[frozen]``
+table excepts the added cells and the filler rows round them from the
+base layers, with that reason; every other frozen item is kept whole.
+
+8 The merges' count (design review C9)
+======================================
+
+With the bit set and ``mac_ready`` low in bursts, a frame that follows
+another frame of the same buffer, with no other buffer of the port ready,
+lost one cycle of ``mac_valid`` after its first beat: the merge's credit
+in the hand-over cycle, which no buffer takes, reserved an output slot for
+two cycles. The RTL fix (``eco/continuous/rtl.patch``, ``frag_merge.sv``)
+gives each merge its port's register of the bit and gates the credit:
+
+``kill = continuous & handover & (following == 0)``, the credit register
+takes ``credit_next & ~kill`` and the count ``reserved_left +
+(credit_next & ~kill)``. The read grant is unchanged, since in that cycle
+no buffer is granted next.
+
+Four attempts with spare gates failed:
+
+===  =========================================================  ===========================================
+No.  Way                                                        Result
+===  =========================================================  ===========================================
+1    credit gated by the OR of the next grants, second group    setup -56 ps at the east merge's count
+2    the same with one inverter fewer                           setup -40 to -72 ps
+3    credit gated by the hand-over                              timing met; equivalence failed on three
+                                                                count registers: synthesis took the count
+                                                                apart into its terms (free slot, leaving
+                                                                beat), which no cut and join changes
+4    the count's next state rebuilt beside the synthesized one  setup -490 ps (west ``reserved[0]``)
+     from 17 spare gates a merge (two NAND2 from buffer
+     groups), chosen by ``kill`` bit by bit
+===  =========================================================  ===========================================
+
+The fourth way is the one that equivalence allows, and it fails on place
+and drive. The hand-over arrives 480 ps into the 941 ps cycle (it comes
+from the buffers' last-row flags), so ``kill`` has about 300 ps to reach
+three multiplexers and the registers. The west merge's first spare group
+stands 90 um from its count, and its second holds one AO22 and one OAI21,
+while three multiplexers are needed there; the east merge's groups stand
+50 um away on both sides. An x1 spare gate driving 90 to 100 um took 126
+to 220 ps at the slow corner in that trial, and the following registers'
+outputs, loaded with the wire to the buffer groups, rose to slews of 290
+ps.
+
+The change is therefore made as ECO 1 was, with added cells, by the same
+scripted stage (``flow/eco/eco_continuous.tcl``) after the spare-cell
+part. Each merge gets the cells below, in its count's fenced region at
+the middle of the count's registers; filler and decap cells leave a window
+of 12 um by six rows round that point, the new cells are legalized with
+every other cell locked, and the window is filled again.
+
+============================  =================  ==============================================================
+Cell (``eco_c9_<merge>_``)    Kind               Function
+============================  =================  ==============================================================
+``none``                      AND4x1             ``following == 0``, from the registers' QN
+``running``                   NOR2x1             the port's bit and not in reset
+``armed_n``                   NAND2x1            not (both)
+``kill``, ``kill_n``          NOR2x1, OR2x2      with the hand-over's complement, the latest term
+``credit``                    AND2x2             the credit register's next state and ``kill_n``
+``left0`` (east only)         INVx1              ``reserved_left[0]`` from the synthesized complement
+``left1``                     INVx1              ``reserved_left[1]``
+``borrow2``, ``left2``        AND2x2, XNOR2x1    ``reserved_left[2] = reserved[2] ^ (~reserved[1] & borrow)``
+``reserved0`` to ``2``        AO22x1             ``kill ? reserved_left : the synthesized next state``
+============================  =================  ==============================================================
+
+That is 13 cells at the east merge and 12 at the west, where
+``reserved_left[0]`` stands uninverted in the synthesized count: 25 in
+all, the bound of this section. The nets of the synthesized count that
+the cells read (the reset term, the hand-over's complement, the borrow into
+bit 1 and the bits of ``reserved_left``) were found by evaluating every net
+of each merge's count on random values of its registers and inputs in
+release 2.0's netlist, and the stage checks the kind of gate that drives
+each. Equivalence checking of the ECO's netlist with the resynthesized
+RTL proves the new next states.

@@ -500,9 +500,12 @@ which reads bit 9 as 0. With the bit clear the top is release 2.0. With
 it set, ``mac_valid`` stays high inside every frame, and a port carries
 less (ECO plan, section 2).
 
-The ECO uses 30 spare cells and adds, removes, moves and resizes none.
-The used cells are listed in the table below, with each cell's origin in
-um, from the ECO's layout (run eco_02).
+The ECO uses 30 spare cells and removes, moves and resizes none. The
+merges' reservation count (*mollendo-frag ECO 2: continuous frames*,
+section 8) could not be made with spare gates and takes 25 added cells,
+listed after the spare cells. The used cells are listed in the table
+below, with each cell's origin in um, from the ECO's layout (run eco_03;
+the spare cells stand where release 2.0 placed them).
 
 ==================================  ==================  =====================================
 Cell                                Origin (um)         Function
@@ -529,6 +532,39 @@ In each buffer group the ``NAND2x1_1`` stands at the group's second site
 after the tie cell and the ``INVx2_5`` 1.296 um east of it: at x 145.098
 (buffers 0 and 1), 310.824 (2 and 3), 555.498 (4 and 5) and 760.698 (6 and
 7), y 265.950 for even buffers and 155.790 for odd ones.
+
+The added cells are of the RVT flavour, in each merge's fenced region
+beside its count's registers, with the filler rows round them filled again.
+
+===========================  =========  ====================  ==============================
+Added cell                   Cell       Origin (um)           Function
+===========================  =========  ====================  ==============================
+``eco_c9_west_none``         AND4x1     (231.444, 246.780)    no buffer follows (west)
+``eco_c9_west_running``      NOR2x1     (230.958, 247.320)    port 0 bit, not in reset
+``eco_c9_west_armed_n``      NAND2x1    (231.444, 247.320)    both, inverted
+``eco_c9_west_kill``         NOR2x1     (231.120, 246.510)    kill
+``eco_c9_west_kill_n``       OR2x2      (231.120, 246.780)    kill, inverted
+``eco_c9_west_credit``       AND2x2     (231.822, 246.780)    credit register's next state
+``eco_c9_west_left1``        INVx1      (231.282, 247.320)    reserved_left[1]
+``eco_c9_west_borrow2``      AND2x2     (231.444, 246.510)    borrow into bit 2
+``eco_c9_west_left2``        XNOR2x1    (232.146, 246.780)    reserved_left[2]
+``eco_c9_west_reserved0``    AO22x1     (231.768, 247.320)    reserved[0] next state
+``eco_c9_west_reserved1``    AO22x1     (231.768, 246.510)    reserved[1] next state
+``eco_c9_west_reserved2``    AO22x1     (230.634, 246.780)    reserved[2] next state
+``eco_c9_east_none``         AND4x1     (625.752, 209.790)    no buffer follows (east)
+``eco_c9_east_running``      NOR2x1     (626.724, 210.330)    port 1 bit, not in reset
+``eco_c9_east_armed_n``      NAND2x1    (626.238, 209.520)    both, inverted
+``eco_c9_east_kill``         NOR2x1     (625.914, 210.600)    kill
+``eco_c9_east_kill_n``       OR2x2      (625.860, 210.060)    kill, inverted
+``eco_c9_east_credit``       AND2x2     (626.670, 210.060)    credit register's next state
+``eco_c9_east_left0``        INVx1      (625.914, 210.330)    reserved_left[0]
+``eco_c9_east_left1``        INVx1      (626.130, 209.790)    reserved_left[1]
+``eco_c9_east_borrow2``      AND2x2     (626.238, 210.600)    borrow into bit 2
+``eco_c9_east_left2``        XNOR2x1    (626.994, 210.060)    reserved_left[2]
+``eco_c9_east_reserved0``    AO22x1     (625.374, 210.060)    reserved[0] next state
+``eco_c9_east_reserved1``    AO22x1     (626.184, 210.060)    reserved[1] next state
+``eco_c9_east_reserved2``    AO22x1     (626.562, 210.600)    reserved[2] next state
+===========================  =========  ====================  ==============================
 
 The spare cells left are listed in the table below. Each group had two
 ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1``, one

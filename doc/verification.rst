@@ -1167,21 +1167,24 @@ is read back at once. In each phase the bench counts, for each port, the
 cycles in which ``mac_valid`` is low after a frame's first beat and before
 its last, from 12 edges after a set's write response to 2 edges after a
 clear, and prints the count as figure ``cont_gaps``; any such cycle fails
-the run, except in ``merge``. There the one case that release 2.1 leaves
-open (design review C9) gives 15 such cycles, one in each of 15 frames
-that follow a frame of the same buffer, so the run prints each as a
+the run, except in ``merge``. There each such cycle is printed as a
 ``GAP`` line and the sign-off goal on ``cont_gaps`` fails on it instead,
-which keeps the coverage and mutant checks running on the bench. Every
-other check of ``merge`` still fails the run.
+so that the coverage and mutant checks keep running on the bench; that
+way was taken while design review C9 stood open (15 such cycles on the
+layout of run eco_02, one in each of 15 frames that follow a frame of the
+same buffer). With the merges' count of release 2.1 (ECO plan, section 8)
+the phase has none. Every other check of ``merge`` still fails the run.
 
 The bench passes every run on release 2.1's RTL in the four-state
 simulator, and its figures of release 2.0 equal release 2.0's bench on
 release 2.0's RTL (448.9 and 447.1 Gb/s at an MTU of 1,500, 452.5 Gb/s for
 uncut frames). The new phases lengthen ``merge`` from 13,586 to 36,248
 cycles, ``mixed`` from 8,018 to 35,606 and ``counters`` from 393,874 to
-426,380. An RTL revision of the merge that reserves no output slot for a
-credit that no buffer takes passed ``merge`` with no gap in the simulator
-for eight seeds, and is not in release 2.1 (ECO plan, section 1).
+426,380. The merges' revision that reserves no output slot for a credit
+that no buffer takes passed ``merge`` with no gap in the simulator for
+eight seeds before it went into release 2.1 (ECO plan, section 8); the
+sign-off command's bench runs of run eco_03 give ``cont_gaps`` 0 in all
+six phases.
 
 The failing case ``release_2_0`` in ``tests/cases/bench_continuous`` runs
 ``counters`` on release 2.0's RTL, where the bit reads 0, and must fail with
