@@ -1175,8 +1175,10 @@ layout of run eco_02, one in each of 15 frames that follow a frame of the
 same buffer). With the merges' count of release 2.1 (ECO plan, section 8)
 the phase has none. Every other check of ``merge`` still fails the run.
 
-The bench passes every run on release 2.1's RTL in the four-state
-simulator, and its figures of release 2.0 equal release 2.0's bench on
+The bench passed every run on release 2.1's RTL of run eco_02 in the
+four-state simulator; on the RTL with the merges' change only run
+``counters`` ran there (the failing case's unbroken copy, run make_05).
+Its figures of release 2.0 equal release 2.0's bench on
 release 2.0's RTL (448.9 and 447.1 Gb/s at an MTU of 1,500, 452.5 Gb/s for
 uncut frames). The new phases lengthen ``merge`` from 13,586 to 36,248
 cycles, ``mixed`` from 8,018 to 35,606 and ``counters`` from 393,874 to

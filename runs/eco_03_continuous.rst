@@ -136,4 +136,17 @@ spare cells and the 25 added cells.
 =========================
 
 Release 2.1's own checks, failing bench case, picture check and hand-off
-on this layout run as steps of the clean ``make signoff`` (run make_05).
+ran as steps of the clean ``make signoff`` (run make_05), on a layout
+equal to this run's by digest (final DEF ``a90d9223``, final netlist
+``824af876``). Every own check passed: flat timing with the slice of run
+slice_10 (func +7.4 ps setup, +5.7 ps hold; shift +822.5 and +5.4 ps), the
+scan shift of 248 chains and 75,745 flops with the three taken spares
+named, the four-state check, the alert's 3 cycles at all eight slices, the
+IR report (VDD 1.680%, VSS 1.513%, VDDA 0.129% of both levels), the
+keep-out, the SLVT share (6.0%) and the floorplan check on release 2.0's
+placed layout. Flat hold fell from +7.1 ps to +5.7 ps at the east merge's
+``reserved[0]``, whose new path from ``mac_ready[1]`` runs through the
+added ``left0`` and ``reserved0``. The hand-off views passed every check
+(largest Liberty difference 1.69 ps at SS). The failing bench case, the
+scan shift check without the taken spares and the picture check each
+failed on their bad input.

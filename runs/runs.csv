@@ -46,3 +46,4 @@ jumbo_07,frag_top_jumbo,function,,,,,,,ab89e99,derivative bench closure: merge r
 make_04,frag_top_jumbo,signoff,19.1,0.0,7.1,0,0,15397,a04278a,make signoff of release 2.0 from a clean clone with the lock beside: 1 h 58 min alone in memory (peak 30.1 GB); SIGNOFF PASS slice (29) and derivative with the release bars (30; record 22 of 22 compared); own checks bench cases and hand-off pass; slice and derivative DEFs and netlists equal to slice_10 and jumbo_06 by digest; first attempt at a31c313 stopped by the layout flow under a parallel job server
 eco_02,frag_top_continuous,signoff,21.1,0.0,7.1,0,0,15397,d5736e8,ECO 2 (release 2.1 continuous frames) in metal on release 2.0 routed database: 30 spare cells joined 82 nets rerouted 0 cells added removed moved resized; whole run --record SIGNOFF OPEN 29 passed with goals open on gaps under backpressure (20 cycles C9 pending); rates with the bit set 451.7/451.3 MTU 1500 and 437.8/437.8 uncut; flat +8.3 setup +7.1 hold; own checks and hand-off pass; trials: spine crossing -236.7 ps then port registers; read-back -87.6 ps then early term; merge credit gating three attempts failed
 eco_03,frag_top_continuous,signoff,19.3,0.0,7.1,0,0,15400,c22e662,ECO 2 with the merges count of design review C9: 30 spare cells joined and 25 cells added beside the merges (the metal-only target missed after four attempts with spare gates; the fourth -490.0 ps); 139 nets rerouted 0 start cells removed moved resized; whole run --record 29 passed and goals failed on the 25 added cells (pending) and on the stale pending row of the gaps which the run closed (0 gap cycles in all six phases); rates with the bit set 451.7/451.3 MTU 1500 and 437.8/437.8 uncut; trials: spare-gate count -490 ps then added cells; legalization failed until the cells joined the fenced region; a net and a cell of one name refused by the netlist reader
+make_05,frag_top_continuous,signoff,19.3,0.0,7.1,0,0,15400,86bee8d,make signoff of releases 2.0 and 2.1 from a clean clone with the lock beside: 3 h 30 min alone in memory (peak 34.4 GB); SIGNOFF PASS slice (29) and release 2.0 with the release bars (30); release 2.1 with the release bars 30 passed and goals failed on the listed 25 added cells only (record 27 of 27 compared with eco_03); every own check bench case picture check and hand-off of both passed; release 2.0 netlists and DEF equal to jumbo_06 and release 2.1 DEF and netlists equal to eco_03 by digest; flat release 2.1 +7.4 setup +5.7 hold func

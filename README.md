@@ -19,33 +19,43 @@ frame, as a change in metal on release 2.0's layout.
 
 **Release 2.1** (ECO 2, `doc/eco_continuous.rst`) adds `CONFIG` bit 9,
 continuous frames: with it set a due read of a frame buffer always keeps
-its cycle, so `mac_valid` stays high inside a frame, and a slice waits
-while its own buffer is read. It is made in metal on release 2.0's routed
-database by a scripted stage (`flow/eco/eco_continuous.tcl`) that joins 30
-of release 2.0's 176 spare cells and routes 82 nets again; no cell is
-added, removed, moved or resized, and base layers and the clock tree are
-unchanged (sign-off's frozen check). Its RTL and bench changes are patches
-in `eco/continuous/`, its plan and review in `doc/eco_continuous.rst` and
-the design review, section 5, and its layout is drawn with the used spare
-cells and changed nets in `doc/images/frag_top_continuous_eco.png`.
+its cycle, so `mac_valid` stays high inside a frame, under MAC
+backpressure too, and a slice waits while its own buffer is read. It is
+made on release 2.0's routed database by a scripted stage
+(`flow/eco/eco_continuous.tcl`) that joins 30 of release 2.0's 176 spare
+cells, adds 25 cells for the merges' reservation count and routes 139
+nets again; no start cell is removed, moved or resized, and the clock
+tree and the base layers outside two windows of filler rows beside the
+merges are release 2.0's (sign-off's frozen check). Its RTL and bench
+changes are patches in `eco/continuous/`, its plan and review in
+`doc/eco_continuous.rst` and the design review, section 5, and its layout
+is drawn with the used spare cells, the added cells and the changed nets
+in `doc/images/frag_top_continuous_eco.png`.
 
-**Release 2.1 is not signed off.** Its whole sign-off run with `--record`
-at commit d5736e8 (run eco_02) gave SIGNOFF OPEN: 29 checks passed, and
-the goals check is open on one item. With the bit set and `mac_ready` low
-in bursts, a frame that follows another frame of the same buffer, while no
-other buffer of the port has a frame ready, can lose one cycle of
-`mac_valid` after its first beat: 20 such cycles in the bench's
-backpressure phase (design review C9, `signoff/pending`). The merge's
-credit in the cycle between the two frames goes to no buffer but holds an
-output slot for two cycles; the RTL change that removes it alters the
-reservation count's arithmetic, and three attempts to make it with spare
-gates failed (timing twice, equivalence once); making it with added cells,
-as ECO 1 was made, which would miss the metal-only target instead, was not
-tried. Every other target of the
-ECO is met, release 2.0's figures hold with the bit clear, and every own
-check passes on its layout. The release bars refuse the open item, so
-neither `signoff run --release` nor `make signoff`, which now builds
-release 2.0 and then the ECO, was run with release 2.1's steps.
+**Release 2.1 is not signed off: it misses the metal-only target.** With
+the bit set and `mac_ready` low in bursts, a frame that follows another
+frame of the same buffer lost a cycle of `mac_valid` after its first beat
+(design review C9): the merge's credit in the hand-over, which no buffer
+takes, held an output slot for two cycles. The fix (that credit reserves
+no slot) changes the reservation count's arithmetic, which four attempts
+could not make with spare gates (setup missed twice, equivalence failed
+once, and the count rebuilt from 17 spare gates a merge missed setup by
+490 ps, since the hand-over arrives 480 ps into the cycle and the spare
+groups stand 50 to 90 um from the count). It is made with 25 added cells
+beside the merges, as ECO 1 was made, and the goal of no added cell
+stays open in `signoff/pending`. The whole sign-off run with `--record`
+at commit c22e662 (run eco_03) passed 29 checks and failed the goals
+check on the added cells and on the pending row of the gaps, which that
+run closed (0 gap cycles in every phase) and which was then taken out.
+The release bars refuse the open item, so `signoff run --release` on
+release 2.1 fails on it. Every other target of the ECO is met, release
+2.0's figures hold with the bit clear, and `make signoff` from a clean
+checkout of commit 86bee8d with the lock beside it (run make_05, 3 h 30
+min) rebuilt release 2.0 equal by digest to run jumbo_06 and signed it off
+again with the release bars, rebuilt release 2.1 equal by digest to run
+eco_03, and passed every step but release 2.1's release bars, which failed
+on that listed item alone; every own check and the hand-off of both
+releases passed.
 
 **Release 2.0** gives every slice a frame buffer of 16 KB, so that every
 frame a slice can send is held whole and each MAC port carries uncut
@@ -59,7 +69,8 @@ design review, section 4.
 
 Release 2.0's configuration still passes on its own database with the
 release bars after release 2.1's changes: SIGNOFF PASS, 30 checks, its
-record compared (run eco_02, section 4).
+record compared (run eco_02, section 4, and again in run make_05 at commit
+86bee8d, on a rebuild equal by digest to run jumbo_06).
 
 **Release 2.0 is signed off at commit a04278a.** `make signoff` from a
 clean checkout of that commit rebuilt the slice and the derivative's top
@@ -94,42 +105,43 @@ typical-only timing views (derated by 10%) are estimates.
 | Slice input and output rate | >= 136 Gb/s | 136.0 and 136.0 (slice bench, slice_10) | unchanged | unchanged (release 1.0's slice) | unchanged |
 | First-word latency, cutter idle | <= 11 cycles | 9 at the slice and inside the top (tb_02) | unchanged | unchanged (release 1.0's slice) | unchanged |
 | 9,000-byte IPv4 packet at MTU 1,500 | <= 590 cycles | 587, also inside the top (tb_02) | unchanged | unchanged (release 1.0's slice) | unchanged |
-| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (make_03) | 448.9 and 447.1 (jumbo_06) | 448.9 and 447.1 with the bit clear; 451.7 and 451.3 with it set (eco_02) |
-| MAC port rate, uncut 9,014-byte frames | >= 400 Gb/s per port (release 2.0) | 252.0 (tb_02) | 252.0 | 452.5 and 452.5 (jumbo_06) | 452.5 and 452.5 with the bit clear; 437.8 and 437.8 with it set (eco_02) |
-| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) | 3 at all eight (jumbo_06) | 3 at all eight (eco_02) |
+| MAC port rate, four slices cutting at MTU 1,500 | >= 400 Gb/s per port | 448.9 and 447.8 (top bench, top_12) | 448.9 and 447.8 (make_03) | 448.9 and 447.1 (jumbo_06) | 448.9 and 447.1 with the bit clear; 451.7 and 451.3 with it set (eco_03) |
+| MAC port rate, uncut 9,014-byte frames | >= 400 Gb/s per port (release 2.0) | 252.0 (tb_02) | 252.0 | 452.5 and 452.5 (jumbo_06) | 452.5 and 452.5 with the bit clear; 437.8 and 437.8 with it set (eco_03) |
+| Alert to stall at every slice's output | <= 4 cycles | 3 at all eight | 3 at all eight (ECO RTL) | 3 at all eight (jumbo_06) | 3 at all eight (make_05) |
 | Slice setup at SS / hold at FF, sign-off | >= 0 | +18.3 / +9.9 ps (slice_10) | unchanged | unchanged | unchanged |
 | Slice, second timer with the full adder's arcs | >= 0 | +12.3 / +9.9 ps (slice_11) | unchanged | unchanged | unchanged |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (make_03) | +19.1 / +7.1 ps (jumbo_06) | +21.1 / +7.1 ps (eco_02) |
-| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (make_03) | +8.3 / +7.1 ps (jumbo_06) | +8.3 / +7.1 ps (eco_02) |
-| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (make_03) | +822.5 / +7.1 ps (jumbo_06) | +822.5 / +7.1 ps (eco_02) |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +9.7 / +9.6 ps (top_12) | +9.1 / +5.8 ps (make_03) | +19.1 / +7.1 ps (jumbo_06) | +19.3 / +7.1 ps (eco_03) |
+| Flat setup / hold, func | >= 0 | +4.1 / +7.0 ps (flat_04) | +2.4 / +5.7 ps (make_03) | +8.3 / +7.1 ps (jumbo_06) | +7.4 / +5.7 ps (make_05) |
+| Flat setup / hold, shift | >= 0 | +820.0 / +5.0 ps (flat_04) | +820.0 / +5.3 ps (make_03) | +822.5 / +7.1 ps (jumbo_06) | +822.5 / +5.4 ps (make_05) |
 | Static IR drop, slice share | <= 0.5% | 0.31% VDD, 0.26% VSS (slice_10) | unchanged | unchanged | unchanged |
-| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (make_03) | 1.375% VDD, 1.25% VSS (jumbo_06) | 1.375% VDD, 1.25% VSS (eco_02) |
-| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS (make_03) | 1.68% VDD, 1.51% VSS (jumbo_06) | 1.68% VDD, 1.51% VSS (eco_02) |
-| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (make_03) | 0.13% (jumbo_06) | 0.13% (eco_02) |
+| Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.32% VSS (top_12) | 1.38% VDD, 1.32% VSS (make_03) | 1.375% VDD, 1.25% VSS (jumbo_06) | 1.375% VDD, 1.25% VSS (eco_03) |
+| Static IR drop, both levels | <= 2% | 1.69% VDD, 1.58% VSS | 1.69% VDD, 1.58% VSS (make_03) | 1.68% VDD, 1.51% VSS (jumbo_06) | 1.68% VDD, 1.51% VSS (make_05) |
+| Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.13% (top_12) | 0.13% (make_03) | 0.13% (jumbo_06) | 0.13% (eco_03) |
 | SLVT share | <= 35% per level | 3.7% slice, 4.8% top | 3.7% slice, 4.8% top | 3.7% slice, 6.0% top | 3.7% slice, 6.0% top |
-| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift (make_03) | top's chains at most 265; 248 chains of 75,742 flops shift (jumbo_06) | top's chains at most 266; 248 chains of 75,745 flops shift (eco_02) |
+| Scan chains | <= 350 flops | top's 88 chains of 241 to 242; 248 chains shift | top's 88 chains of 244 to 266; 248 chains shift (make_03) | top's chains at most 265; 248 chains of 75,742 flops shift (jumbo_06) | top's chains at most 266; 248 chains of 75,745 flops shift (make_05) |
 | Slice outline | <= 18,682 um2 | 18,681 um2 (slice_10) | unchanged | unchanged | unchanged |
 | Top outline | <= 283,064 um2 (1.x), <= 344,564 um2 (2.0) | 283,064 um2, 820.0 x 345.2 um (top_12) | 283,064 um2 (make_03) | 344,564 um2, 820.0 x 420.2 um (jumbo_06) | unchanged (frozen) |
-| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (make_03) | 62,316 (jumbo_06) | 62,348 (eco_02) |
+| Top cells at synthesis | <= 72,000 | 56,016 (top_12) | 56,770 (make_03) | 62,316 (jumbo_06) | 62,388 (eco_03) |
 | Spare cells | | | | 192 in 16 groups, outside the chains (integration notes, section 10.4) | 30 used, 146 of 176 left (integration notes, section 10.6) |
-| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (make_03) | | 0 / 0 / 0, none resized (eco_02) |
-| ECO: nets routed again | <= 1,500 | | 1,231 (make_03) | | 82 (eco_02) |
-| Continuous frames: gap cycles inside frames, bit set | 0 | | | | 0 in the workload, uncut, set-and-clear and reset phases; 20 under backpressure, open (eco_02, C9) |
-| Continuous frames: ECO limits | 0 cells added, moved, removed, resized; <= 400 nets | | | | met (eco_02) |
-| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (make_03) | every port of every top view: 1.69 ps (jumbo_06) | every port of every top view: 1.69 ps (eco_02) |
+| ECO: cells added / moved / removed | <= 1,000 / 0 / 0 | | 876 / 0 / 0 (make_03) | | 25 / 0 / 0, none resized (eco_03) |
+| ECO: nets routed again | <= 1,500 | | 1,231 (make_03) | | 139 (eco_03) |
+| Continuous frames: gap cycles inside frames, bit set | 0 | | | | 0 in all six phases, under backpressure too (eco_03; 20 under backpressure in eco_02, C9) |
+| Continuous frames: ECO limits | 0 cells added, moved, removed, resized; <= 400 nets | | | | 25 added (missed: the C9 count, open); 0 moved, removed, resized; 139 nets (eco_03) |
+| Hand-off Liberty against the timer | within 2 ps | every port of every view: 0.49 ps slice, 1.93 ps top (make_02) | every port of every top view: 1.93 ps (make_03) | every port of every top view: 1.69 ps (jumbo_06) | every port of every top view: 1.69 ps (make_05) |
 
 In releases 1.0 and 1.1 a frame longer than a frame buffer (an uncut
 packet above 4 KB) passes at its slice's rate (design review R11); release
 2.0 holds every frame a slice can send. In every release `mac_valid` may
 fall between the beats of a frame (interface specification, section 5.1),
 unless release 2.1's `CONFIG` bit 9 is set (section 5.7). Release 2.1's
-figures come from run eco_02 at commit d5736e8, its bench's from the
-sign-off command's runs in Verilator.
+sign-off figures come from run eco_03 at commit c22e662, its bench's from
+the sign-off command's runs in Verilator, and its own checks' and
+hand-off's from run make_05 on the same layout.
 
 ## Release 2.1: the ECO's trials
 
 The ECO's layout was judged after each trial by the flow's final report and
-by sign-off's frozen and equivalence checks (run eco_02).
+by sign-off's frozen and equivalence checks (runs eco_02 and eco_03).
 
 | Trial | Cause and fix | Before | After |
 |---|---|---|---|
@@ -137,7 +149,8 @@ by sign-off's frozen and equivalence checks (run eco_02).
 | Read-back of bit 9 and `VERSION` bit 0 | ORed at the read data's D, after the read multiplexer's late term; now on the AO21's early single term | -87.6 ps | +47.0 ps and +107.1 ps |
 | Slew at the merges' flags | the buffers' groups took the merge flops' `QN`; they now take the merges' inverters | 351 ps (limit 320) | within the limit |
 | Cells counted as removed | tie cells left with no connection; they keep their nets | 17 | 0 |
-| Gaps under backpressure (C9) | gated credit by the next grants (-56.2 ps), with an inverter fewer (-72.2 ps), by the hand-over (timing met, equivalence failed on three count registers) | 20 gap cycles | open |
+| Gaps under backpressure (C9) | gated credit by the next grants (-56.2 ps), with an inverter fewer (-72.2 ps), by the hand-over (timing met, equivalence failed on three count registers), the count rebuilt from 17 spare gates a merge (-490.0 ps); then 25 added cells beside the merges' counts | 20 gap cycles | 0 gap cycles, +37.5 ps least setup at the counts (flow report); the metal-only target missed (open) |
+| Legalizing the added cells | the merges stand in fenced regions; the new cells join their count's region | DPL-0036 on all 25 | placed, 0 start cells moved |
 
 ## Release 2.0: what was closed
 
@@ -174,9 +187,10 @@ minutes 26 s at a lower priority while release 2.1's whole sign-off run
 shared the machine (17 minutes 9 s with four configurations, commit
 6e58084).
 
-Open against the targets: release 2.1's gaps under backpressure (C9, one
-row in `signoff/pending`), and with it release 2.1's release bars and a
-clean `make signoff` with its steps.
+Open against the targets: release 2.1's metal-only target, missed by the
+25 cells that the merges' count of design review C9 adds (one row in
+`signoff/pending`), and with it release 2.1's release bars, which refuse
+any open item, so `make signoff` ends failed on that step (run make_05).
 
 The full adder's arcs are not an open item: the sign-off timer warns of the
 kit's `FAx1` arcs from `CON` to `SN` when it reads the library and times
@@ -187,16 +201,28 @@ Weaknesses found and listed, none of which fails a check:
 
 - With release 2.1's bit set a slice waits while its own buffer is read,
   so a port's rate of uncut frames falls from 452.5 to 437.8 Gb/s
-  (run eco_02). The merge's RTL change that removes the C9 gaps was not
-  made, and release 2.1's bench counts those gaps in run `merge` for the
-  goal rather than failing the run, so that coverage and mutants still run.
+  (run eco_03). Release 2.1's bench counts gaps in run `merge` for the
+  goal rather than failing the run, a way taken while C9 stood open; the
+  goal (at most 0) still fails on any gap there.
+- Release 2.1's flat hold at FF is +5.7 ps (func) and +5.4 ps (shift),
+  against +7.1 ps in release 2.0: the east merge's `reserved[0]` now takes
+  `mac_ready[1]` through two added cells (run make_05). It passes, with
+  less margin than release 2.0 kept.
+- Release 2.1's base layers differ from release 2.0's in two windows of
+  filler rows beside the merges (the 25 added cells), so a later metal-only
+  change starts from release 2.1's base layers, not release 2.0's.
+- The added cells' nets into the merges' counts were found by evaluating
+  the synthesized netlist's nets on random values; the stage checks each
+  driver's kind, and equivalence checking proves the result, but the
+  stage names those nets and would need the search again on another
+  netlist.
 - `mac_valid` falls inside frames on both ports with release 2.1's bit
   clear, as the interface specification (section 5.1) allows. In release 2.0's workload
   run it fell inside 962 of 1,229 frames of port 0 (5,223 cycles) and 1,023
   of 1,199 of port 1 (5,315 cycles), and in the run of uncut frames inside
   446 of 790 frames on each port (run jumbo_06).
 - Three mutants of the sign-off command's draw survive on releases 2.0 and
-  2.1 (runs jumbo_07 and eco_02): the
+  2.1 (runs jumbo_07, eco_02 and eco_03): the
   fourth byte of a status counter (2^24 events, reached by the preload bench
   but not by the command's mutant build) and the stall flag's reset value
   (proved to change no output), as in release 1.x, and `expect_first` of
@@ -249,7 +275,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: model self-checks, own checks and their failing cases, the function checks (bench, coverage, mutants) of the slice, release 1.0's top, ECO 1 and release 2.0's top side by side at three threads each, the top bench with the slice ports probed, the slice flow through placement with its floorplan check, equivalence proof and scan shift, and the early sign-off of both levels |
-| `make signoff` | Releases 2.0 and 2.1 from a clean checkout: the slice to GDS and its whole sign-off run and own checks, beside the derivative's top to GDS, its whole sign-off run with the release bars and the ECO's layout; then the ECO's whole sign-off run with the release bars beside release 2.0's flat timing, IR report, own checks, failing bench cases and hand-off; then the ECO's own checks, failing bench case, picture check and hand-off. Run make_04 (release 2.0's steps) used `THREADS=8 TOP_THREADS=6`; with release 2.1's steps it has not been run |
+| `make signoff` | Releases 2.0 and 2.1 from a clean checkout: the slice to GDS and its whole sign-off run and own checks, beside the derivative's top to GDS, its whole sign-off run with the release bars and the ECO's layout; then the ECO's whole sign-off run with the release bars beside release 2.0's flat timing, IR report, own checks, failing bench cases and hand-off; then the ECO's own checks, failing bench case, picture check and hand-off. Runs make_04 (release 2.0's steps) and make_05 (both releases, 3 h 30 min) used `THREADS=8 TOP_THREADS=6`; make_05 failed only release 2.1's release bars, on its listed item |
 | `make frag_top_continuous-final`, `make frag_top_continuous-checks`, `make frag_top_continuous-handoff` | Release 2.1: the ECO stage on release 2.0's routed database with its final report and GDS, its own checks, and its hand-off views in `build/handoff_continuous/`; `make function-frag_top_continuous` runs its function checks and `make frag_top_continuous-image` its picture |
 | `make signoff-release-1` | Releases 1.0 and 1.1 from a clean checkout, as run make_03 ran them: both levels, ECO 1, their sign-off runs, own checks, hand-off and reports |
 | `make frag_top_jumbo-handoff` | Release 2.0's GDS, LEF, Liberty per mode and corner, netlist, parasitics, SDC and budgets, with the slice and sensor views and flat timing, in `build/handoff_jumbo/`, and their checks |
