@@ -484,8 +484,9 @@ comes from the stage's register. It is low while ``rst_n`` acts and high
 from the first cycle after it. The stage takes over the slice's enable:
 it takes no first word while the slice's bit is low and takes a started
 packet through its last word, so ``enc_ready`` behaves at the top port as
-the interface specification (section 4.5) states. The chip's
-encapsulation stage sees no other difference.
+the interface specification (section 4.5) states. A cleared enable bit
+refuses first words from the third core edge after the write's edge. The
+chip's encapsulation stage sees no other difference.
 
 10.6 Continuous frames (release 2.1)
 ------------------------------------

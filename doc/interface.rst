@@ -217,6 +217,9 @@ flag is set is dropped and counted with cause 1. Causes are listed below.
 2              Frame longer than 1,024 words
 =============  ======================================================
 
+A malformed packet is counted with cause 0 only, even when it also needs a
+cut with the don't-fragment flag set.
+
 3.3 Inner checksum
 ------------------
 
@@ -257,13 +260,16 @@ Fragment k is built as follows:
   packet's identifier, the more-fragments flag set on every fragment but the
   last, the fragment offset set to ``k * P / 8``, the reserved flag and the
   don't-fragment flag (0) copied, and the header checksum computed afresh
-  over the new header.
+  over the new header. Every fragment carries the whole outer header, so the
+  outer IPv4 header of a packet that is cut may hold only options whose
+  copied flag is set (RFC 791, section 3.1).
 - IPv6: the 40-byte header is copied with the payload length set to
   ``8 + payload`` and the next header set to 44, followed by an 8-byte
   fragment header: next header (the packet's own), 0, offset
   ``k * P / 8`` in bits 15:3 with the M flag in bit 0, and the 32-bit
-  identifier. Extension headers of the packet are part of its fragmentable
-  payload.
+  identifier. A packet that is cut must have no Hop-by-Hop, Routing or
+  Destination Options header after its outer IPv6 header (RFC 8200, section
+  4.5), since the slice fragments every extension header as payload.
 - The payload follows directly.
 
 The inner checksum lies within fragment 0 for every packet that passes the
@@ -283,7 +289,8 @@ the outer length field shows that a cut is needed, and keeps both unchanged
 until ``id_grant``. It needs identifiers for at most two packets at once (the
 packet being sent and the next one), and requests them in packet order. A
 slice ignores ``id_grant`` while ``id_req`` is low. The first fragment of a
-cut packet is not sent before its identifier is granted.
+cut packet is not sent before its identifier is granted. A packet that is
+dropped may take one identifier of its destination, which is then unused.
 
 4 Slice behaviour
 =================
@@ -342,16 +349,18 @@ identifiers are used in the order in which they are granted.
 
 With ``cfg_enable`` low a slice accepts no first word of a packet
 (``in_ready`` stays low between packets). A packet that has started is
-accepted through its last word, and packets in the ring are sent.
+accepted through its last word, and packets in the ring are sent. A cleared
+enable bit refuses first words from the third core edge after the write's
+edge (section 5.5).
 
 4.6 Status
 ----------
 
-``sts_packet`` pulses once for each packet whose last word is accepted,
-dropped or not. ``sts_fragment`` pulses once for each frame sent, in the
-cycle after its ``out_last`` transfer. ``sts_drop`` pulses once for each
-dropped packet, with ``sts_cause``, no later than 16 cycles after its last
-word is accepted.
+``sts_packet`` pulses once for each packet, dropped or not, no later than 16
+cycles after its last word is accepted. ``sts_fragment`` pulses once for
+each frame sent, in the cycle after its ``out_last`` transfer. ``sts_drop``
+pulses once for each dropped packet, with ``sts_cause``, no later than 16
+cycles after its last word is accepted.
 
 4.7 Droop stall
 ---------------
@@ -378,7 +387,7 @@ in the first cycle after reset.
 ---------------------------
 
 Every slice's ``out_`` stream ends in a frame buffer of its own inside the
-top. The buffer holds 64 rows of 512 bits (4 KB) in two single-port SRAMs
+top. The buffer holds 256 rows of 512 bits (16 KB) in two single-port SRAMs
 and keeps the frames that its slice has sent until the merge of its MAC port
 takes them. Word k of a frame goes to row k / 4 of that frame, in lane k mod
 4 (lane 0 in bits 127:0), and every frame starts on a new row, so beat k of
@@ -390,19 +399,17 @@ words or the frame's last word, and it then waits in a staging register of
 one row until the SRAMs take it. A row is written in any cycle in which the
 buffer is not read. A read that is due gives its cycle to the write when the
 staging register is occupied and the row register completes another row,
-unless the frame being read is complete in the SRAMs and another buffer of
-the same port is holding its slice. Hence the read of a frame holds its own
-slice only while the port is saturated. ``out_ready`` comes from a register
-and is low only in cycles in which the buffer cannot take a word: the row
-and staging registers are both occupied, and the row cannot be written in
-that cycle because the SRAMs hold 64 rows or 16 frames or because a due
-read keeps its cycle under the rule above.
+unless another buffer of the same port is holding its slice. Hence the read
+of a frame holds its own slice only while the port is saturated.
+``out_ready`` comes from a register and is low only in cycles in which the
+buffer cannot take a word: the row and staging registers are both occupied,
+and the row cannot be written in that cycle because the SRAMs are full or
+hold 16 frames or because a due read keeps its cycle under the rule above.
 
-A frame is ready to leave when its last row is in the SRAMs, or when it is
-the oldest frame of a buffer whose SRAMs hold 64 rows (a frame longer than
-the buffer). Each MAC port takes one frame at a time from the buffers of its
-slices, chosen in round-robin order among the buffers with a frame ready,
-starting after the buffer that sent the last frame. It never interleaves two frames. Frames of
+A frame is ready to leave only once its last row is in the SRAMs. Each MAC
+port takes one frame at a time from the buffers of its slices, chosen in
+round-robin order among the buffers with a frame ready, starting after the
+buffer that sent the last frame. It never interleaves two frames. Frames of
 one slice leave in the order in which the slice sent them. The order of
 frames of different slices on a port is free, and the bench checks order
 only within each slice.
@@ -411,38 +418,41 @@ Each 512-bit beat carries one row. ``mac_keep`` has one bit per byte and is
 all ones except on the beat with ``mac_last``, where it covers exactly the
 valid bytes of the frame. Bytes not covered by ``mac_keep`` are zero.
 ``mac_valid`` may fall between two beats of a frame, unless ``CONFIG`` bit 9
-is set in release 2.1 (section 5.7). The read of a frame
-gives up one cycle for each row that its slice completes while it is read
-(one in four for long frames), and a frame longer than the buffer waits for
-rows that its slice has not yet sent. The MACs must therefore accept a gap
-inside a frame. ``mac_ready`` drives only the port's output stage, which holds a few beats
-so that the SRAM reads can run ahead of it.
+is set in release 2.1 (section 5.7). The read of a frame gives up one cycle
+for each row that its slice completes while it is read (one in four for long
+frames). The MACs must therefore accept a gap inside a frame. ``mac_ready``
+drives only the port's output stage, which holds a few beats so that the
+SRAM reads can run ahead of it.
 
 The rates of a port are listed in the table below, with ``mac_ready`` high
 and no stall.
 
-=================================================  ==========================================
+=================================================  ============================================
 Traffic                                            Port rate
-=================================================  ==========================================
+=================================================  ============================================
 Four slices cutting packets at an MTU of 1,500     at least 400 Gb/s on each port (figures
 (frames of at most 1,514 bytes)                    ``mac_gbps`` and ``mac1_gbps``)
 One frame ready, its slice idle                    one beat in every cycle
 One frame ready, its slice sending                 one cycle lost for each row the slice
                                                    completes (one in four for 95-word frames,
                                                    up to one in two for 2-word frames)
-Frames longer than the buffer (uncut packets       the slice's rate, about 255 Gb/s for
-above 4 KB, path MTU above 4,096 bytes)            9,014-byte frames (design review R11)
-Three slices on a port (``SLICES`` = 7 or 6)       at most about 400 Gb/s of 1,514-byte frames
-                                                   (design review R10)
-=================================================  ==========================================
+Four slices of uncut 9,014-byte frames             at least 400 Gb/s on each port (figures
+(path MTU of 9,000 or more)                        ``mac_long_gbps`` and ``mac1_long_gbps``)
+Three slices on a port (``SLICES`` = 7 or 6)       with ``CONFIG`` bit 9 clear no slice is
+                                                   held (each sends 136 Gb/s, about 406 Gb/s
+                                                   of 1,514-byte frames), with it set at least
+                                                   95% of the bound of section 5.7 for three
+                                                   frames, which is 348 Gb/s at an MTU of 1,500
+                                                   and 330 Gb/s of uncut 9,014-byte frames
+=================================================  ============================================
 
 The rate of a port is counted as the bits of the frames that it sends
 (``mac_keep`` bits times 8) over a window, times 1.0625 GHz over the window's
 cycles. In the workload run every slice is offered back-to-back IPv4 packets
 that are cut at an MTU of 1,500 and both MACs are always ready. The window
-measures the steady state: it opens once every buffer of the port has held
-its slice at least once, and it lasts at least 20,000 cycles, during which
-every slice of the port is offered packets without a break.
+measures the steady state. It opens 8,000 cycles after every slice of the
+port is first offered packets, and it lasts at least 20,000 cycles, during
+which every slice of the port is offered packets without a break.
 
 The slice's own latency targets (section 4.2) hold at the slice's ``out_``
 port inside the top while its port is not saturated (at most two other
@@ -450,6 +460,11 @@ slices of the port sending): the first word of a packet within 11 cycles
 and a 9,000-byte IPv4 packet at an MTU of 1,500 within 590 cycles of its
 last input word. A saturated port holds its slices by their full buffers,
 and each then sends at the port's share.
+
+Seen at the top's ports, with the slice and its port otherwise idle, its
+identifier granted and ``mac_ready`` high, the first beat of a packet's first
+frame of W words is offered within W + 17 cycles of its last word at
+``enc_``, and one cycle later for a south-row slice (odd index).
 
 5.2 Identifier allocator
 ------------------------
@@ -464,9 +479,10 @@ and ``id_value`` in the cycle after the allocator decides it.
 An AXI write to a counter takes effect in exactly one core cycle. When it
 meets a grant on the same counter in that cycle, the grant returns the value
 before the write, and the counter then holds the written value, so the next
-grant returns the written value. An AXI read of a counter returns its value
-at one core edge between the read's address transfer and its data transfer;
-which edge is free.
+grant returns the written value. With some strobes clear, the bytes not
+written take the value after the grant's increment. An AXI read of a counter
+returns its value at one core edge between the read's address transfer and
+its data transfer; which edge is free.
 
 5.3 Alert and stall
 -------------------
@@ -475,11 +491,8 @@ The sensor's ``alert`` is registered next to the sensor and drives the
 ``stall`` input of every slice. From the edge at which the sensor's output
 changes, the stall reaches every slice's ``out_valid`` in three cycles, and
 the target is four. The stall acts at the slices' ports only, so the merges
-go on emptying the frame buffers, which hold at most 4 KB for each slice. A
-port that is sending a frame longer than the buffer waits for that frame's
-rows until its slice's stall ends. A
-rising edge of the registered alert is counted in ``ALERT_COUNT`` and sets
-``STATUS.alert_seen``.
+go on emptying the frame buffers. A rising edge of the registered alert is
+counted in ``ALERT_COUNT`` and sets ``STATUS.alert_seen``.
 
 5.4 Resets
 ----------
@@ -498,9 +511,12 @@ Reset                   Effect
                         AXI ready outputs are low while it acts. ``axi_clk`` passes every ``clk`` edge while
                         it acts, so ``axi_phase`` is high
 ``axi_rst_n`` alone     Clears only the AXI slave's handshake state: an accepted address or data without its
-                        response is dropped, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. The AXI ready
-                        outputs are low while it acts. The core, its configuration and the frames in
-                        the frame buffers run on
+                        response is dropped, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. It acts at AXI
+                        edges only, from the first at or after the third ``clk`` edge after ``axi_rst_n``
+                        falls. A write whose address and data were both taken before the reset acts has
+                        written its register, and only its response is dropped. The AXI ready outputs
+                        are low while it acts. The core, its configuration and the frames in the frame
+                        buffers run on
 both                    The union of the two. An AXI reset that falls within a core reset still acts
 ======================  ==================================================================================
 
@@ -508,17 +524,18 @@ Because a core reset cuts off a frame on either stream, ``rst_n`` must be the
 reset of the encapsulation stage's and the MACs' stream logic too, so that
 both streams restart with the first word of a packet (design review case
 from the second review, item 4). An access in the first cycle after a reset
-ends is accepted normally. After the core reset ends, ``axi_clk`` rises at the
-second ``clk`` edge and every second edge after that.
+ends is accepted normally. ``axi_clk`` rises at the edge at which the core
+reset ends and at every second edge after it.
 
 5.5 Clocks between the domains
 ------------------------------
 
 ``axi_clk`` rises at every second rising edge of ``clk``. A write command
 from the AXI slave stays for two core cycles, and the core side acts on it
-only in the cycle in which ``axi_phase`` is high, so exactly once. Status
-that the core side makes is held in core registers that the AXI side reads,
-so no core event can be missed by the slower clock.
+only in the cycle in which ``axi_phase`` is high, so exactly once. A write
+acts at the AXI edge after the one at which its address and data are both
+taken. Status that the core side makes is held in core registers that the
+AXI side reads, so no core event can be missed by the slower clock.
 
 5.6 MAC port counters
 ---------------------
@@ -569,8 +586,8 @@ keeps its cycle (set), or gives its cycle to a waiting row again as in
 release 2.0 (clear). A frame whose read is in progress at that point keeps
 every beat and its order; only the cycles without a beat change: after a set,
 the gaps that its earlier rows took stay, and no later gap comes; after a
-clear, gaps may come from that point on. ``mac_valid`` follows the read by the
-fixed latency of the buffer's read row register and the port's output stage.
+clear, gaps may come from that point on. ``mac_valid`` follows the read by
+three cycles while the output stage holds no beat.
 
 The rate cost: while a buffer is read, its slice passes at most the two rows
 of its row and staging registers, and is then held. A port whose four slices
@@ -586,13 +603,17 @@ in both cases.
 6 Registers
 ===========
 
-The registers are 32 bits wide at word-aligned byte addresses. Byte strobes
-are honoured on writable fields. A read of an unlisted address returns 0,
-and a write to it or to a read-only field is ignored. Every response is OKAY
-(``bresp`` and ``rresp`` 0). The slave takes one write (address and data,
-in either order or together) and one read at a time, and a read and a write
-may be in progress together. A read and a write of one register taken at one
-edge return the value before the write.
+The registers are 32 bits wide at word-aligned byte addresses. Address bits
+1:0 are ignored, so an unaligned address selects the register of its word.
+Byte strobes are honoured on writable fields. A read of an unlisted address
+returns 0, and a write to it or to a read-only field is ignored. Bits
+outside the listed fields read 0, and writes to them are ignored. Every
+response is OKAY (``bresp`` and ``rresp`` 0). The slave takes one write
+(address and data, in either order or together) and one read at a time, and
+a read and a write may be in progress together. ``bvalid`` rises at the AXI
+edge at which a write's address and data are both taken, and ``rvalid`` at
+the AXI edge after the one that takes a read's address. A read and a write
+of one register taken at one edge return the value before the write.
 
 ====================  =======  ======  ===========  =============================================
 Name                  Offset   Access  Reset        Fields
@@ -622,7 +643,10 @@ Name                  Offset   Access  Reset        Fields
 ====================  =======  ======  ===========  =============================================
 
 Counters wrap at 2^32. The slice enable bits of slices that are not built
-read 0 and cannot be set.
+read 0 and cannot be set. A read of a slice counter returns every pulse of
+its slice's ``sts_`` outputs up to and including the core cycle that ends at
+the ``axi_clk`` edge at which the read's address is accepted, as section 5.6
+counts MAC events.
 
 7 Sensor
 ========
