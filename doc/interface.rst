@@ -184,8 +184,10 @@ never blocks the slice.
 
 The table below lists the checks that make a packet malformed. A malformed
 packet is accepted whole and dropped, and counted as a drop with cause 0.
-Here ``len`` is the frame length in bytes, ``o`` is ``outer_l3_off`` and
-``hlen`` is the outer IP header length (``4 * IHL`` for IPv4, 40 for IPv6).
+Here ``len`` is the frame length in bytes, ``o`` is ``outer_l3_off``,
+``hlen`` is the outer IP header length (``4 * IHL`` for IPv4, 40 for IPv6)
+and ``c`` is the offset of the inner checksum field (``inner_l4_off`` + 16
+for TCP, + 6 for UDP).
 
 ==  ==============================================================================
 #   The packet is malformed when
@@ -199,12 +201,16 @@ Here ``len`` is the frame length in bytes, ``o`` is ``outer_l3_off`` and
 7   IPv4 only: the more-fragments flag is set or the fragment offset is not zero
 8   ``l4_kind`` is 1 or 2 and ``inner_l4_off`` is below ``inner_l3_off`` + 20 (inner IPv4) or + 40 (inner IPv6)
 9   ``l4_kind`` is 1 and ``inner_l4_off`` + 18 exceeds ``len``, or ``l4_kind`` is 2 and ``inner_l4_off`` + 8 exceeds ``len``
+10  ``l4_kind`` is 1 or 2 and the checksum field of section 3.3 lies in the outer IP header (``o`` <= ``c`` < ``o + hlen``)
 ==  ==============================================================================
 
 Check 6 fails for any frame shorter than ``o + hlen``, because the length
 field is then not fully present or cannot match. The checks apply to a frame
 of at most 1,024 words. The inner IPv4 header is taken to have no options
 for the pseudo-header (its addresses at ``inner_l3_off`` + 12 and + 16).
+Check 10 applies to every packet, cut or not, because the outer header and
+its checksum are taken as they arrived and would not cover a checksum
+written into them.
 
 An IPv4 packet whose total length exceeds ``mtu`` and whose don't-fragment
 flag is set is dropped and counted with cause 1. Causes are listed below.
@@ -507,9 +513,11 @@ Reset                   Effect
 ``rst_n`` alone         Clears the slices (packets in them are lost), the frame buffers (frames held in
                         them are lost, and none of their rows leaves after the reset), the merges (a frame
                         in progress is cut off without ``mac_last``), the allocator's counters, the
-                        registers and status counters, and the AXI slave's handshake state. ``enc_ready``, ``mac_valid`` and the
-                        AXI ready outputs are low while it acts. ``axi_clk`` passes every ``clk`` edge while
-                        it acts, so ``axi_phase`` is high
+                        registers and status counters. It leaves the AXI slave's handshake state as it
+                        is, so a request taken before a core reset still gets its response (a write that
+                        the reset cut off before it acted is answered OKAY). ``enc_ready``, ``mac_valid``
+                        and the AXI ready outputs are low while it acts. ``axi_clk`` passes every ``clk``
+                        edge while it acts, so ``axi_phase`` is high
 ``axi_rst_n`` alone     Clears only the AXI slave's handshake state: an accepted address or data without its
                         response is dropped, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. It acts at AXI
                         edges only, from the first at or after the third ``clk`` edge after ``axi_rst_n``

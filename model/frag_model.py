@@ -181,6 +181,10 @@ def malformed_rows(frame: bytes, desc: Descriptor) -> list:
     if desc.l4_kind == L4_UDP and desc.inner_l4_off + 8 > length:
         rows.append(9)
 
+    if desc.l4_kind in (L4_TCP, L4_UDP) and header_length is not None:
+        if offset <= inner_checksum_offset(desc) < offset + header_length:
+            rows.append(10)
+
     return rows
 
 

@@ -129,5 +129,69 @@ packet.frame = packet.frame[:-1]
 check(model.process(packet.frame, packet.desc.encode()).cause == model.CAUSE_MALFORMED,
       "a frame shorter than its total length is malformed")
 
+# ----------------------------------------------------------------------
+# Inner checksum field inside the outer header
+# ----------------------------------------------------------------------
+
+def aimed(outer6=False, link=24, options=3, l4="udp", inner6=False, field=0, size=932, mtu=576):
+    """A packet whose inner checksum field starts `field` bytes into the outer header."""
+    packet = build(rng, link=link, outer6=outer6, options=options, l4=l4, size=size, mtu=mtu)
+    desc = packet.desc
+    desc.inner_l4_off = link + field - (16 if l4 == "tcp" else 6)
+    desc.inner_l3_off = desc.inner_l4_off - (40 if inner6 else 20)
+    desc.inner_ipv6 = int(inner6)
+    assert desc.inner_l3_off >= 0, "field out of reach of the inner offsets"
+    return packet
+
+
+packet = aimed(field=8)
+check((packet.desc.inner_l3_off, packet.desc.inner_l4_off) == (6, 26), "UDP field on TTL and protocol at bytes 32, 33")
+result = model.process(packet.frame, packet.desc.encode())
+check(model.malformed_rows(packet.frame, packet.desc) == [10], "that packet fails row 10 alone")
+check(result.cause == model.CAUSE_MALFORMED and not result.frames, "and is dropped as malformed, cut or not")
+
+packet = aimed(field=2, size=400)
+check((packet.desc.inner_l3_off, packet.desc.inner_l4_off) == (0, 20), "UDP field on the total length")
+check(model.process(packet.frame, packet.desc.encode()).cause == model.CAUSE_MALFORMED,
+      "an uncut packet with the field on its total length is malformed")
+
+for outer6, link, options, l4, inner6, lowest in ((False, 26, 3, "udp", False, 0), (False, 32, 10, "tcp", False, 4),
+                                                  (True, 32, 0, "udp", False, 0), (True, 32, 0, "tcp", True, 24)):
+    header_length = 40 if outer6 else 20 + 4 * options
+    mtu = 1280 if outer6 else 576
+    name = f"{l4.upper()} field in the outer IPv{6 if outer6 else 4} header"
+    for size in (mtu + link + 400, mtu + link - 100):
+        rows = set()
+        for field in range(lowest, header_length, 2):
+            packet = aimed(outer6, link, options, l4, inner6, field, size, mtu)
+            result = model.process(packet.frame, packet.desc.encode())
+            rows.add((tuple(model.malformed_rows(packet.frame, packet.desc)), result.cause, len(result.frames)))
+        cut = "cut" if size - link > mtu else "uncut"
+        check(rows == {((10,), model.CAUSE_MALFORMED, 0)}, f"{name}, {cut}: every position fails row 10 alone")
+
+        packet = aimed(outer6, link, options, l4, inner6, header_length, size, mtu)
+        result = model.process(packet.frame, packet.desc.encode())
+        offset = model.inner_checksum_offset(packet.desc)
+        if outer6 and result.cut:
+            offset += model.IPV6_FRAGMENT_HEADER_BYTES
+        seen = result.frames[0][offset:offset + 2] if result.frames else b""
+        expected = model.inner_checksum(packet.frame, packet.desc).to_bytes(2, "big")
+        check(not result.dropped and result.cut == (cut == "cut") and seen == expected,
+              f"{name}, {cut}: the field just past the header is filled in")
+        if not outer6 and result.frames:
+            check(all(model.checksum(frame[link:link + header_length]) == 0 for frame in result.frames),
+                  f"{name}, {cut}: and every header checksum verifies")
+
+for outer6 in (False, True):
+    mtu = 1280 if outer6 else 576
+    for size in (mtu + 432, mtu - 68):
+        packet = aimed(outer6, 32, 0, "udp", False, -2, size, mtu)
+        result = model.process(packet.frame, packet.desc.encode())
+        seen = result.frames[0][30:32] if result.frames else b""
+        expected = model.inner_checksum(packet.frame, packet.desc).to_bytes(2, "big")
+        cut = "cut" if result.cut else "uncut"
+        check(not result.dropped and seen == expected,
+              f"UDP field on the last two link header bytes, outer IPv{6 if outer6 else 4}, {cut}: filled in")
+
 print(f"{len(failures) == 0 and 'PASS' or 'FAIL'}: {len(failures)} failed")
 sys.exit(1 if failures else 0)
