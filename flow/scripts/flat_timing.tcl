@@ -21,7 +21,11 @@ foreach vt {RVT LVT SLVT} {
 
 # The SRAM has a typical view only; the constraints derate it.
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty views/droop_temp_sensor/droop_temp_sensor_[string tolower $corner].lib
+set sensor_views views/droop_temp_sensor
+if {[info exists ::env(FLAT_SENSOR_VIEWS)]} {
+  set sensor_views $::env(FLAT_SENSOR_VIEWS)
+}
+read_liberty $sensor_views/droop_temp_sensor_[string tolower $corner].lib
 
 # Further views, such as the top's frame-buffer SRAMs
 if {[info exists ::env(FLAT_LIBS)]} {
