@@ -9,6 +9,7 @@ FLAT_BUILD  ?= build/flat
 FLAT_SLICE  ?= build/signoff/frag_slice
 FLAT_TOP    ?= build/signoff/frag_top
 FLAT_CASES  := func_SS func_FF shift_SS shift_FF
+FLAT_SENSOR_VIEWS ?= views/droop_temp_sensor
 
 # The sign-off runs' netlists and parasitics are inputs too, so that a new
 # run of either level times the levels flat again. They have no rule
@@ -23,7 +24,7 @@ FLAT_SUMMARIES := $(foreach case,$(FLAT_CASES),$(FLAT_BUILD)/$(case)_summary.txt
 $(FLAT_SUMMARIES): $(FLAT_BUILD)/%_summary.txt: flow/scripts/flat_timing.tcl constraints/frag_top_func.sdc constraints/frag_top_shift.sdc \
                              $(FLAT_INPUTS)
 	mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) FLAT_REPORTS=$(FLAT_BUILD) \
+	FLOW_HOME=$(FLOW_HOME) FLAT_REPORTS=$(FLAT_BUILD) FLAT_SENSOR_VIEWS=$(FLAT_SENSOR_VIEWS) \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*)).spef \

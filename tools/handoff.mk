@@ -25,7 +25,8 @@ HANDOFF_TOP_SDC_PREFIX ?= constraints/frag_top
 SLICE_RESULTS    := $(frag_slice_RESULTS)
 SLICE_FINAL      := $(frag_slice_FINAL)
 SLICE_VIEW_SDC   := $(frag_slice_BUILD)/views/frag_slice_views.sdc
-SENSOR_VIEWS     := views/droop_temp_sensor
+SENSOR_VIEWS     ?= views/droop_temp_sensor
+SENSOR_MODELS    ?= views/droop_temp_sensor
 CORNERS          := ss tt ff
 BUDGET_CORNERS   := ss ff
 MODES            := func shift
@@ -121,8 +122,9 @@ HANDOFF_COPIES := \
                               droop_temp_sensor_$(corner).lib:$(SENSOR_VIEWS)/droop_temp_sensor_$(corner).lib) \
   $(foreach view,$(TOP_VIEW_LIBS),$(view):$(TOP_VIEW_DIR)/$(view)) \
   $(foreach design,frag_slice frag_top,$(foreach mode,$(MODES),$(design)_$(mode).sdc:$(handoff_sdc_$(design))_$(mode).sdc)) \
-  $(foreach view,droop_temp_sensor.lef droop_temp_sensor_model.sv droop_temp_sensor_pkg.sv droop_temp_sensor_stub.sv,\
-    $(view):$(SENSOR_VIEWS)/$(view))
+  droop_temp_sensor.lef:$(SENSOR_VIEWS)/droop_temp_sensor.lef \
+  $(foreach view,droop_temp_sensor_model.sv droop_temp_sensor_pkg.sv droop_temp_sensor_stub.sv,\
+    $(view):$(SENSOR_MODELS)/$(view))
 
 define handoff_copy
 $(HANDOFF)/$(1): $(or $(strip $(3)),$(strip $(2)))

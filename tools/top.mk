@@ -35,7 +35,8 @@ TOP_SOURCES := $(wildcard rtl/common/*.sv rtl/top/*.sv)
 SLICE_PORTS := $(wildcard rtl/slice/*_pkg.sv) rtl/slice/frag_slice.sv
 TOP_EARLY_INPUT ?= $(TOP_DEF)
 KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-SENSOR_LIB  := views/droop_temp_sensor/droop_temp_sensor_ss.lib
+SENSOR_VIEWS ?= views/droop_temp_sensor
+SENSOR_LIB  := $(SENSOR_VIEWS)/droop_temp_sensor_ss.lib
 BUFFER_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 BLOCK_LIBS  := $(SENSOR_LIB) $(SLICE_VIEWS)/frag_slice_ss.lib $(BUFFER_SRAM_LIB)
 BUFFER_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -126,7 +127,7 @@ TOP_CTS_TOOL_ARGS = -clone_clock_gates
 # placement; the clock tree starts from the repaired placement, so it
 # takes the place of the flow's 3_place.odb.
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl \
-                            $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef $(TOP_ROUTER_TCL)
+                            $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef $(TOP_ROUTER_TCL)
 	rm -rf $(TOP_ORFS)
 	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) place place_repair_timing
 	cp $@ $(TOP_RESULTS)/3_place.odb
@@ -164,7 +165,7 @@ IR_SLICE_MW ?= 40
 frag_top-ir: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p $(TOP_BUILD)/placed
 	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) PLACED_REPORTS=$(TOP_BUILD)/placed \
-	  PLACED_LIBS='views/droop_temp_sensor/droop_temp_sensor_tt.lib $(SLICE_VIEWS)/frag_slice_tt.lib $(BUFFER_SRAM_LIB)' \
+	  PLACED_LIBS='$(SENSOR_VIEWS)/droop_temp_sensor_tt.lib $(SLICE_VIEWS)/frag_slice_tt.lib $(BUFFER_SRAM_LIB)' \
 	  IR_SLICE_MW=$(IR_SLICE_MW) $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) flow/scripts/top_ir.tcl \
 	  > $(TOP_BUILD)/placed/ir.log 2>&1 || (tail -30 $(TOP_BUILD)/placed/ir.log; false)
 	grep -E 'Total power|Worstcase IR drop|Percentage drop' $(TOP_BUILD)/placed/ir.log
@@ -172,13 +173,13 @@ frag_top-ir: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 # Floorplan targets of the placed design
 frag_top-check: $(TOP_DEF)
 	$(PYTHON) flow/checks/check_top_floorplan.py --def $< --config $(TOP_CONFIG) \
-	  --lef $(SLICE_VIEWS)/frag_slice.lef --lef views/droop_temp_sensor/droop_temp_sensor.lef
+	  --lef $(SLICE_VIEWS)/frag_slice.lef --lef $(SENSOR_VIEWS)/droop_temp_sensor.lef
 
 # The floorplan check seen failing on a placed top with known faults
 frag_top-check-selftest: $(SLICE_VIEWS)/frag_slice.lef
 	mkdir -p $(TOP_BUILD)
 	! $(PYTHON) flow/checks/check_top_floorplan.py --def tests/cases/checks/top_floorplan_bad.def \
-	  --config $(TOP_CONFIG) --lef $< --lef views/droop_temp_sensor/droop_temp_sensor.lef \
+	  --config $(TOP_CONFIG) --lef $< --lef $(SENSOR_VIEWS)/droop_temp_sensor.lef \
 	  > $(TOP_BUILD)/check_selftest.txt
 	grep -q 'FAIL sensor/orientation' $(TOP_BUILD)/check_selftest.txt
 	grep -q 'FAIL channels/width' $(TOP_BUILD)/check_selftest.txt
@@ -193,7 +194,7 @@ frag_top-early: $(TOP_EARLY_INPUT)
 frag_top-image: $(TOP_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(abspath $<) \
-	  PLACED_LEFS='$(abspath $(SLICE_VIEWS)/frag_slice.lef views/droop_temp_sensor/droop_temp_sensor.lef) $(BUFFER_SRAM_LEF)' \
+	  PLACED_LEFS='$(abspath $(SLICE_VIEWS)/frag_slice.lef $(SENSOR_VIEWS)/droop_temp_sensor.lef) $(BUFFER_SRAM_LEF)' \
 	  PLACED_IMAGE=$(abspath doc/images/frag_top_placed.png) \
 	  $(OPENROAD) -exit -no_init flow/scripts/top_image.tcl > $(TOP_BUILD)/placed/image.log 2>&1
 
