@@ -15,6 +15,22 @@ frag_slice,setup_slack_ns,0.018269
 frag_slice,synth_cells,17931
 frag_slice,timed_endpoints,35917
 frag_slice,wire_length_um,252588
+frag_slice_2_2,bench_first_word_cycles,9
+frag_slice_2_2,bench_in_gbps,136
+frag_slice_2_2,bench_jumbo_cycles,587
+frag_slice_2_2,bench_out_gbps,136
+frag_slice_2_2,cell_area_um2,4254.28
+frag_slice_2_2,core_area_um2,18096
+frag_slice_2_2,die_area_um2,18681.1
+frag_slice_2_2,excepted_endpoints,0
+frag_slice_2_2,exceptions,1
+frag_slice_2_2,hold_slack_ns,0.010277
+frag_slice_2_2,period_ns,0.941
+frag_slice_2_2,power_mw,40.0359
+frag_slice_2_2,setup_slack_ns,0.032319
+frag_slice_2_2,synth_cells,17970
+frag_slice_2_2,timed_endpoints,35917
+frag_slice_2_2,wire_length_um,261224
 frag_top,bench_cycles,28096
 frag_top,bench_mac1_gbps,447.8
 frag_top,bench_mac1_long_gbps,252
