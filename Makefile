@@ -31,6 +31,7 @@ include tools/eco_checks.mk
 include tools/jumbo_handoff.mk
 include tools/bench_cases.mk
 include tools/continuous.mk
+include tools/release_2_2.mk
 
 # The hand-off holds the ECO's views too; the ECO's own pass through the
 # release's hand-off targets does not recurse.
@@ -63,7 +64,7 @@ cases:
 # ----------------------------------------------------------------------
 
 function: function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo \
-          function-frag_top_continuous
+          function-frag_top_continuous function-frag_slice_2_2 function-frag_top_2_2
 
 # coverage and mutants run with the bench from the first landing on
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
@@ -208,7 +209,56 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 .PHONY: reports
 
 # ----------------------------------------------------------------------
-# Sign-off of releases 2.0 and 2.1 from a clean checkout
+# Sign-off of release 2.2 from a clean checkout
+# ----------------------------------------------------------------------
+
+# The patched sources and the slice's layout and views come first, since
+# the top's layout reads them. The slice's whole sign-off run with the
+# release bars and its own checks then run beside the top's layout and
+# its whole run with the release bars, and the top's flat timing, own
+# checks, failing bench cases and hand-off come last. Each step runs even
+# when an earlier one fails, and the target fails after, naming each
+# failed step. A release's first run takes R22_BARS=--record, which
+# writes the record that --release compares.
+SIGNOFF_LOG          := build/make_signoff
+SIGNOFF_R22_SLICE     = frag_slice_2_2-release frag_slice_2_2-checks
+SIGNOFF_R22_TOP       = frag_top_2_2-def frag_top_2_2-release
+SIGNOFF_R22_LAST      = frag_top_2_2-checks frag_top_2_2-check-selftest frag_top_2_2-scan-shift-selftest \
+                        release_2_2-bench-cases frag_top_2_2-handoff
+
+# Each step's make runs one job at a time: the layout flow's own make
+# breaks under a parallel job server.
+define run_r22_steps
+@for step in $(1); do \
+  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> $(SIGNOFF_LOG)/failed.txt; \
+done
+endef
+
+signoff-r22-slice:
+	$(call run_r22_steps,$(SIGNOFF_R22_SLICE))
+
+signoff-r22-top:
+	$(call run_r22_steps,$(SIGNOFF_R22_TOP))
+
+signoff-r22-last:
+	$(call run_r22_steps,$(SIGNOFF_R22_LAST))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG)
+	@mkdir -p $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory release_2_2-sources frag_slice_2_2-views frag_slice_2_2-final frag_slice_2_2-def \
+	  || echo frag_slice_2_2-views >> $(SIGNOFF_LOG)/failed.txt
+	@$(MAKE) --no-print-directory -j 2 signoff-r22-slice signoff-r22-top
+	@$(MAKE) --no-print-directory signoff-r22-last
+	@if [ -s $(SIGNOFF_LOG)/failed.txt ]; then \
+	  echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed.txt)"; exit 1; \
+	fi
+	@echo "make signoff: every step passed"
+
+.PHONY: signoff signoff-r22-slice signoff-r22-top signoff-r22-last
+
+# ----------------------------------------------------------------------
+# Releases 2.0 and 2.1 from a clean checkout
 # ----------------------------------------------------------------------
 
 # The slice's views come first. The slice's whole sign-off run and its
@@ -219,7 +269,7 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 # failing bench cases, picture check and hand-off come last. Each step
 # runs even when an earlier one fails, and the target fails after,
 # naming each failed step.
-SIGNOFF_LOG         := build/make_signoff
+SIGNOFF_2_LOG       := build/make_signoff_release_2
 SIGNOFF_SLICE_STEPS  = frag_slice-signoff frag_slice-adder-timing frag_slice-adder-timing-selftest \
                        frag_slice-equivalence frag_slice-scan-shift
 SIGNOFF_JUMBO_STEPS  = frag_top_jumbo-def frag_top_jumbo-release frag_top_continuous-final
@@ -233,7 +283,7 @@ SIGNOFF_LAST_STEPS   = frag_top_continuous-checks frag_top_continuous-check-self
 # breaks under a parallel job server.
 define run_steps
 @for step in $(1); do \
-  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> $(SIGNOFF_LOG)/failed.txt; \
+  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> $(SIGNOFF_2_LOG)/failed.txt; \
 done
 endef
 
@@ -252,19 +302,19 @@ signoff-continuous-steps:
 signoff-last-steps:
 	$(call run_steps,$(SIGNOFF_LAST_STEPS))
 
-signoff:
-	@rm -rf $(SIGNOFF_LOG)
-	@mkdir -p $(SIGNOFF_LOG)
-	@$(MAKE) --no-print-directory frag_slice-views || echo frag_slice-views >> $(SIGNOFF_LOG)/failed.txt
+signoff-release-2:
+	@rm -rf $(SIGNOFF_2_LOG)
+	@mkdir -p $(SIGNOFF_2_LOG)
+	@$(MAKE) --no-print-directory frag_slice-views || echo frag_slice-views >> $(SIGNOFF_2_LOG)/failed.txt
 	@$(MAKE) --no-print-directory -j 2 signoff-slice-steps signoff-jumbo-steps
 	@$(MAKE) --no-print-directory -j 2 signoff-continuous-steps signoff-after-steps
 	@$(MAKE) --no-print-directory signoff-last-steps
-	@if [ -s $(SIGNOFF_LOG)/failed.txt ]; then \
-	  echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed.txt)"; exit 1; \
+	@if [ -s $(SIGNOFF_2_LOG)/failed.txt ]; then \
+	  echo "make signoff-release-2: failed: $$(tr '\n' ' ' < $(SIGNOFF_2_LOG)/failed.txt)"; exit 1; \
 	fi
-	@echo "make signoff: every step passed"
+	@echo "make signoff-release-2: every step passed"
 
-.PHONY: signoff signoff-slice-steps signoff-jumbo-steps signoff-after-steps signoff-continuous-steps signoff-last-steps
+.PHONY: signoff-release-2 signoff-slice-steps signoff-jumbo-steps signoff-after-steps signoff-continuous-steps signoff-last-steps
 
 # ----------------------------------------------------------------------
 # Releases 1.0 and 1.1 from a clean checkout
@@ -323,17 +373,18 @@ frag_top-eco-image-selftest: flow/scripts/eco_image.py
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The five configurations' function checks run side by side, beside the
-# other steps in order, at CI_THREADS each (15 threads in all at the
-# default, the steps' own thread among them).
+# The function checks of release 1.0's levels and of release 2.2's run
+# side by side, beside the other steps in order, at CI_THREADS each. The
+# slice that CI places is release 2.2's, and the early sign-off runs on
+# it, on release 2.2's synthesized top and on release 1.0's.
 CI_THREADS ?= 3
-CI_STEPS    = model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held frag_slice-place \
-              frag_slice-check frag_slice-equivalence frag_slice-scan-shift frag_slice-early frag_top-early
+CI_STEPS    = model-test check-selftest xcheck alert-latency top-probe top-preload proof-stall-held \
+              frag_slice_2_2-place frag_slice_2_2-check frag_slice_2_2-equivalence frag_slice_2_2-scan-shift \
+              frag_slice_2_2-early frag_top_2_2-early frag_top-early
 
 test:
-	$(MAKE) --no-print-directory -j 6 --output-sync=recurse THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
-	  function-frag_slice function-frag_top function-frag_top_eco1 function-frag_top_jumbo \
-	  function-frag_top_continuous test-steps
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) \
+	  function-frag_slice function-frag_top function-frag_slice_2_2 function-frag_top_2_2 test-steps
 
 test-steps:
 	$(MAKE) --no-print-directory -j 1 $(CI_STEPS)

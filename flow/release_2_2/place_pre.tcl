@@ -37,3 +37,45 @@ foreach load $::core_reset_loads {
   $net setDoNotTouch 1
 }
 utl::info FLW 440 "core reset: [llength $::core_reset_loads] gate inputs left out of global placement"
+
+# ----------------------------------------------------------------------
+# Row above the keep-out
+# ----------------------------------------------------------------------
+
+# The spine's M5 straps stop half a micron short of the keep-out
+# (flow/jumbo/pdn_post.tcl), so the VSS rail of the first row above it
+# is fed over the keep-out's width only along its own M1 from beyond the
+# keep-out's sides. A clock buffer placed there read 2.26% of VSS drop
+# against the top's share of 1.5% (first whole run of release 2.2), so
+# no cell is placed in that row over the keep-out. Its tap cells, which
+# draw no current, stay, and the blockage leaves them out.
+lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_y0 [dbu $keep_y1]
+set band_y1 [dbu [expr {$keep_y1 + $row_height}]]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] > $band_y0 && [$box yMin] < $band_y1 && [$box xMax] > [dbu $keep_x0] && [$box xMin] < [dbu $keep_x1]} {
+    lappend fixed [list [$box xMin] [$box xMax]]
+  }
+}
+set from [dbu $keep_x0]
+set pieces 0
+foreach span [lsort -integer -index 0 $fixed] {
+  lassign $span x0 x1
+  if {$x0 > $from} {
+    odb::dbBlockage_create $block $from $band_y0 $x0 $band_y1
+    incr pieces
+  }
+  set from [expr {max($from, $x1)}]
+}
+if {$from < [dbu $keep_x1]} {
+  odb::dbBlockage_create $block $from $band_y0 [dbu $keep_x1] $band_y1
+  incr pieces
+}
+utl::info FLW 443 [format "no cell above the keep-out from y %.3f to %.3f um: %d blockages beside %d tap cells" \
+  $keep_y1 [expr {$keep_y1 + $row_height}] $pieces [llength $fixed]]
