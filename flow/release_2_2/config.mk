@@ -31,3 +31,10 @@ export POST_PDN_TCL = $(REPO_ROOT)/flow/release_2_2/pdn_post.tcl
 # reset inputs cut for global placement alone (place_pre.tcl).
 export PRE_GLOBAL_PLACE_TCL  = $(REPO_ROOT)/flow/release_2_2/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/release_2_2/place_post.tcl
+
+# ----------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------
+
+# The row above the keep-out takes filler cells alone (fill_pre.tcl).
+export PRE_FILLCELL_TCL = $(REPO_ROOT)/flow/release_2_2/fill_pre.tcl
