@@ -45,8 +45,8 @@ derivative with 16 KB frame buffers.
        later paired with new data.
      - Serious
      - Both resets are synchronized on ``clk``. ``axi_clk`` runs through a core
-       reset (R8). Either reset clears the AXI handshake state, and the AXI
-       ready outputs are low while either acts.
+       reset (R8). The AXI reset clears the AXI handshake state, and the AXI
+       ready outputs are low while either reset acts.
      - Top bench runs ``reset_core``, ``reset_axi`` and ``reset_min``,
        four-state check after reset (``make xcheck``)
    * - R3
@@ -615,6 +615,10 @@ below.
        count's next state rebuilt from 17 spare gates a merge missed setup
        by 490 ps. The count and the credit are made with 25 added cells
        beside the merges (plan, section 8), a miss of the metal-only target
-       that stays in ``signoff/pending``.
+       that stays in ``signoff/pending``. Release 2.1's gate covers the
+       hand-over with no buffer to follow alone; release 2.2 gives no slot
+       to a credit in any cycle in which no buffer is granted, the cycle
+       after that hand-over among them, and is laid out afresh.
      - Bench backpressure phase of run ``merge`` (0 gaps); runs eco_02
-       (open) and eco_03
+       (open) and eco_03; release 2.2's ``mac_ready`` patterns in run
+       ``merge`` (run rel22_03)

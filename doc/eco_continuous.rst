@@ -288,7 +288,9 @@ gives each merge its port's register of the bit and gates the credit:
 ``kill = continuous & handover & (following == 0)``, the credit register
 takes ``credit_next & ~kill`` and the count ``reserved_left +
 (credit_next & ~kill)``. The read grant is unchanged, since in that cycle
-no buffer is granted next.
+no buffer is granted next. Release 2.2 takes ``kill = continuous &
+(grant_next == 0)``, which also covers the cycle after such a hand-over
+(*mollendo-frag release 2.2 notes*, section 1).
 
 Four attempts with spare gates failed:
 

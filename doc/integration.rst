@@ -589,3 +589,47 @@ other ``spare_buffer_k_0``          9 each        one INVx2, one NAND2x1
 The three used flops are in the scan chains (one flop more in each of
 three chains), and their clock pins are where release 2.0 put them, on
 the core clock tree. Every other spare flop stays outside the chains.
+
+11 Release 2.2
+==============
+
+Release 2.2 is release 2.1's function with three fixes in the RTL and one
+in the sensor's views, and both levels are laid out afresh from their
+synthesis. Its ports, pins, outline, floorplan, clocks, modes and budgets
+are release 2.0's, and ``VERSION`` reads 0x46520201, as in release 2.1.
+``make frag_top_2_2-handoff`` writes its views into ``build/handoff_2_2/``,
+with the same kinds of files and checks as release 2.0's; it was not run
+for release 2.2 (release notes, section 4).
+
+The fixes are listed in the table below.
+
+=====================  ==================================================================
+Where                  Fix
+=====================  ==================================================================
+Slice                  A packet whose inner checksum field lies in its outer IP header
+                       is malformed (interface specification, section 3.2, check 10)
+                       and dropped with cause 0
+Merges                 With ``CONFIG`` bit 9 set, a credit in a cycle in which no buffer
+                       is granted reserves no slot of the output stage, so no frame
+                       loses a cycle of ``mac_valid`` after its first beat
+AXI4-Lite registers    Only ``axi_rst_n`` ends AXI transactions. A response pending at a
+                       core reset stays offered through it (section 5.4), and the ready
+                       outputs are low while either reset acts
+Sensor views           The digital pins name ``VDD`` as their related power pin
+=====================  ==================================================================
+
+11.1 Sensor supplies
+--------------------
+
+The sensor's digital pins switch at the core supply, so its release 2.2
+views (``views/droop_temp_sensor_2_2/``) name ``VDD`` as the related power
+pin of every signal pin, and its analog part stays on ``VDDA``. Its
+``VDD`` pin is an M8 bar at x 1.0 to 29.0 um and y 42.0 to 43.6 um of the
+macro, beside its pin edge. One M9 ``VDD`` strap, in the core's ``VDD``
+slot at x 406.0 to 408.0 um, takes the place of the ``VDDA`` strap there,
+joins the core ``VDD`` straps below and above the keep-out and meets the
+bar through one via. ``VDDA`` keeps four M9 straps over the keep-out, the
+two that carry its bumps among them. The views of releases 1.0 to 2.1
+(``views/droop_temp_sensor/``) give ``VDDA`` as the related power pin of
+the digital pins, which a multi-voltage check reads as core cells driving
+a 0.7 V domain without a level shifter.

@@ -1203,3 +1203,76 @@ run eco_02, gave 15 of 15 bench items, 99.8% of lines and 99.4% of
 branches, and 93.3% and 95.0% of the two mutant draws; the survivors are
 release 2.0's three (section 4). The bench's figure ``cont_gaps`` there is
 20 in run ``merge`` and 0 in the other five phases.
+
+6 Release 2.2 bench additions
+=============================
+
+Release 2.2's benches are release 2.1's with ``release_2_2/tb.patch`` (top)
+and ``release_2_2/slice_tb.patch`` (slice). Each keeps its twelve runs, the
+most that the sign-off command takes, so the tests of release 2.2's fixes
+are added to existing runs. They are listed in the table below.
+
+===============  ==================================================================================
+Run              Addition
+===============  ==================================================================================
+slice            After the malformed set, 186 packets built by the bench in 62 groups of three
+``malformed``    (cut, uncut and an ordinary packet): the inner checksum field at every even
+                 position of an IPv4 (IHL 5 to 15) or IPv6 outer header, for UDP and TCP, each
+                 required dropped with cause 0 (interface specification, section 3.2, check 10),
+                 and the field just before and just past the header, required sent with every
+                 IPv4 header checksum verifying
+top ``merge``    After the run's continuous frames phase and a fresh power-on, ``CONFIG``
+                 0x000083FF and four uncut frames of 404, 263, 71 and 195 bytes on slice 0 and on
+                 the last slice of port 1 under ``mac_ready`` 2 cycles low and 3 high at each of
+                 its five phases; the 252 fixed patterns of 1 to 6 cycles low and 1 to 6 high at
+                 every phase, with one and with two slices a port; random frames under random
+                 bursts. Every gap inside a frame fails the run (section 5.7)
+top              After the run's continuous frames phase and a fresh power-on, a write and then a
+``reset_core``   read of ``VERSION`` whose response is held by a low ready while ``rst_n`` falls 1
+                 to 4 cycles after it is first offered, for 8 cycles: the response must stay
+                 offered at every AXI edge until its transfer, the write answer OKAY, the read
+                 return ``VERSION`` and the ready outputs stay low while the core reset acts
+                 (section 5.4)
+===============  ==================================================================================
+
+The top bench's own AXI checks follow the new reset rule in every run:
+the ready outputs are low while either reset acts, ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall only in an AXI reset, and a write across a core
+reset lands only if its address and data were both taken after the reset.
+The top bench's packets hold no descriptor that check 10 alone makes
+malformed (its inner headers start 8 bytes after the outer header), so
+check 10 is tested at the slice.
+
+The failing cases are run by ``make release_2_2-bench-cases`` in the
+four-state simulator, beside the unbroken copies on release 2.2's RTL,
+which must pass. Run ``malformed`` on release 1.0's slice RTL fails with
+``packet 75: frame 0 sent, but its UDP checksum field (bytes 32 and 33)
+lies on the TTL and protocol of the outer IPv4 header (bytes 24 to 55);
+expected a drop with cause 0``. Run ``merge`` on release 2.1's RTL fails
+with ``MAC port 1 frame 238 of 2 beats: mac_valid low in 1 cycles inside
+it with continuous frames set``, and run ``reset_core`` with the bench's
+mismatch limit raised fails with ``write with rst_n falling 1 cycle after
+its response: s_axi_bvalid fell at cycle 35948 before its transfer``; without
+the raised limit it stops at the run's own checks of AXI accesses across
+a core reset, which fail there first. ``tests/cases/slice_2_2`` and
+``tests/cases/bench_2_2`` give each case.
+
+The sign-off command's function checks of release 2.2 (runs rel22_02 and
+rel22_03) give the figures in the table below.
+
+===============================  ==================  ==================
+Check                            Slice               Top
+===============================  ==================  ==================
+Bench items                      15 of 15            15 of 15
+Coverage (bar 90%)               100 / 99.3%         passed, 3 branches
+                                                     of the slice's RTL
+                                                     not reached
+Mutants, all / control           93.3 / 90.0%        93.3 / 95.0%
+===============================  ==================  ==================
+
+The top's survivors are the three of releases 2.0 and 2.1 (section 4),
+and the slice's four are of the kinds that run tb_01 traced to no port
+behaviour.
+
+Not run: the benches in the four-state simulator on release 2.2's final
+netlists (the sign-off command's gate-level check runs them in Verilator).

@@ -47,3 +47,6 @@ make_04,frag_top_jumbo,signoff,19.1,0.0,7.1,0,0,15397,a04278a,make signoff of re
 eco_02,frag_top_continuous,signoff,21.1,0.0,7.1,0,0,15397,d5736e8,ECO 2 (release 2.1 continuous frames) in metal on release 2.0 routed database: 30 spare cells joined 82 nets rerouted 0 cells added removed moved resized; whole run --record SIGNOFF OPEN 29 passed with goals open on gaps under backpressure (20 cycles C9 pending); rates with the bit set 451.7/451.3 MTU 1500 and 437.8/437.8 uncut; flat +8.3 setup +7.1 hold; own checks and hand-off pass; trials: spine crossing -236.7 ps then port registers; read-back -87.6 ps then early term; merge credit gating three attempts failed
 eco_03,frag_top_continuous,signoff,19.3,0.0,7.1,0,0,15400,c22e662,ECO 2 with the merges count of design review C9: 30 spare cells joined and 25 cells added beside the merges (the metal-only target missed after four attempts with spare gates; the fourth -490.0 ps); 139 nets rerouted 0 start cells removed moved resized; whole run --record 29 passed and goals failed on the 25 added cells (pending) and on the stale pending row of the gaps which the run closed (0 gap cycles in all six phases); rates with the bit set 451.7/451.3 MTU 1500 and 437.8/437.8 uncut; trials: spare-gate count -490 ps then added cells; legalization failed until the cells joined the fenced region; a net and a cell of one name refused by the netlist reader
 make_05,frag_top_continuous,signoff,19.3,0.0,7.1,0,0,15400,86bee8d,make signoff of releases 2.0 and 2.1 from a clean clone with the lock beside: 3 h 30 min alone in memory (peak 34.4 GB); SIGNOFF PASS slice (29) and release 2.0 with the release bars (30); release 2.1 with the release bars 30 passed and goals failed on the listed 25 added cells only (record 27 of 27 compared with eco_03); every own check bench case picture check and hand-off of both passed; release 2.0 netlists and DEF equal to jumbo_06 and release 2.1 DEF and netlists equal to eco_03 by digest; flat release 2.1 +7.4 setup +5.7 hold func
+rel22_01,frag_top_2_2,global_route,-13.7,-17.7,10.0,0,,,ef52f2c,release 2.2's top with release 2.0's settings: slice 7's stream stage -37.0 placed and -128.4 on global routes (-357.6 after detailed placement) with its core reset gate placed beside the synchronizer 300 um away; release 2.0 rebuilt placed +72.2; with the core reset gates' reset inputs cut for global placement +61.4 placed +28.3 after the tree -13.7 on global routes (two func-mode scan_out paths) and +19.7 / +5.9 flow final
+rel22_02,frag_slice_2_2,signoff,32.3,0.0,10.3,0,0,4254,31b77ed,release 2.2's slice (check 10) laid out from its synthesis with release 1.0's scripts: whole run --record SIGNOFF PASS (28 checks); adder arcs +30.4 / +10.3; equivalence and scan shift of 20 chains pass; drop 0.21% VDD 0.22% VSS; 40.0 mW; mutants 93.3 / 90.0%
+rel22_03,frag_top_2_2,signoff,8.8,0.0,7.3,0,,15676,ade0375,release 2.2's top: first layout --only run of 19 layout deck and timing checks passed (+30.2 / +7.5; DRC 0; LVS) and its whole run failed the drop check (VSS 2.26% at a clock buffer on the rail above the keep-out); second layout with that row closed failed grid and LVS (rail pieces and two tap cells cut off); third layout with fillers in the row: whole run --record stopped at the session's end during DRC (433 of 706 windows) with 22 checks passed (bench coverage mutants gatesim power ir 1.38 / 1.26 / 0.16% lvs routing slack +8.8 / +7.3 grid); flat +10.3 / +2.9 func +826.8 / +2.4 shift; own checks pass but the drop report; no record; hand-off not run
