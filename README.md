@@ -59,9 +59,9 @@ ECO stages of releases 1.1 and 2.1 (`flow/eco/eco_mac_stats.tcl`,
 `flow/eco/eco_continuous.tcl`) run there and are not part of release
 2.2's build or of CI.
 
-The figures below come from the runs named with them; each run's record in
-`runs/` gives its commit. Figures that depend on the SRAMs' typical-only
-timing views (derated by 10%) are estimates.
+The figures below come from the runs named with them; `runs/runs.csv`
+gives each run's commit, and `runs/` holds its record. Figures that depend
+on the SRAMs' typical-only timing views (derated by 10%) are estimates.
 
 | Target | Limit | Release 2.2 | Release 2.1 | Release 2.0 |
 |---|---|---|---|---|
