@@ -161,12 +161,16 @@ frag_top_2_2-gds frag_top_2_2-final: frag_slice_2_2-final
 frag_top_2_2-early: frag_top_2_2-synth
 	$(SIGNOFF) run signoff/frag_top_2_2.toml --early $(R22_NETLIST)
 
-# whole sign-off run, and the same with the release bars
+# Whole sign-off run, and the same with the release bars. The layout's
+# result depends on TOP_THREADS, the sign-off run's on nothing but its
+# inputs, so its own count can be larger.
+R22_SIGNOFF_THREADS ?= $(TOP_THREADS)
+
 frag_top_2_2-signoff: frag_top_2_2-final release_2_2-sources
-	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(TOP_THREADS)
+	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(R22_SIGNOFF_THREADS)
 
 frag_top_2_2-release: frag_top_2_2-final release_2_2-sources
-	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(TOP_THREADS) $(R22_BARS)
+	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(R22_SIGNOFF_THREADS) $(R22_BARS)
 
 .PHONY: $(addprefix frag_top_2_2-,$(R22_TOP_STAGES)) frag_top_2_2-early frag_top_2_2-signoff frag_top_2_2-release
 
