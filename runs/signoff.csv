@@ -51,6 +51,31 @@ frag_top,setup_slack_ns,0.009704
 frag_top,synth_cells,56016
 frag_top,timed_endpoints,126684
 frag_top,wire_length_um,1.76459e+06
+frag_top_2_2,bench_cont_gaps,0
+frag_top_2_2,bench_cont_mac1_gbps,451.3
+frag_top_2_2,bench_cont_mac1_long_gbps,437.8
+frag_top_2_2,bench_cont_mac_gbps,451.7
+frag_top_2_2,bench_cont_mac_long_gbps,437.8
+frag_top_2_2,bench_cycles,32677
+frag_top_2_2,bench_mac1_gbps,447.1
+frag_top_2_2,bench_mac1_long_gbps,452.5
+frag_top_2_2,bench_mac_gbps,448.9
+frag_top_2_2,bench_mac_long_gbps,452.5
+frag_top_2_2,bench_mac_window_cycles,21000
+frag_top_2_2,bench_mac_window_start,8015
+frag_top_2_2,cell_area_um2,15466
+frag_top_2_2,core_area_um2,174240
+frag_top_2_2,die_area_um2,344564
+frag_top_2_2,excepted_endpoints,8
+frag_top_2_2,exceptions,5
+frag_top_2_2,hold_slack_ns,0.007323
+frag_top_2_2,max_delays_ns,0.941
+frag_top_2_2,period_ns,0.941
+frag_top_2_2,power_mw,484.645
+frag_top_2_2,setup_slack_ns,0.008793
+frag_top_2_2,synth_cells,62390
+frag_top_2_2,timed_endpoints,137695
+frag_top_2_2,wire_length_um,2.12164e+06
 frag_top_continuous,bench_cont_gaps,0
 frag_top_continuous,bench_cont_mac1_gbps,451.3
 frag_top_continuous,bench_cont_mac1_long_gbps,437.8
