@@ -598,8 +598,8 @@ in the sensor's views, and both levels are laid out afresh from their
 synthesis. Its ports, pins, outline, floorplan, clocks, modes and budgets
 are release 2.0's, and ``VERSION`` reads 0x46520201, as in release 2.1.
 ``make frag_top_2_2-handoff`` writes its views into ``build/handoff_2_2/``,
-with the same kinds of files and checks as release 2.0's; it was not run
-for release 2.2 (release notes, section 4).
+with the same kinds of files and checks as release 2.0's (release notes,
+section 2).
 
 The fixes are listed in the table below.
 

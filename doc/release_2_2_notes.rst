@@ -14,25 +14,18 @@ ports, pins, outline, clocks, modes and budgets are release 2.0's. The
 spare cells of release 2.0 are placed again and none is used.
 ``VERSION`` reads 0x46520201, as in release 2.1.
 
-**Release 2.2 is not signed off.** The slice's whole sign-off run with
-``--record`` gave SIGNOFF PASS with 28 checks (run rel22_02). The top's
-whole run with ``--record`` on its final layout was stopped during DRC at
-the end of the session with every check that had ended passed (run
-rel22_03), so the top has no record, ``signoff run --release`` was not
-run on either level, and ``make signoff`` has not run from a clean
-checkout. The top's first layout, which differs in the row above the
-sensor's keep-out and in the placement that follows, passed DRC, LVS and
-every timing check; its drop check failed there (run rel22_03, section 1),
-which the final layout mends. Every own check but the drop report of both
-levels, which reads the top's whole run, passes on the final layouts, and
-the failing case of each fix is caught.
+Release 2.2 is signed off at commit b49b570: ``make signoff`` from a
+clean checkout gave SIGNOFF PASS at both levels with the release bars
+(the slice 29 checks, the top 30, each record compared), and every own
+check, failing case and hand-off check passed (run make_06). The records
+come from the whole runs of runs rel22_02 (slice) and rel22_04 (top).
 
 The hand-off is the folder that ``make frag_top_2_2-handoff`` writes,
 ``build/handoff_2_2/``, with the same kinds of files and checks as release
 2.0's: both levels' GDS, LEF, Liberty, netlists, parasitics, SDC and
 budgets, the sensor's release 2.2 views and the flat timing, and a
-``README.txt`` that lists every file with its sha256. It reads the top's
-whole sign-off run and was not run for release 2.2.
+``README.txt`` that lists every file with its sha256. Each Liberty arc is
+within 1.65 ps of the timer (run make_06).
 
 1 Changes from release 2.1
 ==========================
@@ -66,16 +59,16 @@ Cells                      17,970 at the slice's synthesis, 62,390 at the top's
 =========
 
 The figures of release 2.2 are listed in the table below, from runs
-rel22_02 (slice) and rel22_03 (top); release 2.1's are given for
-comparison. Figures through the frame-buffer SRAMs rest on their
+rel22_02 (slice) and rel22_04 (top), which run make_06 repeated on the
+same layouts; release 2.1's are given for comparison. Figures through the frame-buffer SRAMs rest on their
 typical-only views and are estimates.
 
 =============================================  ================  ======================  ======================
 Target                                         Limit             Release 2.1             Release 2.2
 =============================================  ================  ======================  ======================
 Slice setup at SS / hold at FF, sign-off       >= 0              +18.3 / +9.9 ps         +32.3 / +10.3 ps
-Top setup at SS, sign-off                      >= 0              +19.3 ps (eco_03)       +8.8 ps (rel22_03)
-Top hold at FF, sign-off                       >= 0              +7.1 ps (eco_03)        +7.3 ps (rel22_03)
+Top setup at SS, sign-off                      >= 0              +19.3 ps (eco_03)       +8.8 ps (rel22_04)
+Top hold at FF, sign-off                       >= 0              +7.1 ps (eco_03)        +7.3 ps (rel22_04)
 Flat setup / hold, func                        >= 0              +7.4 / +5.7 ps          +10.3 / +2.9 ps
 Flat setup / hold, shift                       >= 0              +822.5 / +5.4 ps        +826.8 / +2.4 ps
 Static drop, slice share, VDD / VSS            <= 0.5%           0.31 / 0.26%            0.21 / 0.22%
@@ -93,11 +86,12 @@ Alert to stall                                 <= 4 cycles       3              
 SLVT share, slice / top                        <= 35%            3.7 / 6.0%              3.1 / 5.8%
 Longest scan chain, slice / top                <= 350            328 / 266               328 / 265
 Cells at synthesis, top                        <= 72,000         62,388                  62,390
+Hand-off Liberty against the timer             within 2 ps       1.69 ps                 1.65 ps
 =============================================  ================  ======================  ======================
 
 The bench's figures are those of the sign-off command's bench runs in
 Verilator, and its gate-level runs of the synthesized and final netlists
-passed every run (run rel22_03). The failing cases ran in the four-state
+passed every run (runs rel22_04 and make_06). The failing cases ran in the four-state
 simulator (``make release_2_2-bench-cases``).
 
 3 Known limits
@@ -117,8 +111,5 @@ addition:
 4 Open items
 ============
 
-``signoff/pending`` holds two rows for release 2.2,
-``frag_top_2_2:drc`` and ``frag_top_2_2:record`` (the whole run of the final
-layout stopped during DRC), beside release 2.1's row
-``frag_top_continuous:goals:cells_added``. The hand-off of release 2.2
-(``make frag_top_2_2-handoff``) and ``make signoff`` were not run.
+No item of release 2.2 is open. ``signoff/pending`` holds release 2.1's
+row ``frag_top_continuous:goals:cells_added`` alone.

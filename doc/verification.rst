@@ -1258,15 +1258,14 @@ a core reset, which fail there first. ``tests/cases/slice_2_2`` and
 ``tests/cases/bench_2_2`` give each case.
 
 The sign-off command's function checks of release 2.2 (runs rel22_02 and
-rel22_03) give the figures in the table below.
+rel22_04, and again with the release bars in run make_06) give the figures
+in the table below.
 
 ===============================  ==================  ==================
 Check                            Slice               Top
 ===============================  ==================  ==================
 Bench items                      15 of 15            15 of 15
-Coverage (bar 90%)               100 / 99.3%         passed, 3 branches
-                                                     of the slice's RTL
-                                                     not reached
+Lines / branches (bar 90%)       100 / 99.3%         99.8 / 99.4%
 Mutants, all / control           93.3 / 90.0%        93.3 / 95.0%
 ===============================  ==================  ==================
 
