@@ -166,10 +166,16 @@ frag_top_2_2-early: frag_top_2_2-synth
 # inputs, so its own count can be larger.
 R22_SIGNOFF_THREADS ?= $(TOP_THREADS)
 
-frag_top_2_2-signoff: frag_top_2_2-final release_2_2-sources
+# The top's levels check and its power read the slice's whole run on the
+# slice's GDS as it is, so that run comes first: made here when its
+# report is missing or older than the GDS.
+$(R22_SLICE_SIGNOFF)/report.json: $(R22_SLICE_GDS)
+	$(MAKE) --no-print-directory frag_slice_2_2-release
+
+frag_top_2_2-signoff: frag_top_2_2-final release_2_2-sources $(R22_SLICE_SIGNOFF)/report.json
 	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(R22_SIGNOFF_THREADS)
 
-frag_top_2_2-release: frag_top_2_2-final release_2_2-sources
+frag_top_2_2-release: frag_top_2_2-final release_2_2-sources $(R22_SLICE_SIGNOFF)/report.json
 	$(SIGNOFF) run signoff/frag_top_2_2.toml -j $(R22_SIGNOFF_THREADS) $(R22_BARS)
 
 .PHONY: $(addprefix frag_top_2_2-,$(R22_TOP_STAGES)) frag_top_2_2-early frag_top_2_2-signoff frag_top_2_2-release
