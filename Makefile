@@ -214,15 +214,20 @@ reports: alert-latency $(REPORTS)/layout_frag_slice.txt $(REPORTS)/layout_frag_t
 
 # The patched sources and the slice's layout and views come first, since
 # the top's layout reads them. The slice's whole sign-off run with the
-# release bars and its own checks then run beside the top's layout and
-# its whole run with the release bars, and the top's flat timing, own
-# checks, failing bench cases and hand-off come last. Each step runs even
-# when an earlier one fails, and the target fails after, naming each
-# failed step. A release's first run takes R22_BARS=--record, which
-# writes the record that --release compares.
+# release bars then runs beside the top's layout. The top's whole run
+# with the release bars starts only once the slice's has ended, since its
+# levels check reads the slice's report (a whole run empties its folder
+# first) and its power counts each slice at that report's figure; the
+# slice's own checks run beside it. The top's flat timing, own checks,
+# failing bench cases and hand-off come last. Each step runs even when an
+# earlier one fails, and the target fails after, naming each failed step.
+# A release's first run takes R22_BARS=--record, which writes the record
+# that --release compares.
 SIGNOFF_LOG          := build/make_signoff
-SIGNOFF_R22_SLICE     = frag_slice_2_2-release frag_slice_2_2-checks
-SIGNOFF_R22_TOP       = frag_top_2_2-def frag_top_2_2-release
+SIGNOFF_R22_SLICE     = frag_slice_2_2-release
+SIGNOFF_R22_LAYOUT    = frag_top_2_2-def frag_top_2_2-final
+SIGNOFF_R22_TOP       = frag_top_2_2-release
+SIGNOFF_R22_CHECKS    = frag_slice_2_2-checks
 SIGNOFF_R22_LAST      = frag_top_2_2-checks frag_top_2_2-check-selftest frag_top_2_2-scan-shift-selftest \
                         release_2_2-bench-cases frag_top_2_2-handoff
 
@@ -237,8 +242,14 @@ endef
 signoff-r22-slice:
 	$(call run_r22_steps,$(SIGNOFF_R22_SLICE))
 
+signoff-r22-layout:
+	$(call run_r22_steps,$(SIGNOFF_R22_LAYOUT))
+
 signoff-r22-top:
 	$(call run_r22_steps,$(SIGNOFF_R22_TOP))
+
+signoff-r22-checks:
+	$(call run_r22_steps,$(SIGNOFF_R22_CHECKS))
 
 signoff-r22-last:
 	$(call run_r22_steps,$(SIGNOFF_R22_LAST))
@@ -248,14 +259,15 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory release_2_2-sources frag_slice_2_2-views frag_slice_2_2-final frag_slice_2_2-def \
 	  || echo frag_slice_2_2-views >> $(SIGNOFF_LOG)/failed.txt
-	@$(MAKE) --no-print-directory -j 2 signoff-r22-slice signoff-r22-top
+	@$(MAKE) --no-print-directory -j 2 signoff-r22-slice signoff-r22-layout
+	@$(MAKE) --no-print-directory -j 2 signoff-r22-top signoff-r22-checks
 	@$(MAKE) --no-print-directory signoff-r22-last
 	@if [ -s $(SIGNOFF_LOG)/failed.txt ]; then \
 	  echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed.txt)"; exit 1; \
 	fi
 	@echo "make signoff: every step passed"
 
-.PHONY: signoff signoff-r22-slice signoff-r22-top signoff-r22-last
+.PHONY: signoff signoff-r22-slice signoff-r22-layout signoff-r22-top signoff-r22-checks signoff-r22-last
 
 # ----------------------------------------------------------------------
 # Releases 2.0 and 2.1 from a clean checkout
