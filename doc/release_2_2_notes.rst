@@ -14,18 +14,21 @@ ports, pins, outline, clocks, modes and budgets are release 2.0's. The
 spare cells of release 2.0 are placed again and none is used.
 ``VERSION`` reads 0x46520201, as in release 2.1.
 
-Release 2.2 is signed off at commit b49b570: ``make signoff`` from a
+Release 2.2 is signed off at commit b4d5125: ``make signoff`` from a
 clean checkout gave SIGNOFF PASS at both levels with the release bars
-(the slice 29 checks, the top 30, each record compared), and every own
-check, failing case and hand-off check passed (run make_06). The records
-come from the whole runs of runs rel22_02 (slice) and rel22_04 (top).
+(the slice 29 checks, the top 30 with its levels check on the slice's
+whole run, each record compared), and every own check, failing case and
+hand-off check passed (run make_07). The records come from the whole
+runs of runs rel22_02 (slice) and rel22_04 (top). ``make signoff`` starts
+the top's whole run only after the slice's has ended, since the top's
+levels check and its power read the slice's report.
 
 The hand-off is the folder that ``make frag_top_2_2-handoff`` writes,
 ``build/handoff_2_2/``, with the same kinds of files and checks as release
 2.0's: both levels' GDS, LEF, Liberty, netlists, parasitics, SDC and
 budgets, the sensor's release 2.2 views and the flat timing, and a
 ``README.txt`` that lists every file with its sha256. Each Liberty arc is
-within 1.65 ps of the timer (run make_06).
+within 1.65 ps of the timer (run make_07).
 
 1 Changes from release 2.1
 ==========================
@@ -59,7 +62,7 @@ Cells                      17,970 at the slice's synthesis, 62,390 at the top's
 =========
 
 The figures of release 2.2 are listed in the table below, from runs
-rel22_02 (slice) and rel22_04 (top), which run make_06 repeated on the
+rel22_02 (slice) and rel22_04 (top), which run make_07 repeated on the
 same layouts; release 2.1's are given for comparison. Figures through the frame-buffer SRAMs rest on their
 typical-only views and are estimates.
 
@@ -91,7 +94,7 @@ Hand-off Liberty against the timer             within 2 ps       1.69 ps        
 
 The bench's figures are those of the sign-off command's bench runs in
 Verilator, and its gate-level runs of the synthesized and final netlists
-passed every run (runs rel22_04 and make_06). The failing cases ran in the four-state
+passed every run (runs rel22_04 and make_07). The failing cases ran in the four-state
 simulator (``make release_2_2-bench-cases``).
 
 3 Known limits

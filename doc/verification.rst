@@ -1258,7 +1258,7 @@ a core reset, which fail there first. ``tests/cases/slice_2_2`` and
 ``tests/cases/bench_2_2`` give each case.
 
 The sign-off command's function checks of release 2.2 (runs rel22_02 and
-rel22_04, and again with the release bars in run make_06) give the figures
+rel22_04, and again with the release bars in run make_07) give the figures
 in the table below.
 
 ===============================  ==================  ==================

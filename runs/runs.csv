@@ -52,3 +52,5 @@ rel22_02,frag_slice_2_2,signoff,32.3,0.0,10.3,0,0,4254,31b77ed,release 2.2's sli
 rel22_03,frag_top_2_2,signoff,8.8,0.0,7.3,0,,15676,ade0375,release 2.2's top: first layout --only run of 19 layout deck and timing checks passed (+30.2 / +7.5; DRC 0; LVS) and its whole run failed the drop check (VSS 2.26% at a clock buffer on the rail above the keep-out); second layout with that row closed failed grid and LVS (rail pieces and two tap cells cut off); third layout with fillers in the row: whole run --record stopped at the session's end during DRC (433 of 706 windows) with 22 checks passed (bench coverage mutants gatesim power ir 1.38 / 1.26 / 0.16% lvs routing slack +8.8 / +7.3 grid); flat +10.3 / +2.9 func +826.8 / +2.4 shift; own checks pass but the drop report; no record; hand-off not run
 rel22_04,frag_top_2_2,signoff,8.8,0.0,7.3,0,0,15466,d70110f,release 2.2's top third layout of rel22_03 unchanged: whole run --record -j 14 ended (1 h 18 min) with DRC 0 in 706 windows and 25 record figures written; failed only on the two pending rows it found nothing under (removed); drop report of both levels 1.59 / 1.48 / 0.16%; own checks pass; hand-off checks pass with the largest Liberty difference 1.65 ps
 make_06,frag_top_2_2,signoff,8.8,0.0,7.3,0,0,15466,b49b570,make signoff of release 2.2 from a clean clone with the lock beside (THREADS=6 TOP_THREADS=8 R22_SIGNOFF_THREADS=12): 1 h 50 min; SIGNOFF PASS slice (29; record 18 of 18 with rel22_02) and top (30; record 27 of 27 with rel22_04) with the release bars; own checks of both levels failing cases bench cases and hand-off passed (largest Liberty difference 1.65 ps); DEFs and netlists equal to rel22_02 and rel22_03 by digest; flat +10.3 / +2.9 func +826.8 / +2.4 shift
+order_01,frag_top_2_2,signoff,,,,,,,3c51f4b,release 2.2 rebuilt in an empty build folder (DEFs 3a9a3b3d and 91ffb350) with no whole run of the slice: the top's --only levels and power failed levels (no run of its own has judged this GDS) and gave power 164.36 mW against the recorded 484.64 (the eight slices left out); the two items that failed make signoff at 3c51f4b
+make_07,frag_top_2_2,signoff,8.8,0.0,7.3,0,0,15466,b4d5125,make signoff of release 2.2 from a clean clone with the lock beside (THREADS=6 TOP_THREADS=8 R22_SIGNOFF_THREADS=12) with the top's whole run after the slice's: 1 h 24 min; SIGNOFF PASS slice (29; record 18 of 18) and top (30; levels passed; power 484.64 mW; record 27 of 27) with the release bars; own checks failing cases bench cases and hand-off passed (largest Liberty difference 1.65 ps); DEFs and netlists equal to make_06 by digest; flat +10.3 / +2.9 func +826.8 / +2.4 shift

@@ -32,15 +32,16 @@ synthesis (`doc/release_2_2_notes.rst`, integration notes section 11):
 Its RTL and bench changes are the patches in `release_2_2/`, applied to
 copies of release 2.1's patched RTL and bench.
 
-**Release 2.2 is signed off at commit b49b570** (run make_06): `make
+**Release 2.2 is signed off at commit b4d5125** (run make_07): `make
 signoff` from a clean checkout gave SIGNOFF PASS at both levels with the
-release bars (the slice 29 checks, the top 30, each record compared), and
-every own check of both levels (flat timing, the second timer with the
-full adder's arcs, equivalence, scan shift of every chain, the four-state
-check, alert latency, the drop report, keep-out wires, SLVT share,
-floorplan), the failing case of each fix and of each own check, and the
-hand-off's checks passed. The records were written by the whole runs of
-runs rel22_02 (slice) and rel22_04 (top), on the same layouts by digest.
+release bars (the slice 29 checks, the top 30 with its levels check on
+the slice's whole run, each record compared), and every own check of
+both levels (flat timing, the second timer with the full adder's arcs,
+equivalence, scan shift of every chain, the four-state check, alert
+latency, the drop report, keep-out wires, SLVT share, floorplan), the
+failing case of each fix and of each own check, and the hand-off's checks
+passed. The records were written by the whole runs of runs rel22_02
+(slice) and rel22_04 (top), on the same layouts by digest.
 
 Release 2.1 (ECO 2, `doc/eco_continuous.rst`) stays as it was delivered,
 not signed off: its merges' count took 25 added cells against its
@@ -68,19 +69,19 @@ on the SRAMs' typical-only timing views (derated by 10%) are estimates.
 | Alert to stall at every slice's output | <= 4 cycles | 3 at all eight (rel22_03) | 3 at all eight (make_05) | 3 at all eight |
 | Slice setup at SS / hold at FF, sign-off | >= 0 | +32.3 / +10.3 ps (rel22_02) | +18.3 / +9.9 ps (slice_10) | the same |
 | Slice, second timer with the full adder's arcs | >= 0 | +30.4 / +10.3 ps (rel22_02) | +12.3 / +9.9 ps (slice_11) | the same |
-| Top setup at SS / hold at FF, sign-off | >= 0 | +8.8 / +7.3 ps (rel22_04, make_06) | +19.3 / +7.1 ps (eco_03) | +19.1 / +7.1 ps (jumbo_06) |
-| Flat setup / hold, func | >= 0 | +10.3 / +2.9 ps (make_06) | +7.4 / +5.7 ps (make_05) | +8.3 / +7.1 ps |
-| Flat setup / hold, shift | >= 0 | +826.8 / +2.4 ps (make_06) | +822.5 / +5.4 ps (make_05) | +822.5 / +7.1 ps |
+| Top setup at SS / hold at FF, sign-off | >= 0 | +8.8 / +7.3 ps (rel22_04, make_07) | +19.3 / +7.1 ps (eco_03) | +19.1 / +7.1 ps (jumbo_06) |
+| Flat setup / hold, func | >= 0 | +10.3 / +2.9 ps (make_07) | +7.4 / +5.7 ps (make_05) | +8.3 / +7.1 ps |
+| Flat setup / hold, shift | >= 0 | +826.8 / +2.4 ps (make_07) | +822.5 / +5.4 ps (make_05) | +822.5 / +7.1 ps |
 | Static IR drop, slice share | <= 0.5% | 0.21% VDD, 0.22% VSS (rel22_02) | 0.31% VDD, 0.26% VSS (slice_10) | the same |
 | Static IR drop, top share | <= 1.5% | 1.38% VDD, 1.26% VSS (rel22_04) | 1.375% VDD, 1.25% VSS (eco_03) | the same (jumbo_06) |
-| Static IR drop, both levels | <= 2% | 1.59% VDD, 1.48% VSS (make_06) | 1.68% VDD, 1.51% VSS (make_05) | the same |
+| Static IR drop, both levels | <= 2% | 1.59% VDD, 1.48% VSS (make_07) | 1.68% VDD, 1.51% VSS (make_05) | the same |
 | Static IR drop, VDDA | <= 1.5% (top), 2% in all | 0.16% (rel22_04) | 0.13% (eco_03) | 0.13% |
 | SLVT share | <= 35% per level | 3.1% slice, 5.8% top (rel22_02, rel22_03) | 3.7% slice, 6.0% top | 3.7% slice, 6.0% top |
-| Scan chains | <= 350 flops | top's chains at most 265; 248 chains of 75,745 flops shift (make_06) | top's chains at most 266; 248 chains of 75,745 flops shift (make_05) | at most 265; 248 chains of 75,742 flops |
+| Scan chains | <= 350 flops | top's chains at most 265; 248 chains of 75,745 flops shift (make_07) | top's chains at most 266; 248 chains of 75,745 flops shift (make_05) | at most 265; 248 chains of 75,742 flops |
 | Slice outline | <= 18,682 um2 | 18,681 um2 (rel22_02) | 18,681 um2 | 18,681 um2 |
 | Top outline | <= 344,564 um2 | 344,564 um2, 820.0 x 420.2 um (rel22_03) | the same (frozen) | 344,564 um2 (jumbo_06) |
 | Top cells at synthesis | <= 72,000 | 62,390 (rel22_03) | 62,388 (eco_03) | 62,316 (jumbo_06) |
-| Hand-off Liberty against the timer | within 2 ps | 1.65 ps (make_06) | 1.69 ps (make_05) | 1.69 ps (jumbo_06) |
+| Hand-off Liberty against the timer | within 2 ps | 1.65 ps (make_07) | 1.69 ps (make_05) | 1.69 ps (jumbo_06) |
 
 ## Closed and open
 
@@ -88,7 +89,7 @@ Closed in release 2.2: the four defects above, each with a run of the
 project's own bench that fails on the RTL before its fix and passes on
 release 2.2's (`tests/cases/slice_2_2`, `tests/cases/bench_2_2`, `make
 release_2_2-bench-cases`), the sign-off of both levels and the hand-off
-(run make_06), and CI's early sign-off of the delivered top,
+(run make_07), and CI's early sign-off of the delivered top,
 which now runs on release 2.2's synthesized top with its own constraints
 (`make frag_top_2_2-early`) beside release 1.0's.
 
@@ -151,7 +152,7 @@ layout, simulation and equivalence tools named in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs (above) |
-| `make signoff` | Release 2.2 from a clean checkout: the slice to GDS and its views, its whole sign-off run with the release bars and own checks beside the top to GDS and its whole run with the release bars, then the top's flat timing, own checks, failing bench cases and hand-off. A first run of a release takes `R22_BARS=--record`. The layouts repeat exactly at the thread counts of run make_06, `THREADS=6 TOP_THREADS=8` (`R22_SIGNOFF_THREADS=12` sets the top's sign-off run apart) |
+| `make signoff` | Release 2.2 from a clean checkout: the slice to GDS and its views; the slice's whole sign-off run with the release bars beside the top's layout to GDS; once the slice's run has ended, the top's whole run with the release bars (its levels check and power read the slice's report) beside the slice's own checks; then the top's flat timing, own checks, failing bench cases and hand-off. A first run of a release takes `R22_BARS=--record`. The layouts repeat exactly at the thread counts of run make_07, `THREADS=6 TOP_THREADS=8` (`R22_SIGNOFF_THREADS=12` sets the top's sign-off run apart) |
 | `make frag_top_2_2-handoff` | Release 2.2's GDS, LEF, Liberty per mode and corner, netlist, parasitics, SDC and budgets of both levels, with the sensor's views and flat timing, in `build/handoff_2_2/`, and their checks |
 | `make frag_slice_2_2-final`, `make frag_top_2_2-final` | Release 2.2's slice or top to its final database and GDS; `-signoff` for a whole sign-off run, `-checks` for the own checks |
 | `make release_2_2-bench-cases` | The failing cases of release 2.2's fixes |
