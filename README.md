@@ -103,7 +103,7 @@ beside the other steps in order: the model's tests, the own checks' failing
 cases, the four-state checks, release 2.2's slice through placement with
 its floorplan check, equivalence proof and scan shift, and the early
 sign-off of release 2.2's placed slice, release 2.2's synthesized top and
-release 1.0's synthesized top. It passed on a fresh clone of commit 05fca07 with an empty `HOME` in 20 min 39 s, with the machine to itself.
+release 1.0's synthesized top. It passed on a fresh clone of commit 0a4fab2 with an empty `HOME` in 19 min 53 s, with the machine to itself.
 
 Weaknesses found and listed, none of which fails a check:
 
